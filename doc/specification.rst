@@ -1,0 +1,781 @@
+========================
+Yelm-VLSU specification
+========================
+
+Yelm-VLSU is the vector load/store and data-memory cluster of one VLIW DSP
+core in the 5G baseband SoC. Each of the 24 cores holds one copy. It is built
+as one flat hard block, ``yelm_vlsu``, in ASAP7 for 850 MHz at SS, 0.63 V,
+100 C, and it holds twelve 256x128 single-port SRAMs and about 50,000 standard
+cells.
+
+Every core cycle the core presents a bundle of up to four requests: two
+512-bit vector loads (32 samples of 16 bits) at any sample alignment, one
+512-bit store aligned to 128 bits, and one aligned 512-bit coefficient read.
+They are served from eight sample banks (16,384 samples, 32 KB) and four
+coefficient banks (8,192 samples, 16 KB). On the east side the tile router
+reads and writes the same memories over a 512-bit DMA port on the half-rate
+clock ``clk_dma``, and it configures the block over the same port.
+
+Addresses come from a pointer file of ``PTR_DEPTH`` entries (16 in the first
+synthesis, 8 to 24 allowed). Each request names a pointer and an update mode.
+The access uses the pointer's current address, and the updated address
+(post-modify, modulo wrap or block skip) is written back in the same cycle, so
+back-to-back requests on one pointer issue every cycle. Every address is
+checked against its pointer's window.
+
+A load presented in cycle ``t`` returns its data in cycle ``t+5`` when it
+meets no bank conflict. When requests collide on a bank, the losing request is
+replayed in the next cycle and the core stalls for that cycle.
+
+The ports, registers and the outcome of every collision are specified in the
+*Yelm-VLSU interface* document. This document covers the function, the
+pipeline, the clocks and resets, the floorplan and the derivation of its sizes.
+
+Pipeline
+========
+
+The pipeline has six stages. A request presented in cycle ``t`` is in IN in
+cycle ``t``, and in AG in cycle ``t+1`` when it is granted at its first try.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Stage
+     - Cycle
+     - Work
+   * - IN
+     - t
+     - The bundle is at the west ports. When ``core_stall`` is low, the
+       request fields and the store data are registered at the end of the
+       cycle, and each pointer index is decoded to a one-hot select.
+   * - AG
+     - t+1
+     - Pointer read, address, bank decode, conflict check, grant per bank,
+       squash, window check, and commit of the updated pointer at the end of
+       the cycle. Granted bank requests are registered.
+   * - MA
+     - t+2
+     - The registered bank requests drive the SRAM pins. Store data is aligned
+       to its banks and muxed with DMA write data. The SRAMs sample at the end
+       of the cycle, so a store lands then.
+   * - MR
+     - t+3
+     - SRAM read data (218 ps clock to output in the SS model) is captured in
+       the read registers beside the rotators.
+   * - RT
+     - t+4
+     - Word select and sample rotation for each load. Results go into the
+       west output registers.
+   * - OUT
+     - t+5
+     - Load and coefficient data, valid flags and faults are at the ports.
+
+The latency budget is used in full, so no stage can be split.
+
+When a request is granted in a later AG cycle ``g`` (after a replay), every
+event after AG moves with it. The table below gives each event against ``g``.
+At the first try ``g = t+1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Cycle
+   * - Bundle at the ports, taken because ``core_stall`` is low
+     - t
+   * - Pointer read for every request of the bundle
+     - t+1 (first AG cycle)
+   * - Grant, and commit of the writer's pointer update
+     - g, at the end
+   * - ``core_stall`` high because a request of the bundle lost
+     - g+1 for every lost cycle
+   * - SRAM access, store written
+     - g+1, at the end
+   * - Read data captured
+     - g+2, at the end
+   * - ``core_ld0_rvalid``, ``core_ld1_rvalid``, ``core_cf_rvalid`` or
+       ``core_fault``
+     - g+4
+   * - A DMA write granted in AG lands
+     - g+1, at the end
+
+The pointer loop is the AG stage. It starts at the pointer entry registers
+and runs through the one-hot read, bank decode, conflict check, the twelve
+arbiters, the grant and squash of each request, and the choice between the
+old and the new pointer value at the entry's input. The new value is computed
+in parallel with arbitration, and the grant only selects it. The pointer file
+is written at the end of AG and read in the next AG, so an update reaches all
+four generators in the next cycle without a separate bypass path. The window
+check also runs in parallel and stays off the arbitration path.
+
+Stall and replay
+----------------
+
+``core_stall`` is a registered output. When it is high in cycle ``k``, the
+bundle at the ports in cycle ``k`` is not taken, and the core presents it
+again in the next cycle. When it is low, the bundle is registered into IN at
+the end of the cycle, even an empty one.
+
+A bundle whose requests are not all granted in AG stays in AG. Its losing
+requests are held in a replay latch together with the pointer values read in
+the bundle's first AG cycle, and they compete again in the next cycle.
+``core_stall`` is high in that cycle. The next bundle waits in IN meanwhile,
+so bundles never pass each other, and each replay round costs one stall
+cycle. Requests that were already granted do not compete again.
+
+For example, bundle B holds two loads that read different rows of sample
+bank 2, and bundle C follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Cycle
+     - Ports
+     - AG
+     - Outputs
+   * - t
+     - B presented, taken
+     -
+     -
+   * - t+1
+     - C presented, taken
+     - B: ld0 granted, ld1 loses bank 2
+     -
+   * - t+2
+     - D presented, ``core_stall`` high
+     - B: ld1 granted from the replay latch
+     -
+   * - t+3
+     - D presented again, taken
+     - C
+     -
+   * - t+5
+     -
+     -
+     - B ld0 data
+   * - t+6
+     -
+     -
+     - B ld1 data
+
+A predicated-off request (valid high, predicate low) makes no bank request,
+reads and writes nothing, commits nothing, returns nothing and never faults.
+It counts as granted at once.
+
+Banks and conflicts
+===================
+
+Sample memory is eight banks of 256 words of 128 bits (8 samples a word). For
+the 14-bit sample address ``a`` the word is ``a[13:3]``, the bank is
+``a[5:3]`` and the row is ``a[13:6]``, so consecutive words go round the
+eight banks.
+
+* A load at ``a`` reads words ``w`` to ``w+3`` when ``a[2:0] = 0`` (four
+  banks) and words ``w`` to ``w+4`` otherwise (five banks), with
+  ``w = a[13:3]``. Word ``w+i`` is in bank ``(a[5:3]+i) mod 8``, in row
+  ``a[13:6]``, or in row ``a[13:6]+1`` once the words pass bank 7. The result
+  is samples ``a`` to ``a+31``, sample ``a`` in bits 15:0.
+* A store at ``a`` needs ``a[2:0] = 0`` and writes words ``w`` to ``w+3``,
+  store data bits ``128i+127:128i`` to word ``w+i``.
+* Coefficient memory is four banks of 256 words. A coefficient read needs the
+  13-bit address to have ``a[4:0] = 0``, and it reads one row of all four
+  banks, bank ``i`` into bits ``128i+127:128i``. The physical row is
+  ``{a[12] ^ coef_page, a[11:5]}``, so the coefficient page register swaps
+  the two halves of coefficient memory for double buffering.
+* A DMA transfer is 512 bits aligned to 512 bits. It takes sample banks 0 to 3
+  or 4 to 7 of one row, or all four coefficient banks of one row, and it
+  needs all of them in one cycle.
+
+Each bank has a fixed-priority arbiter. Sample banks rank load 0, load 1,
+store, DMA. Coefficient banks rank the coefficient read, then DMA. A request
+is granted only when it wins every bank it needs.
+
+* Load 0 wins every bank it needs.
+* Load 1 wins a bank when load 0 does not need it, or when both read the same
+  row of it. Two loads on one row share the read.
+* The store wins a bank when neither load needs it.
+* DMA wins a bank when no core request needs it.
+
+A request "needs" a bank when it is valid, predicated on and not yet granted.
+This includes a request that will fault, and a request that loses another of
+its banks in the same cycle. A request that loses one bank takes none of them,
+but it still blocks lower-ranked requests on the banks it won, and those banks
+stay idle for that cycle.
+
+Conflict rule consequences
+--------------------------
+
+Two requests collide on a bank when they need different rows of it, or when
+either of them writes it. The sizes then decide which bundles run without a
+stall.
+
+* An unaligned load takes five banks and a store four, so an unaligned load
+  and a store in one bundle always collide (nine banks out of eight).
+* Two loads on different words leave no bank for a store.
+* The only bundle of four requests without a conflict has both loads on the
+  same aligned words, the store on the other four sample banks and the
+  coefficient read on the coefficient banks.
+
+The throughput figure of four requests per cycle is measured on exactly that
+stream. A realistic kernel stalls more. For example, an FIR filter with an
+unaligned sliding load, a coefficient read every cycle and a store every few
+bundles stalls once for every store, because the store and the unaligned load
+always collide. The kernel run of the testbench reports its own figure, which
+is not a target. A store buffer would remove these stalls but change the
+ordering between a bundle's loads and later stores, so none is added.
+
+Within a bundle a load never sees the bundle's own store. A load and a store
+on one bank always collide and the load ranks higher, so the load is granted
+first. The next bundle's loads see the store.
+
+Pointer file and update modes
+=============================
+
+Each pointer entry holds the current address (``addr``, 14 bits), the window
+``base`` (14 bits) and ``length`` (15 bits, in samples), a signed ``step``
+(12 bits), a wrap count ``wrap`` (8 bits) and the access counter ``count``
+(8 bits). Entries are written by configuration packets (see `DMA port`_),
+which also clear ``count``. After a core reset every field is zero.
+
+The access uses ``A = addr``, the value before the update. The mode field of
+the request chooses the update. All arithmetic is on 14 bits modulo 2^14, with
+``imm`` and ``step`` sign-extended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 36 30
+
+   * - Mode
+     - Update
+     - New address
+     - New count
+   * - 0
+     - none
+     - A
+     - count
+   * - 1
+     - post-modify by immediate
+     - A + imm
+     - count
+   * - 2
+     - post-modify by index
+     - A + step
+     - count
+   * - 3
+     - modulo wrap
+     - base if count = wrap, else A + step
+     - 0 if count = wrap, else count + 1
+   * - 4
+     - block skip
+     - A + imm if count = wrap, else A + step
+     - 0 if count = wrap, else count + 1
+   * - 5, 6, 7
+     - reserved, faults
+     -
+     -
+
+The modes follow "Design and Implementation of High Performance DSP Core in
+DVB-T System (I)", chapter 2, Addressing Mode. Post-modify follows its section
+2.1, Indirect Addressing, where the address register is advanced by a
+displacement or by an index register. Block skip follows its section 2.2,
+Conditional Addressing, where a run of consecutive vectors is read and the
+pointer then jumps over a block. Modulo wrap follows its section 2.3, Modulo
+Addressing, where the pointer returns to the start of the block after a
+programmed number of accesses. That design allows the last two modes on loads
+only. Here every request may use every mode.
+
+Examples
+--------
+
+Each example starts from a freshly configured entry (``count = 0``) and uses
+one request per bundle.
+
+*Post-modify by immediate.* ``addr = 256``, mode 1, ``imm = 32``. The loads
+read samples 256 to 287, 288 to 319, 320 to 351, and the pointer ends at
+352. A negative ``imm`` walks down through memory.
+
+*Post-modify by index.* ``addr = 1029``, ``step = 8``, mode 2. The loads read
+at 1029, 1037 and 1045. Each is unaligned and takes five banks, which is the
+sliding load of an FIR filter.
+
+*Modulo wrap after the wrap count.* ``base = addr = 2048``, ``step = 32``,
+``wrap = 3``, ``length = 128``, mode 3. The accesses are at 2048, 2080, 2112,
+2144, then again at 2048. The count runs 0, 1, 2, 3 before the accesses, and
+the fourth access (``count = wrap``) returns the pointer to ``base``. With
+``wrap = N`` the pointer returns after ``N+1`` accesses, so this entry is a
+circular buffer of 128 samples.
+
+*Block skip.* ``addr = 0``, ``step = 32``, ``wrap = 1``, ``imm = 96``, mode 4.
+The accesses are at 0, 32, 128, 160, 256, 288. Each block of ``wrap+1 = 2``
+vectors is read with ``step``, and the last access of a block adds ``imm``
+instead, so the pointer skips the 64 samples from 64 to 127.
+
+Several requests on one pointer
+-------------------------------
+
+Every request of a bundle uses the pointer value read in the bundle's first AG
+cycle, also when it is replayed later. When several requests of one bundle
+name one pointer, only one of them may update it. The writer is chosen in IN
+as the highest-ranked request (ld0, ld1, st, cf) that is valid, predicated on
+and names the pointer. It commits when it is granted and does not fault, in
+whatever AG cycle that is, and no other request commits. A writer in mode 0 or
+a faulting writer therefore leaves the pointer unchanged, whatever the
+lower-ranked requests ask for.
+
+For example, ld0 and the store both name pointer 3 and collide on one bank.
+ld0 is the writer and commits in its grant cycle. The store is granted one
+cycle later from its latched value, writes memory at that value and commits
+nothing. The next bundle reads ld0's update.
+
+Window check and faults
+=======================
+
+A request faults when any of these holds:
+
+* its pointer index is ``PTR_DEPTH`` or more (it then competes for banks as if
+  its address were 0),
+* its mode is 5, 6 or 7,
+* its vector leaves the window, that is not
+  ``(a >= base and a + 32 <= base + length)``, computed on 16 bits without
+  wrap,
+* it passes the end of memory, ``a + 32 > 16384`` for loads and the store, or
+  ``a + 32 > 8192`` for a coefficient read (``a[13] = 1`` faults),
+* it is misaligned, a store with ``a[2:0] != 0`` or a coefficient read with
+  ``a[4:0] != 0``.
+
+The check covers the first and the last sample of the vector, so a vector that
+would wrap from the last row to row 0 faults instead. A faulting request
+competes for its banks like any other until it is granted. It then reads and
+writes nothing, commits nothing and returns no data, and its ``core_fault``
+bit is high in ``g+4``. Every entry is zero after a core reset, with a window
+of length 0, so every access faults until its entry is configured.
+
+Configuration writes
+====================
+
+A configuration packet from the DMA port is copied to the core side and held
+there while it is pending. While it is pending ``core_stall`` is high, and it
+is applied at the end of the first cycle in which IN holds no valid request
+and no replay is pending. A configuration write therefore never meets a
+post-increment, and the first bundle taken after it reads the new value. The
+packet completes (``dma_wr_done``) after it is applied.
+
+When the pipeline is idle this costs one stall cycle. A pending bundle in AG
+that replays delays the application until it has been granted in full.
+
+DMA port
+========
+
+The DMA port has a write channel, a read request channel and a read response
+channel, each a valid/ready handshake on ``clk_dma``. Addresses are in 512-bit
+units. Units 0x000 to 0x1FF map sample memory, 0x200 to 0x2FF map coefficient
+memory by physical row (without the page), and 0x300 to 0x3FF are unmapped.
+A write with ``dma_wr_cfg`` high is a configuration packet, which writes a
+pointer entry, the coefficient page or the DMA channel priority. The
+*Yelm-VLSU interface* document gives the address map and the packet layouts.
+
+``vlsu_dma`` on ``clk_dma`` holds both channels' queues and the response
+buffer. It keeps every request it has accepted until the core side retires
+it, a write when it has landed and a read when its data is in the response
+buffer. The bridge on the core side presents one request at a time to the
+arbiters and holds it until it is granted. The channel priority register
+chooses which channel's head is presented when both have one.
+
+Ordering on the port is simple:
+
+* Writes and configuration packets take effect and complete in the order
+  they were accepted, and ``dma_wr_done`` pulses once for each, in that order.
+* Read responses come in read request order.
+* Between the channels the order is free, except that a read never passes an
+  earlier write to the same address that has not completed, whatever the
+  channel priority.
+* DMA and core requests are ordered by their grant in AG. A buffer written by
+  DMA may be handed to the core only after its ``dma_wr_done``.
+
+The latency of the port is not specified. Only its order is.
+
+DMA starvation in the base revision
+-----------------------------------
+
+DMA ranks below every core request and needs all its banks in one cycle. In
+the base revision, loads can therefore hold DMA off its sample banks for ever,
+and a coefficient read every cycle keeps every coefficient DMA write out for
+ever. Because the bridge holds its presented request until it is granted, a
+starved request also holds up every later write and configuration packet and
+the read channel behind it. A coefficient page swap sent behind a starved
+coefficient write never takes effect. Firmware on the base revision must leave
+cycles without a coefficient read, and without loads on the banks that DMA
+needs, for DMA to make progress.
+
+The ECO revision adds a guard. A counter beside the DMA request counts core
+cycles in which the presented DMA request is not granted. After eight such
+cycles in a row, the DMA request wins every bank it needs in the next cycle,
+coefficient banks included, and the displaced core requests lose and replay.
+The force is registered and applied at the arbiters' request inputs, so it
+adds no gate to the pointer loop. The guard needs four flops (nine counter
+states) and about 60 to 90 gates.
+
+Clocks
+======
+
+``clk_core`` has a period of 1.176 ns (850 MHz). ``clk_dma`` is ``clk_core``
+divided by two at the tile clock root and enters on its own south port. It is
+timed as its own clock of 2.352 ns whose rising edges coincide with every
+second ``clk_core`` rising edge. The two clocks are synchronous. Every path
+between them is an ordinary timed path of one core period, and there are no
+synchronizers.
+
+A signal from ``clk_core`` to ``clk_dma`` must stay stable until the next
+``clk_dma`` edge, so crossings carry levels or toggles and never a pulse of
+one core cycle. The two trees must end at the same mean insertion delay. Any
+difference between them is lost from setup on every crossing path and added to
+its hold requirement.
+
+Every ``core_*`` port is timed on ``clk_core`` and every ``dma_*`` port on
+``clk_dma``. Inputs are registered and outputs are driven from registers
+placed at their edge. The only logic after an output register is the OR that
+forces ``core_stall`` and the DMA ready outputs from the first reset register.
+
+Modes are functional (``func``) and scan shift (``shift``, both clocks at
+10 ns and ``scan_en`` held high). Timing is signed off at the SS and FF
+corners, and power at TT.
+
+Resets
+======
+
+Each clock domain has a synchronous active-low reset from the tile reset
+controller, ``core_rst_n`` on ``clk_core`` and ``dma_rst_n`` on ``clk_dma``.
+Each is sampled by a first register placed at its port and then fanned out
+through a short register pipeline. The stall and ready outputs are forced
+from the first register, so no transfer is accepted from the cycle after the
+first edge that samples reset low. SRAM contents survive both resets.
+
+In the table, ``e`` is the first edge of the port's clock that samples its
+reset low and ``h`` the first edge that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reset
+     - Number of cycles
+   * - ``core_stall`` high
+     - from the cycle after ``e``
+   * - Core logic in reset (pointer file, page, priority, valids cleared)
+     - N ``clk_core`` cycles after ``e``, set by the RTL
+   * - ``core_stall`` low again
+     - from the N-th ``clk_core`` cycle after ``h`` (at most 4), set by the
+       RTL
+   * - DMA ready outputs low for a core reset
+     - from the first ``clk_dma`` edge after the first register has gone low
+       until N ``clk_dma`` cycles after ``h``, set by the RTL
+   * - DMA readies, ``dma_rsp_valid``, ``dma_wr_done`` low
+     - from the cycle after ``e`` of ``dma_rst_n``
+   * - DMA readies high again
+     - from the N-th ``clk_dma`` cycle after ``h`` (at most 3), set by the RTL
+
+Core reset alone
+----------------
+
+While the core domain is in reset, ``core_stall`` is high and both DMA ready
+outputs are low, because the banks and arbiters are core logic. The pointer
+file clears to zero, the coefficient page and the channel priority clear to 0,
+every pipeline valid clears and the bridge empties. Returns in flight are
+lost. An SRAM access already registered in MA may still complete, so a store
+or a DMA write granted just before reset may land.
+
+The DMA side keeps running. ``vlsu_dma`` has kept every accepted request that
+the core side had not retired, and after the core reset it presents the
+oldest of them again. A read is answered once, with data read after the
+reset. A write whose completion had not reached the DMA side is written again
+with the same data, and completes once.
+
+The first bundle that the core presents with ``core_stall`` low after the
+reset is taken and runs normally. Its requests fault unless their pointers
+have been configured since, because every entry has a window of length 0.
+
+DMA reset alone
+---------------
+
+While the DMA domain is in reset, ``dma_wr_ready``, ``dma_rd_ready``,
+``dma_rsp_valid`` and ``dma_wr_done`` are low and the DMA queues are empty.
+The bridge sees the DMA reset through a synchronous crossing. It drops the
+request it presents if that request is not yet granted, and the data of a
+granted read. A granted write still lands but gives no ``dma_wr_done``. A
+configuration packet already copied to the core side is still applied, also
+without ``dma_wr_done``. The core side keeps running, with only the extra
+stall of such a packet.
+
+After the reset the router must take every write without a ``dma_wr_done`` as
+landed or not. The first request accepted after the reset runs normally, and
+the first read is answered with its own data, never with that of a read that
+was lost in the reset.
+
+Floorplan
+=========
+
+The core is 176 x 288 um (1.64:1), with the long edges west and east. The
+outline is fixed from the first synthesis at 48% utilization, which here
+counts standard cells and macros against the core area. The figures below rest
+on the estimated cell count and will be updated from that synthesis.
+
+The twelve SRAMs (16.72 x 84 um, all pins on one long side on M4) stand
+upright in four columns of three. Columns 1 and 2 face each other across
+channel A, and columns 3 and 4 across channel B. Each column spans
+y = 16 to 272 um (three macros with two 2 um gaps), which leaves margins of
+16 um north and south where no macro blocks a layer. Only orientations that
+keep the pins on a long side are used (R0 or MX for pins west, MY or R180 for
+pins east).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - x (um)
+     - Contents
+   * - 0 to 20
+     - West strip: IN registers, west output registers, store data
+       registers, west pins
+   * - 20 to 36.72
+     - Column 1, sample banks 0 to 2, pins east
+   * - 36.72 to 71.72
+     - Channel A: front ends of banks 0 to 5, the issue cluster (pointer
+       file, generators, arbiters, stall) at mid-height, read capture and
+       rotators
+   * - 71.72 to 88.44
+     - Column 2, sample banks 3 to 5, pins west
+   * - 88.44 to 96
+     - Gap for horizontal traffic and repeaters
+   * - 96 to 112.72
+     - Column 3, sample banks 6 and 7 and coefficient bank 0, pins east
+   * - 112.72 to 126.72
+     - Channel B: front ends of sample banks 6 and 7 and coefficient banks
+       0 to 3
+   * - 126.72 to 143.44
+     - Column 4, coefficient banks 1 to 3, pins west
+   * - 143.44 to 176
+     - DMA strip: ``vlsu_dma`` and ``vlsu_dma_bridge``, east pins
+
+Load data reaches the rotators from six banks without crossing a macro.
+Sample banks 6 and 7 and the coefficient banks are farthest from the west
+edge and have the whole MR cycle for their read data to arrive.
+
+The keep-out for the tile's process and thermal monitor covers
+x = 146 to 176 um, y = 258 to 288 um, at the north end of the DMA strip and
+clear of column 4. It holds no cells and no wires on M1 to M4.
+
+Pins and layers
+---------------
+
+The ``core_*`` pins are on the west edge, the ``dma_*`` pins on the east edge
+below the keep-out (y below 258 um), and the clocks, ``scan_en``, ``scan_in``
+and ``scan_out`` on the south edge. West and east pins are on M4 and M6, south
+pins on M5. Signals route on M1 to M7. M8 carries only the supply straps,
+which are the block's supply pins.
+
+Power grid
+----------
+
+The grid has M1 rails and M2 followpins, M5 straps (also over the macros,
+down to their M4 supply pins), M6 straps that are dense over logic and sparse
+over the macro columns, M7 straps, and M8 straps as the supply pins where the
+tile grid lands. The M7 straps join M6 to M8 so that no via stack from M8
+cuts through the M6 tracks over the columns.
+
+Clock tree
+----------
+
+Both clocks enter on the south edge. The ``clk_core`` tree covers the whole
+block and the ``clk_dma`` tree only the DMA strip, and the two are built to
+the same mean insertion delay. The SRAM clock pins are clocked a little early
+against the registers that drive them, which covers the SRAMs' 50 ps hold
+without strings of delay buffers, and the channels keep room for a few hold
+buffers at each SRAM. Large registers (output, read capture, store data, DMA
+data, pointer entries) sit behind clock gates.
+
+Scan
+----
+
+There are sixteen scan chains of balanced length. The ``clk_dma`` flops (about
+1,600 of about 9,000) are on chains of their own, about three, so that no
+chain crosses clocks. Chains are stitched by location after the first global
+placement, and none ends on a reset pipeline register.
+
+ECO spare sites
+---------------
+
+Spare cells sit beside the arbiters and the stall logic in channel A and
+beside the bridge in the DMA strip. Each site holds gates and at least four
+clocked spare scan flops, on existing clock leaves and chains. These regions
+keep density headroom for the 400 added or moved instances that the ECO may
+use.
+
+Sizes and margins
+=================
+
+Figures marked as estimates rest on the cell estimate of the plan and will be
+replaced by those of the first synthesis.
+
+Core area
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um^2)
+   * - Twelve SRAMs, 16.72 x 84 um each
+     - 16,853
+   * - About 9,000 scan flops at 0.365 um^2 (SDFHx1, estimate)
+     - 3,300
+   * - About 41,000 other cells at 0.10 um^2 on average (estimate)
+     - 4,100
+   * - Total at 48% utilization
+     - 50,530
+
+The height is set by the columns, 256 um plus two 16 um margins, which gives
+288 um. The width is the sum of the x table above, 176 um. The core is then
+50,688 um^2 (47.8% with the estimate) at 1.64:1. Channel A, the densest
+region, holds about 3,800 um^2 of cells (estimate) in 8,960 um^2, or about
+42%.
+
+M6 over the macro columns
+-------------------------
+
+The macros block M1 to M4, so over a column only M5 to M7 are free and M6 is
+the one horizontal layer. Its pitch is 64 nm, so 252 um of macro height gives
+3,937 raw tracks. We plan with the share the stock M6 straps would take (14%)
+and a router derating of 0.25, which leaves about 2,540 usable tracks. Over
+the columns the M6 straps are kept sparse, so this is a lower bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15 15
+
+   * - Column
+     - Wires crossing it (estimate)
+     - Wires
+     - Of 2,540
+   * - 1
+     - ld0, ld1 and coefficient data west (1,536), store data east (512),
+       requests and stall
+     - 2,180
+     - 86%
+   * - 2
+     - read data of banks 6, 7 and the coefficient banks west (768), store
+       data for banks 6 and 7 (256), DMA write and read data (1,024)
+     - 2,100
+     - 83%
+   * - 3
+     - as column 2
+     - 2,100
+     - 83%
+   * - 4
+     - DMA write and read data (1,024), DMA addresses and control
+     - 1,060
+     - 42%
+
+Before the DMA bridge moved into the DMA strip, DMA data crossed column 3
+twice and it carried about 2,640 wires (104%). The north and south margins add
+about 580 tracks each on M4 and M6 for overflow. The measure is the demand
+against capacity over each column and margin in the first global route, which
+is read before any detailed route.
+
+Pointer loop budget
+-------------------
+
+The AG loop must close in one period of 1,176 ps at SS, 0.63 V, 100 C, with
+30 ps kept for the ECO's force term.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 1,176
+   * - Setup uncertainty
+     - -35
+   * - Reserve for the ECO revision
+     - -30
+   * - OCV of 5% on the data path (estimate)
+     - -50
+   * - Clock to output of an entry register at SS (kit model)
+     - -90
+   * - Setup of an entry register at SS (kit model)
+     - -20
+   * - Left for the loop logic and its wires
+     - 951
+
+That is about 25 gate levels at 35 to 40 ps each at SS, for the 16-way
+pointer read, bank decode and row compare, arbitration, the all-banks grant
+of each request, squash, the writer's commit and the write enable to 1,280
+entry flops across channel A (estimate). The first synthesis reports the AG
+slack at the chosen ``PTR_DEPTH`` beside the cell count.
+
+Port budgets
+------------
+
+Port delays are counted from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Path
+     - Budget
+     - Left (ps)
+   * - West input to IN register
+     - 1,176 - 470 - 35 uncertainty - 20 setup
+     - 651
+   * - West output register to pin
+     - 1,176 - 530 - 35 uncertainty
+     - 611
+   * - East input to DMA register
+     - 2,352 - 1,150 - 70 uncertainty - 20 setup
+     - 1,112
+   * - East output register to pin
+     - 2,352 - 1,150 - 70 uncertainty
+     - 1,132
+   * - Crossing between clk_core and clk_dma
+     - 1,176 - 70 uncertainty - 90 clock to output - 20 setup
+     - 996
+
+Every port register sits within 20 um of its pin, so the port budgets hold a
+large margin. The crossings stay inside the DMA strip, between ``vlsu_dma``
+and the bridge.
+
+IR drop budget
+--------------
+
+The limit is 3% of the supply per rail, measured at TT (0.7 V) from the M8
+supply pins, which is 21 mV on VDD and 21 mV on VSS. The block has one level,
+so the whole budget is its own. The drop of the tile grid above the M8 pins
+is not part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Load
+     - mW at TT
+   * - Twelve SRAMs at 5 mW
+     - 60
+   * - Logic and clock (estimate, about 1 fJ for each flop clock pin and
+       cycle from the kit model, as much again in the tree, and the data
+       paths)
+     - 30
+   * - Total, about 130 mA on each rail
+     - 90
+
+The SRAMs are two thirds of the load and sit in four columns, 15 mW (21 mA)
+each, so the M5 straps run on over the macros to their M4 supply pins. We
+share the 21 mV as 6 mV from the M8 pins down through M7 and M6, 8 mV in M5
+to the macro pins and the M2 followpins, and 7 mV in the M1 and M2 rails and
+their vias. The sign-off analysis adds 2.6 mW to each SRAM's own Liberty power
+(about 2.4 mW at 850 MHz) so that each counts at 5 mW.
