@@ -1,0 +1,461 @@
+====================
+Yelm-VLSU interface
+====================
+
+``yelm_vlsu`` faces the DSP core on its west edge and the tile router on its
+east edge. The core side runs on ``clk_core`` (1.176 ns) and the DMA side on
+``clk_dma`` (2.352 ns, rising with every second ``clk_core`` rising edge).
+Clocks and scan enter on the south edge. The pipeline, the bank rules and the
+update modes behind these ports are given in the *Yelm-VLSU specification*.
+
+The only parameter is ``PTR_DEPTH``, the number of pointer entries (16 by
+default, 8 to 24 allowed). The pointer index is 5 bits at every depth.
+
+Ports
+=====
+
+``X`` stands for ``ld0``, ``ld1``, ``st`` and ``cf``. Every vector port holds
+32 samples of 16 bits with sample 0 in bits 15:0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 1.176 ns
+   * - ``clk_dma``
+     - in
+     - 1
+     -
+     - DMA clock, ``clk_core`` divided by two at the tile clock root
+   * - ``core_rst_n``
+     - in
+     - 1
+     - clk_core
+     - Synchronous active-low reset of the core domain
+   * - ``dma_rst_n``
+     - in
+     - 1
+     - clk_dma
+     - Synchronous active-low reset of the DMA domain
+   * - ``core_X_valid``
+     - in
+     - 1 each
+     - clk_core
+     - Request present in the bundle
+   * - ``core_X_ptr``
+     - in
+     - 5 each
+     - clk_core
+     - Pointer index
+   * - ``core_X_mode``
+     - in
+     - 3 each
+     - clk_core
+     - Update mode (0 none, 1 post-modify by immediate, 2 post-modify by
+       index, 3 modulo wrap, 4 block skip, 5 to 7 reserved)
+   * - ``core_X_imm``
+     - in
+     - 12 each
+     - clk_core
+     - Signed immediate, two's complement
+   * - ``core_X_pred``
+     - in
+     - 1 each
+     - clk_core
+     - Predicate. A request with its predicate low does nothing.
+   * - ``core_st_data``
+     - in
+     - 512
+     - clk_core
+     - Store data
+   * - ``core_ld0_rvalid``, ``core_ld1_rvalid``, ``core_cf_rvalid``
+     - out
+     - 1 each
+     - clk_core
+     - Load or coefficient data valid
+   * - ``core_ld0_rdata``, ``core_ld1_rdata``, ``core_cf_rdata``
+     - out
+     - 512 each
+     - clk_core
+     - Load or coefficient data
+   * - ``core_fault``
+     - out
+     - 4
+     - clk_core
+     - Request faulted (bit 0 ld0, 1 ld1, 2 st, 3 cf)
+   * - ``core_stall``
+     - out
+     - 1
+     - clk_core
+     - The bundle at the ports in this cycle is not taken
+   * - ``dma_wr_valid``
+     - in
+     - 1
+     - clk_dma
+     - Write or configuration packet present
+   * - ``dma_wr_ready``
+     - out
+     - 1
+     - clk_dma
+     - Write channel can accept
+   * - ``dma_wr_addr``
+     - in
+     - 10
+     - clk_dma
+     - Unit address, or configuration address when ``dma_wr_cfg`` is high
+   * - ``dma_wr_cfg``
+     - in
+     - 1
+     - clk_dma
+     - The packet is a configuration write
+   * - ``dma_wr_data``
+     - in
+     - 512
+     - clk_dma
+     - Write data
+   * - ``dma_wr_done``
+     - out
+     - 1
+     - clk_dma
+     - One-cycle pulse for each write or configuration packet that has taken
+       effect, in acceptance order
+   * - ``dma_rd_valid``
+     - in
+     - 1
+     - clk_dma
+     - Read request present
+   * - ``dma_rd_ready``
+     - out
+     - 1
+     - clk_dma
+     - Read request channel can accept
+   * - ``dma_rd_addr``
+     - in
+     - 10
+     - clk_dma
+     - Unit address of the read
+   * - ``dma_rsp_valid``
+     - out
+     - 1
+     - clk_dma
+     - Read response present
+   * - ``dma_rsp_ready``
+     - in
+     - 1
+     - clk_dma
+     - Router can accept the response
+   * - ``dma_rsp_data``
+     - out
+     - 512
+     - clk_dma
+     - Read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs, 0 in the RTL and driven by the chains in the
+       netlist
+
+Every output is driven from a register. ``core_stall``, ``dma_wr_ready`` and
+``dma_rd_ready`` may also be forced by the first reset register through one
+gate.
+
+Core bundle protocol
+====================
+
+In every ``clk_core`` cycle the core presents a bundle of up to four requests.
+
+* When ``core_stall`` is low in cycle ``k``, the bundle at the ports is taken
+  at the end of cycle ``k``. An empty bundle (every ``core_X_valid`` low) is
+  also taken.
+* When ``core_stall`` is high in cycle ``k``, the bundle is not taken, and
+  the core must present it again in cycle ``k+1``. The block ignores the
+  request ports in every cycle with ``core_stall`` high.
+* ``core_st_data`` belongs to the bundle of the same cycle.
+* A load or coefficient read taken in cycle ``t`` and granted at its first try
+  has its ``rvalid`` in ``t+5``. A request that loses a bank conflict is
+  granted in a later cycle ``g``, and its ``rvalid`` is in ``g+4``. Each lost
+  cycle raises ``core_stall`` once. The loads of one bundle can therefore
+  return in different cycles, always in grant order.
+* A faulting request gives its ``core_fault`` bit in ``g+4`` instead of
+  ``rvalid``. A store gives nothing but a possible fault, also in ``g+4``.
+* A request with ``core_X_valid`` high and ``core_X_pred`` low returns
+  nothing and never faults.
+* ``core_fault`` is 0 in cycles with nothing to report. ``rdata`` holds its
+  last value while ``rvalid`` is low, and it is undefined until the first
+  return after power-up.
+
+The conditions for a fault (pointer index, reserved mode, window, end of
+memory, alignment) are listed in the *Yelm-VLSU specification*, section
+Window check and faults.
+
+DMA handshakes
+==============
+
+A transfer on ``dma_wr``, ``dma_rd`` or ``dma_rsp`` happens at a rising
+``clk_dma`` edge where its valid and ready are both high. A valid must not
+depend on the ready of its channel, and once high it stays high with its
+fields unchanged until the transfer.
+
+``dma_wr_done`` pulses high for one ``clk_dma`` cycle for each accepted write
+or configuration packet once it has taken effect. A write has taken effect
+when it is in the SRAM, and a configuration packet when its register holds the
+new value. The pulses come in acceptance order. The latency of each channel is
+not specified.
+
+Memory map
+==========
+
+Sample memory holds 16,384 samples. For the core, sample address ``a`` (14
+bits) is in word ``a[13:3]`` at position ``a[2:0]``. Coefficient memory holds
+8,192 samples at 13-bit addresses. A coefficient read at ``a`` (with
+``a[4:0] = 0``) reads physical coefficient row ``{a[12] ^ coef_page, a[11:5]}``.
+
+The DMA port addresses 512-bit units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit address
+     - Target
+   * - 0x000 to 0x1FF
+     - Sample unit ``u``, holding samples ``32u`` to ``32u+31``, sample
+       ``32u`` in bits 15:0. It is words ``4u`` to ``4u+3``, in sample banks
+       0 to 3 (``u`` even) or 4 to 7 (``u`` odd) of row ``u[8:1]``.
+   * - 0x200 to 0x2FF
+     - Physical coefficient row ``addr[7:0]`` of all four coefficient banks,
+       bank ``i`` in bits ``128i+127:128i``. The coefficient page does not
+       apply.
+   * - 0x300 to 0x3FF
+     - Unmapped. A write completes with no effect and a read returns zeros.
+
+With ``coef_page = 0`` the core's coefficient address ``32r`` is in physical
+row ``r``, so DMA unit ``0x200 + r``. With ``coef_page = 1`` it is in physical
+row ``r ^ 0x80``.
+
+Registers
+=========
+
+Every register is written by a configuration packet (``dma_wr_cfg`` high) on
+the write channel. None can be read back. The layout is in ``dma_wr_data``,
+and bits not listed are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Address
+     - Register
+     - Data
+   * - 0x000 + p, p < ``PTR_DEPTH``
+     - Pointer entry p
+     - ``addr`` [13:0], ``base`` [29:16], ``length`` [46:32], ``step``
+       [59:48], ``wrap`` [71:64]. ``count`` is set to 0.
+   * - 0x000 + p, ``PTR_DEPTH`` <= p <= 0x01F
+     - none
+     - No effect
+   * - 0x100
+     - Coefficient page
+     - ``coef_page`` [0]
+   * - 0x101
+     - DMA channel priority
+     - [0]: 0 the write channel first, 1 the read channel first
+   * - Any other
+     - none
+     - No effect
+
+Every configuration packet completes with ``dma_wr_done``, also one with no
+effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Field
+     - Bits
+     - Reset
+     - Meaning
+   * - ``addr``
+     - 14
+     - 0
+     - Current address, used by the next access
+   * - ``base``
+     - 14
+     - 0
+     - First sample of the window, and the return address of modulo wrap
+   * - ``length``
+     - 15
+     - 0
+     - Window length in samples, 0 to 16,384
+   * - ``step``
+     - 12
+     - 0
+     - Signed step of modes 2, 3 and 4
+   * - ``wrap``
+     - 8
+     - 0
+     - Wrap count of modes 3 and 4
+   * - ``count``
+     - 8
+     - 0
+     - Accesses since the last wrap, cleared by a configuration write
+   * - ``coef_page``
+     - 1
+     - 0
+     - Swaps the two halves of coefficient memory for core reads
+   * - Channel priority
+     - 1
+     - 0
+     - Which DMA channel's head is presented to the banks when both have one
+
+A configuration write is applied with the core pipeline empty. The bundle
+taken in the first cycle with ``core_stall`` low after the application sees
+the new value, and every bundle taken before it sees the old one.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. "Order is free" means that the testbench must accept either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ld0 and ld1 of one bundle read the same row of a bank
+     - They share the read. Both are granted in the same cycle and neither
+       stalls.
+   * - ld0 and ld1 need different rows of one bank
+     - ld0 is granted, ld1 is replayed in the next cycle with one cycle of
+       ``core_stall``, and its data returns one cycle later.
+   * - A load and the store of one bundle need one bank
+     - The load is granted first and reads the old data. The store is
+       replayed and lands after it. The next bundle's loads see the store.
+       An unaligned load and a store always meet in this way.
+   * - The store of one bundle and a load of the next bundle on one address
+     - The load returns the stored data.
+   * - A request that loses one of its banks
+     - It takes none of its banks in that cycle but still blocks
+       lower-ranked requests on the banks it won. Those banks stay idle.
+   * - Two or more requests of one bundle name one pointer
+     - All use the value read in the bundle's first AG cycle. Only the
+       highest-ranked valid request with its predicate high (ld0, ld1, st, cf)
+       updates the pointer, when it is granted and does not fault. The others
+       never update it, also when the writer is in mode 0 or faults.
+   * - Consecutive bundles on one pointer
+     - The later bundle uses the value committed by the earlier one, with no
+       stall.
+   * - A configuration write of a pointer entry against a post-increment
+     - They never meet. The write waits for an empty pipeline with
+       ``core_stall`` high. Bundles taken before it update the old entry
+       first, and the write then replaces the whole entry.
+   * - DMA and a core request on one bank
+     - The core request wins every time. DMA is granted only in a cycle in
+       which no core request needs any of its banks, and the two are ordered
+       by that grant.
+   * - A coefficient read against a DMA write to its physical row
+     - The coefficient read wins. A read granted before the write's grant
+       returns the old data and one granted after it the new data, so the
+       order against the port events is free. A core coefficient read
+       presented after the write's ``dma_wr_done`` returns the new data.
+   * - A core load presented after ``dma_wr_done`` of a write to its address
+     - The load returns the written data. Before ``dma_wr_done`` the order
+       is free.
+   * - A core store and a DMA read or write on one address
+     - Ordered by grant. Against the port events the order is free.
+   * - DMA read accepted after a DMA write to the same unit, at an earlier
+       ``clk_dma`` edge
+     - The read returns the written data, whatever the channel priority.
+   * - DMA read accepted at the same edge as, or before, a DMA write to the
+       same unit that has not completed
+     - Order is free. The read returns the old or the new data.
+   * - DMA reads and writes to different units
+     - Order between the channels is free. Writes complete in acceptance
+       order and responses come in request order.
+   * - Both DMA channels have a request
+     - The channel priority register chooses which head is presented to the
+       banks first (0, the reset value: write first). The presented request
+       is held until it is granted, and the other channel waits behind it.
+
+DMA starvation in the base revision
+-----------------------------------
+
+In the base revision DMA ranks below every core request and waits for a cycle
+in which none of its banks is needed by the core. Loads on its sample banks
+in every cycle hold it off for ever, and so does a coefficient read in every
+cycle for a coefficient write. While one DMA request waits, every later write,
+configuration packet and read waits behind it. The ECO revision bounds the
+wait. After eight core cycles in a row in which the presented DMA request is
+not granted, it wins every bank it needs in the next cycle, and the displaced
+core requests replay with ``core_stall``.
+
+Resets at the ports
+===================
+
+``e`` is the first edge of a domain's clock that samples its reset low, and
+``h`` the first edge that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Core bundle taken at ``e`` of ``core_rst_n``
+     - It is in flight. Like every earlier bundle still in flight, its loads
+       may or may not return before the returns are cleared, and its store
+       may or may not land. No other effect is seen.
+   * - Core ports from the cycle after ``e``
+     - ``core_stall`` is high until the N-th ``clk_core`` cycle after ``h``
+       (at most 4, N set by the RTL). No bundle is taken.
+   * - Returns during core reset
+     - ``rvalid`` and ``core_fault`` are 0 from N cycles after ``e`` (set by
+       the RTL) until the first return of a bundle taken after the reset.
+   * - Registers after core reset
+     - Pointer entries, ``coef_page`` and the channel priority are 0. SRAM
+       contents are kept.
+   * - DMA ports during core reset
+     - ``dma_wr_ready`` and ``dma_rd_ready`` are low from the first
+       ``clk_dma`` edge after ``e`` until N ``clk_dma`` cycles after ``h``
+       (set by the RTL). A DMA transfer at that first edge is kept by the DMA
+       side and served after the reset.
+   * - DMA requests accepted before a core reset
+     - None is lost. A read is answered once, with data read after the reset.
+       A write is done once, and it may be written twice with the same data.
+       A configuration packet not yet applied is applied after the reset.
+   * - DMA transfer at ``e`` of ``dma_rst_n``
+     - Treated like every request the DMA side holds. It is dropped unless
+       it has been granted.
+   * - DMA ports from the cycle after ``e``
+     - ``dma_wr_ready``, ``dma_rd_ready``, ``dma_rsp_valid`` and
+       ``dma_wr_done`` are low until the N-th ``clk_dma`` cycle after ``h``
+       (at most 3, N set by the RTL).
+   * - DMA requests during DMA reset
+     - Requests not yet granted are dropped. Granted reads lose their data.
+       Granted writes land without ``dma_wr_done``. A configuration packet
+       already on the core side is applied without ``dma_wr_done``. The core
+       side runs on.
+   * - First DMA request after DMA reset
+     - Runs normally. The first read returns its own data.
