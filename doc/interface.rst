@@ -414,8 +414,10 @@ core requests replay with ``core_stall``.
 Resets at the ports
 ===================
 
-``e`` is the first edge of a domain's clock that samples its reset low, and
-``h`` the first edge that samples it high again.
+``e`` is the first edge of a domain's clock that samples its reset low, ``h``
+the first edge that samples it high again, and ``e+k`` the k-th edge of the
+same clock after ``e``. "From edge x" means from the cycle that begins at x.
+Counts marked "set by the RTL" are fixed by the reset pipelines of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -423,39 +425,38 @@ Resets at the ports
 
    * - Case
      - Outcome
-   * - Core bundle taken at ``e`` of ``core_rst_n``
-     - It is in flight. Like every earlier bundle still in flight, its loads
-       may or may not return before the returns are cleared, and its store
-       may or may not land. No other effect is seen.
-   * - Core ports from the cycle after ``e``
-     - ``core_stall`` is high until the N-th ``clk_core`` cycle after ``h``
-       (at most 4, N set by the RTL). No bundle is taken.
-   * - Returns during core reset
-     - ``rvalid`` and ``core_fault`` are 0 from N cycles after ``e`` (set by
-       the RTL) until the first return of a bundle taken after the reset.
+   * - ``core_stall`` during core reset
+     - High from ``e`` until ``h+N`` (N cycles, set by the RTL, at most 4).
+       No bundle is taken in that time. The bundle presented from ``h+N``
+       is the first taken after the reset.
+   * - Core bundle taken at ``e``, and earlier bundles still in flight
+     - Their loads may or may not return, and their stores may or may not
+       land. ``rvalid`` and ``core_fault`` are 0 from ``e+N`` (N cycles, set
+       by the RTL) until the first return of a bundle taken after the reset.
    * - Registers after core reset
      - Pointer entries, ``coef_page`` and the channel priority are 0. SRAM
-       contents are kept.
+       contents are kept. The first bundle taken after the reset faults on
+       every pointer that has not been configured since.
    * - DMA ports during core reset
      - ``dma_wr_ready`` and ``dma_rd_ready`` are low from the first
-       ``clk_dma`` edge after ``e`` until N ``clk_dma`` cycles after ``h``
-       (set by the RTL). A DMA transfer at that first edge is kept by the DMA
-       side and served after the reset.
+       ``clk_dma`` edge after ``e`` until the first ``clk_dma`` edge at or
+       after ``clk_core`` edge ``h+N`` (N cycles, set by the RTL). A DMA
+       transfer at that first edge is kept by the DMA side and served after
+       the reset. Responses and ``dma_wr_done`` go on.
    * - DMA requests accepted before a core reset
      - None is lost. A read is answered once, with data read after the reset.
-       A write is done once, and it may be written twice with the same data.
+       A write completes once, and it may be written twice with the same data.
        A configuration packet not yet applied is applied after the reset.
    * - DMA transfer at ``e`` of ``dma_rst_n``
-     - Treated like every request the DMA side holds. It is dropped unless
-       it has been granted.
-   * - DMA ports from the cycle after ``e``
+     - Dropped, like every request the DMA side holds that is not granted.
+   * - DMA ports during DMA reset
      - ``dma_wr_ready``, ``dma_rd_ready``, ``dma_rsp_valid`` and
-       ``dma_wr_done`` are low until the N-th ``clk_dma`` cycle after ``h``
-       (at most 3, N set by the RTL).
+       ``dma_wr_done`` are low from ``e`` until ``h+N`` (N cycles, set by the
+       RTL, at most 3).
    * - DMA requests during DMA reset
      - Requests not yet granted are dropped. Granted reads lose their data.
        Granted writes land without ``dma_wr_done``. A configuration packet
        already on the core side is applied without ``dma_wr_done``. The core
        side runs on.
-   * - First DMA request after DMA reset
+   * - First DMA transfer after DMA reset, from ``h+N``
      - Runs normally. The first read returns its own data.

@@ -453,29 +453,9 @@ through a short register pipeline. The stall and ready outputs are forced
 from the first register, so no transfer is accepted from the cycle after the
 first edge that samples reset low. SRAM contents survive both resets.
 
-In the table, ``e`` is the first edge of the port's clock that samples its
-reset low and ``h`` the first edge that samples it high again.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Reset
-     - Number of cycles
-   * - ``core_stall`` high
-     - from the cycle after ``e``
-   * - Core logic in reset (pointer file, page, priority, valids cleared)
-     - N ``clk_core`` cycles after ``e``, set by the RTL
-   * - ``core_stall`` low again
-     - from the N-th ``clk_core`` cycle after ``h`` (at most 4), set by the
-       RTL
-   * - DMA ready outputs low for a core reset
-     - from the first ``clk_dma`` edge after the first register has gone low
-       until N ``clk_dma`` cycles after ``h``, set by the RTL
-   * - DMA readies, ``dma_rsp_valid``, ``dma_wr_done`` low
-     - from the cycle after ``e`` of ``dma_rst_n``
-   * - DMA readies high again
-     - from the N-th ``clk_dma`` cycle after ``h`` (at most 3), set by the RTL
+A reset of one domain alone leaves the other domain running. The exact
+cycle of every reset event at the ports is given in the *Yelm-VLSU interface*,
+section Resets at the ports.
 
 Core reset alone
 ----------------
