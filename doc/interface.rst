@@ -175,9 +175,9 @@ Ports
      - Scan chain outputs, 0 in the RTL and driven by the chains in the
        netlist
 
-Every output is driven from a register. ``core_stall``, ``dma_wr_ready`` and
-``dma_rd_ready`` may also be forced by the first reset register through one
-gate.
+Every output is driven from a register. ``core_stall``, ``dma_wr_ready``,
+``dma_rd_ready``, ``dma_rsp_valid`` and ``dma_wr_done`` also pass one gate
+that forces them from the first reset register of their domain.
 
 Core bundle protocol
 ====================

@@ -436,8 +436,9 @@ its hold requirement.
 
 Every ``core_*`` port is timed on ``clk_core`` and every ``dma_*`` port on
 ``clk_dma``. Inputs are registered and outputs are driven from registers
-placed at their edge. The only logic after an output register is the OR that
-forces ``core_stall`` and the DMA ready outputs from the first reset register.
+placed at their edge. The only logic after an output register is the gate
+that forces ``core_stall``, the DMA ready outputs, ``dma_rsp_valid`` and
+``dma_wr_done`` from the first reset register of their domain.
 
 Modes are functional (``func``) and scan shift (``shift``, both clocks at
 10 ns and ``scan_en`` held high). Timing is signed off at the SS and FF
