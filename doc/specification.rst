@@ -498,18 +498,25 @@ was lost in the reset.
 Floorplan
 =========
 
-The core is 176 x 288 um (1.64:1), with the long edges west and east. The
-outline is fixed from the first synthesis at 48% utilization, which here
-counts standard cells and macros against the core area. The figures below rest
-on the estimated cell count and will be updated from that synthesis.
+The core is a rectangle with the long edges west and east. The plan sets it at
+about 176 x 288 um (1.6:1) from the estimated area at 48% utilization, which
+here counts standard cells and macros against the core area. The outline is
+fixed from the first synthesis, so every figure in this section rests on the
+estimated cell count and will be updated then.
 
-The twelve SRAMs (16.72 x 84 um, all pins on one long side on M4) stand
-upright in four columns of three. Columns 1 and 2 face each other across
-channel A, and columns 3 and 4 across channel B. Each column spans
-y = 16 to 272 um (three macros with two 2 um gaps), which leaves margins of
-16 um north and south where no macro blocks a layer. Only orientations that
-keep the pins on a long side are used (R0 or MX for pins west, MY or R180 for
-pins east).
+The twelve SRAMs (16.72 x 84 um, all signal and supply pins on M4, signal pins
+along one long side) stand upright in four columns of three. Columns 1 and 2
+face each other across channel A, and columns 3 and 4 across channel B. Only
+orientations that keep the pins on a long side are used (R0 for pins west, MY
+for pins east). The macros sit on a 2.16 um grid, the common multiple of the
+0.27 um rows and the 0.048 um M4 tracks of their pins, with at least 2 um
+between macros and at least 16 um margins north and south. That makes the core
+at least 292.3 um tall, so at the estimated area the outline comes out at
+about 172.8 x 292.4 um (1.69:1). The die adds 1.08 um on every side.
+
+The strips between the columns take fixed shares of the width that the four
+columns leave free (west strip 17%, channel A 33%, gap 9%, channel B 13%, DMA
+strip 28%), so they scale with the outline. At the estimated outline they are:
 
 .. list-table::
    :header-rows: 1
@@ -517,54 +524,79 @@ pins east).
 
    * - x (um)
      - Contents
-   * - 0 to 20
+   * - 0 to 18.0
      - West strip: IN registers, west output registers, store data
        registers, west pins
-   * - 20 to 36.72
+   * - 18.0 to 34.7
      - Column 1, sample banks 0 to 2, pins east
-   * - 36.72 to 71.72
+   * - 34.7 to 69.7
      - Channel A: front ends of banks 0 to 5, the issue cluster (pointer
        file, generators, arbiters, stall) at mid-height, read capture and
        rotators
-   * - 71.72 to 88.44
+   * - 69.7 to 86.4
      - Column 2, sample banks 3 to 5, pins west
-   * - 88.44 to 96
+   * - 86.4 to 95.9
      - Gap for horizontal traffic and repeaters
-   * - 96 to 112.72
+   * - 95.9 to 112.6
      - Column 3, sample banks 6 and 7 and coefficient bank 0, pins east
-   * - 112.72 to 126.72
+   * - 112.6 to 126.4
      - Channel B: front ends of sample banks 6 and 7 and coefficient banks
        0 to 3
-   * - 126.72 to 143.44
+   * - 126.4 to 143.1
      - Column 4, coefficient banks 1 to 3, pins west
-   * - 143.44 to 176
+   * - 143.1 to 172.8
      - DMA strip: ``vlsu_dma`` and ``vlsu_dma_bridge``, east pins
 
-Load data reaches the rotators from six banks without crossing a macro.
-Sample banks 6 and 7 and the coefficient banks are farthest from the west
-edge and have the whole MR cycle for their read data to arrive.
+Each column runs from y = 17.3 to 276.2 um, with the bank order running north
+to south, which leaves margins of 17.3 um south and 16.2 um north where no
+macro blocks a layer. Load data reaches the rotators from six banks without
+crossing a macro. Sample banks 6 and 7 and the coefficient banks are farthest
+from the west edge and have the whole MR cycle for their read data to arrive.
 
-The keep-out for the tile's process and thermal monitor covers
-x = 146 to 176 um, y = 258 to 288 um, at the north end of the DMA strip and
-clear of column 4. It holds no cells and no wires on M1 to M4.
+The keep-out for the tile's process and thermal monitor is the 30 x 30 um at
+the northeast corner of the die. It holds no rows, no cells and no wires on M1
+to M4. In core coordinates it starts at x = 143.9 um and y = 263.5 um, at the
+north end of the DMA strip and 0.7 um clear of column 4.
 
 Pins and layers
 ---------------
 
 The ``core_*`` pins are on the west edge, the ``dma_*`` pins on the east edge
-below the keep-out (y below 258 um), and the clocks, ``scan_en``, ``scan_in``
-and ``scan_out`` on the south edge. West and east pins are on M4 and M6, south
-pins on M5. Signals route on M1 to M7. M8 carries only the supply straps,
-which are the block's supply pins.
+below the keep-out, and the clocks, ``scan_en``, ``scan_in`` and ``scan_out``
+on the south edge. West and east pins are on M4 and south pins on M5, at least
+two tracks apart. The 2,145 west pins need 206 um of the 292 um edge at that
+spacing. The router uses M2 to M7 for signals (M1 only inside cells) and M4 to
+M7 for clocks. M8 carries only the supply straps, which are the block's supply
+pins.
 
 Power grid
 ----------
 
-The grid has M1 rails and M2 followpins, M5 straps (also over the macros,
-down to their M4 supply pins), M6 straps that are dense over logic and sparse
-over the macro columns, M7 straps, and M8 straps as the supply pins where the
-tile grid lands. The M7 straps join M6 to M8 so that no via stack from M8
-cuts through the M6 tracks over the columns.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Layer
+     - Straps
+     - Where
+   * - M1, M2
+     - 0.018 um rails and followpins
+     - every row
+   * - M5
+     - 0.12 um pairs every 5.4 um
+     - over logic, and over the macros down to their M4 supply pins
+   * - M6
+     - 0.288 um pairs every 5.4 um over logic, every 21.6 um over the macros
+     - sparse over the columns, where M6 is the one horizontal signal layer
+   * - M7
+     - 0.544 um every 10.8 um
+     - everywhere
+   * - M8
+     - 1.6 um every 21.6 um
+     - everywhere, the block's supply pins where the tile grid lands
+
+The M7 straps join M6 to M8 so that no via stack from M8 cuts through the M6
+tracks over the columns.
 
 Clock tree
 ----------
@@ -615,23 +647,27 @@ Core area
      - 3,300
    * - About 41,000 other cells at 0.10 um^2 on average (estimate)
      - 4,100
-   * - Total at 48% utilization
+   * - Cells and macros
+     - 24,250
+   * - Core at 48% utilization
      - 50,530
 
-The height is set by the columns, 256 um plus two 16 um margins, which gives
-288 um. The width is the sum of the x table above, 176 um. The core is then
-50,688 um^2 (47.8% with the estimate) at 1.64:1. Channel A, the densest
-region, holds about 3,800 um^2 of cells (estimate) in 8,960 um^2, or about
-42%.
+The macro columns need a height of at least 3 x 84 + 2 x 2 + 2 x 16 um plus
+one 2.16 um grid step at each end, 292.3 um, which is 1,083 rows (292.4 um).
+The core is then 172.8 um wide (1.69:1), where an outline of 1.6:1 at the
+same area would have been 284 um tall. Channel A,
+the densest region, holds about 3,800 um^2 of cells (estimate) in about
+9,000 um^2 beside the columns, or about 42%.
 
 M6 over the macro columns
 -------------------------
 
 The macros block M1 to M4, so over a column only M5 to M7 are free and M6 is
 the one horizontal layer. Its pitch is 64 nm, so 252 um of macro height gives
-3,937 raw tracks. We plan with the share the stock M6 straps would take (14%)
-and a router derating of 0.25, which leaves about 2,540 usable tracks. Over
-the columns the M6 straps are kept sparse, so this is a lower bound.
+3,937 raw tracks. The M6 supply pairs over the columns (one every 21.6 um)
+take about 4% of them, and we derate the router by 0.25, which leaves about
+2,830 usable tracks. With the denser M6 straps of the logic grid (14%) it would
+be 2,540, and column 1 would be at 86%.
 
 .. list-table::
    :header-rows: 1
@@ -640,31 +676,31 @@ the columns the M6 straps are kept sparse, so this is a lower bound.
    * - Column
      - Wires crossing it (estimate)
      - Wires
-     - Of 2,540
+     - Of 2,830
    * - 1
      - ld0, ld1 and coefficient data west (1,536), store data east (512),
        requests and stall
      - 2,180
-     - 86%
+     - 77%
    * - 2
      - read data of banks 6, 7 and the coefficient banks west (768), store
        data for banks 6 and 7 (256), DMA write and read data (1,024)
      - 2,100
-     - 83%
+     - 74%
    * - 3
      - as column 2
      - 2,100
-     - 83%
+     - 74%
    * - 4
      - DMA write and read data (1,024), DMA addresses and control
      - 1,060
-     - 42%
+     - 37%
 
 Before the DMA bridge moved into the DMA strip, DMA data crossed column 3
-twice and it carried about 2,640 wires (104%). The north and south margins add
-about 580 tracks each on M4 and M6 for overflow. The measure is the demand
-against capacity over each column and margin in the first global route, which
-is read before any detailed route.
+twice and it carried about 2,640 wires. The north and south margins add about
+600 tracks each on M4 and M6 for overflow. The measure is the demand against
+capacity over each column and margin in the first global route, which is read
+before any detailed route.
 
 Pointer loop budget
 -------------------
