@@ -61,8 +61,10 @@ cycle ``t``, and in AG in cycle ``t+1`` when it is granted at its first try.
        of the cycle, so a store lands then.
    * - MR
      - t+3
-     - SRAM read data (218 ps clock to output in the SS model) is captured in
-       the read registers beside the rotators.
+     - SRAM read data is captured in the read registers beside the
+       rotators. The kit's SRAM model has a typical view only (218 ps clock
+       to output), so SRAM timing is an estimate and is derated twice as
+       much as the cells.
    * - RT
      - t+4
      - Word select and sample rotation for each load. Results go into the
