@@ -456,7 +456,8 @@ Counts marked "set by the RTL" are fixed by the reset pipelines of the RTL.
    * - DMA requests during DMA reset
      - Requests not yet granted are dropped. Granted reads lose their data.
        Granted writes land without ``dma_wr_done``. A configuration packet
-       already on the core side is applied without ``dma_wr_done``. The core
-       side runs on.
+       already on the core side is applied without ``dma_wr_done``, and
+       before any write or packet accepted after the reset. The core side
+       runs on.
    * - First DMA transfer after DMA reset, from ``h+N``
      - Runs normally. The first read returns its own data.

@@ -489,7 +489,8 @@ The bridge sees the DMA reset through a synchronous crossing. It drops the
 request it presents if that request is not yet granted, and the data of a
 granted read. A granted write still lands but gives no ``dma_wr_done``. A
 configuration packet already copied to the core side is still applied, also
-without ``dma_wr_done``. The core side keeps running, with only the extra
+without ``dma_wr_done``, and no write accepted after the reset takes effect
+ahead of it. The core side keeps running, with only the extra
 stall of such a packet.
 
 After the reset the router must take every write without a ``dma_wr_done`` as
