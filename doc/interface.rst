@@ -191,11 +191,14 @@ In every ``clk_core`` cycle the core presents a bundle of up to four requests.
   the core must present it again in cycle ``k+1``. The block ignores the
   request ports in every cycle with ``core_stall`` high.
 * ``core_st_data`` belongs to the bundle of the same cycle.
-* A load or coefficient read taken in cycle ``t`` and granted at its first try
-  has its ``rvalid`` in ``t+5``. A request that loses a bank conflict is
-  granted in a later cycle ``g``, and its ``rvalid`` is in ``g+4``. Each lost
-  cycle raises ``core_stall`` once. The loads of one bundle can therefore
-  return in different cycles, always in grant order.
+* A load or coefficient read granted in AG cycle ``g`` has its ``rvalid`` in
+  ``g+4``. A bundle taken in cycle ``t`` reaches AG in ``t+1``, or later while
+  the bundle ahead of it replays, and a request that loses a bank conflict is
+  granted in a later cycle. With no conflict in either bundle, ``g = t+1`` and
+  the data returns in ``t+5``.
+* Each AG cycle in which a request loses gives one cycle of ``core_stall``.
+  The loads of one bundle can therefore return in different cycles, always in
+  grant order.
 * A faulting request gives its ``core_fault`` bit in ``g+4`` instead of
   ``rvalid``. A store gives nothing but a possible fault, also in ``g+4``.
 * A request with ``core_X_valid`` high and ``core_X_pred`` low returns

@@ -16,8 +16,8 @@ coefficient banks (8,192 samples, 16 KB). On the east side the tile router
 reads and writes the same memories over a 512-bit DMA port on the half-rate
 clock ``clk_dma``, and it configures the block over the same port.
 
-Addresses come from a pointer file of ``PTR_DEPTH`` entries (16 in the first
-synthesis, 8 to 24 allowed). Each request names a pointer and an update mode.
+Addresses come from a pointer file of ``PTR_DEPTH`` entries (16 by default,
+set between 8 and 24 from the first synthesis). Each request names a pointer and an update mode.
 The access uses the pointer's current address, and the updated address
 (post-modify, modulo wrap or block skip) is written back in the same cycle, so
 back-to-back requests on one pointer issue every cycle. Every address is
@@ -34,8 +34,8 @@ pipeline, the clocks and resets, the floorplan and the derivation of its sizes.
 Pipeline
 ========
 
-The pipeline has six stages. A request presented in cycle ``t`` is in IN in
-cycle ``t``, and in AG in cycle ``t+1`` when it is granted at its first try.
+The pipeline has six stages. The cycles below are those of a bundle that is
+taken in cycle ``t`` and meets no conflict.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +75,11 @@ cycle ``t``, and in AG in cycle ``t+1`` when it is granted at its first try.
 
 The latency budget is used in full, so no stage can be split.
 
-When a request is granted in a later AG cycle ``g`` (after a replay), every
-event after AG moves with it. The table below gives each event against ``g``.
-At the first try ``g = t+1``.
+A bundle taken in cycle ``t`` has its first AG cycle ``a = t+1``, or later
+when the bundle ahead of it is still replaying and it waits in IN. Each
+request is then granted in some AG cycle ``g >= a``, and every event after AG
+follows ``g``. With no conflict in either bundle, ``a = g = t+1`` and a load
+returns in ``t+5``.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +90,7 @@ At the first try ``g = t+1``.
    * - Bundle at the ports, taken because ``core_stall`` is low
      - t
    * - Pointer read for every request of the bundle
-     - t+1 (first AG cycle)
+     - a
    * - Grant, and commit of the writer's pointer update
      - g, at the end
    * - ``core_stall`` high because a request of the bundle lost
@@ -162,6 +164,10 @@ bank 2, and bundle C follows it.
      -
      -
      - B ld1 data
+   * - t+7
+     -
+     -
+     - C data
 
 A predicated-off request (valid high, predicate low) makes no bank request,
 reads and writes nothing, commits nothing, returns nothing and never faults.
