@@ -292,14 +292,14 @@ displacement or by an index register. Block skip follows its section 2.2,
 Conditional Addressing, where a run of consecutive vectors is read and the
 pointer then jumps over a block. Modulo wrap follows its section 2.3, Modulo
 Addressing, where the pointer returns to the start of the block after a
-programmed number of accesses. That design allows the last two modes on loads
-only. Here every request may use every mode.
+programmed number of accesses. That design allows conditional and modulo
+addressing on loads only. Here every request may use every mode.
 
 Examples
 --------
 
-Each example starts from a freshly configured entry (``count = 0``) and uses
-one request per bundle.
+Each example starts from a freshly configured entry (``count = 0``) whose
+window covers every access, and uses one request per bundle.
 
 *Post-modify by immediate.* ``addr = 256``, mode 1, ``imm = 32``. The loads
 read samples 256 to 287, 288 to 319, 320 to 351, and the pointer ends at
@@ -392,7 +392,7 @@ buffer. The bridge on the core side presents one request at a time to the
 arbiters and holds it until it is granted. The channel priority register
 chooses which channel's head is presented when both have one.
 
-Ordering on the port is simple:
+The port keeps this order:
 
 * Writes and configuration packets take effect and complete in the order
   they were accepted, and ``dma_wr_done`` pulses once for each, in that order.
@@ -664,8 +664,7 @@ Core area
 The macro columns need a height of at least 3 x 84 + 2 x 2 + 2 x 16 um plus
 one 2.16 um grid step at each end, 292.3 um, which is 1,083 rows (292.4 um).
 The core is then 172.8 um wide (1.69:1), where an outline of 1.6:1 at the
-same area would have been 284 um tall. Channel A,
-the densest region, holds about 3,800 um^2 of cells (estimate) in about
+same area would have been 284 um tall. Channel A, the densest region, holds about 3,800 um^2 of cells (estimate) in about
 9,000 um^2 beside the columns, or about 42%.
 
 M6 over the macro columns
@@ -772,7 +771,7 @@ Port delays are counted from the mean clock arrival at the registers.
      - 1,176 - 70 uncertainty - 90 clock to output - 20 setup
      - 996
 
-Every port register sits within 20 um of its pin, so the port budgets hold a
+Every port register sits within about 20 um of its pin, so the port budgets hold a
 large margin. The crossings stay inside the DMA strip, between ``vlsu_dma``
 and the bridge.
 
@@ -780,9 +779,9 @@ IR drop budget
 --------------
 
 The limit is 3% of the supply per rail, measured at TT (0.7 V) from the M8
-supply pins, which is 21 mV on VDD and 21 mV on VSS. The block has one level,
-so the whole budget is its own. The drop of the tile grid above the M8 pins
-is not part of it.
+supply pins, which is 21 mV on VDD and 21 mV on VSS. Measured from the M8
+pins, the figure covers this block alone. In the tile the drop of the tile
+grid adds to it, so the tile and the block must share the 3% there.
 
 .. list-table::
    :header-rows: 1
