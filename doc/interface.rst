@@ -216,8 +216,8 @@ DMA handshakes
 
 A transfer on ``dma_wr``, ``dma_rd`` or ``dma_rsp`` happens at a rising
 ``clk_dma`` edge where its valid and ready are both high. A valid must not
-depend on the ready of its channel, and once high it stays high with its
-fields unchanged until the transfer.
+depend on the ready of its channel. Outside a reset of its domain, a valid
+once high stays high with its fields unchanged until the transfer.
 
 ``dma_wr_done`` pulses high for one ``clk_dma`` cycle for each accepted write
 or configuration packet once it has taken effect. A write has taken effect
