@@ -445,11 +445,13 @@ Counts marked "set by the RTL" are fixed by the reset pipelines of the RTL.
        ``clk_dma`` edge after ``e`` until the first ``clk_dma`` edge at or
        after ``clk_core`` edge ``h+N`` (N cycles, set by the RTL). A DMA
        transfer at that first edge is kept by the DMA side and served after
-       the reset. Responses and ``dma_wr_done`` go on.
+       the reset. Responses already held on the DMA side are still
+       delivered.
    * - DMA requests accepted before a core reset
-     - None is lost. A read is answered once, with data read after the reset.
-       A write completes once, and it may be written twice with the same data.
-       A configuration packet not yet applied is applied after the reset.
+     - None is lost. A read whose data had not reached the DMA side is read
+       again after the reset and answered once. A write completes once, and
+       it may be written twice with the same data. A configuration packet not
+       yet applied is applied after the reset.
    * - DMA transfer at ``e`` of ``dma_rst_n``
      - Dropped, like every request the DMA side holds that is not granted.
    * - DMA ports during DMA reset
