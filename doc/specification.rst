@@ -478,9 +478,9 @@ or a DMA write granted just before reset may land.
 
 The DMA side keeps running. ``vlsu_dma`` has kept every accepted request that
 the core side had not retired, and after the core reset it presents the
-oldest of them again. A read is answered once, with data read after the
-reset. A write whose completion had not reached the DMA side is written again
-with the same data, and completes once.
+oldest of them again. A read whose data had not reached the DMA side is
+read again and answered once. A write whose completion had not reached the
+DMA side is written again with the same data, and completes once.
 
 The first bundle that the core presents with ``core_stall`` low after the
 reset is taken and runs normally. Its requests fault unless their pointers
