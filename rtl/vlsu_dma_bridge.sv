@@ -87,6 +87,8 @@ module vlsu_dma_bridge (
   logic [511:0] rd_select;
 
   // Reset seen by vlsu_dma
+  // The last reset stage falls one cycle after the first, so the two registers together give a
+  // level with no gap from the first reset edge until the core logic runs again.
   assign core_in_reset = !rst_first_n || !rst_n;
 
   // Heads waiting for service

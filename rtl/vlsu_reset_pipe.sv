@@ -17,9 +17,12 @@ module vlsu_reset_pipe #(
   end
 
   // Fan-out stages
+  // Each stage also takes the first register, so the last stage falls one cycle after the first
+  // and rises STAGES cycles after it. Together the two outputs then cover the whole reset with no
+  // gap, even when the port is low for a single cycle.
   for (genvar i = 1; i <= STAGES; i++) begin : g_stage
     always_ff @(posedge clk) begin
-      stage_n[i] <= stage_n[i-1];
+      stage_n[i] <= stage_n[i-1] && stage_n[0];
     end
   end
 

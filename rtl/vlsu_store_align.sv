@@ -5,7 +5,6 @@
 
 module vlsu_store_align (
   input  logic          clk_core,
-  input  logic          rst_n,
   input  logic          scan_en,
 
   input  logic          in_capture,
@@ -17,7 +16,6 @@ module vlsu_store_align (
   output logic [1023:0] st_bank_data
 );
 
-  logic         in_st_valid;
   logic         in_enable;
   logic         in_clk;
   logic [511:0] in_data;
@@ -26,14 +24,6 @@ module vlsu_store_align (
   logic [511:0] ag_data;
 
   // IN stage
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      in_st_valid <= 1'b0;
-    end else if (in_capture) begin
-      in_st_valid <= core_st_valid;
-    end
-  end
-
   assign in_enable = in_capture && core_st_valid;
 
   vlsu_clock_gate u_in_gate (
@@ -48,7 +38,7 @@ module vlsu_store_align (
   end
 
   // AG stage
-  assign ag_enable = st_hold_load && in_st_valid;
+  assign ag_enable = st_hold_load;
 
   vlsu_clock_gate u_ag_gate (
     .clk       (clk_core),

@@ -228,7 +228,6 @@ module yelm_vlsu #(
   // Store data
   vlsu_store_align u_store_align (
     .clk_core      (clk_core),
-    .rst_n         (core_logic_rst_n),
     .scan_en       (scan_en),
     .in_capture    (in_capture),
     .st_hold_load  (st_hold_load),
