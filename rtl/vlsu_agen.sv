@@ -3,6 +3,8 @@
 // computes the banks and rows the access needs, the post-update value and the
 // fault flags side by side, so arbitration never waits for the adder or the
 // window compare. Those results are held for a replay, which works from them.
+// Rows are given as the row of the first word and the next row, with a mask of
+// the banks that lie past bank 7 and so take the next row.
 
 module vlsu_agen #(
   parameter int PTR_DEPTH = 16,
@@ -25,7 +27,9 @@ module vlsu_agen #(
 
   output logic [13:0]           address,
   output logic [7:0]            bank_need,
-  output logic [7:0][7:0]       bank_row,
+  output logic [7:0]            row,
+  output logic [7:0]            row_next,
+  output logic [7:0]            wrapped,
   output logic [13:0]           next_addr,
   output logic [7:0]            next_count,
   output logic                  fault,
@@ -38,6 +42,8 @@ module vlsu_agen #(
   logic [13:0]          new_addr;
   logic [7:0]           new_count;
   logic                 new_fault;
+  logic [13:0]          kept_addr;
+  logic [7:0]           kept_count;
   logic [13:0]          held_address;
   logic [13:0]          held_next_addr;
   logic [7:0]           held_next_count;
@@ -101,29 +107,30 @@ module vlsu_agen #(
 
   assign new_fault = early_fault | !in_window | past_memory | misaligned;
 
+  // A faulting writer writes its old value back, so the grant alone enables the commit
+  assign kept_addr = new_fault ? entry_addr : new_addr;
+  assign kept_count = new_fault ? entry_count : new_count;
+
   // Replay hold
   always_ff @(posedge clk_core) begin
     if (first) begin
       held_address <= entry_addr;
-      held_next_addr <= new_addr;
-      held_next_count <= new_count;
+      held_next_addr <= kept_addr;
+      held_next_count <= kept_count;
       held_fault <= new_fault;
       held_commit_select <= select & {PTR_DEPTH{writer}};
     end
   end
 
   assign address = first ? entry_addr : held_address;
-  assign next_addr = first ? new_addr : held_next_addr;
-  assign next_count = first ? new_count : held_next_count;
+  assign next_addr = first ? kept_addr : held_next_addr;
+  assign next_count = first ? kept_count : held_next_count;
   assign fault = first ? new_fault : held_fault;
   assign commit_select = first ? (select & {PTR_DEPTH{writer}}) : held_commit_select;
 
   // Bank decode
   if (KIND == LOAD || KIND == STORE) begin : g_sample_banks
     logic [2:0] first_bank;
-    logic [7:0] row;
-    logic [7:0] row_next;
-    logic [7:0] wrapped;
     logic       five_words;
 
     assign first_bank = address[5:3];
@@ -137,13 +144,12 @@ module vlsu_agen #(
 
       assign distance = 3'(b) - first_bank;
       assign bank_need[b] = (distance < 3'd4) | ((distance == 3'd4) & five_words);
-      assign bank_row[b] = wrapped[b] ? row_next : row;
     end
   end else begin : g_coef_banks
     assign bank_need = 8'h0f;
-    for (genvar b = 0; b < 8; b++) begin : g_bank
-      assign bank_row[b] = address[12:5];
-    end
+    assign row = address[12:5];
+    assign row_next = row;
+    assign wrapped = '0;
   end
 
 endmodule

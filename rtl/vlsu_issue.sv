@@ -105,7 +105,9 @@ module vlsu_issue #(
   // Address generators
   logic [3:0][13:0]     address;
   logic [3:0][7:0]      bank_need;
-  logic [3:0][7:0][7:0] bank_row;
+  logic [3:0][7:0]      row;
+  logic [3:0][7:0]      row_next;
+  logic [3:0][7:0]      wrapped;
   logic [3:0]           fault;
 
   for (genvar r = 0; r < 4; r++) begin : g_agen
@@ -128,7 +130,9 @@ module vlsu_issue #(
       .select        (read_select[r]),
       .address       (address[r]),
       .bank_need     (bank_need[r]),
-      .bank_row      (bank_row[r]),
+      .row           (row[r]),
+      .row_next      (row_next[r]),
+      .wrapped       (wrapped[r]),
       .next_addr     (next_addr[r]),
       .next_count    (next_count[r]),
       .fault         (fault[r]),
@@ -152,8 +156,25 @@ module vlsu_issue #(
   assign dma_live = dma_req_valid & !ma_dma_grant;
   assign need_dma = dma_req_banks & {12{dma_live}};
 
+  // Shared reads: the rows of one bank differ by the wrap bits alone
+  logic rows_equal;
+  logic rows_ld0_behind;
+  logic rows_ld1_behind;
+
+  assign rows_equal = row[LD0] == row[LD1];
+  assign rows_ld0_behind = row_next[LD0] == row[LD1];
+  assign rows_ld1_behind = row[LD0] == row_next[LD1];
+
   for (genvar b = 0; b < 8; b++) begin : g_same_row
-    assign same_row[b] = bank_row[LD0][b] == bank_row[LD1][b];
+    always_comb begin
+      if (wrapped[LD0][b] == wrapped[LD1][b]) begin
+        same_row[b] = rows_equal;
+      end else if (wrapped[LD0][b]) begin
+        same_row[b] = rows_ld0_behind;
+      end else begin
+        same_row[b] = rows_ld1_behind;
+      end
+    end
   end
 
   // Arbiter request inputs
@@ -224,7 +245,7 @@ module vlsu_issue #(
   assign dma_granted = dma_live & (&(~need_dma | win_dma));
 
   // Commit of the post-update
-  assign commit = served;
+  assign commit = granted;
 
   // Configuration write
   assign cfg_apply = rst_n & cfg_pending & !replay_q & !(|in_valid);
@@ -266,11 +287,11 @@ module vlsu_issue #(
 
     always_comb begin
       if (need_ld0[b]) begin
-        bank_row_sel[b] = bank_row[LD0][b];
+        bank_row_sel[b] = wrapped[LD0][b] ? row_next[LD0] : row[LD0];
       end else if (need_ld1[b]) begin
-        bank_row_sel[b] = bank_row[LD1][b];
+        bank_row_sel[b] = wrapped[LD1][b] ? row_next[LD1] : row[LD1];
       end else if (need_st[b]) begin
-        bank_row_sel[b] = bank_row[ST][b];
+        bank_row_sel[b] = wrapped[ST][b] ? row_next[ST] : row[ST];
       end else begin
         bank_row_sel[b] = dma_req_row;
       end
