@@ -2,7 +2,7 @@
 // The bridge looks at the write and read heads that vlsu_dma holds on clk_dma, presents one of
 // them at a time to the bank arbiters (channel priority decides when both are waiting), and
 // retires a head by returning its tag: a write after its MA cycle, a read once its data is
-// captured in MR. Configuration packets are copied here and held until the issue unit applies
+// taken from the bank read registers in RT. Configuration packets are copied here and held until the issue unit applies
 // them, and unmapped addresses are retired without arbitration.
 
 module vlsu_dma_bridge (
@@ -72,9 +72,10 @@ module vlsu_dma_bridge (
   logic         pick_high;
 
   logic         rd_mr;
-  logic         rd_mr_tag;
-  logic         rd_mr_coef;
-  logic         rd_mr_high;
+  logic         rd_rt;
+  logic         rd_tag;
+  logic         rd_coef;
+  logic         rd_high;
 
   logic         wr_done;
   logic         rd_done;
@@ -108,6 +109,7 @@ module vlsu_dma_bridge (
                 && !(rd_ret_valid && rd_ret_tag == rd_head_tag)
                 && !(dma_req_valid && !dma_req_write)
                 && !rd_mr
+                && !rd_rt
                 && !dma_in_reset;
   assign rd_unmapped = rd_head_addr[9:8] == UNMAPPED;
   assign rd_mem = rd_open && !rd_unmapped;
@@ -158,37 +160,39 @@ module vlsu_dma_bridge (
   // The write head does not change before its tag is returned, which is after its MA cycle.
   assign bank_wdata = wr_head_data;
 
-  // Read in MR
+  // Read in MR and RT
   always_ff @(posedge clk_core) begin
     if (!rst_n || dma_in_reset) begin
       rd_mr <= 1'b0;
+      rd_rt <= 1'b0;
     end else begin
       rd_mr <= granted && !ma_dma_write;
+      rd_rt <= rd_mr;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      rd_mr_tag <= 1'b0;
-      rd_mr_coef <= 1'b0;
-      rd_mr_high <= 1'b0;
-    end else if (granted) begin
-      rd_mr_tag <= req_tag;
-      rd_mr_coef <= req_coef;
-      rd_mr_high <= req_high;
+      rd_tag <= 1'b0;
+      rd_coef <= 1'b0;
+      rd_high <= 1'b0;
+    end else if (granted && !ma_dma_write) begin
+      rd_tag <= req_tag;
+      rd_coef <= req_coef;
+      rd_high <= req_high;
     end
   end
 
   // Read capture
-  assign rd_done = rd_mr && !dma_in_reset;
+  assign rd_done = rd_rt && !dma_in_reset;
   assign rd_data_enable = rd_done || rd_skip;
 
   always_comb begin
     if (rd_skip) begin
       rd_select = '0;
-    end else if (rd_mr_coef) begin
+    end else if (rd_coef) begin
       rd_select = bank_rdata[1535:1024];
-    end else if (rd_mr_high) begin
+    end else if (rd_high) begin
       rd_select = bank_rdata[1023:512];
     end else begin
       rd_select = bank_rdata[511:0];
@@ -213,7 +217,7 @@ module vlsu_dma_bridge (
       rd_ret_tag <= 1'b0;
     end else if (rd_done) begin
       rd_ret_valid <= 1'b1;
-      rd_ret_tag <= rd_mr_tag;
+      rd_ret_tag <= rd_tag;
     end else if (rd_skip) begin
       rd_ret_valid <= 1'b1;
       rd_ret_tag <= rd_head_tag;

@@ -1,7 +1,7 @@
-// West output registers, with the coefficient read capture and the fault pipeline.
-// Coefficient data needs no rotation, so it is captured from the four coefficient banks in MR and
-// moved to its output register in RT, which keeps it in step with the loads. Data registers are
-// clock gated and hold their value while the matching valid is low.
+// West output registers, with the coefficient valid and fault pipelines.
+// Coefficient data needs no rotation and goes from the coefficient bank read registers to its
+// output register in RT, in step with the loads. Data registers are clock gated and hold their
+// value while the matching valid is low.
 
 module vlsu_egress (
   input  logic         clk_core,
@@ -30,8 +30,6 @@ module vlsu_egress (
   logic [3:0]   mr_fault;
   logic         rt_cf_valid;
   logic [3:0]   rt_fault;
-  logic [511:0] cf_captured;
-  logic         cf_capture_clk;
   logic         cf_out_clk;
   logic         ld0_out_clk;
   logic         ld1_out_clk;
@@ -57,18 +55,6 @@ module vlsu_egress (
       core_cf_rvalid <= rt_cf_valid;
       core_fault <= rt_fault;
     end
-  end
-
-  // Coefficient read capture
-  vlsu_clock_gate u_cf_capture_gate (
-    .clk       (clk_core),
-    .enable    (mr_cf_valid),
-    .scan_en   (scan_en),
-    .clk_gated (cf_capture_clk)
-  );
-
-  always_ff @(posedge cf_capture_clk) begin
-    cf_captured <= cf_bank_rdata;
   end
 
   // Output data
@@ -102,7 +88,7 @@ module vlsu_egress (
   );
 
   always_ff @(posedge cf_out_clk) begin
-    core_cf_rdata <= cf_captured;
+    core_cf_rdata <= cf_bank_rdata;
   end
 
 endmodule

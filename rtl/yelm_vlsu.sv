@@ -86,7 +86,7 @@ module yelm_vlsu #(
   logic        ma_dma_grant;
   logic        ma_dma_write;
 
-  // Bank data
+  // Bank data, read registers valid in RT
   logic [1023:0] st_bank_data;
   logic [511:0]  dma_bank_wdata;
   logic [1535:0] bank_rdata;
@@ -254,13 +254,15 @@ module yelm_vlsu #(
 
     vlsu_bank u_bank (
       .clk_core (clk_core),
+      .rst_n    (core_logic_rst_n),
+      .scan_en  (scan_en),
       .ma_ce    (ma_bank_ce[bank]),
       .ma_we    (ma_bank_we[bank]),
       .ma_row   (ma_bank_row[8*bank +: 8]),
       .ma_wdma  (ma_bank_wdma[bank]),
       .st_data  (st_word),
       .dma_data (dma_word),
-      .rd_data  (bank_rdata[128*bank +: 128])
+      .rt_data  (bank_rdata[128*bank +: 128])
     );
   end
 
@@ -268,7 +270,6 @@ module yelm_vlsu #(
   vlsu_load_rotate u_ld0_rotate (
     .clk_core   (clk_core),
     .rst_n      (core_logic_rst_n),
-    .scan_en    (scan_en),
     .ma_valid   (ma_ld_valid[0]),
     .ma_offset  (ma_ld_offset[5:0]),
     .bank_rdata (bank_rdata[1023:0]),
@@ -279,7 +280,6 @@ module yelm_vlsu #(
   vlsu_load_rotate u_ld1_rotate (
     .clk_core   (clk_core),
     .rst_n      (core_logic_rst_n),
-    .scan_en    (scan_en),
     .ma_valid   (ma_ld_valid[1]),
     .ma_offset  (ma_ld_offset[11:6]),
     .bank_rdata (bank_rdata[1023:0]),
