@@ -15,7 +15,7 @@ module vlsu_agen #(
 
   input  logic [13:0]           entry_addr,
   input  logic [13:0]           entry_base,
-  input  logic [14:0]           entry_length,
+  input  logic [15:0]           entry_last,
   input  logic [11:0]           entry_step,
   input  logic [7:0]            entry_wrap,
   input  logic [7:0]            entry_count,
@@ -50,27 +50,25 @@ module vlsu_agen #(
   logic                 held_fault;
   logic [PTR_DEPTH-1:0] held_commit_select;
 
-  // Post-update value
+  // Post-update value: both sums start at the pointer read
   logic        at_wrap;
   logic        counting;
-  logic        use_imm;
-  logic [13:0] offset;
-  logic [13:0] sum;
+  logic [13:0] sum_imm;
+  logic [13:0] sum_step;
 
   assign at_wrap = entry_count == entry_wrap;
   assign counting = (mode == 3'd3) | (mode == 3'd4);
-  assign use_imm = (mode == 3'd1) | ((mode == 3'd4) & at_wrap);
-  assign offset = use_imm ? 14'(signed'(imm)) : 14'(signed'(entry_step));
-  assign sum = entry_addr + offset;
+  assign sum_imm = entry_addr + 14'(signed'(imm));
+  assign sum_step = entry_addr + 14'(signed'(entry_step));
 
   always_comb begin
-    if (mode == 3'd0) begin
-      new_addr = entry_addr;
-    end else if ((mode == 3'd3) & at_wrap) begin
-      new_addr = entry_base;
-    end else begin
-      new_addr = sum;
-    end
+    case (mode)
+      3'd1: new_addr = sum_imm;
+      3'd2: new_addr = sum_step;
+      3'd3: new_addr = at_wrap ? entry_base : sum_step;
+      3'd4: new_addr = at_wrap ? sum_imm : sum_step;
+      default: new_addr = entry_addr;
+    endcase
   end
 
   always_comb begin
@@ -84,24 +82,20 @@ module vlsu_agen #(
   end
 
   // Window, end of memory and alignment
-  logic [14:0] last_end;
-  logic [14:0] window_end;
-  logic        in_window;
-  logic        past_memory;
-  logic        misaligned;
+  logic in_window;
+  logic past_memory;
+  logic misaligned;
 
-  assign last_end = 15'(entry_addr) + 15'd32;
-  assign window_end = 15'(entry_addr - entry_base) + 15'd32;
-  assign in_window = (entry_addr >= entry_base) & (window_end <= entry_length);
+  assign in_window = (entry_addr >= entry_base) & !entry_last[15] & (15'(entry_addr) <= entry_last[14:0]);
 
   if (KIND == LOAD) begin : g_load_check
-    assign past_memory = last_end > 15'd16384;
+    assign past_memory = entry_addr > 14'd16352;
     assign misaligned = 1'b0;
   end else if (KIND == STORE) begin : g_store_check
-    assign past_memory = last_end > 15'd16384;
+    assign past_memory = entry_addr > 14'd16352;
     assign misaligned = entry_addr[2:0] != 3'd0;
   end else begin : g_coef_check
-    assign past_memory = last_end > 15'd8192;
+    assign past_memory = entry_addr > 14'd8160;
     assign misaligned = entry_addr[4:0] != 5'd0;
   end
 

@@ -68,7 +68,7 @@ module vlsu_issue #(
   logic [3:0][PTR_DEPTH-1:0] read_select;
   logic [3:0][13:0]          entry_addr;
   logic [3:0][13:0]          entry_base;
-  logic [3:0][14:0]          entry_length;
+  logic [3:0][15:0]          entry_last;
   logic [3:0][11:0]          entry_step;
   logic [3:0][7:0]           entry_wrap;
   logic [3:0][7:0]           entry_count;
@@ -89,7 +89,7 @@ module vlsu_issue #(
     .read_select   (read_select),
     .read_addr     (entry_addr),
     .read_base     (entry_base),
-    .read_length      (entry_length),
+    .read_last     (entry_last),
     .read_step     (entry_step),
     .read_wrap     (entry_wrap),
     .read_count    (entry_count),
@@ -119,7 +119,7 @@ module vlsu_issue #(
       .first         (first),
       .entry_addr    (entry_addr[r]),
       .entry_base    (entry_base[r]),
-      .entry_length     (entry_length[r]),
+      .entry_last    (entry_last[r]),
       .entry_step    (entry_step[r]),
       .entry_wrap    (entry_wrap[r]),
       .entry_count   (entry_count[r]),

@@ -15,7 +15,7 @@ module vlsu_ptrfile #(
   input  logic [3:0][PTR_DEPTH-1:0]     read_select,
   output logic [3:0][13:0]              read_addr,
   output logic [3:0][13:0]              read_base,
-  output logic [3:0][14:0]              read_length,
+  output logic [3:0][15:0]              read_last,
   output logic [3:0][11:0]              read_step,
   output logic [3:0][7:0]               read_wrap,
   output logic [3:0][7:0]               read_count,
@@ -33,20 +33,23 @@ module vlsu_ptrfile #(
   logic [13:0] addr_q [PTR_DEPTH];
   logic [7:0]  count_q [PTR_DEPTH];
   logic [13:0] base_q [PTR_DEPTH];
-  logic [14:0] length_q [PTR_DEPTH];
+  logic [15:0] last_q [PTR_DEPTH];
   logic [11:0] step_q [PTR_DEPTH];
   logic [7:0]  wrap_q [PTR_DEPTH];
 
-  // Configuration fields, zero in reset
+  // Configuration fields. The window is kept as its last legal start address
+  // (base + length - 32, negative when the window is shorter than a vector),
+  // so the check in AG is two compares side by side. Reset gives base 0 and
+  // length 0.
   logic [13:0] cfg_addr;
   logic [13:0] cfg_base;
-  logic [14:0] cfg_length;
+  logic [15:0] cfg_last;
   logic [11:0] cfg_step;
   logic [7:0]  cfg_wrap;
 
   assign cfg_addr = rst_n ? cfg_data[13:0] : '0;
   assign cfg_base = rst_n ? cfg_data[29:16] : '0;
-  assign cfg_length = rst_n ? cfg_data[46:32] : '0;
+  assign cfg_last = rst_n ? 16'(cfg_data[29:16]) + 16'(cfg_data[46:32]) - 16'd32 : 16'hffe0;
   assign cfg_step = rst_n ? cfg_data[59:48] : '0;
   assign cfg_wrap = rst_n ? cfg_data[71:64] : '0;
 
@@ -57,7 +60,7 @@ module vlsu_ptrfile #(
     logic [7:0]  commit_count_sel;
     logic        field_clock;
     logic [13:0] entry_base;
-    logic [14:0] entry_length;
+    logic [15:0] entry_last;
     logic [11:0] entry_step;
     logic [7:0]  entry_wrap;
 
@@ -99,13 +102,13 @@ module vlsu_ptrfile #(
 
     always_ff @(posedge field_clock) begin
       entry_base <= cfg_base;
-      entry_length <= cfg_length;
+      entry_last <= cfg_last;
       entry_step <= cfg_step;
       entry_wrap <= cfg_wrap;
     end
 
     assign base_q[p] = entry_base;
-    assign length_q[p] = entry_length;
+    assign last_q[p] = entry_last;
     assign step_q[p] = entry_step;
     assign wrap_q[p] = entry_wrap;
   end
@@ -115,14 +118,14 @@ module vlsu_ptrfile #(
     for (int i = 0; i < 4; i++) begin
       read_addr[i] = '0;
       read_base[i] = '0;
-      read_length[i] = '0;
+      read_last[i] = '0;
       read_step[i] = '0;
       read_wrap[i] = '0;
       read_count[i] = '0;
       for (int p = 0; p < PTR_DEPTH; p++) begin
         read_addr[i] = read_addr[i] | (addr_q[p] & {14{read_select[i][p]}});
         read_base[i] = read_base[i] | (base_q[p] & {14{read_select[i][p]}});
-        read_length[i] = read_length[i] | (length_q[p] & {15{read_select[i][p]}});
+        read_last[i] = read_last[i] | (last_q[p] & {16{read_select[i][p]}});
         read_step[i] = read_step[i] | (step_q[p] & {12{read_select[i][p]}});
         read_wrap[i] = read_wrap[i] | (wrap_q[p] & {8{read_select[i][p]}});
         read_count[i] = read_count[i] | (count_q[p] & {8{read_select[i][p]}});
