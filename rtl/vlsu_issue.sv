@@ -212,9 +212,6 @@ module vlsu_issue #(
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_coef_arbiter
-    logic unused_ld1;
-    logic unused_st;
-
     vlsu_bank_arbiter u_arbiter (
       .req_ld0  (request_cf[c]),
       .req_ld1  (1'b0),
@@ -222,8 +219,8 @@ module vlsu_issue #(
       .req_dma  (request_dma[8+c]),
       .same_row (1'b0),
       .win_ld0  (win_cf[c]),
-      .win_ld1  (unused_ld1),
-      .win_st   (unused_st),
+      .win_ld1  (),
+      .win_st   (),
       .win_dma  (win_dma[8+c])
     );
   end
