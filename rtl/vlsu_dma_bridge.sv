@@ -251,8 +251,15 @@ module vlsu_dma_bridge (
     .clk_gated (cfg_clk)
   );
 
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      cfg_addr <= '0;
+    end else if (wr_copy) begin
+      cfg_addr <= wr_head_addr;
+    end
+  end
+
   always_ff @(posedge cfg_clk) begin
-    cfg_addr <= wr_head_addr;
     cfg_data <= wr_head_data[71:0];
     cfg_tag <= wr_head_tag;
   end

@@ -239,17 +239,20 @@ module yelm_vlsu #(
 
   // Banks
   // Index 0 to 7 are the sample banks, 8 to 11 the coefficient banks. DMA word i goes to the
-  // bank at position i of its group of four. Coefficient banks take no store data.
+  // bank at position i of its group of four. Coefficient banks are written by DMA only.
   for (genvar bank = 0; bank < 12; bank++) begin : g_bank
     logic [127:0] dma_word;
     logic [127:0] st_word;
+    logic         from_dma;
 
     assign dma_word = dma_bank_wdata[128*(bank%4) +: 128];
 
     if (bank < 8) begin : g_sample
       assign st_word = st_bank_data[128*bank +: 128];
+      assign from_dma = ma_bank_wdma[bank];
     end else begin : g_coef
-      assign st_word = dma_word;
+      assign st_word = '0;
+      assign from_dma = 1'b1;
     end
 
     vlsu_bank u_bank (
@@ -259,7 +262,7 @@ module yelm_vlsu #(
       .ma_ce    (ma_bank_ce[bank]),
       .ma_we    (ma_bank_we[bank]),
       .ma_row   (ma_bank_row[8*bank +: 8]),
-      .ma_wdma  (ma_bank_wdma[bank]),
+      .ma_wdma  (from_dma),
       .st_data  (st_word),
       .dma_data (dma_word),
       .rt_data  (bank_rdata[128*bank +: 128])
