@@ -249,8 +249,10 @@ module vlsu_issue #(
   assign cfg_pointer_write = cfg_apply & (cfg_addr[9:5] == 5'd0);
 
   // Replay and stall
+  // The first reset register also sets the stall, so a one-cycle reset pulse
+  // leaves no gap before the pipelined reset reaches this register.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_first_n) begin
       replay_q <= 1'b0;
       waiting_q <= '0;
       stall_q <= 1'b1;
