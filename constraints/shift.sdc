@@ -14,15 +14,15 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_dma}]
 set_case_analysis 1 [get_ports scan_en]
 
 # Port groups
-# Chains 13 to 15 hold the clk_dma flops, so their scan ports go with that clock.
+# Chains 12 to 15 hold the clk_dma flops, so their scan ports go with that clock.
 set core_inputs [get_ports {core_rst_n core_*_valid core_*_ptr* core_*_mode* core_*_imm* core_*_pred core_st_data*}]
 set core_outputs [get_ports {core_*_rvalid core_*_rdata* core_fault* core_stall}]
 set dma_inputs [get_ports {dma_rst_n dma_wr_valid dma_wr_addr* dma_wr_cfg dma_wr_data* dma_rd_valid dma_rd_addr* dma_rsp_ready}]
 set dma_outputs [get_ports {dma_wr_ready dma_wr_done dma_rd_ready dma_rsp_valid dma_rsp_data*}]
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
-set dma_scan_inputs [get_ports {scan_in[13] scan_in[14] scan_in[15]}]
-set dma_scan_outputs [get_ports {scan_out[13] scan_out[14] scan_out[15]}]
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set dma_scan_inputs [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set dma_scan_outputs [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set clock_inputs [get_ports {clk_core clk_dma}]
 
 # Drivers and loads
