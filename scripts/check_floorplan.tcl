@@ -1,0 +1,207 @@
+# Holds a floorplan or placed DEF of yelm_vlsu, and the layout settings, to
+# the floorplan and scan targets. Run in openroad with CHECK_DEF (the DEF),
+# CHECK_SETTINGS (the settings file) and CHECK_STAGE (floorplan or placed).
+# Every failed item prints a FAIL line, and the exit status is 1 if any did.
+
+set utilization_tolerance 1.0
+set aspect_tolerance 0.1
+set failures 0
+
+proc result {ok item text} {
+    global failures
+    puts [format "%s %-14s %s" [expr {$ok ? "pass" : "FAIL"}] $item $text]
+    if {!$ok} { incr failures }
+}
+
+source $::env(CHECK_SETTINGS)
+set stage $::env(CHECK_STAGE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# Utilization: standard cells and macros over the core, taps aside
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {[string match DFF* [$master getName]]} { incr flops }
+    if {[string match SDF* [$master getName]]} { incr scan_flops }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$stage eq "floorplan"} {
+    set target [expr {100.0 * $::flow(utilization)}]
+    result [expr {abs($utilization - $target) <= $utilization_tolerance}] utilization \
+        [format "%.2f%% (target %.0f%% within %.1f points)" $utilization $target $utilization_tolerance]
+} else {
+    puts [format "info %-14s %.2f%% after scan and repair (not held to the target)" utilization $utilization]
+}
+
+# Outline: long edges west and east
+set aspect [expr {$core_height / $core_width}]
+result [expr {abs($aspect - $::flow(aspect)) <= $aspect_tolerance}] outline \
+    [format "core %.3f x %.3f um, %.2f:1 (about %.1f:1 within %.1f)" $core_width $core_height $aspect $::flow(aspect) $aspect_tolerance]
+
+# Keep-out: 30 x 30 um at the northeast corner of the die
+set size [expr {round($::flow(keepout_size) * $dbu)}]
+set keepout_x [expr {[$die xMax] - $size}]
+set keepout_y [expr {[$die yMax] - $size}]
+proc in_keepout {box} {
+    expr {[$box xMax] > $::keepout_x && [$box yMax] > $::keepout_y}
+}
+set inside {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [in_keepout [$inst getBBox]]} { lappend inside [$inst getName] }
+}
+result [expr {[llength $inside] == 0}] keepout_cells "[llength $inside] instances overlap it [lrange $inside 0 4]"
+set rows_in 0
+foreach row [$block getRows] {
+    if {[in_keepout [$row getBBox]]} { incr rows_in }
+}
+result [expr {$rows_in == 0}] keepout_rows "$rows_in rows reach into it"
+set blocked {}
+foreach layer {M1 M2 M3 M4} {
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $keepout_x && [$box yMin] <= $keepout_y
+            && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+            lappend blocked $layer
+            break
+        }
+    }
+}
+result [expr {[llength $blocked] == 4}] keepout_metal "routing obstructions cover it on [join $blocked {, }] (M1 to M4 needed)"
+set supply_in 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            if {[[$box getTechLayer] getRoutingLevel] > 4} continue
+            if {[in_keepout $box]} { incr supply_in }
+        }
+    }
+}
+result [expr {$supply_in == 0}] keepout_grid "$supply_in supply wires on M1 to M4 inside it"
+
+# Pin sides: core_* west, dma_* east, clocks and scan south
+set wrong {}
+set counted 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    switch -glob -- $name {
+        core_* { set side west }
+        dma_* { set side east }
+        clk_* - scan_* { set side south }
+        default { set side none }
+    }
+    foreach pin [$term getBPins] {
+        set box [$pin getBBox]
+        set at [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+                      [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+        if {$at ne $side} { lappend wrong "$name ($at, planned $side)" }
+        if {[in_keepout $box]} { lappend wrong "$name (in the keep-out)" }
+        foreach shape [$pin getBoxes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > 7} { lappend wrong "$name (above M7)" }
+        }
+    }
+    incr counted
+}
+result [expr {$counted > 0 && [llength $wrong] == 0}] pin_sides "$counted ports, [llength $wrong] misplaced [lrange $wrong 0 4]"
+
+# Macros: pins toward the channels, and only orientations that keep the pins
+# on a long side. Columns are found by x; columns 1 and 3 face east and
+# columns 2 and 4 face west, so that the pairs face each other.
+set columns {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set pin_x {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend pin_x $x }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+    set facing [expr {$mean > ([$box xMin] + [$box xMax]) / 2 ? "east" : "west"}]
+    lappend columns [list [$box xMin] [$inst getName] [$inst getOrient] $facing]
+}
+set columns [lsort -integer -index 0 $columns]
+set faults {}
+set xs [lsort -integer -unique [lmap entry $columns {lindex $entry 0}]]
+if {[llength $macros] != 12 || [llength $xs] != 4} {
+    lappend faults "[llength $macros] SRAMs in [llength $xs] columns (12 in 4 planned)"
+}
+foreach entry $columns {
+    lassign $entry x name orient facing
+    set column [lsearch $xs $x]
+    set wanted [lindex {east west east west} $column]
+    if {$orient ni {R0 MY MX R180}} { lappend faults "$name turned $orient" }
+    if {$facing ne $wanted} { lappend faults "$name in column [expr {$column + 1}] faces $facing" }
+}
+result [expr {[llength $faults] == 0}] macros "[llength $macros] SRAMs, [llength $faults] faults [lrange $faults 0 4]"
+
+# Routing layers of the flow: signals on M1 to M7
+set low [[$tech findLayer $::flow(min_routing_layer)] getRoutingLevel]
+set high [[$tech findLayer $::flow(max_routing_layer)] getRoutingLevel]
+result [expr {$low >= 1 && $high <= 7}] routing_layers "$::flow(min_routing_layer) to $::flow(max_routing_layer) (M1 to M7 allowed)"
+
+# Scan: every flop swapped, and after placement sixteen stitched chains
+if {$stage eq "placed"} {
+    result [expr {$flops == 0 && $scan_flops > 0}] scan_flops "$scan_flops scan flops, $flops plain flops left"
+    set lengths {}
+    set chain_faults {}
+    for {set index 0} {$index < $::flow(scan_chains)} {incr index} {
+        set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+        set length 0
+        set last ""
+        while {$net ne "NULL" && $length <= $scan_flops} {
+            if {[llength [$net getBTerms]] > 1 || ([llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$index\]")} break
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master]} {
+                if {$last eq ""} { set last [$inst getName] }
+                incr length
+                set net [[$inst findITerm SI] getNet]
+            } else {
+                set net [[$inst findITerm A] getNet]
+            }
+        }
+        set reached [expr {$net ne "NULL" && [lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_in\[$index\]"] >= 0}]
+        if {!$reached} { lappend chain_faults "chain $index does not reach scan_in\[$index\]" }
+        if {[regexp {(^|\.)(u_[^.]*reset[^.]*|[^.]*reset_pipe[^.]*)\.} $last]} { lappend chain_faults "chain $index ends on $last" }
+        lappend lengths $length
+    }
+    set total [tcl::mathop::+ {*}$lengths]
+    result [expr {[llength $chain_faults] == 0 && $total == $scan_flops}] scan_chains \
+        "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $total of $scan_flops stitched [lrange $chain_faults 0 3]"
+}
+
+puts [expr {$failures ? "check_floorplan: $failures items failed" : "check_floorplan: all items passed"}]
+exit [expr {$failures ? 1 : 0}]
