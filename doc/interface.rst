@@ -166,13 +166,14 @@ Ports
    * - ``scan_in``
      - in
      - 16
-     -
-     - Scan chain inputs
+     - see meaning
+     - Scan chain inputs. Chains 0 to 11 shift on ``clk_core``, chains 12 to
+       15 on ``clk_dma``.
    * - ``scan_out``
      - out
      - 16
-     -
-     - Scan chain outputs, 0 in the RTL and driven by the chains in the
+     - see meaning
+     - Scan chain outputs, on the clock of their chain, 0 in the RTL and driven by the chains in the
        netlist
 
 Every output is driven from a register. ``core_stall``, ``dma_wr_ready``,

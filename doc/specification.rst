@@ -621,9 +621,10 @@ data, pointer entries) sit behind clock gates.
 Scan
 ----
 
-There are sixteen scan chains of balanced length. The ``clk_dma`` flops (about
-1,600 of about 9,000) are on chains of their own, about three, so that no
-chain crosses clocks. Chains are stitched by location after the first global
+There are sixteen scan chains of balanced length. Chains 0 to 11 hold the
+``clk_core`` flops and chains 12 to 15 the ``clk_dma`` flops (about a quarter
+of all), so that no chain crosses clocks, and the scan ports of each chain are
+timed on its clock. Chains are stitched by location after the first global
 placement, and none ends on a reset pipeline register.
 
 ECO spare sites
