@@ -421,7 +421,8 @@ Resets at the ports
 ``e`` is the first edge of a domain's clock that samples its reset low, ``h``
 the first edge that samples it high again, and ``e+k`` the k-th edge of the
 same clock after ``e``. "From edge x" means from the cycle that begins at x.
-Counts marked "set by the RTL" are fixed by the reset pipelines of the RTL.
+The counts follow from the reset pipelines, two stages on ``clk_core`` and
+one on ``clk_dma`` after the first register.
 
 .. list-table::
    :header-rows: 1
@@ -430,13 +431,13 @@ Counts marked "set by the RTL" are fixed by the reset pipelines of the RTL.
    * - Case
      - Outcome
    * - ``core_stall`` during core reset
-     - High from ``e`` until ``h+N`` (N cycles, set by the RTL, at most 4).
-       No bundle is taken in that time. The bundle presented from ``h+N``
-       is the first taken after the reset.
+     - High from ``e`` to ``h+2``, low again from ``h+3``. No bundle is taken
+       in that time. The bundle presented from ``h+3`` is the first taken
+       after the reset.
    * - Core bundle taken at ``e``, and earlier bundles still in flight
      - Their loads may or may not return, and their stores may or may not
-       land. ``rvalid`` and ``core_fault`` are 0 from ``e+N`` (N cycles, set
-       by the RTL) until the first return of a bundle taken after the reset.
+       land. ``rvalid`` and ``core_fault`` are 0 from ``e+2`` until the first
+       return of a bundle taken after the reset.
    * - Registers after core reset
      - Pointer entries, ``coef_page`` and the channel priority are 0. SRAM
        contents are kept. The first bundle taken after the reset faults on
@@ -444,7 +445,7 @@ Counts marked "set by the RTL" are fixed by the reset pipelines of the RTL.
    * - DMA ports during core reset
      - ``dma_wr_ready`` and ``dma_rd_ready`` are low from the first
        ``clk_dma`` edge after ``e`` until the first ``clk_dma`` edge at or
-       after ``clk_core`` edge ``h+N`` (N cycles, set by the RTL). A DMA
+       after ``clk_core`` edge ``h+3``. A DMA
        transfer at that first edge is kept by the DMA side and served after
        the reset. Responses already held on the DMA side are still
        delivered.
@@ -457,13 +458,13 @@ Counts marked "set by the RTL" are fixed by the reset pipelines of the RTL.
      - Dropped, like every request the DMA side holds that is not granted.
    * - DMA ports during DMA reset
      - ``dma_wr_ready``, ``dma_rd_ready``, ``dma_rsp_valid`` and
-       ``dma_wr_done`` are low from ``e`` until ``h+N`` (N cycles, set by the
-       RTL, at most 3).
+       ``dma_wr_done`` are low from ``e`` to ``h+1``. The readies are high
+       again from ``h+2``, unless the core domain is in reset.
    * - DMA requests during DMA reset
      - Requests not yet granted are dropped. Granted reads lose their data.
        Granted writes land without ``dma_wr_done``. A configuration packet
        already on the core side is applied without ``dma_wr_done``, and
        before any write or packet accepted after the reset. The core side
        runs on.
-   * - First DMA transfer after DMA reset, from ``h+N``
+   * - First DMA transfer after DMA reset, from ``h+2``
      - Runs normally. The first read returns its own data.
