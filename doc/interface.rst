@@ -419,8 +419,8 @@ Resets at the ports
 ===================
 
 ``e`` is the first edge of a domain's clock that samples its reset low, ``h``
-the first edge that samples it high again, and ``e+k`` the k-th edge of the
-same clock after ``e``. "From edge x" means from the cycle that begins at x.
+the first edge that samples it high again, and ``e+k`` or ``h+k`` the k-th
+edge of the same clock after ``e`` or ``h``. "From edge x" means from the cycle that begins at x.
 The counts follow from the reset pipelines, two stages on ``clk_core`` and
 one on ``clk_dma`` after the first register.
 
@@ -431,8 +431,8 @@ one on ``clk_dma`` after the first register.
    * - Case
      - Outcome
    * - ``core_stall`` during core reset
-     - High from ``e`` to ``h+2``, low again from ``h+3``. No bundle is taken
-       in that time. The bundle presented from ``h+3`` is the first taken
+     - High from ``e``, and low again from ``h+3``. No bundle is taken in
+       that time. The bundle presented from ``h+3`` is the first taken
        after the reset.
    * - Core bundle taken at ``e``, and earlier bundles still in flight
      - Their loads may or may not return, and their stores may or may not
@@ -458,8 +458,8 @@ one on ``clk_dma`` after the first register.
      - Dropped, like every request the DMA side holds that is not granted.
    * - DMA ports during DMA reset
      - ``dma_wr_ready``, ``dma_rd_ready``, ``dma_rsp_valid`` and
-       ``dma_wr_done`` are low from ``e`` to ``h+1``. The readies are high
-       again from ``h+2``, unless the core domain is in reset.
+       ``dma_wr_done`` are low from ``e``. The readies are high again from
+       ``h+2``, unless the core domain is in reset.
    * - DMA requests during DMA reset
      - Requests not yet granted are dropped. Granted reads lose their data.
        Granted writes land without ``dma_wr_done``. A configuration packet
