@@ -517,15 +517,18 @@ The twelve SRAMs (16.72 x 84 um, all signal and supply pins on M4, signal pins
 along one long side) stand upright in four columns of three. Columns 1 and 2
 face each other across channel A, and columns 3 and 4 across channel B. Only
 orientations that keep the pins on a long side are used (R0 for pins west, MY
-for pins east). The macros sit on a 2.16 um grid, the common multiple of the
-0.27 um rows and the 0.048 um M4 tracks of their pins, with at least 2 um
-between macros and at least 16 um margins north and south. That makes the core
-at least 292.3 um tall, so at the estimated area the outline comes out at
-about 172.8 x 292.4 um (1.69:1). The die adds 1.08 um on every side.
+for pins east). The macros sit on a 2.16 um grid of the die, the common
+multiple of the 0.27 um rows and the 0.048 um M4 tracks of their pins, with at
+least 2 um between macros and at least 16 um margins north and south. That
+makes the core at least 289.2 um tall (1,071 rows), and the die adds 1.08 um
+on every side.
 
 The strips between the columns take fixed shares of the width that the four
 columns leave free (west strip 17%, channel A 33%, gap 9%, channel B 13%, DMA
-strip 28%), so they scale with the outline. At the estimated outline they are:
+strip 28%), so they scale with the outline. The DMA strip is never narrower
+than the keep-out needs to clear column 4 and its 2 um halo by 1 um (31.9 um),
+and the other shares shrink in proportion when it would be. At the estimated
+area the core is about 174.7 x 289.2 um (1.65:1), and the strips are:
 
 .. list-table::
    :header-rows: 1
@@ -533,39 +536,46 @@ strip 28%), so they scale with the outline. At the estimated outline they are:
 
    * - x (um)
      - Contents
-   * - 0 to 18.0
+   * - 0 to 17.9
      - West strip: IN registers, west output registers, store data
        registers, west pins
-   * - 18.0 to 34.7
+   * - 17.9 to 34.7
      - Column 1, sample banks 0 to 2, pins east
-   * - 34.7 to 69.7
+   * - 34.7 to 69.5
      - Channel A: front ends of banks 0 to 5, the issue cluster (pointer
        file, generators, arbiters, stall) at mid-height, read capture and
        rotators
-   * - 69.7 to 86.4
+   * - 69.5 to 86.2
      - Column 2, sample banks 3 to 5, pins west
-   * - 86.4 to 95.9
+   * - 86.2 to 95.7
      - Gap for horizontal traffic and repeaters
-   * - 95.9 to 112.6
+   * - 95.7 to 112.4
      - Column 3, sample banks 6 and 7 and coefficient bank 0, pins east
-   * - 112.6 to 126.4
+   * - 112.4 to 126.1
      - Channel B: front ends of sample banks 6 and 7 and coefficient banks
        0 to 3
-   * - 126.4 to 143.1
+   * - 126.1 to 142.8
      - Column 4, coefficient banks 1 to 3, pins west
-   * - 143.1 to 172.8
+   * - 142.8 to 174.7
      - DMA strip: ``vlsu_dma`` and ``vlsu_dma_bridge``, east pins
 
-Each column runs from y = 17.3 to 276.2 um, with the bank order running north
-to south, which leaves margins of 17.3 um south and 16.2 um north where no
-macro blocks a layer. Load data reaches the rotators from six banks without
-crossing a macro. Sample banks 6 and 7 and the coefficient banks are farthest
-from the west edge and have the whole MR cycle for their read data to arrive.
+Each column runs from y = 16.2 to 273.0 um with gaps of 2.4 um, and the bank
+order runs north to south. That leaves margins of about 16.2 um north and
+south where no macro blocks a layer. Load data reaches the rotators from six
+banks without crossing a macro. Sample banks 6 and 7 and the coefficient
+banks are farthest from the west edge and have the whole MR cycle for their
+read data to arrive.
 
 The keep-out for the tile's process and thermal monitor is the 30 x 30 um at
 the northeast corner of the die. It holds no rows, no cells and no wires on M1
-to M4. In core coordinates it starts at x = 143.9 um and y = 263.5 um, at the
-north end of the DMA strip and 0.7 um clear of column 4.
+to M4. In core coordinates it starts at x = 145.8 um and y = 260.2 um, at the
+north end of the DMA strip.
+
+A trial synthesis at ``PTR_DEPTH`` = 16 gave 32,012 cells with 4,833 um^2 of
+cell area, well below the estimate. At 48% that makes the core about
+156 x 289 um (1.85:1), because the macro columns fix the height. The aspect
+against the specification's 1.6:1 stays open until the synthesis that fixes
+``PTR_DEPTH`` and the outline.
 
 Pins and layers
 ---------------
@@ -573,7 +583,7 @@ Pins and layers
 The ``core_*`` pins are on the west edge, the ``dma_*`` pins on the east edge
 below the keep-out, and the clocks, ``scan_en``, ``scan_in`` and ``scan_out``
 on the south edge. West and east pins are on M4 and south pins on M5, at least
-two tracks apart. The 2,145 west pins need 206 um of the 292 um edge at that
+two tracks apart. The 2,145 west pins need 206 um of the 289 um edge at that
 spacing. The router uses M2 to M7 for signals (M1 only inside cells) and M4 to
 M7 for clocks. M8 carries only the supply straps, which are the block's supply
 pins.
@@ -662,11 +672,11 @@ Core area
    * - Core at 48% utilization
      - 50,530
 
-The macro columns need a height of at least 3 x 84 + 2 x 2 + 2 x 16 um plus
-one 2.16 um grid step at each end, 292.3 um, which is 1,083 rows (292.4 um).
-The core is then 172.8 um wide (1.69:1), where an outline of 1.6:1 at the
-same area would have been 284 um tall. Channel A, the densest region, holds about 3,800 um^2 of cells (estimate) in about
-9,000 um^2 beside the columns, or about 42%.
+The macro columns need at least 3 x 84 + 2 x 2 + 2 x 16 = 288 um, and the
+2.16 um macro grid rounds that up to 289.2 um (1,071 rows). The core is then
+174.7 um wide (1.65:1), where an outline of 1.6:1 at the same area would have
+been 284 um tall. Channel A, the densest region, holds about 3,800 um^2 of
+cells (estimate) in about 8,900 um^2 beside the columns, or about 42%.
 
 M6 over the macro columns
 -------------------------
@@ -707,7 +717,7 @@ be 2,540, and column 1 would be at 86%.
 
 Before the DMA bridge moved into the DMA strip, DMA data crossed column 3
 twice and it carried about 2,640 wires. The north and south margins add about
-600 tracks each on M4 and M6 for overflow. The measure is the demand against
+590 tracks each on M4 and M6 for overflow. The measure is the demand against
 capacity over each column and margin in the first global route, which is read
 before any detailed route.
 
