@@ -140,7 +140,9 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
      - minor
      - The floorplan and unit tables were derived again. ``PTR_DEPTH`` is
        set from the cell count, with the AG slack reported beside it.
-     - Cell count of the first synthesis. Planned, not yet run.
+     - Cell count of the first synthesis. A trial synthesis at
+       ``PTR_DEPTH`` = 16 gave 32,012 cells, and the synthesis that fixes the
+       depth has not yet run.
    * - DR-14
      - The cell ceiling of 100,000 in the sign-off limits is twice the
        planned 50,000.
