@@ -1,0 +1,1616 @@
+// Self-checking top-level testbench of yelm_vlsu
+//
+// Checked exactly, cycle by cycle, against the reference model: core_stall,
+// core_ld0/ld1/cf_rvalid and core_fault in every cycle outside the reset
+// windows, the data of every return, rdata holding its value while rvalid is
+// low, the pointer values seen by every request (through the data and faults),
+// and the application cycle of a configuration packet once the DUT has raised
+// core_stall for it. core_stall and the DMA readies are checked against the
+// reset windows at the ports, DMA outputs are checked low during a DMA reset.
+//
+// Checked loosely, because the specification leaves them free: the latency of
+// every DMA channel (bounded by the time-outs of each test), the moment a DMA
+// write lands (memory read by a load before its dma_wr_done may hold the old or
+// the new data, after it only the new), the data of a DMA read against core
+// stores and later DMA writes on its unit (any value the words held), the
+// outcome of stores and returns around a core reset (may or may not happen),
+// and the reset exit counts (each at its stated bound, and equal for every
+// reset of a run). DMA completion is checked functionally: data, order, one
+// dma_wr_done per packet, responses in order, nothing accepted in reset.
+
+`timescale 1ns/1ps
+
+module yelm_vlsu_tb;
+
+  import vlsu_ref_pkg::*;
+
+  localparam int PTR_DEPTH = 16;
+  localparam int MAX_ERRORS = 20;
+
+  // Clocks and control
+  real   period_ns;
+  string test_name;
+  int    seed;
+  logic  clk_core;
+  logic  clk_dma;
+  logic  core_rst_n;
+  logic  dma_rst_n;
+
+  // Core ports
+  logic         core_ld0_valid, core_ld1_valid, core_st_valid, core_cf_valid;
+  logic [4:0]   core_ld0_ptr, core_ld1_ptr, core_st_ptr, core_cf_ptr;
+  logic [2:0]   core_ld0_mode, core_ld1_mode, core_st_mode, core_cf_mode;
+  logic [11:0]  core_ld0_imm, core_ld1_imm, core_st_imm, core_cf_imm;
+  logic         core_ld0_pred, core_ld1_pred, core_st_pred, core_cf_pred;
+  logic [511:0] core_st_data;
+  logic         core_ld0_rvalid, core_ld1_rvalid, core_cf_rvalid;
+  logic [511:0] core_ld0_rdata, core_ld1_rdata, core_cf_rdata;
+  logic [3:0]   core_fault;
+  logic         core_stall;
+
+  // DMA ports
+  logic         dma_wr_valid, dma_wr_ready, dma_wr_cfg, dma_wr_done;
+  logic [9:0]   dma_wr_addr;
+  logic [511:0] dma_wr_data;
+  logic         dma_rd_valid, dma_rd_ready;
+  logic [9:0]   dma_rd_addr;
+  logic         dma_rsp_valid, dma_rsp_ready;
+  logic [511:0] dma_rsp_data;
+
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  yelm_vlsu dut (
+    .clk_core        (clk_core),
+    .clk_dma         (clk_dma),
+    .core_rst_n      (core_rst_n),
+    .dma_rst_n       (dma_rst_n),
+    .core_ld0_valid  (core_ld0_valid),
+    .core_ld0_ptr    (core_ld0_ptr),
+    .core_ld0_mode   (core_ld0_mode),
+    .core_ld0_imm    (core_ld0_imm),
+    .core_ld0_pred   (core_ld0_pred),
+    .core_ld1_valid  (core_ld1_valid),
+    .core_ld1_ptr    (core_ld1_ptr),
+    .core_ld1_mode   (core_ld1_mode),
+    .core_ld1_imm    (core_ld1_imm),
+    .core_ld1_pred   (core_ld1_pred),
+    .core_st_valid   (core_st_valid),
+    .core_st_ptr     (core_st_ptr),
+    .core_st_mode    (core_st_mode),
+    .core_st_imm     (core_st_imm),
+    .core_st_pred    (core_st_pred),
+    .core_cf_valid   (core_cf_valid),
+    .core_cf_ptr     (core_cf_ptr),
+    .core_cf_mode    (core_cf_mode),
+    .core_cf_imm     (core_cf_imm),
+    .core_cf_pred    (core_cf_pred),
+    .core_st_data    (core_st_data),
+    .core_ld0_rvalid (core_ld0_rvalid),
+    .core_ld0_rdata  (core_ld0_rdata),
+    .core_ld1_rvalid (core_ld1_rvalid),
+    .core_ld1_rdata  (core_ld1_rdata),
+    .core_cf_rvalid  (core_cf_rvalid),
+    .core_cf_rdata   (core_cf_rdata),
+    .core_fault      (core_fault),
+    .core_stall      (core_stall),
+    .dma_wr_valid    (dma_wr_valid),
+    .dma_wr_ready    (dma_wr_ready),
+    .dma_wr_addr     (dma_wr_addr),
+    .dma_wr_cfg      (dma_wr_cfg),
+    .dma_wr_data     (dma_wr_data),
+    .dma_wr_done     (dma_wr_done),
+    .dma_rd_valid    (dma_rd_valid),
+    .dma_rd_ready    (dma_rd_ready),
+    .dma_rd_addr     (dma_rd_addr),
+    .dma_rsp_valid   (dma_rsp_valid),
+    .dma_rsp_ready   (dma_rsp_ready),
+    .dma_rsp_data    (dma_rsp_data),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  vlsu_ref_model model;
+
+  // Random numbers of our own, so every simulator draws the same stimulus
+  bit [31:0] rng_state;
+
+  function automatic bit [31:0] random32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit [511:0] random512();
+    bit [511:0] value;
+    for (int i = 0; i < 16; i++) value[32 * i +: 32] = random32();
+    return value;
+  endfunction
+
+  // Errors and end of run
+
+  int errors;
+  bit trace;
+  int cycle;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors > MAX_ERRORS) return;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == MAX_ERRORS) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // Core driver state
+
+  bundle_t     core_queue[$];
+  bundle_t     port_bundle;
+  bit          port_from_queue;
+  int          bundles_taken;
+
+  // Core reset state
+  int          core_reset_request;
+  bit          core_rst_prev;
+  int          core_reset_cycle;
+  int          core_release_cycle;
+  bit          core_recovering;
+  int          core_exit_cycles;
+  bit          outputs_checked;
+  bit          hold_known[3];
+  logic [511:0] hold_data[3];
+
+  // DMA driver state
+
+  typedef struct {
+    int          addr;
+    bit          cfg;
+    bit [511:0]  data;
+  } dma_write_t;
+
+  dma_write_t  write_queue[$];
+  int          read_queue[$];
+  bit          write_presented;
+  bit          read_presented;
+  int          dma_reset_request;
+  bit          dma_rst_prev;
+  int          dma_reset_edge_cycle;
+  bit          dma_recovering;
+  int          dma_exit_cycles;
+  int          dma_release_cycle;
+  bit          dma_checked;
+  int          rsp_ready_mode;
+  bit          rsp_pending_prev;
+  logic [511:0] rsp_data_prev;
+  int          writes_accepted;
+  int          writes_done;
+  int          reads_accepted;
+  int          reads_answered;
+  int          last_done_cycle;
+  int          last_response_cycle;
+  int          last_read_accept_cycle;
+  int          last_write_accept_cycle;
+  bit          ready_seen;
+
+  // Workload measurement
+  bit          measuring;
+  int          measured_bundles;
+  int          measured_requests;
+  int          first_return_cycle;
+  int          last_return_cycle;
+  int          max_load_latency;
+  int          load_presented[2][$];
+  bit          kernel_measuring;
+  int          kernel_requests;
+  int          kernel_first_cycle;
+  int          kernel_last_cycle;
+
+  event        cycle_done;
+
+  // Captured returns for the tests' own checks
+  bit          capture_on;
+  int          captured_ld0[$];
+  int          captured_ld1[$];
+  int          captured_st[$];
+  int          captured_cf[$];
+
+  // Clocks: clk_dma rises with every second clk_core rising edge
+  initial begin
+    clk_core = 0;
+    clk_dma = 0;
+    #(1.0);
+    forever begin
+      {clk_core, clk_dma} = 2'b11;
+      #(period_ns / 2.0);
+      clk_core = 0;
+      #(period_ns / 2.0);
+      {clk_core, clk_dma} = 2'b10;
+      #(period_ns / 2.0);
+      clk_core = 0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // Port drive
+
+  function automatic void drive_bundle(bundle_t bundle);
+    core_ld0_valid = bundle.req[LD0].valid;
+    core_ld0_ptr = bundle.req[LD0].ptr;
+    core_ld0_mode = bundle.req[LD0].mode;
+    core_ld0_imm = bundle.req[LD0].imm;
+    core_ld0_pred = bundle.req[LD0].pred;
+    core_ld1_valid = bundle.req[LD1].valid;
+    core_ld1_ptr = bundle.req[LD1].ptr;
+    core_ld1_mode = bundle.req[LD1].mode;
+    core_ld1_imm = bundle.req[LD1].imm;
+    core_ld1_pred = bundle.req[LD1].pred;
+    core_st_valid = bundle.req[ST].valid;
+    core_st_ptr = bundle.req[ST].ptr;
+    core_st_mode = bundle.req[ST].mode;
+    core_st_imm = bundle.req[ST].imm;
+    core_st_pred = bundle.req[ST].pred;
+    core_cf_valid = bundle.req[CF].valid;
+    core_cf_ptr = bundle.req[CF].ptr;
+    core_cf_mode = bundle.req[CF].mode;
+    core_cf_imm = bundle.req[CF].imm;
+    core_cf_pred = bundle.req[CF].pred;
+    core_st_data = bundle.st_data;
+  endfunction
+
+  // Data check of one return against the words it may hold
+
+  function automatic bit data_matches(logic [511:0] observed, expected_data expected);
+    for (int i = 0; i < expected.words; i++) begin
+      bit any;
+      if (!expected.known[i]) continue;
+      any = 0;
+      foreach (expected.allowed[i][v]) begin
+        bit same = 1;
+        for (int lane = 0; lane < 32; lane++) begin
+          int position = expected.offset + lane;
+          if (position / 8 != i) continue;
+          if (observed[16 * lane +: 16] !== expected.allowed[i][v][16 * (position % 8) +: 16]) same = 0;
+        end
+        if (same) any = 1;
+      end
+      if (!any) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic logic [511:0] expected_image(expected_data expected);
+    logic [511:0] image = 'x;
+    for (int lane = 0; lane < 32; lane++) begin
+      int position = expected.offset + lane;
+      int i = position / 8;
+      if (i < expected.words && expected.known[i]) image[16 * lane +: 16] = expected.allowed[i][0][16 * (position % 8) +: 16];
+    end
+    return image;
+  endfunction
+
+  // Core outputs of this cycle against the model
+  function automatic void check_core_outputs(bit returns_optional);
+    expected_outputs expected = model.outputs_at(cycle);
+    logic observed_valid[3];
+    logic [511:0] observed_data[3];
+    string names[3] = '{"ld0", "ld1", "cf"};
+    bit optional = returns_optional || expected.optional;
+    observed_valid[0] = core_ld0_rvalid;
+    observed_valid[1] = core_ld1_rvalid;
+    observed_valid[2] = core_cf_rvalid;
+    observed_data[0] = core_ld0_rdata;
+    observed_data[1] = core_ld1_rdata;
+    observed_data[2] = core_cf_rdata;
+
+    for (int p = 0; p < 3; p++) begin
+      if (observed_valid[p] === 1'b1 && expected.rvalid[p]) begin
+        if (!data_matches(observed_data[p], expected.data[p])) begin
+          fail($sformatf("%s data %h, expected %h", names[p], observed_data[p], expected_image(expected.data[p])));
+        end
+      end else if (observed_valid[p] === 1'b1) begin
+        fail($sformatf("%s rvalid without a return (expected fault %b)", names[p], expected.fault));
+      end else if (observed_valid[p] !== 1'b0) begin
+        fail($sformatf("%s rvalid is %b", names[p], observed_valid[p]));
+      end else if (expected.rvalid[p] && !optional) begin
+        fail($sformatf("%s rvalid missing", names[p]));
+      end
+      if (observed_valid[p] === 1'b1) begin
+        hold_known[p] = 1;
+        hold_data[p] = observed_data[p];
+        if (measuring && p < 2 && load_presented[p].size() > 0) begin
+          int latency = cycle - load_presented[p].pop_front();
+          if (latency > max_load_latency) max_load_latency = latency;
+        end
+        if (measuring) begin
+          if (first_return_cycle < 0) first_return_cycle = cycle;
+          last_return_cycle = cycle;
+        end
+      end else if (hold_known[p] && observed_data[p] !== hold_data[p]) begin
+        fail($sformatf("%s rdata changed while rvalid was low", names[p]));
+      end
+    end
+
+    // Streams for the tests' own checks: the first sample of each return, -1 for a fault
+    if (capture_on) begin
+      if (core_ld0_rvalid === 1'b1) captured_ld0.push_back(int'(core_ld0_rdata[15:0]));
+      if (core_fault[0] === 1'b1) captured_ld0.push_back(-1);
+      if (core_ld1_rvalid === 1'b1) captured_ld1.push_back(int'(core_ld1_rdata[15:0]));
+      if (core_fault[1] === 1'b1) captured_ld1.push_back(-1);
+      if (core_fault[2] === 1'b1) captured_st.push_back(-1);
+      if (core_cf_rvalid === 1'b1) captured_cf.push_back(int'(core_cf_rdata[15:0]));
+      if (core_fault[3] === 1'b1) captured_cf.push_back(-1);
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      if (core_fault[s] === 1'b1 && !expected.fault[s]) fail($sformatf("core_fault[%0d] without a fault", s));
+      else if (core_fault[s] !== 1'b1 && core_fault[s] !== 1'b0) fail($sformatf("core_fault[%0d] is %b", s, core_fault[s]));
+      else if (core_fault[s] === 1'b0 && expected.fault[s] && !optional) fail($sformatf("core_fault[%0d] missing", s));
+    end
+  endfunction
+
+  // One core cycle, at the falling edge of clk_core
+  task automatic core_cycle();
+    bit drive_low;
+    bit in_reset;
+    bit stall_expected_high;
+    bit taken;
+
+    // Reset of this cycle, sampled at its end
+    drive_low = core_reset_request > 0;
+    if (drive_low) core_reset_request--;
+
+    // core_stall. The reset exit count is from the cycle after the first high
+    // sample, as the interface gives it (h+N), and must be equal for every reset.
+    in_reset = !core_rst_prev;
+    if (in_reset) begin
+      if (core_stall !== 1'b1) fail("core_stall low during core reset");
+    end else if (core_recovering) begin
+      int count = cycle - core_release_cycle - 1;
+      if (core_stall === 1'b0) begin
+        core_recovering = 0;
+        if (count > 4) fail($sformatf("core_stall low %0d cycles after reset release", count));
+        if (core_exit_cycles >= 0 && core_exit_cycles != count) begin
+          fail($sformatf("core reset exit took %0d cycles, earlier %0d", count, core_exit_cycles));
+        end
+        core_exit_cycles = count;
+        model.stall = 0;
+      end else if (core_stall !== 1'b1) begin
+        fail($sformatf("core_stall is %b after reset", core_stall));
+      end else if (count >= 4) begin
+        fail("core_stall still high 4 cycles after reset release");
+        core_recovering = 0;
+      end
+    end else if (outputs_checked) begin
+      if (core_stall === 1'b1 && !model.stall) begin
+        if (!model.learn_config_pending()) fail("core_stall high, expected low");
+      end else if (core_stall !== 1'b1 && model.stall) begin
+        fail($sformatf("core_stall %b, expected high", core_stall));
+        model.stall = 0;
+      end
+    end
+
+    if (trace) begin
+      expected_outputs expected = model.outputs_at(cycle);
+      $display("trace %0d rst %b stall %b/%b rvalid %b%b%b/%b%b%b fault %b/%b in %b replay %b cfg %b",
+               cycle, core_rst_prev, core_stall, model.stall, core_ld0_rvalid, core_ld1_rvalid, core_cf_rvalid,
+               expected.rvalid[0], expected.rvalid[1], expected.rvalid[2], core_fault, expected.fault,
+               model.in_full, model.replay_pending, model.cfg_pending);
+    end
+
+    // Returns and faults
+    if (outputs_checked) begin
+      bit settled = in_reset && cycle - core_reset_cycle >= 8;
+      if (settled) begin
+        if (core_ld0_rvalid !== 1'b0 || core_ld1_rvalid !== 1'b0 || core_cf_rvalid !== 1'b0 || core_fault !== 4'b0) begin
+          fail("return or fault after the core reset has acted");
+        end
+      end else begin
+        check_core_outputs(in_reset || core_recovering);
+      end
+    end
+
+    // Bundle of this cycle
+    taken = core_stall === 1'b0 && !in_reset;
+    if (!port_from_queue && core_queue.size() > 0) begin
+      port_bundle = core_queue.pop_front();
+      port_from_queue = 1;
+    end
+    drive_bundle(port_bundle);
+    if (taken && port_from_queue) begin
+      bundles_taken++;
+      if (measuring) begin
+        measured_bundles++;
+        for (int s = 0; s < 4; s++) begin
+          if (port_bundle.req[s].valid && port_bundle.req[s].pred) measured_requests++;
+        end
+        for (int s = 0; s < 2; s++) begin
+          if (port_bundle.req[s].valid && port_bundle.req[s].pred) load_presented[s].push_back(cycle);
+        end
+      end
+      if (kernel_measuring) begin
+        for (int s = 0; s < 4; s++) begin
+          if (port_bundle.req[s].valid && port_bundle.req[s].pred) kernel_requests++;
+        end
+      end
+    end
+
+    // Reset entry: from the AG cycle of this one on, grants may or may not act
+    if (drive_low && core_rst_prev) begin
+      core_reset_cycle = cycle;
+      model.uncertain = 1;
+      for (int c = 1; c <= 4; c++) model.returns[(cycle + c) % 8].optional = 1;
+      foreach (hold_known[p]) hold_known[p] = 0;
+    end
+
+    // Model step
+    if (in_reset || core_recovering) model.stall = 1;
+    if (outputs_checked || in_reset) model.step(taken ? port_bundle : bundle_t'('0), cycle);
+    if (taken) begin
+      port_from_queue = 0;
+      port_bundle = '0;
+    end
+
+    // Reset release: the model starts again from the reset state
+    if (!drive_low && !core_rst_prev) begin
+      core_release_cycle = cycle;
+      core_recovering = 1;
+      model.core_reset();
+      model.uncertain = 0;
+      outputs_checked = 1;
+    end
+    core_rst_n = !drive_low;
+    core_rst_prev = !drive_low;
+  endtask
+
+  // One DMA cycle, at the falling edge of clk_core in its first core cycle
+  task automatic dma_cycle();
+    bit drive_low;
+    bit in_reset;
+    bit core_blocked;
+    bit core_quiet;
+    bit write_accept;
+    bit read_accept;
+    bit response;
+
+    drive_low = dma_reset_request > 0;
+    if (dma_reset_request > 0) dma_reset_request--;
+    in_reset = !dma_rst_prev;
+
+    // Readies must be low while either domain is in reset. For a core reset that
+    // is from the first clk_dma edge after its first edge e (core cycle r+1) until
+    // the first clk_dma edge at or after h+N, where h begins core cycle release+1.
+    core_blocked = core_reset_cycle >= 0 && cycle >= core_reset_cycle + 2 &&
+                   (!core_rst_prev || cycle <= core_release_cycle + 1);
+    core_quiet = core_rst_prev && !core_recovering && cycle > core_release_cycle + 12;
+    if (dma_checked && (in_reset || core_blocked)) begin
+      if (dma_wr_ready !== 1'b0 || dma_rd_ready !== 1'b0) begin
+        fail($sformatf("DMA ready high during %s reset", in_reset ? "DMA" : "core"));
+      end
+    end
+    if (dma_checked && in_reset) begin
+      if (dma_rsp_valid !== 1'b0 || dma_wr_done !== 1'b0) fail("DMA response or done during DMA reset");
+    end
+
+    // DMA reset exit: readies high from h+N, N at most 3 clk_dma cycles, where h
+    // begins core cycle release+2. Counted only when the core side is not the cause.
+    if (dma_checked && dma_recovering && !in_reset) begin
+      int count = (cycle - dma_release_cycle - 2) / 2;
+      if (dma_wr_ready === 1'b1 || dma_rd_ready === 1'b1) begin
+        dma_recovering = 0;
+        if (core_quiet && dma_release_cycle > core_release_cycle + 12) begin
+          if (count > 3) fail($sformatf("DMA ready high %0d DMA cycles after DMA reset release", count));
+          if (dma_exit_cycles >= 0 && dma_exit_cycles != count) begin
+            fail($sformatf("DMA reset exit took %0d DMA cycles, earlier %0d", count, dma_exit_cycles));
+          end
+          dma_exit_cycles = count;
+        end
+      end else if (core_quiet && dma_release_cycle > core_release_cycle + 12 && count > 3) begin
+        fail("DMA readies still low 3 DMA cycles after DMA reset release");
+        dma_recovering = 0;
+      end
+    end
+
+    if (dma_checked && !in_reset) begin
+      // Completions
+      if (dma_wr_done === 1'b1) begin
+        dma_write packet;
+        int status = model.dma_write_done(packet);
+        if (status == 0) fail("dma_wr_done without an outstanding write");
+        if (status == 2) fail($sformatf("configuration 0x%03x completed before the cycle it may be applied", packet.addr));
+        writes_done++;
+        last_done_cycle = cycle;
+      end else if (dma_wr_done !== 1'b0) begin
+        fail($sformatf("dma_wr_done is %b", dma_wr_done));
+      end
+
+      // Response channel
+      if (rsp_pending_prev) begin
+        if (dma_rsp_valid !== 1'b1) fail("dma_rsp_valid dropped before its transfer");
+        else if (dma_rsp_data !== rsp_data_prev) fail("dma_rsp_data changed before its transfer");
+      end
+      response = dma_rsp_valid === 1'b1 && dma_rsp_ready === 1'b1;
+      if (dma_rsp_valid !== 1'b0 && dma_rsp_valid !== 1'b1) fail($sformatf("dma_rsp_valid is %b", dma_rsp_valid));
+      if (response) begin
+        string message = model.dma_read_response(dma_rsp_data);
+        if (message != "") fail(message);
+        reads_answered++;
+        last_response_cycle = cycle;
+      end
+      rsp_pending_prev = dma_rsp_valid === 1'b1 && dma_rsp_ready !== 1'b1;
+      rsp_data_prev = dma_rsp_data;
+    end else begin
+      rsp_pending_prev = 0;
+    end
+
+    // Requests of this DMA cycle; valid never looks at ready
+    if (!write_presented && write_queue.size() > 0) write_presented = 1;
+    if (!read_presented && read_queue.size() > 0) read_presented = 1;
+    dma_wr_valid = write_presented;
+    dma_wr_addr = write_presented ? 10'(write_queue[0].addr) : '0;
+    dma_wr_cfg = write_presented ? write_queue[0].cfg : 1'b0;
+    dma_wr_data = write_presented ? write_queue[0].data : '0;
+    dma_rd_valid = read_presented;
+    dma_rd_addr = read_presented ? 10'(read_queue[0]) : '0;
+    case (rsp_ready_mode)
+      0: dma_rsp_ready = 1;
+      1: dma_rsp_ready = random_below(3) != 0;
+      default: dma_rsp_ready = 0;
+    endcase
+
+    // Transfers at the end of this DMA cycle; reads first, so that a write at the
+    // same edge counts as later
+    write_accept = write_presented && dma_wr_ready === 1'b1 && dma_checked;
+    read_accept = read_presented && dma_rd_ready === 1'b1 && dma_checked;
+    if (dma_wr_ready === 1'b1 || dma_rd_ready === 1'b1) ready_seen = 1;
+    if (read_accept) begin
+      model.dma_read_accepted(read_queue[0]);
+      void'(read_queue.pop_front());
+      read_presented = 0;
+      reads_accepted++;
+      last_read_accept_cycle = cycle;
+    end
+    if (write_accept) begin
+      model.dma_write_accepted(write_queue[0].addr, write_queue[0].cfg, write_queue[0].data);
+      void'(write_queue.pop_front());
+      write_presented = 0;
+      writes_accepted++;
+      last_write_accept_cycle = cycle;
+    end
+
+    // A transfer at the edge that samples the DMA reset is dropped with the rest
+    if (drive_low && dma_rst_prev) begin
+      dma_reset_edge_cycle = cycle;
+      model.dma_reset();
+      writes_accepted = 0;
+      writes_done = 0;
+      reads_accepted = 0;
+      reads_answered = 0;
+    end
+    if (!drive_low && !dma_rst_prev) begin
+      dma_release_cycle = cycle;
+      dma_recovering = 1;
+      dma_checked = 1;
+    end
+    dma_rst_n = !drive_low;
+    dma_rst_prev = !drive_low;
+  endtask
+
+  // Monitor and drivers, at the falling edge of clk_core
+  always @(negedge clk_core) begin
+    if (clk_dma === 1'b1) dma_cycle();
+    core_cycle();
+    cycle++;
+    -> cycle_done;
+  end
+
+  // Watchdog
+  initial begin
+    int limit_cycles;
+    limit_cycles = 30000;
+    #1;
+    #(period_ns * limit_cycles);
+    $display("ERROR watchdog after %0d cycles in test %s", limit_cycles, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Test helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  function automatic request_t request(int ptr, int mode = 0, int imm = 0, bit pred = 1);
+    request_t value;
+    value.valid = 1;
+    value.ptr = 5'(ptr);
+    value.mode = 3'(mode);
+    value.imm = 12'(imm);
+    value.pred = pred;
+    return value;
+  endfunction
+
+  function automatic bundle_t empty_bundle();
+    return '0;
+  endfunction
+
+  function automatic logic [511:0] pointer_packet(int addr, int base, int length, int step, int wrap);
+    logic [511:0] data = '0;
+    data[13:0] = 14'(addr);
+    data[29:16] = 14'(base);
+    data[46:32] = 15'(length);
+    data[59:48] = 12'(step);
+    data[71:64] = 8'(wrap);
+    return data;
+  endfunction
+
+  function automatic void push_write(int addr, bit [511:0] data, bit cfg = 0);
+    dma_write_t packet;
+    packet.addr = addr;
+    packet.cfg = cfg;
+    packet.data = data;
+    write_queue.push_back(packet);
+  endfunction
+
+  function automatic void push_pointer(int p, int addr, int base, int length, int step, int wrap);
+    push_write(p, pointer_packet(addr, base, length, step, wrap), 1);
+  endfunction
+
+  // Sample s holds s, coefficient c holds 0x8000 + c, so every lane names its address
+  function automatic bit [511:0] coded_unit(int unit);
+    bit [511:0] data;
+    for (int lane = 0; lane < 32; lane++) begin
+      if (unit < 'h200) data[16 * lane +: 16] = 16'(32 * unit + lane);
+      else data[16 * lane +: 16] = 16'h8000 | 16'(32 * (unit - 'h200) + lane);
+    end
+    return data;
+  endfunction
+
+  task automatic wait_writes(int timeout = 4000);
+    int start = cycle;
+    while (write_queue.size() > 0 || write_presented || model.dma_writes.size() > 0) begin
+      if (cycle - start > timeout) begin
+        fail($sformatf("DMA writes not complete after %0d cycles (%0d queued, %0d outstanding)",
+                       timeout, write_queue.size(), model.dma_writes.size()));
+        return;
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic wait_reads(int timeout = 4000);
+    int start = cycle;
+    while (read_queue.size() > 0 || read_presented || model.dma_reads.size() > 0) begin
+      if (cycle - start > timeout) begin
+        fail($sformatf("DMA reads not answered after %0d cycles", timeout));
+        return;
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic wait_core(int timeout = 4000);
+    int start = cycle;
+    while (core_queue.size() > 0 || port_from_queue) begin
+      if (cycle - start > timeout) begin
+        fail("core bundles not taken in time");
+        return;
+      end
+      @(cycle_done);
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic configure(int p, int addr, int base, int length, int step, int wrap);
+    push_pointer(p, addr, base, length, step, wrap);
+    wait_writes();
+  endtask
+
+  task automatic fill_units(int first, int count, bit coded = 1);
+    for (int u = first; u < first + count; u++) push_write(u, coded ? coded_unit(u) : random512());
+  endtask
+
+  task automatic reset_both(int cycles = 12);
+    core_reset_request = cycles;
+    dma_reset_request = cycles / 2 + 1;
+    wait_cycles(cycles + 8);
+  endtask
+
+  task automatic core_reset(int cycles);
+    core_reset_request = cycles;
+    wait_cycles(cycles + 6);
+  endtask
+
+  // Run end: everything outstanding must complete
+  task automatic finish_run();
+    wait_core();
+    wait_writes();
+    wait_reads();
+    wait_cycles(10);
+    if (model.replay_pending) fail("a replay is still pending at the end");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Test helpers for the tests' own checks
+
+  function automatic bundle_t bundle_of(request_t ld0 = '0, request_t ld1 = '0, request_t st = '0,
+                                        request_t cf = '0, bit [511:0] data = '0);
+    bundle_t bundle = '0;
+    bundle.req[LD0] = ld0;
+    bundle.req[LD1] = ld1;
+    bundle.req[ST] = st;
+    bundle.req[CF] = cf;
+    bundle.st_data = data;
+    return bundle;
+  endfunction
+
+  function automatic void expect_stream(string what, int expected[$], ref int observed[$]);
+    string text;
+    bit same = expected.size() == observed.size();
+    if (same) begin
+      foreach (expected[i]) begin
+        if (expected[i] != observed[i]) same = 0;
+      end
+    end
+    if (!same) begin
+      text = "";
+      foreach (observed[i]) text = {text, $sformatf(" %0d", observed[i])};
+      text = {text, " / expected"};
+      foreach (expected[i]) text = {text, $sformatf(" %0d", expected[i])};
+      fail($sformatf("%s:%s", what, text));
+    end
+    observed.delete();
+  endfunction
+
+  // Workload: both loads on one aligned stream, the store on the other four
+  // sample banks, a coefficient read in every bundle
+
+  task automatic test_workload();
+    int bundles = 1536;
+    real start_ns;
+    real end_ns;
+    int span;
+
+    // Buffers in rows 0 to 127 and coefficient rows 0 to 127, as a kernel's set-up would load them
+    for (int u = 0; u < 256; u++) push_write(u, random512());
+    for (int r = 0; r < 128; r++) push_write('h200 + r, random512());
+    push_pointer(0, 0, 0, 8192, 64, 127);
+    push_pointer(1, 32, 32, 8160, 64, 127);
+    push_pointer(2, 0, 0, 4096, 32, 127);
+    push_pointer(3, 32, 32, 8160, 64, 127);
+    push_pointer(4, 32, 32, 8160, 64, 127);
+    push_pointer(5, 0, 0, 8192, 64, 127);
+    wait_writes(6000);
+    wait_cycles(4);
+
+    // Phase A on one pointer, phase B on two equal pointers; the stores of phase A
+    // are the loads of phase B
+    for (int i = 0; i < bundles; i++) begin
+      core_queue.push_back(bundle_of(request(0, 3), request(0, 3), request(1, 3), request(2, 3), random512()));
+    end
+    for (int i = 0; i < bundles; i++) begin
+      core_queue.push_back(bundle_of(request(3, 3), request(4, 3), request(5, 3), request(2, 3), random512()));
+    end
+    measuring = 1;
+    start_ns = $realtime;
+    wait_core();
+    measuring = 0;
+    end_ns = $realtime;
+
+    // Read part of phase B's stores back over DMA
+    for (int u = 0; u < 32; u++) read_queue.push_back(2 * u);
+    wait_reads();
+
+    span = last_return_cycle - first_return_cycle + 1;
+    if (measured_bundles != 2 * bundles) fail($sformatf("%0d workload bundles taken", measured_bundles));
+    $display("workload: %0d requests granted over %0d cycles", measured_requests, span);
+    $display("FIGURE requests_per_cycle %0.3f", real'(measured_requests) / real'(span));
+    $display("FIGURE load_latency_cycles %0d", max_load_latency);
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+  endtask
+
+  // FIR kernel: sliding unaligned load, a coefficient row per tap, a store per
+  // output vector
+
+  task automatic test_kernel();
+    int taps = 8;
+    int outputs = 160;
+    int span;
+
+    fill_units(0, 163);
+    fill_units('h200, 8);
+    // Block skip walks a, a+1, ..., a+7, then a+32
+    push_pointer(0, 3, 0, 5216, 1, taps - 1);
+    push_pointer(1, 0, 0, 256, 32, taps - 1);
+    push_pointer(2, 8192, 8192, 8192, 32, 0);
+    wait_writes();
+    wait_cycles(4);
+
+    for (int n = 0; n < outputs; n++) begin
+      for (int k = 0; k < taps; k++) begin
+        request_t st = (k == taps - 1) ? request(2, 2) : request_t'('0);
+        core_queue.push_back(bundle_of(request(0, 4, 32 - (taps - 1)), '0, st, request(1, 3), random512()));
+      end
+    end
+    measuring = 1;
+    wait_core();
+    measuring = 0;
+    span = last_return_cycle - first_return_cycle + 1;
+    $display("kernel: %0d requests over %0d cycles, %0d replay cycles", measured_requests, span, model.replays);
+    $display("FIGURE kernel_requests_per_cycle %0.3f", real'(measured_requests) / real'(span));
+  endtask
+
+  // Random bundles with conflicts and replays, DMA traffic and configuration
+  // writes alongside
+
+  function automatic request_t random_request(int slot);
+    request_t req = '0;
+    int draw;
+    req.valid = random_below(100) < 70;
+    req.pred = random_below(100) < 85;
+    draw = random_below(100);
+    if (draw < 3) req.ptr = 5'(16 + random_below(16));
+    else if (slot == CF) req.ptr = 5'(12 + random_below(4));
+    else if (slot == ST) req.ptr = 5'(8 + random_below(4));
+    else req.ptr = 5'(random_below(12));
+    draw = random_below(100);
+    if (draw < 3) req.mode = 3'(5 + random_below(3));
+    else if (draw < 60) req.mode = 3;
+    else req.mode = 3'(random_below(5));
+    req.imm = 12'(random_below(129) - 64);
+    if (slot == ST || slot == CF) req.imm = 12'(int'(req.imm) & ~(slot == CF ? 31 : 7));
+    return req;
+  endfunction
+
+  function automatic void random_pointer(int p);
+    int base;
+    int length;
+    int addr;
+    int step;
+    if (p >= 12) begin
+      // Coefficient pointers
+      base = 32 * random_below(16);
+      length = 32 * (1 + random_below(16));
+      addr = base + 32 * random_below(length / 32 + 1);
+      step = random_below(2) ? 32 : -32;
+      if (random_below(8) == 0) base = base + 4096;
+    end else begin
+      base = random_below(1536);
+      if (p >= 8) base = base & ~7;
+      length = random_below(8) == 0 ? 0 : 32 + random_below(512);
+      addr = base + random_below(length + 8);
+      if (p >= 8) addr = addr & ~7;
+      step = (p >= 8) ? 8 * (random_below(17) - 8) : random_below(97) - 48;
+    end
+    push_pointer(p, addr, base, length, step, random_below(8));
+  endfunction
+
+  task automatic test_random();
+    int bundles = 2400;
+    fill_units(0, 64, 0);
+    fill_units('h200, 16, 0);
+    fill_units('h280, 16, 0);
+    for (int p = 0; p < 16; p++) random_pointer(p);
+    wait_writes();
+    rsp_ready_mode = 1;
+
+    for (int i = 0; i < bundles; i++) begin
+      bundle_t bundle = '0;
+      if (random_below(100) >= 8) begin
+        for (int s = 0; s < 4; s++) bundle.req[s] = random_request(s);
+      end
+      bundle.st_data = random512();
+      core_queue.push_back(bundle);
+
+      // DMA traffic on the same buffers
+      if (random_below(100) < 6) push_write(random_below(64), random512());
+      if (random_below(100) < 2) push_write('h200 + random_below(16), random512());
+      if (random_below(100) < 6) read_queue.push_back(random_below(64));
+      if (random_below(100) < 2) read_queue.push_back('h200 + random_below(16));
+      if (random_below(1000) < 5) read_queue.push_back('h300 + random_below(256));
+      if (random_below(1000) < 8) random_pointer(random_below(16));
+      if (random_below(1000) < 2) push_write('h100, 512'(random_below(2)), 1);
+    end
+    wait_core(20000);
+    wait_writes();
+    wait_reads();
+    $display("random: %0d bundles, %0d replay cycles, %0d DMA writes, %0d DMA reads",
+             bundles, model.replays, writes_done, reads_answered);
+  endtask
+
+  // Every pointer mode, with the worked sequences of the specification
+
+  task automatic run_ld0(int ptr, int mode, int imm, int count);
+    for (int i = 0; i < count; i++) core_queue.push_back(bundle_of(request(ptr, mode, imm)));
+  endtask
+
+  task automatic test_modes();
+    fill_units(0, 512);
+    fill_units('h200, 16);
+    push_pointer(0, 256, 0, 4096, 0, 0);
+    push_pointer(1, 1000, 0, 4096, 0, 0);
+    push_pointer(2, 1029, 0, 4096, 8, 0);
+    push_pointer(3, 2048, 2048, 128, 32, 3);
+    push_pointer(4, 0, 0, 4096, 32, 1);
+    push_pointer(5, 3072, 3072, 1024, 32, 0);
+    push_pointer(6, 0, 0, 256, 32, 3);
+    push_pointer(7, 16352, 0, 16384, 64, 0);
+    push_pointer(8, 608, 512, 128, -32, 3);
+    push_pointer(9, 4000, 0, 16384, -8, 2);
+    wait_writes();
+    capture_on = 1;
+
+    // Post-modify by immediate, up and down
+    run_ld0(0, 1, 32, 3);
+    run_ld0(0, 0, 0, 1);
+    run_ld0(1, 1, -40, 3);
+    run_ld0(1, 0, 0, 1);
+    wait_core();
+    expect_stream("post-modify by immediate", '{256, 288, 320, 352, 1000, 960, 920, 880}, captured_ld0);
+
+    // Post-modify by index
+    run_ld0(2, 2, 0, 3);
+    run_ld0(2, 0, 0, 1);
+    wait_core();
+    expect_stream("post-modify by index", '{1029, 1037, 1045, 1053}, captured_ld0);
+
+    // Modulo wrap: wrap = 3 returns to base after four accesses
+    run_ld0(3, 3, 0, 6);
+    run_ld0(8, 3, 0, 6);
+    wait_core();
+    expect_stream("modulo wrap", '{2048, 2080, 2112, 2144, 2048, 2080, 608, 576, 544, 512, 512, -1}, captured_ld0);
+    // The last access left entry 8 below its base, and it does not commit
+    run_ld0(8, 0, 0, 1);
+    wait_core();
+    expect_stream("modulo wrap below base", '{-1}, captured_ld0);
+
+    // Block skip: blocks of two with step 32, then a jump of 96
+    run_ld0(4, 4, 96, 6);
+    wait_core();
+    expect_stream("block skip", '{0, 32, 128, 160, 256, 288}, captured_ld0);
+
+    // Block skip with a negative step, and the count carried between modes
+    run_ld0(9, 4, 64, 4);
+    run_ld0(9, 2, 0, 1);
+    run_ld0(9, 4, 64, 4);
+    wait_core();
+    expect_stream("block skip down", '{4000, 3992, 3984, 4048, 4040, 4032, 4024, 4088, 4080}, captured_ld0);
+
+    // Reserved modes fault and do not move the pointer
+    run_ld0(0, 5, 32, 1);
+    run_ld0(0, 6, 32, 1);
+    run_ld0(0, 7, 32, 1);
+    run_ld0(0, 0, 0, 1);
+    wait_core();
+    expect_stream("reserved modes", '{-1, -1, -1, 352}, captured_ld0);
+
+    // Address arithmetic wraps at 2^14
+    run_ld0(7, 2, 0, 2);
+    wait_core();
+    expect_stream("address wrap", '{16352, 32}, captured_ld0);
+
+    // Store with post-modify, read back through ld1
+    for (int i = 0; i < 3; i++) begin
+      bit [511:0] data;
+      for (int lane = 0; lane < 32; lane++) data[16 * lane +: 16] = 16'(16'h4000 + 32 * i + lane);
+      core_queue.push_back(bundle_of('0, '0, request(5, 2), '0, data));
+    end
+    push_pointer(10, 3072, 3072, 1024, 32, 0);
+    wait_core();
+    wait_writes();
+    for (int i = 0; i < 3; i++) core_queue.push_back(bundle_of('0, request(10, 1, 32)));
+    wait_core();
+    expect_stream("store post-modify", '{16'h4000, 16'h4020, 16'h4040}, captured_ld1);
+
+    // Coefficient read with modulo wrap over four rows
+    for (int i = 0; i < 6; i++) core_queue.push_back(bundle_of('0, '0, '0, request(6, 3)));
+    wait_core();
+    expect_stream("coefficient modulo wrap", '{16'h8000, 16'h8020, 16'h8040, 16'h8060, 16'h8000, 16'h8020}, captured_cf);
+
+    // Mode 1 on the store and mode 4 on a coefficient read in one bundle with loads
+    push_pointer(11, 0, 0, 256, 32, 0);
+    wait_writes();
+    for (int i = 0; i < 4; i++) begin
+      core_queue.push_back(bundle_of(request(3, 3), request(3, 1, 8), request(5, 1, 64), request(11, 4, 64), random512()));
+    end
+    wait_core();
+    capture_on = 0;
+  endtask
+
+  // Window faults, end of memory, alignment and pointer index
+
+  task automatic test_faults();
+    int expected[$];
+    fill_units(0, 48);
+    fill_units(500, 12);
+    fill_units('h200, 4);
+    fill_units('h2FC, 4);
+    wait_writes();
+    capture_on = 1;
+
+    // Every entry is zero after reset, so every access faults
+    core_queue.push_back(bundle_of(request(0), request(9), request(3), request(15)));
+    wait_core();
+    expect_stream("unconfigured ld0", '{-1}, captured_ld0);
+    expect_stream("unconfigured ld1", '{-1}, captured_ld1);
+    expect_stream("unconfigured st", '{-1}, captured_st);
+    expect_stream("unconfigured cf", '{-1}, captured_cf);
+
+    // Window edges: window 1024 to 1119
+    push_pointer(0, 1023, 1024, 96, 0, 0);
+    push_pointer(1, 1024, 1024, 96, 0, 0);
+    push_pointer(2, 1088, 1024, 96, 0, 0);
+    push_pointer(3, 1089, 1024, 96, 0, 0);
+    // End of sample memory, with windows that reach past it
+    push_pointer(4, 16352, 16000, 16384, 0, 0);
+    push_pointer(5, 16353, 16000, 16384, 0, 0);
+    push_pointer(6, 16380, 16000, 16384, 0, 0);
+    push_pointer(7, 16383, 16383, 16384, 0, 0);
+    wait_writes();
+    for (int p = 0; p < 8; p++) run_ld0(p, 0, 0, 1);
+    wait_core();
+    expect_stream("load window and end of memory", '{-1, 1024, 1088, -1, 16352, -1, -1, -1}, captured_ld0);
+
+    // The store: aligned at the end, misaligned, past the end
+    push_pointer(8, 16352, 16000, 16384, 0, 0);
+    push_pointer(9, 16356, 16000, 16384, 0, 0);
+    push_pointer(10, 16380, 16000, 16384, 0, 0);
+    push_pointer(11, 1024, 1024, 31, 0, 0);
+    wait_writes();
+    for (int p = 8; p < 12; p++) core_queue.push_back(bundle_of('0, '0, request(p), '0, random512()));
+    wait_core();
+    expect_stream("store faults", '{-1, -1, -1}, captured_st);
+    run_ld0(4, 0, 0, 1);
+    wait_core();
+    void'(captured_ld0.pop_front());
+
+    // Coefficient reads: last row, past the end, misaligned
+    push_pointer(12, 8160, 0, 16384, 0, 0);
+    push_pointer(13, 8192, 0, 16384, 0, 0);
+    push_pointer(14, 8176, 0, 16384, 0, 0);
+    push_pointer(15, 16, 0, 16384, 0, 0);
+    wait_writes();
+    for (int p = 12; p < 16; p++) core_queue.push_back(bundle_of('0, '0, '0, request(p)));
+    wait_core();
+    expect_stream("coefficient faults", '{16'h8000 + 8160, -1, -1, -1}, captured_cf);
+
+    // Pointer index at or above PTR_DEPTH
+    core_queue.push_back(bundle_of(request(16), request(20), request(31), request(PTR_DEPTH)));
+    wait_core();
+    expect_stream("index ld0", '{-1}, captured_ld0);
+    expect_stream("index ld1", '{-1}, captured_ld1);
+    expect_stream("index st", '{-1}, captured_st);
+    expect_stream("index cf", '{-1}, captured_cf);
+
+    // A configuration packet for an entry at or above PTR_DEPTH has no effect
+    push_pointer(PTR_DEPTH, 64, 0, 4096, 0, 0);
+    push_pointer(31, 64, 0, 4096, 0, 0);
+    wait_writes();
+    core_queue.push_back(bundle_of(request(PTR_DEPTH), request(31)));
+    wait_core();
+    expect_stream("index after configuration", '{-1}, captured_ld0);
+    expect_stream("index after configuration ld1", '{-1}, captured_ld1);
+
+    // Faulting requests still take their banks. An index above the depth
+    // competes at address 0, so ld1 on row 1 of banks 0 to 3 replays.
+    push_pointer(0, 64, 0, 4096, 0, 0);
+    push_pointer(1, 0, 0, 4096, 0, 0);
+    push_pointer(2, 200, 0, 4096, 1, 0);
+    push_pointer(3, 5, 100, 4096, 1, 0);
+    wait_writes();
+    core_queue.push_back(bundle_of(request(31), request(0)));
+    // Out of window ld0 at 5 (banks 0 to 4, row 0) against ld1 at 64
+    core_queue.push_back(bundle_of(request(3), request(0)));
+    // Faulting ld1 losing to ld0, and a store behind both
+    core_queue.push_back(bundle_of(request(0), request(3), request(1), '0, random512()));
+    // A faulting writer leaves its pointer alone, whatever ld1 asks
+    core_queue.push_back(bundle_of(request(3, 2), request(3, 1, 64)));
+    core_queue.push_back(bundle_of(request(2, 2), request(3, 0)));
+    wait_core();
+    expect_stream("competing faults ld0", '{-1, -1, 64, -1, 200}, captured_ld0);
+    expect_stream("competing faults ld1", '{64, 64, -1, -1, -1}, captured_ld1);
+    capture_on = 0;
+  endtask
+
+  // DMA port: data, order, configuration, unmapped addresses, hand-off,
+  // channel priority, starvation and response back-pressure
+
+  task automatic wait_done_count(int count, int timeout = 2000);
+    int start = cycle;
+    while (writes_done < count) begin
+      if (cycle - start > timeout) begin
+        fail($sformatf("dma_wr_done count %0d, expected %0d", writes_done, count));
+        return;
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic wait_accepts(int writes, int reads, int timeout = 2000);
+    int start = cycle;
+    while (writes_accepted < writes || reads_accepted < reads) begin
+      if (cycle - start > timeout) begin
+        fail("DMA requests not accepted in time");
+        return;
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic test_dma();
+    bit [511:0] data;
+    int done_count;
+    int answered;
+
+    // Writes and reads of every kind, with the response channel held at random
+    rsp_ready_mode = 1;
+    for (int i = 0; i < 40; i++) begin
+      int unit = (random_below(4) == 0) ? 'h200 + random_below(256) : random_below(512);
+      push_write(unit, random512());
+      if (random_below(2) == 0) read_queue.push_back(unit);
+      if (random_below(3) == 0) read_queue.push_back(random_below(768));
+    end
+    wait_writes();
+    wait_reads();
+
+    // Unmapped addresses: writes complete with no effect, reads return zeros
+    push_write('h000, coded_unit('h000));
+    push_write('h100, coded_unit('h100));
+    push_write('h200, coded_unit('h200));
+    push_write('h2FF, coded_unit('h2FF));
+    push_write('h300, random512());
+    push_write('h3FF, random512());
+    push_write('h380, random512());
+    wait_writes();
+    read_queue.push_back('h000);
+    read_queue.push_back('h100);
+    read_queue.push_back('h200);
+    read_queue.push_back('h2FF);
+    read_queue.push_back('h300);
+    read_queue.push_back('h3FF);
+    read_queue.push_back('h3AB);
+    wait_reads();
+    rsp_ready_mode = 0;
+
+    // Configuration packets with no effect still complete
+    done_count = writes_done;
+    push_write('h102, random512(), 1);
+    push_write('h3FF, random512(), 1);
+    push_write('h0FF, random512(), 1);
+    wait_writes();
+    if (writes_done != done_count + 3) fail("configuration packets without effect did not all complete");
+
+    // Coefficient page: core address 160 reads physical row 5, then row 133
+    push_write('h205, coded_unit('h205));
+    push_write('h285, coded_unit('h285));
+    push_pointer(12, 160, 0, 8192, 0, 0);
+    wait_writes();
+    capture_on = 1;
+    core_queue.push_back(bundle_of('0, '0, '0, request(12)));
+    wait_core();
+    push_write('h100, 512'(1), 1);
+    wait_writes();
+    core_queue.push_back(bundle_of('0, '0, '0, request(12)));
+    wait_core();
+    push_write('h100, 512'(0), 1);
+    wait_writes();
+    core_queue.push_back(bundle_of('0, '0, '0, request(12)));
+    wait_core();
+    expect_stream("coefficient page", '{16'h8000 + 160, 16'h8000 + 133 * 32, 16'h8000 + 160}, captured_cf);
+
+    // Hand-off: a write starved by loads on its banks completes only once they
+    // stop, and the first load after its dma_wr_done sees the new data
+    push_pointer(0, 384, 0, 16384, 0, 0);
+    push_pointer(1, 320, 0, 16384, 0, 0);
+    push_pointer(2, 416, 0, 16384, 0, 0);
+    wait_writes();
+    for (int i = 0; i < 160; i++) core_queue.push_back(bundle_of(request(0)));
+    wait_cycles(10);
+    done_count = writes_done;
+    data = random512();
+    push_write(10, data);
+    wait_accepts(writes_accepted + 1, 0);
+    while (core_queue.size() > 4) @(cycle_done);
+    if (writes_done != done_count) fail("DMA write completed while loads held its banks in every cycle");
+    wait_done_count(done_count + 1);
+    core_queue.push_back(bundle_of(request(1)));
+    wait_core();
+    captured_ld0.delete();
+
+    // Write then read of one unit under load pressure: the read returns the
+    // written data with either channel priority
+    for (int priority_value = 1; priority_value >= 0; priority_value--) begin
+      push_write('h101, 512'(priority_value), 1);
+      wait_writes();
+      for (int i = 0; i < 120; i++) core_queue.push_back(bundle_of(request(0)));
+      wait_cycles(6);
+      push_write(14, random512());
+      wait_accepts(writes_accepted + 1, 0);
+      read_queue.push_back(14);
+      wait_accepts(0, reads_accepted + 1);
+      answered = reads_answered;
+      while (core_queue.size() > 4) @(cycle_done);
+      if (reads_answered != answered) fail("DMA read answered while loads held its banks in every cycle");
+      wait_core();
+      wait_writes();
+      wait_reads();
+    end
+
+    // Channel priority: a write and a read accepted together while both their
+    // banks are loaded. The presented head is held until granted, so once the
+    // read's banks are free it is answered only when the read channel is first.
+    for (int priority_value = 0; priority_value <= 1; priority_value++) begin
+      int written;
+      push_write('h101, 512'(priority_value), 1);
+      wait_writes();
+      for (int i = 0; i < 40; i++) core_queue.push_back(bundle_of(request(0), request(2)));
+      for (int i = 0; i < 60; i++) core_queue.push_back(bundle_of(request(0)));
+      wait_cycles(6);
+      written = writes_done;
+      answered = reads_answered;
+      push_write(16, random512());
+      read_queue.push_back(19);
+      while (core_queue.size() > 4) @(cycle_done);
+      if (priority_value == 0 && reads_answered != answered) fail("read passed a presented write with the write channel first");
+      if (priority_value == 1 && reads_answered == answered) fail("read not answered first with the read channel first");
+      if (writes_done != written) fail("write completed while loads held its banks in every cycle");
+      wait_core();
+      wait_writes();
+      wait_reads();
+    end
+    push_write('h101, 512'(0), 1);
+    wait_writes();
+
+    // Starvation in the base revision: a coefficient read in every bundle holds a
+    // coefficient write off, and the sample write and page swap behind it wait
+    push_pointer(13, 0, 0, 256, 32, 7);
+    wait_writes();
+    for (int i = 0; i < 200; i++) core_queue.push_back(bundle_of('0, '0, '0, request(13, 3)));
+    wait_cycles(6);
+    done_count = writes_done;
+    push_write('h240, coded_unit('h240));
+    push_write(3, random512());
+    push_write('h100, 512'(1), 1);
+    while (core_queue.size() > 4) @(cycle_done);
+    if (writes_done != done_count) fail("a write completed behind a coefficient write starved by coefficient reads");
+    wait_core();
+    wait_writes();
+    if (writes_done != done_count + 3) fail("starved writes did not all complete");
+    push_pointer(14, 32 * (64 + 128), 0, 8192, 0, 0);
+    wait_writes();
+    core_queue.push_back(bundle_of('0, '0, '0, request(14)));
+    wait_core();
+    expect_stream("coefficient write after starvation", '{16'h8000 + 64 * 32}, captured_cf);
+    push_write('h100, 512'(0), 1);
+    wait_writes();
+
+    // Response back-pressure: data holds while dma_rsp_ready is low
+    rsp_ready_mode = 2;
+    for (int i = 0; i < 8; i++) read_queue.push_back(2 * i + 1);
+    wait_cycles(120);
+    if (dma_rsp_valid !== 1'b1) fail("no response waiting under back-pressure");
+    rsp_ready_mode = 0;
+    wait_reads();
+    capture_on = 0;
+  endtask
+
+  // Same address and same pointer cases
+
+  task automatic test_hazards();
+    bit [511:0] data;
+    fill_units(0, 128);
+    push_pointer(0, 320, 0, 4096, 0, 0);
+    push_pointer(1, 320, 0, 4096, 0, 0);
+    push_pointer(2, 323, 0, 4096, 0, 0);
+    push_pointer(3, 330, 0, 4096, 0, 0);
+    push_pointer(4, 360, 0, 4096, 0, 0);
+    push_pointer(5, 386, 0, 4096, 0, 0);
+    push_pointer(6, 448, 0, 4096, 0, 0);
+    push_pointer(7, 450, 0, 4096, 0, 0);
+    wait_writes();
+    capture_on = 1;
+
+    // Two loads on one row share the read, also across the bank 7 to 0 turn
+    core_queue.push_back(bundle_of(request(0), request(1)));
+    core_queue.push_back(bundle_of(request(2), request(3)));
+    core_queue.push_back(bundle_of(request(4), request(5)));
+    core_queue.push_back(bundle_of(request(2), request(2)));
+    wait_core();
+    expect_stream("shared reads ld0", '{320, 323, 360, 323}, captured_ld0);
+    expect_stream("shared reads ld1", '{320, 330, 386, 323}, captured_ld1);
+
+    // A load and the store of one bundle on one bank: the load reads the old
+    // data, the next bundle's load the stored data
+    data = random512();
+    core_queue.push_back(bundle_of(request(7), '0, request(6), '0, data));
+    core_queue.push_back(bundle_of(request(7)));
+    wait_core();
+    expect_stream("load against store", '{450, int'(data[47:32])}, captured_ld0);
+
+    // Writer rule
+    push_pointer(8, 1024, 0, 4096, 64, 0);
+    push_pointer(9, 1152, 0, 4096, 64, 0);
+    push_pointer(10, 1280, 0, 4096, 64, 0);
+    push_pointer(11, 1344, 0, 4096, 64, 0);
+    push_pointer(13, 0, 0, 4096, 32, 0);
+    wait_writes();
+    // A writer in mode 0 leaves the pointer alone
+    core_queue.push_back(bundle_of(request(8, 0), request(8, 2)));
+    core_queue.push_back(bundle_of(request(8, 0)));
+    // A predicated-off ld0 is no writer, so ld1 commits
+    core_queue.push_back(bundle_of(request(8, 2, 0, 0), request(8, 1, 64)));
+    core_queue.push_back(bundle_of(request(8, 0)));
+    wait_core();
+    expect_stream("writer in mode 0 and predicated off", '{1024, 1024, 1088}, captured_ld0);
+    expect_stream("writer ld1", '{1024, 1024}, captured_ld1);
+
+    // ld0 and the store on pointer 9 collide: ld0 commits at its grant, the
+    // store replays from the latched value and commits nothing
+    data = random512();
+    core_queue.push_back(bundle_of(request(9, 2), '0, request(9, 1, 640), '0, data));
+    core_queue.push_back(bundle_of(request(9, 0), request(0, 0)));
+    push_pointer(12, 1152, 0, 4096, 0, 0);
+    wait_core();
+    wait_writes();
+    core_queue.push_back(bundle_of(request(12)));
+    wait_core();
+    expect_stream("writer across a replay", '{1152, 1216, int'(data[15:0])}, captured_ld0);
+    captured_ld1.delete();
+
+    // The writer itself replays: ld1 on pointer 10 loses to ld0 and commits one
+    // cycle later, the store on pointer 10 two cycles later without a commit
+    core_queue.push_back(bundle_of(request(11), request(10, 2), request(10, 1, 320), request(13, 2), random512()));
+    core_queue.push_back(bundle_of(request(10, 0), '0, '0, request(13, 0)));
+    wait_core();
+    expect_stream("replayed writer ld0", '{1344, 1344}, captured_ld0);
+    expect_stream("replayed writer ld1", '{1280}, captured_ld1);
+    expect_stream("coefficient writer", '{16'h8000 + 0, 16'h8000 + 32}, captured_cf);
+    // A load and a coefficient read on one pointer: the load is the writer
+    core_queue.push_back(bundle_of(request(13, 0), '0, '0, request(13, 2)));
+    core_queue.push_back(bundle_of('0, '0, '0, request(13, 0)));
+    wait_core();
+    captured_ld0.delete();
+    expect_stream("coefficient not writer", '{16'h8000 + 32, 16'h8000 + 32}, captured_cf);
+    capture_on = 0;
+
+    // A configuration write of pointer 14 against a two-round replay on it, with
+    // the packet's arrival swept over the replay
+    push_pointer(15, 1600, 0, 4096, 0, 0);
+    wait_writes();
+    for (int offset = 0; offset < 14; offset++) begin
+      push_pointer(14, 1536, 0, 8192, 64, 0);
+      wait_writes();
+      push_pointer(14, 2048 + 64 * offset, 0, 8192, 64, 0);
+      for (int i = 0; i < offset; i++) core_queue.push_back(bundle_of(request(0), request(1)));
+      core_queue.push_back(bundle_of(request(14, 2), request(15), request(14, 1, 128), '0, random512()));
+      for (int i = 0; i < 3; i++) core_queue.push_back(bundle_of(request(14, 2)));
+      wait_core();
+      wait_writes();
+    end
+
+    // DMA and core on one bank and one unit: ordered by grant, either outcome
+    push_pointer(6, 1280, 0, 4096, 0, 0);
+    push_pointer(7, 1344, 0, 4096, 0, 0);
+    wait_writes();
+    rsp_ready_mode = 1;
+    for (int i = 0; i < 30; i++) begin
+      core_queue.push_back(bundle_of('0, '0, request(6), '0, random512()));
+      core_queue.push_back(bundle_of(request(6)));
+      core_queue.push_back(bundle_of('0, '0, request(7), '0, random512()));
+      if (i % 3 == 0) push_write(40, random512());
+      if (i % 4 == 0) read_queue.push_back(42);
+      if (i % 5 == 0) read_queue.push_back(40);
+    end
+    wait_core();
+    wait_writes();
+    wait_reads();
+    read_queue.push_back(40);
+    read_queue.push_back(42);
+    core_queue.push_back(bundle_of(request(6), request(7)));
+    wait_core();
+    wait_reads();
+    rsp_ready_mode = 0;
+  endtask
+
+  // Core reset alone with a DMA read and write in flight at every cycle offset
+
+  task automatic test_core_reset();
+    fill_units(0, 64);
+    fill_units('h200, 4);
+    wait_writes();
+    for (int offset = 0; offset < 16; offset++) begin
+      int row = offset % 16;
+      push_pointer(0, 32, 32, 2016, 64, 15);
+      push_pointer(1, 0, 0, 128, 32, 3);
+      wait_writes();
+      for (int i = 0; i < 40; i++) core_queue.push_back(bundle_of(request(0, 3), request(0, 3), '0, request(1, 3)));
+      wait_cycles(3);
+      push_write(2 * row, random512());
+      read_queue.push_back(2 * ((row + 8) % 16));
+      wait_accepts(writes_accepted + 1, reads_accepted + 1);
+      wait_cycles(offset);
+
+      // Reset in mid-traffic; the core drops its bundles, DMA keeps presenting
+      core_queue.delete();
+      port_from_queue = 0;
+      port_bundle = '0;
+      core_reset_request = 10;
+      push_write(2 * ((row + 4) % 16), random512());
+      read_queue.push_back(2 * ((row + 12) % 16));
+      // The first bundle after the reset is taken and faults on the cleared pointers
+      wait_cycles(2);
+      core_queue.push_back(bundle_of(request(0), '0, '0, request(1)));
+      capture_on = 1;
+      wait_cycles(10);
+      wait_core();
+      expect_stream("first bundle after reset ld0", '{-1}, captured_ld0);
+      expect_stream("first bundle after reset cf", '{-1}, captured_cf);
+      capture_on = 0;
+      wait_writes();
+      wait_reads();
+
+      // Every write landed: load the units written before and during the reset
+      push_pointer(2, 64 * row, 0, 16384, 0, 0);
+      push_pointer(3, 64 * ((row + 4) % 16), 0, 16384, 0, 0);
+      wait_writes();
+      core_queue.push_back(bundle_of(request(2), request(3)));
+      wait_core();
+    end
+  endtask
+
+  // DMA reset alone: a read in the pipeline, a starved read, a write and a
+  // configuration packet in flight, then a read in the first cycle after reset
+
+  task automatic test_dma_reset();
+    fill_units(0, 64);
+    fill_units('h200, 8);
+    push_pointer(0, 640, 0, 4096, 0, 0);
+    push_pointer(2, 0, 0, 256, 32, 7);
+    push_pointer(3, 1024, 0, 4096, 0, 0);
+    wait_writes();
+    rsp_ready_mode = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      int unit = 2 * (offset % 8) + 17;
+      // Loads on banks 0 to 3 and coefficient reads keep running throughout
+      for (int i = 0; i < 60; i++) core_queue.push_back(bundle_of(request(0), '0, '0, request(2, 3)));
+      wait_cycles(4);
+      if (offset < 8) begin
+        // A read on free banks, caught at each point of its way
+        read_queue.push_back(unit);
+        push_write(unit + 2, random512());
+        wait_accepts(0, reads_accepted + 1);
+        wait_cycles(offset);
+      end else if (offset < 10) begin
+        // A read and a write starved on the loaded banks
+        read_queue.push_back(22);
+        push_write(24, random512());
+        wait_cycles(30);
+      end else begin
+        // A configuration packet, on either side of the crossing
+        push_pointer(3, 1088 + 64 * offset, 0, 4096, 0, 0);
+        wait_accepts(writes_accepted + 1, 0);
+        wait_cycles(2 * (offset - 10));
+      end
+      dma_reset_request = 3;
+      // Presented during the reset, accepted at the first cycle with ready high
+      read_queue.push_back(unit + 4);
+      wait_cycles(8);
+      wait_reads();
+      wait_writes();
+      core_queue.push_back(bundle_of(request(3)));
+      wait_core();
+    end
+  endtask
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 32'h9e3779b9 ^ 32'(seed * 7919);
+    if (rng_state == 0) rng_state = 1;
+
+    errors = 0;
+    cycle = 0;
+    trace = $test$plusargs("trace");
+    model = new(PTR_DEPTH);
+    core_queue.delete();
+    port_bundle = '0;
+    port_from_queue = 0;
+    bundles_taken = 0;
+    core_reset_request = 16;
+    core_rst_prev = 0;
+    core_reset_cycle = 0;
+    core_release_cycle = -100;
+    core_recovering = 0;
+    core_exit_cycles = -1;
+    outputs_checked = 0;
+    foreach (hold_known[p]) begin
+      hold_known[p] = 0;
+      hold_data[p] = '0;
+    end
+    write_queue.delete();
+    read_queue.delete();
+    write_presented = 0;
+    read_presented = 0;
+    dma_reset_request = 6;
+    dma_rst_prev = 0;
+    dma_reset_edge_cycle = 0;
+    dma_recovering = 0;
+    dma_exit_cycles = -1;
+    dma_release_cycle = -100;
+    dma_checked = 0;
+    rsp_ready_mode = 0;
+    rsp_pending_prev = 0;
+    rsp_data_prev = '0;
+    writes_accepted = 0;
+    writes_done = 0;
+    reads_accepted = 0;
+    reads_answered = 0;
+    last_done_cycle = -1;
+    last_response_cycle = -1;
+    last_read_accept_cycle = -1;
+    last_write_accept_cycle = -1;
+    ready_seen = 0;
+    measuring = 0;
+    measured_bundles = 0;
+    measured_requests = 0;
+    first_return_cycle = -1;
+    last_return_cycle = -1;
+    max_load_latency = 0;
+    kernel_measuring = 0;
+    kernel_requests = 0;
+    kernel_first_cycle = -1;
+    kernel_last_cycle = -1;
+    capture_on = 0;
+    captured_ld0.delete();
+    captured_ld1.delete();
+    captured_st.delete();
+    captured_cf.delete();
+
+    scan_en = 0;
+    scan_in = '0;
+    core_rst_n = 0;
+    dma_rst_n = 0;
+    drive_bundle('0);
+    dma_wr_valid = 0;
+    dma_wr_addr = '0;
+    dma_wr_cfg = 0;
+    dma_wr_data = '0;
+    dma_rd_valid = 0;
+    dma_rd_addr = '0;
+    dma_rsp_ready = 0;
+
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    wait_cycles(30);
+    case (test_name)
+      "workload":   test_workload();
+      "kernel":     test_kernel();
+      "random":     test_random();
+      "modes":      test_modes();
+      "faults":     test_faults();
+      "dma":        test_dma();
+      "hazards":    test_hazards();
+      "core_reset": test_core_reset();
+      "dma_reset":  test_dma_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
