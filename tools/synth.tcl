@@ -36,6 +36,9 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Every clock gate of the RTL stays, also one whose enable is constant
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
 synthesize -stages $stages
 
 report_results > $reports/results.txt
