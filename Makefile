@@ -64,7 +64,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl \
 	flow/taps.tcl flow/power.tcl flow/run_floorplan.tcl
 SCAN_SCRIPTS := $(FLOW_COMMON) flow/scan.tcl flow/run_scan.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/reports.tcl flow/run_place.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/scan.tcl flow/reports.tcl flow/run_place.tcl
 
 .PHONY: all synth floorplan scan place equiv check-floorplan check-floorplan-case model clean FORCE
 .DELETE_ON_ERROR:
