@@ -29,9 +29,10 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
      - ``core_stall`` stays high while a configuration write is pending, and
        the write is applied only in a cycle with IN empty and no replay
        pending.
-     - Pipeline model with the configuration write as an actor.
-       ``+test=hazards``, sweeping the write's arrival against a two-round
-       replay on the same pointer. Planned, not yet run.
+     - ``+test=hazards`` sweeps the packet's arrival over a two-round replay
+       on the same pointer. Pipeline model with the configuration write as
+       an actor. Neither has run yet, and the pipeline model is not yet
+       written.
    * - DR-2
      - A DMA write to a buffer is accepted, then loses its banks to loads
        for a long time. The core is told the buffer is ready and reads old
@@ -40,8 +41,9 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
      - ``dma_wr_done`` pulses once for each write and configuration packet,
        in order, once it has taken effect. A buffer is handed over only after
        it. A DMA read never passes an earlier write to the same address.
-     - ``+test=dma``: write then load hand-off, and write then read on one
-       address under load pressure. Planned, not yet run.
+     - ``+test=dma``: hand-off of a write starved by loads, and write then
+       read of one unit under load pressure with either channel priority.
+       Not yet run.
    * - DR-3
      - An FIR loop reads coefficients every cycle while DMA refills the other
        page. Every coefficient write loses, and the in-order write channel
@@ -52,8 +54,9 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
        bank the request needs, coefficient banks included. The base
        revision's starvation is stated in the interface specification.
      - Message model: grant liveness fails on the base revision under a
-       streaming kernel and holds with the ECO guard. ``+test=dma`` on both
-       revisions. Planned, not yet run.
+       streaming kernel and holds with the ECO guard. ``+test=dma`` shows
+       the base revision's starvation. Not yet run. The ECO revision's run
+       comes with the ECO patch, not yet written.
    * - DR-4
      - A core reset alone clears a DMA request held in the bridge. The
        read's response never comes and every later response is one off, or
@@ -62,7 +65,7 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
      - ``vlsu_dma`` keeps every request until the core side retires it, and
        presents the oldest unretired one again after a core reset.
      - ``+test=core_reset``: a core reset at every cycle offset of a DMA
-       read and of a DMA write. Message model. Planned, not yet run.
+       read and of a DMA write. Message model. Not yet run.
    * - DR-5
      - A DMA reset alone leaves a starved read in the bridge, and the first
        read after the reset gets the old read's data.
@@ -71,7 +74,7 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
        the data of granted reads, and lets granted writes land.
      - ``+test=dma_reset``: a DMA reset while a read starves and while one is
        in the pipeline, then a read in the first cycle after the reset.
-       Message model. Planned, not yet run.
+       Message model. Not yet run.
    * - DR-6
      - M6 is the only horizontal layer over the macros. Column 3 carried
        about 2,640 wires against about 2,500 usable tracks, because DMA data
@@ -92,14 +95,16 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
        on that stream, and a realistic kernel reports its own figure. No
        store buffer, because it would change the ordering.
      - ``+test=workload`` (``requests_per_cycle``, ``load_latency_cycles``)
-       and ``+test=kernel``. Planned, not yet run.
+       and ``+test=kernel``. Not yet run.
    * - DR-8
      - ld0 and the store of one bundle name one pointer. ld0 commits, the
        store replays from its latched value and overwrites ld0's update.
      - minor
      - One writer for each pointer is chosen in IN, the highest-ranked
        predicated-on request that names it. Only it commits, when granted.
-     - ``+test=hazards`` and the pipeline model. Planned, not yet run.
+     - ``+test=hazards``, including a writer that itself replays. Pipeline
+       model. Neither has run yet, and the pipeline model is not yet
+       written.
    * - DR-9
      - With a pipelined reset ``core_stall`` is still low in the cycle after
        reset is sampled, so a bundle is taken by logic in reset (and a DMA
@@ -108,7 +113,7 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
      - The stall and ready outputs are forced from the first reset register,
        placed at the port.
      - ``+test=core_reset`` and ``+test=dma_reset`` check that nothing is
-       accepted during reset. Planned, not yet run.
+       accepted during reset. Not yet run.
    * - DR-10
      - Forcing DMA after eight losses needs nine counter states, so four
        flops. An override inside the arbiters adds a gate to the AG loop,
@@ -124,8 +129,7 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
      - minor
      - The window check covers the first and the last sample and faults on
        a carry past the end of sample or coefficient memory.
-     - ``+test=faults``, window and end-of-memory edges. Planned, not yet
-       run.
+     - ``+test=faults``, window and end-of-memory edges. Not yet run.
    * - DR-12
      - The sign-off power adds its macro figure to each SRAM's own Liberty
        power (about 2.4 mW), so 5 mW there counted each SRAM at about
