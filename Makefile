@@ -163,3 +163,5 @@ model:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+
+include scripts/ci.mk
