@@ -158,6 +158,8 @@ check-floorplan-case:
 		done; \
 		echo "check-floorplan-case: the bad floorplan was rejected on each planted fault"
 
+include scripts/checks.mk
+
 model:
 	$(MAKE) -C model
 
