@@ -141,6 +141,8 @@ package vlsu_ref_pkg;
     int          first_grant_cycle;
     int          last_grant_cycle;
     int          replays;
+    int          configs_by_stall;
+    int          configs_by_done;
 
     function new(int depth);
       ptr_depth = depth;
@@ -153,6 +155,8 @@ package vlsu_ref_pkg;
       first_grant_cycle = -1;
       last_grant_cycle = -1;
       replays = 0;
+      configs_by_stall = 0;
+      configs_by_done = 0;
       uncertain = 0;
       core_reset();
     endfunction
@@ -254,7 +258,7 @@ package vlsu_ref_pkg;
       allowed.delete();
       known = mem_known[index];
       allowed.push_back(mem_value[index]);
-      foreach (mem_extra[index][i]) allowed.push_back(mem_extra[index][i]);
+      for (int i = 0; i < mem_extra[index].size(); i++) allowed.push_back(mem_extra[index][i]);
       foreach (dma_writes[w]) begin
         if (dma_writes[w].cfg) continue;
         for (int i = 0; i < dma_writes[w].words; i++) begin
@@ -328,7 +332,10 @@ package vlsu_ref_pkg;
           cfg_pending = 0;
           cfg_packet = null;
         end
-        if (!packet.applied) apply_config(packet);
+        if (!packet.applied) begin
+          apply_config(packet);
+          configs_by_done++;
+        end
       end else begin
         for (int i = 0; i < packet.words; i++) begin
           int index = packet.index[i];
@@ -370,7 +377,7 @@ package vlsu_ref_pkg;
           // The read must not pass an earlier write to its address
           request.known[i] = 1;
           request.allowed[i].push_back(dma_writes[newest].data[128 * i +: 128]);
-          foreach (dma_writes[newest].since[i][s]) request.allowed[i].push_back(dma_writes[newest].since[i][s]);
+          for (int s = 0; s < dma_writes[newest].since[i].size(); s++) request.allowed[i].push_back(dma_writes[newest].since[i][s]);
         end else begin
           bit [127:0] values[$];
           word_allowed(index, request.known[i], values);
@@ -392,7 +399,7 @@ package vlsu_ref_pkg;
       for (int i = 0; i < 4; i++) begin
         bit match = 0;
         if (!request.known[i]) continue;
-        foreach (request.allowed[i][v]) begin
+        for (int v = 0; v < request.allowed[i].size(); v++) begin
           if (data[128 * i +: 128] === request.allowed[i][v]) match = 1;
         end
         if (!match) begin
@@ -443,6 +450,7 @@ package vlsu_ref_pkg;
       packet = next_config();
       if (packet == null && orphan_configs.size() > 0) packet = orphan_configs.pop_front();
       if (packet == null) return 0;
+      configs_by_stall++;
       stall = 1;
       if (last_cycle_empty) begin
         apply_config(packet);

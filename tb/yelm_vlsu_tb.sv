@@ -224,10 +224,14 @@ module yelm_vlsu_tb;
   int          captured_cf[$];
 
   // Clocks: clk_dma rises with every second clk_core rising edge
+  bit clocks_running;
+
   initial begin
+    clocks_running = 0;
     clk_core = 0;
     clk_dma = 0;
     #(1.0);
+    clocks_running = 1;
     forever begin
       {clk_core, clk_dma} = 2'b11;
       #(period_ns / 2.0);
@@ -273,7 +277,7 @@ module yelm_vlsu_tb;
       bit any;
       if (!expected.known[i]) continue;
       any = 0;
-      foreach (expected.allowed[i][v]) begin
+      for (int v = 0; v < expected.allowed[i].size(); v++) begin
         bit same = 1;
         for (int lane = 0; lane < 32; lane++) begin
           int position = expected.offset + lane;
@@ -324,7 +328,9 @@ module yelm_vlsu_tb;
         fail($sformatf("%s rvalid missing", names[p]));
       end
       if (observed_valid[p] === 1'b1) begin
-        hold_known[p] = 1;
+        // Returns lost in a core reset may still move rdata, so the hold check
+        // starts again with the first return after the reset
+        hold_known[p] = !returns_optional;
         hold_data[p] = observed_data[p];
         if (measuring && p < 2 && load_presented[p].size() > 0) begin
           int latency = cycle - load_presented[p].pop_front();
@@ -523,16 +529,23 @@ module yelm_vlsu_tb;
       // Completions
       if (dma_wr_done === 1'b1) begin
         dma_write packet;
+        int placed = model.configs_by_done;
         int status = model.dma_write_done(packet);
         if (status == 0) fail("dma_wr_done without an outstanding write");
         if (status == 2) fail($sformatf("configuration 0x%03x completed before the cycle it may be applied", packet.addr));
+        if (trace && model.configs_by_done != placed) $display("trace configuration 0x%03x placed at dma_wr_done", packet.addr);
         writes_done++;
         last_done_cycle = cycle;
       end else if (dma_wr_done !== 1'b0) begin
         fail($sformatf("dma_wr_done is %b", dma_wr_done));
       end
 
-      // Response channel
+      // Response channel, with this DMA cycle's ready
+      case (rsp_ready_mode)
+        0: dma_rsp_ready = 1;
+        1: dma_rsp_ready = random_below(3) != 0;
+        default: dma_rsp_ready = 0;
+      endcase
       if (rsp_pending_prev) begin
         if (dma_rsp_valid !== 1'b1) fail("dma_rsp_valid dropped before its transfer");
         else if (dma_rsp_data !== rsp_data_prev) fail("dma_rsp_data changed before its transfer");
@@ -549,6 +562,7 @@ module yelm_vlsu_tb;
       rsp_data_prev = dma_rsp_data;
     end else begin
       rsp_pending_prev = 0;
+      dma_rsp_ready = 0;
     end
 
     // Requests of this DMA cycle; valid never looks at ready
@@ -560,11 +574,6 @@ module yelm_vlsu_tb;
     dma_wr_data = write_presented ? write_queue[0].data : '0;
     dma_rd_valid = read_presented;
     dma_rd_addr = read_presented ? 10'(read_queue[0]) : '0;
-    case (rsp_ready_mode)
-      0: dma_rsp_ready = 1;
-      1: dma_rsp_ready = random_below(3) != 0;
-      default: dma_rsp_ready = 0;
-    endcase
 
     // Transfers at the end of this DMA cycle; reads first, so that a write at the
     // same edge counts as later
@@ -605,11 +614,14 @@ module yelm_vlsu_tb;
   endtask
 
   // Monitor and drivers, at the falling edge of clk_core
+  // The four-state simulator sees a falling edge when the clock leaves X at time 0
   always @(negedge clk_core) begin
-    if (clk_dma === 1'b1) dma_cycle();
-    core_cycle();
-    cycle++;
-    -> cycle_done;
+    if (clocks_running) begin
+      if (clk_dma === 1'b1) dma_cycle();
+      core_cycle();
+      cycle++;
+      -> cycle_done;
+    end
   end
 
   // Watchdog
@@ -737,6 +749,8 @@ module yelm_vlsu_tb;
     wait_reads();
     wait_cycles(10);
     if (model.replay_pending) fail("a replay is still pending at the end");
+    $display("%0d bundles, %0d replay cycles, %0d DMA writes and %0d reads, %0d configuration packets placed by core_stall and %0d at dma_wr_done",
+             bundles_taken, model.replays, writes_done, reads_answered, model.configs_by_stall, model.configs_by_done);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -898,8 +912,16 @@ module yelm_vlsu_tb;
     push_pointer(p, addr, base, length, step, random_below(8));
   endfunction
 
+  // A configuration packet not yet placed by the model
+  function automatic bit config_in_flight();
+    foreach (write_queue[i]) begin
+      if (write_queue[i].cfg) return 1;
+    end
+    return model.next_config() != null || model.cfg_pending;
+  endfunction
+
   task automatic test_random();
-    int bundles = 2400;
+    int bundles = 4000;
     fill_units(0, 64, 0);
     fill_units('h200, 16, 0);
     fill_units('h280, 16, 0);
@@ -907,10 +929,17 @@ module yelm_vlsu_tb;
     wait_writes();
     rsp_ready_mode = 1;
 
+    // Bundles are drawn one cycle ahead. A configuration packet applied in an
+    // idle cycle raises no stall, so while one is on its way every bundle holds
+    // a valid request and the model places the packet by core_stall.
     for (int i = 0; i < bundles; i++) begin
       bundle_t bundle = '0;
-      if (random_below(100) >= 8) begin
+      bit idle = random_below(100) < 8;
+      while (core_queue.size() > 0) @(cycle_done);
+      if (idle && config_in_flight()) idle = 0;
+      if (!idle) begin
         for (int s = 0; s < 4; s++) bundle.req[s] = random_request(s);
+        if (config_in_flight()) bundle.req[LD0].valid = 1;
       end
       bundle.st_data = random512();
       core_queue.push_back(bundle);
@@ -927,8 +956,6 @@ module yelm_vlsu_tb;
     wait_core(20000);
     wait_writes();
     wait_reads();
-    $display("random: %0d bundles, %0d replay cycles, %0d DMA writes, %0d DMA reads",
-             bundles, model.replays, writes_done, reads_answered);
   endtask
 
   // Every pointer mode, with the worked sequences of the specification
@@ -1291,6 +1318,7 @@ module yelm_vlsu_tb;
     if (writes_done != done_count + 3) fail("starved writes did not all complete");
     push_pointer(14, 32 * (64 + 128), 0, 8192, 0, 0);
     wait_writes();
+    captured_cf.delete();
     core_queue.push_back(bundle_of('0, '0, '0, request(14)));
     wait_core();
     expect_stream("coefficient write after starvation", '{16'h8000 + 64 * 32}, captured_cf);
@@ -1312,6 +1340,7 @@ module yelm_vlsu_tb;
   task automatic test_hazards();
     bit [511:0] data;
     fill_units(0, 128);
+    fill_units('h200, 4);
     push_pointer(0, 320, 0, 4096, 0, 0);
     push_pointer(1, 320, 0, 4096, 0, 0);
     push_pointer(2, 323, 0, 4096, 0, 0);
@@ -1453,8 +1482,10 @@ module yelm_vlsu_tb;
       // The first bundle after the reset is taken and faults on the cleared pointers
       wait_cycles(2);
       core_queue.push_back(bundle_of(request(0), '0, '0, request(1)));
+      wait_cycles(8);
+      captured_ld0.delete();
+      captured_cf.delete();
       capture_on = 1;
-      wait_cycles(10);
       wait_core();
       expect_stream("first bundle after reset ld0", '{-1}, captured_ld0);
       expect_stream("first bundle after reset cf", '{-1}, captured_cf);
