@@ -1,4 +1,117 @@
-# Project checks beyond sign-off: scan shift through every chain and unknown
-# control outputs after reset. Included at the end of the Makefile.
+# Scan shift and unknown control outputs after reset, beside the sign-off checks
+
+include tools/checks-sim.mk
+
+CHECKS_DIR := $(BUILD)/checks
+
+# Kit simulation models, read where they lie. They cover RVT only, so the
+# other flavours get generated shells around the RVT models.
+KIT_VERILOG := $(PLATFORM_DIR)/verilog
+CELL_MODELS := $(addprefix $(KIT_VERILOG)/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+SRAM_MODEL := $(KIT_VERILOG)/fakeram_256x128.v
+CELL_FLAVOURS := $(CHECKS_DIR)/cell_flavours.v
+
+# Layout stages checked, each with build/STAGE/yelm_vlsu.v and .def, and the
+# database whose rule brings the stage up to date
+LAYOUT_STAGES ?= place
+LAYOUT_DB_place ?= $(PLACE_DB)
+
+$(CELL_FLAVOURS): scripts/cell_flavours.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_flavours.py $@ L,SL $(CELL_MODELS) > /dev/null
+
+# $(1): design files, $(2): testbench, $(3): include folder or nothing
+sim_file_list = printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(CELL_FLAVOURS) $(1) $(if $(3),+incdir+$(3)) $(2)
 
 .PHONY: scan-shift scan-shift-case xcheck xcheck-case
+
+# Scan shift
+
+# $(1): stage. The chains come from the stage's DEF and the netlist is simulated.
+define scan_shift_stage
+.PHONY: scan-shift-$(1)
+scan-shift-$(1): $(CELL_FLAVOURS) $(LAYOUT_DB_$(1))
+	@mkdir -p $(CHECKS_DIR)/scan_shift/$(1)
+	@python3 scripts/scan_chains.py $(BUILD)/$(1)/$(DESIGN_TOP).def $(CHECKS_DIR)/scan_shift/$(1)/chains.svh \
+		$(CHECKS_DIR)/scan_shift/$(1)/chains.txt $(CELL_MODELS) $(SRAM_MODEL) > /dev/null
+	@$(call sim_file_list,$(BUILD)/$(1)/$(DESIGN_TOP).v,tests/scan_shift_tb.sv,$(CHECKS_DIR)/scan_shift/$(1)) \
+		> $(CHECKS_DIR)/scan_shift/$(1)/files.f
+	@$(call SIM_RUN,$(CHECKS_DIR)/scan_shift/$(1)/files.f,scan_shift_tb,$(CHECKS_DIR)/scan_shift/$(1)/sim.log); \
+		status=$$$$?; \
+		grep -E '^(chain .*FAIL|SCAN SHIFT)' $(CHECKS_DIR)/scan_shift/$(1)/sim.log | sed 's/^/scan-shift $(1): /'; \
+		if [ $$$$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan_shift/$(1)/sim.log; then \
+			echo "scan-shift $(1): FAIL (exit $$$$status, see $(CHECKS_DIR)/scan_shift/$(1)/sim.log)"; exit 1; \
+		fi
+endef
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call scan_shift_stage,$(stage))))
+
+scan-shift: $(addprefix scan-shift-,$(LAYOUT_STAGES))
+
+# The check must reject a placed netlist with one chain cut (the bits stop at
+# the cut) and one with two flops of a chain swapped (same length, so only
+# the flops' contents show it). The DEF stays as laid out.
+SCAN_CASE_DIR := $(CHECKS_DIR)/scan_shift_case
+
+define scan_shift_damage
+	@mkdir -p $(SCAN_CASE_DIR)/$(1)
+	@python3 scripts/damage_scan.py $(PLACE_DIR)/$(DESIGN_TOP).def $(PLACE_DIR)/$(DESIGN_TOP).v \
+		$(SCAN_CASE_DIR)/$(1)/$(DESIGN_TOP).v $(1) $(2) -- $(CELL_MODELS) $(SRAM_MODEL)
+	@$(call sim_file_list,$(SCAN_CASE_DIR)/$(1)/$(DESIGN_TOP).v,tests/scan_shift_tb.sv,$(CHECKS_DIR)/scan_shift/place) \
+		> $(SCAN_CASE_DIR)/$(1)/files.f
+	@$(call SIM_RUN,$(SCAN_CASE_DIR)/$(1)/files.f,scan_shift_tb,$(SCAN_CASE_DIR)/$(1)/sim.log); \
+		status=$$?; \
+		grep -E '^(chain .*FAIL|SCAN SHIFT)' $(SCAN_CASE_DIR)/$(1)/sim.log | sed 's/^/scan-shift-case $(1): /'; \
+		if [ $$status -eq 0 ]; then echo "scan-shift-case: the $(1) netlist passed"; exit 1; fi; \
+		grep -Eq '$($(3))' $(SCAN_CASE_DIR)/$(1)/sim.log || { echo "scan-shift-case: the $(1) fault was not reported as planted"; exit 1; }
+endef
+
+SCAN_CUT_REPORT := ^chain  5 .*FAIL \([1-9][0-9]* wrong bits at scan_out
+SCAN_SWAP_REPORT := ^chain 14 .*FAIL \(0 wrong bits at scan_out, [1-9][0-9]* flops
+
+scan-shift-case: scan-shift-place
+	$(call scan_shift_damage,cut,5 268,SCAN_CUT_REPORT)
+	$(call scan_shift_damage,swap,14 100 300,SCAN_SWAP_REPORT)
+	@echo "scan-shift-case: the cut chain and the swapped flops were both rejected"
+
+# Unknown control outputs after reset
+
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+
+# $(1): name, $(2): design files, $(3): prerequisite
+define xcheck_run
+.PHONY: xcheck-$(1)
+xcheck-$(1): $(CELL_FLAVOURS) $(3)
+	@mkdir -p $(XCHECK_DIR)/$(1)
+	@$(call sim_file_list,$(2),tests/xcheck_tb.sv) > $(XCHECK_DIR)/$(1)/files.f
+	@$(call SIM_RUN,$(XCHECK_DIR)/$(1)/files.f,xcheck_tb,$(XCHECK_DIR)/$(1)/sim.log); \
+		status=$$$$?; \
+		grep -E '^(XCHECK|.* unknown in |traffic:)' $(XCHECK_DIR)/$(1)/sim.log | sed 's/^/xcheck $(1): /'; \
+		if [ $$$$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_DIR)/$(1)/sim.log; then \
+			echo "xcheck $(1): FAIL (exit $$$$status, see $(XCHECK_DIR)/$(1)/sim.log)"; exit 1; \
+		fi
+endef
+
+$(eval $(call xcheck_run,rtl,$(RTL_FILES),$(RTL_FILES)))
+$(eval $(call xcheck_run,synth,$(SYNTH_NETLIST),$(SYNTH_NETLIST)))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call xcheck_run,$(stage),$(BUILD)/$(stage)/$(DESIGN_TOP).v,$(LAYOUT_DB_$(stage)))))
+
+xcheck: xcheck-rtl xcheck-synth $(addprefix xcheck-,$(LAYOUT_STAGES))
+
+# The check must catch the RTL with the reset of the write skid valid removed
+XCHECK_CASE := tests/cases/xcheck_no_reset
+XCHECK_CASE_DIR := $(CHECKS_DIR)/xcheck_case
+
+xcheck-case: $(CELL_FLAVOURS)
+	@rm -rf $(XCHECK_CASE_DIR) && mkdir -p $(XCHECK_CASE_DIR)/rtl
+	@cp rtl/vlsu_dma.sv $(XCHECK_CASE_DIR)/rtl/
+	@patch -s -p1 -d $(XCHECK_CASE_DIR) < $(XCHECK_CASE)/vlsu_dma.patch
+	@$(call sim_file_list,$(patsubst rtl/vlsu_dma.sv,$(XCHECK_CASE_DIR)/rtl/vlsu_dma.sv,$(RTL_FILES)),tests/xcheck_tb.sv) \
+		> $(XCHECK_CASE_DIR)/files.f
+	@$(call SIM_RUN,$(XCHECK_CASE_DIR)/files.f,xcheck_tb,$(XCHECK_CASE_DIR)/sim.log); \
+		status=$$?; \
+		grep -E '^(XCHECK|.* unknown in )' $(XCHECK_CASE_DIR)/sim.log | sed 's/^/xcheck-case: /'; \
+		if [ $$status -eq 0 ]; then echo "xcheck-case: the RTL without the reset passed"; exit 1; fi; \
+		grep -q '^dma_wr_ready unknown in ' $(XCHECK_CASE_DIR)/sim.log || { echo "xcheck-case: dma_wr_ready was not reported unknown"; exit 1; }; \
+		echo "xcheck-case: the missing reset was caught"
