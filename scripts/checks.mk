@@ -8,14 +8,19 @@ CHECKS_DIR := $(BUILD)/checks
 # other flavours get generated shells around the RVT models.
 KIT_VERILOG := $(PLATFORM_DIR)/verilog
 CELL_MODELS := $(addprefix $(KIT_VERILOG)/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 SRAM_MODEL := $(KIT_VERILOG)/fakeram_256x128.v
 CELL_FLAVOURS := $(CHECKS_DIR)/cell_flavours.v
 
 # Layout stages checked, each with build/STAGE/yelm_vlsu.v and .def, and the
-# database whose rule brings the stage up to date
-LAYOUT_STAGES ?= place
+# database whose rule brings the stage up to date. Placement is always
+# checked, later stages once the flow has written both files.
+LATER_STAGES := cts route
+LAYOUT_STAGES ?= place $(foreach stage,$(LATER_STAGES),$(if $(and $(wildcard $(BUILD)/$(stage)/$(DESIGN_TOP).v),$(wildcard \
+	$(BUILD)/$(stage)/$(DESIGN_TOP).def)),$(stage)))
 LAYOUT_DB_place ?= $(PLACE_DB)
+LAYOUT_DB_cts ?= $(CTS_DB)
+LAYOUT_DB_route ?= $(ROUTE_DB)
 
 $(CELL_FLAVOURS): scripts/cell_flavours.py
 	@mkdir -p $(@D)
