@@ -1,22 +1,24 @@
 // Self-checking top-level testbench of yelm_vlsu
 //
 // Checked exactly, cycle by cycle, against the reference model: core_stall,
-// core_ld0/ld1/cf_rvalid and core_fault in every cycle outside the reset
-// windows, the data of every return, rdata holding its value while rvalid is
-// low, the pointer values seen by every request (through the data and faults),
-// and the application cycle of a configuration packet once the DUT has raised
-// core_stall for it. core_stall and the DMA readies are checked against the
-// reset windows at the ports, DMA outputs are checked low during a DMA reset.
+// the three rvalid outputs and core_fault in every cycle outside the reset
+// windows, the data of every return, rdata holding while rvalid is low, and so
+// the pointer value that every request used. A configuration packet is placed
+// in the cycle the rule gives once the DUT raises core_stall for it, and then
+// checked exactly. core_stall and the DMA readies are checked in the reset
+// windows at the ports, and the DMA outputs are checked low in a DMA reset.
 //
-// Checked loosely, because the specification leaves them free: the latency of
-// every DMA channel (bounded by the time-outs of each test), the moment a DMA
-// write lands (memory read by a load before its dma_wr_done may hold the old or
-// the new data, after it only the new), the data of a DMA read against core
-// stores and later DMA writes on its unit (any value the words held), the
-// outcome of stores and returns around a core reset (may or may not happen),
-// and the reset exit counts (each at its stated bound, and equal for every
-// reset of a run). DMA completion is checked functionally: data, order, one
-// dma_wr_done per packet, responses in order, nothing accepted in reset.
+// Checked loosely, where the specification leaves the choice free: the latency
+// of each DMA channel (only bounded by the tests' time-outs); when a DMA write
+// lands (a load before its dma_wr_done may see the old or the new data, after
+// it only the new); the data of a DMA read against core stores and later DMA
+// writes on its unit (any value the words held meanwhile); a configuration
+// packet applied in an idle cycle, which raises no stall (placed at its
+// dma_wr_done, with no bundle in between); returns, stores and rdata around a
+// core reset (may or may not happen); the reset exit counts (at most the
+// stated bound, and equal for every reset of a run). DMA completion is checked
+// by function: data, one dma_wr_done per packet, responses in order, nothing
+// accepted in reset, and no completion while the core holds the banks.
 
 `timescale 1ns/1ps
 
@@ -24,7 +26,9 @@ module yelm_vlsu_tb;
 
   import vlsu_ref_pkg::*;
 
-  localparam int PTR_DEPTH = 16;
+  // Pointer depth of the DUT, found by the probe at the start of every run
+  int ptr_depth;
+  bit probing;
   localparam int MAX_ERRORS = 20;
 
   // Clocks and control
@@ -345,17 +349,6 @@ module yelm_vlsu_tb;
       end
     end
 
-    // Streams for the tests' own checks: the first sample of each return, -1 for a fault
-    if (capture_on) begin
-      if (core_ld0_rvalid === 1'b1) captured_ld0.push_back(int'(core_ld0_rdata[15:0]));
-      if (core_fault[0] === 1'b1) captured_ld0.push_back(-1);
-      if (core_ld1_rvalid === 1'b1) captured_ld1.push_back(int'(core_ld1_rdata[15:0]));
-      if (core_fault[1] === 1'b1) captured_ld1.push_back(-1);
-      if (core_fault[2] === 1'b1) captured_st.push_back(-1);
-      if (core_cf_rvalid === 1'b1) captured_cf.push_back(int'(core_cf_rdata[15:0]));
-      if (core_fault[3] === 1'b1) captured_cf.push_back(-1);
-    end
-
     for (int s = 0; s < 4; s++) begin
       if (core_fault[s] === 1'b1 && !expected.fault[s]) fail($sformatf("core_fault[%0d] without a fault", s));
       else if (core_fault[s] !== 1'b1 && core_fault[s] !== 1'b0) fail($sformatf("core_fault[%0d] is %b", s, core_fault[s]));
@@ -419,10 +412,22 @@ module yelm_vlsu_tb;
         if (core_ld0_rvalid !== 1'b0 || core_ld1_rvalid !== 1'b0 || core_cf_rvalid !== 1'b0 || core_fault !== 4'b0) begin
           fail("return or fault after the core reset has acted");
         end
-      end else begin
+      end else if (!probing) begin
         check_core_outputs(in_reset || core_recovering);
       end
     end
+
+    // Streams for the tests' own checks: the first sample of each return, -1 for a fault
+    if (capture_on) begin
+      if (core_ld0_rvalid === 1'b1) captured_ld0.push_back(int'(core_ld0_rdata[15:0]));
+      if (core_fault[0] === 1'b1) captured_ld0.push_back(-1);
+      if (core_ld1_rvalid === 1'b1) captured_ld1.push_back(int'(core_ld1_rdata[15:0]));
+      if (core_fault[1] === 1'b1) captured_ld1.push_back(-1);
+      if (core_fault[2] === 1'b1) captured_st.push_back(-1);
+      if (core_cf_rvalid === 1'b1) captured_cf.push_back(int'(core_cf_rdata[15:0]));
+      if (core_fault[3] === 1'b1) captured_cf.push_back(-1);
+    end
+
 
     // Bundle of this cycle
     taken = core_stall === 1'b0 && !in_reset;
@@ -742,6 +747,36 @@ module yelm_vlsu_tb;
     wait_cycles(cycles + 6);
   endtask
 
+  // Pointer depth: entries 8 to 24 get a valid window and one load each. The
+  // entries below the depth return data and the others fault, with nothing in
+  // between. A core reset then clears the entries again.
+  task automatic probe_depth();
+    int found = -1;
+    for (int p = 8; p <= 24; p++) push_pointer(p, 64 * p, 0, 16384, 0, 0);
+    wait_writes();
+    probing = 1;
+    capture_on = 1;
+    for (int p = 8; p <= 24; p++) core_queue.push_back(bundle_of(request(p)));
+    wait_core();
+    capture_on = 0;
+    probing = 0;
+    if (captured_ld0.size() != 17) begin
+      fail($sformatf("depth probe saw %0d returns", captured_ld0.size()));
+    end else begin
+      for (int p = 8; p <= 24; p++) begin
+        int value = captured_ld0[p - 8];
+        if (value < 0 && found < 0) found = p;
+        if (found >= 0 && value >= 0) fail($sformatf("entry %0d returned data above the depth %0d", p, found));
+      end
+      if (found < 0) fail("every entry up to 24 returned data");
+      else ptr_depth = found;
+    end
+    captured_ld0.delete();
+    model.ptr_depth = ptr_depth;
+    $display("PTR_DEPTH %0d", ptr_depth);
+    core_reset(12);
+  endtask
+
   // Run end: everything outstanding must complete
   task automatic finish_run();
     wait_core();
@@ -876,7 +911,7 @@ module yelm_vlsu_tb;
     req.valid = random_below(100) < 70;
     req.pred = random_below(100) < 85;
     draw = random_below(100);
-    if (draw < 3) req.ptr = 5'(16 + random_below(16));
+    if (draw < 3) req.ptr = 5'(ptr_depth + random_below(32 - ptr_depth));
     else if (slot == CF) req.ptr = 5'(12 + random_below(4));
     else if (slot == ST) req.ptr = 5'(8 + random_below(4));
     else req.ptr = 5'(random_below(12));
@@ -1115,7 +1150,7 @@ module yelm_vlsu_tb;
     expect_stream("coefficient faults", '{16'h8000 + 8160, -1, -1, -1}, captured_cf);
 
     // Pointer index at or above PTR_DEPTH
-    core_queue.push_back(bundle_of(request(16), request(20), request(31), request(PTR_DEPTH)));
+    core_queue.push_back(bundle_of(request(ptr_depth), request(ptr_depth + 4), request(31), request(ptr_depth + 1)));
     wait_core();
     expect_stream("index ld0", '{-1}, captured_ld0);
     expect_stream("index ld1", '{-1}, captured_ld1);
@@ -1123,10 +1158,10 @@ module yelm_vlsu_tb;
     expect_stream("index cf", '{-1}, captured_cf);
 
     // A configuration packet for an entry at or above PTR_DEPTH has no effect
-    push_pointer(PTR_DEPTH, 64, 0, 4096, 0, 0);
+    push_pointer(ptr_depth, 64, 0, 4096, 0, 0);
     push_pointer(31, 64, 0, 4096, 0, 0);
     wait_writes();
-    core_queue.push_back(bundle_of(request(PTR_DEPTH), request(31)));
+    core_queue.push_back(bundle_of(request(ptr_depth), request(31)));
     wait_core();
     expect_stream("index after configuration", '{-1}, captured_ld0);
     expect_stream("index after configuration ld1", '{-1}, captured_ld1);
@@ -1513,32 +1548,34 @@ module yelm_vlsu_tb;
     push_pointer(3, 1024, 0, 4096, 0, 0);
     wait_writes();
     rsp_ready_mode = 0;
-    for (int offset = 0; offset < 12; offset++) begin
-      int unit = 2 * (offset % 8) + 17;
+    for (int round = 0; round < 40; round++) begin
+      int offset = round % 12;
+      int reset_cycles = 1 + (round / 12) % 3;
+      int unit = 2 * (round % 8) + 17;
       // Loads on banks 0 to 3 and coefficient reads keep running throughout
-      for (int i = 0; i < 60; i++) core_queue.push_back(bundle_of(request(0), '0, '0, request(2, 3)));
+      for (int i = 0; i < 50; i++) core_queue.push_back(bundle_of(request(0), '0, '0, request(2, 3)));
       wait_cycles(4);
-      if (offset < 8) begin
-        // A read on free banks, caught at each point of its way
+      if (round >= 36) begin
+        // A configuration packet, on either side of the crossing
+        push_pointer(3, 1088 + 64 * round, 0, 4096, 0, 0);
+        wait_accepts(writes_accepted + 1, 0);
+        wait_cycles(2 * (round - 36));
+      end else if (offset < 10) begin
+        // A read on free banks, caught at each point of its way, and a write behind it
         read_queue.push_back(unit);
         push_write(unit + 2, random512());
         wait_accepts(0, reads_accepted + 1);
         wait_cycles(offset);
-      end else if (offset < 10) begin
+      end else begin
         // A read and a write starved on the loaded banks
         read_queue.push_back(22);
         push_write(24, random512());
         wait_cycles(30);
-      end else begin
-        // A configuration packet, on either side of the crossing
-        push_pointer(3, 1088 + 64 * offset, 0, 4096, 0, 0);
-        wait_accepts(writes_accepted + 1, 0);
-        wait_cycles(2 * (offset - 10));
       end
-      dma_reset_request = 3;
+      dma_reset_request = reset_cycles;
       // Presented during the reset, accepted at the first cycle with ready high
       read_queue.push_back(unit + 4);
-      wait_cycles(8);
+      wait_cycles(2 * reset_cycles + 2);
       wait_reads();
       wait_writes();
       core_queue.push_back(bundle_of(request(3)));
@@ -1559,7 +1596,9 @@ module yelm_vlsu_tb;
     errors = 0;
     cycle = 0;
     trace = $test$plusargs("trace");
-    model = new(PTR_DEPTH);
+    ptr_depth = 16;
+    probing = 0;
+    model = new(ptr_depth);
     core_queue.delete();
     port_bundle = '0;
     port_from_queue = 0;
@@ -1629,6 +1668,7 @@ module yelm_vlsu_tb;
 
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     wait_cycles(30);
+    probe_depth();
     case (test_name)
       "workload":   test_workload();
       "kernel":     test_kernel();
