@@ -31,6 +31,10 @@ step equivalence make equiv
 step early signoff run "$config" --early build/place/yelm_vlsu.def --out "$out/early"
 step floorplan make check-floorplan
 step floorplan-bad-case make check-floorplan-case
+step scan-shift make scan-shift
+step scan-shift-bad-case make scan-shift-case
+step reset-unknowns make xcheck
+step reset-unknowns-bad-case make xcheck-case
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
