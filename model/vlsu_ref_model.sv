@@ -158,6 +158,7 @@ package vlsu_ref_pkg;
       configs_by_stall = 0;
       configs_by_done = 0;
       uncertain = 0;
+      foreach (returns[i]) returns[i] = new();
       core_reset();
     endfunction
 
@@ -174,7 +175,8 @@ package vlsu_ref_pkg;
       cfg_pending = 0;
       cfg_packet = null;
       last_cycle_empty = 1;
-      foreach (returns[i]) returns[i] = new();
+      // Returns still in flight may or may not come out after a short reset
+      foreach (returns[i]) returns[i].optional = 1;
       // A configuration packet that reached the core side is presented again
       foreach (dma_writes[i]) dma_writes[i].applied = 0;
     endfunction

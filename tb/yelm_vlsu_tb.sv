@@ -1507,24 +1507,28 @@ module yelm_vlsu_tb;
       wait_accepts(writes_accepted + 1, reads_accepted + 1);
       wait_cycles(offset);
 
-      // Reset in mid-traffic; the core drops its bundles, DMA keeps presenting
+      // Reset in mid-traffic, of 10, 1 or 3 cycles; the core drops its bundles,
+      // DMA keeps presenting
       core_queue.delete();
       port_from_queue = 0;
       port_bundle = '0;
-      core_reset_request = 10;
+      core_reset_request = (offset % 4 == 1) ? 1 : (offset % 4 == 2) ? 3 : 10;
       push_write(2 * ((row + 4) % 16), random512());
       read_queue.push_back(2 * ((row + 12) % 16));
-      // The first bundle after the reset is taken and faults on the cleared pointers
+      // The first bundle after the reset is taken and faults on the cleared
+      // pointers; its returns are the last of the run so far
       wait_cycles(2);
-      core_queue.push_back(bundle_of(request(0), '0, '0, request(1)));
-      wait_cycles(8);
       captured_ld0.delete();
       captured_cf.delete();
       capture_on = 1;
+      core_queue.push_back(bundle_of(request(0), '0, '0, request(1)));
       wait_core();
-      expect_stream("first bundle after reset ld0", '{-1}, captured_ld0);
-      expect_stream("first bundle after reset cf", '{-1}, captured_cf);
+      wait_cycles(4);
       capture_on = 0;
+      if (captured_ld0.size() == 0 || captured_ld0[$] != -1) fail("first ld0 after reset did not fault");
+      if (captured_cf.size() == 0 || captured_cf[$] != -1) fail("first coefficient read after reset did not fault");
+      captured_ld0.delete();
+      captured_cf.delete();
       wait_writes();
       wait_reads();
 
