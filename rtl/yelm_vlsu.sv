@@ -1,7 +1,7 @@
 // Yelm-VLSU top level: vector load/store and data memory cluster of one DSP core
 
 module yelm_vlsu #(
-  parameter int PTR_DEPTH = 16
+  parameter int PTR_DEPTH = 24
 ) (
   input  logic         clk_core,
   input  logic         clk_dma,
