@@ -912,6 +912,7 @@ module yelm_vlsu_tb;
     req.pred = random_below(100) < 85;
     draw = random_below(100);
     if (draw < 3) req.ptr = 5'(ptr_depth + random_below(32 - ptr_depth));
+    else if (draw < 30) req.ptr = 5'(random_below(16));
     else if (slot == CF) req.ptr = 5'(12 + random_below(4));
     else if (slot == ST) req.ptr = 5'(8 + random_below(4));
     else req.ptr = 5'(random_below(12));
@@ -944,7 +945,7 @@ module yelm_vlsu_tb;
       if (p >= 8) addr = addr & ~7;
       step = (p >= 8) ? 8 * (random_below(17) - 8) : random_below(97) - 48;
     end
-    push_pointer(p, addr, base, length, step, random_below(8));
+    push_pointer(p, addr, base, length, step, random_below(10) < 3 ? random_below(256) : random_below(8));
   endfunction
 
   // A configuration packet not yet placed by the model
@@ -1450,6 +1451,22 @@ module yelm_vlsu_tb;
     expect_stream("coefficient not writer", '{16'h8000 + 32, 16'h8000 + 32}, captured_cf);
     capture_on = 0;
 
+    // The other pairs on one pointer: the higher-ranked request is the writer
+    // and the lower one, granted later or in mode 2, never commits
+    push_pointer(10, 1408, 0, 4096, 64, 0);
+    push_pointer(13, 0, 0, 4096, 32, 0);
+    wait_writes();
+    capture_on = 1;
+    core_queue.push_back(bundle_of('0, request(10, 0), request(10, 2), '0, coded_unit(44)));
+    core_queue.push_back(bundle_of('0, request(13, 0), '0, request(13, 2)));
+    core_queue.push_back(bundle_of('0, '0, request(13, 0), request(13, 1, 64), coded_unit(0)));
+    core_queue.push_back(bundle_of(request(10), '0, '0, request(13)));
+    wait_core();
+    expect_stream("pairs ld0", '{1408}, captured_ld0);
+    expect_stream("pairs ld1", '{1408, 0}, captured_ld1);
+    expect_stream("pairs cf", '{16'h8000, 16'h8000, 16'h8000}, captured_cf);
+    capture_on = 0;
+
     // A configuration write of pointer 14 against a two-round replay on it, with
     // the packet's arrival swept over the replay
     push_pointer(15, 1600, 0, 4096, 0, 0);
@@ -1495,6 +1512,25 @@ module yelm_vlsu_tb;
     fill_units(0, 64);
     fill_units('h200, 4);
     wait_writes();
+
+    // Every entry clears: windows that hold address 0 before the reset fault after it
+    for (int p = 0; p < ptr_depth; p++) push_pointer(p, 32 * p, 0, 16384, 32, 255);
+    wait_writes();
+    for (int p = 0; p < ptr_depth; p++) core_queue.push_back(bundle_of(request(p, 3), request(p, 3), '0, request(p, 3)));
+    wait_core();
+    core_reset(10);
+    capture_on = 1;
+    for (int p = 0; p < ptr_depth; p++) core_queue.push_back(bundle_of(request(p), '0, request(p), request(p)));
+    wait_core();
+    capture_on = 0;
+    foreach (captured_ld0[i]) if (captured_ld0[i] != -1) fail($sformatf("ld0 after reset returned data on entry %0d", i));
+    if (captured_ld0.size() != ptr_depth || captured_st.size() != ptr_depth || captured_cf.size() != ptr_depth) begin
+      fail("an access after reset did not fault");
+    end
+    captured_ld0.delete();
+    captured_st.delete();
+    captured_cf.delete();
+
     for (int offset = 0; offset < 16; offset++) begin
       int row = offset % 16;
       push_pointer(0, 32, 32, 2016, 64, 15);
