@@ -912,7 +912,7 @@ module yelm_vlsu_tb;
     req.pred = random_below(100) < 85;
     draw = random_below(100);
     if (draw < 3) req.ptr = 5'(ptr_depth + random_below(32 - ptr_depth));
-    else if (draw < 30) req.ptr = 5'(random_below(16));
+    else if (draw < 30) req.ptr = 5'(random_below(ptr_depth));
     else if (slot == CF) req.ptr = 5'(12 + random_below(4));
     else if (slot == ST) req.ptr = 5'(8 + random_below(4));
     else req.ptr = 5'(random_below(12));
@@ -961,7 +961,7 @@ module yelm_vlsu_tb;
     fill_units(0, 64, 0);
     fill_units('h200, 16, 0);
     fill_units('h280, 16, 0);
-    for (int p = 0; p < 16; p++) random_pointer(p);
+    for (int p = 0; p < ptr_depth; p++) random_pointer(p);
     wait_writes();
     rsp_ready_mode = 1;
 
@@ -986,7 +986,7 @@ module yelm_vlsu_tb;
       if (random_below(100) < 6) read_queue.push_back(random_below(64));
       if (random_below(100) < 2) read_queue.push_back('h200 + random_below(16));
       if (random_below(1000) < 5) read_queue.push_back('h300 + random_below(256));
-      if (random_below(1000) < 8) random_pointer(random_below(16));
+      if (random_below(1000) < 8) random_pointer(random_below(ptr_depth));
       if (random_below(1000) < 2) push_write('h100, 512'(random_below(2)), 1);
     end
     wait_core(20000);
