@@ -8,8 +8,8 @@ east edge. The core side runs on ``clk_core`` (1.176 ns) and the DMA side on
 Clocks and scan enter on the south edge. The pipeline, the bank rules and the
 update modes behind these ports are given in the *Yelm-VLSU specification*.
 
-The only parameter is ``PTR_DEPTH``, the number of pointer entries (16 by
-default, 8 to 24 allowed). The pointer index is 5 bits at every depth.
+The only parameter is ``PTR_DEPTH``, the number of pointer entries (24, and
+8 to 24 allowed). The pointer index is 5 bits at every depth.
 
 Ports
 =====

@@ -16,9 +16,9 @@ coefficient banks (8,192 samples, 16 KB). On the east side the tile router
 reads and writes the same memories over a 512-bit DMA port on the half-rate
 clock ``clk_dma``, and it configures the block over the same port.
 
-Addresses come from a pointer file of ``PTR_DEPTH`` entries (16 by default,
-set between 8 and 24 from the first synthesis). Each request names a pointer and an update mode.
-The access uses the pointer's current address, and the updated address
+Addresses come from a pointer file of ``PTR_DEPTH`` entries. The depth may be
+8 to 24 and is set to 24, the depth nearest 50,000 cells in the first
+synthesis. Each request names a pointer and an update mode. The access uses the pointer's current address, and the updated address
 (post-modify, modulo wrap or block skip) is written back in the same cycle, so
 back-to-back requests on one pointer issue every cycle. Every address is
 checked against its pointer's window.
@@ -748,10 +748,10 @@ The AG loop must close in one period of 1,176 ps at SS, 0.63 V, 100 C, with
    * - Left for the loop logic and its wires
      - 951
 
-That is about 25 gate levels at 35 to 40 ps each at SS, for the 16-way
+That is about 25 gate levels at 35 to 40 ps each at SS, for the 24-way
 pointer read, bank decode and row compare, arbitration, the all-banks grant
-of each request, squash, the writer's commit and the write enable to 1,280
-entry flops across channel A (estimate). The first synthesis reports the AG
+of each request, squash, the writer's commit and the write enable to the
+1,920 entry flops (80 bits an entry) across channel A (estimate). The first synthesis reports the AG
 slack at the chosen ``PTR_DEPTH`` beside the cell count.
 
 Port budgets
