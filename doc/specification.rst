@@ -422,9 +422,22 @@ The ECO revision adds a guard. A counter beside the DMA request counts core
 cycles in which the presented DMA request is not granted. After eight such
 cycles in a row, the DMA request wins every bank it needs in the next cycle,
 coefficient banks included, and the displaced core requests lose and replay.
-The force is registered and applied at the arbiters' request inputs, so it
-adds no gate to the pointer loop. The guard needs four flops (nine counter
-states) and about 60 to 90 gates.
+The counter clears on a grant, on either reset and whenever no DMA request is
+pending. The force is registered and applied at the arbiters' request inputs,
+so it adds no gate to the pointer loop. The guard needs four flops (nine
+counter states) and about 60 to 90 gates.
+
+Protocol models
+---------------
+
+The DMA channels with their retire handshake, configuration packets, the
+bundle handshake and both resets are checked in a message model, and IN, AG
+and the replay latch against the pointer file in a pipeline model. The
+*Protocol models* document gives their sizes, what they leave out, their
+results and their counterexamples. Two rules above came from those
+counterexamples: a configuration packet held on the core side over a DMA
+reset is applied before any later write or packet, and the bridge keeps a
+request it has taken until it retires it.
 
 Clocks
 ======
