@@ -9,7 +9,8 @@ the reason why there is none, and the test or run that covers it.
 
 Testbench runs are the ``+test=NAME`` runs of ``tb/yelm_vlsu_tb.sv``. The
 protocol models are ``model/vlsu_messages.m`` (messages) and
-``model/vlsu_pipeline.m`` (pipeline), run by ``make model``.
+``model/vlsu_pipeline.m`` (pipeline), run by ``make model``. Their results
+are in the *Protocol models* document.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +30,10 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
      - ``core_stall`` stays high while a configuration write is pending, and
        the write is applied only in a cycle with IN empty and no replay
        pending.
-     - ``+test=hazards`` sweeps the packet's arrival over a two-round replay
-       on the same pointer. Pipeline model with the configuration write as
-       an actor. Neither has run yet, and the pipeline model is not yet
-       written.
+     - Pipeline model with the configuration write as an actor: no error,
+       and it fails on a copy that applies the write at any time.
+       ``+test=hazards`` sweeps the packet's arrival over a two-round replay
+       on the same pointer, not yet run.
    * - DR-2
      - A DMA write to a buffer is accepted, then loses its banks to loads
        for a long time. The core is told the buffer is ready and reads old
@@ -54,9 +55,10 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
        bank the request needs, coefficient banks included. The base
        revision's starvation is stated in the interface specification.
      - Message model: grant liveness fails on the base revision under a
-       streaming kernel and holds with the ECO guard. ``+test=dma`` shows
-       the base revision's starvation. Not yet run. The ECO revision's run
-       comes with the ECO patch, not yet written.
+       streaming kernel, as expected, and holds with the ECO guard, which
+       bounds the wait at eight cycles. ``+test=dma`` shows the base
+       revision's starvation, not yet run. The ECO revision's run comes with
+       the ECO patch, not yet written.
    * - DR-4
      - A core reset alone clears a DMA request held in the bridge. The
        read's response never comes and every later response is one off, or
@@ -64,17 +66,20 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
      - serious
      - ``vlsu_dma`` keeps every request until the core side retires it, and
        presents the oldest unretired one again after a core reset.
-     - ``+test=core_reset``: a core reset at every cycle offset of a DMA
-       read and of a DMA write. Message model. Not yet run.
+     - Message model with a core reset at any step: no error.
+       ``+test=core_reset``: a core reset at every cycle offset of a DMA
+       read and of a DMA write, not yet run.
    * - DR-5
      - A DMA reset alone leaves a starved read in the bridge, and the first
        read after the reset gets the old read's data.
      - serious
      - The bridge takes the DMA reset, drops requests not yet granted and
        the data of granted reads, and lets granted writes land.
-     - ``+test=dma_reset``: a DMA reset while a read starves and while one is
-       in the pipeline, then a read in the first cycle after the reset.
-       Message model. Not yet run.
+     - Message model with a DMA reset at any step: no error, after the rule
+       that a configuration packet held over the reset blocks later heads.
+       ``+test=dma_reset``: a DMA reset while a read starves and while one is
+       in the pipeline, then a read in the first cycle after the reset, not
+       yet run.
    * - DR-6
      - M6 is the only horizontal layer over the macros. Column 3 carried
        about 2,640 wires against about 2,500 usable tracks, because DMA data
@@ -102,9 +107,9 @@ protocol models are ``model/vlsu_messages.m`` (messages) and
      - minor
      - One writer for each pointer is chosen in IN, the highest-ranked
        predicated-on request that names it. Only it commits, when granted.
-     - ``+test=hazards``, including a writer that itself replays. Pipeline
-       model. Neither has run yet, and the pipeline model is not yet
-       written.
+     - Pipeline model: no error, and "no lost update" fails on a copy in
+       which every granted request commits. ``+test=hazards``, including a
+       writer that itself replays, not yet run.
    * - DR-9
      - With a pipelined reset ``core_stall`` is still low in the cycle after
        reset is sampled, so a bundle is taken by logic in reset (and a DMA
