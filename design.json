@@ -56,6 +56,7 @@
    "+test=workload",
    "+test=kernel",
    "+test=random +seed=1",
+   "+test=random +seed=2",
    "+test=modes",
    "+test=faults",
    "+test=dma",
