@@ -1091,6 +1091,57 @@ module yelm_vlsu_tb;
     end
     wait_core();
     capture_on = 0;
+
+    sweep_entries();
+  endtask
+
+  // Every entry from every generator. Each round walks four entries, one per
+  // generator, 258 accesses with wrap 255, so the count takes every value and
+  // returns to 0 once. Even rounds use modulo wrap, odd rounds block skip. The
+  // store runs one vector ahead of the loads, so each load reads what the
+  // store of the bundle before wrote, and a store walk off its course shows in
+  // the load data. An entry is configured again in a later round from a count
+  // of 2, which the configuration must clear.
+  task automatic sweep_entries();
+    int offset[4];
+    int walked;
+    fill_units('h210, 240);
+    wait_writes();
+    walked = 0;
+    for (int i = 0; i < 4; i++) offset[i] = i * ptr_depth / 4 + i % 2;
+    for (int round = 0; round < ptr_depth; round++) begin
+      int entry[4];
+      int mode = (round % 2 == 0) ? 3 : 4;
+      for (int i = 0; i < 4; i++) entry[i] = (round + offset[i]) % ptr_depth;
+      push_pointer(entry[LD0], 0, 0, 16384, 32, 255);
+      push_pointer(entry[LD1], 0, 0, 16384, 32, 255);
+      push_pointer(entry[ST], 32, 32, 16352, 32, 255);
+      push_pointer(entry[CF], 0, 0, 8192, 32, 255);
+      wait_writes();
+      for (int k = 0; k < 258; k++) begin
+        core_queue.push_back(bundle_of(request(entry[LD0], mode, 64), request(entry[LD1], mode, 64),
+                                       request(entry[ST], mode, 64), request(entry[CF], mode, -2048), random512()));
+      end
+      wait_core();
+      walked += 4;
+    end
+
+    // Wrap 0 on every entry: each access returns the pointer to its base. The
+    // sweep's stores stayed below this region, so the data still names its address.
+    for (int p = 0; p < ptr_depth; p++) push_pointer(p, 9216 + 64 * p + 32, 9216 + 64 * p, 128, 32, 0);
+    wait_writes();
+    captured_ld0.delete();
+    capture_on = 1;
+    for (int p = 0; p < ptr_depth; p++) run_ld0(p, 3, 0, 2);
+    wait_core();
+    capture_on = 0;
+    for (int p = 0; p < ptr_depth; p++) begin
+      if (captured_ld0.size() < 2 || captured_ld0[0] != 9216 + 64 * p + 32 || captured_ld0[1] != 9216 + 64 * p) begin
+        fail($sformatf("wrap 0 on entry %0d", p));
+      end
+      repeat (2) if (captured_ld0.size() > 0) void'(captured_ld0.pop_front());
+    end
+    $display("entry sweep: %0d walks of 258 accesses over %0d entries", walked, ptr_depth);
   endtask
 
   // Window faults, end of memory, alignment and pointer index
