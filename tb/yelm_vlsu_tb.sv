@@ -188,6 +188,7 @@ module yelm_vlsu_tb;
   int          dma_reset_request;
   bit          dma_rst_prev;
   int          dma_reset_edge_cycle;
+  bit          config_held_at_dma_reset;
   bit          dma_recovering;
   int          dma_exit_cycles;
   int          dma_release_cycle;
@@ -199,6 +200,7 @@ module yelm_vlsu_tb;
   int          writes_done;
   int          reads_accepted;
   int          reads_answered;
+  logic [511:0] last_response_data;
   int          last_done_cycle;
   int          last_response_cycle;
   int          last_read_accept_cycle;
@@ -562,6 +564,7 @@ module yelm_vlsu_tb;
         if (message != "") fail(message);
         reads_answered++;
         last_response_cycle = cycle;
+        last_response_data = dma_rsp_data;
       end
       rsp_pending_prev = dma_rsp_valid === 1'b1 && dma_rsp_ready !== 1'b1;
       rsp_data_prev = dma_rsp_data;
@@ -603,6 +606,7 @@ module yelm_vlsu_tb;
     // A transfer at the edge that samples the DMA reset is dropped with the rest
     if (drive_low && dma_rst_prev) begin
       dma_reset_edge_cycle = cycle;
+      config_held_at_dma_reset = model.cfg_pending;
       model.dma_reset();
       writes_accepted = 0;
       writes_done = 0;
@@ -1412,6 +1416,53 @@ module yelm_vlsu_tb;
     push_write('h100, 512'(0), 1);
     wait_writes();
 
+    // Case read_behind_write. A read of unit 0 waits in the bridge on banks 0
+    // to 3, which loads hold in every cycle, and a write to unit 0 is accepted
+    // meanwhile, so the DMA side would no longer present the read. Once the
+    // loads stop the read must be answered, with the old or the new data since
+    // it was accepted first, and the write must complete. A load then reads the
+    // new data.
+    push_write(0, coded_unit(0));
+    push_pointer(0, 0, 0, 16384, 0, 0);
+    wait_writes();
+    for (int priority_value = 0; priority_value <= 1; priority_value++) begin
+      bit [511:0] old_data = coded_unit(0);
+      bit [511:0] new_data = random512();
+      int written;
+      string outcome;
+      push_write('h101, 512'(priority_value), 1);
+      wait_writes();
+      for (int i = 0; i < 100; i++) core_queue.push_back(bundle_of(request(0)));
+      wait_cycles(6);
+      answered = reads_answered;
+      written = writes_done;
+      read_queue.push_back(0);
+      wait_accepts(0, reads_accepted + 1);
+      wait_cycles(8);
+      push_write(0, new_data);
+      wait_accepts(writes_accepted + 1, 0);
+      while (core_queue.size() > 4) @(cycle_done);
+      if (reads_answered != answered) fail("read_behind_write: read answered while loads held its banks");
+      if (writes_done != written) fail("read_behind_write: write completed while loads held its banks");
+      wait_core();
+      wait_reads();
+      wait_writes();
+      if (reads_answered != answered + 1 || writes_done != written + 1) begin
+        fail("read_behind_write: read or write did not complete after the loads stopped");
+      end
+      outcome = "other";
+      if (last_response_data == old_data) outcome = "old";
+      if (last_response_data == new_data) outcome = "new";
+      $display("case read_behind_write, channel priority %0d: read answered with the %s data, write complete",
+               priority_value, outcome);
+      core_queue.push_back(bundle_of(request(0)));
+      wait_core();
+      push_write(0, old_data);
+      wait_writes();
+    end
+    push_write('h101, 512'(0), 1);
+    wait_writes();
+
     // Response back-pressure: data holds while dma_rsp_ready is low
     rsp_ready_mode = 2;
     for (int i = 0; i < 8; i++) read_queue.push_back(2 * i + 1);
@@ -1672,6 +1723,42 @@ module yelm_vlsu_tb;
       core_queue.push_back(bundle_of(request(3)));
       wait_core();
     end
+
+    // Case config_over_dma_reset. A packet for pointer 5 waits on the core side
+    // behind bundles that replay twice (ld0, ld1 and the store on three rows of
+    // banks 0 to 3), and the DMA reset comes. A second packet and a write are
+    // presented during the reset and taken at the first edges with the readies
+    // high. The older packet must take effect first, then the second one, then
+    // the write. ld0 reads through pointer 5 and ld1 through pointer 6 in every
+    // bundle, so the loads show which packet is in effect in each cycle. The
+    // second packet is for pointer 5 in even rounds and pointer 6 in odd ones.
+    begin
+      int held = 0;
+      push_pointer(9, 32 * 83, 0, 16384, 0, 0);
+      for (int round = 0; round < 12; round++) begin
+        int second = (round % 2 == 0) ? 5 : 6;
+        push_pointer(5, 640, 0, 4096, 0, 0);
+        push_pointer(6, 1280, 0, 4096, 0, 0);
+        push_pointer(8, 1920, 0, 4096, 0, 0);
+        wait_writes();
+        for (int i = 0; i < 40; i++) core_queue.push_back(bundle_of(request(5), request(6), request(8), '0, random512()));
+        wait_cycles(7);
+        push_pointer(5, 704, 0, 4096, 0, 0);
+        wait_accepts(writes_accepted + 1, 0);
+        wait_cycles(round);
+        dma_reset_request = 1;
+        wait_cycles(2);
+        push_pointer(second, second == 5 ? 768 : 1344, 0, 4096, 0, 0);
+        push_write(83, random512());
+        if (config_held_at_dma_reset) held++;
+        wait_writes();
+        wait_core();
+        core_queue.push_back(bundle_of(request(9)));
+        wait_core();
+      end
+      $display("case config_over_dma_reset: the older packet was held on the core side at the DMA reset in %0d of 12 rounds", held);
+      if (held == 0) fail("config_over_dma_reset: no round held the packet on the core side at the DMA reset");
+    end
   endtask
 
   initial begin
@@ -1712,6 +1799,7 @@ module yelm_vlsu_tb;
     dma_reset_request = 6;
     dma_rst_prev = 0;
     dma_reset_edge_cycle = 0;
+    config_held_at_dma_reset = 0;
     dma_recovering = 0;
     dma_exit_cycles = -1;
     dma_release_cycle = -100;
@@ -1723,6 +1811,7 @@ module yelm_vlsu_tb;
     writes_done = 0;
     reads_accepted = 0;
     reads_answered = 0;
+    last_response_data = '0;
     last_done_cycle = -1;
     last_response_cycle = -1;
     last_read_accept_cycle = -1;
