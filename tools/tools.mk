@@ -11,6 +11,12 @@ SYNTH_CMD = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # Place and route, from the layout scripts in flow/
 PNR_CMD = $(PNR_TOOL) -no_init -no_splash -threads $(NUM_THREADS) -exit
 
+# The router's own options beyond OpenROAD's, which the layout scripts take
+# from the environment. Its tree builder spends skew on timing up to a tenth
+# of the period unless it is bounded (ps).
+PNR_CTS_OPTIONS := -max_skew 25
+export PNR_CTS_OPTIONS
+
 # Plain OpenROAD for reading a database without the router's own commands
 CHECK_CMD = openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
