@@ -2,12 +2,17 @@
 
 DESIGN_TOP := yelm_vlsu
 NUM_THREADS ?= 8
+PYTHON_EXE ?= python3
 
-BUILD := build
+BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 SCAN_DIR := $(BUILD)/scan
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+GRT_DIR := $(BUILD)/grt
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
 EQUIV_DIR := $(BUILD)/equiv
 
 # Kit views, read where they lie
@@ -15,12 +20,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 VT_ORDER := RVT LVT SLVT
-vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
-SLOW_LIBS := $(foreach vt,$(VT_ORDER),$(call vt_libs,$(vt)))
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+SLOW_LIBS := $(foreach vt,$(VT_ORDER),$(call vt_libs,$(vt),SS))
+FAST_LIBS := $(foreach vt,$(VT_ORDER),$(call vt_libs,$(vt),FF))
+TYPICAL_LIBS := $(foreach vt,$(VT_ORDER),$(call vt_libs,$(vt),TT))
 SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -38,8 +45,9 @@ SYNTH_PARAMETERS ?=
 
 # Cells kept out of synthesis and repair. DFFHQx4 has no scan twin; scan
 # flops come in only after the floorplan, and clock gates only from the RTL's
-# own wrappers. Flops and latches stay RVT, as do the clock buffers. The rest
-# is the platform's list against pin crowding.
+# own wrappers. Flops and latches stay RVT; the clock trees take the LVT
+# buffers that flow/settings.tcl lists. The rest is the platform's list
+# against pin crowding.
 DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* \
 	DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_L DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_L DLL*_ASAP7_75t_SL
 
@@ -52,21 +60,33 @@ space := $(empty) $(empty)
 
 include tools/tools.mk
 
-export DESIGN_TOP NUM_THREADS PLATFORM_DIR SLOW_LIBS SRAM_LIB TECH_LEF CELL_LEFS SRAM_LEF
+export DESIGN_TOP NUM_THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS SRAM_LIB TECH_LEF CELL_LEFS SRAM_LEF
 export RTL_FILES SYNTH_PARAMETERS DONT_USE_CELLS
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 SCAN_DB := $(SCAN_DIR)/$(DESIGN_TOP).odb
 PLACE_DB := $(PLACE_DIR)/$(DESIGN_TOP).odb
+CTS_DB := $(CTS_DIR)/$(DESIGN_TOP).odb
+GRT_DB := $(GRT_DIR)/$(DESIGN_TOP).odb
+ROUTE_DB := $(ROUTE_DIR)/$(DESIGN_TOP).odb
+FINAL_DB := $(FINAL_DIR)/$(DESIGN_TOP).odb
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl \
 	flow/taps.tcl flow/power.tcl flow/run_floorplan.tcl
 SCAN_SCRIPTS := $(FLOW_COMMON) flow/scan.tcl flow/run_scan.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/scan.tcl flow/reports.tcl flow/run_place.tcl
+CTS_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/reports.tcl flow/run_cts.tcl
+GRT_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_grt.tcl
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/run_route.tcl
+FINAL_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_final.tcl
 
-.PHONY: all synth floorplan scan place equiv check-floorplan check-floorplan-case model clean FORCE
+# Stages from the clock tree on time both corners at once
+TIMED_CORNERS := slow fast
+
+.PHONY: all synth floorplan scan place cts grt route final gds clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -124,6 +144,115 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.md5
 
 place: $(PLACE_DB)
 
+# Clock trees, SRAM clocks, balance of the two trees, setup and hold repair
+$(CTS_DIR)/inputs.md5: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(CTS_SCRIPTS) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(CTS_DB): $(CTS_DIR)/inputs.md5
+	STAGE_IN=$(PLACE_DB) STAGE_OUT=$(CTS_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(CTS_DIR)/reports \
+		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(CTS_DIR)/cts.log flow/run_cts.tcl > /dev/null
+	@cat $(CTS_DIR)/reports/summary.txt
+
+cts: $(CTS_DB) $(CTS_DIR)/reports/clocks_slow.txt $(CTS_DIR)/reports/clocks_fast.txt
+
+# Global route and repair on its wires, then the demand over the SRAM
+# columns and margins. Detailed routing waits for a route without overflow.
+$(GRT_DIR)/inputs.md5: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(GRT_SCRIPTS) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(GRT_DB): $(GRT_DIR)/inputs.md5
+	STAGE_IN=$(CTS_DB) STAGE_OUT=$(GRT_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(GRT_DIR)/reports \
+		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(GRT_DIR)/grt.log flow/run_grt.tcl > /dev/null
+	@cat $(GRT_DIR)/reports/summary.txt
+
+$(GRT_DIR)/reports/demand.txt: $(GRT_DB) scripts/route_demand.tcl
+	DEMAND_DEF=$(GRT_DIR)/$(DESIGN_TOP).def DEMAND_SEGMENTS=$(GRT_DIR)/$(DESIGN_TOP).segments DEMAND_REPORT=$@ \
+		$(CHECK_CMD) scripts/route_demand.tcl > $(GRT_DIR)/demand.log 2>&1 || { tail -5 $(GRT_DIR)/demand.log; exit 1; }
+	@cat $@
+
+$(GRT_DIR)/overflow.passed: $(GRT_DB) scripts/check_overflow.py
+	python3 scripts/check_overflow.py $(GRT_DIR)/grt.log $(GRT_DIR)/reports/congestion.rpt $(GRT_DIR)/$(DESIGN_TOP).def
+	@touch $@
+
+grt: $(GRT_DIR)/reports/demand.txt $(GRT_DIR)/overflow.passed
+
+# Detailed route
+$(ROUTE_DIR)/inputs.md5: $(GRT_DB) $(GRT_DIR)/overflow.passed $(GRT_DIR)/reports/demand.txt FORCE
+	$(call stamp,$(GRT_DB) $(FUNC_SDC) $(ROUTE_SCRIPTS) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.md5
+	STAGE_IN=$(GRT_DB) STAGE_GUIDES=$(GRT_DIR)/$(DESIGN_TOP).guide STAGE_OUT=$(ROUTE_DIR)/$(DESIGN_TOP) \
+		SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(ROUTE_DIR)/reports STAGE_CORNERS="$(TIMED_CORNERS)" \
+		$(PNR_CMD) -log $(ROUTE_DIR)/route.log flow/run_route.tcl > /dev/null
+
+route: $(ROUTE_DB)
+
+# Fill, the final database, DEF and netlist, and timing on extracted wires
+$(FINAL_DIR)/inputs.md5: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(FINAL_SCRIPTS) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.md5
+	STAGE_IN=$(ROUTE_DB) STAGE_OUT=$(FINAL_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(FINAL_DIR)/reports \
+		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(FINAL_DIR)/final.log flow/run_final.tcl > /dev/null
+	@cat $(FINAL_DIR)/reports/summary.txt
+
+# GDS: the final DEF streamed with the platform's layer map, cells merged
+# from the kit's GDS
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(FINAL_GDS): $(FINAL_DB) scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DIR)/$(DESIGN_TOP).def --tech $(LAYER_MAP) \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(GDS_FILES) --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
+		|| { tail -5 $(FINAL_DIR)/gds.log; exit 1; }
+
+final: $(FINAL_GDS) $(FINAL_DIR)/reports/clocks_slow.txt $(FINAL_DIR)/reports/clocks_fast.txt
+gds: $(FINAL_GDS)
+
+# Clock trees at each corner: insertion delay, skew, the balance of the two
+# trees, SRAM clocks and the registers on port paths. After the tree the
+# wires are estimated, on the final layout they are extracted.
+corner_libs = $(if $(filter fast,$(1)),$(FAST_LIBS),$(SLOW_LIBS)) $(SRAM_LIB)
+
+$(CTS_DIR)/reports/clocks_%.txt: $(CTS_DB) scripts/clock_report.tcl
+	CLOCK_DEF=$(CTS_DIR)/$(DESIGN_TOP).def CLOCK_SDC=$(FUNC_SDC) CLOCK_SETTINGS=flow/settings.tcl CLOCK_CORNER=$* \
+		CLOCK_LIBS="$(call corner_libs,$*)" CLOCK_REPORT=$@.new $(CHECK_CMD) scripts/clock_report.tcl > $(CTS_DIR)/clocks_$*.log 2>&1; \
+		status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
+$(FINAL_DIR)/reports/clocks_%.txt: $(FINAL_DB) scripts/clock_report.tcl
+	CLOCK_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef \
+		CLOCK_CORNER=$* CLOCK_LIBS="$(call corner_libs,$*)" CLOCK_REPORT=$@.new $(CHECK_CMD) scripts/clock_report.tcl \
+		> $(FINAL_DIR)/clocks_$*.log 2>&1; status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
+clocks: $(CTS_DIR)/reports/clocks_slow.txt $(CTS_DIR)/reports/clocks_fast.txt
+
+# The routed design held to the layout targets: the floorplan and scan items
+# again, then utilization, SLVT share, keep-out and routing layers
+check-routed: $(FINAL_DB)
+	CHECK_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=placed \
+		$(CHECK_CMD) scripts/check_floorplan.tcl > $(FINAL_DIR)/check.log 2>&1; \
+		status=$$?; grep -E '^(pass|FAIL|info|check_floorplan)' $(FINAL_DIR)/check.log; \
+		python3 scripts/check_routed.py --def $(FINAL_DIR)/$(DESIGN_TOP).def --lef $(CELL_LEFS) $(SRAM_LEF); \
+		routed=$$?; test $$status -eq 0 -a $$routed -eq 0
+
+# The routed check must reject a layout with SLVT over its share, a cell and
+# a wire in the keep-out and a signal on M8
+ROUTED_CASE_DIR := tests/cases/routed_bad
+check-routed-case:
+	@mkdir -p $(BUILD)/cases
+	@python3 scripts/check_routed.py --def $(ROUTED_CASE_DIR)/bad.def --lef $(CELL_LEFS) $(SRAM_LEF) \
+		> $(BUILD)/cases/routed_bad.log 2>&1; status=$$?; cat $(BUILD)/cases/routed_bad.log; \
+		if [ $$status -eq 0 ]; then echo "check-routed-case: the bad layout passed"; exit 1; fi; \
+		for item in slvt_share keepout_cells routing_layers keepout_metal; do \
+			grep -q "^FAIL $$item " $(BUILD)/cases/routed_bad.log || { echo "check-routed-case: $$item was not caught"; exit 1; }; \
+		done; \
+		echo "check-routed-case: the bad layout was rejected on each planted fault"
+
+# Whole sign-off of the block, after building it
+signoff: final check-routed
+	signoff run signoff/yelm_vlsu.toml
+
 # Equivalence of the placed netlist with the RTL, scan held off
 $(EQUIV_DIR)/inputs.md5: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP).v $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk,"$(NUM_THREADS)")
@@ -164,6 +293,6 @@ model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(EQUIV_DIR)
 
 include scripts/ci.mk

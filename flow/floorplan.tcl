@@ -1,16 +1,21 @@
 # Outline, rows and tracks, sized from the synthesized netlist
 
-# Macro y of the three levels of an SRAM column (north first) and the
-# smallest gap between them, for a core from y0 to y1. The margins stay at
-# least as wide as set. Macros sit on a 2.16 um grid, which meets both the
-# rows (0.27 um) and the M4 tracks (0.048 um) that the SRAM pins lie on.
+# Macro y of the three levels of an SRAM column (north first), centred
+# between y0 and y1, and the margins left north and south of it. Macros sit
+# on a 2.16 um grid, which meets both the rows (0.27 um) and the M4 tracks
+# (0.048 um) that the SRAM pins lie on, so the gap between two macros is the
+# least step of that grid that leaves 2 um.
 proc column_levels {y0 y1 sram_height} {
     set y_grid 2.16
-    set top [expr {floor(($y1 - $::flow(column_margin) - $sram_height) / $y_grid) * $y_grid}]
-    set bottom [expr {ceil(($y0 + $::flow(column_margin)) / $y_grid) * $y_grid}]
-    set middle [expr {round(($top + $bottom) / 2 / $y_grid) * $y_grid}]
-    set gap [expr {min($top - $middle, $middle - $bottom) - $sram_height}]
-    return [list $top $middle $bottom $gap]
+    set pitch [expr {ceil(($sram_height + 2.0) / $y_grid) * $y_grid}]
+    set column_height [expr {2 * $pitch + $sram_height}]
+    set bottom [expr {round((($y0 + $y1) / 2 - $column_height / 2) / $y_grid) * $y_grid}]
+    set middle [expr {$bottom + $pitch}]
+    set top [expr {$bottom + 2 * $pitch}]
+    set gap [expr {$pitch - $sram_height}]
+    set north [expr {$y1 - $top - $sram_height}]
+    set south [expr {$bottom - $y0}]
+    return [list $top $middle $bottom $gap $north $south]
 }
 
 set block [ord::get_db_block]
@@ -38,20 +43,20 @@ foreach inst [$block getInsts] {
 }
 
 # Core at the target utilization and aspect, on the row and site grid.
-# The long edges run north to south.
+# The long edges run north to south. The SRAM columns keep their height, so
+# the north and south margins take what the outline leaves.
 set core_area [expr {($cell_area + $macro_area) / $::flow(utilization)}]
 set core_height [expr {sqrt($core_area * $::flow(aspect))}]
 set rows [expr {int(round($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 
-# The SRAM columns set a least height: three macros with gaps of at least
-# 2 um between the north and south margins, on the macro grid of macros.tcl
 set sram_master [[ord::get_db] findMaster $::flow(sram_master)]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set margin $::flow(core_margin)
-while {[lindex [column_levels $margin [expr {$margin + $core_height}] $sram_height] 3] < 2.0} {
-    incr rows
-    set core_height [expr {$rows * $row_height}]
+lassign [column_levels $margin [expr {$margin + $core_height}] $sram_height] top middle bottom gap north south
+if {min($north, $south) < $::flow(least_column_margin)} {
+    error [format "floorplan: a core %.2f um tall leaves margins of %.2f and %.2f um beside the SRAM columns, under %.1f um" \
+        $core_height $north $south $::flow(least_column_margin)]
 }
 set sites [expr {int(round($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
@@ -64,5 +69,6 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layers
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $rows $sites $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows of %d sites, %.2f:1), die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $rows $sites [expr {$core_height / $core_width}] $die_width $die_height]
+puts [format "floorplan: margins beside the SRAM columns %.2f um north and %.2f um south, %.2f um between macros" $north $south $gap]

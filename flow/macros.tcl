@@ -51,12 +51,8 @@ foreach share [lrange $shares 0 3] {
 set dma_strip [expr {$core_x1 - ([lindex $column_x 3] + $sram_width)}]
 
 # Three SRAMs in each column between the north and south margins
-lassign [column_levels $core_y0 $core_y1 $sram_height] top_y middle_y bottom_y gap
+lassign [column_levels $core_y0 $core_y1 $sram_height] top_y middle_y bottom_y gap north south
 set level_y [list $top_y $middle_y $bottom_y]
-if {$gap < 2.0} {
-    error [format "macros: the core is %.2f um tall, too short for three SRAMs with 2 um gaps and %.1f um margins" \
-        [expr {$core_y1 - $core_y0}] $::flow(column_margin)]
-}
 
 set placed {}
 for {set column 0} {$column < 4} {incr column} {
@@ -71,7 +67,41 @@ for {set column 0} {$column < 4} {incr column} {
     }
 }
 
-puts [format "macros: columns at x %s um, gap %.2f um, DMA strip %.2f um" [lmap x $column_x {format %.3f $x}] $gap $dma_strip]
+# The gaps between the macros of a column are closed to routing on the
+# layers that the macros block. Open, they drew horizontal wires into their
+# mouths at the macro corners, which overflowed there in global routing.
+# The closure stands 0.1 um off both macros: an SRAM's first pin lies on its
+# corner, and its wire broke spacing to a closure that met the macro.
+set dbu_tech [ord::get_db_tech]
+set inset 0.1
+for {set column 0} {$column < 4} {incr column} {
+    set x0 [expr {round([lindex $column_x $column] * $dbu)}]
+    set x1 [expr {round(([lindex $column_x $column] + $sram_width) * $dbu)}]
+    foreach upper [lrange $level_y 0 1] lower [lrange $level_y 1 2] {
+        set y0 [expr {round(($lower + $sram_height + $inset) * $dbu)}]
+        set y1 [expr {round(($upper - $inset) * $dbu)}]
+        foreach layer $::flow(gap_blocked_layers) {
+            odb::dbObstruction_create $block [$dbu_tech findLayer $layer] $x0 $y0 $x1 $y1
+        }
+    }
+}
+
+# The north and south margins beside the columns are routing channels: the
+# placer keeps logic out of them (soft blockages, which the taps may share),
+# so that M1 to M4 stay free of cell pins where the traffic around the
+# columns turns.
+set halo $::flow(macro_halo)
+for {set column 0} {$column < 4} {incr column} {
+    set x0 [expr {round(([lindex $column_x $column] - $halo) * $dbu)}]
+    set x1 [expr {round(([lindex $column_x $column] + $sram_width + $halo) * $dbu)}]
+    set south_margin [odb::dbBlockage_create $block $x0 [expr {round($core_y0 * $dbu)}] $x1 [expr {round($bottom_y * $dbu)}]]
+    set north_margin [odb::dbBlockage_create $block $x0 [expr {round(($top_y + $sram_height) * $dbu)}] $x1 [expr {round($core_y1 * $dbu)}]]
+    $south_margin setSoft
+    $north_margin setSoft
+}
+
+puts [format "macros: columns at x %s um, gap %.2f um, margins %.2f um north and %.2f um south, DMA strip %.2f um" \
+    [lmap x $column_x {format %.3f $x}] $gap $north $south $dma_strip]
 foreach line $placed {
     puts "macros: $line"
 }

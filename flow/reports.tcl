@@ -30,7 +30,7 @@ proc report_stage {folder} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
         incr cells
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
@@ -41,6 +41,8 @@ proc report_stage {folder} {
     set channel [open $folder/summary.txt w]
     puts $channel [format "wns_ps          %s" [format %.1f [worst_slack -max]]]
     puts $channel [format "tns_ps          %s" [format %.1f [total_negative_slack -max]]]
+    puts $channel [format "hold_ps         %s" [format %.1f [worst_slack -min]]]
+    puts $channel [format "hold_tns_ps     %s" [format %.1f [total_negative_slack -min]]]
     puts $channel [format "pointer_loop_ps %s" $pointer_slack]
     puts $channel [format "cells           %d" $cells]
     puts $channel [format "cell_area_um2   %.1f" $area]

@@ -2,16 +2,30 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Kit views
+# Kit views. Stages from the clock tree on time the slow and the fast corner
+# together (STAGE_CORNERS); the earlier ones read the slow corner alone.
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
 read_lef $::env(SRAM_LEF)
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+set ::flow(corners) slow
+if {[info exists ::env(STAGE_CORNERS)]} {
+    set ::flow(corners) $::env(STAGE_CORNERS)
 }
-read_liberty $::env(SRAM_LIB)
+if {[llength $::flow(corners)] > 1} {
+    define_corners {*}$::flow(corners)
+}
+foreach corner $::flow(corners) {
+    set libs [dict get {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS} $corner]
+    foreach lib [concat $::env($libs) [list $::env(SRAM_LIB)]] {
+        if {[llength $::flow(corners)] > 1} {
+            read_liberty -corner $corner $lib
+        } else {
+            read_liberty $lib
+        }
+    }
+}
 
 # Design, from a netlist or from the database of the stage before
 if {[file extension $::env(STAGE_IN)] eq ".odb"} {

@@ -1,0 +1,34 @@
+# Clock tree stage: trees of clk_core and clk_dma that end at one mean
+# insertion delay, the SRAM clocks hung on them, then setup and hold repair
+# at the slow and fast corners
+
+source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/clock.tcl
+source $flow_dir/reports.tcl
+file mkdir $::env(REPORT_DIR)
+
+set sram_clocks [detach_sram_clocks]
+set_wire_rc -clock -layer $::flow(clock_wire_layer)
+# PNR_CTS_OPTIONS holds the router's own options beyond OpenROAD's (tools/)
+clock_tree_synthesis -buf_list $::flow(clock_buffers) -root_buf $::flow(clock_root_buffer) {*}$::env(PNR_CTS_OPTIONS)
+attach_sram_clocks $sram_clocks clk_core clk_core
+balance_clock_roots clk_core clk_dma
+detailed_placement
+
+# Port budgets count from the trees' mean arrival from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_stage $::env(REPORT_DIR)/tree
+
+# The scan inputs keep their hold checks with the scan enable held low, so
+# the chains get hold repair for shift here too.
+repair_timing -setup -setup_margin $::flow(setup_margin)
+repair_timing -hold -hold_margin $::flow(hold_margin)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage $::env(REPORT_DIR)
+save_stage $::env(STAGE_OUT)

@@ -1,0 +1,36 @@
+# Global route stage: routes on the gcell grid, repair of setup and hold on
+# the routed wires, and the route segments for the demand report
+
+source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/reports.tcl
+file mkdir $::env(REPORT_DIR)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set_global_routing_layer_adjustment $::flow(min_routing_layer)-M4 $::flow(lower_layer_adjustment)
+set_global_routing_layer_adjustment M5-$::flow(max_routing_layer) $::flow(upper_layer_adjustment)
+file delete $::env(REPORT_DIR)/congestion_first.rpt
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion_first.rpt -verbose
+estimate_parasitics -global_routing
+report_stage $::env(REPORT_DIR)/first
+
+repair_design
+repair_timing -setup -setup_margin $::flow(setup_margin)
+repair_timing -hold -hold_margin $::flow(hold_margin)
+
+# New and resized cells are placed, and their nets routed again. The last
+# congestion table in the log covers the whole design, and the overflow
+# check reads it.
+global_route -start_incremental
+detailed_placement
+file delete $::env(REPORT_DIR)/congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage $::env(REPORT_DIR)
+write_global_route_segments $::env(STAGE_OUT).segments
+write_guides $::env(STAGE_OUT).guide
+save_stage $::env(STAGE_OUT)
