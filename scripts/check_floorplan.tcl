@@ -32,7 +32,7 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# Utilization: standard cells and macros over the core, taps aside
+# Utilization: standard cells and macros over the core, taps and fillers aside
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
         set cell_area [expr {$cell_area + $area}]
     }
     if {[string match DFF* [$master getName]]} { incr flops }

@@ -23,19 +23,21 @@ def read_lef_sizes(paths):
     for path in paths:
         name = None
         block = False
+        size = None
         with open(path) as lef:
             for line in lef:
                 fields = line.split()
                 if not fields:
                     continue
                 if fields[0] == "MACRO":
-                    name = fields[1]
-                    block = False
+                    name, block, size = fields[1], False, None
                 elif fields[0] == "CLASS" and name and len(fields) > 1:
                     block = fields[1] == "BLOCK"
                 elif fields[0] == "SIZE" and name:
-                    sizes[name] = (float(fields[1]), float(fields[3]), block)
+                    size = (float(fields[1]), float(fields[3]))
                 elif fields[0] == "END" and len(fields) > 1 and fields[1] == name:
+                    if size:
+                        sizes[name] = (*size, block)
                     name = None
     return sizes
 
