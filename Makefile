@@ -207,7 +207,13 @@ $(FINAL_GDS): $(FINAL_DB) scripts/merge_gds.py
 		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(GDS_FILES) --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
 		|| { tail -5 $(FINAL_DIR)/gds.log; exit 1; }
 
-final: $(FINAL_GDS) $(FINAL_DIR)/reports/clocks_slow.txt $(FINAL_DIR)/reports/clocks_fast.txt
+# Scan shift mode on the final layout
+$(FINAL_DIR)/reports/shift/summary.txt: $(FINAL_DB) $(SHIFT_SDC) flow/report_shift.tcl
+	STAGE_IN=$(FINAL_DB) STAGE_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef SDC_FILE=$(SHIFT_SDC) REPORT_DIR=$(FINAL_DIR)/reports/shift \
+		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(FINAL_DIR)/shift.log flow/report_shift.tcl > /dev/null
+	@cat $@
+
+final: $(FINAL_GDS) $(FINAL_DIR)/reports/clocks_slow.txt $(FINAL_DIR)/reports/clocks_fast.txt $(FINAL_DIR)/reports/shift/summary.txt
 gds: $(FINAL_GDS)
 
 # Clock trees at each corner: insertion delay, skew, the balance of the two
@@ -215,26 +221,36 @@ gds: $(FINAL_GDS)
 # wires are estimated, on the final layout they are extracted.
 corner_libs = $(if $(filter fast,$(1)),$(FAST_LIBS),$(SLOW_LIBS)) $(SRAM_LIB)
 
+# A report with failed items is kept and read by check-routed; a report that
+# was not written stops the build.
 $(CTS_DIR)/reports/clocks_%.txt: $(CTS_DB) scripts/clock_report.tcl
 	CLOCK_DEF=$(CTS_DIR)/$(DESIGN_TOP).def CLOCK_SDC=$(FUNC_SDC) CLOCK_SETTINGS=flow/settings.tcl CLOCK_CORNER=$* \
 		CLOCK_LIBS="$(call corner_libs,$*)" CLOCK_REPORT=$@.new $(CHECK_CMD) scripts/clock_report.tcl > $(CTS_DIR)/clocks_$*.log 2>&1; \
-		status=$$?; cat $@.new; mv $@.new $@; exit $$status
+		test -s $@.new || { tail -5 $(CTS_DIR)/clocks_$*.log; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
 
 $(FINAL_DIR)/reports/clocks_%.txt: $(FINAL_DB) scripts/clock_report.tcl
 	CLOCK_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef \
 		CLOCK_CORNER=$* CLOCK_LIBS="$(call corner_libs,$*)" CLOCK_REPORT=$@.new $(CHECK_CMD) scripts/clock_report.tcl \
-		> $(FINAL_DIR)/clocks_$*.log 2>&1; status=$$?; cat $@.new; mv $@.new $@; exit $$status
+		> $(FINAL_DIR)/clocks_$*.log 2>&1; test -s $@.new || { tail -5 $(FINAL_DIR)/clocks_$*.log; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
 
 clocks: $(CTS_DIR)/reports/clocks_slow.txt $(CTS_DIR)/reports/clocks_fast.txt
 
 # The routed design held to the layout targets: the floorplan and scan items
 # again, then utilization, SLVT share, keep-out and routing layers
-check-routed: $(FINAL_DB)
+check-routed: $(FINAL_DB) $(FINAL_DIR)/reports/clocks_slow.txt $(FINAL_DIR)/reports/clocks_fast.txt
 	CHECK_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=placed \
 		$(CHECK_CMD) scripts/check_floorplan.tcl > $(FINAL_DIR)/check.log 2>&1; \
 		status=$$?; grep -E '^(pass|FAIL|info|check_floorplan)' $(FINAL_DIR)/check.log; \
 		python3 scripts/check_routed.py --def $(FINAL_DIR)/$(DESIGN_TOP).def --lef $(CELL_LEFS) $(SRAM_LEF); \
-		routed=$$?; test $$status -eq 0 -a $$routed -eq 0
+		routed=$$?; clocks=0; \
+		for corner in slow fast; do \
+			grep -q '^clock_report: all items passed' $(FINAL_DIR)/reports/clocks_$$corner.txt || { echo "clock report at $$corner failed"; clocks=1; }; \
+		done; \
+		test $$status -eq 0 -a $$routed -eq 0 -a $$clocks -eq 0
 
 # The routed check must reject a layout with SLVT over its share, a cell and
 # a wire in the keep-out and a signal on M8

@@ -59,10 +59,10 @@ proc pin_position {iterm} {
 # Gives each SRAM clock pin a buffer of its own on the register tree. The
 # buffer takes its input from the tree pin within reach whose arrival, plus
 # the buffer's delay and its wire to the SRAM, comes closest to the set lead
-# over the mean of the registers. The SRAM is then clocked a little before
-# the registers that drive its inputs, which covers most of its 50 ps hold,
-# and the tree above carries only the buffer's input, not the SRAM pin and
-# its wire.
+# over the mean of the registers; beyond reach of every tree pin the nearest
+# serves. The SRAM is then clocked a little before the registers that drive
+# its inputs, which covers most of its 50 ps hold, and the tree carries only
+# the buffer's input, not the SRAM's 25 fF clock pin and its wire.
 proc attach_sram_clocks {pins port clock} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     estimate_parasitics -placement
@@ -73,10 +73,10 @@ proc attach_sram_clocks {pins port clock} {
         set arrival [get_property [get_pins $name] arrival_max_rise]
         lappend candidates [list {*}[pin_position $iterm] [$iterm getNet] $arrival]
     }
+    set buffers {}
     set index 0
     foreach pin $pins {
         lassign [pin_position $pin] pin_x pin_y
-        # Beyond reach of every tree pin, the nearest one serves
         set best ""
         set nearest ""
         foreach candidate $candidates {
@@ -94,12 +94,40 @@ proc attach_sram_clocks {pins port clock} {
         lassign $best error distance estimate x y net arrival
         set sram [[$pin getInst] getName]
         $pin connect $net
-        insert_buffer -buffer_cell $::flow(sram_clock_buffer) -load_pins [get_pins "$sram/$::flow(sram_clock_pin)"] \
+
+        # The buffer stands at the tree pin and drives the wire to the SRAM.
+        # Standing at the SRAM instead, it left that wire on the tree net,
+        # whose other registers then came up to 44 ps late.
+        set buffer [insert_buffer -buffer_cell $::flow(sram_clock_buffer) -load_pins [get_pins "$sram/$::flow(sram_clock_pin)"] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index
-        puts [format "clock: %s from %s at %.1f ps, %.1f um away, estimated %.1f ps (target %.1f)" \
-            $sram [$net getName] $arrival $distance $estimate $target]
+            -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index]
+        lappend buffers [list $sram [sta::sta_to_db_inst $buffer]]
         incr index
+    }
+
+    # An SRAM that comes out later than the target moves its buffer's input
+    # one level up the tree, to the input net of the tree cell that drove it.
+    # That cell stands where the buffer was put, so the new wire stays short.
+    for {set round 0} {$round < $::flow(sram_clock_rounds)} {incr round} {
+        estimate_parasitics -placement
+        set moved 0
+        foreach item $buffers {
+            lassign $item sram buffer
+            set arrival [get_property [get_pins "$sram/$::flow(sram_clock_pin)"] arrival_max_rise]
+            set input [$buffer findITerm A]
+            set driver [[$input getNet] getFirstOutput]
+            puts [format "clock: round %d, %s at %.1f ps (target %.1f) from %s" $round $sram $arrival $target [[$input getNet] getName]]
+            if {$arrival <= $target + $::flow(sram_clock_tolerance) || $driver eq "NULL"} continue
+            set upper ""
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set upper [$iterm getNet] }
+            }
+            if {$upper eq ""} continue
+            $input disconnect
+            $input connect $upper
+            incr moved
+        }
+        if {!$moved} break
     }
 }
 
@@ -116,24 +144,35 @@ proc mean_register_arrival {clock} {
     expr {$sum / $count}
 }
 
-# Delays the root of the earlier tree by buffers at its port until both
-# trees end within half a buffer delay of each other.
+# Delays the root of the earlier tree by a buffer at its port, trying each
+# listed cell and keeping the one that leaves the two means closest, until
+# no cell brings them closer.
+proc clock_difference {first second} {
+    estimate_parasitics -placement
+    expr {[mean_register_arrival $first] - [mean_register_arrival $second]}
+}
+
 proc balance_clock_roots {first second} {
     set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set difference [clock_difference $first $second]
     for {set step 0} {$step < $::flow(most_balance_buffers)} {incr step} {
-        estimate_parasitics -placement
-        set means [dict create $first [mean_register_arrival $first] $second [mean_register_arrival $second]]
-        set early [expr {[dict get $means $first] < [dict get $means $second] ? $first : $second}]
-        set late [expr {$early eq $first ? $second : $first}]
-        set difference [expr {[dict get $means $late] - [dict get $means $early]}]
-        puts [format "clock: mean arrival %s %.1f, %s %.1f, difference %.1f" $first [dict get $means $first] \
-            $second [dict get $means $second] $difference]
-        if {$difference < $::flow(balance_step) / 2} return
+        puts [format "clock: %s ends %.1f ps after %s" $first $difference $second]
+        set early [expr {$difference < 0 ? $first : $second}]
         set box [[lindex [[$block findBTerm $early] getBPins] 0] getBBox]
-        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-        set y [expr {double([$box yMax]) / $dbu + 3.0}]
-        insert_buffer -buffer_cell $::flow(balance_buffer) -net [get_nets -of_objects [get_ports $early]] \
-            -location [list $x $y] -buffer_name ${early}_balance_$step -net_name ${early}_balanced_$step
+        set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMax]) / $dbu + 3.0}]]
+        set best ""
+        foreach cell $::flow(balance_buffers) {
+            set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $early]] -location $location \
+                -buffer_name ${early}_balance_$step -net_name ${early}_balanced_$step]
+            set trial [clock_difference $first $second]
+            remove_buffers [list $buffer]
+            if {$best eq "" || abs($trial) < abs([lindex $best 1])} { set best [list $cell $trial] }
+        }
+        if {abs([lindex $best 1]) >= abs($difference)} break
+        insert_buffer -buffer_cell [lindex $best 0] -net [get_nets -of_objects [get_ports $early]] -location $location \
+            -buffer_name ${early}_balance_$step -net_name ${early}_balanced_$step
+        set difference [clock_difference $first $second]
     }
+    puts [format "clock: %s ends %.1f ps after %s, balanced" $first $difference $second]
 }

@@ -22,10 +22,10 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_stage $::env(REPORT_DIR)/tree
 
-# The scan inputs keep their hold checks with the scan enable held low, so
-# the chains get hold repair for shift here too.
+# Setup only: hold is repaired on the global routes, because the estimates
+# here put the SRAM clocks on their long buffer wires far later than the
+# routed wires do, which strung hold buffers before the SRAM inputs.
 repair_timing -setup -setup_margin $::flow(setup_margin)
-repair_timing -hold -hold_margin $::flow(hold_margin)
 
 detailed_placement
 check_placement -verbose

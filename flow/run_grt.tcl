@@ -16,9 +16,19 @@ global_route -congestion_report_file $::env(REPORT_DIR)/congestion_first.rpt -ve
 estimate_parasitics -global_routing
 report_stage $::env(REPORT_DIR)/first
 
+# The scan enable is freed for the design repair, since held by case
+# analysis its net would keep its slew; it stays held for timing repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::flow(setup_margin)
+
+# The scan inputs keep their hold checks with the scan enable held low, so
+# the chains get hold repair for shift here too.
 repair_timing -hold -hold_margin $::flow(hold_margin)
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::flow(slew_margin)
+set_case_analysis 0 [get_ports scan_en]
 
 # New and resized cells are placed, and their nets routed again. The last
 # congestion table in the log covers the whole design, and the overflow

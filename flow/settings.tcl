@@ -57,15 +57,24 @@ set ::flow(sram_wire_delay) 1.0
 set ::flow(sram_clock_lead) 30.0
 set ::flow(sram_clock_reach) 30.0
 
-# The earlier tree is delayed at its port by buffers of about 20 ps (ps)
-set ::flow(balance_buffer) BUFx4_ASAP7_75t_L
-set ::flow(balance_step) 20.0
+# An SRAM still later than the target by more than the tolerance (ps) after
+# that choice steps its buffer's input up the tree, for at most these rounds
+set ::flow(sram_clock_tolerance) 10.0
+set ::flow(sram_clock_rounds) 8
+
+# The earlier tree is delayed at its port by one of these buffers at a time
+set ::flow(balance_buffers) {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set ::flow(most_balance_buffers) 6
 
 # Timing repair at the slow and fast corners (ps). The setup margin keeps
-# the pointer loop's reserve for the functional ECO.
+# the pointer loop's reserve for the functional ECO. Hold is repaired on the
+# global routes and lost about 6 ps to extraction at the fast corner.
 set ::flow(setup_margin) 30.0
-set ::flow(hold_margin) 10.0
+set ::flow(hold_margin) 15.0
+
+# Slew kept in hand by the last design repair on the global routes (percent
+# of each limit), for what extraction adds to the estimates
+set ::flow(slew_margin) 10
 
 # Global route. Capacity on M2 to M4 is cut by a quarter for pin access and
 # the detailed router, as the platform does. M5 to M7 keep their whole
