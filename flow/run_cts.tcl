@@ -31,4 +31,5 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage $::env(REPORT_DIR)
+write_verilog -remove_cells [list $::flow(tap_master)] $::env(STAGE_OUT).v
 save_stage $::env(STAGE_OUT)

@@ -10,4 +10,5 @@ read_guides $::env(STAGE_GUIDES)
 detailed_route -output_drc $::env(REPORT_DIR)/violations.rpt \
     -bottom_routing_layer $::flow(min_routing_layer) -top_routing_layer $::flow(max_routing_layer) -verbose 1
 
+write_verilog -remove_cells [list $::flow(tap_master)] $::env(STAGE_OUT).v
 save_stage $::env(STAGE_OUT)
