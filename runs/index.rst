@@ -1,0 +1,96 @@
+====
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS) in func mode unless a column says otherwise. Figures before detailed
+routing rest on estimated parasitics; figures at the final stage are
+extracted. SRAM timing rests on the kit's typical-only model, so every SRAM
+path figure is an estimate. Cell counts include physical cells where the
+stage has them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 9 8 9 9 9 12 28
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - S1
+     - synthesis, depth 8 to 24
+     - +2 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 4,833 at 16
+     - ``s1_sizing.rst``
+   * - P1
+     - global placement, depth 16
+     - +34.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,238
+     - ``p1_first_placement.rst``
+   * - R1
+     - global placement, 1.65:1 outline, depth 16
+     - +94.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,218
+     - ``r1_outline_and_route.rst``
+   * - R5
+     - first global route, platform derating
+     - n/a
+     - n/a
+     - n/a
+     - 1,591
+     - n/a
+     - n/a
+     - ``r1_outline_and_route.rst``
+   * - R3
+     - clock tree, SRAMs on leaf nets (failed)
+     - -150.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``c1_clock_trees.rst``
+   * - R9
+     - global route, depth 24, closures and margin blockages
+     - +55.6
+     - 0
+     - +10.8
+     - 0
+     - n/a
+     - n/a
+     - ``r1_outline_and_route.rst``
+   * - R13
+     - routed GDS (first), partial sign-off
+     - +76.2 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0 (router)
+     - 7,418
+     - ``c1_clock_trees.rst``
+   * - R16
+     - routed GDS, whole sign-off
+     - +73.9 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 190 (deck, M4.S.2)
+     - 7,412
+     - ``r16_first_signoff.rst``

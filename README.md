@@ -1,0 +1,76 @@
+# Yelm-VLSU
+
+Yelm-VLSU is the vector load/store and data-memory cluster of one VLIW DSP
+core of a 5G baseband SoC. Every core cycle it takes up to four requests (two
+512-bit vector loads at any sample alignment, one 512-bit store and one
+coefficient read), serves them from twelve single-port 256x128 SRAM banks
+with a five-cycle load latency, and answers a 512-bit DMA port from the tile
+router on a half-rate clock. It is one flat hard block, `yelm_vlsu`, in ASAP7
+for 850 MHz at SS, 0.63 V, 100 C.
+
+<img src="doc/images/layout_final.png" width="260" alt="Routed layout of yelm_vlsu">
+
+The picture is the routed layout of run R16 (`scripts/layout_picture.tcl`
+wrote it from the final DEF). The twelve SRAMs stand in four columns, the
+core interface is on the west edge, the DMA port on the east edge, and the
+keep-out for the tile's process and thermal monitor is the empty northeast
+corner.
+
+## Status
+
+**Not signed off.** The base revision has a routed GDS, and the sign-off
+command has run whole on it (run R16, layout flow of commit `93b58ec`): 27
+checks passed, and `drc` failed on 190 M4 spacing markers at the SRAM pin
+edges, which the floorplan fix in progress addresses. Open items are listed
+in `signoff/pending`. The RTL is not frozen yet, and the functional ECO
+revision has not been started.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| clk_core at SS, 0.63 V, 100 C | 1.176 ns, setup slack >= 0 | +73.9 ps | sign-off, R16 |
+| Hold, all corners | slack >= 0 with 8 ps uncertainty | +4.2 ps (FF) | sign-off, R16 |
+| AG pointer loop reserve for the ECO | >= 30 ps at SS | +57.0 ps (flow, extracted) | R16 |
+| Load latency without conflicts | <= 5 cycles | 5 | testbench `+test=workload` |
+| Requests per cycle, workload | 4.0 | 4.000 | testbench `+test=workload` |
+| Outline | about 1.6:1, long west and east edges | 166.968 x 275.670 um core, 1.65:1 | R16 |
+| Starting utilization | 48% | 48.0% at the floorplan, 52.7% routed | R16 |
+| Keep-out, 30 x 30 um at the northeast corner | no cells, no M1 to M4 | clean | R16, `make check-routed` |
+| Signal layers | M1 to M7 | M1 to M7 | R16, `make check-routed` |
+| SLVT share | <= 25% of cells | 4.3% | R16 |
+| Global-route overflow | 0 | 0 | R16, `make grt` |
+| Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (14.7 mV) | sign-off, R16 |
+| Cells | about 50,000 (estimate) | 34,021 synthesized at `PTR_DEPTH` 24, 50,732 routed | S1, R16 |
+
+Run names refer to `runs/index.rst`. The design has one level, so flat timing
+across a hierarchy does not apply.
+
+## Building and testing
+
+The project needs the sign-off command `signoff` (version 1.6d), the
+synthesis, place-and-route, simulation and equivalence tools named in
+`tools/README.rst`, OpenROAD, Verilator and KLayout, and the ASAP7 platform
+under `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is never
+committed.
+
+| Command | What it does |
+|---|---|
+| `make check` | The test command: function checks (lock, design, bench, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan rules, scan shift and reset-unknown simulations, each with its failing case |
+| `make final` | Synthesis to routed GDS (about 15 minutes on 8 threads) |
+| `make signoff` | Everything to GDS, then the sign-off command and the project's own checks |
+| `make model` | The protocol models (rumur, a few minutes, outside CI) |
+
+Only `SIGNOFF PASS` from `signoff run signoff/yelm_vlsu.toml` is sign-off.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `model/` | Testbench and its reference model; protocol models |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `flow/` | Layout scripts by stage (OpenROAD commands) |
+| `tools/` | Tool commands, synthesis script and tool notes |
+| `scripts/`, `tests/` | The project's own checks and their failing cases |
+| `signoff/` | Sign-off configuration, locked limits, pending list |
+| `doc/` | Specification, interface, design review, protocol models |
+| `runs/` | Run table and records |
