@@ -25,7 +25,7 @@ step() {
 config=signoff/yelm_vlsu.toml
 out=build/ci
 
-step function signoff run "$config" --only lock,design,bench,mutants --out "$out/function"
+step function signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out/function"
 step place make place
 step equivalence make equiv
 step early signoff run "$config" --early build/place/yelm_vlsu.def --out "$out/early"

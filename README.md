@@ -22,8 +22,18 @@ corner.
 command has run whole on it (run R16, layout flow of commit `93b58ec`): 27
 checks passed, and `drc` failed on 190 M4 spacing markers at the SRAM pin
 edges, which the floorplan fix in progress addresses. Open items are listed
-in `signoff/pending`. The RTL is not frozen yet, and the functional ECO
-revision has not been started.
+in `signoff/pending`. The functional ECO revision has not been started.
+
+**RTL freeze.** The RTL is frozen from commit "Freeze the RTL" on. The results
+of the first whole sign-off asked for no RTL change: setup at SS met with the
+AG loop's 30 ps ECO reserve kept (+73.9 ps), all ten testbench runs pass on the
+RTL and both netlists, coverage is 100% of lines and branches, and the
+mutants that survive cannot be seen at the ports (`runs/r16_first_signoff.rst`).
+From here on an RTL change needs a reason from a report, a review finding or a
+failing test. The frozen netlist has 34,021 cells (buffers, ties and SRAMs
+aside) and 5,242 um2 of standard cells; at 48% utilization with the SRAMs and
+an aspect of 1.65 the core is 166.968 x 275.670 um and the die 169.128 x
+277.830 um.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -54,7 +64,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: function checks (lock, design, bench, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan rules, scan shift and reset-unknown simulations, each with its failing case |
+| `make check` | The test command: function checks (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan rules, scan shift and reset-unknown simulations, each with its failing case |
 | `make final` | Synthesis to routed GDS (about 15 minutes on 8 threads) |
 | `make signoff` | Everything to GDS, then the sign-off command and the project's own checks |
 | `make model` | The protocol models (rumur, a few minutes, outside CI) |
