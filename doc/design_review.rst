@@ -7,10 +7,14 @@ working concrete cases through it and recomputing its budgets. Each finding
 below has its failing case, the fix now in the *Yelm-VLSU specification* or
 the reason why there is none, and the test or run that covers it.
 
-Testbench runs are the ``+test=NAME`` runs of ``tb/yelm_vlsu_tb.sv``. The
-protocol models are ``model/vlsu_messages.m`` (messages) and
-``model/vlsu_pipeline.m`` (pipeline), run by ``make model``. Their results
-are in the *Protocol models* document.
+Testbench runs are the ``+test=NAME`` runs of ``tb/yelm_vlsu_tb.sv``. All
+ten of them (workload, kernel, random with seeds 1 and 2, modes, faults, dma,
+hazards, core_reset and dma_reset) pass in Verilator and in the four-state
+simulator, with 100% line and branch coverage. The protocol models are
+``model/vlsu_messages.m`` (messages) and ``model/vlsu_pipeline.m``
+(pipeline), run by ``make model``. Their results are in the *Protocol
+models* document. Runs named S1, P1 and R1 to R16 are those of the *Runs*
+records.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +37,8 @@ are in the *Protocol models* document.
      - Pipeline model with the configuration write as an actor: no error,
        and it fails on a copy that applies the write at any time.
        ``+test=hazards`` sweeps the packet's arrival over a two-round replay
-       on the same pointer, not yet run.
+       on the same pointer, and passes. The random runs mix packets with
+       replays and pass.
    * - DR-2
      - A DMA write to a buffer is accepted, then loses its banks to loads
        for a long time. The core is told the buffer is ready and reads old
@@ -42,9 +47,10 @@ are in the *Protocol models* document.
      - ``dma_wr_done`` pulses once for each write and configuration packet,
        in order, once it has taken effect. A buffer is handed over only after
        it. A DMA read never passes an earlier write to the same address.
-     - ``+test=dma``: hand-off of a write starved by loads, and write then
-       read of one unit under load pressure with either channel priority.
-       Not yet run.
+     - ``+test=dma`` passes: hand-off of a write starved by loads, write
+       then read of one unit under load pressure with either channel
+       priority, and the model's counterexample as case
+       ``read_behind_write``.
    * - DR-3
      - An FIR loop reads coefficients every cycle while DMA refills the other
        page. Every coefficient write loses, and the in-order write channel
@@ -57,8 +63,9 @@ are in the *Protocol models* document.
      - Message model: grant liveness fails on the base revision under a
        streaming kernel, as expected, and holds with the ECO guard, which
        bounds the wait at eight cycles. ``+test=dma`` shows the base
-       revision's starvation, not yet run. The ECO revision's run comes with
-       the ECO patch, not yet written.
+       revision's starvation under a coefficient read in every bundle, and
+       passes. The ECO revision's run comes with the ECO patch, which is not
+       yet written.
    * - DR-4
      - A core reset alone clears a DMA request held in the bridge. The
        read's response never comes and every later response is one off, or
@@ -67,8 +74,9 @@ are in the *Protocol models* document.
      - ``vlsu_dma`` keeps every request until the core side retires it, and
        presents the oldest unretired one again after a core reset.
      - Message model with a core reset at any step: no error.
-       ``+test=core_reset``: a core reset at every cycle offset of a DMA
-       read and of a DMA write, not yet run.
+       ``+test=core_reset`` passes: a core reset of 1, 3 or 10 cycles at
+       every cycle offset of a DMA read and of a DMA write, then a load of
+       every unit written.
    * - DR-5
      - A DMA reset alone leaves a starved read in the bridge, and the first
        read after the reset gets the old read's data.
@@ -77,9 +85,10 @@ are in the *Protocol models* document.
        the data of granted reads, and lets granted writes land.
      - Message model with a DMA reset at any step: no error, after the rule
        that a configuration packet held over the reset blocks later heads.
-       ``+test=dma_reset``: a DMA reset while a read starves and while one is
-       in the pipeline, then a read in the first cycle after the reset, not
-       yet run.
+       ``+test=dma_reset`` passes: a DMA reset while a read starves and
+       while one is in the pipeline, then a read in the first cycle after
+       the reset, and the model's counterexample as case
+       ``config_over_dma_reset``.
    * - DR-6
      - M6 is the only horizontal layer over the macros. Column 3 carried
        about 2,640 wires against about 2,500 usable tracks, because DMA data
@@ -88,9 +97,14 @@ are in the *Protocol models* document.
      - serious
      - The DMA bridge moves into the DMA strip (column 3 at about 2,100).
        M6 straps are sparse over the columns, M7 straps join M6 to M8, and
-       16 um margins north and south give full-layer channels.
-     - First global route: demand against capacity over each column and
-       margin, in ``runs/``. Planned, not yet run.
+       margins north and south give full-layer channels (16 um in the plan,
+       about 8 to 11 um since the floorplan change below).
+     - Global route of run R16, demand against free tracks without
+       derating. M6 over the SRAMs of columns 1 to 4 carries 2,253, 2,707,
+       2,021 and 978 of 3,868 tracks (58.2%, 70.0%, 52.2%, 25.3%). The
+       margins carry 104, 10, 8 and 10 of 531 tracks north and 199, 277, 233
+       and 198 of 553 south, all layers. The final global route has zero
+       overflow and the detailed route zero violations.
    * - DR-7
      - An unaligned load takes five banks and a store four, so four requests
        in one cycle need both loads on the same aligned words. The
@@ -99,8 +113,10 @@ are in the *Protocol models* document.
      - The specification states the rule. The throughput figure is measured
        on that stream, and a realistic kernel reports its own figure. No
        store buffer, because it would change the ordering.
-     - ``+test=workload`` (``requests_per_cycle``, ``load_latency_cycles``)
-       and ``+test=kernel``. Not yet run.
+     - ``+test=workload`` passes with ``requests_per_cycle`` 4.000 and
+       ``load_latency_cycles`` 5, and the sign-off goals check passed on
+       them. ``+test=kernel`` passes and reports
+       ``kernel_requests_per_cycle`` 1.890.
    * - DR-8
      - ld0 and the store of one bundle name one pointer. ld0 commits, the
        store replays from its latched value and overwrites ld0's update.
@@ -108,8 +124,9 @@ are in the *Protocol models* document.
      - One writer for each pointer is chosen in IN, the highest-ranked
        predicated-on request that names it. Only it commits, when granted.
      - Pipeline model: no error, and "no lost update" fails on a copy in
-       which every granted request commits. ``+test=hazards``, including a
-       writer that itself replays, not yet run.
+       which every granted request commits. ``+test=hazards`` passes,
+       including every writer pair on one pointer and a writer that itself
+       replays.
    * - DR-9
      - With a pipelined reset ``core_stall`` is still low in the cycle after
        reset is sampled, so a bundle is taken by logic in reset (and a DMA
@@ -118,7 +135,8 @@ are in the *Protocol models* document.
      - The stall and ready outputs are forced from the first reset register,
        placed at the port.
      - ``+test=core_reset`` and ``+test=dma_reset`` check that nothing is
-       accepted during reset. Not yet run.
+       accepted during reset, and an access in the first cycle after it.
+       Both pass.
    * - DR-10
      - Forcing DMA after eight losses needs nine counter states, so four
        flops. An override inside the arbiters adds a gate to the AG loop,
@@ -127,21 +145,26 @@ are in the *Protocol models* document.
      - The force is registered and applied at the arbiters' request inputs.
        The base revision keeps 30 ps of setup slack at SS on the AG loop,
        and each spare site has at least four spare scan flops.
-     - Timing report of the ECO run. Planned, not yet run.
+     - Timing report of the ECO run, not yet run because the ECO run has
+       not started. The base revision holds its reserve, with +73.9 ps of
+       setup slack on the AG loop at SS at sign-off (run R16).
    * - DR-11
      - A load at sample 16,380 wraps from row 255 to row 0 and reads samples
        0 to 27, and a store there overwrites them.
      - minor
      - The window check covers the first and the last sample and faults on
        a carry past the end of sample or coefficient memory.
-     - ``+test=faults``, window and end-of-memory edges. Not yet run.
+     - ``+test=faults`` passes, with the window and end-of-memory edges.
    * - DR-12
      - The sign-off power adds its macro figure to each SRAM's own Liberty
        power (about 2.4 mW), so 5 mW there counted each SRAM at about
        7.4 mW.
      - minor
      - The macro figure is 2.6 mW, so each SRAM counts at 5 mW.
-     - Macro power in the sign-off power report. Planned, not yet run.
+     - Sign-off power report of run R16: 78.71 mW in total at TT on the
+       workload. The macro figure for each SRAM is the locked 2.6 mW on top
+       of its Liberty power, so each SRAM counts at about 5 mW. The static
+       drop check passed in the same run.
    * - DR-13
      - Column 2 was drawn 16 um wide for a 16.72 um macro. The output unit
        listed fewer cells than flops, and the one-hot index needs 64 ingress
@@ -149,9 +172,10 @@ are in the *Protocol models* document.
      - minor
      - The floorplan and unit tables were derived again. ``PTR_DEPTH`` is
        set from the cell count, with the AG slack reported beside it.
-     - Cell count of the first synthesis. A trial synthesis at
-       ``PTR_DEPTH`` = 16 gave 32,012 cells, and the synthesis that fixes the
-       depth has not yet run.
+     - Run S1 at depths 8, 16, 20 and 24 gave 29,148 to 34,050 cells, so
+       ``PTR_DEPTH`` is 24, about 16,000 cells under the estimate, with no
+       logic added to reach the size. The AG loop had +61.9 ps after
+       placement at depth 24 (run P1).
    * - DR-14
      - The cell ceiling of 100,000 in the sign-off limits is twice the
        planned 50,000.
@@ -160,4 +184,114 @@ are in the *Protocol models* document.
        have come out well above such plans. The ceiling is not the size
        target. ``PTR_DEPTH`` aims at 50,000, and the count is reported
        against 50,000.
+     - None needed. Run S1 reports 34,050 cells against 50,000, and the
+       sign-off size check passed at 34,021 of 100,000 (run R16).
+
+Floorplan change
+================
+
+The first synthesis came out at 34,050 cells, and the plan's outline with
+16 um margins north and south of the SRAM columns would then be about 1.8:1
+at 48% utilization, against the required 1.6:1. The outline was changed to
+1.65:1 at 48%, with the columns kept at 256.8 um and the north and south
+margins shrunk to what remains (about 8 to 11 um). The change was checked
+like the plan before it was accepted, and the findings are below. The
+floorplan itself is described in the *Yelm-VLSU specification*, section
+Floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - FR-1
+     - Column 1's M6 crossings sit almost all in its south half. Zero
+       overflow was reached by taking the router's derating off M5 to M7,
+       not by less demand, so the router may see more capacity than there
+       is.
+     - serious
+     - The derating stays at 0.25 on M2 to M4, where the pins are reached.
+       M5 to M7 are not derated, because over the SRAMs M6 carries straight
+       runs with no pin access. Spreading column 1's crossings over its
+       height is open.
+     - Runs R9 and R16: the demand table, the overflow check and the
+       detailed route. R16's detailed route closed with zero violations,
+       which shows the capacity model was not optimistic.
+   * - FR-2
+     - The first whole sign-off run found 190 M4.S.2 spacing markers on the
+       96 windows checked, at the SRAM pin edges of columns 1 to 3. They
+       are put down to the SRAM pins lying off the M4 tracks at the macro
+       origins of this outline.
+     - minor
+     - The macro origins go on the 2.16 um grid that rows and M4 tracks
+       share, and the floorplan check asserts every SRAM pin on a track.
+       Fix in progress.
+     - The sign-off DRC check (the markers above, run R16) and
+       ``scripts/check_floorplan.tcl``.
+   * - FR-3
+     - A figure of the change did not reproduce. The plan's outline at 48%
+       with the depth-24 count is about 1.8:1, not 1.85:1, which was the
+       figure at depth 16. The DMA strip width was questioned too, but
+       measured in the layout from column 4 to the east edge of the core it
+       is 31.93 um, as the change gave.
+     - minor
+     - The specification gives the figures of the layout at depth 24.
+     - Run R8 floorplan and run P1.
+   * - FR-4
+     - East pins in the 30 um of the east edge beside the keep-out would
+       sit inside it.
+     - minor
+     - Already held. The pin placement leaves that stretch of the edge out.
+     - ``scripts/check_floorplan.tcl`` asserts that no pin lies in the
+       keep-out.
+   * - FR-5
+     - Cells could be left stranded in the 2.4 um gaps between the macros
+       of a column.
+     - rejected
+     - The macro halo removes every row in the gaps, so no cell is placed
+       there.
      - None needed.
+   * - FR-6
+     - The outline's area, utilization, aspect or grid does not add up.
+     - rejected
+     - Recomputed: 5,242 um^2 of cells and 16,854 um^2 of macros at 48%
+       need 46,033 um^2, and the core of 1,021 rows of 3,092 sites is
+       166.968 x 275.670 um, which is 46,028 um^2 at 1.65:1.
+     - Run R8 floorplan.
+   * - FR-7
+     - With smaller margins, M6 and the margins together lack the capacity
+       for the traffic over a column.
+     - rejected
+     - The plan's wire count for a column is 57% of its M6 and margin
+       capacity at stock derating.
+     - None needed. The measured demand is in the cover of DR-6.
+   * - FR-8
+     - The narrower outline pushes the keep-out against column 4 and leaves
+       the DMA strip too little area.
+     - rejected
+     - The keep-out still clears column 4 and its halo, and the DMA logic
+       takes under 16% of the strip.
+     - ``scripts/check_floorplan.tcl`` keep-out items.
+   * - FR-9
+     - Channel B has no room left for hold buffers at the coefficient
+       banks.
+     - rejected
+     - Recomputed, the hold buffers need about 8% of channel B.
+     - None needed.
+   * - FR-10
+     - The shorter west edge cannot hold the core pins.
+     - rejected
+     - The 2,145 west pins take 75% of the 2,871 M4 slots at two-track
+       spacing.
+     - ``scripts/check_floorplan.tcl`` pin sides.
+   * - FR-11
+     - Channel A loses the density headroom for spare cells, and the AG
+       loop its 30 ps reserve.
+     - rejected
+     - Channel A is about 42% filled. The AG loop has +57.0 ps of setup
+       slack at the final flow run and +73.9 ps at sign-off.
+     - Run R16.
