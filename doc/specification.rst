@@ -5,8 +5,8 @@ Yelm-VLSU specification
 Yelm-VLSU is the vector load/store and data-memory cluster of one VLIW DSP
 core in the 5G baseband SoC. Each of the 24 cores holds one copy. It is built
 as one flat hard block, ``yelm_vlsu``, in ASAP7 for 850 MHz at SS, 0.63 V,
-100 C, and it holds twelve 256x128 single-port SRAMs and about 50,000 standard
-cells.
+100 C, and it holds twelve 256x128 single-port SRAMs and 34,050 standard
+cells at synthesis, against an estimate of about 50,000.
 
 Every core cycle the core presents a bundle of up to four requests: two
 512-bit vector loads (32 samples of 16 bits) at any sample alignment, one
@@ -18,10 +18,13 @@ clock ``clk_dma``, and it configures the block over the same port.
 
 Addresses come from a pointer file of ``PTR_DEPTH`` entries. The depth may be
 8 to 24 and is set to 24, the depth nearest 50,000 cells in the first
-synthesis. Each request names a pointer and an update mode. The access uses the pointer's current address, and the updated address
-(post-modify, modulo wrap or block skip) is written back in the same cycle, so
-back-to-back requests on one pointer issue every cycle. Every address is
-checked against its pointer's window.
+synthesis (run S1). Each entry costs about 275 cells, so even at 24 the block
+stays about 16,000 cells under the estimate, and no logic was added to reach
+it. Each request names a pointer and an update mode. The access uses the
+pointer's current address, and the updated address (post-modify, modulo wrap
+or block skip) is written back in the same cycle, so back-to-back requests on
+one pointer issue every cycle. Every address is checked against its pointer's
+window.
 
 A load presented in cycle ``t`` returns its data in cycle ``t+5`` when it
 meets no bank conflict. When requests collide on a bank, the losing request is
@@ -30,6 +33,7 @@ replayed in the next cycle and the core stalls for that cycle.
 The ports, registers and the outcome of every collision are specified in the
 *Yelm-VLSU interface* document. This document covers the function, the
 pipeline, the clocks and resets, the floorplan and the derivation of its sizes.
+Runs named here (S1, P1, R8, R16) are those of the *Runs* records.
 
 Pipeline
 ========
@@ -365,14 +369,17 @@ Configuration writes
 ====================
 
 A configuration packet from the DMA port is copied to the core side and held
-there while it is pending. While it is pending ``core_stall`` is high, and it
-is applied at the end of the first cycle in which IN holds no valid request
-and no replay is pending. A configuration write therefore never meets a
-post-increment, and the first bundle taken after it reads the new value. The
-packet completes (``dma_wr_done``) after it is applied.
+there while it is pending. It is applied at the end of the first cycle in
+which IN holds no valid request and no replay is pending, so a configuration
+write never meets a post-increment. The packet completes (``dma_wr_done``)
+after it is applied.
 
-When the pipeline is idle this costs one stall cycle. A pending bundle in AG
-that replays delays the application until it has been granted in full.
+When IN is empty and no replay is pending as the packet becomes pending, it
+is applied in that same cycle with no stall, and the bundle taken at the end of that cycle reads
+the new value. Otherwise ``core_stall`` is high from the next cycle up to the
+cycle in which the packet is applied, and the first bundle taken after that
+reads the new value. A bundle in AG that replays delays the application until
+it has been granted in full.
 
 DMA port
 ========
@@ -520,28 +527,33 @@ was lost in the reset.
 Floorplan
 =========
 
-The core is a rectangle with the long edges west and east. The plan sets it at
-about 176 x 288 um (1.6:1) from the estimated area at 48% utilization, which
-here counts standard cells and macros against the core area. The outline is
-fixed from the first synthesis, so every figure in this section rests on the
-estimated cell count and will be updated then.
+The core is a rectangle of 166.968 x 275.670 um (1,021 rows of 3,092 sites),
+1.65:1 with the long edges west and east, and the die adds 1.08 um on every
+side. It is sized from the synthesized netlist at 48% utilization, which here
+counts standard cells and macros against the core area. The derivation is in
+`Core area`_.
 
 The twelve SRAMs (16.72 x 84 um, all signal and supply pins on M4, signal pins
 along one long side) stand upright in four columns of three. Columns 1 and 2
 face each other across channel A, and columns 3 and 4 across channel B. Only
 orientations that keep the pins on a long side are used (R0 for pins west, MY
-for pins east). The macros sit on a 2.16 um grid of the die, the common
-multiple of the 0.27 um rows and the 0.048 um M4 tracks of their pins, with at
-least 2 um between macros and at least 16 um margins north and south. That
-makes the core at least 289.2 um tall (1,071 rows), and the die adds 1.08 um
-on every side.
+for pins east). The macros of a column are 86.4 um apart, the least step of a
+2.16 um grid that leaves 2 um between them, so a column is 256.8 um tall with
+gaps of 2.4 um. The bank order runs north to south.
+
+The column keeps its height whatever the outline, and the north and south
+margins take what is left of the core height, about 8 to 11 um each. The
+stack is set near the middle of the core with its macro origins on the 2.16 um
+grid that the 0.27 um rows and the 0.048 um M4 tracks of the SRAM pins share.
+The floorplan stops when either margin would be under 6 um.
 
 The strips between the columns take fixed shares of the width that the four
 columns leave free (west strip 17%, channel A 33%, gap 9%, channel B 13%, DMA
-strip 28%), so they scale with the outline. The DMA strip is never narrower
-than the keep-out needs to clear column 4 and its 2 um halo by 1 um (31.9 um),
-and the other shares shrink in proportion when it would be. At the estimated
-area the core is about 174.7 x 289.2 um (1.65:1), and the strips are:
+strip 28%). The DMA strip is never narrower than the keep-out needs to clear
+column 4 and its 2 um halo by 1 um (31.92 um), and the other shares shrink in
+proportion when it would be. On this outline it would be, so the strips are
+as below (core coordinates, from the layout of run R16). In die coordinates
+the columns start at x = 17.172, 65.124, 90.342 and 119.394 um.
 
 .. list-table::
    :header-rows: 1
@@ -549,46 +561,53 @@ area the core is about 174.7 x 289.2 um (1.65:1), and the strips are:
 
    * - x (um)
      - Contents
-   * - 0 to 17.9
+   * - 0 to 16.09
      - West strip: IN registers, west output registers, store data
        registers, west pins
-   * - 17.9 to 34.7
+   * - 16.09 to 32.81
      - Column 1, sample banks 0 to 2, pins east
-   * - 34.7 to 69.5
+   * - 32.81 to 64.04
      - Channel A: front ends of banks 0 to 5, the issue cluster (pointer
-       file, generators, arbiters, stall) at mid-height, read capture and
-       rotators
-   * - 69.5 to 86.2
+       file, generators, arbiters, stall), read capture and rotators
+   * - 64.04 to 80.76
      - Column 2, sample banks 3 to 5, pins west
-   * - 86.2 to 95.7
+   * - 80.76 to 89.26
      - Gap for horizontal traffic and repeaters
-   * - 95.7 to 112.4
+   * - 89.26 to 105.98
      - Column 3, sample banks 6 and 7 and coefficient bank 0, pins east
-   * - 112.4 to 126.1
+   * - 105.98 to 118.31
      - Channel B: front ends of sample banks 6 and 7 and coefficient banks
        0 to 3
-   * - 126.1 to 142.8
+   * - 118.31 to 135.03
      - Column 4, coefficient banks 1 to 3, pins west
-   * - 142.8 to 174.7
-     - DMA strip: ``vlsu_dma`` and ``vlsu_dma_bridge``, east pins
+   * - 135.03 to 166.97
+     - DMA strip (31.93 um): ``vlsu_dma`` and ``vlsu_dma_bridge``, east pins
 
-Each column runs from y = 16.2 to 273.0 um with gaps of 2.4 um, and the bank
-order runs north to south. That leaves margins of about 16.2 um north and
-south where no macro blocks a layer. Load data reaches the rotators from six
-banks without crossing a macro. Sample banks 6 and 7 and the coefficient
-banks are farthest from the west edge and have the whole MR cycle for their
-read data to arrive.
+The placer is left free inside the channels. Regions for the issue cluster and
+the bridge were tried and cost timing, because they pulled the loop's
+registers away from the ingress registers at the west edge (run P1). Load data
+reaches the rotators from six banks without crossing a macro. Sample banks 6
+and 7 and the coefficient banks are farthest from the west edge and have the
+whole MR cycle for their read data to arrive.
+
+Three settings keep the routing over and around the columns open:
+
+* The 2.4 um gaps between the macros of a column are closed to routing on M1
+  to M4, 0.1 um off both macros. Left open, they drew horizontal wires into
+  their mouths at the macro corners, which overflowed there.
+* Soft placement blockages cover the north and south margins beside each
+  column (the column and its halo), so that M1 to M4 stay free of cell pins
+  where the traffic around the columns turns. Tap cells may still sit there.
+* The router's capacity is derated by 0.25 on M2 to M4, for pin access, and
+  not at all on M5 to M7. Over the SRAMs M6 carries long straight runs with
+  no pin access, and any derating there left one-track overflows at the macro
+  edges. The detailed route of run R16 closed with zero violations on these
+  settings.
 
 The keep-out for the tile's process and thermal monitor is the 30 x 30 um at
 the northeast corner of the die. It holds no rows, no cells and no wires on M1
-to M4. In core coordinates it starts at x = 145.8 um and y = 260.2 um, at the
-north end of the DMA strip.
-
-A trial synthesis at ``PTR_DEPTH`` = 16 gave 32,012 cells with 4,833 um^2 of
-cell area, well below the estimate. At 48% that makes the core about
-156 x 289 um (1.85:1), because the macro columns fix the height. The aspect
-against the specification's 1.6:1 stays open until the synthesis that fixes
-``PTR_DEPTH`` and the outline.
+to M4. In core coordinates it starts at x = 138.05 um and y = 246.75 um, at
+the north end of the DMA strip, 1 um clear of column 4's halo.
 
 Pins and layers
 ---------------
@@ -596,10 +615,10 @@ Pins and layers
 The ``core_*`` pins are on the west edge, the ``dma_*`` pins on the east edge
 below the keep-out, and the clocks, ``scan_en``, ``scan_in`` and ``scan_out``
 on the south edge. West and east pins are on M4 and south pins on M5, at least
-two tracks apart. The 2,145 west pins need 206 um of the 289 um edge at that
-spacing. The router uses M2 to M7 for signals (M1 only inside cells) and M4 to
-M7 for clocks. M8 carries only the supply straps, which are the block's supply
-pins.
+two tracks apart. The 2,145 west pins need 206 um of the 275.7 um edge at
+that spacing, or 75% of its 2,871 slots. The router uses M2 to M7 for signals
+(M1 only inside cells) and M4 to M7 for clocks. M8 carries only the supply
+straps, which are the block's supply pins.
 
 Power grid
 ----------
@@ -636,10 +655,19 @@ Clock tree
 Both clocks enter on the south edge. The ``clk_core`` tree covers the whole
 block and the ``clk_dma`` tree only the DMA strip, and the two are built to
 the same mean insertion delay. The SRAM clock pins are clocked a little early
-against the registers that drive them, which covers the SRAMs' 50 ps hold
+against the registers that drive them, to cover the SRAMs' 50 ps hold
 without strings of delay buffers, and the channels keep room for a few hold
 buffers at each SRAM. Large registers (output, read capture, store data, DMA
 data, pointer entries) sit behind clock gates.
+
+Extracted at SS in run R16, the ``clk_core`` registers arrive at a mean of
+289.3 ps with 41.8 ps of skew and the ``clk_dma`` registers at 281.1 ps with
+14.9 ps, so the means are 8.2 ps apart (5.2 ps at FF). The port registers lie
+within 14.8 ps of the mean, and the SRAM clocks arrive 22.5 to 113.1 ps
+before it. The hold repair still put strings of buffers at the coefficient
+banks' inputs (212 buffers at bank 9, 197 at bank 10), because the estimate
+of the long SRAM clock-buffer wires before extraction makes those clocks
+later than they are. This is open.
 
 Scan
 ----
@@ -662,8 +690,9 @@ use.
 Sizes and margins
 =================
 
-Figures marked as estimates rest on the cell estimate of the plan and will be
-replaced by those of the first synthesis.
+Figures measured in a run name it. Figures marked as estimates rest on the
+plan's reckoning or on models that stand in for measured data, such as the
+kit's typical-only SRAM view.
 
 Core area
 ---------
@@ -675,64 +704,77 @@ Core area
    * - Item
      - Area (um^2)
    * - Twelve SRAMs, 16.72 x 84 um each
-     - 16,853
-   * - About 9,000 scan flops at 0.365 um^2 (SDFHx1, estimate)
-     - 3,300
-   * - About 41,000 other cells at 0.10 um^2 on average (estimate)
-     - 4,100
+     - 16,854
+   * - 34,050 standard cells at synthesis, ``PTR_DEPTH`` 24 (run S1)
+     - 5,242
    * - Cells and macros
-     - 24,250
+     - 22,096
    * - Core at 48% utilization
-     - 50,530
+     - 46,033
 
-The macro columns need at least 3 x 84 + 2 x 2 + 2 x 16 = 288 um, and the
-2.16 um macro grid rounds that up to 289.2 um (1,071 rows). The core is then
-174.7 um wide (1.65:1), where an outline of 1.6:1 at the same area would have
-been 284 um tall. Channel A, the densest region, holds about 3,800 um^2 of
-cells (estimate) in about 8,900 um^2 beside the columns, or about 42%.
+At 1.65:1 that area makes the core 275.6 um tall, which rounds to 1,021 rows
+(275.670 um), and 166.968 um wide (3,092 sites). The core holds 46,028 um^2,
+so the floorplan starts at 48.0% (run R8). After layout, with clock and hold
+buffers, the routed utilization is 52.7% (7,412 um^2 of cells, run R16).
+
+The SRAM columns are 256.8 um tall, which leaves 18.9 um of the core height
+for the north and south margins together. The plan's margins of 16 um each
+would have made the core about 289 um tall, and at 48% about 159 um wide,
+which is about 1.8:1 against the required 1.6:1. The margins therefore take
+what the outline leaves, and `M6 over the macro columns`_ shows that they
+still carry the traffic.
 
 M6 over the macro columns
 -------------------------
 
 The macros block M1 to M4, so over a column only M5 to M7 are free and M6 is
 the one horizontal layer. Its pitch is 64 nm, so 252 um of macro height gives
-3,937 raw tracks. The M6 supply pairs over the columns (one every 21.6 um)
-take about 4% of them, and we derate the router by 0.25, which leaves about
-2,830 usable tracks. With the denser M6 straps of the logic grid (14%) it would
-be 2,540, and column 1 would be at 86%.
+3,937 raw tracks, of which 3,868 are free after the sparse M6 supply pairs
+and the other obstructions. The router does not derate M6 (see Floorplan_).
+
+The plan estimated the wires that cross each column. Run R16 measured the
+demand in global routing against the free tracks, without derating.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 15 15
+   :widths: 10 50 13 13 14
 
    * - Column
-     - Wires crossing it (estimate)
-     - Wires
-     - Of 2,830
+     - Wires crossing it (plan estimate)
+     - Estimate
+     - M6 demand
+     - Of 3,868
    * - 1
      - ld0, ld1 and coefficient data west (1,536), store data east (512),
        requests and stall
      - 2,180
-     - 77%
+     - 2,253
+     - 58.2%
    * - 2
      - read data of banks 6, 7 and the coefficient banks west (768), store
        data for banks 6 and 7 (256), DMA write and read data (1,024)
      - 2,100
-     - 74%
+     - 2,707
+     - 70.0%
    * - 3
      - as column 2
      - 2,100
-     - 74%
+     - 2,021
+     - 52.2%
    * - 4
      - DMA write and read data (1,024), DMA addresses and control
      - 1,060
-     - 37%
+     - 978
+     - 25.3%
 
 Before the DMA bridge moved into the DMA strip, DMA data crossed column 3
-twice and it carried about 2,640 wires. The north and south margins add about
-590 tracks each on M4 and M6 for overflow. The measure is the demand against
-capacity over each column and margin in the first global route, which is read
-before any detailed route.
+twice and it carried about 2,640 wires. The margins, on all horizontal
+layers, carry 104, 10, 8 and 10 of 531 tracks north of columns 1 to 4 and
+199, 277, 233 and 198 of 553 south of them. The north margins are nearly
+empty because the west pins and the output registers sit mostly in the south
+half. Column 1's crossings also sit almost all in its south half. Spreading
+them over the column's height is open. The final global route of run R16 has
+zero overflow, and its detailed route zero violations.
 
 Pointer loop budget
 -------------------
@@ -764,8 +806,13 @@ The AG loop must close in one period of 1,176 ps at SS, 0.63 V, 100 C, with
 That is about 25 gate levels at 35 to 40 ps each at SS, for the 24-way
 pointer read, bank decode and row compare, arbitration, the all-banks grant
 of each request, squash, the writer's commit and the write enable to the
-1,920 entry flops (80 bits an entry) across channel A (estimate). The first synthesis reports the AG
-slack at the chosen ``PTR_DEPTH`` beside the cell count.
+1,920 entry flops (80 bits an entry) across channel A (estimate).
+
+The loop closes with room to spare. After placement at depth 24 it had
++61.9 ps (run P1). In the final layout of run R16 it is the worst path, with
++57.0 ps of setup slack at SS in the flow's extracted timing and +73.9 ps at
+sign-off, against the 30 ps reserve. The SRAM paths of that run rest on the
+typical-only SRAM model, so their slack is an estimate.
 
 Port budgets
 ------------
@@ -813,18 +860,18 @@ grid adds to it, so the tile and the block must share the 3% there.
 
    * - Load
      - mW at TT
-   * - Twelve SRAMs at 5 mW
-     - 60
-   * - Logic and clock (estimate, about 1 fJ for each flop clock pin and
-       cycle from the kit model, as much again in the tree, and the data
-       paths)
-     - 30
-   * - Total, about 130 mA on each rail
-     - 90
+   * - Twelve SRAMs, each at its Liberty power plus the locked 2.6 mW
+     - about 60
+   * - Whole block on the workload, sign-off power of run R16 (estimate)
+     - 78.71
 
-The SRAMs are two thirds of the load and sit in four columns, 15 mW (21 mA)
-each, so the M5 straps run on over the macros to their M4 supply pins. We
-share the 21 mV as 6 mV from the M8 pins down through M7 and M6, 8 mV in M5
-to the macro pins and the M2 followpins, and 7 mV in the M1 and M2 rails and
-their vias. The sign-off analysis adds 2.6 mW to each SRAM's own Liberty power
-(about 2.4 mW at 850 MHz) so that each counts at 5 mW.
+That is about 112 mA on each rail. The SRAMs are about three quarters of the
+load and sit in four columns, 15 mW (21 mA) each, so the M5 straps run on
+over the macros to their M4 supply pins. We share the 21 mV as 6 mV from the
+M8 pins down through M7 and M6, 8 mV in M5 to the macro pins and the M2
+followpins, and 7 mV in the M1 and M2 rails and their vias. The sign-off analysis adds 2.6 mW to each SRAM's own Liberty power
+(about 2.4 mW at 850 MHz) so that each counts at about 5 mW.
+
+The sign-off static drop of run R16 is 2.10% (14.7 mV) against the 3%. Both
+it and the power rest on the Liberty models and the locked SRAM figure, not
+on a measured SRAM, so they are estimates.
