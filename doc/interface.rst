@@ -332,9 +332,12 @@ effect.
      - 0
      - Which DMA channel's head is presented to the banks when both have one
 
-A configuration write is applied with the core pipeline empty. The bundle
-taken in the first cycle with ``core_stall`` low after the application sees
-the new value, and every bundle taken before it sees the old one.
+A configuration write is applied at the end of a cycle in which IN holds no
+valid request and no replay is pending. The bundle taken at the end of that
+cycle, if ``core_stall`` is low in it, and every later bundle see the new
+value, and every bundle taken earlier sees the old one. A packet that becomes
+pending while IN is empty and no replay is pending is applied in that same
+cycle without a stall.
 
 Where requests meet
 ===================
@@ -372,9 +375,10 @@ resource. "Order is free" means that the testbench must accept either order.
      - The later bundle uses the value committed by the earlier one, with no
        stall.
    * - A configuration write of a pointer entry against a post-increment
-     - They never meet. The write waits for an empty pipeline with
-       ``core_stall`` high. Bundles taken before it update the old entry
-       first, and the write then replaces the whole entry.
+     - They never meet. The write waits, with ``core_stall`` high, for a
+       cycle with IN empty and no replay pending. Bundles taken before it
+       update the old entry first, and the write then replaces the whole
+       entry.
    * - DMA and a core request on one bank
      - The core request wins every time. DMA is granted only in a cycle in
        which no core request needs any of its banks, and the two are ordered
