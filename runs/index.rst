@@ -29,7 +29,7 @@ stage has them.
      - n/a
      - n/a
      - n/a
-     - 4,833 at 16
+     - 5,242 at depth 24
      - ``s1_sizing.rst``
    * - P1
      - global placement, depth 16
