@@ -290,7 +290,8 @@ check-floorplan: $(PLACE_DB)
 		test $$status -eq 0 -a $$placed -eq 0
 
 # The check must reject a floorplan with a turned SRAM, an SRAM facing away
-# from its channel, a core pin on the east edge and signals allowed on M8
+# from its channel, an SRAM with its pins half a track off the M4 tracks, a
+# core pin on the east edge and signals allowed on M8
 CASE_DIR := tests/cases/floorplan_bad
 check-floorplan-case:
 	@mkdir -p $(BUILD)/cases
@@ -298,7 +299,7 @@ check-floorplan-case:
 		$(CHECK_CMD) scripts/check_floorplan.tcl > $(BUILD)/cases/floorplan_bad.log 2>&1; \
 		status=$$?; grep -E '^(pass|FAIL|check_floorplan)' $(BUILD)/cases/floorplan_bad.log; \
 		if [ $$status -eq 0 ]; then echo "check-floorplan-case: the bad floorplan passed"; exit 1; fi; \
-		for item in macros pin_sides routing_layers; do \
+		for item in macros macro_pins pin_sides routing_layers; do \
 			grep -q "^FAIL $$item " $(BUILD)/cases/floorplan_bad.log || { echo "check-floorplan-case: $$item was not caught"; exit 1; }; \
 		done; \
 		echo "check-floorplan-case: the bad floorplan was rejected on each planted fault"

@@ -23,9 +23,6 @@ set sram_master [[ord::get_db] findMaster $::flow(sram_master)]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
-# Pins sit on the west edge of the master (R0). MY turns them east while
-# keeping them on the long side; the rotated orientations are never used.
-set pin_side_orient {east MY west R0}
 set column_pins {east west east west}
 
 # Column x from the strip shares of the free width, on the site grid. The
@@ -51,12 +48,12 @@ foreach share [lrange $shares 0 3] {
 set dma_strip [expr {$core_x1 - ([lindex $column_x 3] + $sram_width)}]
 
 # Three SRAMs in each column between the north and south margins
-lassign [column_levels $core_y0 $core_y1 $sram_height] top_y middle_y bottom_y gap north south
+lassign [column_levels $core_y0 $core_y1 $sram_height $::flow(sram_y_grid)] top_y middle_y bottom_y gap north south
 set level_y [list $top_y $middle_y $bottom_y]
 
 set placed {}
 for {set column 0} {$column < 4} {incr column} {
-    set orient [dict get $pin_side_orient [lindex $column_pins $column]]
+    set orient [dict get $::flow(sram_orientations) [lindex $column_pins $column]]
     for {set level 0} {$level < 3} {incr level} {
         set name [lindex $srams [expr {3 * $column + $level}]]
         # Top of the column first, so that bank order runs north to south

@@ -5,6 +5,9 @@ set ::flow(utilization) 0.48
 set ::flow(aspect) 1.65
 set ::flow(core_margin) 1.08
 set ::flow(sram_master) fakeram_256x128
+# Orientation of an SRAM by the side that its pins face. The master has its
+# pins on the west edge (R0), and MY turns them east on the same long side.
+set ::flow(sram_orientations) {east MY west R0}
 # The SRAM columns are 256.8 um tall whatever the outline, so at this aspect
 # the north and south margins come out at 8 to 10 um over the sizes that the
 # pointer depth allows. A floorplan that leaves less than this stops.

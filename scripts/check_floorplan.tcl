@@ -162,6 +162,47 @@ foreach entry $columns {
 }
 result [expr {[llength $faults] == 0}] macros "[llength $macros] SRAMs, [llength $faults] faults [lrange $faults 0 4]"
 
+# Macro pins on the tracks: every signal pin centre of a macro on the pin
+# layer lies on one of that layer's tracks, or the wire into it ends off the
+# track and too close to the next pin
+set pin_layer [$tech findLayer $::flow(pin_layer_horizontal)]
+set track_grid [$block findTrackGrid $pin_layer]
+set tracks [expr {$track_grid eq "NULL" ? {} : [$track_grid getGridY]}]
+set off_track {}
+set pins_held 0
+if {[llength $tracks] >= 2} {
+    set track_origin [lindex $tracks 0]
+    set track_step [expr {[lindex $tracks 1] - $track_origin}]
+    set track_last [lindex $tracks end]
+    foreach inst $macros {
+        set master [$inst getMaster]
+        set orient [$inst getOrient]
+        set y0 [lindex [$inst getLocation] 1]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] ne $pin_layer} continue
+                    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                    switch -- $orient {
+                        R0 - MY { set y [expr {$y0 + $centre}] }
+                        MX - R180 { set y [expr {$y0 + [$master getHeight] - $centre}] }
+                        default { set y "" }
+                    }
+                    incr pins_held
+                    if {$y eq "" || ($y - $track_origin) % $track_step != 0 || $y < $track_origin || $y > $track_last} {
+                        dict incr off_track "[$inst getName] ($orient)"
+                    }
+                }
+            }
+        }
+    }
+    result [expr {$pins_held > 0 && [llength $off_track] == 0}] macro_pins \
+        "$pins_held $::flow(pin_layer_horizontal) pins of [llength $macros] macros, [tcl::mathop::+ 0 {*}[dict values $off_track]] off the tracks at [format %.3f [um $track_origin]] + k * [format %.3f [um $track_step]] um [lrange [lmap {name count} $off_track {format "%s: %d" $name $count}] 0 3]"
+} else {
+    result 0 macro_pins "the DEF has no $::flow(pin_layer_horizontal) tracks in y to hold the macro pins to"
+}
+
 # Routing layers of the flow: signals on M1 to M7
 set low [[$tech findLayer $::flow(min_routing_layer)] getRoutingLevel]
 set high [[$tech findLayer $::flow(max_routing_layer)] getRoutingLevel]

@@ -6,6 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 178380 291330 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 3285 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 289980 FS DO 3285 BY 1 STEP 54 0 ;
+TRACKS Y 12 DO 6069 STEP 48 LAYER M4 ;
 COMPONENTS 12 ;
     - bank0 fakeram_256x128 + FIXED ( 16254 192240 ) FN ;
     - bank1 fakeram_256x128 + FIXED ( 16254 105840 ) FN ;
@@ -18,7 +19,7 @@ COMPONENTS 12 ;
     - bank8 fakeram_256x128 + FIXED ( 87264 17280 ) FN ;
     - bank9 fakeram_256x128 + FIXED ( 115614 192240 ) N ;
     - bank10 fakeram_256x128 + FIXED ( 115614 105840 ) N ;
-    - bank11 fakeram_256x128 + FIXED ( 115614 17280 ) N ;
+    - bank11 fakeram_256x128 + FIXED ( 115614 17304 ) N ;
 END COMPONENTS
 PINS 4 ;
     - core_ld0_valid + NET core_ld0_valid + DIRECTION INPUT + USE SIGNAL
