@@ -71,9 +71,10 @@ set ::flow(most_balance_buffers) 6
 
 # Timing repair at the slow and fast corners (ps). The setup margin keeps
 # the pointer loop's reserve for the functional ECO. Hold is repaired on the
-# global routes and lost about 6 ps to extraction at the fast corner.
+# global routes, and the fast corner's worst hold came out about 11 ps lower
+# at sign-off (15 repaired, 4.2 signed off), so the margin leaves about 10.
 set ::flow(setup_margin) 30.0
-set ::flow(hold_margin) 15.0
+set ::flow(hold_margin) 21.0
 
 # Slew kept in hand by the last design repair on the global routes (percent
 # of each limit), for what extraction adds to the estimates
