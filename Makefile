@@ -197,14 +197,16 @@ $(FINAL_DB): $(FINAL_DIR)/inputs.md5
 	@cat $(FINAL_DIR)/reports/summary.txt
 
 # GDS: the final DEF streamed with the platform's layer map, cells merged
-# from the kit's GDS
+# from the kit's GDS. The SRAM has no layout in the kit and stays an empty
+# cell, which sign-off reads as a black box of its LEF pins.
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(FINAL_GDS): $(FINAL_DB) scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DIR)/$(DESIGN_TOP).def --tech $(LAYER_MAP) \
-		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(GDS_FILES) --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(GDS_FILES) --black-box $(basename $(notdir $(SRAM_LEF))) \
+		--out $@ > $(FINAL_DIR)/gds.log 2>&1 \
 		|| { tail -5 $(FINAL_DIR)/gds.log; exit 1; }
 
 # Scan shift mode on the final layout

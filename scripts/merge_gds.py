@@ -3,8 +3,12 @@
 The DEF is read with the LEF/DEF options and layer map of the platform's
 KLayout technology, with the LEF files given by absolute path, so that the
 result does not depend on where the DEF lies. Every standard cell is then
-replaced by its drawn layout from the kit's GDS. A cell that no GDS draws
-(the SRAM macro) keeps the pin shapes of its LEF and is reported.
+replaced by its drawn layout from the kit's GDS. A macro that the kit
+ships without layout (the SRAM) is named with --black-box and written as an
+empty cell, as the kit has it: its LEF pins drawn into the GDS would read as
+the macro's own metal, and the LEF's supply straps stand closer to its
+signal pins than the M4 spacing rule allows. Any other cell that no GDS
+draws stops the merge.
 """
 import argparse
 import sys
@@ -18,6 +22,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--black-box", nargs="*", default=[], help="macros with no layout, left empty")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -42,7 +47,7 @@ def main():
         library.read(path)
         drawn.update(cell.name for cell in library.each_cell())
     for cell in layout.each_cell():
-        if cell.name != top_name and cell.name in drawn:
+        if cell.name != top_name and (cell.name in drawn or cell.name in args.black_box):
             cell.clear()
     for path in args.gds:
         layout.read(path)
@@ -52,15 +57,15 @@ def main():
     top = merged.create_cell(top_name)
     top.copy_tree(layout.cell(top_name))
 
-    # Via cells come from the DEF itself; any other cell that no GDS draws is
-    # a macro and keeps its LEF pins
+    # Via cells come from the DEF itself
     undrawn = sorted(name for name in {merged.cell(index).name for index in top.each_child_cell()} - drawn
                      if not name.startswith("VIA_"))
-    empty = [name for name in undrawn if merged.cell(name).is_empty()]
+    unknown = [name for name in undrawn if name not in args.black_box]
     for name in undrawn:
-        print(f"merge_gds: {name} has no drawn layout and keeps its LEF pins")
-    if empty:
-        print(f"merge_gds: cells left empty: {' '.join(empty)}")
+        if name in args.black_box:
+            print(f"merge_gds: {name} has no layout and is written as an empty cell")
+    if unknown:
+        print(f"merge_gds: no GDS draws {' '.join(unknown)}")
         return 1
 
     merged.write(args.out)
