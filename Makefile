@@ -268,7 +268,8 @@ check-routed-case:
 		echo "check-routed-case: the bad layout was rejected on each planted fault"
 
 # Whole sign-off of the block, after building it
-signoff: final check-routed
+# Sign-off: the command on the final layout, then the project's own checks
+signoff: final check-routed check-floorplan scan-shift xcheck
 	signoff run signoff/yelm_vlsu.toml
 
 # Equivalence of the placed netlist with the RTL, scan held off

@@ -222,16 +222,21 @@ Floorplan.
        detailed route. R16's detailed route closed with zero violations,
        which shows the capacity model was not optimistic.
    * - FR-2
-     - The first whole sign-off run found 190 M4.S.2 spacing markers on the
-       96 windows checked, at the SRAM pin edges of columns 1 to 3. They
-       are put down to the SRAM pins lying off the M4 tracks at the macro
-       origins of this outline.
-     - minor
-     - The macro origins go on the 2.16 um grid that rows and M4 tracks
-       share, and the floorplan check asserts every SRAM pin on a track.
-       Fix in progress.
-     - The sign-off DRC check (the markers above, run R16) and
-       ``scripts/check_floorplan.tcl``.
+     - The review computed the SRAM origins in core coordinates and found
+       every SRAM pin half an M4 pitch off its track.
+     - rejected
+     - The M4 tracks start at 0.012 um in die coordinates, and the origins
+       (10.80, 97.20 and 183.60 um in die coordinates) put every pin centre
+       on a track. The proposed shift would have put all 3,204 pins off
+       track. The flow now derives the SRAM grid from the rows, the M4
+       tracks and the pin offsets, and the floorplan check asserts every pin
+       on a track. The 190 M4.S.2 markers of the first whole sign-off run lay
+       inside the SRAM's own abstract (a signal pin 24 nm from an M4 supply
+       strap of the same LEF), judged because the GDS merge had drawn the
+       abstract's pins. The SRAM is now merged as an empty cell, as a black
+       box should be.
+     - ``scripts/check_floorplan.tcl`` item ``macro_pins`` and its bad case.
+       Run R18: the drc check finds no marker beyond the stock rules.
    * - FR-3
      - A figure of the change did not reproduce. The plan's outline at 48%
        with the depth-24 count is about 1.8:1, not 1.85:1, which was the

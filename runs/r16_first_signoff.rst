@@ -53,13 +53,15 @@ it in the twelve SRAMs, about 5.1 mW each), static drop 2.10% (14.7 mV),
 routed utilization 52.7%.
 
 DRC. The M4.S.2 markers lie in zero-length edge pairs 0.024 um long at the pin
-edges of SRAM columns 1, 2 and 3 (x 33.8, 65 and 107 um). The SRAM pins are
-0.024 um tall and sit 0.024 um off the M4 tracks at the macro origins of
-this floorplan (finding FR-2), so the router's wires to them end up closer to
-the neighbouring pin than the kit's deck allows. The router's own checker
-does not see it. The fix puts the SRAM stack on the 2.16 um grid that rows
-and M4 tracks share, and the floorplan check asserts every SRAM pin on a
-track.
+edges of SRAM columns 1, 2 and 3 (x 33.8, 65 and 107 um). A floorplan review
+(FR-2) first put them down to SRAM pins lying off the M4 tracks, but the
+pins were on track in die coordinates. In the window GDS at (33.85, 89.19) an
+M4 supply strap of the SRAM's own abstract ends at x 33.844 and one of its
+signal pins starts at 33.868: the gap lies inside the abstract, every fourth
+pin, where the 0.384 um strap pitch meets the 0.288 um pin pitch. The markers
+counted only because the GDS merge had drawn the abstract's pins, so the SRAM
+was judged as a macro with a layout of its own. Run R18 merges it as an empty
+cell, as the black box it is.
 
 Record. ``runs/signoff.csv`` had no row yet; the next whole run writes it
 with ``--record``.
