@@ -94,3 +94,12 @@ stage has them.
      - 190 (deck, M4.S.2)
      - 7,412
      - ``r16_first_signoff.rst``
+   * - R18
+     - routed GDS, SRAM merged as a black box, hold margin 21 ps
+     - +75.6 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,517
+     - ``r18_black_box_and_hold.rst``

@@ -1,0 +1,81 @@
+=========================================
+R18: SRAM as a black box, and hold margin
+=========================================
+
+Two changes after the first whole sign-off (R16).
+
+DRC
+---
+
+The 190 M4.S.2 markers of R16 lay inside the SRAM's own abstract, where a
+signal pin comes within 24 nm of an M4 supply strap of the same LEF (see
+``r16_first_signoff.rst``). They were judged only because the GDS merge drew
+the abstract's pin shapes, so the SRAM counted as a macro with a layout of
+its own. The merge now writes the SRAM as an empty cell, and any other cell
+without a layout still stops it. The floorplan scripts also derive the SRAM
+grid from the rows, the M4 tracks and the master's pin offsets rather than
+from a typed step; the origins did not move. ``scripts/check_floorplan.tcl``
+gained the item ``macro_pins`` (every SRAM M4 pin centre on a track), and its
+bad case moves one SRAM 24 nm off the tracks.
+
+Hold margin
+-----------
+
+Hold is repaired on global-route parasitics, and extraction took 10.9 ps of
+it back in R16, which left +4.2 ps at FF in sign-off. A trial of the global
+route stage on the same clock-tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold margin
+     - Buffers (setup + hold repair)
+     - Cells
+     - Cell area (um2)
+   * - 15 ps
+     - 128 + 6,504
+     - 50,732
+     - 7,412.3
+   * - 21 ps
+     - 128 + 7,771
+     - 51,999
+     - 7,516.5
+   * - 23 ps
+     - 128 + 9,042
+     - 53,270
+     - 7,611.0
+
+We took 21 ps (1.4% more cell area).
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R16
+     - R18
+   * - DRC markers beyond the stock rules
+     - 190 (M4.S.2)
+     - 0
+   * - Setup, sign-off (ps)
+     - +73.9
+     - +75.6
+   * - Hold at FF, sign-off (ps)
+     - +4.2
+     - +8.8
+   * - WNS / hold, flow, extracted (ps)
+     - +57.0 / +6.6
+     - +59.3 / +12.2
+   * - Cells
+     - 50,732
+     - 51,999
+   * - Overflow, router violations
+     - 0, 0
+     - 0, 0
+
+The drc figure and the slack figures come from ``signoff run --only drc`` and
+``--only slack,electrical`` on the R18 layout. Extraction took 12.2 ps of hold
+this time, so the margin left 8.8 ps instead of the 10 ps aimed at. The lvs
+check on the black-box merge is first run in the whole sign-off that follows.
