@@ -103,3 +103,12 @@ stage has them.
      - 0 beyond stock rules
      - 7,517
      - ``r18_black_box_and_hold.rst``
+   * - R18 whole
+     - whole sign-off, both modes, ``--record``
+     - +75.6
+     - 0
+     - +8.8
+     - 0
+     - 0 beyond stock rules
+     - 7,517
+     - ``r18_black_box_and_hold.rst``; 28 checks passed, record failed on its stale pending row

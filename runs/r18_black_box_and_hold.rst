@@ -79,3 +79,29 @@ The drc figure and the slack figures come from ``signoff run --only drc`` and
 ``--only slack,electrical`` on the R18 layout. Extraction took 12.2 ps of hold
 this time, so the margin left 8.8 ps instead of the 10 ps aimed at. The lvs
 check on the black-box merge is first run in the whole sign-off that follows.
+
+Whole sign-off
+--------------
+
+The whole sign-off then ran on the R18 layout with ``--record``:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 634 s
+   PASS  slack        36 of 36 items passed, 789 s
+   PASS  ir           2 of 2 items passed, 1611 s
+   PASS  drc          3 of 3 items passed, 2106 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: the deck ran on 96 of the die's 476 windows; --seed draws others
+   PASS  clocks       16 of 16 items passed, 2543 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row yelm_vlsu:record: remove the row
+           note: 18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL yelm_vlsu-base (not signed off): 28 passed; failed: record
+
+Every design check passed: setup +75.6 ps at SS (the AG loop), hold +8.8 ps at
+FF, power 78.8 mW at TT on the workload (61.3 mW in the SRAMs), static drop
+2.10%, routed utilization 53.6%. The run wrote the first ``runs/signoff.csv``,
+and its record check failed on the pending row that stood for that file.
+The row is removed. No whole run has yet printed ``SIGNOFF PASS``; the DRC
+deck ran on 96 of the 476 windows, as the command chooses.

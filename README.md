@@ -10,7 +10,7 @@ for 850 MHz at SS, 0.63 V, 100 C.
 
 <img src="doc/images/layout_final.png" width="260" alt="Routed layout of yelm_vlsu">
 
-The picture is the routed layout of run R16 (`scripts/layout_picture.tcl`
+The picture is the routed layout of run R18 (`scripts/layout_picture.tcl`
 wrote it from the final DEF). The twelve SRAMs stand in four columns, the
 core interface is on the west edge, the DMA port on the east edge, and the
 keep-out for the tile's process and thermal monitor is the empty northeast
@@ -18,11 +18,16 @@ corner.
 
 ## Status
 
-**Not signed off.** The base revision has a routed GDS, and the sign-off
-command has run whole on it (run R16, layout flow of commit `93b58ec`): 27
-checks passed, and `drc` failed on 190 M4 spacing markers at the SRAM pin
-edges, which the floorplan fix in progress addresses. Open items are listed
-in `signoff/pending`. The functional ECO revision has not been started.
+**Not signed off yet.** The base revision has a routed GDS, and the sign-off
+command has run whole on it in both modes (run R18, commit `3d10f47`): all 28
+design checks passed (function, logic, timing, layout, DRC and LVS), and the
+run failed only its own bookkeeping: it wrote the first `runs/signoff.csv`
+with `--record`, and the record check failed on the pending row that had
+stood for that missing file (`nothing fails under the pending row ... remove
+the row`). The row is removed and the pending list is empty. A whole run
+that prints `SIGNOFF PASS` on this commit has not been made yet; it is the
+next step. The functional ECO revision and the hand-off views (LEF, Liberty,
+SPEF, SDC) have not been started.
 
 **RTL freeze.** The RTL is frozen from commit "Freeze the RTL" on. The results
 of the first whole sign-off asked for no RTL change: setup at SS met with the
@@ -37,19 +42,19 @@ an aspect of 1.65 the core is 166.968 x 275.670 um and the die 169.128 x
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1.176 ns, setup slack >= 0 | +73.9 ps | sign-off, R16 |
-| Hold, all corners | slack >= 0 with 8 ps uncertainty | +4.2 ps (FF) | sign-off, R16 |
-| AG pointer loop reserve for the ECO | >= 30 ps at SS | +57.0 ps (flow, extracted) | R16 |
+| clk_core at SS, 0.63 V, 100 C | 1.176 ns, setup slack >= 0 | +75.6 ps | sign-off, R18 |
+| Hold, all corners and modes | slack >= 0 with 8 ps uncertainty | +8.8 ps (FF) | sign-off, R18 |
+| AG pointer loop reserve for the ECO | >= 30 ps at SS | +75.6 ps (the loop is the worst path) | sign-off, R18 |
 | Load latency without conflicts | <= 5 cycles | 5 | testbench `+test=workload` |
 | Requests per cycle, workload | 4.0 | 4.000 | testbench `+test=workload` |
-| Outline | about 1.6:1, long west and east edges | 166.968 x 275.670 um core, 1.65:1 | R16 |
-| Starting utilization | 48% | 48.0% at the floorplan, 52.7% routed | R16 |
-| Keep-out, 30 x 30 um at the northeast corner | no cells, no M1 to M4 | clean | R16, `make check-routed` |
-| Signal layers | M1 to M7 | M1 to M7 | R16, `make check-routed` |
-| SLVT share | <= 25% of cells | 4.3% | R16 |
-| Global-route overflow | 0 | 0 | R16, `make grt` |
-| Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (14.7 mV) | sign-off, R16 |
-| Cells | about 50,000 (estimate) | 34,021 synthesized at `PTR_DEPTH` 24, 50,732 routed | S1, R16 |
+| Outline | about 1.6:1, long west and east edges | 166.968 x 275.670 um core, 1.65:1 | R18 |
+| Starting utilization | 48% | 48.0% at the floorplan, 53.6% routed | R18 |
+| Keep-out, 30 x 30 um at the northeast corner | no cells, no M1 to M4 | clean | R18, `make check-routed` |
+| Signal layers | M1 to M7 | M1 to M7 | R18, `make check-routed` |
+| SLVT share | <= 25% of cells | 4.2% | R18 |
+| Global-route overflow | 0 | 0 | R18, `make grt` |
+| Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (14.7 mV), SRAMs 61.3 mW of 78.8 mW | sign-off, R18 |
+| Cells | about 50,000 (estimate) | 34,021 synthesized at `PTR_DEPTH` 24, 51,999 routed | S1, R18 |
 
 Run names refer to `runs/index.rst`. The design has one level, so flat timing
 across a hierarchy does not apply.
