@@ -54,7 +54,7 @@ bundle taken while a replay is pending. The checks are:
   configuration is in effect. No write takes effect ahead of an earlier
   configuration packet.
 - data: a read returns the value of the last write to its address accepted
-  before it (or of a later one, once a later write is queued). A core load of
+  before it, never that of a later one. A core load of
   a buffer that the core owns, one with no DMA write outstanding, returns the
   value the router last wrote there.
 - liveness, as rumur defines it (from every reachable state a good state can
@@ -126,7 +126,7 @@ Results
 -------
 
 One ``make model`` run on this machine with rumur 2025.02.02 and four threads
-took 169 s in all, compile included:
+took 141 s in all, compile included:
 
 .. list-table::
    :header-rows: 1
@@ -138,19 +138,19 @@ took 169 s in all, compile included:
      - Time
    * - Message model, base revision
      - no error
-     - 4,691,535
-     - 35,518,892
-     - 103 s
+     - 2,828,967
+     - 20,965,358
+     - 72 s
    * - Message model, base revision, streaming kernel
      - grant liveness fails, as expected
-     - 89,453
-     - 332,104
-     - 1 s
+     - 30,587
+     - 112,372
+     - 0 s
    * - Message model, ECO revision, streaming kernel
      - no error
-     - 290,253
-     - 959,688
-     - 4 s
+     - 101,115
+     - 331,940
+     - 1 s
    * - Pipeline model
      - no error
      - 56,160
@@ -198,9 +198,33 @@ bridge, then a write to unit 0 is accepted. ``rd_head_valid`` falls, because
 bridge is still working on the read. Rule: once the bridge has taken a head
 it keeps it until it retires it, whatever the head's valid does, and
 ``vlsu_dma`` pops a head when its tag is retired without looking at its own
-valid. The read then returns the data from before the later write, which the
-ordering rules allow. Testbench case: a read that waits on banks held by
-loads, then a write to the same unit, then the loads stop.
+valid. The read then returns the data from before the later write.
+Testbench case: a read that waits on banks held by loads, then a write to the
+same unit, then the loads stop.
+
+**Write passes an earlier read.** The first version of the model allowed a
+read to return the data of a write accepted after it. With that allowance
+taken out, the model found the write overtaking the read: the router sends a
+read of unit 0 and then a write of unit 0, and the bridge, with write
+priority, takes the write head first. ``vlsu_dma`` then held the read behind
+the queued write, so the read returned the new data. Trace::
+
+  router sends read (0)
+  router sends write (0, 1)
+  bridge takes write head            write first by priority
+  bridge retires write, dma pops write head
+  bridge takes read head
+  bridge retires read, dma pops read head
+  router takes response              read returns wrong data
+
+Rule: reads and writes of one address keep their acceptance order in both
+directions. Each queued request counts the requests of the other channel
+accepted before it with its address, and its head is offered to the bridge
+only when that count is zero. The message numbers above are from the model
+with this rule. Testbench case ``dma_write_after_read``: a read held in the
+queue by a full response buffer, by an earlier read on loaded banks and by
+the banks themselves, each with a write to its unit behind it, under both
+channel priorities.
 
 **Starvation in the base revision.** The router writes unit 0, the bridge
 takes the head, and from then on the core presents a load on sample banks

@@ -23,6 +23,8 @@ type
     kind : Kind;
     addr : Addr;
     data : Value;
+    -- reads ahead of it, up to the last earlier read of its address
+    reads_first : 0..READ_DEPTH;
   end;
 
   ReadEntry : record
@@ -53,6 +55,7 @@ var
   write_count : 0..WRITE_DEPTH;
   write_tag : Tag;
   read_queue : array [0..READ_DEPTH - 1] of Addr;
+  read_writes_first : array [0..READ_DEPTH - 1] of 0..WRITE_DEPTH;
   read_count : 0..READ_DEPTH;
   read_tag : Tag;
   response_valid : boolean;
@@ -103,25 +106,44 @@ var
 function write_head_new() : boolean;
 begin
   return !dma_in_reset & write_count > 0
+       & write_queue[0].reads_first = 0
        & !(write_ret_valid & write_ret_tag = write_tag);
 end;
 
-function read_blocked_by_write(a : Addr) : boolean;
+-- Reads and writes of one address keep their acceptance order. A new
+-- request counts the entries of the other queue that must retire first.
+function writes_before_read(a : Addr) : 0..WRITE_DEPTH;
+var count : 0..WRITE_DEPTH;
 begin
+  count := 0;
   for i : 0..WRITE_DEPTH - 1 do
     if i < write_count then
       if write_queue[i].kind = WRITE & write_queue[i].addr = a then
-        return true;
+        count := i + 1;
       end;
     end;
   end;
-  return false;
+  return count;
+end;
+
+function reads_before_write(a : Addr) : 0..READ_DEPTH;
+var count : 0..READ_DEPTH;
+begin
+  count := 0;
+  for i : 0..READ_DEPTH - 1 do
+    if i < read_count then
+      if read_queue[i] = a then
+        count := i + 1;
+      end;
+    end;
+  end;
+  return count;
 end;
 
 function read_head_valid() : boolean;
 begin
   return !dma_in_reset & read_count > 0 & !response_valid
-       & !read_blocked_by_write(read_queue[0]);
+       & read_writes_first[0] = 0;
 end;
 
 function read_head_new() : boolean;
@@ -211,6 +233,7 @@ begin
   write_count := 0;
   write_tag := 0;
   undefine read_queue;
+  undefine read_writes_first;
   read_count := 0;
   read_tag := 0;
   response_valid := false;
@@ -260,6 +283,7 @@ ruleset a : DmaAddr; d : Value do
     write_queue[write_count].kind := WRITE;
     write_queue[write_count].addr := a;
     write_queue[write_count].data := d;
+    write_queue[write_count].reads_first := reads_before_write(a);
     write_count := write_count + 1;
     router_writes[router_write_count].kind := WRITE;
     router_writes[router_write_count].addr := a;
@@ -267,13 +291,6 @@ ruleset a : DmaAddr; d : Value do
     router_write_count := router_write_count + 1;
     last_value[a] := d;
     last_known[a] := true;
-    for i : 0..READ_DEPTH do
-      if i < router_read_count then
-        if router_reads[i].addr = a then
-          router_reads[i].exact := false;
-        end;
-      end;
-    end;
   end;
 end;
 
@@ -285,6 +302,7 @@ ruleset d : Value do
     write_queue[write_count].kind := CONFIG;
     undefine write_queue[write_count].addr;
     write_queue[write_count].data := d;
+    write_queue[write_count].reads_first := 0;
     write_count := write_count + 1;
     router_writes[router_write_count].kind := CONFIG;
     undefine router_writes[router_write_count].addr;
@@ -299,6 +317,7 @@ ruleset a : DmaAddr do
   ==>
   begin
     read_queue[read_count] := a;
+    read_writes_first[read_count] := writes_before_read(a);
     read_count := read_count + 1;
     router_reads[router_read_count].addr := a;
     router_reads[router_read_count].expected := last_value[a];
@@ -352,6 +371,13 @@ begin
   write_count := write_count - 1;
   router_write_count := router_write_count - 1;
   write_tag := 1 - write_tag;
+  for i : 0..READ_DEPTH - 1 do
+    if i < read_count then
+      if read_writes_first[i] > 0 then
+        read_writes_first[i] := read_writes_first[i] - 1;
+      end;
+    end;
+  end;
 end;
 
 rule "dma pops read head"
@@ -365,11 +391,20 @@ begin
   for i : 0..READ_DEPTH - 1 do
     if i < READ_DEPTH - 1 then
       read_queue[i] := read_queue[i + 1];
+      read_writes_first[i] := read_writes_first[i + 1];
     end;
   end;
   undefine read_queue[READ_DEPTH - 1];
+  undefine read_writes_first[READ_DEPTH - 1];
   read_count := read_count - 1;
   read_tag := 1 - read_tag;
+  for i : 0..WRITE_DEPTH - 1 do
+    if i < write_count then
+      if write_queue[i].reads_first > 0 then
+        write_queue[i].reads_first := write_queue[i].reads_first - 1;
+      end;
+    end;
+  end;
 end;
 
 -- bridge takes new heads
@@ -643,6 +678,7 @@ begin
   write_count := 0;
   write_tag := 0;
   undefine read_queue;
+  undefine read_writes_first;
   read_count := 0;
   read_tag := 0;
   response_valid := false;
