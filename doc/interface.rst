@@ -393,12 +393,16 @@ resource. "Order is free" means that the testbench must accept either order.
        is free.
    * - A core store and a DMA read or write on one address
      - Ordered by grant. Against the port events the order is free.
-   * - DMA read accepted after a DMA write to the same unit, at an earlier
+   * - DMA read accepted after a DMA write to the same unit, or at the same
        ``clk_dma`` edge
-     - The read returns the written data, whatever the channel priority.
-   * - DMA read accepted at the same edge as, or before, a DMA write to the
-       same unit that has not completed
-     - Order is free. The read returns the old or the new data.
+     - The read returns the written data, whatever the channel priority. A
+       write and a read taken at one edge count the write as the earlier.
+   * - DMA write accepted after a DMA read of the same unit, at a later
+       ``clk_dma`` edge
+     - The read returns the data from before the write, whatever the channel
+       priority. The write waits on the DMA side until the read's data is in
+       the response buffer, so a router that holds ``dma_rsp_ready`` low also
+       holds up that write and the writes behind it.
    * - DMA reads and writes to different units
      - Order between the channels is free. Writes complete in acceptance
        order and responses come in request order.

@@ -399,14 +399,25 @@ buffer. The bridge on the core side presents one request at a time to the
 arbiters and holds it until it is granted. The channel priority register
 chooses which channel's head is presented when both have one.
 
+Each queued request also counts the requests of the other channel that were
+accepted before it with the same address and are still queued. A head is
+offered to the bridge only when that count is zero. For example, a read of
+unit 20 waits in the queue while the response buffer is full, and a write of
+unit 20 is accepted behind it. The write is held back until the read has
+been served and its data is in the response buffer, so the read returns the
+old data even though the write channel has priority. A write therefore waits
+on the router taking responses when it follows a read of its own address.
+
 The port keeps this order:
 
 * Writes and configuration packets take effect and complete in the order
   they were accepted, and ``dma_wr_done`` pulses once for each, in that order.
 * Read responses come in read request order.
-* Between the channels the order is free, except that a read never passes an
-  earlier write to the same address that has not completed, whatever the
-  channel priority.
+* Reads and writes of one address take effect in the order they were
+  accepted, in both directions and whatever the channel priority. A read and
+  a write of one address accepted at the same ``clk_dma`` edge count the
+  write as the earlier, so the read returns the new data. Between different
+  addresses the order of the channels is free.
 * DMA and core requests are ordered by their grant in AG. A buffer written by
   DMA may be handed to the core only after its ``dma_wr_done``.
 

@@ -3,7 +3,7 @@
 // register is what the core-side bridge sees. A head stays in place until the bridge hands back its
 // tag on the retire lines, so a core reset only makes the bridge see the same head again. Read data
 // retired by the bridge goes into a two-entry response buffer, and a read is only presented while
-// that buffer has room and no queued write has its address.
+// that buffer has room. Reads and writes of one address are kept in the order they were accepted.
 
 module vlsu_dma (
   input  logic         clk_dma,
@@ -86,7 +86,6 @@ module vlsu_dma (
   // Port and head outputs drop with the first reset register
   assign dma_wr_ready = wr_ready_reg && rst_first_n;
   assign dma_wr_done = wr_done_reg && rst_first_n;
-  assign wr_head_valid = wr_head_full && rst_first_n;
 
   assign wr_accept = dma_wr_valid && dma_wr_ready;
   assign wr_pop = wr_head_full && wr_ret_valid && (wr_ret_tag == wr_head_tag);
@@ -179,9 +178,6 @@ module vlsu_dma (
   logic         rd_head_full_next;
   logic         rd_skid_valid_next;
   logic [9:0]   rd_head_addr_next;
-  logic         rd_hazard_head;
-  logic         rd_hazard_skid;
-  logic         rd_write_hazard;
   logic         rd_present_next;
   logic         rsp_skid_valid_next;
 
@@ -205,16 +201,100 @@ module vlsu_dma (
     end
   end
 
-  // Read after write hold
-  // A read is compared with the write queue as it stands after this edge. Writes accepted in the
-  // same cycle or later also hold it, which keeps the outcome of a same-cycle pair defined (the
-  // read returns the new data).
-  assign rd_hazard_head = wr_head_full_next && !wr_head_cfg_next && (wr_head_addr_next == rd_head_addr_next);
-  assign rd_hazard_skid = wr_skid_valid_next && !wr_skid_cfg_next && (wr_skid_addr_next == rd_head_addr_next);
-  assign rd_write_hazard = rd_hazard_head || rd_hazard_skid;
+  // Order between the channels
+  // Each queued request counts the requests of the other channel that must retire before it, up to
+  // the last one with its address, and it waits until that count is zero. A write counts the reads
+  // left after this edge's retire. A read counts the write queue as it stands after this edge, so
+  // a write accepted on the same edge counts as the earlier one and the read returns its data.
+  // Configuration packets are never waited for and never wait.
+  logic [1:0] wr_accept_wait;
+  logic [1:0] wr_head_wait;
+  logic [1:0] wr_skid_wait;
+  logic [1:0] wr_head_wait_next;
+  logic [1:0] wr_skid_wait_next;
+  logic [1:0] rd_accept_wait;
+  logic [1:0] rd_head_wait;
+  logic [1:0] rd_skid_wait;
+  logic [1:0] rd_head_wait_next;
+  logic [1:0] rd_skid_wait_next;
+  logic       wr_after_rd_head;
+  logic       wr_after_rd_skid;
+  logic       rd_after_wr_head;
+  logic       rd_after_wr_skid;
+
+  function automatic logic [1:0] count_down(input logic [1:0] count, input logic retired);
+    return (retired && count != 2'd0) ? count - 2'd1 : count;
+  endfunction
+
+  assign wr_after_rd_head = rd_head_full && !rd_pop && (rd_head_addr == dma_wr_addr) && !dma_wr_cfg;
+  assign wr_after_rd_skid = rd_skid_valid && (rd_skid_addr == dma_wr_addr) && !dma_wr_cfg;
+
+  always_comb begin
+    if (wr_after_rd_skid) begin
+      wr_accept_wait = rd_pop ? 2'd1 : 2'd2;
+    end else if (wr_after_rd_head) begin
+      wr_accept_wait = 2'd1;
+    end else begin
+      wr_accept_wait = 2'd0;
+    end
+  end
+
+  assign rd_after_wr_head = wr_head_full_next && !wr_head_cfg_next && (wr_head_addr_next == dma_rd_addr);
+  assign rd_after_wr_skid = wr_skid_valid_next && !wr_skid_cfg_next && (wr_skid_addr_next == dma_rd_addr);
+
+  always_comb begin
+    if (rd_after_wr_skid) begin
+      rd_accept_wait = 2'd2;
+    end else if (rd_after_wr_head) begin
+      rd_accept_wait = 2'd1;
+    end else begin
+      rd_accept_wait = 2'd0;
+    end
+  end
+
+  always_comb begin
+    if (wr_head_load && wr_skid_valid) begin
+      wr_head_wait_next = count_down(wr_skid_wait, rd_pop);
+    end else if (wr_head_load) begin
+      wr_head_wait_next = wr_accept_wait;
+    end else begin
+      wr_head_wait_next = count_down(wr_head_wait, rd_pop);
+    end
+  end
+
+  assign wr_skid_wait_next = wr_skid_load ? wr_accept_wait : count_down(wr_skid_wait, rd_pop);
+
+  always_comb begin
+    if (rd_head_load && rd_skid_valid) begin
+      rd_head_wait_next = count_down(rd_skid_wait, wr_pop);
+    end else if (rd_head_load) begin
+      rd_head_wait_next = rd_accept_wait;
+    end else begin
+      rd_head_wait_next = count_down(rd_head_wait, wr_pop);
+    end
+  end
+
+  assign rd_skid_wait_next = rd_skid_load ? rd_accept_wait : count_down(rd_skid_wait, wr_pop);
+
+  always_ff @(posedge clk_dma) begin
+    if (!ctrl_rst_n) begin
+      wr_head_wait <= 2'd0;
+      wr_skid_wait <= 2'd0;
+      rd_head_wait <= 2'd0;
+      rd_skid_wait <= 2'd0;
+    end else begin
+      wr_head_wait <= wr_head_wait_next;
+      wr_skid_wait <= wr_skid_wait_next;
+      rd_head_wait <= rd_head_wait_next;
+      rd_skid_wait <= rd_skid_wait_next;
+    end
+  end
+
+  // A write head is shown to the bridge once no earlier read of its address is left.
+  assign wr_head_valid = wr_head_full && (wr_head_wait == 2'd0) && rst_first_n;
 
   // A presented read stays presented until it is retired, because the bridge may already hold it.
-  assign rd_present_next = rd_head_full_next && ((rd_present && !rd_pop) || (!rsp_skid_valid_next && !rd_write_hazard));
+  assign rd_present_next = rd_head_full_next && ((rd_present && !rd_pop) || (!rsp_skid_valid_next && rd_head_wait_next == 2'd0));
 
   always_ff @(posedge clk_dma) begin
     if (!ctrl_rst_n) begin
