@@ -80,13 +80,13 @@ SCAN_SCRIPTS := $(FLOW_COMMON) flow/scan.tcl flow/run_scan.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/scan.tcl flow/reports.tcl flow/run_place.tcl
 CTS_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/reports.tcl flow/run_cts.tcl
 GRT_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_grt.tcl
-ROUTE_SCRIPTS := $(FLOW_COMMON) flow/run_route.tcl
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/run_route.tcl
 FINAL_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_final.tcl
 
 # Stages from the clock tree on time both corners at once
 TIMED_CORNERS := slow fast
 
-.PHONY: all synth floorplan scan place cts grt route final gds clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case model clean FORCE
+.PHONY: all synth floorplan scan place cts grt route final gds handoff clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -189,7 +189,7 @@ route: $(ROUTE_DB)
 
 # Fill, the final database, DEF and netlist, and timing on extracted wires
 $(FINAL_DIR)/inputs.md5: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(FINAL_SCRIPTS) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+	$(call stamp,$(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_TOP).clock_trim.tcl $(FUNC_SDC) $(FINAL_SCRIPTS) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.md5
 	STAGE_IN=$(ROUTE_DB) STAGE_OUT=$(FINAL_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(FINAL_DIR)/reports \
@@ -217,6 +217,49 @@ $(FINAL_DIR)/reports/shift/summary.txt: $(FINAL_DB) $(SHIFT_SDC) flow/report_shi
 
 final: $(FINAL_GDS) $(FINAL_DIR)/reports/clocks_slow.txt $(FINAL_DIR)/reports/clocks_fast.txt $(FINAL_DIR)/reports/shift/summary.txt
 gds: $(FINAL_GDS)
+
+# Hand-off views for chip integration, from the final database and GDS. Each
+# corner's timing model and parasitics come from a session with that corner
+# alone. The models are written from the functional constraints with the
+# set_driving_cell lines filtered out, since a driver on the clock port would
+# be counted into every arc of the model.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+handoff_role = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.gds .lef .v _func.sdc _shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+# The sessions are short and take fewer threads than the stages. The setting
+# is private, so that the stamps of the stages before still see NUM_THREADS.
+HANDOFF_THREADS ?= 4
+$(HANDOFF_VIEWS): private NUM_THREADS = $(HANDOFF_THREADS)
+
+$(HANDOFF_DIR)/work/model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(FINAL_DB) $(HANDOFF_DIR)/work/model.sdc \
+		$(FLOW_COMMON) flow/handoff_corner.tcl
+	STAGE_IN=$(FINAL_DB) SDC_FILE=$(HANDOFF_DIR)/work/model.sdc STAGE_CORNERS=$(call handoff_role,$*) \
+		HANDOFF_OUT=$(HANDOFF_DIR)/$(DESIGN_TOP)_$* $(PNR_CMD) -log $(HANDOFF_DIR)/work/corner_$*.log \
+		flow/handoff_corner.tcl > /dev/null || { tail -5 $(HANDOFF_DIR)/work/corner_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP).v &: $(FINAL_DB) $(FLOW_COMMON) flow/handoff_abstract.tcl
+	@mkdir -p $(HANDOFF_DIR)/work
+	STAGE_IN=$(FINAL_DB) SDC_FILE=$(FUNC_SDC) HANDOFF_OUT=$(HANDOFF_DIR)/$(DESIGN_TOP) \
+		$(PNR_CMD) -log $(HANDOFF_DIR)/work/abstract.log flow/handoff_abstract.tcl > /dev/null \
+		|| { tail -5 $(HANDOFF_DIR)/work/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(FINAL_DB) $(FLOW_COMMON) flow/handoff_constraints.tcl
+	@mkdir -p $(HANDOFF_DIR)/work
+	STAGE_IN=$(FINAL_DB) SDC_FILE=$< HANDOFF_OUT=$@ $(PNR_CMD) -log $(HANDOFF_DIR)/work/constraints_$*.log \
+		flow/handoff_constraints.tcl > /dev/null || { tail -5 $(HANDOFF_DIR)/work/constraints_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS)
 
 # Clock trees at each corner: insertion delay, skew, the balance of the two
 # trees, SRAM clocks and the registers on port paths. After the tree the
