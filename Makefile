@@ -80,7 +80,7 @@ SCAN_SCRIPTS := $(FLOW_COMMON) flow/scan.tcl flow/run_scan.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/scan.tcl flow/reports.tcl flow/run_place.tcl
 CTS_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/reports.tcl flow/run_cts.tcl
 GRT_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_grt.tcl
-ROUTE_SCRIPTS := $(FLOW_COMMON) flow/run_route.tcl
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/run_route.tcl
 FINAL_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_final.tcl
 
 # Stages from the clock tree on time both corners at once
@@ -189,7 +189,7 @@ route: $(ROUTE_DB)
 
 # Fill, the final database, DEF and netlist, and timing on extracted wires
 $(FINAL_DIR)/inputs.md5: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(FINAL_SCRIPTS) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+	$(call stamp,$(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_TOP).clock_trim.tcl $(FUNC_SDC) $(FINAL_SCRIPTS) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.md5
 	STAGE_IN=$(ROUTE_DB) STAGE_OUT=$(FINAL_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(FINAL_DIR)/reports \

@@ -176,3 +176,82 @@ proc balance_clock_roots {first second} {
     }
     puts [format "clock: %s ends %.1f ps after %s, balanced" $first $difference $second]
 }
+
+# Buffers and inverters of the tree below a clock port, level by level from
+# the port, with no clock gate on the way
+proc tree_levels {port} {
+    set levels {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set level {}
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {![is_tree_cell $inst]} continue
+                lappend level $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        if {[llength $level]} { lappend levels $level }
+        set nets $next
+    }
+    return $levels
+}
+
+proc slower_master {inst} {
+    set name [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} slower
+    return $slower
+}
+
+proc swap_level {level masters} {
+    foreach inst $level master $masters {
+        replace_cell [$inst getName] $master
+    }
+}
+
+# Balance of the two trees on extracted wires, after routing. The estimates
+# that the tree step balances on put the small clk_dma tree later than its
+# routed wires do. Whole levels of the earlier tree move to the regular
+# threshold flavour, which keeps each cell's footprint and pins, so the routed
+# wires stand and every register below a level moves by the same delay. Each
+# round takes the level that brings the two means closest, and the trim stops
+# when no level does or the means lie within the tolerance (ps), so that no
+# level is swapped for a gain below the accuracy of the extraction. Returns
+# the swaps as pairs of instance and master.
+proc trim_clock_balance {first second tolerance} {
+    set difference [expr {[mean_register_arrival $first] - [mean_register_arrival $second]}]
+    puts [format "clock trim: %s ends %.1f ps after %s on extracted wires" $first $difference $second]
+    set early [expr {$difference > 0 ? $second : $first}]
+    set levels [tree_levels $early]
+    set swaps {}
+    while {abs($difference) > $tolerance} {
+        set best ""
+        foreach level $levels {
+            set old {}
+            set new {}
+            foreach inst $level {
+                lappend old [[$inst getMaster] getName]
+                lappend new [slower_master $inst]
+            }
+            if {$old eq $new} continue
+            swap_level $level $new
+            set trial [expr {[mean_register_arrival $first] - [mean_register_arrival $second]}]
+            swap_level $level $old
+            if {$best eq "" || abs($trial) < abs([lindex $best 1])} { set best [list $level $trial $new] }
+        }
+        if {$best eq "" || abs([lindex $best 1]) >= abs($difference)} break
+        lassign $best level difference new
+        swap_level $level $new
+        foreach inst $level master $new {
+            lappend swaps [list [$inst getName] $master]
+        }
+        puts [format "clock trim: %d cells of %s to the regular flavour, %s now ends %.1f ps after %s" \
+            [llength $level] $early $first $difference $second]
+    }
+    return $swaps
+}

@@ -7,6 +7,9 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/reports.tcl
 file mkdir $::env(REPORT_DIR)
 
+# Clock tree balance from the detailed route stage
+source [file rootname $::env(STAGE_IN)].clock_trim.tcl
+
 filler_placement $::flow(filler_cells)
 global_connect
 check_placement -verbose

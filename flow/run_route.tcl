@@ -1,6 +1,7 @@
 # Detailed route stage: wires on the tracks along the global routes
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 file mkdir $::env(REPORT_DIR)
 
 set ::clock_tree_built 1
@@ -12,3 +13,17 @@ detailed_route -output_drc $::env(REPORT_DIR)/violations.rpt \
 
 write_verilog -remove_cells [list $::flow(tap_master)] $::env(STAGE_OUT).v
 save_stage $::env(STAGE_OUT)
+
+# Balance of the two clock trees on extracted wires. Extraction comes after
+# the database is written, since it drops the router's patches, and the final
+# stage applies the threshold swaps listed here.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_OUT).spef
+read_spef $::env(STAGE_OUT).spef
+set swaps [trim_clock_balance clk_core clk_dma 2.0]
+set trim [open $::env(STAGE_OUT).clock_trim.tcl w]
+puts $trim "# Threshold swaps in the earlier clock tree, written by the detailed route stage"
+foreach swap $swaps {
+    puts $trim "replace_cell $swap"
+}
+close $trim
