@@ -317,7 +317,9 @@ package vlsu_ref_pkg;
       packet.data = data;
       packet.applied = 0;
       packet.words = cfg ? 0 : dma_words(addr, packet.index);
-      for (int i = 0; i < packet.words; i++) note_read_values(packet.index[i], data[128 * i +: 128]);
+      // Reads and writes of one unit keep their acceptance order, so a read
+      // accepted before this write never sees its data. The testbench reports a
+      // read and a write of the same edge with the write first.
       dma_writes.push_back(packet);
     endfunction
 

@@ -11,14 +11,15 @@
 // Checked loosely, where the specification leaves the choice free: the latency
 // of each DMA channel (only bounded by the tests' time-outs); when a DMA write
 // lands (a load before its dma_wr_done may see the old or the new data, after
-// it only the new); the data of a DMA read against core stores and later DMA
-// writes on its unit (any value the words held meanwhile); a configuration
-// packet applied in an idle cycle, which raises no stall (placed at its
-// dma_wr_done, with no bundle in between); returns, stores and rdata around a
-// core reset (may or may not happen); the reset exit counts (at most the
-// stated bound, and equal for every reset of a run). DMA completion is checked
-// by function: data, one dma_wr_done per packet, responses in order, nothing
-// accepted in reset, and no completion while the core holds the banks.
+// it only the new); the data of a DMA read against core stores on its unit
+// (any value the words held meanwhile); a configuration packet applied in an
+// idle cycle, which raises no stall (placed at its dma_wr_done, with no bundle
+// in between); returns, stores and rdata around a core reset (may or may not
+// happen); the reset exit counts (at most the stated bound, and equal for
+// every reset of a run). DMA completion is checked by function: data, one
+// dma_wr_done per packet, responses in order, reads and writes of one unit in
+// acceptance order, nothing accepted in reset, and no completion while the
+// core holds the banks.
 
 `timescale 1ns/1ps
 
@@ -583,24 +584,24 @@ module yelm_vlsu_tb;
     dma_rd_valid = read_presented;
     dma_rd_addr = read_presented ? 10'(read_queue[0]) : '0;
 
-    // Transfers at the end of this DMA cycle; reads first, so that a write at the
-    // same edge counts as later
+    // Transfers at the end of this DMA cycle; writes first, so that a read at the
+    // same edge counts as later and returns the written data
     write_accept = write_presented && dma_wr_ready === 1'b1 && dma_checked;
     read_accept = read_presented && dma_rd_ready === 1'b1 && dma_checked;
     if (dma_wr_ready === 1'b1 || dma_rd_ready === 1'b1) ready_seen = 1;
-    if (read_accept) begin
-      model.dma_read_accepted(read_queue[0]);
-      void'(read_queue.pop_front());
-      read_presented = 0;
-      reads_accepted++;
-      last_read_accept_cycle = cycle;
-    end
     if (write_accept) begin
       model.dma_write_accepted(write_queue[0].addr, write_queue[0].cfg, write_queue[0].data);
       void'(write_queue.pop_front());
       write_presented = 0;
       writes_accepted++;
       last_write_accept_cycle = cycle;
+    end
+    if (read_accept) begin
+      model.dma_read_accepted(read_queue[0]);
+      void'(read_queue.pop_front());
+      read_presented = 0;
+      reads_accepted++;
+      last_read_accept_cycle = cycle;
     end
 
     // A transfer at the edge that samples the DMA reset is dropped with the rest
@@ -1419,9 +1420,9 @@ module yelm_vlsu_tb;
     // Case read_behind_write. A read of unit 0 waits in the bridge on banks 0
     // to 3, which loads hold in every cycle, and a write to unit 0 is accepted
     // meanwhile, so the DMA side would no longer present the read. Once the
-    // loads stop the read must be answered, with the old or the new data since
-    // it was accepted first, and the write must complete. A load then reads the
-    // new data.
+    // loads stop the read must be answered, with the old data since it was
+    // accepted first, and the write must complete. A load then reads the new
+    // data.
     push_write(0, coded_unit(0));
     push_pointer(0, 0, 0, 16384, 0, 0);
     wait_writes();
