@@ -229,6 +229,10 @@ module yelm_vlsu_tb;
   int          captured_ld1[$];
   int          captured_st[$];
   int          captured_cf[$];
+  bit          capture_vectors;
+  logic [511:0] captured_ld0_vectors[$];
+  logic [511:0] captured_ld1_vectors[$];
+  logic [511:0] captured_cf_vectors[$];
 
   // Clocks: clk_dma rises with every second clk_core rising edge
   bit clocks_running;
@@ -429,6 +433,11 @@ module yelm_vlsu_tb;
       if (core_fault[2] === 1'b1) captured_st.push_back(-1);
       if (core_cf_rvalid === 1'b1) captured_cf.push_back(int'(core_cf_rdata[15:0]));
       if (core_fault[3] === 1'b1) captured_cf.push_back(-1);
+    end
+    if (capture_vectors) begin
+      if (core_ld0_rvalid === 1'b1) captured_ld0_vectors.push_back(core_ld0_rdata);
+      if (core_ld1_rvalid === 1'b1) captured_ld1_vectors.push_back(core_ld1_rdata);
+      if (core_cf_rvalid === 1'b1) captured_cf_vectors.push_back(core_cf_rdata);
     end
 
 
@@ -695,6 +704,24 @@ module yelm_vlsu_tb;
       else data[16 * lane +: 16] = 16'h8000 | 16'(32 * (unit - 'h200) + lane);
     end
     return data;
+  endfunction
+
+  // Samples first to first+31 of coded sample memory
+  function automatic bit [511:0] coded_samples(int first);
+    bit [511:0] data;
+    for (int lane = 0; lane < 32; lane++) data[16 * lane +: 16] = 16'(first + lane);
+    return data;
+  endfunction
+
+  // The oldest captured vector against the expected one
+  function automatic void expect_vector(string what, logic [511:0] expected, ref logic [511:0] observed[$]);
+    logic [511:0] vector;
+    if (observed.size() == 0) begin
+      fail($sformatf("%s: no data returned", what));
+      return;
+    end
+    vector = observed.pop_front();
+    if (vector !== expected) fail($sformatf("%s: data %h, expected %h", what, vector, expected));
   endfunction
 
   task automatic wait_writes(int timeout = 4000);
@@ -1242,6 +1269,76 @@ module yelm_vlsu_tb;
     expect_stream("competing faults ld0", '{-1, -1, 64, -1, 200}, captured_ld0);
     expect_stream("competing faults ld1", '{64, 64, -1, -1, -1}, captured_ld1);
     capture_on = 0;
+
+    case_misaligned_store_window();
+  endtask
+
+  // Case misaligned_store_window. Pointer 0 holds the window 100 to 163 at
+  // address 100. A store there would write words 12 to 15, samples 96 to 127,
+  // and so reach 96 to 99 below the window. It must fault with no write and no
+  // commit, though its mode would move the pointer. A coefficient read through
+  // pointer 2 at 48 (window 32 to 95) must fault the same way. Aligned accesses
+  // in the same windows then work and commit.
+  task automatic case_misaligned_store_window();
+    int errors_before = errors;
+    bit [511:0] stored;
+    bit [511:0] expected;
+    for (int lane = 0; lane < 32; lane++) stored[16 * lane +: 16] = 16'(16'hA000 + lane);
+    fill_units(3, 3);
+    fill_units('h200, 3);
+    push_pointer(0, 100, 100, 64, 32, 0);
+    push_pointer(1, 96, 0, 16384, 0, 0);
+    push_pointer(2, 48, 32, 64, 32, 0);
+    wait_writes();
+    captured_ld0.delete();
+    captured_ld1.delete();
+    captured_st.delete();
+    captured_cf.delete();
+    captured_ld0_vectors.delete();
+    captured_ld1_vectors.delete();
+    captured_cf_vectors.delete();
+    capture_on = 1;
+    capture_vectors = 1;
+
+    // Misaligned store and coefficient read, each with a mode that commits
+    core_queue.push_back(bundle_of('0, '0, request(0, 1, 32), '0, stored));
+    core_queue.push_back(bundle_of(request(1), request(0)));
+    core_queue.push_back(bundle_of('0, '0, '0, request(2, 1, 32)));
+    core_queue.push_back(bundle_of(request(2)));
+    wait_core();
+    expect_stream("misaligned store", '{-1}, captured_st);
+    expect_stream("misaligned coefficient read", '{-1}, captured_cf);
+    expect_stream("after the misaligned accesses ld0", '{96, 48}, captured_ld0);
+    expect_stream("after the misaligned store ld1", '{100}, captured_ld1);
+    expect_vector("samples 96 to 127 after the misaligned store", coded_samples(96), captured_ld0_vectors);
+    expect_vector("pointer 0 after the misaligned store", coded_samples(100), captured_ld1_vectors);
+    expect_vector("pointer 2 after the misaligned coefficient read", coded_samples(48), captured_ld0_vectors);
+
+    // Aligned controls: the store at 104 commits 128, the coefficient read at 32 commits 64
+    push_pointer(0, 104, 100, 64, 32, 0);
+    push_pointer(2, 32, 32, 64, 32, 0);
+    wait_writes();
+    core_queue.push_back(bundle_of('0, '0, request(0, 1, 24), '0, stored));
+    core_queue.push_back(bundle_of(request(0)));
+    core_queue.push_back(bundle_of(request(1)));
+    core_queue.push_back(bundle_of('0, '0, '0, request(2, 1, 32)));
+    core_queue.push_back(bundle_of(request(2)));
+    wait_core();
+    if (captured_st.size() != 0) fail("aligned store in the window faulted");
+    expect_stream("aligned coefficient read", '{16'h8000 + 32}, captured_cf);
+    expect_stream("after the aligned accesses ld0", '{int'(stored[16 * 24 +: 16]), 96, 64}, captured_ld0);
+    expected = coded_samples(128);
+    expected[127:0] = stored[511:384];
+    expect_vector("pointer 0 after the aligned store", expected, captured_ld0_vectors);
+    expected = coded_samples(96);
+    expected[511:128] = stored[383:0];
+    expect_vector("samples 96 to 127 after the aligned store", expected, captured_ld0_vectors);
+    expect_vector("pointer 2 after the aligned coefficient read", coded_samples(64), captured_ld0_vectors);
+    expect_vector("aligned coefficient read", coded_unit('h201), captured_cf_vectors);
+    capture_vectors = 0;
+    capture_on = 0;
+    $display("case misaligned_store_window: store at 100 in the window 100 to 163 and coefficient read at 48 %s",
+             errors == errors_before ? "faulted with no write and no commit, aligned controls passed" : "FAILED");
   endtask
 
   // DMA port: data, order, configuration, unmapped addresses, hand-off,
@@ -1833,6 +1930,10 @@ module yelm_vlsu_tb;
     captured_ld1.delete();
     captured_st.delete();
     captured_cf.delete();
+    capture_vectors = 0;
+    captured_ld0_vectors.delete();
+    captured_ld1_vectors.delete();
+    captured_cf_vectors.delete();
 
     scan_en = 0;
     scan_in = '0;
