@@ -1569,6 +1569,122 @@ module yelm_vlsu_tb;
     rsp_ready_mode = 0;
     wait_reads();
     capture_on = 0;
+
+    case_dma_write_after_read();
+  endtask
+
+  // Case dma_write_after_read. A read of unit X is accepted and waits, and then
+  // a write to X is accepted. The read must return the data from before the
+  // write, whatever the channel priority, in each of these ways of waiting:
+  // (a) for room in the response buffer, which the router keeps full;
+  // (b) queued behind an earlier read, or write, of unit Y that the bridge
+  // serves while loads hold Y's banks; (c) in the bridge, held off by loads on
+  // X's banks. (d) A read and a write of X on the same edge count the write as
+  // first, so the read returns the new data.
+  localparam int UNIT_X = 61;
+  localparam int UNIT_Y = 60;
+
+  task automatic case_dma_write_after_read();
+    int errors_before = errors;
+    push_pointer(4, 32 * UNIT_Y, 0, 16384, 0, 0);
+    push_pointer(5, 32 * UNIT_X, 0, 16384, 0, 0);
+    wait_writes();
+    for (int priority_value = 0; priority_value <= 1; priority_value++) begin
+      push_write('h101, 512'(priority_value), 1);
+      wait_writes();
+      write_after_read("a", priority_value);
+      write_after_read("b read", priority_value);
+      write_after_read("b write", priority_value);
+      write_after_read("c", priority_value);
+      write_after_read("d", priority_value);
+    end
+    push_write('h101, 512'(0), 1);
+    wait_writes();
+    $display("case dma_write_after_read: %s", errors == errors_before ? "passed" : "FAILED");
+  endtask
+
+  task automatic write_after_read(string variant, int priority_value);
+    bit [511:0] old_data = coded_unit(UNIT_X);
+    bit [511:0] new_data = random512();
+    int answered;
+    int written;
+    string outcome;
+    string expected;
+    push_write(UNIT_X, old_data);
+    push_write(UNIT_Y, coded_unit(UNIT_Y));
+    wait_writes();
+    answered = reads_answered;
+    expected = variant == "d" ? "new" : "old";
+
+    case (variant)
+      "a": begin
+        // Two responses fill the buffer while dma_rsp_ready is held low
+        rsp_ready_mode = 2;
+        read_queue.push_back(UNIT_Y);
+        read_queue.push_back(UNIT_Y - 2);
+        wait_accepts(0, reads_accepted + 2);
+        wait_cycles(30);
+        read_queue.push_back(UNIT_X);
+        wait_accepts(0, reads_accepted + 1);
+        written = writes_done;
+        push_write(UNIT_X, new_data);
+        wait_accepts(writes_accepted + 1, 0);
+        wait_cycles(40);
+        if (reads_answered != answered) fail("dma_write_after_read (a): response taken while dma_rsp_ready was low");
+        if (writes_done != written) fail("dma_write_after_read (a): write completed before the earlier read of its unit was served");
+        rsp_ready_mode = 0;
+      end
+      "b read", "b write": begin
+        for (int i = 0; i < 60; i++) core_queue.push_back(bundle_of(request(4)));
+        wait_cycles(6);
+        if (variant == "b read") begin
+          read_queue.push_back(UNIT_Y);
+          wait_accepts(0, reads_accepted + 1);
+        end else begin
+          push_write(UNIT_Y, random512());
+          wait_accepts(writes_accepted + 1, 0);
+        end
+        wait_cycles(6);
+        read_queue.push_back(UNIT_X);
+        wait_accepts(0, reads_accepted + 1);
+        push_write(UNIT_X, new_data);
+        wait_accepts(writes_accepted + 1, 0);
+        while (core_queue.size() > 4) @(cycle_done);
+        if (reads_answered != answered) fail($sformatf("dma_write_after_read (%s): read answered while loads held unit Y", variant));
+      end
+      "c": begin
+        for (int i = 0; i < 60; i++) core_queue.push_back(bundle_of(request(5)));
+        wait_cycles(6);
+        read_queue.push_back(UNIT_X);
+        wait_accepts(0, reads_accepted + 1);
+        wait_cycles(8);
+        push_write(UNIT_X, new_data);
+        wait_accepts(writes_accepted + 1, 0);
+        while (core_queue.size() > 4) @(cycle_done);
+        if (reads_answered != answered) fail("dma_write_after_read (c): read answered while loads held its banks");
+      end
+      default: begin
+        for (int i = 0; i < 40; i++) core_queue.push_back(bundle_of(request(5)));
+        wait_cycles(6);
+        push_write(UNIT_X, new_data);
+        read_queue.push_back(UNIT_X);
+        wait_accepts(writes_accepted + 1, reads_accepted + 1);
+        if (last_read_accept_cycle != last_write_accept_cycle) fail("dma_write_after_read (d): read and write not accepted on one edge");
+      end
+    endcase
+    wait_core();
+    wait_reads();
+    wait_writes();
+    outcome = "other";
+    if (last_response_data == old_data) outcome = "old";
+    if (last_response_data == new_data) outcome = "new";
+    $display("case dma_write_after_read (%s), channel priority %0d: read answered with the %s data, %s expected",
+             variant, priority_value, outcome, expected);
+
+    // The write has completed, so a later read returns its data
+    read_queue.push_back(UNIT_X);
+    wait_reads();
+    if (last_response_data != new_data) fail($sformatf("dma_write_after_read (%s): read after the write's completion returned old data", variant));
   endtask
 
   // Same address and same pointer cases
