@@ -162,6 +162,7 @@ module yelm_vlsu_tb;
   bundle_t     port_bundle;
   bit          port_from_queue;
   int          bundles_taken;
+  int          last_taken_cycle;
 
   // Core reset state
   int          core_reset_request;
@@ -207,6 +208,7 @@ module yelm_vlsu_tb;
   int          last_read_accept_cycle;
   int          last_write_accept_cycle;
   bit          ready_seen;
+  int          last_dma_cycle;
 
   // Workload measurement
   bit          measuring;
@@ -450,6 +452,7 @@ module yelm_vlsu_tb;
     drive_bundle(port_bundle);
     if (taken && port_from_queue) begin
       bundles_taken++;
+      last_taken_cycle = cycle;
       if (measuring) begin
         measured_bundles++;
         for (int s = 0; s < 4; s++) begin
@@ -507,6 +510,7 @@ module yelm_vlsu_tb;
     drive_low = dma_reset_request > 0;
     if (dma_reset_request > 0) dma_reset_request--;
     in_reset = !dma_rst_prev;
+    last_dma_cycle = cycle;
 
     // Readies must be low while either domain is in reset. For a core reset that
     // is from the first clk_dma edge after its first edge e (core cycle r+1) until
@@ -1973,6 +1977,84 @@ module yelm_vlsu_tb;
       $display("case config_over_dma_reset: the older packet was held on the core side at the DMA reset in %0d of 12 rounds", held);
       if (held == 0) fail("config_over_dma_reset: no round held the packet on the core side at the DMA reset");
     end
+
+    case_dma_done_after_reset();
+  endtask
+
+  // Case dma_done_after_reset. Write W0 to unit 44 waits in the bridge while
+  // loads hold banks 0 to 3, and it is granted in the AG cycle g of the first
+  // of three empty bundles after them. The DMA reset is sampled at core edge
+  // g+k, k from -5 to 4, for 1 to 3 DMA cycles, so W0 is dropped, granted,
+  // landed or completed as the reset comes. W1 to the same unit with new data
+  // is presented from the reset on and accepted at the first edge with ready
+  // high, and loads on unit 44 hold it off. After the reset exactly one
+  // dma_wr_done may come, and only once W1 has landed: a load of the unit
+  // presented in the next cycle must return W1's data.
+  localparam int UNIT_HELD = 44;
+
+  task automatic case_dma_done_after_reset();
+    int errors_before = errors;
+    int hold_before = 30;
+    int gap = 3;
+    int hold_after = 40;
+    int rounds = 0;
+    push_pointer(10, 32 * UNIT_HELD, 0, 16384, 0, 0);
+    wait_writes();
+    wait_reads();
+    wait_core();
+    for (int length = 1; length <= 3; length++) begin
+      for (int offset = -5; offset <= 4; offset++) begin
+        bit [511:0] first_data = random512();
+        bit [511:0] second_data = random512();
+        int start;
+        int reset_cycle;
+        int taken_before = bundles_taken;
+        string sign = offset < 0 ? "-" : "+";
+        string round_name = $sformatf("dma_done_after_reset (reset at g%s%0d, %0d DMA cycles)", sign, offset < 0 ? -offset : offset, length);
+
+        // The DMA cycle that drives the reset starts in core cycle g+k-2
+        while (((cycle + hold_before + offset - 1 - last_dma_cycle) & 1) != 0) @(cycle_done);
+        start = cycle;
+        reset_cycle = start + hold_before + offset - 1;
+        for (int i = 0; i < hold_before; i++) core_queue.push_back(bundle_of(request(10)));
+        for (int i = 0; i < gap; i++) core_queue.push_back(empty_bundle());
+        for (int i = 0; i < hold_after; i++) core_queue.push_back(bundle_of(request(10)));
+        wait_cycles(4);
+        push_write(UNIT_HELD, first_data);
+        while (cycle < reset_cycle) @(cycle_done);
+        dma_reset_request = length;
+        @(cycle_done);
+        if (dma_reset_edge_cycle != reset_cycle) fail($sformatf("%s: reset not driven in the planned DMA cycle", round_name));
+        push_write(UNIT_HELD, second_data);
+
+        // No completion while the loads hold W1 off
+        while (core_queue.size() > 4) @(cycle_done);
+        if (writes_done != 0) fail($sformatf("%s: dma_wr_done while loads held the write accepted after the reset", round_name));
+
+        // The stream ran without a stall, so g is where it was planned
+        while (bundles_taken < taken_before + hold_before + gap + hold_after) @(cycle_done);
+        if (last_taken_cycle != start + hold_before + gap + hold_after - 1) fail($sformatf("%s: the core stalled", round_name));
+        wait_done_count(1);
+
+        // The router hands the unit to the core in the cycle after dma_wr_done
+        captured_ld0_vectors.delete();
+        capture_vectors = 1;
+        core_queue.push_back(bundle_of(request(10)));
+        wait_core();
+        capture_vectors = 0;
+        if (last_taken_cycle != last_done_cycle + 1) fail($sformatf("%s: the load after dma_wr_done was not taken at once", round_name));
+        if (captured_ld0_vectors.size() == 0 || captured_ld0_vectors[$] !== second_data) begin
+          fail($sformatf("%s: load after dma_wr_done did not return the new data", round_name));
+        end
+        captured_ld0_vectors.delete();
+        wait_writes();
+        wait_cycles(20);
+        if (writes_done != 1) fail($sformatf("%s: %0d dma_wr_done pulses after the reset", round_name, writes_done));
+        rounds++;
+      end
+    end
+    $display("case dma_done_after_reset: %0d rounds, DMA reset of 1 to 3 DMA cycles sampled from 5 core edges before W0's grant to 4 after, %s",
+             rounds, errors == errors_before ? "one dma_wr_done after each reset, after W1 landed" : "FAILED");
   endtask
 
   initial begin
@@ -1995,6 +2077,7 @@ module yelm_vlsu_tb;
     port_bundle = '0;
     port_from_queue = 0;
     bundles_taken = 0;
+    last_taken_cycle = -1;
     core_reset_request = 16;
     core_rst_prev = 0;
     core_reset_cycle = 0;
@@ -2031,6 +2114,7 @@ module yelm_vlsu_tb;
     last_read_accept_cycle = -1;
     last_write_accept_cycle = -1;
     ready_seen = 0;
+    last_dma_cycle = -1;
     measuring = 0;
     measured_bundles = 0;
     measured_requests = 0;
