@@ -15,11 +15,11 @@
 // (any value the words held meanwhile); a configuration packet applied in an
 // idle cycle, which raises no stall (placed at its dma_wr_done, with no bundle
 // in between); returns, stores and rdata around a core reset (may or may not
-// happen); the reset exit counts (at most the stated bound, and equal for
-// every reset of a run). DMA completion is checked by function: data, one
-// dma_wr_done per packet, responses in order, reads and writes of one unit in
-// acceptance order, nothing accepted in reset, and no completion while the
-// core holds the banks.
+// happen); the reset exit counts (equal for every reset of a run, and exact
+// only in the reset_release case). DMA completion is checked by function:
+// data, one dma_wr_done per packet, responses in order, reads and writes of
+// one unit in acceptance order, nothing accepted in reset, and no completion
+// while the core holds the banks.
 
 `timescale 1ns/1ps
 
@@ -209,6 +209,8 @@ module yelm_vlsu_tb;
   int          last_write_accept_cycle;
   bit          ready_seen;
   int          last_dma_cycle;
+  bit          last_dma_wr_ready;
+  bit          last_dma_rd_ready;
 
   // Workload measurement
   bit          measuring;
@@ -511,6 +513,8 @@ module yelm_vlsu_tb;
     if (dma_reset_request > 0) dma_reset_request--;
     in_reset = !dma_rst_prev;
     last_dma_cycle = cycle;
+    last_dma_wr_ready = dma_wr_ready === 1'b1;
+    last_dma_rd_ready = dma_rd_ready === 1'b1;
 
     // Readies must be low while either domain is in reset. For a core reset that
     // is from the first clk_dma edge after its first edge e (core cycle r+1) until
@@ -1895,6 +1899,108 @@ module yelm_vlsu_tb;
       core_queue.push_back(bundle_of(request(2), request(3)));
       wait_core();
     end
+
+    case_reset_release_core();
+  endtask
+
+  // The DMA readies of every DMA cycle that starts in core cycles first to
+  // last, against the cycles in which they must be low. Returns the first
+  // DMA cycle from the given one on in which they were high, or -1.
+  task automatic watch_readies(string what, int first, int last, int low_from, int high_from, int accept_from,
+                               output int first_high);
+    first_high = -1;
+    while (cycle <= last) begin
+      @(cycle_done);
+      if (last_dma_cycle == cycle - 1 && last_dma_cycle >= first) begin
+        bit expected_high = last_dma_cycle < low_from || last_dma_cycle >= high_from;
+        if (last_dma_wr_ready != expected_high || last_dma_rd_ready != expected_high) begin
+          fail($sformatf("%s: DMA readies %b%b in the DMA cycle from core cycle %0d, expected %b", what,
+                         last_dma_wr_ready, last_dma_rd_ready, last_dma_cycle - first, expected_high));
+        end
+        if (first_high < 0 && last_dma_cycle >= accept_from && last_dma_wr_ready) first_high = last_dma_cycle;
+      end
+    end
+  endtask
+
+  // First DMA cycle that starts at or after a core cycle
+  function automatic int dma_cycle_from(int core_cycle_index);
+    return core_cycle_index + ((core_cycle_index - last_dma_cycle) & 1);
+  endfunction
+
+  // Case reset_release, core side. One-cycle core resets sampled at either
+  // phase of clk_dma, edge e. A bundle is presented through the reset, and a
+  // DMA write and read either through it or from the first DMA cycle with the
+  // readies low. core_stall must be high from e up to h+3 and the bundle taken
+  // in the cycle from h+3. The readies must be low from the first clk_dma edge
+  // after e until the first one at or after h+3, and the write and the read are
+  // accepted at the first edge that they allow. The bundle faults on the
+  // cleared pointers, the write completes and reads back, and the read returns
+  // its unit.
+  task automatic case_reset_release_core();
+    int errors_before = errors;
+    for (int round = 0; round < 4; round++) begin
+      int phase = round % 2;
+      bit through = round < 2;
+      bit [511:0] data = random512();
+      int unit_written = 2 * round + 40;
+      int unit_read = 2 * round + 41;
+      int drive_cycle;
+      int edge_e;
+      int edge_h;
+      int low_from;
+      int high_from;
+      int push_cycle;
+      int first_high;
+      string presented;
+      string accepted;
+      wait_core();
+      wait_writes();
+      wait_reads();
+      while (((cycle - last_dma_cycle) & 1) != phase) @(cycle_done);
+      drive_cycle = cycle;
+      edge_e = drive_cycle + 1;
+      edge_h = drive_cycle + 2;
+      low_from = dma_cycle_from(edge_e + 1);
+      high_from = dma_cycle_from(edge_h + 3);
+      core_reset_request = 1;
+      @(cycle_done);
+      captured_ld0.delete();
+      captured_ld1.delete();
+      captured_st.delete();
+      captured_cf.delete();
+      capture_on = 1;
+      core_queue.push_back(bundle_of(request(0), request(1), request(3), request(2), random512()));
+      if (!through) begin
+        while (cycle <= low_from) @(cycle_done);
+      end
+      push_cycle = cycle;
+      push_write(unit_written, data);
+      read_queue.push_back(unit_read);
+      watch_readies("reset_release core", drive_cycle, edge_h + 12, low_from, high_from, dma_cycle_from(push_cycle), first_high);
+      if (last_write_accept_cycle != first_high || last_read_accept_cycle != first_high) begin
+        fail($sformatf("reset_release core: write and read accepted from core cycles %0d and %0d, first DMA cycle with ready high %0d",
+                       last_write_accept_cycle - drive_cycle, last_read_accept_cycle - drive_cycle, first_high - drive_cycle));
+      end
+      wait_core();
+      capture_on = 0;
+      if (last_taken_cycle != edge_h + 3) fail($sformatf("reset_release core: bundle taken in the cycle from h+%0d", last_taken_cycle - edge_h));
+      if (core_exit_cycles != 3) fail($sformatf("reset_release core: core_stall low from h+%0d", core_exit_cycles));
+      expect_stream("reset_release core ld0", '{-1}, captured_ld0);
+      expect_stream("reset_release core ld1", '{-1}, captured_ld1);
+      expect_stream("reset_release core st", '{-1}, captured_st);
+      expect_stream("reset_release core cf", '{-1}, captured_cf);
+      wait_writes();
+      wait_reads();
+      read_queue.push_back(unit_written);
+      wait_reads();
+      if (last_response_data != data) fail("reset_release core: the write accepted after the reset did not read back");
+      presented = through ? "through the reset" : "once the readies were low";
+      if (first_high < low_from) accepted = "at the first clk_dma edge after e, and kept";
+      else accepted = $sformatf("in the DMA cycle from h+%0d", first_high - edge_h);
+      $display("case reset_release, core reset at clk_dma phase %0d, DMA requests presented %s: accepted %s, bundle taken at h+%0d",
+               phase, presented, accepted, last_taken_cycle - edge_h);
+    end
+    $display("case reset_release, core side: %s", errors == errors_before ? "passed" : "FAILED");
   endtask
 
   // DMA reset alone: a read in the pipeline, a starved read, a write and a
@@ -1978,7 +2084,71 @@ module yelm_vlsu_tb;
       if (held == 0) fail("config_over_dma_reset: no round held the packet on the core side at the DMA reset");
     end
 
+    case_reset_release_dma();
     case_dma_done_after_reset();
+  endtask
+
+  // Case reset_release, DMA side. A one-cycle DMA reset, edge e, with a write
+  // and a read presented through it, while the core presents a bundle in every
+  // cycle. The readies must be low from e until h+2 and the write and the read
+  // accepted at the edge that ends the DMA cycle from h+2. The core runs on, so
+  // every bundle, also the first one after the reset, returns its data, the
+  // write completes and reads back, and the read returns its unit.
+  task automatic case_reset_release_dma();
+    int errors_before = errors;
+    bit [511:0] data = random512();
+    int drive_cycle;
+    int edge_e;
+    int edge_h;
+    int first_high;
+    int bundles;
+    push_write(4, coded_unit(4));
+    push_write(5, coded_unit(5));
+    push_write('h204, coded_unit('h204));
+    push_pointer(12, 128, 0, 16384, 0, 0);
+    push_pointer(13, 160, 0, 16384, 0, 0);
+    push_pointer(14, 128, 0, 8192, 0, 0);
+    wait_writes();
+    wait_reads();
+    wait_core();
+    while (((cycle - last_dma_cycle) & 1) != 0) @(cycle_done);
+    drive_cycle = cycle;
+    edge_e = drive_cycle + 2;
+    edge_h = drive_cycle + 4;
+    dma_reset_request = 1;
+    for (int i = 0; i < 16; i++) core_queue.push_back(bundle_of(request(12), request(13), '0, request(14)));
+    captured_ld0_vectors.delete();
+    captured_ld1_vectors.delete();
+    captured_cf_vectors.delete();
+    capture_vectors = 1;
+    @(cycle_done);
+    if (dma_reset_edge_cycle != drive_cycle) fail("reset_release DMA: reset not driven in the planned DMA cycle");
+    push_write(7, data);
+    read_queue.push_back(6);
+    watch_readies("reset_release DMA", drive_cycle, edge_h + 12, edge_e, edge_h + 4, drive_cycle, first_high);
+    if (last_write_accept_cycle != edge_h + 4 || last_read_accept_cycle != edge_h + 4) begin
+      fail($sformatf("reset_release DMA: write and read accepted from core cycles %0d and %0d after h, expected 4",
+                     last_write_accept_cycle - edge_h, last_read_accept_cycle - edge_h));
+    end
+    wait_core();
+    capture_vectors = 0;
+    bundles = captured_ld0_vectors.size();
+    if (bundles != 16 || captured_ld1_vectors.size() != 16 || captured_cf_vectors.size() != 16) begin
+      fail($sformatf("reset_release DMA: %0d, %0d and %0d returns of 16 bundles", bundles, captured_ld1_vectors.size(),
+                     captured_cf_vectors.size()));
+    end
+    for (int i = 0; i < bundles; i++) begin
+      expect_vector("reset_release DMA ld0", coded_unit(4), captured_ld0_vectors);
+      expect_vector("reset_release DMA ld1", coded_unit(5), captured_ld1_vectors);
+      expect_vector("reset_release DMA cf", coded_unit('h204), captured_cf_vectors);
+    end
+    wait_writes();
+    wait_reads();
+    read_queue.push_back(7);
+    wait_reads();
+    if (last_response_data != data) fail("reset_release DMA: the write accepted after the reset did not read back");
+    $display("case reset_release, DMA side: write and read accepted at the edge that ends the DMA cycle from h+%0d, %s",
+             (last_write_accept_cycle - edge_h) / 2, errors == errors_before ? "passed" : "FAILED");
   endtask
 
   // Case dma_done_after_reset. Write W0 to unit 44 waits in the bridge while
@@ -2115,6 +2285,8 @@ module yelm_vlsu_tb;
     last_write_accept_cycle = -1;
     ready_seen = 0;
     last_dma_cycle = -1;
+    last_dma_wr_ready = 0;
+    last_dma_rd_ready = 0;
     measuring = 0;
     measured_bundles = 0;
     measured_requests = 0;
