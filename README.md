@@ -71,6 +71,7 @@ committed.
 |---|---|
 | `make check` | The test command: function checks (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan rules, scan shift and reset-unknown simulations, each with its failing case |
 | `make final` | Synthesis to routed GDS (about 15 minutes on 8 threads) |
+| `make handoff` | The hand-off views of the final layout in `build/handoff/`: GDS, abstract, netlist, constraints, and a timing model and SPEF at SS, TT and FF (about a minute; `doc/integration.rst`) |
 | `make signoff` | Everything to GDS, then the sign-off command and the project's own checks |
 | `make model` | The protocol models (rumur, a few minutes, outside CI) |
 
