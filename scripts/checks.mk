@@ -1,4 +1,5 @@
-# Scan shift and unknown control outputs after reset, beside the sign-off checks
+# Scan shift, unknown control outputs after reset and the reset release
+# assertions, beside the sign-off checks
 
 include tools/checks-sim.mk
 
@@ -26,10 +27,11 @@ $(CELL_FLAVOURS): scripts/cell_flavours.py
 	@mkdir -p $(@D)
 	@python3 scripts/cell_flavours.py $@ L,SL $(CELL_MODELS) > /dev/null
 
-# $(1): design files, $(2): testbench, $(3): include folder or nothing
-sim_file_list = printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(CELL_FLAVOURS) $(1) $(if $(3),+incdir+$(3)) $(2)
+# $(1): design files, $(2): testbench, $(3): include folder or nothing,
+# $(4): SRAM model in place of the kit's, or nothing
+sim_file_list = printf '%s\n' $(CELL_MODELS) $(or $(4),$(SRAM_MODEL)) $(CELL_FLAVOURS) $(1) $(if $(3),+incdir+$(3)) $(2)
 
-.PHONY: scan-shift scan-shift-case xcheck xcheck-case
+.PHONY: scan-shift scan-shift-case xcheck xcheck-case reset-checks reset-checks-case
 
 # Scan shift
 
@@ -120,3 +122,66 @@ xcheck-case: $(CELL_FLAVOURS)
 		if [ $$status -eq 0 ]; then echo "xcheck-case: the RTL without the reset passed"; exit 1; fi; \
 		grep -q '^dma_wr_ready unknown in ' $(XCHECK_CASE_DIR)/sim.log || { echo "xcheck-case: dma_wr_ready was not reported unknown"; exit 1; }; \
 		echo "xcheck-case: the missing reset was caught"
+
+# Reset release assertions
+
+# The testbench runs on the RTL with tb/vlsu_reset_checks.sv bound into the
+# design. The kit's SRAM model ORs each write into the old word, which starts
+# unknown, so loads would return X. These runs take our own SRAM model.
+RESET_CHECKS_DIR := $(CHECKS_DIR)/reset_checks
+RESET_CHECKS_BENCH := model/vlsu_ref_model.sv tb/yelm_vlsu_tb.sv tb/vlsu_reset_checks.sv
+RESET_CHECKS_SRAM := tb/fakeram_256x128.sv
+RESET_CHECKS_RUNS := core_reset dma_reset
+RESET_CHECKS_SECONDS := 120
+
+# $(1): bench run
+define reset_checks_run
+.PHONY: reset-checks-$(1)
+reset-checks-$(1): $(CELL_FLAVOURS)
+	@mkdir -p $(RESET_CHECKS_DIR)/$(1)
+	@$(call sim_file_list,$(RTL_FILES),$(RESET_CHECKS_BENCH),,$(RESET_CHECKS_SRAM)) > $(RESET_CHECKS_DIR)/$(1)/files.f
+	@timeout $(RESET_CHECKS_SECONDS) $(call SIM_RUN,$(RESET_CHECKS_DIR)/$(1)/files.f,yelm_vlsu_tb,$(RESET_CHECKS_DIR)/$(1)/sim.log,+test=$(1)); \
+		status=$$$$?; \
+		log=$(RESET_CHECKS_DIR)/$(1)/sim.log; \
+		grep -E '^(case reset_release|BENCH)|$(SIM_ERROR_REPORT)' $$$$log | sed 's/^/reset-checks $(1): /'; \
+		if [ $$$$status -ne 0 ] || ! grep -q '^BENCH PASS$$$$' $$$$log || grep -Eq '$(SIM_ERROR_REPORT)' $$$$log \
+			|| ! grep -Eq '^case reset_release, .*side: .*passed$$$$' $$$$log; then \
+			echo "reset-checks $(1): FAIL (exit $$$$status, see $$$$log)"; exit 1; \
+		fi
+endef
+
+$(foreach run,$(RESET_CHECKS_RUNS),$(eval $(call reset_checks_run,$(run))))
+
+reset-checks: $(addprefix reset-checks-,$(RESET_CHECKS_RUNS))
+
+# Each assertion must fire on a copy of the RTL with one reset fault planted
+# from tests/cases: stall_q cleared while only the first core reset register
+# is high, and the DMA write ready register reset by the last DMA stage alone.
+# Both runs are simulated on each copy, and the named run must report the
+# assertion's message.
+RESET_CASE_DIR := $(CHECKS_DIR)/reset_checks_case
+RESET_STALL_CASE_MESSAGE := core_stall low with the core reset registers at 011
+RESET_READY_CASE_MESSAGE := DMA ready high with the DMA reset registers at 01
+
+# $(1): case, $(2): patched file, $(3): run, $(4): message
+define reset_checks_damage
+	@rm -rf $(RESET_CASE_DIR)/$(1) && mkdir -p $(RESET_CASE_DIR)/$(1)
+	@cp -r rtl $(RESET_CASE_DIR)/$(1)/rtl
+	@patch -s -p1 --fuzz=0 -d $(RESET_CASE_DIR)/$(1) < tests/cases/$(1)/$(2).patch
+	@$(call sim_file_list,$(addprefix $(RESET_CASE_DIR)/$(1)/,$(RTL_FILES)),$(RESET_CHECKS_BENCH),,$(RESET_CHECKS_SRAM)) \
+		> $(RESET_CASE_DIR)/$(1)/files.f
+	@for run in $(RESET_CHECKS_RUNS); do \
+		log=$(RESET_CASE_DIR)/$(1)/$$run.log; \
+		timeout $(RESET_CHECKS_SECONDS) $(call SIM_RUN,$(RESET_CASE_DIR)/$(1)/files.f,yelm_vlsu_tb,$$log,+test=$$run); \
+		status=$$?; \
+		echo "reset-checks-case $(1) $$run: exit $$status, $$(grep -Ec '$(SIM_ERROR_REPORT)' $$log) errors reported"; \
+		grep -Em1 '$(SIM_ERROR_REPORT)' $$log | sed "s/^/reset-checks-case $(1) $$run: first /"; \
+	done
+	@grep -Eq '$(SIM_ERROR_REPORT).*$(4)$$' $(RESET_CASE_DIR)/$(1)/$(3).log \
+		|| { echo "reset-checks-case: the $(1) fault did not fire \"$(4)\" in the $(3) run"; exit 1; }
+endef
+
+reset-checks-case: $(CELL_FLAVOURS)
+	$(call reset_checks_damage,reset_stall_first_only,vlsu_issue,core_reset,$(RESET_STALL_CASE_MESSAGE))
+	$(call reset_checks_damage,reset_ready_last_only,vlsu_dma,dma_reset,$(RESET_READY_CASE_MESSAGE))
+	@echo "reset-checks-case: both planted reset faults fired their assertions"
