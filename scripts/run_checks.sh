@@ -35,6 +35,8 @@ step scan-shift make scan-shift
 step scan-shift-bad-case make scan-shift-case
 step reset-unknowns make xcheck
 step reset-unknowns-bad-case make xcheck-case
+step reset-release make reset-checks
+step reset-release-bad-case make reset-checks-case
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
