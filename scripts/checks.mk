@@ -156,12 +156,14 @@ reset-checks: $(addprefix reset-checks-,$(RESET_CHECKS_RUNS))
 
 # Each assertion must fire on a copy of the RTL with one reset fault planted
 # from tests/cases: stall_q cleared while only the first core reset register
-# is high, and the DMA write ready register reset by the last DMA stage alone.
-# Both runs are simulated on each copy, and the named run must report the
+# is high, the DMA write ready register reset by the last DMA stage alone,
+# and the bridge's core_in_reset taken from the last core stage alone. Both
+# runs are simulated on each copy, and the named run must report the
 # assertion's message.
 RESET_CASE_DIR := $(CHECKS_DIR)/reset_checks_case
 RESET_STALL_CASE_MESSAGE := core_stall low with the core reset registers at 011
 RESET_READY_CASE_MESSAGE := DMA ready high with the DMA reset registers at 01
+RESET_BRIDGE_CASE_MESSAGE := DMA ready high with the core reset registers at 000
 
 # $(1): case, $(2): patched file, $(3): run, $(4): message
 define reset_checks_damage
@@ -184,4 +186,5 @@ endef
 reset-checks-case: $(CELL_FLAVOURS)
 	$(call reset_checks_damage,reset_stall_first_only,vlsu_issue,core_reset,$(RESET_STALL_CASE_MESSAGE))
 	$(call reset_checks_damage,reset_ready_last_only,vlsu_dma,dma_reset,$(RESET_READY_CASE_MESSAGE))
-	@echo "reset-checks-case: both planted reset faults fired their assertions"
+	$(call reset_checks_damage,reset_core_in_reset_last_only,vlsu_dma_bridge,core_reset,$(RESET_BRIDGE_CASE_MESSAGE))
+	@echo "reset-checks-case: each planted reset fault fired its assertion"
