@@ -312,7 +312,7 @@ check-routed-case:
 
 # Whole sign-off of the block, after building it
 # Sign-off: the command on the final layout, then the project's own checks
-signoff: final check-routed check-floorplan scan-shift xcheck
+signoff: final check-routed check-floorplan scan-shift xcheck reset-checks
 	signoff run signoff/yelm_vlsu.toml
 
 # Equivalence of the placed netlist with the RTL, scan held off
