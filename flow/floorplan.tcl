@@ -86,17 +86,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core at the target utilization and aspect, on the row and site grid.
-# The long edges run north to south. The SRAM columns keep their height, so
-# the north and south margins take what the outline leaves.
-set core_area [expr {($cell_area + $macro_area) / $::flow(utilization)}]
-set core_height [expr {sqrt($core_area * $::flow(aspect))}]
-set rows [expr {int(round($core_height / $row_height))}]
+# Core on the row and site grid, with the long edges running north to south.
+# The outline was fixed at RTL freeze, and a netlist that no longer fills it
+# to the target utilization stops the floorplan. The SRAM columns keep their
+# height, so the north and south margins take what the outline leaves.
+set rows $::flow(core_rows)
+set sites $::flow(core_sites)
 set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
+set fill [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($fill - $::flow(utilization)) > $::flow(utilization_tolerance)} {
+    error [format "floorplan: the netlist fills %.1f%% of the fixed outline, against %.0f%%" \
+        [expr {100 * $fill}] [expr {100 * $::flow(utilization)}]]
+}
 
 set margin $::flow(core_margin)
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -116,7 +120,7 @@ if {min($north, $south) < $::flow(least_column_margin)} {
         $core_height $north $south $::flow(least_column_margin)]
 }
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows of %d sites, %.2f:1), die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $rows $sites [expr {$core_height / $core_width}] $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows of %d sites, %.2f:1, %.2f%% filled), die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $rows $sites [expr {$core_height / $core_width}] [expr {100 * $fill}] $die_width $die_height]
 puts [format "floorplan: margins beside the SRAM columns %.2f um north and %.2f um south, %.2f um between macros, origins on a %.3f um grid at %.3f um" \
     $north $south $gap {*}[lmap value $::flow(sram_y_grid) {expr {double($value) / $dbu}}]]

@@ -1,8 +1,13 @@
 # Layout settings of yelm_vlsu, by stage of the flow
 
 # Floorplan
+# The outline is the one that the frozen netlist (5,242 um2 of cells beside
+# 16,854 um2 of SRAMs) gave at 48% and 1.65:1: 166.968 x 275.670 um.
 set ::flow(utilization) 0.48
+set ::flow(utilization_tolerance) 0.01
 set ::flow(aspect) 1.65
+set ::flow(core_rows) 1021
+set ::flow(core_sites) 3092
 set ::flow(core_margin) 1.08
 set ::flow(sram_master) fakeram_256x128
 # Orientation of an SRAM by the side that its pins face. The master has its
