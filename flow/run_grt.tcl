@@ -16,6 +16,14 @@ global_route -congestion_report_file $::env(REPORT_DIR)/congestion_first.rpt -ve
 estimate_parasitics -global_routing
 report_stage $::env(REPORT_DIR)/first
 
+# The router keeps the first route's congestion markers in the block and
+# writes them again into the incremental route's report, where they would
+# read as overflow of the last route. They are in congestion_first.rpt.
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $first_markers
+}
+
 # The scan enable is freed for the design repair, since held by case
 # analysis its net would keep its slew; it stays held for timing repair.
 unset_case_analysis [get_ports scan_en]
