@@ -300,3 +300,84 @@ Floorplan.
      - Channel A is about 42% filled. The AG loop has +57.0 ps of setup
        slack at the final flow run and +73.9 ps at sign-off.
      - Run R16.
+
+Second review of the plan
+=========================
+
+A second reading of the plan against the requirements gave four cases, each
+worked through the plan without a run. Each was then turned into a bench case
+or an assertion and run on the design. Three were already answered by rules
+in the specification, and the fourth was a real fault of the DMA unit.
+
+Each bench case prints a line that starts with its name. In
+``misaligned_store_window`` a store at sample 100 through a window of 100 to
+163 and a coefficient read at 48 fault with no write and no commit, and
+aligned accesses through the same windows are the controls. In
+``dma_write_after_read`` a read of a unit accepted before a write to it
+returns the old data while it waits for room in the response buffer, behind
+another request, or behind loads on its banks, under either channel priority,
+and a read and a write taken at one edge return the new data. In
+``dma_done_after_reset`` a DMA reset of one to three ``clk_dma`` cycles, from
+five core cycles before a write's grant to four after it, is followed by
+exactly one ``dma_wr_done``, for the next write to the unit and only once it
+has landed. In ``reset_release`` the stall and the readies are released at
+exactly ``h+3`` and ``h+2`` after one-cycle resets, and the first bundle and
+the first DMA transfers complete. On the RTL from before the fix of SR-4,
+``dma_write_after_read`` failed with the read answered by the later write's
+data, and so did the hazards run and both random runs once the reference
+model held the order. Every other case passed on that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - SR-1
+     - The window check looks only at the first and last sample. A store at
+       sample 100 through a window of samples 100 to 163 passes it, but the
+       banks address whole words, so it would write samples 96 to 127 and
+       overwrite four samples of the neighbouring buffer. A coefficient read
+       off a 32-sample boundary has the same problem.
+     - serious
+     - Already held. A store with ``a[2:0] != 0`` and a coefficient read
+       with ``a[4:0] != 0`` fault, with no access and no commit.
+     - ``+test=faults``, case ``misaligned_store_window``.
+   * - SR-2
+     - A DMA write granted just before a one-cycle DMA reset lands after it.
+       If its ``dma_wr_done`` could still pulse, a router that was reset too
+       would take it for its first new write, which loads may still be
+       holding off, and hand the buffer over too early.
+     - serious
+     - Already held. The bridge drops the retire of every write granted
+       while the DMA side is in reset, and the DMA side stays in reset for
+       at least two ``clk_dma`` cycles, so a granted write lands without
+       ``dma_wr_done``.
+     - ``+test=dma_reset``, case ``dma_done_after_reset``.
+   * - SR-3
+     - If stall and the readies were released by the first reset register,
+       a transfer taken at that edge would meet logic still held by the
+       later reset stages and be lost.
+     - serious
+     - Already held. ``core_stall`` and the DMA readies come from registers
+       that are reset while any stage of their domain's reset pipeline is
+       low, so they are released one edge after the last stage.
+     - ``+test=core_reset`` and ``+test=dma_reset``, case
+       ``reset_release``, and the assertions of
+       ``tb/vlsu_reset_checks.sv`` bound to the reset registers in those
+       two runs (``make reset-checks``, with a failing case for each
+       assertion).
+   * - SR-4
+     - A DMA read of a unit waits in the queue, and a later write to the
+       same unit is presented first because the write channel has
+       priority. The read returns the new data and the old contents are
+       lost.
+     - serious
+     - Fixed. Reads and writes of one address now keep their acceptance
+       order in both directions, and a pair accepted at one edge counts the
+       write as the earlier. The message model checks the order in both
+       directions.
+     - ``+test=dma``, case ``dma_write_after_read``, and the message model.
