@@ -33,7 +33,7 @@ replayed in the next cycle and the core stalls for that cycle.
 The ports, registers and the outcome of every collision are specified in the
 *Yelm-VLSU interface* document. This document covers the function, the
 pipeline, the clocks and resets, the floorplan and the derivation of its sizes.
-Runs named here (S1, P1, R8, R16) are those of the *Runs* records.
+Runs named here (S1, P1, R8, R16, R19) are those of the *Runs* records.
 
 Pipeline
 ========
@@ -540,9 +540,10 @@ Floorplan
 
 The core is a rectangle of 166.968 x 275.670 um (1,021 rows of 3,092 sites),
 1.65:1 with the long edges west and east, and the die adds 1.08 um on every
-side. It is sized from the synthesized netlist at 48% utilization, which here
-counts standard cells and macros against the core area. The derivation is in
-`Core area`_.
+side. It was sized from the netlist frozen at RTL freeze at 48% utilization,
+which here counts standard cells and macros against the core area, and it has
+been fixed since. A later netlist must fill it to within a point of 48%. The
+derivation is in `Core area`_.
 
 The twelve SRAMs (16.72 x 84 um, all signal and supply pins on M4, signal pins
 along one long side) stand upright in four columns of three. Columns 1 and 2
@@ -671,14 +672,21 @@ without strings of delay buffers, and the channels keep room for a few hold
 buffers at each SRAM. Large registers (output, read capture, store data, DMA
 data, pointer entries) sit behind clock gates.
 
-Extracted at SS in run R16, the ``clk_core`` registers arrive at a mean of
-289.3 ps with 41.8 ps of skew and the ``clk_dma`` registers at 281.1 ps with
-14.9 ps, so the means are 8.2 ps apart (5.2 ps at FF). The port registers lie
-within 14.8 ps of the mean, and the SRAM clocks arrive 22.5 to 113.1 ps
-before it. The hold repair still put strings of buffers at the coefficient
-banks' inputs (212 buffers at bank 9, 197 at bank 10), because the estimate
-of the long SRAM clock-buffer wires before extraction makes those clocks
-later than they are. This is open.
+The tree step balances the two trees on placement estimates, which put the
+small ``clk_dma`` tree later than its routed wires. The detailed route stage
+therefore extracts the routed layout and moves whole levels of the earlier
+tree to the regular threshold flavour, which has the same footprint and pins,
+until the means at SS lie within 2 ps. In run R19 the extracted means were
+21.7 ps apart before this trim, and two ``clk_dma`` buffers moved.
+
+Extracted at SS in run R19, the ``clk_core`` registers arrive at a mean of
+293.5 ps with 55.2 ps of skew and the ``clk_dma`` registers at 291.8 ps with
+19.0 ps, so the means are 1.7 ps apart (7.5 ps at FF, where the trim does not
+aim). The port registers lie within 28.9 ps of the mean, and the SRAM clocks
+arrive 25.4 to 64.8 ps before it. In run R16 the hold repair put strings of
+buffers at the coefficient banks' inputs (212 buffers at bank 9, 197 at bank
+10), because the estimate of the long SRAM clock-buffer wires before
+extraction makes those clocks later than they are. This is open.
 
 Scan
 ----

@@ -112,3 +112,30 @@ stage has them.
      - 0 beyond stock rules
      - 7,517
      - ``r18_black_box_and_hold.rst``; 28 checks passed, record failed on its stale pending row
+   * - R19 first route
+     - routed GDS of the DMA order fix, outline sized from the netlist (3,096 sites)
+     - +82.9 (flow)
+     - 0
+     - +6.2 (flow)
+     - 0
+     - 0 (router)
+     - 7,536
+     - ``r19_dma_order.rst``; clock means 13.3 ps apart at SS, outline not the frozen one
+   * - R19
+     - routed GDS on the frozen outline, clock trim after routing
+     - +67.0 (flow)
+     - 0
+     - +6.6 (flow)
+     - 0
+     - 0 (router)
+     - 7,563
+     - ``r19_dma_order.rst``
+   * - R19 whole
+     - whole sign-off, both modes, ``--record``
+     - +86.6
+     - 0
+     - +2.9
+     - 0
+     - 0 beyond stock rules
+     - 7,563
+     - ``r19_dma_order.rst``; SIGNOFF PASS, 28 checks passed
