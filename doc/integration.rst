@@ -2,7 +2,7 @@
 Yelm-VLSU integration notes
 ===========================
 
-``yelm_vlsu`` goes into the DSP tile as one hard block of 169.344 x 277.83
+``yelm_vlsu`` goes into the DSP tile as one hard block of 169.128 x 277.83
 um, with twelve SRAMs inside, signals on M1 to M7 and its supply pins on M8.
 It faces the core on its west edge and the tile router on its east edge, and
 its clocks and scan ports enter on the south edge. The ports themselves are
@@ -16,10 +16,13 @@ nothing else, so it rebuilds no stage when the final database is up to date
 about a minute, in six short layout sessions of four threads each
 (``HANDOFF_THREADS``).
 
-The figures in these notes are read from the views of one build of the final
-database, whose own report gave a worst setup slack of 82.9 ps at SS and a
-worst hold slack of 6.2 ps at FF. A rebuild moves them by a few picoseconds,
-and the views of that rebuild are then the reference.
+The figures in these notes are read from the views of run R19, the final
+database that passed sign-off. The flow's final report of that run gives a
+worst setup slack of 67.0 ps at SS and a worst hold slack of 6.6 ps at FF,
+and the sign-off gave 86.6 ps and 2.9 ps. A rebuild of the final database
+can move the figures by tens of picoseconds (R19 moved the latest ``core_*``
+output by 65 ps at SS), so the views of a rebuild must be measured again and
+are then the reference.
 
 Views
 =====
@@ -103,11 +106,11 @@ allow for them:
 * The models contain the block's on-chip variation (5% early and late, 10% on
   the SRAMs, which have a typical view only). Set the derate of the block's
   instance to 1.0 in the tile, or a global derate counts it twice (it added
-  34 ps to the clock-to-output of ``core_stall`` at SS).
+  35 ps to the clock-to-output of ``core_stall`` at SS).
 * The models contain no clock uncertainty. The tile applies its own.
 * ``scan_en`` is held at 0 in functional mode, so it has no arcs. In scan
   shift both clocks run at 10 ns (``yelm_vlsu_shift.sdc``), and the block's
-  shift paths met setup with 6.2 ns to spare.
+  shift paths met setup with 6.3 ns to spare.
 
 The Liberty area of the cell is the area of its standard cells and SRAMs, not
 the outline. The outline is in the abstract.
@@ -119,7 +122,8 @@ Clocks and latency
 on its own pin. Its rising edges must fall on every second ``clk_core``
 rising edge at the block's pins, because paths between the two clocks are
 timed as synchronous paths of one core period and the block has no
-synchronizers. Inside the block both trees end at the same mean arrival.
+synchronizers. Inside the block both trees end at nearly the same mean
+arrival, within 4 ps at SS and 5 ps at FF in the table below.
 
 The tile's tree must reach each clock pin early by the block's insertion
 delay, so that the block's registers are clocked together with the tile's.
@@ -142,26 +146,26 @@ on purpose.
      - min
      - max
    * - SS
-     - 277
-     - 207
-     - 308
-     - 279
-     - 264
-     - 298
+     - 281
+     - 213
+     - 317
+     - 285
+     - 271
+     - 305
    * - TT
-     - 206
+     - 208
      - 162
-     - 229
-     - 206
-     - 195
-     - 219
+     - 236
+     - 207
+     - 196
+     - 223
    * - FF
-     - 166
-     - 137
-     - 186
-     - 164
-     - 155
-     - 174
+     - 168
+     - 131
+     - 194
+     - 163
+     - 153
+     - 176
 
 Port budgets
 ============
@@ -212,39 +216,39 @@ that edge).
      - TT
      - FF
    * - ``core_stall`` clock-to-output, late / early
-     - 672.5 / 567.4
-     - 466.1 / 404.4
-     - 353.8 / 308.8
+     - 691.0 / 582.5
+     - 484.3 / 411.4
+     - 367.2 / 311.2
    * - ``dma_wr_ready`` clock-to-output, late / early
-     - 580.0 / 517.1
-     - 405.7 / 367.6
-     - 306.1 / 278.1
+     - 604.8 / 522.0
+     - 419.7 / 370.6
+     - 316.0 / 280.0
    * - ``core_*`` outputs, latest / earliest
-     - 706.1 / 403.9
-     - 483.2 / 289.6
-     - 360.0 / 225.2
+     - 771.1 / 416.0
+     - 544.3 / 298.2
+     - 414.8 / 232.3
    * - ``dma_*`` outputs, latest / earliest
-     - 600.9 / 418.6
-     - 418.2 / 299.6
-     - 313.7 / 231.5
+     - 616.3 / 421.5
+     - 426.2 / 298.5
+     - 319.7 / 228.4
    * - ``core_ld0_ptr[0]`` setup / hold
-     - 169.3 / 167.1
-     - 83.5 / 130.4
-     - 41.3 / 115.2
+     - 158.1 / 183.8
+     - 77.4 / 143.4
+     - 35.4 / 123.2
    * - ``core_*`` inputs, worst setup / hold
-     - 268.9 / 173.8
-     - 148.9 / 135.5
-     - 87.1 / 119.1
+     - 214.7 / 196.1
+     - 115.8 / 155.8
+     - 63.1 / 135.8
    * - ``dma_*`` inputs, worst setup / hold
-     - 373.4 / 201.2
-     - 242.9 / 157.1
-     - 170.4 / 132.4
+     - 328.4 / 211.3
+     - 210.5 / 160.7
+     - 145.7 / 131.6
 
 For example, at SS a ``core_*`` input that meets its budget arrives 470 ps
-after the mean register clock, which is 747 ps after the edge at the pin.
-The worst setup at the pin needs it by 872 ps (1,176 ps less the worst setup
-and the 35 ps uncertainty), which leaves 125 ps. The worst hold at the pin is
-174 ps at SS, less than the 277 ps by which the tile clocks the pin early, so
+after the mean register clock, which is 751 ps after the edge at the pin.
+The worst setup at the pin needs it by 926 ps (1,176 ps less the worst setup
+and the 35 ps uncertainty), which leaves 175 ps. The worst hold at the pin is
+196 ps at SS, less than the 281 ps by which the tile clocks the pin early, so
 a tile register that launches on the same edge changes the input only after
 the block has taken it.
 
@@ -280,12 +284,12 @@ The supply pins are the block's M8 straps, 1.6 um wide, one ``VDD`` and one
 ``VSS`` strap in every 21.6 um, running east to west over the whole core. The
 tile grid lands on them from M9. Nothing else of the block is on M8, and
 nothing is on M9. The block's own static drop, measured from these pins, is
-2.10% of the supply in the sign-off of run R18 (an estimate, see the
+2.11% of the supply in the sign-off of run R19 (an estimate, see the
 *Yelm-VLSU specification*), so the tile grid above the block has the rest of
 the 3%.
 
 The keep-out is the 30 x 30 um at the northeast corner of the die (x from
-139.344 to 169.344 um and y from 247.83 to 277.83 um). The block has no cells,
+139.128 to 169.128 um and y from 247.83 to 277.83 um). The block has no cells,
 no pins and no wires on M1 to M4 there, and the abstract has no M1 to M4
 obstruction there either, so the tile's process and thermal monitor can be
 placed and wired there on those layers.
@@ -309,7 +313,7 @@ it is an estimate.
 Checks of the views
 ===================
 
-We checked the views of that build as follows:
+We checked the views of run R19 as follows:
 
 * The abstract has the 3,233 signal pins of the netlist's ports, with the
   same names, and the two supply pins. Every ``core_*`` pin is on the west
@@ -322,8 +326,8 @@ We checked the views of that build as follows:
   TT to FF.
 * The abstract and the SS model were read into OpenROAD under the same top.
 * The netlist, the SPEF and the written functional constraints were read
-  flat into OpenSTA. The worst setup slack at SS was 79.8 ps and the worst
-  hold slack at FF 6.2 ps, against 82.9 and 6.2 ps in the layout sessions
+  flat into OpenSTA. The worst setup slack at SS was 68.8 ps and the worst
+  hold slack at FF 6.6 ps, against 62.9 and 6.6 ps in the layout sessions
   that wrote the views.
 * The GDS has one top cell, ``yelm_vlsu``, of the die's size, and twelve
   instances of the empty SRAM cell.
