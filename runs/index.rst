@@ -139,3 +139,12 @@ stage has them.
      - 0 beyond stock rules
      - 7,563
      - ``r19_dma_order.rst``; SIGNOFF PASS, 28 checks passed
+   * - R19 make signoff
+     - ``make signoff`` on commit ``203afda``, nothing rebuilt
+     - +86.6
+     - 0
+     - +2.9
+     - 0
+     - 0 beyond stock rules
+     - 7,563
+     - ``r19_dma_order.rst``; SIGNOFF PASS, 29 checks passed, record included

@@ -21,9 +21,13 @@ corner.
 **Base revision signed off.** The whole sign-off run of R19 on commit
 `9b93e96` printed `SIGNOFF PASS` in both modes: 28 checks passed, and frozen,
 antenna, rebuilt, levels, faults and record had nothing to judge (the run
-wrote `runs/signoff.csv` with `--record`). The project's own checks (`make
-check-routed check-floorplan scan-shift xcheck reset-checks`) passed on the
-same layout. The pending list is empty. The thinnest figure is hold at FF,
+wrote `runs/signoff.csv` with `--record`). `make signoff` then ran on commit
+`203afda`: the layout was up to date, so it rebuilt nothing, the project's
+own checks (routed layout, floorplan, scan shift, reset unknowns, reset
+release) passed, and the command printed `SIGNOFF PASS` with 29 checks
+passed, record included. The figures below come from that layout. The
+pending list is empty. The drc check ran the kit's deck on 96 of the die's
+476 windows, the draw that the command makes, and no other draw was run. The thinnest figure is hold at FF,
 +2.9 ps on a scan hop between two bank read registers
 (`runs/r19_dma_order.rst`).
 
