@@ -175,6 +175,11 @@ report::
 The worst hold path is a scan hop from a read register of bank 10 to one of
 bank 9, whose capture clock arrives later (37.7 ps at FF in the global route
 stage's report), and it is left with 2.9 ps. It passes, with the 8 ps hold uncertainty already counted, but it
-is the thinnest figure of the block. The AG loop is no longer the worst
+is the thinnest figure of the block.
+
+The drc check judges a draw of 96 of the die's 476 windows. Two more draws
+on this layout (``--only drc --seed 2`` and ``--seed 3``) passed too, with
+67,501 and 68,116 markers in the 13 rules that stock blocks also break. The
+draws may overlap, so part of the die has not been judged. The AG loop is no longer the worst
 setup path, and its slack at SS is at least the +86.6 ps of that path, so
 the 30 ps reserve for the ECO holds.

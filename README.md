@@ -26,8 +26,10 @@ wrote `runs/signoff.csv` with `--record`). `make signoff` then ran on commit
 own checks (routed layout, floorplan, scan shift, reset unknowns, reset
 release) passed, and the command printed `SIGNOFF PASS` with 29 checks
 passed, record included. The figures below come from that layout. The
-pending list is empty. The drc check ran the kit's deck on 96 of the die's
-476 windows, the draw that the command makes, and no other draw was run. The thinnest figure is hold at FF,
+pending list is empty. The drc check runs the kit's deck on a draw of 96 of
+the die's 476 windows. Two further draws (`signoff run --only drc --seed 2`
+and `--seed 3`, which may overlap the first) also passed; the whole die has
+not been judged in one run. The thinnest figure is hold at FF,
 +2.9 ps on a scan hop between two bank read registers
 (`runs/r19_dma_order.rst`).
 
