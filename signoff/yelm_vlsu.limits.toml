@@ -87,3 +87,9 @@ min = 4.0
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 5
+
+# Outline frozen at RTL freeze: the netlist at 48% utilization with the SRAMs,
+# 1.65:1, die 169.128 x 277.830 um.
+[[goal]]
+figure = "die_area_um2"
+max = 47000
