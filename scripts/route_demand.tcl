@@ -143,8 +143,16 @@ foreach x0 [lsort -integer [dict keys $columns]] {
         lassign $segment layer sx0 sx1 y
         if {$sx0 < $x && $sx1 > $x} { lappend crossing [list $layer $y] }
     }
-    foreach {region y0 y1} [list "column $index north" $top [$core yMax] "column $index macros" $bottom $top \
-                                 "column $index south" [$core yMin] $bottom] {
+    # The span over the macros also a macro at a time, south first, to show
+    # where in the column the crossings sit
+    set regions [list "column $index north" $top [$core yMax] "column $index macros" $bottom $top]
+    set level 0
+    foreach macro [lsort -integer -index 1 $macros] {
+        incr level
+        lappend regions "column $index sram $level" [lindex $macro 1] [lindex $macro 2]
+    }
+    lappend regions "column $index south" [$core yMin] $bottom
+    foreach {region y0 y1} $regions {
         set total_free 0
         set total_demand 0
         foreach name $horizontal {
