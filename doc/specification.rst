@@ -436,14 +436,17 @@ coefficient write never takes effect. Firmware on the base revision must leave
 cycles without a coefficient read, and without loads on the banks that DMA
 needs, for DMA to make progress.
 
-The ECO revision adds a guard. A counter beside the DMA request counts core
-cycles in which the presented DMA request is not granted. After eight such
-cycles in a row, the DMA request wins every bank it needs in the next cycle,
-coefficient banks included, and the displaced core requests lose and replay.
-The counter clears on a grant, on either reset and whenever no DMA request is
-pending. The force is registered and applied at the arbiters' request inputs,
-so it adds no gate to the pointer loop. The guard needs four flops (nine
-counter states) and about 60 to 90 gates.
+The ECO revision adds a guard. Call a core cycle in which the bridge presents
+a DMA request whose grant has not yet shown in MA a waiting cycle of that
+request. A request that waits in eight cycles in a row without a grant, AG
+cycles ``p`` to ``p+7``, is granted in ``p+8``. In that cycle it wins every
+bank it needs, coefficient banks included, whatever the core requests, and
+every core request that needs one of those banks loses and replays from
+``p+9`` with ``core_stall`` high. The wait starts again from zero with each
+new request and after either reset. A forced grant behaves like any other DMA
+grant afterwards, so a forced write lands at the end of ``p+9`` and the
+displaced requests, which are granted later, see it. How the guard is built
+and taken into the layout is in `Functional ECO revision`_.
 
 Protocol models
 ---------------
@@ -705,6 +708,127 @@ beside the bridge in the DMA strip. Each site holds gates and at least four
 clocked spare scan flops, on existing clock leaves and chains. These regions
 keep density headroom for the 400 added or moved instances that the ECO may
 use.
+
+Functional ECO revision
+=======================
+
+The ECO revision adds the starvation guard of `DMA starvation in the base
+revision`_ to the frozen design. Both revisions are delivered. The base RTL
+in ``rtl/`` and the base layout stay as they are, so make still rebuilds the
+base database. The ECO RTL is the base RTL with the patch ``eco/rtl.patch``,
+which make applies to a copy in ``build/eco/rtl``, and ``make REVISION=eco``
+builds that revision into ``build/eco``. Synthesis of the ECO RTL uses the
+base settings, so every register keeps its name.
+
+RTL change
+----------
+
+The guard sits in ``vlsu_dma_bridge``. It adds a 3-bit wait counter
+(``wait_count``) and a force flop (``dma_req_force``), four flops with nine
+states: the counter at 0 to 7 with the force low, and the counter at 7 with
+the force high.
+
+The bridge holds ``dma_req_valid`` high until the grant of its request shows
+in MA as ``ma_dma_grant``. A cycle with ``dma_req_valid`` high and
+``ma_dma_grant`` low is therefore a cycle in which the presented request has
+not been granted in any earlier AG cycle, and the guard counts exactly these
+waiting cycles. At the end of a waiting cycle the counter steps up by one,
+and once it stands at 7 it stays there and sets the force flop. Both clear at
+the end of every other cycle, which covers a cycle with no request presented
+and the MA cycle of a grant. Both also clear on the core reset (the last
+stage of the core reset pipeline, like ``dma_req_valid``) and on the DMA reset
+as the bridge sees it (``dma_in_reset``), at the same edge that drops the
+presented request. So a request presented from ``p`` and not granted in
+``p`` to ``p+7`` has the force high in ``p+8``.
+
+The force is applied in ``vlsu_issue`` at the arbiters' request inputs. For
+every bank, ``request_X`` becomes ``need_X`` with the bank masked off when the
+force flop is high and ``need_dma`` holds the bank. ``need_dma`` already
+carries ``dma_req_valid`` and the inverse of ``ma_dma_grant``, so the mask
+acts only while the forced request waits. A forced request wins all its banks
+and is granted in ``p+8``. The force flop stays high in ``p+9``, the MA cycle
+of that grant, where ``need_dma`` is zero and the mask is off, and clears at
+its end. The row select of each bank follows the masked request inputs in
+place of the needs, so a forced bank is given the DMA row.
+
+The stall and replay logic is not changed. The all-or-nothing grant still
+looks at the needs, so a displaced request is a request that lost a bank. It
+enters the replay latch, raises ``core_stall`` in ``p+9`` and competes again,
+with the pointer values read in its bundle's first AG cycle. The writer of a
+displaced bundle commits its update in the cycle in which it is granted from
+the replay latch, and the next bundle waits in IN until then, as after any
+conflict.
+
+A configuration packet is not a bank request and is never counted. While a
+packet is held on the core side, the write channel presents nothing new, and
+a read already presented goes on counting. The packet is applied in a cycle
+with IN empty and no replay, so a forced grant that displaces core requests
+delays it by the replay cycles. Such a cycle has no core request in AG, and
+a waiting DMA request is granted in it without the force.
+
+The mask is formed from flops alone (``dma_req_force``, ``dma_req_banks``,
+``dma_req_valid`` and ``ma_dma_grant``) and is settled early in the cycle,
+long before the bank decode. The only gate that the guard adds between a
+pointer read and the pointer write is the AND at each request input. One
+gate at SS costs about 15 to 25 ps (estimate), which the pointer loop's 30 ps
+reserve covers (see `Pointer loop budget`_).
+
+Layout patch
+------------
+
+The change is taken into the routed base database by a script, not drawn by
+hand. Synthesis of the ECO RTL gives the ECO netlist. Its nets are matched to
+the nets of the routed base netlist by function: register outputs, SRAM pins
+and ports are the common inputs, registers are paired by name, and each net
+gets a signature from random simulation with ``scan_en`` low. Only the ECO
+logic without a match in the base is copied into the database, cut at matched
+nets, and the loads of each base net that it replaces are moved to the new
+net. Base gates left without loads are removed.
+
+New gates are placed beside the arbiters and the stall logic in channel A,
+and the counter's gates beside the bridge in the DMA strip, in the density
+headroom kept at the `ECO spare sites`_. The four flops are spare scan flops
+of those sites, which are already on ``clk_core`` leaves and in scan chains.
+The three counter flops come from the bridge site and the force flop from the
+arbiter site, close to the twelve request masks that it drives. The database
+is then routed incrementally with every unchanged cell locked.
+
+We estimate about 60 to 75 gates: about 12 for the counter and the force, 12
+for the per-bank masks, 28 at the request inputs and up to 12 in the row
+selects, with a few buffers on the force net. With the removed base gates
+that is about 100 instances added or moved, against the limit of 400.
+
+What stays frozen
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Item
+     - Check
+   * - SRAM places and orientations
+     - Sign-off's frozen check (placement) against the base final DEF, and
+       the project's ECO check
+   * - Ports, pins and pin order
+     - Sign-off's frozen check (ports, pins, pin_order)
+   * - Outline (die and core)
+     - Sign-off's frozen check (outline)
+   * - Power grid and supply wiring
+     - The project's ECO check, and sign-off's grid and ir checks
+   * - Clock tree
+     - Sign-off's frozen check (clock_tree), with a guard flop listed as an
+       exception where it is a sink under a new name, and the project's ECO
+       check that each guard flop sits on an existing ``clk_core`` leaf
+   * - Scan chains
+     - The project's ECO check that each new flop is in an existing chain,
+       and the scan shift simulation on the ECO layout
+   * - Place of every unchanged cell
+     - Sign-off's frozen check (placement), with the removed gates listed,
+       and the project's ECO check of at most 400 instances added or moved
+   * - Function
+     - The ECO layout netlist is proved equal to the ECO RTL, and the same
+       proof must fail against the base RTL
 
 Sizes and margins
 =================
