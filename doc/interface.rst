@@ -380,11 +380,14 @@ resource. "Order is free" means that the testbench must accept either order.
        update the old entry first, and the write then replaces the whole
        entry.
    * - DMA and a core request on one bank
-     - The core request wins every time. DMA is granted only in a cycle in
-       which no core request needs any of its banks, and the two are ordered
-       by that grant.
+     - Base revision: the core request wins every time, and DMA is granted
+       only in a cycle in which no core request needs any of its banks. ECO
+       revision: the same, except in the ninth cycle of a wait, where DMA
+       wins (see `DMA starvation and the guard`_). In both the two are
+       ordered by their grants.
    * - A coefficient read against a DMA write to its physical row
-     - The coefficient read wins. A read granted before the write's grant
+     - The coefficient read wins, in the ECO revision up to the write's
+       ninth waiting cycle. A read granted before the write's grant
        returns the old data and one granted after it the new data, so the
        order against the port events is free. A core coefficient read
        presented after the write's ``dma_wr_done`` returns the new data.
@@ -411,17 +414,82 @@ resource. "Order is free" means that the testbench must accept either order.
        banks first (0, the reset value: write first). The presented request
        is held until it is granted, and the other channel waits behind it.
 
-DMA starvation in the base revision
------------------------------------
+DMA starvation and the guard
+----------------------------
+
+The bridge presents one DMA request at a time to the arbiters and holds it
+until it is granted. A request accepted at ``clk_dma`` edge ``E`` while the
+DMA side holds no other request is presented from the ``clk_core`` cycle that
+begins at ``E+1``, counted in ``clk_core`` edges. Call that cycle ``p``. When
+earlier requests are still held, ``p`` is later and not specified.
 
 In the base revision DMA ranks below every core request and waits for a cycle
 in which none of its banks is needed by the core. Loads on its sample banks
 in every cycle hold it off for ever, and so does a coefficient read in every
 cycle for a coefficient write. While one DMA request waits, every later write,
-configuration packet and read waits behind it. The ECO revision bounds the
-wait. After eight core cycles in a row in which the presented DMA request is
-not granted, it wins every bank it needs in the next cycle, and the displaced
-core requests replay with ``core_stall``.
+configuration packet and read waits behind it.
+
+In the ECO revision a request that is not granted in ``p`` to ``p+7`` is
+granted in ``p+8``, whatever the core requests in AG need. In ``p+8``:
+
+* every core request that needs one of the DMA request's banks loses, also
+  ld0 and the coefficient read, and replays from ``p+9``, so ``core_stall``
+  is high in ``p+9``;
+* the other requests of the bundle follow the bank rules among themselves,
+  so a request that blocks a lower-ranked one on a bank that DMA does not
+  need still blocks it, and that request loses too;
+* nothing else changes. A forced grant is an ordinary DMA grant from then on.
+
+The displaced requests are granted in ``p+9`` unless they collide among
+themselves, which costs the usual further replay cycles. Their data and
+faults come four cycles after their own grant. The writer of a displaced
+bundle commits its pointer update in the cycle in which it is granted, from
+the value read in the bundle's first AG cycle, and the next bundle reads that
+update. DMA and the displaced requests are ordered by their grants, so on
+one address:
+
+* a displaced load returns the data of a forced DMA write,
+* a displaced store lands after a forced DMA write and its data stays,
+* a forced DMA read returns the data from before a displaced store.
+
+The wait starts from zero with each request the bridge presents. It also
+starts again after a core reset, where ``vlsu_dma`` presents its oldest
+request again, and after a DMA reset, which drops the presented request. A
+configuration packet is never counted, and it is applied only in a cycle
+without a replay, so a forced grant can delay it by the replay cycles. The
+next request can be presented two cycles after a grant at the earliest, so
+two forced grants are at least ten cycles apart, and the guard takes at most
+one AG cycle in ten from the core.
+
+For example, bundles whose ld0 reads sample banks 0 to 3 are taken in every
+cycle, and the router writes unit 10 (banks 0 to 3, row 5) at ``clk_dma``
+edge ``E`` with the DMA side idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Cycle
+     - Base revision
+     - ECO revision
+   * - E+1 to E+8
+     - The write is presented and loses to ld0
+     - The write is presented and loses to ld0
+   * - E+9
+     - The write loses to ld0
+     - The write is granted and bundle B's ld0 loses
+   * - E+10
+     - The write loses to ld0
+     - ``core_stall`` high, B's ld0 granted from the replay, the write lands
+       at the end of the cycle
+   * - E+12 to E+13
+     - The write loses to ld0
+     - ``dma_wr_done`` high for one ``clk_dma`` cycle
+   * - E+14
+     -
+     - B's ld0 data
+
+In the base revision the write waits until the loads stop.
 
 Resets at the ports
 ===================
