@@ -5,15 +5,29 @@ NUM_THREADS ?= 8
 PYTHON_EXE ?= python3
 
 BUILD ?= build
-SYNTH_DIR := $(BUILD)/synth
-FLOORPLAN_DIR := $(BUILD)/floorplan
-SCAN_DIR := $(BUILD)/scan
-PLACE_DIR := $(BUILD)/place
-CTS_DIR := $(BUILD)/cts
-GRT_DIR := $(BUILD)/grt
-ROUTE_DIR := $(BUILD)/route
-FINAL_DIR := $(BUILD)/final
-EQUIV_DIR := $(BUILD)/equiv
+
+# Revision: base, or eco for the functional ECO. The ECO revision builds from
+# a patched copy of the RTL into a folder of its own.
+REVISION ?= base
+ifeq ($(REVISION),base)
+REVISION_BUILD := $(BUILD)
+DESIGN_JSON := design.json
+else ifeq ($(REVISION),eco)
+REVISION_BUILD := $(BUILD)/eco
+DESIGN_JSON := eco/design.json
+else
+$(error REVISION must be base or eco, not $(REVISION))
+endif
+
+SYNTH_DIR := $(REVISION_BUILD)/synth
+FLOORPLAN_DIR := $(REVISION_BUILD)/floorplan
+SCAN_DIR := $(REVISION_BUILD)/scan
+PLACE_DIR := $(REVISION_BUILD)/place
+CTS_DIR := $(REVISION_BUILD)/cts
+GRT_DIR := $(REVISION_BUILD)/grt
+ROUTE_DIR := $(REVISION_BUILD)/route
+FINAL_DIR := $(REVISION_BUILD)/final
+EQUIV_DIR := $(REVISION_BUILD)/equiv
 
 # Kit views, read where they lie
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -35,10 +49,33 @@ CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_2
 SRAM_LEF := $(LEF_DIR)/fakeram_256x128.lef
 
 # Sources, in the order that the design description gives
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
+
+# ECO RTL: a copy of rtl/ with the ECO patch applied, remade when either changes
+ECO_RTL_DIR := $(BUILD)/eco/rtl
+ECO_RTL_STAMP := $(BUILD)/eco/rtl.md5
+
+$(ECO_RTL_STAMP): FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) eco/rtl.patch)
+
+$(ECO_RTL_DIR)/applied: $(ECO_RTL_STAMP)
+	rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR)
+	cp rtl/*.sv $(ECO_RTL_DIR)/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(BUILD)/eco < eco/rtl.patch
+	touch $@
+
+eco-rtl: $(ECO_RTL_DIR)/applied
+
+# The ECO netlist, for the ECO layout stage whatever the revision
+ECO_SYNTH_DIR := $(BUILD)/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))' 2>/dev/null)
+
+eco-synth:
+	$(MAKE) REVISION=eco synth
 
 # Only for sizing trials, such as SYNTH_PARAMETERS=PTR_DEPTH=20
 SYNTH_PARAMETERS ?=
@@ -86,7 +123,7 @@ FINAL_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_final.tcl
 # Stages from the clock tree on time both corners at once
 TIMED_CORNERS := slow fast
 
-.PHONY: all synth floorplan scan place cts grt route final gds handoff clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case model clean FORCE
+.PHONY: all eco-rtl eco-synth synth floorplan scan place cts grt route final gds handoff clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -100,7 +137,7 @@ define stamp
 endef
 
 # Synthesis
-$(SYNTH_DIR)/inputs.md5: FORCE
+$(SYNTH_DIR)/inputs.md5: $(if $(filter eco,$(REVISION)),$(ECO_RTL_DIR)/applied) FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,"$(SYNTH_PARAMETERS)" "$(NUM_THREADS)" "$(DONT_USE_CELLS)" "$(SLOW_LIBS)")
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
@@ -112,6 +149,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	@cat $(SYNTH_DIR)/reports/count.txt
 
 synth: $(SYNTH_NETLIST)
+
+# Layout stages of the base revision. The ECO revision's layout is the base
+# database with the ECO patch, so these stages are not built from its RTL.
+ifeq ($(REVISION),base)
 
 # Floorplan: outline, macros, keep-out, pins, taps and power grid
 $(FLOORPLAN_DIR)/inputs.md5: $(SYNTH_NETLIST) FORCE
@@ -195,6 +236,11 @@ $(FINAL_DB): $(FINAL_DIR)/inputs.md5
 	STAGE_IN=$(ROUTE_DB) STAGE_OUT=$(FINAL_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(FINAL_DIR)/reports \
 		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(FINAL_DIR)/final.log flow/run_final.tcl > /dev/null
 	@cat $(FINAL_DIR)/reports/summary.txt
+
+else
+floorplan scan place cts grt route:
+	@echo "$@: the $(REVISION) revision has no layout stage of its own"; exit 1
+endif
 
 # GDS: the final DEF streamed with the platform's layer map, cells merged
 # from the kit's GDS. The SRAM has no layout in the kit and stays an empty
@@ -315,12 +361,19 @@ check-routed-case:
 signoff: final check-routed check-floorplan scan-shift xcheck reset-checks
 	signoff run signoff/yelm_vlsu.toml
 
-# Equivalence of the placed netlist with the RTL, scan held off
-$(EQUIV_DIR)/inputs.md5: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DIR)/$(DESIGN_TOP).v $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk,"$(NUM_THREADS)")
+# Equivalence of a netlist with the RTL, scan held off: the placed netlist in
+# the base revision, and the synthesized netlist of the ECO RTL, which has no
+# layout stages of its own
+EQUIV_STAGE ?= $(if $(filter base,$(REVISION)),place,synth)
+EQUIV_NETLIST := $(REVISION_BUILD)/$(EQUIV_STAGE)/$(DESIGN_TOP).v
+EQUIV_AFTER_synth := $(SYNTH_NETLIST)
+EQUIV_AFTER_place := $(PLACE_DB)
+
+$(EQUIV_DIR)/inputs.md5: $(EQUIV_AFTER_$(EQUIV_STAGE)) FORCE
+	$(call stamp,$(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk,"$(NUM_THREADS)")
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.md5
-	$(call EQUIV_RUN,$(PLACE_DIR)/$(DESIGN_TOP).v,$(realpath $(BUILD))/equiv/job)
+	$(call EQUIV_RUN,$(EQUIV_NETLIST),$(realpath $(BUILD))$(if $(filter eco,$(REVISION)),/eco)/equiv/job)
 	touch $@
 
 equiv: $(EQUIV_DIR)/passed
