@@ -2,7 +2,6 @@
 # and any revision-specific settings (base now, eco for the functional ECO).
 include = ["signoff/yelm_vlsu.limits.toml", "signoff/$revision.toml"]
 name = "yelm_vlsu-$revision"
-design = "design.json"
 patience = 3
 
 # clk_dma is clk_core divided by two at the tile clock root, edge-aligned
