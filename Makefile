@@ -114,7 +114,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/pins.tcl \
 	flow/taps.tcl flow/power.tcl flow/run_floorplan.tcl
 SCAN_SCRIPTS := $(FLOW_COMMON) flow/scan.tcl flow/run_scan.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/scan.tcl flow/reports.tcl flow/run_place.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/scan.tcl flow/spares.tcl flow/reports.tcl flow/run_place.tcl
 CTS_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/reports.tcl flow/run_cts.tcl
 GRT_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_grt.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/run_route.tcl

@@ -4,11 +4,17 @@
 source [file join [file dirname [info script]] setup.tcl]
 set flow_dir [file dirname [info script]]
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 source $flow_dir/reports.tcl
 file mkdir $::env(REPORT_DIR)
 
 # First placement, with the pins where the floorplan left them
 global_placement -skip_io -density $::flow(place_density)
+
+# Spare cells beside the arbiters, the stall logic and the bridge, placed
+# before the chains so that their flops join the chains of their region
+place_spares $::env(REPORT_DIR)/spares.txt
+global_connect
 
 stitch_scan_chains $::flow(scan_chains) $::flow(dma_scan_chains) $::env(REPORT_DIR)/scan_chains.txt
 source $flow_dir/pins.tcl
@@ -30,6 +36,7 @@ report_stage $::env(REPORT_DIR)/global
 # Legal places, so that no cell stays in the keep-out or over a row's end
 detailed_placement
 check_placement -verbose
+report_spare_density $::env(REPORT_DIR)/spares.txt
 estimate_parasitics -placement
 report_stage $::env(REPORT_DIR)
 write_verilog -remove_cells [list $::flow(tap_master)] $::env(STAGE_OUT).v
