@@ -123,7 +123,7 @@ FINAL_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_final.tcl
 # Stages from the clock tree on time both corners at once
 TIMED_CORNERS := slow fast
 
-.PHONY: all eco-rtl eco-synth synth floorplan scan place cts grt route final gds handoff clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case model clean FORCE
+.PHONY: all eco-rtl eco-synth synth floorplan scan place cts grt route final gds handoff clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case check-spares-case model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -402,6 +402,24 @@ check-floorplan-case:
 			grep -q "^FAIL $$item " $(BUILD)/cases/floorplan_bad.log || { echo "check-floorplan-case: $$item was not caught"; exit 1; }; \
 		done; \
 		echo "check-floorplan-case: the bad floorplan was rejected on each planted fault"
+
+# The check must reject a placed layout with an arbiter spare gate removed,
+# a stall spare flop on clk_dma, a bridge spare flop out of its chain and a
+# bridge spare gate moved 40 um off its site
+SPARES_CASE_DIR := tests/cases/spares_bad
+check-spares-case: $(PLACE_DB)
+	@mkdir -p $(BUILD)/cases
+	@CASE_DEF=$(PLACE_DIR)/$(DESIGN_TOP).def CASE_OUT=$(BUILD)/cases/spares_bad.def \
+		$(CHECK_CMD) $(SPARES_CASE_DIR)/damage.tcl > $(BUILD)/cases/spares_damage.log 2>&1 \
+		|| { tail -5 $(BUILD)/cases/spares_damage.log; exit 1; }
+	@CHECK_DEF=$(BUILD)/cases/spares_bad.def CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=placed \
+		$(CHECK_CMD) scripts/check_floorplan.tcl > $(BUILD)/cases/spares_bad.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|check_floorplan)' $(BUILD)/cases/spares_bad.log; \
+		if [ $$status -eq 0 ]; then echo "check-spares-case: the bad layout passed"; exit 1; fi; \
+		for item in spare_counts spare_clocks spare_chains spare_places; do \
+			grep -q "^FAIL $$item " $(BUILD)/cases/spares_bad.log || { echo "check-spares-case: $$item was not caught"; exit 1; }; \
+		done; \
+		echo "check-spares-case: the bad layout was rejected on each planted fault"
 
 include scripts/checks.mk
 

@@ -213,6 +213,7 @@ if {$stage eq "placed"} {
     result [expr {$flops == 0 && $scan_flops > 0}] scan_flops "$scan_flops scan flops, $flops plain flops left"
     set lengths {}
     set chain_faults {}
+    set chained {}
     for {set index 0} {$index < $::flow(scan_chains)} {incr index} {
         set net [[$block findBTerm "scan_out\[$index\]"] getNet]
         set length 0
@@ -228,6 +229,7 @@ if {$stage eq "placed"} {
             set master [[$inst getMaster] getName]
             if {[string match SDF* $master]} {
                 if {$last eq ""} { set last [$inst getName] }
+                dict set chained [$inst getName] $index
                 incr length
                 set net [[$inst findITerm SI] getNet]
             } else {
@@ -242,6 +244,96 @@ if {$stage eq "placed"} {
     set total [tcl::mathop::+ {*}$lengths]
     result [expr {[llength $chain_faults] == 0 && $total == $scan_flops}] scan_chains \
         "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $total of $scan_flops stitched [lrange $chain_faults 0 3]"
+}
+
+# ECO spare cells of each site: gates by kind and flops at least as many
+# as the flow places, every spare flop clocked from clk_core on a leaf that
+# also clocks other registers and stitched into a chain, and every spare
+# within reach of the centroid of its site's registers
+if {$stage eq "placed"} {
+    source [file join [file dirname [info script]] .. flow spares.tcl]
+    set short {}
+    set clock_faults {}
+    set chain_faults {}
+    set far {}
+    set counted {}
+    set reach {}
+    dict for {site patterns} $::spares(sites) {
+        set found {}
+        set members {}
+        foreach inst [$block getInsts] {
+            if {![regexp "^spare_${site}_(\[a-z\]+)\[0-9\]+\$" [$inst getName] -> kind]} continue
+            set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+            set planned [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $::spares(masters) $kind] {}]
+            if {$kind eq "flop" ? ![string match SDF* $master] : $master ne $planned} continue
+            dict incr found $kind
+            lappend members $inst
+        }
+        set wanted [dict merge [dict get $::spares(gates) $site] [list flop [dict get $::spares(flops) $site]]]
+        set gates 0
+        dict for {kind count} $wanted {
+            set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+            if {$have < $count} { lappend short "$site $kind $have of $count" }
+            if {$kind ne "flop"} { incr gates $have }
+        }
+        lappend counted "$site $gates gates [expr {[dict exists $found flop] ? [dict get $found flop] : 0}] flops"
+
+        # Clock: up the leaf net through buffers, inverters and clock gates
+        foreach inst $members {
+            if {![string match spare_${site}_flop* [$inst getName]]} continue
+            set name [$inst getName]
+            set leaf [[$inst findITerm CLK] getNet]
+            set others 0
+            if {$leaf ne "NULL"} {
+                foreach iterm [$leaf getITerms] {
+                    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [[$iterm getInst] getName]]} { incr others }
+                }
+            }
+            set net $leaf
+            set port ""
+            for {set depth 0} {$depth < 32 && $net ne "NULL" && $port eq ""} {incr depth} {
+                foreach bterm [$net getBTerms] { set port [$bterm getName] }
+                if {$port ne ""} break
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} { set driver $iterm }
+                }
+                if {$driver eq ""} break
+                set cell [$driver getInst]
+                set input [$cell findITerm CLK]
+                if {$input eq "NULL"} { set input [$cell findITerm A] }
+                if {$input eq "NULL"} break
+                set net [$input getNet]
+            }
+            if {$port ne "clk_core"} {
+                lappend clock_faults "$name on [expr {$port eq {} ? {no clock port} : $port}]"
+            } elseif {$others == 0} {
+                lappend clock_faults "$name alone on its leaf"
+            }
+            if {![dict exists $chained $name]} { lappend chain_faults "$name on no chain" }
+        }
+
+        # Place: the registers' centroid in this layout
+        if {[catch {spare_site_anchor $block $patterns} anchor]} {
+            lappend far "$site has no registers to be placed beside"
+            continue
+        }
+        lassign $anchor anchor_x anchor_y
+        set worst 0.0
+        foreach inst $members {
+            set box [$inst getBBox]
+            set distance [um [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $anchor_x, ([$box yMin] + [$box yMax]) / 2 - $anchor_y)}]]
+            set worst [expr {max($worst, $distance)}]
+            if {$distance > $::spares(site_distance)} {
+                lappend far [format "%s %.1f um" [$inst getName] $distance]
+            }
+        }
+        lappend reach [format "%s %.1f um" $site $worst]
+    }
+    result [expr {[llength $short] == 0}] spare_counts "[join $counted {, }], [llength $short] kinds short [lrange $short 0 5]"
+    result [expr {[llength $clock_faults] == 0}] spare_clocks "[llength $clock_faults] spare flops off a clk_core leaf [lrange $clock_faults 0 3]"
+    result [expr {[llength $chain_faults] == 0}] spare_chains "[llength $chain_faults] spare flops on no chain [lrange $chain_faults 0 3]"
+    result [expr {[llength $far] == 0}] spare_places "farthest from the site's register centroid: [join $reach {, }] (at most $::spares(site_distance)), [llength $far] beyond [lrange $far 0 3]"
 }
 
 puts [expr {$failures ? "check_floorplan: $failures items failed" : "check_floorplan: all items passed"}]

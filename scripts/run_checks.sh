@@ -31,6 +31,7 @@ step equivalence make equiv
 step early signoff run "$config" --early build/place/yelm_vlsu.def --out "$out/early"
 step floorplan make check-floorplan
 step floorplan-bad-case make check-floorplan-case
+step spares-bad-case make check-spares-case
 step scan-shift make scan-shift
 step scan-shift-bad-case make scan-shift-case
 step reset-unknowns make xcheck
