@@ -419,8 +419,9 @@ DMA starvation and the guard
 
 The bridge presents one DMA request at a time to the arbiters and holds it
 until it is granted. A request accepted at ``clk_dma`` edge ``E`` while the
-DMA side holds no other request is presented from the ``clk_core`` cycle that
-begins at ``E+1``, counted in ``clk_core`` edges. Call that cycle ``p``. When
+DMA side holds no other request (for a read, also with at most one response
+waiting) is presented from the ``clk_core`` cycle that begins at ``E+1``,
+counted in ``clk_core`` edges. Call that cycle ``p``. When
 earlier requests are still held, ``p`` is later and not specified.
 
 In the base revision DMA ranks below every core request and waits for a cycle
