@@ -703,11 +703,91 @@ placement, and none ends on a reset pipeline register.
 ECO spare sites
 ---------------
 
-Spare cells sit beside the arbiters and the stall logic in channel A and
-beside the bridge in the DMA strip. Each site holds gates and at least four
-clocked spare scan flops, on existing clock leaves and chains. These regions
-keep density headroom for the 400 added or moved instances that the ECO may
-use.
+Three clusters of spare cells are placed for a metal-only fix of the
+arbitration, each beside the logic that such a fix touches. A site is the
+centroid of the registers whose names match its patterns, taken from the
+first global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 8 8 8 8 8 8 8
+
+   * - Site
+     - Registers
+     - Flops
+     - NAND2
+     - NOR2
+     - INV
+     - AOI21
+     - OAI21
+     - Mux
+     - BUF
+   * - arbiter
+     - ``u_issue.ma_bank_ce``, ``ma_bank_we``, ``ma_bank_wdma``,
+       ``ma_dma_grant``, ``ma_dma_write``
+     - 4
+     - 12
+     - 10
+     - 8
+     - 6
+     - 6
+     - 2
+     - 4
+   * - stall
+     - ``u_issue.stall_q``, ``waiting_q``, ``replay_q``
+     - 4
+     - 8
+     - 6
+     - 6
+     - 4
+     - 4
+     - 2
+     - 2
+   * - bridge
+     - ``u_dma_bridge.dma_req_*``
+     - 4
+     - 6
+     - 4
+     - 4
+     - 3
+     - 3
+     - 2
+     - 2
+
+That is 48, 32 and 24 gates, so the arbiter and stall sites together hold 80
+gates and 8 flops against the 60 to 90 gates and 3 flops that the ECO is
+expected to need. The kit has no two-input mux, so the mux is an AO22 whose
+select complement comes from a spare inverter. Gates are the x1 drives of the
+regular threshold flavour (BUFx2 for the buffer), and the flops are the scan
+flop that the scan swap uses (SDFHx1).
+
+``flow/spares.tcl`` runs in the placement stage after the first global
+placement and before the chains are stitched. For each site it takes the
+nearest place on the row grid, within 30 um, that is clear of the macros and
+their halos, the fixed cells and the placement blockages, and sets the
+cluster there in rows about 4 um wide, with one free site between cells for
+the pins of later wires. The cells are fixed in place and named
+``spare_<site>_<kind><n>`` (for example ``spare_arbiter_nand3`` or
+``spare_bridge_flop0``). Every input is tied low to a tie cell at the start
+of its row, and the gates, ties and tie nets are kept from repair
+(dont_touch). The spare flops have their data input tied, their scan enable
+on ``scan_en`` and their clock on the ``clk_core`` net. They are left free,
+so the tree builder hangs them on the leaf buffers of the registers around
+them, and the stitch step puts them into the chain of their strip like any
+other flop.
+
+The clusters are narrow enough to stand in the gap between columns 2 and 3,
+which is 4.5 um wide between the macro halos. The bridge's bank request
+registers are placed beside the banks that they request rather than in the
+DMA strip, so its cluster follows them there. The placement report
+(``spares.txt``) gives each cluster's place and the utilization of the rows
+in the 20 x 20 um around it, so that the room left for the 400 added or
+moved instances that the ECO may use can be read. ``scripts/check_floorplan.tcl``
+counts the spares of each site on the placed and the routed layout. It fails
+when a site has fewer gates of a kind or fewer flops than above, when a spare
+flop is not clocked from ``clk_core`` on a leaf shared with other registers
+or is on no chain, and when a spare lies more than 25 um from the centroid of
+its site's registers in that layout.
 
 Functional ECO revision
 =======================
