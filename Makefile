@@ -67,6 +67,8 @@ $(ECO_RTL_DIR)/applied: $(ECO_RTL_STAMP)
 	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(BUILD)/eco < eco/rtl.patch
 	touch $@
 
+$(ECO_RTL_DIR)/%.sv: $(ECO_RTL_DIR)/applied ;
+
 eco-rtl: $(ECO_RTL_DIR)/applied
 
 # The ECO netlist, for the ECO layout stage whatever the revision
