@@ -866,8 +866,8 @@ nets, and the loads of each base net that it replaces are moved to the new
 net. Base gates left without loads are removed.
 
 New gates are placed beside the arbiters and the stall logic in channel A,
-and the counter's gates beside the bridge in the DMA strip, in the density
-headroom kept at the `ECO spare sites`_. The four flops are spare scan flops
+and the counter's gates at the bridge site beside the bridge's request
+registers, in the density headroom kept at the `ECO spare sites`_. The four flops are spare scan flops
 of those sites, which are already on ``clk_core`` leaves and in scan chains.
 The three counter flops come from the bridge site and the force flop from the
 arbiter site, close to the twelve request masks that it drives. The database
