@@ -271,7 +271,7 @@ gds: $(FINAL_GDS)
 # alone. The models are written from the functional constraints with the
 # set_driving_cell lines filtered out, since a driver on the clock port would
 # be counted into every arc of the model.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(REVISION_BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 handoff_role = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.gds .lef .v _func.sdc _shift.sdc \
@@ -424,6 +424,7 @@ check-spares-case: $(PLACE_DB)
 		echo "check-spares-case: the bad layout was rejected on each planted fault"
 
 include scripts/checks.mk
+include scripts/eco.mk
 
 model:
 	$(MAKE) -C model

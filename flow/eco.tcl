@@ -1,0 +1,289 @@
+# Functional ECO on the routed database: the patch's cells, flops and
+# rewiring, their places, and the nets whose wires must go
+
+# A spare flop serves a new register within this reach (um) of the place
+# that its fan-in and fan-out ask for. Beyond it, a new scan flop is made.
+set ::eco(spare_reach) 40.0
+
+# Repair targets (ps) of the paths through the patch. Hold keeps the 5 ps
+# that timing inside the tile takes from a block's own hold.
+set ::eco(setup_margin) 0.0
+set ::eco(hold_margin) 5.0
+
+# Rounds of the place estimate of new cells, each cell moving to the mean of
+# the pins on its nets
+set ::eco(place_rounds) 40
+
+proc eco_dbu {} {
+    [ord::get_db_tech] getDbUnitsPerMicron
+}
+
+proc eco_find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+proc eco_find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+    }
+    return $inst
+}
+
+proc eco_touch {net} {
+    dict set ::touched [$net getName] 1
+}
+
+proc eco_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc eco_distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Nets that a patch name stands for. A flop's output net is replaced by the
+# output net of the spare flop that takes its place.
+proc eco_net {name} {
+    if {[info exists ::eco_alias($name)]} {
+        set name $::eco_alias($name)
+    }
+    eco_find_net $name
+}
+
+# Wanted places of the patch's gates and flops, as a dict of name to {x y}
+# in dbu. Pins of placed base cells stay where they are; every new cell moves
+# to the weighted mean of the other pins on its nets, a net of n pins
+# weighing 1/(n-1), so that a wide net does not pull harder than a narrow one.
+proc eco_wanted_places {cells fixed} {
+    set nets_of {}
+    foreach {name nets} $cells {
+        dict set nets_of $name $nets
+    }
+    set anchors {}
+    set members {}
+    foreach {name nets} $cells {
+        foreach net_name $nets {
+            if {[dict exists $members $net_name]} continue
+            set net [eco_net $net_name]
+            set points {}
+            set others {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set inst_name [$inst getName]
+                if {[dict exists $nets_of $inst_name]} {
+                    lappend others $inst_name
+                } elseif {[dict exists $fixed $inst_name]} {
+                    lappend points [dict get $fixed $inst_name]
+                } elseif {[$inst isPlaced]} {
+                    lappend points [eco_centre $inst]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                foreach bpin [$bterm getBPins] {
+                    set box [$bpin getBBox]
+                    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+                }
+            }
+            dict set anchors $net_name $points
+            dict set members $net_name [lsort -unique $others]
+        }
+    }
+
+    # Start at the mean of the fixed pins, or of all fixed pins of the patch
+    set all_x 0.0
+    set all_y 0.0
+    set all_count 0
+    dict for {net_name points} $anchors {
+        foreach point $points {
+            set all_x [expr {$all_x + [lindex $point 0]}]
+            set all_y [expr {$all_y + [lindex $point 1]}]
+            incr all_count
+        }
+    }
+    if {$all_count == 0} {
+        error "eco: the patch touches no placed cell"
+    }
+    set places {}
+    foreach {name nets} $cells {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach net_name $nets {
+            foreach point [dict get $anchors $net_name] {
+                set sum_x [expr {$sum_x + [lindex $point 0]}]
+                set sum_y [expr {$sum_y + [lindex $point 1]}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            dict set places $name [list [expr {$all_x / $all_count}] [expr {$all_y / $all_count}]]
+        } else {
+            dict set places $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+
+    for {set round 0} {$round < $::eco(place_rounds)} {incr round} {
+        foreach {name nets} $cells {
+            set sum_x 0.0
+            set sum_y 0.0
+            set weight 0.0
+            foreach net_name $nets {
+                set points [dict get $anchors $net_name]
+                foreach other [dict get $members $net_name] {
+                    if {$other ne $name} { lappend points [dict get $places $other] }
+                }
+                if {![llength $points]} continue
+                set share [expr {1.0 / [llength $points]}]
+                foreach point $points {
+                    set sum_x [expr {$sum_x + $share * [lindex $point 0]}]
+                    set sum_y [expr {$sum_y + $share * [lindex $point 1]}]
+                    set weight [expr {$weight + $share}]
+                }
+            }
+            if {$weight > 0} {
+                dict set places $name [list [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]]
+            }
+        }
+    }
+    return $places
+}
+
+# Leaf buffers of the tree below a clock net: buffers and inverters whose
+# output clocks at least one scan flop, as a list of {inst net}
+proc eco_clock_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_tree_cell $inst] || [dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set out_net [$output getNet]
+            set sinks 0
+            foreach load [$out_net getITerms] {
+                if {[is_register_clock $load]} { incr sinks }
+            }
+            if {$sinks} {
+                lappend leaves [list $inst $out_net]
+            }
+            lappend queue $out_net
+        }
+    }
+    return $leaves
+}
+
+# Net at the top of the tree that a patch flop names: a clock port, or the
+# output of a clock gate
+proc eco_clock_root {port gate} {
+    set block [ord::get_db_block]
+    if {$gate ne ""} {
+        set output [[eco_find_inst $gate] getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            error "eco: the clock gate $gate drives nothing"
+        }
+        return [$output getNet]
+    }
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "eco: no clock port $port"
+    }
+    return [$bterm getNet]
+}
+
+# Unused spare flops below a clock root: SDF flops named spare_* whose data
+# input is still on a tie cell, with their places
+proc eco_spare_flops {root} {
+    set spares {}
+    foreach leaf [eco_clock_leaves $root] {
+        foreach load [[lindex $leaf 1] getITerms] {
+            if {![is_register_clock $load]} continue
+            set inst [$load getInst]
+            if {![string match spare_* [$inst getName]]} continue
+            set data [[$inst findITerm D] getNet]
+            if {$data ne "NULL"} {
+                set driver [$data getFirstOutput]
+                if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+            }
+            lappend spares $inst
+        }
+    }
+    return $spares
+}
+
+# Puts a new scan flop in front of another flop of its chain: the new flop
+# takes over the other's scan input and drives it from its own output.
+proc eco_insert_in_chain {flop next} {
+    set scan_in [$next findITerm SI]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        error "eco: [$next getName] is on no chain"
+    }
+    $scan_in disconnect
+    [$flop findITerm SI] connect $previous
+    $scan_in connect [[$flop findITerm QN] getNet]
+    [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+    return $previous
+}
+
+# Worst slack (ps) of the paths through the pins of the instances given,
+# setup (max) or hold (min), over the loaded corners
+proc eco_worst_slack {insts delay} {
+    set pins {}
+    foreach inst $insts {
+        lappend pins {*}[get_pins -of_objects [get_cells [$inst getName]]]
+    }
+    set worst ""
+    foreach path_end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} {
+        error "eco: no timed path through the patch"
+    }
+    return $worst
+}
+
+# Repair of the paths through the patch alone: every other instance and
+# every net that the patch leaves alone is kept from the repair, and gets
+# its own flag back after it. Returns the instances that the repair adds.
+proc eco_repair {new_insts touched setup_margin hold_margin} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_insts $inst] >= 0 || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend kept $inst
+    }
+    foreach net [$block getNets] {
+        if {[dict exists $touched [$net getName]] || [$net isDoNotTouch] || [$net isSpecial]} continue
+        $net setDoNotTouch 1
+        lappend kept $net
+    }
+    set before [llength [$block getInsts]]
+    set names {}
+    foreach inst [$block getInsts] { dict set names [$inst getName] 1 }
+
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+
+    foreach object $kept {
+        $object setDoNotTouch 0
+    }
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $names [$inst getName]]} { lappend added $inst }
+    }
+    return $added
+}
