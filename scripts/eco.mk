@@ -18,14 +18,14 @@ BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 ECO_REPORTS := func_slow func_fast shift_slow shift_fast
 ECO_TIMING := $(foreach layout,$(ECO_BASE_DIR) $(ECO_FINAL_DIR),$(foreach report,$(ECO_REPORTS),$(layout)/reports/$(report)/summary.txt))
 
-.PHONY: eco check-eco check-eco-case eco-equiv eco-equiv-base-fails
+.PHONY: eco check-eco check-eco-case eco-scan-shift eco-equiv eco-equiv-base-fails
 
 include tools/checks-equiv.mk
 
 ifeq ($(REVISION),base)
 
 # The base layout is brought up to date first, then the ECO revision is made
-eco check-eco eco-equiv eco-equiv-base-fails: $(FINAL_DB)
+eco check-eco eco-scan-shift eco-equiv eco-equiv-base-fails: $(FINAL_DB)
 	$(MAKE) REVISION=eco $@
 
 else
@@ -87,6 +87,20 @@ eco: final $(ECO_FINAL_DIR)/reports/timing.txt
 check-eco: $(ECO_DB)
 	python3 scripts/check_eco.py --base $(ECO_BASE_DIR)/$(DESIGN_TOP).def --eco $(ECO_FINAL_DIR)/$(DESIGN_TOP).def \
 		--lef $(CELL_LEFS) $(SRAM_LEF)
+
+# Scan shift through every chain of the ECO layout's netlist
+ECO_SCAN_DIR := $(ECO_DIR)/checks/scan_shift
+eco-scan-shift: $(CELL_FLAVOURS) $(ECO_DB)
+	@mkdir -p $(ECO_SCAN_DIR)
+	@python3 scripts/scan_chains.py $(ECO_FINAL_DIR)/$(DESIGN_TOP).def $(ECO_SCAN_DIR)/chains.svh $(ECO_SCAN_DIR)/chains.txt \
+		$(CELL_MODELS) $(SRAM_MODEL) > /dev/null
+	@$(call sim_file_list,$(ECO_FINAL_DIR)/$(DESIGN_TOP).v,tests/scan_shift_tb.sv,$(ECO_SCAN_DIR)) > $(ECO_SCAN_DIR)/files.f
+	@$(call SIM_RUN,$(ECO_SCAN_DIR)/files.f,scan_shift_tb,$(ECO_SCAN_DIR)/sim.log); \
+		status=$$?; \
+		grep -E '^(chain .*FAIL|SCAN SHIFT)' $(ECO_SCAN_DIR)/sim.log | sed 's/^/eco-scan-shift: /'; \
+		if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(ECO_SCAN_DIR)/sim.log; then \
+			echo "eco-scan-shift: FAIL (exit $$status, see $(ECO_SCAN_DIR)/sim.log)"; exit 1; \
+		fi
 
 # Equivalence of the ECO layout's netlist with the ECO RTL, and the same
 # netlist against the base RTL, which must fail with differences found
