@@ -120,10 +120,14 @@ foreach flop $::eco(new_flops) {
     if {$best ne "" && [lindex $best 1] <= $::eco(spare_reach) * $dbu} {
         set spare [lindex $best 0]
         set spare_name [$spare getName]
+        # The spare's tie net is kept from repair, and keeps that flag
         set tie_net [[$spare findITerm D] getNet]
         if {$tie_net ne "NULL"} {
             eco_touch $tie_net
+            set kept [$tie_net isDoNotTouch]
+            $tie_net setDoNotTouch 0
             [$spare findITerm D] disconnect
+            $tie_net setDoNotTouch $kept
         }
         [$spare findITerm D] connect [eco_net $data]
         eco_touch [eco_net $data]
