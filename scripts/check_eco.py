@@ -11,6 +11,7 @@ prints a FAIL line, and the exit status is 1 if any did, or if a file could
 not be read.
 """
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -74,6 +75,14 @@ class Layout:
             words = statement.split()
             if len(words) > 1 and words[0] == "-":
                 self.special[words[1]] = " ".join(words[2:])
+        nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+        if not nets:
+            raise ValueError(f"{path} has no NETS section")
+        self.wiring = {}
+        for statement in nets.group(1).split(";"):
+            words = statement.split(None, 2)
+            if len(words) > 1 and words[0] == "-":
+                self.wiring[words[1]] = hashlib.md5(statement.encode()).digest()
         del text
         self.netlist = scan_chains.Netlist(*scan_chains.sections(path), outputs)
 
@@ -160,6 +169,10 @@ def main():
     result(len(added) + len(moved) <= BUDGET, "budget",
            f"{len(added) + len(moved)} instances added or moved (at most {BUDGET})"
            + (f", moved: {' '.join(moved[:4])}" if moved else ""))
+
+    rerouted = sum(1 for net in set(base.wiring) & set(eco.wiring) if base.wiring[net] != eco.wiring[net])
+    print(f"info nets        {len(set(eco.wiring) - set(base.wiring))} added, {len(set(base.wiring) - set(eco.wiring))} removed, "
+          f"{rerouted} kept with other pins or wires")
 
     # New and taken-over flops on clock leaves of the base
     new_flops = [name for name in added + list(renamed) if SCAN_FLOP.match(eco_cells[name][0])]
