@@ -438,15 +438,21 @@ needs, for DMA to make progress.
 
 The ECO revision adds a guard. Call a core cycle in which the bridge presents
 a DMA request whose grant has not yet shown in MA a waiting cycle of that
-request. A request that waits in eight cycles in a row without a grant, AG
-cycles ``p`` to ``p+7``, is granted in ``p+8``. In that cycle it wins every
-bank it needs, coefficient banks included, whatever the core requests, and
-every core request that needs one of those banks loses and replays from
-``p+9`` with ``core_stall`` high. The wait starts again from zero with each
-new request and after either reset. A forced grant behaves like any other DMA
-grant afterwards, so a forced write lands at the end of ``p+9`` and the
-displaced requests, which are granted later, see it. How the guard is built
-and taken into the layout is in `Functional ECO revision`_.
+request. A request presented from AG cycle ``p`` and not granted in ``p`` to
+``p+7`` takes AG cycle ``p+8`` for itself. In that cycle no core request
+enters AG. The bundle in IN stays there, a bundle that is replaying keeps its
+replay latch, nothing is granted to the core, no pointer commits and
+``core_stall`` is high. With no core request in AG the DMA request wins every
+bank it needs, coefficient banks included, through the unchanged arbiters. In
+``p+9`` the core side goes on where it stopped, one cycle later. No core
+request loses a bank to the guard, so load 0 and the coefficient read, which
+never lose in the base revision, never replay because of it either. A forced
+grant behaves like any other DMA grant afterwards, so a forced write lands at
+the end of ``p+9``, and the held bundle, which reaches AG in ``p+9``, reads
+it. The wait starts again from zero with each new request and after either
+reset. The *Yelm-VLSU interface* (section DMA starvation and the guard) gives
+the cycles at the ports, and `Functional ECO revision`_ how the guard is built
+and taken into the layout.
 
 Protocol models
 ---------------
@@ -800,58 +806,114 @@ which make applies to a copy in ``build/eco/rtl``, and ``make REVISION=eco``
 builds that revision into ``build/eco``. Synthesis of the ECO RTL uses the
 base settings, so every register keeps its name.
 
+The guard keeps the whole core side out of AG for one cycle instead of taking
+banks from single core requests. Load 0 and the coefficient read never lose a
+bank in the base revision, so synthesis tied their waiting bits
+(``waiting_q[0]`` and ``waiting_q[3]``) low and removed everything that only
+their replay would use. A guard that displaced them would have to build that
+replay path again in the layout, and masking the arbiters' request inputs
+would also change the twelve row selects (96 row register inputs). Holding
+the bundle changes neither the arbiters, the row selects nor any replay lane.
+
 RTL change
 ----------
 
-The guard sits in ``vlsu_dma_bridge``. It adds a 3-bit wait counter
-(``wait_count``) and a force flop (``dma_req_force``), four flops with nine
-states: the counter at 0 to 7 with the force low, and the counter at 7 with
-the force high.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Module
+     - Change
+   * - ``vlsu_dma_bridge``
+     - Wait counter ``wait_count`` (3 bits) and force flop ``dma_req_force``.
+       New output ``dma_force_next``, the force flop's next value.
+   * - ``vlsu_issue``
+     - ``dma_forced`` is ``dma_req_force`` while its request waits. While it
+       is high, ``pending`` is zero, ``waiting_next`` keeps ``waiting_q`` and
+       ``in_consume`` is low. The next value of ``stall_q`` gains
+       ``dma_force_next & !dma_granted``.
+   * - ``yelm_vlsu``
+     - Wiring of ``dma_req_force`` and ``dma_force_next``.
 
 The bridge holds ``dma_req_valid`` high until the grant of its request shows
-in MA as ``ma_dma_grant``. A cycle with ``dma_req_valid`` high and
-``ma_dma_grant`` low is therefore a cycle in which the presented request has
-not been granted in any earlier AG cycle, and the guard counts exactly these
-waiting cycles. At the end of a waiting cycle the counter steps up by one,
-and once it stands at 7 it stays there and sets the force flop. Both clear at
-the end of every other cycle, which covers a cycle with no request presented
-and the MA cycle of a grant. Both also clear on the core reset (the last
-stage of the core reset pipeline, like ``dma_req_valid``) and on the DMA reset
-as the bridge sees it (``dma_in_reset``), at the same edge that drops the
-presented request. So a request presented from ``p`` and not granted in
-``p`` to ``p+7`` has the force high in ``p+8``.
+in MA as ``ma_dma_grant``, so a cycle with ``dma_req_valid`` high and
+``ma_dma_grant`` low is a waiting cycle. At the end of a waiting cycle the
+counter steps up by one and stops at 7. It clears at the end of every other
+cycle, which covers a cycle with no request and the MA cycle of a grant.
+``dma_force_next`` is high in a waiting cycle that starts with the counter at
+7, and the force flop takes it. A request presented from ``p`` therefore has
+the counter at ``k`` in ``p+k`` up to 7, ``dma_force_next`` high in ``p+7``
+and the force high in ``p+8``. The force is also high in ``p+9``, the MA
+cycle of the forced grant, where the request no longer waits and the force
+does nothing.
 
-The force is applied in ``vlsu_issue`` at the arbiters' request inputs. For
-every bank, ``request_X`` becomes ``need_X`` with the bank masked off when the
-force flop is high and ``need_dma`` holds the bank. ``need_dma`` already
-carries ``dma_req_valid`` and the inverse of ``ma_dma_grant``, so the mask
-acts only while the forced request waits. A forced request wins all its banks
-and is granted in ``p+8``. The force flop stays high in ``p+9``, the MA cycle
-of that grant, where ``need_dma`` is zero and the mask is off, and clears at
-its end. The row select of each bank follows the masked request inputs in
-place of the needs, so a forced bank is given the DMA row.
+The requirements expect three flops, and the guard has four. The force must
+come from a register, so that it settles early and can set the registered
+stall a cycle ahead, and it must tell the ninth cycle of a wait from the
+eighth. Eight counted cycles and the forced one are nine states. Three bits
+would do only if an existing register marked the first cycle of a
+presentation, and none does (``dma_req_valid`` is high from ``p`` on, and no
+delayed copy of it exists).
 
-The stall and replay logic is not changed. The all-or-nothing grant still
-looks at the needs, so a displaced request is a request that lost a bank. It
-enters the replay latch, raises ``core_stall`` in ``p+9`` and competes again,
-with the pointer values read in its bundle's first AG cycle. The writer of a
-displaced bundle commits its update in the cycle in which it is granted from
-the replay latch, and the next bundle waits in IN until then, as after any
-conflict.
+The counter and the force flop also clear on the core reset (the last stage
+of the core reset pipeline) and on the DMA reset as the bridge sees it
+(``dma_in_reset``). Both resets drop ``dma_req_valid`` at the same edge, so
+the waiting rule alone would clear the guard one edge later. We keep the
+reset terms for two reasons. ``dma_force_next`` also sets the stall of the
+next cycle, and without them a reset seen in ``p+7`` would stall the core in
+``p+8`` for a force that finds no request. And the four registers have no
+other reset, so the terms make them known from the first reset edge, which
+keeps ``core_stall`` known in the four-state run. They cost about three
+gates.
 
-A configuration packet is not a bank request and is never counted. While a
-packet is held on the core side, the write channel presents nothing new, and
-a read already presented goes on counting. The packet is applied in a cycle
-with IN empty and no replay, so a forced grant that displaces core requests
-delays it by the replay cycles. Such a cycle has no core request in AG, and
-a waiting DMA request is granted in it without the force.
+In a cycle with ``dma_forced`` high:
 
-The mask is formed from flops alone (``dma_req_force``, ``dma_req_banks``,
-``dma_req_valid`` and ``ma_dma_grant``) and is settled early in the cycle,
-long before the bank decode. The only gate that the guard adds between a
-pointer read and the pointer write is the AND at each request input. One
-gate at SS costs about 15 to 25 ps (estimate), which the pointer loop's 30 ps
-reserve covers (see `Pointer loop budget`_).
+* ``pending`` is zero, so no core request needs a bank, none is granted and
+  no pointer commits. The DMA request wins all its banks in the arbiters as
+  they are, and ``dma_granted`` is high.
+* ``core_stall`` is high and ``in_consume`` is low, so IN neither takes a new
+  bundle nor drops the one it holds.
+* A replay keeps ``replay_q`` and ``waiting_q``, because ``waiting_next``
+  takes ``waiting_q`` (which is zero outside a replay). The generators' replay
+  hold loads only in a bundle's first AG cycle, which a replay is not, so the
+  latched pointer values stay too. A bundle held in IN is read again in the
+  next cycle as a first AG cycle, from the same pointer values, since nothing
+  committed.
+
+``core_stall`` is the register ``stall_q``, so the stall of the forced cycle
+is set one cycle ahead by ``dma_force_next & !dma_granted``. That term is
+high in cycle ``k-1`` exactly when ``dma_forced`` is high in ``k``.
+``dma_force_next`` in ``k-1`` means that the request waits in ``k-1`` and
+that no reset drops it at the end of that cycle, so it is still presented in
+``k``, and it still waits in ``k`` unless it was granted in ``k-1``. A
+request granted in its eighth waiting cycle costs no stall. A forced cycle
+with IN empty and no replay holds nothing, but it still stalls, because the
+stall was set before.
+
+``cfg_apply`` is unchanged. It needs IN empty and no replay pending, so a
+forced cycle that holds a bundle or a replay never applies a packet, and the
+packet is applied in the first later cycle that meets the rule, one cycle
+later than without the force. In a forced cycle with IN empty and no replay
+the packet is applied at the end of that cycle, beside the forced DMA grant.
+The two cannot meet, because a packet is not a bank request and no core
+request is in AG. A configuration packet is never counted. While one is held
+on the core side the write channel presents nothing new, and a read already
+presented goes on counting.
+
+The force term comes from registers alone (``dma_req_force``,
+``dma_req_valid`` and ``ma_dma_grant``), and so does ``pending``. Both meet
+the bank decode, which arrives late, only at the bank needs and the grants,
+so the guard adds no gate level to the pointer loop, and the reserve of
+`Pointer loop budget`_ is left for the patch's wires. The stall term adds one
+gate after ``dma_granted`` on the path into ``stall_q``, a single register
+beside the arbiters, whose path is shorter than the loop by the commit and
+the entry write enables (estimate until the ECO layout's timing report).
+
+Synthesis of the ECO RTL at commit ``d730c9f`` gave 34,175 logic cells and
+9,188 flops, against 34,305 and 9,184 for the base. The difference in cells
+is synthesis's own variation, and the four flops are the guard's. The ECO
+netlist is proved equal to the ECO RTL (``make equiv REVISION=eco``), and
+the same netlist differs from the base RTL at ``core_stall``.
 
 Layout patch
 ------------
@@ -860,55 +922,105 @@ The change is taken into the routed base database by a script, not drawn by
 hand. Synthesis of the ECO RTL gives the ECO netlist. Its nets are matched to
 the nets of the routed base netlist by function: register outputs, SRAM pins
 and ports are the common inputs, registers are paired by name, and each net
-gets a signature from random simulation with ``scan_en`` low. Only the ECO
-logic without a match in the base is copied into the database, cut at matched
-nets, and the loads of each base net that it replaces are moved to the new
-net. Base gates left without loads are removed.
+gets a signature from random simulation with ``scan_en`` low.
 
-New gates are placed beside the arbiters and the stall logic in channel A,
-and the counter's gates at the bridge site beside the bridge's request
-registers, in the density headroom kept at the `ECO spare sites`_. The four flops are spare scan flops
-of those sites, which are already on ``clk_core`` leaves and in scan chains.
-The three counter flops come from the bridge site and the force flop from the
-arbiter site, close to the twelve request masks that it drives. The database
-is then routed incrementally with every unchanged cell locked.
+Copying every ECO net without a match would not fit. ``pending`` feeds the
+bank needs, the grants, the commits and the MA registers, so 683 registers
+take a new next-state function, and 2,057 cells of the ECO netlist match no
+net of the base (random simulation of the two synthesized netlists, 512
+vectors). The patch is therefore a rectification: new logic drives a few
+chosen base nets, and every base gate behind them stays. In the synthesized
+base netlist these are:
 
-We estimate about 60 to 75 gates: about 12 for the counter and the force, 12
-for the per-bank masks, 28 at the request inputs and up to 12 in the row
-selects, with a few buffers on the force net. With the removed base gates
-that is about 100 instances added or moved, against the limit of 400.
+* the ``pending`` net of each request, in both polarities (eight nets),
+  masked with ``dma_forced``;
+* the next values of ``waiting_q[1]`` and ``waiting_q[2]``, with the hold
+  term, which also feed ``replay_q``;
+* the data inputs of ``waiting_q[0]`` and ``waiting_q[3]``, now on a tie
+  cell, and the next value of ``replay_q``, for the hold of those two bits;
+* the next value of ``stall_q``, with the hold and the force terms;
+* the consume input of the IN register enables, which the base takes from
+  the same ``!replay_q`` net as the generators' hold and which moves to a new
+  net.
+
+With those nets driven anew, every register's next state and every output
+bit of the base netlist equal those of the ECO netlist in the same random
+simulation. That shows where to cut, and the proof of the ECO layout netlist
+against the ECO RTL decides.
+
+We estimate about 30 to 35 gates and four flops: 8 gates for the counter and
+the force (the ECO netlist's count, three of them inverters because the flops
+have only an inverted output), 2 for ``dma_forced`` and its complement, 8 at
+the ``pending`` nets, 5 for the hold terms, 1 at ``replay_q``, 3 or 4 at
+``stall_q``, 1 for the consume input, and about 2 buffers for the
+``pending`` nets of load 0 and the coefficient read, which drive 38 and 43
+loads. No base gate is removed or moved. The requirements expect 60 to 90
+gates, and this is fewer because the arbiters and the row selects stay as
+they are. With the flops taken from spares the patch adds about 35 instances
+against the limit of 400.
+
+The counter's gates are placed beside its three flops at the bridge site,
+which follows the bridge's request registers towards the banks, and
+``dma_force_next`` runs from there to the issue unit as one net that settles
+early. The force flop and all issue-side gates go beside the stall logic in
+channel A, where the ``pending`` nets, ``replay_q``, ``waiting_q`` and
+``stall_q`` are. The ECO stage places every new gate beside its fan-in and
+fan-out, with every unchanged cell locked, and routes only the wires of the
+nets it touched.
+
+The four flops must sit on ungated ``clk_core`` leaves, because on a leaf
+behind a clock gate the counter would advance only in enabled cycles and
+never reach 7 while a request waits. The ECO stage takes a spare flop only
+from the leaves that buffers and inverters reach from the ``clk_core`` port,
+and only within 40 um of the flop's wanted place. Otherwise it hangs a new
+scan flop on the nearest such leaf and puts it into that leaf's chain. A
+spare flop that the tree builder hung on a gated leaf is therefore never
+used.
 
 What stays frozen
 -----------------
 
+"ECO check" is ``make check-eco``, which holds the ECO DEF against the base
+final DEF.
+
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 30 70
 
    * - Item
      - Check
    * - SRAM places and orientations
-     - Sign-off's frozen check (placement) against the base final DEF, and
-       the project's ECO check
+     - ECO check (``macros``)
    * - Ports, pins and pin order
      - Sign-off's frozen check (ports, pins, pin_order)
    * - Outline (die and core)
      - Sign-off's frozen check (outline)
    * - Power grid and supply wiring
-     - The project's ECO check, and sign-off's grid and ir checks
+     - ECO check (``supply``): every special net's wiring equals the base
+       DEF's, statement for statement. Sign-off's grid and ir checks on top.
    * - Clock tree
-     - Sign-off's frozen check (clock_tree), with a guard flop listed as an
-       exception where it is a sink under a new name, and the project's ECO
-       check that each guard flop sits on an existing ``clk_core`` leaf
+     - Sign-off's frozen check (clock_tree: cells, places and sinks), with
+       the guard's four registers listed as new sinks. ECO check
+       (``flop_clock``): every new or taken-over flop on a ``clk_core`` leaf
+       net of the base, traced to the port. The check does not yet compare
+       the routed wires of the clock nets with the base, nor reject a clock
+       gate between the port and a new flop.
    * - Scan chains
-     - The project's ECO check that each new flop is in an existing chain,
-       and the scan shift simulation on the ECO layout
+     - ECO check (``scan_chains``): every chain whole, in its base order, with
+       only the new flops put in, each within its chain's strip. The scan
+       shift simulation on the ECO layout netlist.
    * - Place of every unchanged cell
-     - Sign-off's frozen check (placement), with the removed gates listed,
-       and the project's ECO check of at most 400 instances added or moved
+     - Locked in the ECO stage. ECO check (``budget``): at most 400 instances
+       added or moved, with removed and taken-over cells listed.
+   * - Spare cells
+     - The floorplan check counts the spares of each site on the base layout.
+       On the ECO layout a taken-over spare carries its register's name, and
+       the count does not yet take it as used, so that check applies to the
+       base layout only.
    * - Function
-     - The ECO layout netlist is proved equal to the ECO RTL, and the same
-       proof must fail against the base RTL
+     - The ECO layout netlist is proved equal to the ECO RTL
+       (``make eco-equiv``), and the same proof must fail against the base
+       RTL with differences found (``make eco-equiv-base-fails``).
 
 Sizes and margins
 =================
