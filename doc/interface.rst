@@ -199,7 +199,8 @@ In every ``clk_core`` cycle the core presents a bundle of up to four requests.
   the data returns in ``t+5``.
 * Each AG cycle in which a request loses gives one cycle of ``core_stall``.
   The loads of one bundle can therefore return in different cycles, always in
-  grant order.
+  grant order. In the ECO revision a forced DMA cycle gives one more (see
+  `DMA starvation and the guard`_).
 * A faulting request gives its ``core_fault`` bit in ``g+4`` instead of
   ``rvalid``. A store gives nothing but a possible fault, also in ``g+4``.
 * A request with ``core_X_valid`` high and ``core_X_pred`` low returns
@@ -382,12 +383,12 @@ resource. "Order is free" means that the testbench must accept either order.
    * - DMA and a core request on one bank
      - Base revision: the core request wins every time, and DMA is granted
        only in a cycle in which no core request needs any of its banks. ECO
-       revision: the same, except in the ninth cycle of a wait, where DMA
-       wins (see `DMA starvation and the guard`_). In both the two are
-       ordered by their grants.
+       revision: the same, except that the ninth cycle of a wait has no core
+       request in AG and DMA is granted (see `DMA starvation and the
+       guard`_). In both the two are ordered by their grants.
    * - A coefficient read against a DMA write to its physical row
      - The coefficient read wins, in the ECO revision up to the write's
-       ninth waiting cycle. A read granted before the write's grant
+       eighth waiting cycle, and the write is granted in the ninth. A read granted before the write's grant
        returns the old data and one granted after it the new data, so the
        order against the port events is free. A core coefficient read
        presented after the write's ``dma_wr_done`` returns the new data.
@@ -431,40 +432,79 @@ cycle for a coefficient write. While one DMA request waits, every later write,
 configuration packet and read waits behind it.
 
 In the ECO revision a request that is not granted in ``p`` to ``p+7`` is
-granted in ``p+8``, whatever the core requests in AG need. In ``p+8``:
+granted in ``p+8``, and that AG cycle belongs to DMA alone:
 
-* every core request that needs one of the DMA request's banks loses, also
-  ld0 and the coefficient read, and replays from ``p+9``, so ``core_stall``
-  is high in ``p+9``;
-* the other requests of the bundle follow the bank rules among themselves,
-  so a request that blocks a lower-ranked one on a bank that DMA does not
-  need still blocks it, and that request loses too;
-* nothing else changes. A forced grant is an ordinary DMA grant from then on.
+* ``core_stall`` is high in ``p+8``, so the bundle at the ports is not taken.
+* No core request is in AG. The bundle that would have entered AG stays in
+  IN, or a bundle that is replaying keeps its waiting requests. Nothing is
+  granted to the core and no pointer is updated in ``p+8``.
+* DMA wins every bank it needs, coefficient banks included.
 
-The displaced requests are granted in ``p+9`` unless they collide among
-themselves, which costs the usual further replay cycles. Their data and
-faults come four cycles after their own grant. The writer of a displaced
-bundle commits its pointer update in the cycle in which it is granted, from
-the value read in the bundle's first AG cycle, and the next bundle reads that
-update. DMA and the displaced requests are ordered by their grants, so on
-one address:
+From ``p+9`` on the core side runs as if ``p+8`` had not been there. The held
+bundle has its first AG cycle in ``p+9``, with the pointer values of that
+cycle, which are those it would have read in ``p+8``. Its requests meet each
+other under the usual bank rules, a post-increment commits once, in the cycle
+of its grant, and data and faults come four cycles after the grant. A load of
+the held bundle granted in ``p+9`` therefore returns in ``p+13``, and nothing
+returns in ``p+12``. A replay round that was due in ``p+8`` runs in ``p+9``
+instead, so ``core_stall`` is high in both cycles. No core request loses a
+bank to DMA, so the guard never makes load 0 or the coefficient read replay.
 
-* a displaced load returns the data of a forced DMA write,
-* a displaced store lands after a forced DMA write and its data stays,
-* a forced DMA read returns the data from before a displaced store.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
 
-The wait starts from zero with each request the bridge presents. It also
-starts again after a core reset, where ``vlsu_dma`` presents its oldest
-request again, and after a DMA reset, which drops the presented request. A
-configuration packet is never counted, and it is applied only in a cycle
-without a replay, so a forced grant can delay it by the replay cycles. The
-next request can be presented two cycles after a grant at the earliest, so
-two forced grants are at least ten cycles apart, and the guard takes at most
-one AG cycle in ten from the core.
+   * - Event in the ECO revision
+     - Cycle
+   * - Request presented, not granted
+     - ``p`` to ``p+7``
+   * - ``core_stall`` high for the guard, no core request in AG
+     - ``p+8``
+   * - DMA granted in AG
+     - ``p+8``
+   * - A forced write lands
+     - ``p+9``, at the end
+   * - The held bundle in AG, its loads granted unless they collide
+     - ``p+9``
+   * - ``rvalid`` of a held load granted in ``p+9``
+     - ``p+13``
+   * - The next DMA request presented, at the earliest
+     - ``p+10``
 
-For example, bundles whose ld0 reads sample banks 0 to 3 are taken in every
-cycle, and the router writes unit 10 (banks 0 to 3, row 5) at ``clk_dma``
-edge ``E`` with the DMA side idle.
+DMA and the held requests are ordered by their grants, so on one address:
+
+* a held load returns the data of a forced DMA write,
+* a held store lands after a forced DMA write and its data stays,
+* a forced DMA read returns the data from before a held store.
+
+A request granted in ``p+7`` or earlier without the force costs no stall, and
+``p+8`` is then an ordinary cycle. The stall of ``p+8`` is decided at the end
+of ``p+7``, so it is taken even when the bundle in IN is empty. The next
+request can be presented two cycles after a grant at the earliest, so two
+forced grants are at least ten cycles apart, and the guard takes at most one
+AG cycle in ten from the core.
+
+The wait starts from zero with each request the bridge presents. A DMA reset
+drops the presented request, and when its first effect on the core side
+(``dma_in_reset``) comes in ``p+7`` or earlier there is no forced cycle and
+no stall for it. A DMA reset seen in ``p+8`` does not undo the forced grant,
+so a forced write lands without ``dma_wr_done`` and a forced read loses its
+data, as for any grant at a DMA reset. A core reset clears the wait. Until
+its last reset stage a forced grant can still happen, and its write may land.
+``vlsu_dma`` then presents the request again after the reset, with a new
+wait, and the write is written again with the same data and completes once.
+
+A configuration packet is never counted, and it is applied only in a cycle
+with IN empty and no replay pending. When ``p+8`` holds a bundle or a replay,
+the packet waits for the first later cycle that meets the rule, so the guard
+delays it by one cycle. When IN is empty and no replay is pending in
+``p+8``, the packet is applied at the end of ``p+8``, beside the forced
+grant.
+
+For example, bundles whose ld0 reads unit 10 (sample banks 0 to 3, row 5) are
+taken in every cycle, and the router writes unit 10 at ``clk_dma`` edge ``E``
+with the DMA side idle, so ``p = E+1``. Bundle B is the one taken at the end
+of ``E+8``.
 
 .. list-table::
    :header-rows: 1
@@ -477,18 +517,22 @@ edge ``E`` with the DMA side idle.
      - The write is presented and loses to ld0
      - The write is presented and loses to ld0
    * - E+9
-     - The write loses to ld0
-     - The write is granted and bundle B's ld0 loses
+     - The write loses to B's ld0
+     - ``core_stall`` high, B waits in IN, the write is granted
    * - E+10
      - The write loses to ld0
-     - ``core_stall`` high, B's ld0 granted from the replay, the write lands
-       at the end of the cycle
+     - B's ld0 granted, the write lands at the end of the cycle, and the
+       bundle presented since ``E+9`` is taken
    * - E+12 to E+13
      - The write loses to ld0
-     - ``dma_wr_done`` high for one ``clk_dma`` cycle
+     - ``dma_wr_done`` high for one ``clk_dma`` cycle, and no ld0 data in
+       ``E+13``
+   * - E+13
+     - B's ld0 data, the old contents of unit 10
+     -
    * - E+14
      -
-     - B's ld0 data
+     - B's ld0 data, the written contents of unit 10
 
 In the base revision the write waits until the loads stop.
 
