@@ -424,6 +424,51 @@ check-spares-case: $(PLACE_DB)
 		echo "check-spares-case: the bad layout was rejected on each planted fault"
 
 include scripts/checks.mk
+
+# ECO patch: the ECO netlist matched to the routed base netlist by function,
+# and the logic without a match copied into the base. Both revisions take the
+# base's own final layout, never FINAL_DIR, which is the ECO layout under
+# REVISION=eco.
+ECO_PATCH_DIR := $(BUILD)/eco/patch
+ECO_PATCH_BASE := $(BUILD)/final/$(DESIGN_TOP)
+ECO_PATCH_RUN = python3 scripts/eco_patch.py --base $(ECO_PATCH_BASE).v --eco $(ECO_SYNTH_NETLIST) --lib $(SLOW_LIBS) $(SRAM_LIB)
+
+.PHONY: eco-patch eco-patch-case
+
+ifeq ($(REVISION),base)
+
+eco-patch eco-patch-case: $(FINAL_DB)
+	$(MAKE) REVISION=eco $@
+
+else
+
+$(ECO_PATCH_DIR)/inputs.md5: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(ECO_PATCH_BASE).v $(ECO_PATCH_BASE).def $(ECO_SYNTH_NETLIST) scripts/eco_patch.py,"$(SLOW_LIBS) $(SRAM_LIB)")
+
+$(ECO_PATCH_DIR)/patch.json: $(ECO_PATCH_DIR)/inputs.md5
+	$(ECO_PATCH_RUN) --def $(ECO_PATCH_BASE).def --out $@ --report $(ECO_PATCH_DIR)/patch.txt --verbose \
+		> $(ECO_PATCH_DIR)/patch.log 2>&1 || { tail -5 $(ECO_PATCH_DIR)/patch.log; exit 1; }
+	@sed -n '/^new gates/,/^self-check/p' $(ECO_PATCH_DIR)/patch.txt
+
+eco-patch: $(ECO_PATCH_DIR)/patch.json
+
+# The patch check must pass on the patch and fail on each planted fault: a
+# load left on its old net, a gate of the wrong kind, two new registers
+# swapped and a new register left out
+eco-patch-case: $(ECO_PATCH_DIR)/patch.json
+	@$(ECO_PATCH_RUN) --check $< > $(ECO_PATCH_DIR)/case_none.log 2>&1 \
+		|| { cat $(ECO_PATCH_DIR)/case_none.log; echo "eco-patch-case: the patch itself fails its check"; exit 1; }
+	@for fault in unmoved-load wrong-master swapped-flops missing-flop; do \
+		$(ECO_PATCH_RUN) --check $< --plant $$fault > $(ECO_PATCH_DIR)/case_$$fault.log 2>&1; status=$$?; \
+		tail -1 $(ECO_PATCH_DIR)/case_$$fault.log; \
+		if [ $$status -eq 0 ]; then echo "eco-patch-case: $$fault was not caught"; exit 1; fi; \
+		grep -q '^eco_patch: \(check FAILED\|error: \)' $(ECO_PATCH_DIR)/case_$$fault.log \
+			|| { echo "eco-patch-case: $$fault ended without a check verdict"; exit 1; }; \
+	done; \
+	echo "eco-patch-case: the check rejected each planted fault"
+
+endif
+
 include scripts/eco.mk
 
 model:
