@@ -142,9 +142,11 @@ records.
        flops. An override inside the arbiters adds a gate to the AG loop,
        which a frozen database cannot close again.
      - minor
-     - The force is registered and applied at the arbiters' request inputs.
-       The base revision keeps 30 ps of setup slack at SS on the AG loop,
-       and each spare site has at least four spare scan flops.
+     - The force is registered, and it keeps the core requests out of AG
+       in the forced cycle, so no gate is added to the AG loop (see `Review
+       of the ECO plan`_, ER-4). The base revision keeps 30 ps of setup
+       slack at SS on the AG loop, and each spare site has at least four
+       spare scan flops.
      - Timing report of the ECO run, not yet run because the ECO run has
        not started. The base revision holds its reserve, with +73.9 ps of
        setup slack on the AG loop at SS at sign-off (run R16).
@@ -381,3 +383,161 @@ model held the order. Every other case passed on that RTL.
        write as the earlier. The message model checks the order in both
        directions.
      - ``+test=dma``, case ``dma_write_after_read``, and the message model.
+
+Review of the ECO plan
+======================
+
+The plan of the functional ECO revision was checked in the same way before
+its RTL change was accepted, from the requirements, the specification and the
+interface document alone. Its first design masked the core requests at the
+arbiters' request inputs and let the displaced requests replay. ER-1 showed
+that this needs a replay path that the base netlist does not have, so the
+guard was designed again: a forced cycle keeps the whole core side out of AG
+for one cycle (*Yelm-VLSU specification*, section Functional ECO revision).
+The table gives each fault found and how the design now in the specification
+answers it.
+
+Bench cases named "planned" are being written for a run ``+test=guard`` and
+are not yet in the testbench. The simulation traces named below are directed
+runs of the ECO RTL, made to check the cycles of the interface document, and
+are not part of the testbench. The random simulation compares the two
+synthesized netlists on 512 vectors with the registers paired by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - ER-1
+     - Load 0 and the coefficient read never lose a bank in the base, so
+       synthesis tied ``waiting_q[0]`` and ``waiting_q[3]`` low and removed
+       their stall, replay and commit terms. A force that displaced them
+       would need all of that, about 40 flops a lane, built again in the
+       layout.
+     - serious
+     - Redesigned. In the forced cycle no core request is in AG: IN keeps its
+       bundle, a replay keeps its latch and waiting bits, nothing commits and
+       ``core_stall`` is high. No core request ever loses a bank to the
+       force, so only the ld1 and store lanes, which the base has, ever
+       replay.
+     - Base netlist: both bits on the tie-low net. ``make equiv
+       REVISION=eco`` passes and the same netlist differs from the base RTL
+       at ``core_stall``. Traces of ld0 and of the coefficient read against
+       a DMA write in every cycle. Planned: cases ``guard_loads`` and
+       ``guard_coefficients``.
+   * - ER-2
+     - Copying every ECO net without a functional match copies the whole
+       changed cone (row registers, MA registers, commits), about 450 to 600
+       instances against the limit of 400.
+     - serious
+     - The patch is a rectification at the nets where the change enters:
+       the eight ``pending`` nets, the hold inputs of ``waiting_q`` and
+       ``replay_q``, the next value of ``stall_q`` and the consume input of
+       IN. The base gates behind them stay.
+     - Random simulation: copying would take 2,057 cells (683 registers with
+       a new next state), and with those nets re-driven every register and
+       output of the base netlist equals the ECO netlist's. The instance
+       count of the real patch comes from ``make check-eco`` (budget), not
+       yet run on it.
+   * - ER-3
+     - The estimate left out the 96 row register inputs, the ld0 and cf
+       stall and commit terms and the inverters that the QN-only flops need,
+       about 187 gates against 60 to 90.
+     - serious
+     - With the bundle held, no row select, arbiter or grant term changes.
+       The estimate is about 30 to 35 gates and four flops, with the stall
+       terms and the three inverters counted.
+     - ECO synthesis: the counter and force are 8 cells. The real patch's
+       count: ``make check-eco``, not yet run on it.
+   * - ER-4
+     - The AND at each request input adds one gate of about 70 ps to the
+       pointer loop, against 57.0 ps of slack in the flow.
+     - serious
+     - The force now enters at ``pending``, which comes from registers and
+       meets the late bank decode only at the needs and the grants, so no
+       gate is added on the loop's critical path. The stall term adds one
+       gate into ``stall_q`` alone. The ECO stage repairs only the patch's
+       own paths.
+     - Planned: the pointer loop slack of the ECO layout in the timing table
+       of ``make eco``, against +85.5 ps in the flow's report and at least
+       +86.6 ps at sign-off for the base (run R19).
+   * - ER-5
+     - A spare flop hung on a leaf behind a clock gate would count only in
+       enabled cycles, so the force never comes, and the named checks pass.
+     - serious
+     - The flops must be on ungated ``clk_core`` leaves. The ECO stage takes
+       spare flops only from leaves that buffers and inverters reach from
+       the ``clk_core`` port, or else hangs a new scan flop on such a leaf.
+     - The stage's choice of leaves. ``make eco-equiv`` proves clock gates
+       as enables, so a gated counter fails it. The ECO check traces each
+       new flop to ``clk_core`` but does not yet reject a clock gate on the
+       way.
+   * - ER-6
+     - The incremental route can reroute a ``clk_core`` leaf net in channel
+       A, and every frozen check still passes.
+     - minor
+     - The stage destroys only the wires of the nets it touched, but the
+       router may still move other wires to make way, so the ECO check
+       reports how many kept nets got other wires. A comparison of the clock
+       nets' routed wires with the base DEF is not yet in the check.
+     - ``make check-eco``: 11 kept nets with other pins or wires on a trial
+       patch whose stage touched 7 nets.
+   * - ER-7
+     - The power grid row named a check without saying what it compares, and
+       sign-off's grid and ir checks pass on a changed but valid grid.
+     - minor
+     - The ECO check compares every special net's wiring with the base DEF,
+       statement for statement.
+     - ``make check-eco`` (``supply``), and ``make check-eco-case``, which
+       must reject a shifted supply strap.
+   * - ER-8
+     - The placement text put the counter's gates 50 to 80 um from their
+       flops, and the spare placement allows 30 um while its check fails
+       25 um.
+     - minor
+     - The counter's gates go beside the counter's flops at the bridge site,
+       and the force flop with every issue-side gate beside the stall logic
+       in channel A. The ECO stage takes a spare flop within 40 um of its
+       wanted place. The spare sites' own 30 and 25 um still differ.
+     - ``make check-floorplan`` (``spare_places``) on the base layout.
+   * - ER-9
+     - The plan used four flops against the requirement's three without a
+       reason.
+     - minor
+     - Stated: eight counted waiting cycles and the forced one are nine
+       states, and no existing register marks the first cycle of a
+       presentation.
+     - None needed. ECO synthesis has 9,188 flops, the base's 9,184 and the
+       guard's four.
+   * - ER-10
+     - After the ECO takes spares, the spare count of the floorplan check
+       fails on the ECO layout.
+     - minor
+     - The count applies to the base layout. A taken-over spare carries its
+       register's name, and counting it as used on the ECO layout is not yet
+       done.
+     - ``make check-floorplan`` on the base layout.
+   * - ER-11
+     - The reset terms of the counter and force do nothing that the waiting
+       rule does not do one edge later.
+     - minor
+     - Kept. The force flop's next value also sets the stall, and without
+       the terms a reset seen in ``p+7`` would stall the core in ``p+8`` for
+       a force that finds no request. They also make the four registers
+       known from the first reset edge.
+     - Trace of a DMA reset seen in ``p+7``: no stall and no force in
+       ``p+8``. The reset-unknown run on the ECO RTL and on its synthesized
+       netlist: no unknown control output. Planned: cases
+       ``guard_dma_reset`` and ``guard_core_reset``.
+
+The cases that the review found to hold (ER-12 to ER-25) were worked again
+against the redesigned guard, in traces of the ECO RTL where they turn on
+cycles. They still hold, and they are simpler: a bundle caught by the force is
+not displaced but waits one cycle whole, so its loads return one cycle later
+in grant order, and each forced grant costs exactly one extra stall cycle,
+also when it falls on a replay round (planned: cases
+``guard_store_and_loads``, ``guard_clear`` and ``guard_config``).
