@@ -750,6 +750,7 @@ class Patch:
         self.moves = {}
         self.fallback = {}
         self.rejected = {}
+        self.evaluated = {}
 
     def log(self, text):
         if self.options.verbose:
@@ -897,6 +898,7 @@ class Patch:
         start = self.distance()
         self.log("dependent ECO nets %d, with a base counterpart %d; checkpoints that differ %d, distance %d" % (
             len(dependent), len(candidates), sum(1 for k in self.common if self.current_checks[k] != self.targets[k]), start))
+        self.best_first(candidates)
         trials = 0
         sweep = 0
         limits = [limit for limit in (4, 16) if limit < self.options.max_copy] + [self.options.max_copy]
@@ -913,19 +915,24 @@ class Patch:
                         for base_net in self.original.get(key, ()):
                             if self.patched[base_net] == target:
                                 continue
-                            for cell, pin in list(self.current_loads(base_net)):
-                                if not self.movable(cell, pin):
+                            pins = [load for load in self.current_loads(base_net) if self.movable(*load)]
+                            # The whole net first, then its loads one at a time
+                            groups = ([pins] if len(pins) > 1 else []) + [[load] for load in pins]
+                            for group in groups:
+                                if any(load not in self.current_loads(base_net) for load in group):
                                     continue
                                 trials += 1
-                                gain, broken, changed, checks = self.trial(cell, pin, target)
+                                gain, broken, changed, checks = self.trial(group, target)
                                 if gain <= 0 or (clean and broken):
                                     continue
                                 if any(n in self.read_by_new for n in changed):
                                     self.rejected["read"] = self.rejected.get("read", 0) + 1
                                     continue
-                                if self.accept(net, polarity, base_net, cell, pin, changed, checks):
+                                if self.accept(net, polarity, base_net, group, changed, checks):
                                     self.total -= gain
                                     accepted += 1
+                                    if len(group) > 1:
+                                        break
                     if self.distance() == 0:
                         break
                 self.log("sweep %d, copies up to %d cells%s: %d moves kept, %d trials, distance %d, rejected %s" % (
@@ -935,6 +942,57 @@ class Patch:
             if self.distance() == 0:
                 break
         self.log("moves: %d pins, %d new cells, distance %d -> %d" % (len(self.moves), len(self.new_cells), start, self.distance()))
+
+    def best_first(self, candidates):
+        """Moves taken in order of checkpoint bits gained per copied cell. A
+        score only falls as moves are taken, so the best entry is scored again
+        and taken once it still leads (lazy greedy)."""
+        full, idle = self.eco_values, self.eco_idle
+        self.copy_limit = self.options.max_copy
+        entries = []
+        for net in candidates:
+            for polarity in (0, 1):
+                key = idle[net] ^ (self.mask if polarity else 0)
+                for base_net in self.original.get(key, ()):
+                    pins = [load for load in self.current_loads(base_net) if self.movable(*load)]
+                    if len(pins) > 1:
+                        entries.append((net, polarity, base_net, tuple(pins)))
+                    entries.extend((net, polarity, base_net, (load,)) for load in pins)
+        version = 0
+        heap = [(-float("inf"), -1, index) for index in range(len(entries))]
+        heapq.heapify(heap)
+        taken = 0
+        evaluations = 0
+        while heap:
+            _, scored, index = heapq.heappop(heap)
+            net, polarity, base_net, pins = entries[index]
+            loads = self.current_loads(base_net)
+            if any(load not in loads for load in pins):
+                continue
+            target = full[net] ^ (self.mask if polarity else 0)
+            if scored == version:
+                gain, broken, changed, checks = self.evaluated[index]
+                if any(n in self.read_by_new for n in changed):
+                    continue
+                if self.accept(net, polarity, base_net, list(pins), changed, checks):
+                    self.total -= gain
+                    taken += 1
+                    version += 1
+                continue
+            evaluations += 1
+            gain, broken, changed, checks = self.trial(list(pins), target)
+            if gain <= 0:
+                continue
+            journal = self.begin()
+            self.net_for(net, polarity)
+            cost = len(self.new_cells) - journal[0]
+            self.rollback(journal)
+            if cost > self.copy_limit:
+                continue
+            self.evaluated[index] = (gain, broken, changed, checks)
+            heapq.heappush(heap, (-gain / (1.0 + cost), version, index))
+        self.log("best first: %d moves, %d new cells, %d evaluations, distance %d" % (
+            taken, len(self.new_cells), evaluations, self.distance()))
 
     def movable(self, cell, pin):
         if cell == "port" or cell in self.base.clock_cells:
@@ -972,18 +1030,22 @@ class Patch:
             return [key.split("/", 1)[1]]
         return [p for p in master.enable_pins if p in connections]
 
-    def trial(self, cell, pin, value):
-        """Gain in matched checkpoint bits when one load pin reads 'value'."""
+    def trial(self, pins, value):
+        """Gain in matched checkpoint bits, and bits newly broken, when the
+        load pins read 'value'."""
         base = self.base
         values = self.patched
-        kind, owner, position = self.slot(cell, pin)
-        changed = {}
-        checks = set()
+        slots = set()
         queue = []
-        if kind == "cell":
-            heapq.heappush(queue, (base.rank[owner], owner))
-        else:
-            checks.add(owner)
+        checks = set()
+        for cell, pin in pins:
+            kind, owner, position = self.slot(cell, pin)
+            slots.add((owner, position))
+            if kind == "cell":
+                heapq.heappush(queue, (base.rank[owner], owner))
+            else:
+                checks.add(owner)
+        changed = {}
         seen = set()
         while queue:
             _, name = heapq.heappop(queue)
@@ -992,7 +1054,7 @@ class Patch:
             seen.add(name)
             arguments = []
             for index, net in enumerate(self.inputs[name]):
-                if kind == "cell" and name == owner and index == position:
+                if (name, index) in slots:
                     arguments.append(value)
                 else:
                     arguments.append(changed.get(net, values[net]))
@@ -1011,7 +1073,7 @@ class Patch:
             function, _, positive = base.checkpoints[key]
             arguments = []
             for index, net in enumerate(self.check_inputs[key]):
-                if kind == "check" and key == owner and index == position:
+                if (key, index) in slots:
                     arguments.append(value)
                 else:
                     arguments.append(changed.get(net, values[net]))
@@ -1026,9 +1088,9 @@ class Patch:
                 broken += bin(after & ~before).count("1")
         return gain, broken, changed, new_checks
 
-    def accept(self, net, polarity, base_net, cell, pin, changed, checks):
-        """Copies the ECO net and moves the pin, unless the copy grows too
-        large or would read logic that the moved pin drives."""
+    def accept(self, net, polarity, base_net, pins, changed, checks):
+        """Copies the ECO net and moves the pins, unless the copy grows too
+        large or would read logic that a moved pin drives."""
         journal = self.begin()
         name = self.net_for(net, polarity)
         added = len(self.new_cells) - journal[0]
@@ -1037,15 +1099,16 @@ class Patch:
             self.rejected["copy"] = self.rejected.get("copy", 0) + 1
             return False
         sources = self.sources_of(name)
-        if sources and self.reaches(cell, sources):
+        if sources and any(self.reaches(cell, sources) for cell, _ in pins):
             self.rollback(journal)
             self.rejected["loop"] = self.rejected.get("loop", 0) + 1
             return False
-        self.commit_move(base_net, cell, pin, name, changed, checks)
-        self.moves[(cell, pin)] = (base_net, name)
+        self.commit_move(base_net, pins, name, changed, checks)
+        for cell, pin in pins:
+            self.moves[(cell, pin)] = (base_net, name)
         if self.options.verbose:
-            self.log("  move %s/%s from %s to %s (ECO %s%s), %d cells copied, %d checkpoints" % (
-                cell, pin, self.base.net_names[base_net], name, "~" if polarity else "", self.eco.net_names[net],
+            self.log("  move %d pins of %s to %s (ECO %s%s), %d cells copied, %d checkpoints" % (
+                len(pins), self.base.net_names[base_net], name, "~" if polarity else "", self.eco.net_names[net],
                 added, len(checks)))
         return True
 
@@ -1073,7 +1136,7 @@ class Patch:
                 stack.extend(self.new_readers.get(output, ()))
         return False
 
-    def commit_move(self, base_net, cell, pin, name, changed, checks):
+    def commit_move(self, base_net, pins, name, changed, checks):
         values = self.patched
         new_id = self.new_ids[name] if name in self.new_ids else self.base.netlist.net_ids[name]
         for net, value in changed.items():
@@ -1084,14 +1147,15 @@ class Patch:
             if self.usable(net, value):
                 self.table.setdefault(value, []).append(net)
         self.current_checks.update(checks)
-        kind, owner, position = self.slot(cell, pin)
-        if kind == "cell":
-            self.inputs[owner][position] = new_id
-            self.cell_users.setdefault(new_id, []).append(owner)
-        else:
-            self.check_inputs[owner][position] = new_id
-            self.check_users.setdefault(new_id, []).append(owner)
-        self.current_loads(base_net).remove((cell, pin))
+        for cell, pin in pins:
+            kind, owner, position = self.slot(cell, pin)
+            if kind == "cell":
+                self.inputs[owner][position] = new_id
+                self.cell_users.setdefault(new_id, []).append(owner)
+            else:
+                self.check_inputs[owner][position] = new_id
+                self.check_users.setdefault(new_id, []).append(owner)
+            self.current_loads(base_net).remove((cell, pin))
 
     # Copies of ECO logic into the base
 
