@@ -817,7 +817,36 @@ class Patch:
     def usable(self, net, value):
         base = self.base
         return (value is not None and value != 0 and value != self.mask and net not in base.clock_nets
-                and base.driver[net] is not None)
+                and base.driver[net] is not None and net not in self.scan_nets)
+
+    def find_scan_nets(self):
+        """Nets that only feed scan inputs, such as the hold buffers of a chain."""
+        base = self.base
+        scan = set()
+        for net, loads in enumerate(base.loads):
+            if not loads:
+                continue
+            for cell, pin in loads:
+                if cell == "port":
+                    break
+                master = base.netlist.cells[cell][0]
+                if master.kind != "flop" or pin == "D" or pin in master.clock_pins:
+                    break
+            else:
+                scan.add(net)
+        # and the buffers that drive only such nets
+        changed = True
+        while changed:
+            changed = False
+            for net, loads in enumerate(base.loads):
+                if net in scan or not loads:
+                    continue
+                if all(cell != "port" and base.netlist.cells[cell][0].buffer
+                       and base.netlist.cells[cell][1][base.netlist.cells[cell][0].outputs[0]] in scan
+                       for cell, _ in loads):
+                    scan.add(net)
+                    changed = True
+        return scan
 
     def source_rank(self, net):
         """Preference among equal nets: a logic or register output before a
@@ -831,6 +860,8 @@ class Patch:
 
     def prepare(self):
         base = self.base
+        self.scan_nets = self.find_scan_nets()
+        self.log("nets that only feed scan inputs: %d" % len(self.scan_nets))
         self.patched = list(self.base_values)
         self.table = {}
         for net, value in enumerate(self.base_values):
