@@ -31,12 +31,15 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::flow(setup_margin)
 
-# The scan inputs keep their hold checks with the scan enable held low, so
-# the chains get hold repair for shift here too.
-repair_timing -hold -hold_margin $::flow(hold_margin)
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::flow(slew_margin)
 set_case_analysis 0 [get_ports scan_en]
+
+# Hold comes after the last design repair, whose buffers take long wires
+# off register outputs and so make their paths faster. The scan inputs keep
+# their hold checks with the scan enable held low, so the chains get hold
+# repair for shift here too.
+repair_timing -hold -hold_margin $::flow(hold_margin)
 
 # New and resized cells are placed, and their nets routed again. The last
 # congestion table in the log covers the whole design, and the overflow
