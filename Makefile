@@ -26,6 +26,7 @@ PLACE_DIR := $(REVISION_BUILD)/place
 CTS_DIR := $(REVISION_BUILD)/cts
 GRT_DIR := $(REVISION_BUILD)/grt
 ROUTE_DIR := $(REVISION_BUILD)/route
+HOLD_DIR := $(REVISION_BUILD)/hold
 FINAL_DIR := $(REVISION_BUILD)/final
 EQUIV_DIR := $(REVISION_BUILD)/equiv
 
@@ -109,6 +110,7 @@ PLACE_DB := $(PLACE_DIR)/$(DESIGN_TOP).odb
 CTS_DB := $(CTS_DIR)/$(DESIGN_TOP).odb
 GRT_DB := $(GRT_DIR)/$(DESIGN_TOP).odb
 ROUTE_DB := $(ROUTE_DIR)/$(DESIGN_TOP).odb
+HOLD_DB := $(HOLD_DIR)/$(DESIGN_TOP).odb
 FINAL_DB := $(FINAL_DIR)/$(DESIGN_TOP).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_TOP).gds
 
@@ -120,12 +122,13 @@ PLACE_SCRIPTS := $(FLOW_COMMON) flow/pins.tcl flow/scan.tcl flow/spares.tcl flow
 CTS_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/reports.tcl flow/run_cts.tcl
 GRT_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_grt.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/run_route.tcl
+HOLD_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_hold.tcl
 FINAL_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_final.tcl
 
 # Stages from the clock tree on time both corners at once
 TIMED_CORNERS := slow fast
 
-.PHONY: all eco-rtl eco-synth synth floorplan scan place cts grt route final gds handoff clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case check-spares-case model clean FORCE
+.PHONY: all eco-rtl eco-synth synth floorplan scan place cts grt route hold final gds handoff clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case check-spares-case model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -230,17 +233,30 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.md5
 
 route: $(ROUTE_DB)
 
+# Hold on extracted wires: buffers where the routed layout misses the
+# margin, and their nets routed again
+$(HOLD_DIR)/inputs.md5: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_TOP).clock_trim.tcl $(FUNC_SDC) $(HOLD_SCRIPTS) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(HOLD_DB): $(HOLD_DIR)/inputs.md5
+	STAGE_IN=$(ROUTE_DB) STAGE_GUIDES=$(GRT_DIR)/$(DESIGN_TOP).guide STAGE_OUT=$(HOLD_DIR)/$(DESIGN_TOP) \
+		SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(HOLD_DIR)/reports STAGE_CORNERS="$(TIMED_CORNERS)" \
+		$(PNR_CMD) -log $(HOLD_DIR)/hold.log flow/run_hold.tcl > /dev/null
+	@cat $(HOLD_DIR)/reports/summary.txt
+
+hold: $(HOLD_DB)
+
 # Fill, the final database, DEF and netlist, and timing on extracted wires
-$(FINAL_DIR)/inputs.md5: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_TOP).clock_trim.tcl $(FUNC_SDC) $(FINAL_SCRIPTS) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+$(FINAL_DIR)/inputs.md5: $(HOLD_DB) FORCE
+	$(call stamp,$(HOLD_DB) $(HOLD_DIR)/$(DESIGN_TOP).clock_trim.tcl $(FUNC_SDC) $(FINAL_SCRIPTS) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.md5
-	STAGE_IN=$(ROUTE_DB) STAGE_OUT=$(FINAL_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(FINAL_DIR)/reports \
+	STAGE_IN=$(HOLD_DB) STAGE_OUT=$(FINAL_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(FINAL_DIR)/reports \
 		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(FINAL_DIR)/final.log flow/run_final.tcl > /dev/null
 	@cat $(FINAL_DIR)/reports/summary.txt
 
 else
-floorplan scan place cts grt route:
+floorplan scan place cts grt route hold:
 	@echo "$@: the $(REVISION) revision has no layout stage of its own"; exit 1
 endif
 
@@ -475,6 +491,6 @@ model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(HOLD_DIR) $(FINAL_DIR) $(EQUIV_DIR)
 
 include scripts/ci.mk

@@ -76,10 +76,14 @@ set ::flow(most_balance_buffers) 6
 
 # Timing repair at the slow and fast corners (ps). The setup margin keeps
 # the pointer loop's reserve for the functional ECO. Hold is repaired on the
-# global routes, and the fast corner's worst hold came out about 11 ps lower
-# at sign-off (15 repaired, 4.2 signed off), so the margin leaves about 10.
+# global routes without a margin, then again on the extracted wires of the
+# routed layout up to the margin of the hold stage: 5 ps for the tile, whose
+# flat timing reads internal hold 4 to 6 ps worse than the block alone, and
+# about 4 ps by which sign-off read the worst hold path below the flow's
+# extraction in run R19 (+2.9 against +6.6).
 set ::flow(setup_margin) 30.0
-set ::flow(hold_margin) 21.0
+set ::flow(hold_margin) 0.0
+set ::flow(routed_hold_margin) 10.0
 
 # Slew kept in hand by the last design repair on the global routes (percent
 # of each limit), for what extraction adds to the estimates

@@ -16,12 +16,13 @@ CELL_FLAVOURS := $(CHECKS_DIR)/cell_flavours.v
 # Layout stages checked, each with build/STAGE/yelm_vlsu.v and .def, and the
 # database whose rule brings the stage up to date. Placement is always
 # checked, later stages once the flow has written both files.
-LATER_STAGES := cts route
+LATER_STAGES := cts route hold
 LAYOUT_STAGES ?= place $(foreach stage,$(LATER_STAGES),$(if $(and $(wildcard $(BUILD)/$(stage)/$(DESIGN_TOP).v),$(wildcard \
 	$(BUILD)/$(stage)/$(DESIGN_TOP).def)),$(stage)))
 LAYOUT_DB_place ?= $(PLACE_DB)
 LAYOUT_DB_cts ?= $(CTS_DB)
 LAYOUT_DB_route ?= $(ROUTE_DB)
+LAYOUT_DB_hold ?= $(HOLD_DB)
 
 $(CELL_FLAVOURS): scripts/cell_flavours.py
 	@mkdir -p $(@D)
