@@ -1864,6 +1864,7 @@ def main():
     parser.add_argument("--patterns", type=int, default=16384)
     parser.add_argument("--check-patterns", type=int, default=32768)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--attempts", type=int, default=3, help="searches, each on twice the patterns, until the self-check passes")
     parser.add_argument("--check-seed", type=int, default=2)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
@@ -1902,23 +1903,36 @@ def main():
             print("eco_patch: check passed, %d checkpoints equal on %d patterns" % (count, options.check_patterns))
             return 0
 
-        patch_search = Patch(base, eco, library, options)
-        patch_search.run()
+        # A patch that the self-check rejects is searched again on twice the
+        # patterns, since a rare difference can hide from a short signature
         inputs = {"base_netlist": options.base, "base_md5": md5(options.base),
                   "eco_netlist": options.eco, "eco_md5": md5(options.eco),
                   "base_def": options.def_file}
-        patch = patch_search.description(inputs)
+        first_patterns, first_seed = options.patterns, options.seed
+        for attempt in range(options.attempts):
+            options.patterns = first_patterns << attempt
+            options.seed = first_seed + attempt
+            check_seed = options.check_seed + attempt
+            patch_search = Patch(base, eco, library, options)
+            patch_search.run()
+            patch = patch_search.description(inputs)
+            count, mismatches = self_check(base_netlist, eco, json.loads(json.dumps(patch)), library, options,
+                                           check_seed, options.check_patterns)
+            if not mismatches:
+                break
+            print("eco_patch: search %d on %d patterns (seed %d): self-check found %d differences: %s" % (
+                attempt + 1, options.patterns, options.seed, len(mismatches), ", ".join(mismatches[:4])))
         extra = ["new registers      %s" % ", ".join(k[4:] for k in patch_search.new_regs),
-                 "base registers not in the ECO: %d" % len(patch_search.gone_regs), ""]
+                 "base registers not in the ECO: %d" % len(patch_search.gone_regs),
+                 "search: %d patterns, seed %d, attempt %d of %d" % (options.patterns, options.seed, attempt + 1,
+                                                                     options.attempts), ""]
         if options.def_file:
             missing = check_def_names(options.def_file, patch)
             if missing:
                 raise PatchError("names not found in %s: %s" % (options.def_file, ", ".join(missing[:8])))
             extra.append("every base name of the patch is in %s" % options.def_file)
-        count, mismatches = self_check(base_netlist, eco, json.loads(json.dumps(patch)), library, options,
-                                       options.check_seed, options.check_patterns)
         patch["self_check"] = {"patterns": options.check_patterns, "checkpoints": count,
-                               "mismatches": len(mismatches), "seed": options.check_seed}
+                               "mismatches": len(mismatches), "seed": check_seed}
         text = report_text(patch, time.time() - started, patch["self_check"], extra)
         if options.report:
             with open(options.report, "w") as handle:
