@@ -766,6 +766,15 @@ class Patch:
         eco_regs = {k for k, _, _ in eco.state_outputs}
         self.new_regs = sorted(eco_regs - base_regs)
         self.gone_regs = sorted(base_regs - eco_regs)
+        # Only a register that nothing reads but a chain, such as a spare, may be missing
+        self.scan_nets = self.find_scan_nets()
+        for key in self.gone_regs:
+            master, connections = base.netlist.cells[key[4:]]
+            for pin in master.outputs:
+                net = connections.get(pin)
+                if net is not None and base.loads[net] and net not in self.scan_nets:
+                    raise PatchError("base register %s is not in the ECO netlist but drives %s" % (
+                        key[4:], "/".join(base.loads[net][0])))
         if not self.new_regs:
             raise PatchError("the ECO netlist has no new register")
         self.log("new registers: %s" % ", ".join(k[4:] for k in self.new_regs))
@@ -842,7 +851,7 @@ class Patch:
                 if net in scan or not loads:
                     continue
                 if all(cell != "port" and base.netlist.cells[cell][0].buffer
-                       and base.netlist.cells[cell][1][base.netlist.cells[cell][0].outputs[0]] in scan
+                       and base.netlist.cells[cell][1].get(base.netlist.cells[cell][0].outputs[0]) in scan
                        for cell, _ in loads):
                     scan.add(net)
                     changed = True
@@ -860,7 +869,6 @@ class Patch:
 
     def prepare(self):
         base = self.base
-        self.scan_nets = self.find_scan_nets()
         self.log("nets that only feed scan inputs: %d" % len(self.scan_nets))
         self.patched = list(self.base_values)
         self.table = {}
