@@ -5,10 +5,15 @@
 # that its fan-in and fan-out ask for. Beyond it, a new scan flop is made.
 set ::eco(spare_reach) 40.0
 
-# Repair targets (ps) of the paths through the patch. Hold keeps the 5 ps
-# that timing inside the tile takes from a block's own hold.
-set ::eco(setup_margin) 0.0
+# Repair targets (ps) of the paths through the patch. Setup keeps the
+# flow's margin for what the routed wires add to the estimates, and hold the
+# 5 ps that timing inside the tile takes from a block's own hold.
+set ::eco(setup_margin) $::flow(setup_margin)
 set ::eco(hold_margin) 5.0
+
+# Rounds of repair and route on extracted wires, while a path through the
+# patch misses setup or the hold margin
+set ::eco(timing_rounds) 3
 
 # Rounds of the place estimate of new cells, each cell moving to the mean of
 # the pins on its nets
@@ -258,32 +263,131 @@ proc eco_worst_slack {insts delay} {
 # Repair of the paths through the patch alone: every other instance and
 # every net that the patch leaves alone is kept from the repair, and gets
 # its own flag back after it. Returns the instances that the repair adds.
-proc eco_repair {new_insts touched setup_margin hold_margin} {
+proc eco_repair {patch_insts touched setup_margin hold_margin} {
     set block [ord::get_db_block]
-    set kept {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $new_insts $inst] >= 0 || [$inst isDoNotTouch]} continue
-        $inst setDoNotTouch 1
-        lappend kept $inst
-    }
-    foreach net [$block getNets] {
-        if {[dict exists $touched [$net getName]] || [$net isDoNotTouch] || [$net isSpecial]} continue
-        $net setDoNotTouch 1
-        lappend kept $net
-    }
-    set before [llength [$block getInsts]]
     set names {}
-    foreach inst [$block getInsts] { dict set names [$inst getName] 1 }
+    foreach inst [$block getInsts] {
+        dict set names [$inst getName] [$inst isDoNotTouch]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        dict set nets [$net getName] [$net isDoNotTouch]
+    }
+    set_dont_touch [get_cells *]
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_cells [lmap inst $patch_insts {$inst getName}]]
+    unset_dont_touch [get_nets [dict keys $touched]]
 
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
-    foreach object $kept {
-        $object setDoNotTouch 0
-    }
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
     set added {}
     foreach inst [$block getInsts] {
-        if {![dict exists $names [$inst getName]]} { lappend added $inst }
+        set name [$inst getName]
+        if {![dict exists $names $name]} {
+            lappend added $inst
+        } elseif {[dict get $names $name]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net [$block getNets] {
+        if {[dict exists $nets [$net getName]] && [dict get $nets [$net getName]]} { $net setDoNotTouch 1 }
     }
     return $added
+}
+
+# Locks every placed cell but the ones given, and returns the old statuses
+proc eco_lock_others {free} {
+    set statuses {}
+    set names {}
+    foreach inst $free {
+        dict set names [$inst getName] 1
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        dict set statuses [$inst getName] PLACED
+        $inst setPlacementStatus LOCKED
+    }
+    return $statuses
+}
+
+proc eco_unlock {statuses} {
+    set block [ord::get_db_block]
+    dict for {name status} $statuses {
+        [$block findInst $name] setPlacementStatus $status
+    }
+}
+
+# Place, orientation and master of each instance, by name
+proc eco_cell_states {insts} {
+    set states {}
+    foreach inst $insts {
+        dict set states [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $states
+}
+
+# Stops the stage if a cell of the base has moved, turned or changed size
+proc eco_check_base {base_states} {
+    set block [ord::get_db_block]
+    set changed {}
+    dict for {name state} $base_states {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set now [lindex [eco_cell_states [list $inst]] 1]
+        if {$now ne $state} { lappend changed "$name from $state to $now" }
+    }
+    if {[llength $changed]} {
+        error "eco: [llength $changed] base cells moved or resized, such as [lindex $changed 0]"
+    }
+}
+
+# Signal nets of the instances given
+proc eco_signal_nets {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                dict set nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    return $nets
+}
+
+# Takes the wires off the nets given, ends the incremental global route and
+# routes in detail; returns the seconds of the detailed route
+proc eco_route {nets report_dir} {
+    set block [ord::get_db_block]
+    dict for {name _} $nets {
+        set wire [[eco_find_net $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt -verbose
+    set start [clock seconds]
+    detailed_route -output_drc $report_dir/violations.rpt \
+        -bottom_routing_layer $::flow(min_routing_layer) -top_routing_layer $::flow(max_routing_layer) -verbose 1
+    expr {[clock seconds] - $start}
+}
+
+# Parasitics for the timer at every corner. The kit has one set of
+# extraction rules, which serves both corners.
+proc eco_read_spef {spef} {
+    foreach corner $::flow(corners) {
+        if {[llength $::flow(corners)] > 1} {
+            read_spef -corner $corner $spef
+        } else {
+            read_spef $spef
+        }
+    }
+}
+
+proc eco_extract {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    eco_read_spef $spef
 }

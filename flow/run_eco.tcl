@@ -12,27 +12,15 @@ file mkdir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [eco_dbu]
-set report {}
 
 # Timing of the base on its extracted wires
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-foreach corner $::flow(corners) {
-    if {[llength $::flow(corners)] > 1} {
-        read_spef -corner $corner $::env(STAGE_SPEF)
-    } else {
-        read_spef $::env(STAGE_SPEF)
-    }
-}
+eco_read_spef $::env(STAGE_SPEF)
 
 remove_fillers
 global_route -start_incremental
-
-# Places of the base cells, to show afterwards that none has moved
-set base_places {}
-foreach inst [$block getInsts] {
-    dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-}
+set base_states [eco_cell_states [$block getInsts]]
 
 # Nets whose pins change lose their wires before the route
 set ::touched {}
@@ -66,21 +54,31 @@ foreach move $::eco(rewire) {
     }
 }
 
-# Dead cells: every output must have lost its last load
-set removed 0
+# Dead cells: every output may drive only other dead cells
+set dead {}
 foreach name $::eco(remove_cells) {
-    set inst [eco_find_inst $name]
+    dict set dead $name [eco_find_inst $name]
+}
+dict for {name inst} $dead {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        if {[$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-            error "eco: $name still drives [$net getName]"
-        }
         eco_touch $net
+        if {![$iterm isOutputSignal]} continue
+        foreach load [$net getITerms] {
+            if {![dict exists $dead [[$load getInst] getName]]} {
+                error "eco: $name still drives [[$load getInst] getName]/[[$load getMTerm] getName] on [$net getName]"
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            error "eco: $name still drives a port on [$net getName]"
+        }
     }
-    odb::dbInst_destroy $inst
-    incr removed
 }
+dict for {name inst} $dead {
+    odb::dbInst_destroy $inst
+}
+set removed [dict size $dead]
 foreach name $::eco(remove_nets) {
     set net [eco_find_net $name]
     if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
@@ -238,96 +236,92 @@ dict for {name _} $::touched {
     }
 }
 
-# Paths through the patch, on estimates for its nets and extracted wires
-# elsewhere. Where one misses, the repair works on the patch alone.
+# Every base cell stays locked while the new cells are placed and repaired
 set patch_insts $new_insts
 foreach name [dict keys $fixed] {
     lappend patch_insts [$block findInst $name]
 }
+set statuses [eco_lock_others $new_insts]
+detailed_placement
+
+# Paths through the patch, on estimates for its new nets and extracted wires
+# elsewhere. Where one misses, the repair works on the patch alone.
 set timing_lines {}
 set setup_slack [eco_worst_slack $patch_insts max]
 set hold_slack [eco_worst_slack $patch_insts min]
-lappend timing_lines [format "patch paths      setup %.1f ps, hold %.1f ps before the route" $setup_slack $hold_slack]
+lappend timing_lines [format "patch paths      setup %.1f ps, hold %.1f ps on estimates" $setup_slack $hold_slack]
 if {$setup_slack < $::eco(setup_margin) || $hold_slack < $::eco(hold_margin)} {
-    set repaired [eco_repair $new_insts $::touched $::eco(setup_margin) $::eco(hold_margin)]
-    foreach inst $repaired {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} { eco_touch [$iterm getNet] }
-        }
-    }
+    set repaired [eco_repair $patch_insts $::touched $::eco(setup_margin) $::eco(hold_margin)]
     lappend new_insts {*}$repaired
     lappend patch_insts {*}$repaired
-    lappend timing_lines [format "patch repair     %d cells added, setup %.1f ps, hold %.1f ps" [llength $repaired] \
+    detailed_placement
+    lappend timing_lines [format "patch repair     %d cells added, setup %.1f ps, hold %.1f ps on estimates" [llength $repaired] \
         [eco_worst_slack $patch_insts max] [eco_worst_slack $patch_insts min]]
 }
-
-# Legal places for the new cells alone: every other cell is locked for the
-# detailed placement and gets its own status back after it
-set statuses {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_insts $inst] >= 0} continue
-    set status [$inst getPlacementStatus]
-    if {$status eq "PLACED"} {
-        dict set statuses [$inst getName] $status
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-}
+eco_unlock $statuses
 check_placement -verbose
+eco_check_base $base_states
 
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $base_places $name]} continue
-    if {[dict get $base_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} { lappend moved $name }
+dict for {name _} [eco_signal_nets $new_insts] {
+    dict set ::touched $name 1
 }
-if {[llength $moved]} {
-    error "eco: [llength $moved] base cells moved in the detailed placement, such as [lindex $moved 0]"
-}
-foreach inst $new_insts {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} { eco_touch [$iterm getNet] }
+set route_seconds [eco_route $::touched $::env(REPORT_DIR)]
+lappend timing_lines [format "detailed route   %d s, %d nets" $route_seconds [dict size $::touched]]
+
+# Repair on the extracted wires, a round at a time. The repair takes the
+# wires off the nets whose cells it changes, and the nets of the cells that
+# the placer moves are routed again with them.
+for {set round 1} {$round <= $::eco(timing_rounds)} {incr round} {
+    eco_extract $::env(REPORT_DIR)/round.spef
+    set setup_slack [eco_worst_slack $patch_insts max]
+    set hold_slack [eco_worst_slack $patch_insts min]
+    lappend timing_lines [format "round %d          setup %.1f ps, hold %.1f ps on extracted wires" $round $setup_slack $hold_slack]
+    if {$setup_slack >= 0 && $hold_slack >= $::eco(hold_margin)} break
+    if {$round == $::eco(timing_rounds)} break
+
+    global_route -start_incremental
+    set before [eco_cell_states $patch_insts]
+    set statuses [eco_lock_others $patch_insts]
+    set repaired [eco_repair $patch_insts [eco_signal_nets $patch_insts] $::eco(setup_margin) $::eco(hold_margin)]
+    lappend patch_insts {*}$repaired
+    detailed_placement
+    eco_unlock $statuses
+    check_placement -verbose
+    eco_check_base $base_states
+
+    set changed $repaired
+    foreach inst $patch_insts {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] ne [lindex [eco_cell_states [list $inst]] 1]} {
+            lappend changed $inst
+        }
     }
+    set nets [eco_signal_nets $changed]
+    set route_seconds [eco_route $nets $::env(REPORT_DIR)]
+    lappend timing_lines [format "round %d repair   %d cells added, %d changed, detailed route %d s, %d nets" $round \
+        [llength $repaired] [expr {[llength $changed] - [llength $repaired]}] $route_seconds [dict size $nets]]
 }
-
-lappend report [format "gates added      %d" [llength $::eco(new_cells)]]
-lappend report [format "flops            %d (%d spare, %d new)" [llength $::eco(new_flops)] [dict size $fixed] \
-    [expr {[llength $::eco(new_flops)] - [dict size $fixed]}]]
-lappend report [format "loads rewired    %d on %d nets" $moved_pins [llength $::eco(rewire)]]
-lappend report [format "cells removed    %d" $removed]
-lappend report [format "base cells moved %d" [llength $moved]]
-lappend report [format "nets touched     %d" [dict size $::touched]]
-lappend report {*}$flop_lines {*}$timing_lines
-
-# The touched nets are routed again from scratch
-dict for {name _} $::touched {
-    set wire [[eco_find_net $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
-
-set start [clock seconds]
-detailed_route -output_drc $::env(REPORT_DIR)/violations.rpt \
-    -bottom_routing_layer $::flow(min_routing_layer) -top_routing_layer $::flow(max_routing_layer) -verbose 1
-lappend report [format "detailed route   %d s" [expr {[clock seconds] - $start}]]
 set markers [$block findMarkerCategory DRC]
-lappend report [format "route violations %d" [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]]
+set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 
 filler_placement $::flow(filler_cells)
 global_connect
 check_placement -verbose
 
+set report {}
+lappend report [format "gates added      %d" [llength $::eco(new_cells)]]
+lappend report [format "flops            %d (%d spare, %d new)" [llength $::eco(new_flops)] [dict size $fixed] \
+    [expr {[llength $::eco(new_flops)] - [dict size $fixed]}]]
+lappend report [format "repair cells     %d" [expr {[llength $patch_insts] - [llength $::eco(new_cells)] - [llength $::eco(new_flops)]}]]
+lappend report [format "loads rewired    %d on %d nets" $moved_pins [llength $::eco(rewire)]]
+lappend report [format "cells removed    %d" $removed]
+lappend report [format "route violations %d" $violations]
+lappend report {*}$flop_lines {*}$timing_lines
 set channel [open $::env(REPORT_DIR)/edits.txt w]
 puts $channel [join $report \n]
 close $channel
 puts [join $report \n]
 
-# Written before extraction, which drops the router's patches
 save_stage $::env(STAGE_OUT)
 write_verilog -remove_cells [concat [list $::flow(tap_master)] $::flow(filler_cells)] $::env(STAGE_OUT).v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
