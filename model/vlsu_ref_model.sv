@@ -86,6 +86,10 @@ package vlsu_ref_pkg;
     bit [127:0]  since[4][$];
     // Configuration packets: application cycle, once known
     bit          applied;
+    // Presented to the arbiters as the model knows it, and landed at its grant
+    bit          tracked;
+    bit          landed;
+    int          accepted_cycle;
   endclass
 
   // A DMA read accepted and not yet answered
@@ -95,6 +99,58 @@ package vlsu_ref_pkg;
     int          index[4];
     bit          known[4];
     bit [127:0]  allowed[4][$];
+    int          accepted_cycle;
+  endclass
+
+  // One memory word as it was before a landing in a cycle
+  class memory_undo;
+    int          cycle;
+    int          index;
+    bit [127:0]  value;
+    bit          known;
+    bit [127:0]  extra[$];
+  endclass
+
+  // Memory words, saved around a search for a forced DMA grant
+  class memory_state;
+    bit [127:0]  value[MEM_WORDS];
+    bit          known[MEM_WORDS];
+    bit [127:0]  extra[MEM_WORDS][$];
+  endclass
+
+  // Core-side state of the model at the start of one cycle, so that the
+  // testbench can step a cycle again with a forced DMA grant
+  class model_state;
+    pointer_t    pointers[32];
+    bit          coef_page;
+    bit          channel_priority;
+    bundle_t     in_bundle;
+    bit          in_full;
+    ag_request_t replay[4];
+    bit          replay_pending;
+    bit [511:0]  st_data_latched;
+    bit          stall;
+    int          cycle;
+    bit          cfg_pending;
+    dma_write    cfg_packet;
+    bit          last_cycle_empty;
+    expected_outputs returns[8];
+    bit          uncertain;
+    bit          dma_presented;
+    bit [11:0]   dma_banks;
+    dma_write    dma_packet;
+    int          dma_wait;
+    int          dma_present_cycle;
+    int          forced_grants;
+    longint      granted_requests;
+    int          first_grant_cycle;
+    int          last_grant_cycle;
+    int          replays;
+    bit [11:0]   core_need;
+    int          configs_by_stall;
+    dma_write    cfg_handles[$];
+    bit          cfg_applied[$];
+    dma_write    cfg_orphans[$];
   endclass
 
   class vlsu_ref_model;
@@ -136,6 +192,24 @@ package vlsu_ref_pkg;
     // Reset entry: everything granted from now on may or may not happen
     bit          uncertain;
 
+    // DMA request at the arbiters, where the testbench knows it
+    bit          guard;
+    bit          dma_presented;
+    bit [11:0]   dma_banks;
+    dma_write    dma_packet;
+    int          dma_wait;
+    bit          dma_forced;
+    int          dma_grant_cycle;
+    bit          dma_grant_forced;
+    int          dma_present_cycle;
+    int          forced_grants;
+    // Banks that the AG bundle of the last step needed
+    bit [11:0]   core_need;
+
+    // Landings of the last cycles, kept while the testbench may step them again
+    bit          journal_on;
+    memory_undo  journal[$];
+
     // Counters for figures
     longint      granted_requests;
     int          first_grant_cycle;
@@ -158,6 +232,17 @@ package vlsu_ref_pkg;
       configs_by_stall = 0;
       configs_by_done = 0;
       uncertain = 0;
+`ifdef ECO_REVISION
+      guard = 1;
+`else
+      guard = 0;
+`endif
+      forced_grants = 0;
+      journal_on = 0;
+      dma_grant_cycle = -1;
+      dma_grant_forced = 0;
+      dma_present_cycle = -1;
+      dma_withdraw();
       foreach (returns[i]) returns[i] = new();
       core_reset();
     endfunction
@@ -179,6 +264,146 @@ package vlsu_ref_pkg;
       foreach (returns[i]) returns[i].optional = 1;
       // A configuration packet that reached the core side is presented again
       foreach (dma_writes[i]) dma_writes[i].applied = 0;
+      // The bridge empties, and the guard starts again from zero
+      dma_withdraw();
+    endfunction
+
+    function model_state save();
+      model_state state = new();
+      state.pointers = pointers;
+      state.coef_page = coef_page;
+      state.channel_priority = channel_priority;
+      state.in_bundle = in_bundle;
+      state.in_full = in_full;
+      state.replay = replay;
+      state.replay_pending = replay_pending;
+      state.st_data_latched = st_data_latched;
+      state.stall = stall;
+      state.cycle = cycle;
+      state.cfg_pending = cfg_pending;
+      state.cfg_packet = cfg_packet;
+      state.last_cycle_empty = last_cycle_empty;
+      foreach (returns[i]) begin
+        state.returns[i] = new();
+        state.returns[i].rvalid = returns[i].rvalid;
+        state.returns[i].data = returns[i].data;
+        state.returns[i].fault = returns[i].fault;
+        state.returns[i].optional = returns[i].optional;
+      end
+      state.uncertain = uncertain;
+      state.dma_presented = dma_presented;
+      state.dma_banks = dma_banks;
+      state.dma_packet = dma_packet;
+      state.dma_wait = dma_wait;
+      state.dma_present_cycle = dma_present_cycle;
+      state.forced_grants = forced_grants;
+      state.granted_requests = granted_requests;
+      state.first_grant_cycle = first_grant_cycle;
+      state.last_grant_cycle = last_grant_cycle;
+      state.replays = replays;
+      state.core_need = core_need;
+      state.configs_by_stall = configs_by_stall;
+      foreach (dma_writes[w]) begin
+        if (!dma_writes[w].cfg) continue;
+        state.cfg_handles.push_back(dma_writes[w]);
+        state.cfg_applied.push_back(dma_writes[w].applied);
+      end
+      state.cfg_orphans = orphan_configs;
+      return state;
+    endfunction
+
+    function void restore(model_state state);
+      pointers = state.pointers;
+      coef_page = state.coef_page;
+      channel_priority = state.channel_priority;
+      in_bundle = state.in_bundle;
+      in_full = state.in_full;
+      replay = state.replay;
+      replay_pending = state.replay_pending;
+      st_data_latched = state.st_data_latched;
+      stall = state.stall;
+      cycle = state.cycle;
+      cfg_pending = state.cfg_pending;
+      cfg_packet = state.cfg_packet;
+      last_cycle_empty = state.last_cycle_empty;
+      foreach (returns[i]) begin
+        returns[i] = new();
+        returns[i].rvalid = state.returns[i].rvalid;
+        returns[i].data = state.returns[i].data;
+        returns[i].fault = state.returns[i].fault;
+        returns[i].optional = state.returns[i].optional;
+      end
+      uncertain = state.uncertain;
+      dma_presented = state.dma_presented;
+      dma_banks = state.dma_banks;
+      dma_packet = state.dma_packet;
+      dma_wait = state.dma_wait;
+      dma_present_cycle = state.dma_present_cycle;
+      forced_grants = state.forced_grants;
+      granted_requests = state.granted_requests;
+      first_grant_cycle = state.first_grant_cycle;
+      last_grant_cycle = state.last_grant_cycle;
+      replays = state.replays;
+      core_need = state.core_need;
+      configs_by_stall = state.configs_by_stall;
+      foreach (state.cfg_handles[i]) state.cfg_handles[i].applied = state.cfg_applied[i];
+      orphan_configs = state.cfg_orphans;
+    endfunction
+
+    // Starvation guard
+
+    // The bridge presents a DMA request from AG cycle first on. A write
+    // given here does not land before its grant.
+    function void dma_present(int addr, int first, dma_write packet = null);
+      dma_presented = 1;
+      dma_banks = dma_bank_mask(addr);
+      dma_wait = 0;
+      dma_forced = 0;
+      dma_grant_cycle = -1;
+      dma_grant_forced = 0;
+      dma_present_cycle = first;
+      dma_packet = packet;
+      if (packet != null) packet.tracked = 1;
+    endfunction
+
+    function void dma_withdraw();
+      dma_presented = 0;
+      dma_banks = '0;
+      dma_wait = 0;
+      dma_forced = 0;
+      if (dma_packet != null && !dma_packet.landed) dma_packet.tracked = 0;
+      dma_packet = null;
+    endfunction
+
+    // The DMA side holds no request, so the next one accepted is presented
+    // in the cycle after its acceptance edge
+    function bit dma_side_idle();
+      return dma_writes.size() == 0 && dma_reads.size() == 0 && orphan_configs.size() == 0
+             && !cfg_pending && !dma_presented;
+    endfunction
+
+    static function bit [11:0] dma_bank_mask(int addr);
+      bit [11:0] banks = '0;
+      if (addr < 'h200) begin
+        for (int i = 0; i < 4; i++) banks[(4 * addr + i) % 8] = 1;
+      end else if (addr < 'h300) begin
+        banks[11:8] = '1;
+      end
+      return banks;
+    endfunction
+
+    function memory_state save_memory();
+      memory_state state = new();
+      state.value = mem_value;
+      state.known = mem_known;
+      state.extra = mem_extra;
+      return state;
+    endfunction
+
+    function void restore_memory(memory_state state);
+      mem_value = state.value;
+      mem_known = state.known;
+      mem_extra = state.extra;
     endfunction
 
     // Address and bank helpers
@@ -262,7 +487,7 @@ package vlsu_ref_pkg;
       allowed.push_back(mem_value[index]);
       for (int i = 0; i < mem_extra[index].size(); i++) allowed.push_back(mem_extra[index][i]);
       foreach (dma_writes[w]) begin
-        if (dma_writes[w].cfg) continue;
+        if (dma_writes[w].cfg || dma_writes[w].tracked) continue;
         for (int i = 0; i < dma_writes[w].words; i++) begin
           if (dma_writes[w].index[i] == index) allowed.push_back(dma_writes[w].data[128 * i +: 128]);
         end
@@ -270,7 +495,34 @@ package vlsu_ref_pkg;
     endfunction
 
     // A write whose landing is certain (a granted store)
+    function void journal_word(int index);
+      memory_undo entry;
+      if (!journal_on) return;
+      entry = new();
+      entry.cycle = cycle;
+      entry.index = index;
+      entry.value = mem_value[index];
+      entry.known = mem_known[index];
+      entry.extra = mem_extra[index];
+      journal.push_back(entry);
+    endfunction
+
+    // Memory as it was before the step of cycle first
+    function void undo_landings(int first);
+      while (journal.size() > 0 && journal[$].cycle >= first) begin
+        memory_undo entry = journal.pop_back();
+        mem_value[entry.index] = entry.value;
+        mem_known[entry.index] = entry.known;
+        mem_extra[entry.index] = entry.extra;
+      end
+    endfunction
+
+    function void trim_journal(int oldest);
+      while (journal.size() > 0 && journal[0].cycle < oldest) void'(journal.pop_front());
+    endfunction
+
     function void land_word(int index, bit [127:0] value);
+      journal_word(index);
       mem_value[index] = value;
       mem_known[index] = 1;
       mem_extra[index].delete();
@@ -284,6 +536,7 @@ package vlsu_ref_pkg;
 
     // A write that may or may not land
     function void maybe_land_word(int index, bit [127:0] value);
+      journal_word(index);
       if (mem_known[index]) mem_extra[index].push_back(value);
       note_read_values(index, value);
     endfunction
@@ -310,8 +563,9 @@ package vlsu_ref_pkg;
       return 0;
     endfunction
 
-    function void dma_write_accepted(int addr, bit cfg, bit [511:0] data);
+    function dma_write dma_write_accepted(int addr, bit cfg, bit [511:0] data);
       dma_write packet = new();
+      packet.accepted_cycle = cycle;
       packet.addr = addr;
       packet.cfg = cfg;
       packet.data = data;
@@ -321,6 +575,7 @@ package vlsu_ref_pkg;
       // accepted before this write never sees its data. The testbench reports a
       // read and a write of the same edge with the write first.
       dma_writes.push_back(packet);
+      return packet;
     endfunction
 
     // Called for each dma_wr_done pulse. Returns 0 when no packet was outstanding,
@@ -340,7 +595,7 @@ package vlsu_ref_pkg;
           apply_config(packet);
           configs_by_done++;
         end
-      end else begin
+      end else if (!packet.landed) begin
         for (int i = 0; i < packet.words; i++) begin
           int index = packet.index[i];
           mem_value[index] = packet.data[128 * i +: 128];
@@ -348,6 +603,7 @@ package vlsu_ref_pkg;
           mem_extra[index] = packet.since[i];
         end
       end
+      if (packet == dma_packet) dma_withdraw();
       return status;
     endfunction
 
@@ -364,11 +620,13 @@ package vlsu_ref_pkg;
       end
       dma_writes.delete();
       dma_reads.delete();
+      dma_withdraw();
     endfunction
 
-    function void dma_read_accepted(int addr);
+    function dma_read dma_read_accepted(int addr);
       dma_read request = new();
       int newest;
+      request.accepted_cycle = cycle;
       request.addr = addr;
       request.words = dma_words(addr, request.index);
       for (int i = 0; i < request.words; i++) begin
@@ -389,6 +647,7 @@ package vlsu_ref_pkg;
         end
       end
       dma_reads.push_back(request);
+      return request;
     endfunction
 
     // Returns a message when the response data is not allowed
@@ -489,6 +748,8 @@ package vlsu_ref_pkg;
       bit        taken;
       bit        applied;
       bit        ag_from_in;
+      bit        forced;
+      bit        force_next;
       bit        replay_at_start;
       bit        in_busy_at_start;
       expected_outputs result;
@@ -500,9 +761,13 @@ package vlsu_ref_pkg;
       replay_at_start = replay_pending;
       in_busy_at_start = in_busy();
 
+      // A forced DMA cycle has AG to itself. The bundle in IN stays there,
+      // a replay keeps its waiting requests, and nothing commits.
+      forced = guard && dma_presented && cycle >= dma_present_cycle && dma_wait >= 8;
+
       // Pointer read in the bundle's first AG cycle
       ag_from_in = 0;
-      if (!replay_pending && in_full) begin
+      if (!forced && !replay_pending && in_full) begin
         pointer_t entry[4];
         int writer_slot[32];
         foreach (writer_slot[p]) writer_slot[p] = -1;
@@ -531,12 +796,12 @@ package vlsu_ref_pkg;
       // Arbitration of the AG bundle
       any_active = 0;
       for (int s = 0; s < 4; s++) begin
-        need[s] = (replay_pending || ag_from_in) && replay[s].active ? replay[s].need : '0;
+        need[s] = !forced && (replay_pending || ag_from_in) && replay[s].active ? replay[s].need : '0;
         rows[s] = replay[s].rows;
       end
       for (int s = 0; s < 4; s++) begin
         won[s] = 0;
-        if (!((replay_pending || ag_from_in) && replay[s].active)) continue;
+        if (forced || !((replay_pending || ag_from_in) && replay[s].active)) continue;
         any_active = 1;
         won[s] = 1;
         for (int b = 0; b < 12; b++) begin
@@ -546,6 +811,31 @@ package vlsu_ref_pkg;
             ST:  if (need[LD0][b] || need[LD1][b]) won[s] = 0;
             default: ;
           endcase
+        end
+      end
+
+      // DMA at the arbiters: granted when no core request needs its banks,
+      // or in the forced cycle. Eight waiting cycles in a row decide the
+      // forced cycle, and its stall, at the end of the eighth.
+      dma_forced = forced;
+      force_next = 0;
+      core_need = need[LD0] | need[LD1] | need[ST] | need[CF];
+      if (dma_presented && cycle >= dma_present_cycle) begin
+        if (forced) forced_grants++;
+        if (forced || (core_need & dma_banks) == 0) begin
+          dma_grant_cycle = cycle;
+          dma_grant_forced = forced;
+          if (dma_packet != null) begin
+            for (int i = 0; i < dma_packet.words; i++) begin
+              if (uncertain) maybe_land_word(dma_packet.index[i], dma_packet.data[128 * i +: 128]);
+              else land_word(dma_packet.index[i], dma_packet.data[128 * i +: 128]);
+            end
+            dma_packet.landed = 1;
+          end
+          dma_withdraw();
+        end else begin
+          dma_wait++;
+          force_next = guard && dma_wait >= 8;
         end
       end
 
@@ -597,14 +887,16 @@ package vlsu_ref_pkg;
       if (uncertain) result.optional = 1;
 
       // Replay state after this cycle
-      replay_pending = 0;
-      for (int s = 0; s < 4; s++) begin
-        if ((ag_from_in || any_active) && replay[s].active) begin
-          replay_pending = 1;
-          replay[s].first_try = 0;
+      if (!forced) begin
+        replay_pending = 0;
+        for (int s = 0; s < 4; s++) begin
+          if ((ag_from_in || any_active) && replay[s].active) begin
+            replay_pending = 1;
+            replay[s].first_try = 0;
+          end
         end
+        if (replay_pending) replays++;
       end
-      if (replay_pending) replays++;
 
       // Configuration write, applied in a cycle with IN and AG empty
       applied = 0;
@@ -625,7 +917,7 @@ package vlsu_ref_pkg;
         in_full = 0;
       end
 
-      stall = replay_pending || cfg_pending;
+      stall = replay_pending || cfg_pending || force_next;
     endfunction
 
   endclass

@@ -19,7 +19,16 @@
 // only in the reset_release case). DMA completion is checked by function:
 // data, one dma_wr_done per packet, responses in order, reads and writes of
 // one unit in acceptance order, nothing accepted in reset, and no completion
-// while the core holds the banks.
+// while the core holds the banks in the base revision.
+//
+// ECO_REVISION selects the starvation guard in the model and in the checks
+// that differ between the revisions. A DMA request accepted while the DMA
+// side holds no other is presented from a cycle the interface gives, and the
+// model arbitrates it exactly in both revisions, forced grant included. A
+// request presented at a cycle the interface leaves open can only be forced
+// in the ECO revision, and such a grant is found from the outputs: the last
+// cycles are stepped again with the grant forced in each candidate cycle, and
+// the one that explains every recorded output is kept.
 
 `timescale 1ns/1ps
 
@@ -212,6 +221,47 @@ module yelm_vlsu_tb;
   bit          last_dma_wr_ready;
   bit          last_dma_rd_ready;
 
+  // DMA requests as the starvation guard sees them. A request accepted while
+  // the DMA side holds no other is presented from a known cycle, and the model
+  // places its grant. For any other the port leaves that cycle open, so in the
+  // ECO revision a forced grant of it is found from the core outputs.
+  class guard_request;
+    int          addr;
+    bit          write;
+    dma_write    packet;
+    int          earliest;
+    bit          known;
+    bit          granted;
+    int          done_cycle;
+    // DMA reset: the bridge may still grant it for a few cycles after this one
+    int          reset_cycle;
+  endclass
+
+  guard_request guard_requests[$];
+  localparam int HISTORY = 16;
+  int          history_cycle[HISTORY];
+  model_state  history_state[HISTORY];
+  bundle_t     history_bundle[HISTORY];
+  bit          history_usable[HISTORY];
+  bit [11:0]   history_need[HISTORY];
+  logic        observed_stall[HISTORY];
+  logic        observed_valid[HISTORY][3];
+  logic [511:0] observed_data[HISTORY][3];
+  logic [3:0]  observed_fault[HISTORY];
+  int          forces_learned;
+  int          forces_placed;
+  // Forced grants found from the outputs, kept while a later cycle can still
+  // show a different explanation of the same outputs
+  int          learned_cycle[$];
+  guard_request learned_request[$];
+  model_state  stepped_state[HISTORY];
+
+  // Stall and return cycles seen by the guard cases
+  bit          watching;
+  int          stall_seen[$];
+  int          ld0_seen[$];
+  int          cf_seen[$];
+
   // Workload measurement
   bit          measuring;
   int          measured_bundles;
@@ -367,6 +417,235 @@ module yelm_vlsu_tb;
     end
   endfunction
 
+  // Outputs of a recorded cycle against the model, without side effects
+  function automatic bit outputs_differ(int at);
+    expected_outputs expected = model.outputs_at(at);
+    int slot = at % HISTORY;
+    for (int p = 0; p < 3; p++) begin
+      logic valid = observed_valid[slot][p];
+      if (valid === 1'b1 && expected.rvalid[p]) begin
+        if (!data_matches(observed_data[slot][p], expected.data[p])) return 1;
+      end else if (valid !== 1'b0) begin
+        return 1;
+      end else if (expected.rvalid[p] && !expected.optional) begin
+        return 1;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      logic fault = observed_fault[slot][s];
+      if (fault === 1'b1 && !expected.fault[s]) return 1;
+      if (fault !== 1'b1 && fault !== 1'b0) return 1;
+      if (fault === 1'b0 && expected.fault[s] && !expected.optional) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void record_observation();
+    int slot = cycle % HISTORY;
+    observed_stall[slot] = core_stall;
+    observed_valid[slot][0] = core_ld0_rvalid;
+    observed_valid[slot][1] = core_ld1_rvalid;
+    observed_valid[slot][2] = core_cf_rvalid;
+    observed_data[slot][0] = core_ld0_rdata;
+    observed_data[slot][1] = core_ld1_rdata;
+    observed_data[slot][2] = core_cf_rdata;
+    observed_fault[slot] = core_fault;
+  endfunction
+
+  // Steps cycles first to last-1 again with the request in the eighth cycle
+  // of its wait in first, so that first+1 is its forced cycle, and compares
+  // every recorded cycle after first up to last
+  function automatic bit step_with_force(int first, int last, guard_request request);
+    model.restore(history_state[first % HISTORY]);
+    model.undo_landings(first);
+    model.dma_present(request.addr, first - 7, request.packet);
+    model.dma_wait = 7;
+    for (int c = first; c <= last; c++) begin
+      int slot = c % HISTORY;
+      if (c > first) begin
+        if (c < last && !history_usable[slot]) return 0;
+        // A stall that the model did not expect may still place a
+        // configuration packet, as in the cycle itself
+        if (observed_stall[slot] === 1'b1 && !model.stall) begin
+          if (!model.learn_config_pending()) return 0;
+        end else if (observed_stall[slot] !== 1'b1 && model.stall) begin
+          return 0;
+        end
+        if (outputs_differ(c)) return 0;
+      end
+      if (c < last) begin
+        if (c > first) stepped_state[slot] = model.save();
+        model.step(history_bundle[slot], c);
+        history_need[slot] = model.core_need;
+        if (c == first && !model.dma_presented) return 0;
+        if (c == first + 1 && model.dma_grant_cycle != c) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // A DMA request presented from a cycle the port leaves open may be forced
+  // through in the ninth cycle of its wait, which shows as a stall in that
+  // cycle. Looks for the one forced cycle f, from this cycle back six, that
+  // explains the outputs up to this cycle: a request accepted early enough
+  // whose banks the core needed in each of the eight cycles before f.
+  function automatic bit learn_force(int now_cycle);
+    model_state now = model.save();
+    memory_state memory = model.save_memory();
+    memory_undo journal[$] = model.journal;
+    bit [11:0] needs[HISTORY] = history_need;
+    int order[$];
+    for (int back = 0; back <= 6; back++) begin
+      int forced_cycle = now_cycle - back;
+      int first = forced_cycle - 1;
+      int slot = first % HISTORY;
+      guard_request undone[$];
+      if (history_cycle[slot] != first || !history_usable[slot]) break;
+      if (history_state[slot].dma_presented) continue;
+      // Forces found before from this cycle on are taken back while trying
+      foreach (learned_cycle[i]) begin
+        if (learned_cycle[i] >= forced_cycle) undone.push_back(learned_request[i]);
+      end
+      foreach (undone[i]) take_back(undone[i]);
+      // A write and a read of different units accepted at one edge are
+      // presented in the order of the channel priority, so the one presented
+      // first is tried first. On one unit the write goes first.
+      order.delete();
+      foreach (guard_requests[r]) order.push_back(r);
+      for (int i = 0; i + 1 < order.size(); i++) begin
+        if (model.channel_priority && guard_requests[order[i]].write && !guard_requests[order[i + 1]].write
+            && guard_requests[order[i]].addr != guard_requests[order[i + 1]].addr
+            && guard_requests[order[i]].earliest == guard_requests[order[i + 1]].earliest) begin
+          int swap = order[i];
+          order[i] = order[i + 1];
+          order[i + 1] = swap;
+          i++;
+        end
+      end
+      foreach (order[o]) begin
+        int r = order[o];
+        guard_request request = guard_requests[r];
+        bit [11:0] banks = vlsu_ref_model::dma_bank_mask(request.addr);
+        bit streak = 1;
+        if (request.known || request.granted || request.earliest > forced_cycle - 8) continue;
+        if (request.done_cycle >= 0 && request.done_cycle <= forced_cycle) continue;
+        if (request.reset_cycle >= 0 && forced_cycle > request.reset_cycle + 6) continue;
+        for (int c = forced_cycle - 8; c < forced_cycle; c++) begin
+          if (history_cycle[c % HISTORY] != c || (needs[c % HISTORY] & banks) == 0) streak = 0;
+        end
+        if (trace) $display("trace %0d: try unit 0x%03x forced in %0d, streak %b", now_cycle, request.addr, forced_cycle, streak);
+        if (!streak) continue;
+        if (step_with_force(first, now_cycle, request)) begin
+          for (int c = first + 1; c < now_cycle; c++) history_state[c % HISTORY] = stepped_state[c % HISTORY];
+          for (int i = learned_cycle.size() - 1; i >= 0; i--) begin
+            if (learned_cycle[i] >= forced_cycle) begin
+              learned_cycle.delete(i);
+              learned_request.delete(i);
+              forces_learned--;
+            end
+          end
+          request.granted = 1;
+          foreach (guard_requests[later]) begin
+            if (later != r && !guard_requests[later].granted && guard_requests[later].earliest < forced_cycle + 2) guard_requests[later].earliest = forced_cycle + 2;
+          end
+          learned_cycle.push_back(forced_cycle);
+          learned_request.push_back(request);
+          while (learned_cycle.size() > 0 && learned_cycle[0] < now_cycle - HISTORY) begin
+            void'(learned_cycle.pop_front());
+            void'(learned_request.pop_front());
+          end
+          forces_learned++;
+          if (trace) $display("trace %0d: forced DMA grant of unit 0x%03x found in cycle %0d", now_cycle, request.addr, forced_cycle);
+          return 1;
+        end
+        model.restore(now);
+        model.restore_memory(memory);
+        model.journal = journal;
+        history_need = needs;
+        if (request.packet != null) begin
+          request.packet.tracked = 0;
+          request.packet.landed = 0;
+        end
+      end
+      foreach (undone[i]) redo(undone[i]);
+    end
+    if (trace) begin
+      $display("trace %0d: no forced grant found among %0d requests", now_cycle, guard_requests.size());
+      foreach (guard_requests[r]) begin
+        $display("trace   unit 0x%03x earliest %0d known %b granted %b done %0d reset %0d", guard_requests[r].addr,
+                 guard_requests[r].earliest, guard_requests[r].known, guard_requests[r].granted, guard_requests[r].done_cycle,
+                 guard_requests[r].reset_cycle);
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void take_back(guard_request request);
+    request.granted = 0;
+    if (request.packet != null) begin
+      request.packet.tracked = 0;
+      request.packet.landed = 0;
+    end
+  endfunction
+
+  function automatic void redo(guard_request request);
+    request.granted = 1;
+    if (request.packet != null) begin
+      request.packet.tracked = 1;
+      request.packet.landed = 1;
+    end
+  endfunction
+
+  function automatic void add_guard_request(int addr, bit write, dma_write packet, bit known);
+    guard_request request = new();
+    request.addr = addr;
+    request.write = write;
+    request.packet = packet;
+    request.earliest = cycle + 3;
+    request.known = known;
+    request.granted = 0;
+    request.done_cycle = -1;
+    request.reset_cycle = -1;
+    guard_requests.push_back(request);
+    if (known) model.dma_present(addr, cycle + 3, packet);
+    while (guard_requests.size() > 0 && (guard_requests[0].done_cycle >= 0 && guard_requests[0].done_cycle < cycle - 2 * HISTORY
+                                         || guard_requests[0].reset_cycle >= 0 && guard_requests[0].reset_cycle < cycle - 2 * HISTORY)) begin
+      void'(guard_requests.pop_front());
+    end
+  endfunction
+
+  // The model granted the request that it knew
+  function automatic void placed_grant();
+    bit found = 0;
+    foreach (guard_requests[r]) begin
+      if (found) begin
+        if (guard_requests[r].earliest < cycle + 2) guard_requests[r].earliest = cycle + 2;
+      end else if (guard_requests[r].known && !guard_requests[r].granted) begin
+        guard_requests[r].granted = 1;
+        found = 1;
+        if (model.dma_grant_forced) forces_placed++;
+      end
+    end
+  endfunction
+
+  function automatic void guard_write_done(dma_write packet);
+    foreach (guard_requests[r]) begin
+      if (guard_requests[r].packet == packet && guard_requests[r].done_cycle < 0) begin
+        guard_requests[r].done_cycle = cycle;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void guard_read_done();
+    foreach (guard_requests[r]) begin
+      if (!guard_requests[r].write && guard_requests[r].done_cycle < 0 && guard_requests[r].reset_cycle < 0) begin
+        guard_requests[r].done_cycle = cycle;
+        return;
+      end
+    end
+  endfunction
+
   // One core cycle, at the falling edge of clk_core
   task automatic core_cycle();
     bit drive_low;
@@ -381,6 +660,21 @@ module yelm_vlsu_tb;
     // core_stall. The reset exit count is from the cycle after the first high
     // sample, as the interface gives it (h+N), and must be equal for every reset.
     in_reset = !core_rst_prev;
+
+    // ECO revision: outputs that the model did not expect may come from a
+    // forced DMA grant that it could not place
+    if (model.guard) begin
+      record_observation();
+      if (outputs_checked && !in_reset && !core_recovering && !probing && !model.uncertain) begin
+        // An unexpected stall may also place a configuration packet. A forced
+        // grant is tried first, because one found here can still be taken
+        // back by a later cycle, and the packet is then placed again.
+        bit differs = outputs_differ(cycle);
+        if (core_stall === 1'b1 && !model.stall) differs = 1;
+        if (core_stall !== 1'b1 && model.stall) differs = 1;
+        if (differs) void'(learn_force(cycle));
+      end
+    end
     if (in_reset) begin
       if (core_stall !== 1'b1) fail("core_stall low during core reset");
     end else if (core_recovering) begin
@@ -445,6 +739,12 @@ module yelm_vlsu_tb;
     end
 
 
+    if (watching && outputs_checked && !in_reset) begin
+      if (core_stall === 1'b1) stall_seen.push_back(cycle);
+      if (core_ld0_rvalid === 1'b1) ld0_seen.push_back(cycle);
+      if (core_cf_rvalid === 1'b1) cf_seen.push_back(cycle);
+    end
+
     // Bundle of this cycle
     taken = core_stall === 1'b0 && !in_reset;
     if (!port_from_queue && core_queue.size() > 0) begin
@@ -475,13 +775,29 @@ module yelm_vlsu_tb;
     if (drive_low && core_rst_prev) begin
       core_reset_cycle = cycle;
       model.uncertain = 1;
+      model.dma_withdraw();
       for (int c = 1; c <= 4; c++) model.returns[(cycle + c) % 8].optional = 1;
       foreach (hold_known[p]) hold_known[p] = 0;
     end
 
     // Model step
     if (in_reset || core_recovering) model.stall = 1;
+    if (model.guard) begin
+      int slot = cycle % HISTORY;
+      history_cycle[slot] = cycle;
+      history_state[slot] = model.save();
+      history_bundle[slot] = taken ? port_bundle : bundle_t'('0);
+      history_usable[slot] = outputs_checked && !in_reset && !core_recovering && !probing && !model.uncertain
+                             && cycle != dma_reset_edge_cycle;
+      history_need[slot] = '0;
+      model.journal_on = 1;
+      model.trim_journal(cycle - HISTORY);
+    end
     if (outputs_checked || in_reset) model.step(taken ? port_bundle : bundle_t'('0), cycle);
+    if (model.guard) begin
+      history_need[cycle % HISTORY] = model.core_need;
+      if (model.dma_grant_cycle == cycle) placed_grant();
+    end
     if (taken) begin
       port_from_queue = 0;
       port_bundle = '0;
@@ -494,6 +810,12 @@ module yelm_vlsu_tb;
       model.core_reset();
       model.uncertain = 0;
       outputs_checked = 1;
+      foreach (guard_requests[r]) begin
+        if (guard_requests[r].done_cycle >= 0) continue;
+        guard_requests[r].known = 0;
+        guard_requests[r].granted = 0;
+        guard_requests[r].earliest = cycle + 1;
+      end
     end
     core_rst_n = !drive_low;
     core_rst_prev = !drive_low;
@@ -508,6 +830,7 @@ module yelm_vlsu_tb;
     bit write_accept;
     bit read_accept;
     bit response;
+    bit side_idle;
 
     drive_low = dma_reset_request > 0;
     if (dma_reset_request > 0) dma_reset_request--;
@@ -556,6 +879,7 @@ module yelm_vlsu_tb;
         dma_write packet;
         int placed = model.configs_by_done;
         int status = model.dma_write_done(packet);
+        if (status != 0 && !packet.cfg) guard_write_done(packet);
         if (status == 0) fail("dma_wr_done without an outstanding write");
         if (status == 2) fail($sformatf("configuration 0x%03x completed before the cycle it may be applied", packet.addr));
         if (trace && model.configs_by_done != placed) $display("trace configuration 0x%03x placed at dma_wr_done", packet.addr);
@@ -580,6 +904,7 @@ module yelm_vlsu_tb;
       if (response) begin
         string message = model.dma_read_response(dma_rsp_data);
         if (message != "") fail(message);
+        guard_read_done();
         reads_answered++;
         last_response_cycle = cycle;
         last_response_data = dma_rsp_data;
@@ -606,15 +931,18 @@ module yelm_vlsu_tb;
     write_accept = write_presented && dma_wr_ready === 1'b1 && dma_checked;
     read_accept = read_presented && dma_rd_ready === 1'b1 && dma_checked;
     if (dma_wr_ready === 1'b1 || dma_rd_ready === 1'b1) ready_seen = 1;
+    side_idle = model.dma_side_idle() && !(write_accept && read_accept) && core_rst_prev && !core_recovering;
     if (write_accept) begin
-      model.dma_write_accepted(write_queue[0].addr, write_queue[0].cfg, write_queue[0].data);
+      dma_write packet = model.dma_write_accepted(write_queue[0].addr, write_queue[0].cfg, write_queue[0].data);
+      if (!write_queue[0].cfg && write_queue[0].addr < 'h300) add_guard_request(write_queue[0].addr, 1, packet, side_idle);
       void'(write_queue.pop_front());
       write_presented = 0;
       writes_accepted++;
       last_write_accept_cycle = cycle;
     end
     if (read_accept) begin
-      model.dma_read_accepted(read_queue[0]);
+      void'(model.dma_read_accepted(read_queue[0]));
+      add_guard_request(read_queue[0], 0, null, side_idle && read_queue[0] < 'h300);
       void'(read_queue.pop_front());
       read_presented = 0;
       reads_accepted++;
@@ -626,6 +954,11 @@ module yelm_vlsu_tb;
       dma_reset_edge_cycle = cycle;
       config_held_at_dma_reset = model.cfg_pending;
       model.dma_reset();
+      foreach (guard_requests[r]) begin
+        if (guard_requests[r].done_cycle >= 0 || guard_requests[r].reset_cycle >= 0) continue;
+        guard_requests[r].reset_cycle = cycle;
+        guard_requests[r].known = 0;
+      end
       writes_accepted = 0;
       writes_done = 0;
       reads_accepted = 0;
@@ -826,6 +1159,7 @@ module yelm_vlsu_tb;
     if (model.replay_pending) fail("a replay is still pending at the end");
     $display("%0d bundles, %0d replay cycles, %0d DMA writes and %0d reads, %0d configuration packets placed by core_stall and %0d at dma_wr_done",
              bundles_taken, model.replays, writes_done, reads_answered, model.configs_by_stall, model.configs_by_done);
+    if (model.guard) $display("ECO revision: %0d forced DMA grants placed by the model, %0d found from the outputs", forces_placed, forces_learned);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -996,8 +1330,17 @@ module yelm_vlsu_tb;
     return model.next_config() != null || model.cfg_pending;
   endfunction
 
+  // A DMA read or write, not a configuration packet, not yet complete
+  function automatic bit dma_data_in_flight();
+    foreach (write_queue[i]) if (!write_queue[i].cfg) return 1;
+    foreach (model.dma_writes[i]) if (!model.dma_writes[i].cfg) return 1;
+    return read_queue.size() > 0 || model.dma_reads.size() > 0;
+  endfunction
+
   task automatic test_random();
     int bundles = 4000;
+    bit data_allowed;
+    bit config_allowed;
     fill_units(0, 64, 0);
     fill_units('h200, 16, 0);
     fill_units('h280, 16, 0);
@@ -1020,14 +1363,31 @@ module yelm_vlsu_tb;
       bundle.st_data = random512();
       core_queue.push_back(bundle);
 
-      // DMA traffic on the same buffers
-      if (random_below(100) < 6) push_write(random_below(64), random512());
-      if (random_below(100) < 2) push_write('h200 + random_below(16), random512());
-      if (random_below(100) < 6) read_queue.push_back(random_below(64));
-      if (random_below(100) < 2) read_queue.push_back('h200 + random_below(16));
-      if (random_below(1000) < 5) read_queue.push_back('h300 + random_below(256));
-      if (random_below(1000) < 8) random_pointer(random_below(ptr_depth));
-      if (random_below(1000) < 2) push_write('h100, 512'(random_below(2)), 1);
+      // DMA traffic on the same buffers. In the ECO revision one DMA transfer
+      // at a time is sent, with no configuration packet under way, so that
+      // each is presented at the cycle that the interface gives and the
+      // model places every forced grant itself.
+      data_allowed = !model.guard || !config_in_flight() && !dma_data_in_flight();
+      if (random_below(100) < 6 && data_allowed) begin
+        push_write(random_below(64), random512());
+        data_allowed = !model.guard;
+      end
+      if (random_below(100) < 2 && data_allowed) begin
+        push_write('h200 + random_below(16), random512());
+        data_allowed = !model.guard;
+      end
+      if (random_below(100) < 6 && data_allowed) begin
+        read_queue.push_back(random_below(64));
+        data_allowed = !model.guard;
+      end
+      if (random_below(100) < 2 && data_allowed) begin
+        read_queue.push_back('h200 + random_below(16));
+        data_allowed = !model.guard;
+      end
+      if (random_below(1000) < 5 && data_allowed) read_queue.push_back('h300 + random_below(256));
+      config_allowed = !model.guard || !dma_data_in_flight();
+      if (random_below(1000) < 8 && config_allowed) random_pointer(random_below(ptr_depth));
+      if (random_below(1000) < 2 && config_allowed) push_write('h100, 512'(random_below(2)), 1);
     end
     wait_core(20000);
     wait_writes();
@@ -1448,7 +1808,9 @@ module yelm_vlsu_tb;
     push_write(10, data);
     wait_accepts(writes_accepted + 1, 0);
     while (core_queue.size() > 4) @(cycle_done);
-    if (writes_done != done_count) fail("DMA write completed while loads held its banks in every cycle");
+    // The ECO guard forces the write through while the loads run
+    if (!model.guard && writes_done != done_count) fail("DMA write completed while loads held its banks in every cycle");
+    if (model.guard && writes_done != done_count + 1) fail("ECO revision: DMA write not forced through while loads held its banks");
     wait_done_count(done_count + 1);
     core_queue.push_back(bundle_of(request(1)));
     wait_core();
@@ -1467,7 +1829,8 @@ module yelm_vlsu_tb;
       wait_accepts(0, reads_accepted + 1);
       answered = reads_answered;
       while (core_queue.size() > 4) @(cycle_done);
-      if (reads_answered != answered) fail("DMA read answered while loads held its banks in every cycle");
+      if (!model.guard && reads_answered != answered) fail("DMA read answered while loads held its banks in every cycle");
+      if (model.guard && reads_answered != answered + 1) fail("ECO revision: DMA read not forced through while loads held its banks");
       wait_core();
       wait_writes();
       wait_reads();
@@ -1488,9 +1851,13 @@ module yelm_vlsu_tb;
       push_write(16, random512());
       read_queue.push_back(19);
       while (core_queue.size() > 4) @(cycle_done);
-      if (priority_value == 0 && reads_answered != answered) fail("read passed a presented write with the write channel first");
-      if (priority_value == 1 && reads_answered == answered) fail("read not answered first with the read channel first");
-      if (writes_done != written) fail("write completed while loads held its banks in every cycle");
+      if (!model.guard) begin
+        if (priority_value == 0 && reads_answered != answered) fail("read passed a presented write with the write channel first");
+        if (priority_value == 1 && reads_answered == answered) fail("read not answered first with the read channel first");
+        if (writes_done != written) fail("write completed while loads held its banks in every cycle");
+      end else if (reads_answered != answered + 1 || writes_done != written + 1) begin
+        fail("ECO revision: write and read not both forced through while loads held their banks");
+      end
       wait_core();
       wait_writes();
       wait_reads();
@@ -1509,7 +1876,8 @@ module yelm_vlsu_tb;
     push_write(3, random512());
     push_write('h100, 512'(1), 1);
     while (core_queue.size() > 4) @(cycle_done);
-    if (writes_done != done_count) fail("a write completed behind a coefficient write starved by coefficient reads");
+    if (!model.guard && writes_done != done_count) fail("a write completed behind a coefficient write starved by coefficient reads");
+    if (model.guard && writes_done != done_count + 3) fail("ECO revision: the writes behind a coefficient write did not complete while coefficient reads ran");
     wait_core();
     wait_writes();
     if (writes_done != done_count + 3) fail("starved writes did not all complete");
@@ -1544,12 +1912,17 @@ module yelm_vlsu_tb;
       written = writes_done;
       read_queue.push_back(0);
       wait_accepts(0, reads_accepted + 1);
-      wait_cycles(8);
+      // The ECO guard grants the read in the ninth cycle of its wait, so the
+      // write comes sooner there, while the read still waits
+      wait_cycles(model.guard ? 2 : 8);
       push_write(0, new_data);
       wait_accepts(writes_accepted + 1, 0);
       while (core_queue.size() > 4) @(cycle_done);
-      if (reads_answered != answered) fail("read_behind_write: read answered while loads held its banks");
-      if (writes_done != written) fail("read_behind_write: write completed while loads held its banks");
+      if (!model.guard && reads_answered != answered) fail("read_behind_write: read answered while loads held its banks");
+      if (!model.guard && writes_done != written) fail("read_behind_write: write completed while loads held its banks");
+      if (model.guard && (reads_answered != answered + 1 || writes_done != written + 1)) begin
+        fail("read_behind_write: ECO revision, read and write not forced through while loads held their banks");
+      end
       wait_core();
       wait_reads();
       wait_writes();
@@ -1658,18 +2031,22 @@ module yelm_vlsu_tb;
         push_write(UNIT_X, new_data);
         wait_accepts(writes_accepted + 1, 0);
         while (core_queue.size() > 4) @(cycle_done);
-        if (reads_answered != answered) fail($sformatf("dma_write_after_read (%s): read answered while loads held unit Y", variant));
+        if (!model.guard && reads_answered != answered) fail($sformatf("dma_write_after_read (%s): read answered while loads held unit Y", variant));
+        if (model.guard && reads_answered != answered + (variant == "b read" ? 2 : 1)) begin
+          fail($sformatf("dma_write_after_read (%s): ECO revision, reads not answered while loads held unit Y", variant));
+        end
       end
       "c": begin
         for (int i = 0; i < 60; i++) core_queue.push_back(bundle_of(request(5)));
         wait_cycles(6);
         read_queue.push_back(UNIT_X);
         wait_accepts(0, reads_accepted + 1);
-        wait_cycles(8);
+        wait_cycles(model.guard ? 2 : 8);
         push_write(UNIT_X, new_data);
         wait_accepts(writes_accepted + 1, 0);
         while (core_queue.size() > 4) @(cycle_done);
-        if (reads_answered != answered) fail("dma_write_after_read (c): read answered while loads held its banks");
+        if (!model.guard && reads_answered != answered) fail("dma_write_after_read (c): read answered while loads held its banks");
+        if (model.guard && reads_answered != answered + 1) fail("dma_write_after_read (c): ECO revision, read not forced through while loads held its banks");
       end
       default: begin
         for (int i = 0; i < 40; i++) core_queue.push_back(bundle_of(request(5)));
@@ -2164,7 +2541,8 @@ module yelm_vlsu_tb;
 
   task automatic case_dma_done_after_reset();
     int errors_before = errors;
-    int hold_before = 30;
+    // In the ECO revision W0 must still wait, fewer than nine cycles, at the gap
+    int hold_before = model.guard ? 12 : 30;
     int gap = 3;
     int hold_after = 40;
     int rounds = 0;
@@ -2199,11 +2577,14 @@ module yelm_vlsu_tb;
 
         // No completion while the loads hold W1 off
         while (core_queue.size() > 4) @(cycle_done);
-        if (writes_done != 0) fail($sformatf("%s: dma_wr_done while loads held the write accepted after the reset", round_name));
+        if (!model.guard && writes_done != 0) fail($sformatf("%s: dma_wr_done while loads held the write accepted after the reset", round_name));
 
         // The stream ran without a stall, so g is where it was planned
         while (bundles_taken < taken_before + hold_before + gap + hold_after) @(cycle_done);
-        if (last_taken_cycle != start + hold_before + gap + hold_after - 1) fail($sformatf("%s: the core stalled", round_name));
+        // The ECO guard forces W1 through the loads after the gap, at one stall
+        if (last_taken_cycle != start + hold_before + gap + hold_after - 1 + (model.guard ? 1 : 0)) begin
+          fail($sformatf("%s: the core stalled %0d cycles", round_name, last_taken_cycle - (start + hold_before + gap + hold_after - 1)));
+        end
         wait_done_count(1);
 
         // The router hands the unit to the core in the cycle after dma_wr_done
@@ -2212,7 +2593,9 @@ module yelm_vlsu_tb;
         core_queue.push_back(bundle_of(request(10)));
         wait_core();
         capture_vectors = 0;
-        if (last_taken_cycle != last_done_cycle + 1) fail($sformatf("%s: the load after dma_wr_done was not taken at once", round_name));
+        // In the ECO revision W1 is forced through while the loads still run,
+        // so the load waits behind them
+        if (!model.guard && last_taken_cycle != last_done_cycle + 1) fail($sformatf("%s: the load after dma_wr_done was not taken at once", round_name));
         if (captured_ld0_vectors.size() == 0 || captured_ld0_vectors[$] !== second_data) begin
           fail($sformatf("%s: load after dma_wr_done did not return the new data", round_name));
         end
@@ -2225,6 +2608,413 @@ module yelm_vlsu_tb;
     end
     $display("case dma_done_after_reset: %0d rounds, DMA reset of 1 to 3 DMA cycles sampled from 5 core edges before W0's grant to 4 after, %s",
              rounds, errors == errors_before ? "one dma_wr_done after each reset, after W1 landed" : "FAILED");
+  endtask
+
+
+  // DMA starvation guard. The same stimulus runs in both revisions: in the
+  // base revision DMA is held off while the core needs its banks, in the ECO
+  // revision a request presented from cycle p and not granted in p to p+7 is
+  // granted in p+8, a cycle that AG gives to DMA alone with core_stall high.
+  // Most requests here are accepted while the DMA side holds no other, so p
+  // is the cycle after the acceptance edge and the model places each grant.
+
+  function automatic string cycle_list(int cycles[$], int origin);
+    string text = "";
+    foreach (cycles[i]) text = {text, $sformatf(" %0d", cycles[i] - origin)};
+    return text == "" ? " none" : text;
+  endfunction
+
+  // Stalls seen against those expected, as offsets from p
+  function automatic void expect_stalls(string what, int p, int expected[$]);
+    bit same = stall_seen.size() == expected.size();
+    if (same) foreach (expected[i]) if (stall_seen[i] != p + expected[i]) same = 0;
+    if (!same) fail($sformatf("%s: core_stall high in p+%s, expected in p+%s", what, cycle_list(stall_seen, p),
+                              cycle_list(expected, 0)));
+  endfunction
+
+  // Accepts one DMA request with the DMA side idle and returns its p
+  task automatic present_alone(int addr, bit write, bit [511:0] data, output int p);
+    if (!model.dma_side_idle()) fail("guard: DMA side not idle before a request");
+    if (write) begin
+      push_write(addr, data);
+      wait_accepts(writes_accepted + 1, 0);
+      p = last_write_accept_cycle + 3;
+    end else begin
+      read_queue.push_back(addr);
+      wait_accepts(0, reads_accepted + 1);
+      p = last_read_accept_cycle + 3;
+    end
+    if (model.dma_present_cycle != p) fail($sformatf("guard: request 0x%03x not presented at a known cycle", addr));
+  endtask
+
+  task automatic start_watch();
+    stall_seen.delete();
+    ld0_seen.delete();
+    cf_seen.delete();
+    watching = 1;
+  endtask
+
+  task automatic test_guard();
+    fill_units(0, 32);
+    fill_units('h200, 144);
+    wait_writes();
+    case_guard_loads();
+    case_guard_coefficients();
+    case_guard_clear();
+    case_guard_core_reset();
+    case_guard_dma_reset();
+    case_guard_store_and_loads();
+    case_guard_config();
+    $display("guard: %0d forced DMA grants placed by the model, %0d found from the outputs", forces_placed, forces_learned);
+  endtask
+
+  // Case guard_loads. ld0 reads unit 10 or 12 (sample banks 0 to 3) in every
+  // cycle by modulo wrap, and a write to unit 10 comes. ECO: core_stall is
+  // high in p+8 alone, the bundle that would have entered AG then waits in IN
+  // and returns in p+13 after a gap in p+12, its pointer update is committed
+  // once, and it and every later load of unit 10 return the new data. Base:
+  // no stall and no dma_wr_done while the loads run.
+  task automatic case_guard_loads();
+    int errors_before = errors;
+    bit [511:0] fresh = random512();
+    int p;
+    int done_before;
+    push_pointer(0, 320, 320, 128, 64, 1);
+    wait_writes();
+    start_watch();
+    for (int i = 0; i < 48; i++) core_queue.push_back(bundle_of(request(0, 3)));
+    wait_cycles(6);
+    done_before = writes_done;
+    present_alone(10, 1, fresh, p);
+    while (core_queue.size() > 4) @(cycle_done);
+    watching = 0;
+    if (model.guard) begin
+      expect_stalls("guard_loads", p, '{8});
+      if (writes_done != done_before + 1) fail("guard_loads: no dma_wr_done while the loads ran");
+      foreach (ld0_seen[i]) if (ld0_seen[i] == p + 12) fail("guard_loads: ld0 returned in p+12");
+      if (!(p + 13 inside {ld0_seen})) fail("guard_loads: the held load did not return in p+13");
+    end else begin
+      expect_stalls("guard_loads", p, '{});
+      if (writes_done != done_before) fail("guard_loads: dma_wr_done while the loads held the banks");
+    end
+    wait_core();
+    wait_writes();
+    captured_ld0_vectors.delete();
+    capture_vectors = 1;
+    core_queue.push_back(bundle_of(request(0, 0)));
+    wait_core();
+    capture_vectors = 0;
+    expect_vector("guard_loads: unit 10 after the write", fresh, captured_ld0_vectors);
+    $display("case guard_loads: write presented from p = %0d, stalls at p+%s, %s", p, cycle_list(stall_seen, p),
+             errors == errors_before ? "passed" : "FAILED");
+  endtask
+
+  // Case guard_coefficients. The coefficient read walks rows 0 to 67 by
+  // modulo wrap (wrap 67), one read a cycle, and a write to one of those rows
+  // comes at a different count in each round, so that the read held in p+8
+  // is at counts 63 to 67, the wrap among them. It reads its pointer in p+9
+  // and commits once. The model checks the row of every later read.
+  task automatic case_guard_coefficients();
+    int errors_before = errors;
+    int placed_before = forces_placed;
+    push_pointer(13, 0, 0, 8192, 32, 67);
+    wait_writes();
+    for (int round = 0; round < 5; round++) begin
+      bit [511:0] fresh = random512();
+      int p;
+      int start;
+      int done_before;
+      int row;
+      int count = 63 + round;
+      start_watch();
+      // The read in AG in cycle c has count c - start - 1 modulo 68. A write
+      // accepted in the DMA cycle that starts in start + n has p = start + n + 3,
+      // so n = count - 10 puts the read of that count in AG in p+8.
+      while (((cycle - last_dma_cycle) & 1) != count % 2) @(cycle_done);
+      start = cycle;
+      for (int i = 0; i < 68 + 80; i++) core_queue.push_back(bundle_of('0, '0, '0, request(13, 3)));
+      wait_cycles(count - 10);
+      done_before = writes_done;
+      row = 1 + round;
+      present_alone('h200 + row, 1, fresh, p);
+      while (core_queue.size() > 4) @(cycle_done);
+      watching = 0;
+      if (p + 8 - start - 1 != count) fail($sformatf("guard_coefficients round %0d: p = start+%0d", round, p - start));
+      if (model.guard) begin
+        expect_stalls($sformatf("guard_coefficients round %0d", round), p, '{8});
+        if (writes_done != done_before + 1) fail("guard_coefficients: no dma_wr_done while the reads ran");
+        foreach (cf_seen[i]) if (cf_seen[i] == p + 12) fail("guard_coefficients: coefficient read returned in p+12");
+      end else begin
+        expect_stalls($sformatf("guard_coefficients round %0d", round), p, '{});
+        if (writes_done != done_before) fail("guard_coefficients: dma_wr_done while coefficient reads ran");
+      end
+      $display("case guard_coefficients round %0d: write to row %0d presented from p = start+%0d, read held at count %0d, stalls at p+%s",
+               round, row, p - start, (p + 8 - start - 1) % 68, cycle_list(stall_seen, p));
+      wait_core();
+      wait_writes();
+      push_pointer(13, 0, 0, 8192, 32, 67);
+      wait_writes();
+    end
+    if (model.guard && forces_placed != placed_before + 5) fail("guard_coefficients: not every round forced a grant");
+    $display("case guard_coefficients: %s", errors == errors_before ? "passed" : "FAILED");
+  endtask
+
+  // Case guard_clear. (a) A write waits k cycles (k = 0 to 7) and is granted
+  // in a single empty bundle in p+k, without a stall. A second write accepted
+  // while the first waited is presented at a cycle that the port leaves open,
+  // at least two cycles after that grant, and it must wait a full eight cycles
+  // of its own before its forced cycle. (b) The first write is granted in the
+  // gap and completes, the DMA side stays idle for a while, and the next write
+  // must wait eight cycles from its own p.
+  task automatic case_guard_clear();
+    int errors_before = errors;
+    push_pointer(0, 320, 0, 16384, 0, 0);
+    push_pointer(1, 384, 0, 16384, 0, 0);
+    wait_writes();
+    for (int k = 0; k < 8; k++) begin
+      int p;
+      int gap;
+      int start;
+      bit [511:0] first_data = random512();
+      // (a) the second write behind the first
+      while (((cycle - last_dma_cycle) & 1) != 0) @(cycle_done);
+      start = cycle;
+      // Bundle i is taken in start+i and is in AG in start+i+1, and the write
+      // accepted in the DMA cycle from start has p = start+3
+      gap = 3 + k;
+      start_watch();
+      for (int i = 0; i < 40; i++) core_queue.push_back(i == gap - 1 ? empty_bundle() : bundle_of(request(i % 2)));
+      push_write(10, first_data);
+      push_write(12, random512());
+      wait_accepts(writes_accepted + 1, 0);
+      p = last_write_accept_cycle + 3;
+      while (core_queue.size() > 4) @(cycle_done);
+      watching = 0;
+      if (p != start + 3) fail($sformatf("guard_clear: first write presented from start+%0d", p - start));
+      if (model.guard) begin
+        // one forced cycle for the second write, p2+8 with p2 at least two
+        // cycles after the first write's grant in the gap
+        if (stall_seen.size() != 1) fail($sformatf("guard_clear (a) k=%0d: stalls at p+%s", k, cycle_list(stall_seen, p)));
+        else if (stall_seen[0] < start + gap + 2 + 8) fail($sformatf("guard_clear (a) k=%0d: second write forced %0d cycles after the first's grant", k, stall_seen[0] - (start + gap)));
+      end else begin
+        expect_stalls($sformatf("guard_clear (a) k=%0d", k), p, '{});
+      end
+      wait_core();
+      wait_writes();
+
+      // (b) the next write alone, after the first completed
+      while (((cycle - last_dma_cycle) & 1) != 0) @(cycle_done);
+      start = cycle;
+      start_watch();
+      for (int i = 0; i < 64; i++) core_queue.push_back(i == gap - 1 ? empty_bundle() : bundle_of(request(i % 2)));
+      push_write(10, random512());
+      wait_accepts(writes_accepted + 1, 0);
+      wait_done_count(writes_done + 1, 100);
+      wait_cycles(2 * k);
+      present_alone(12, 1, random512(), p);
+      while (core_queue.size() > 4) @(cycle_done);
+      watching = 0;
+      if (model.guard) expect_stalls($sformatf("guard_clear (b) k=%0d", k), p, '{8});
+      else expect_stalls($sformatf("guard_clear (b) k=%0d", k), p, '{});
+      wait_core();
+      wait_writes();
+    end
+    $display("case guard_clear: grants in the gap after 0 to 7 waiting cycles, then a write behind and a write alone, %s",
+             errors == errors_before ? "passed" : "FAILED");
+  endtask
+
+  // Case guard_core_reset. A write to unit 0 waits k cycles (k = 2, 4, 6)
+  // under loads, and a one-cycle core reset comes. A bundle is presented
+  // through the reset and taken in the first cycle after it, and loads follow
+  // in every cycle. The pointers are cleared, so the loads fault but still
+  // need banks 0 to 3 at address 0. The DMA side presents the write again at
+  // a cycle that the port leaves open, and its wait starts from zero, so a
+  // forced cycle for it comes in h+8 at the earliest (h begins the cycle after
+  // the release cycle). A second write, accepted alone once the first has
+  // completed, must then wait exactly its own eight cycles.
+  task automatic case_guard_core_reset();
+    int errors_before = errors;
+    for (int k = 2; k <= 6; k += 2) begin
+      int p;
+      int released;
+      int first_stalls;
+      push_pointer(0, 0, 0, 16384, 0, 0);
+      wait_writes();
+      for (int i = 0; i < 30; i++) core_queue.push_back(bundle_of(request(0)));
+      wait_cycles(4);
+      present_alone(0, 1, random512(), p);
+      while (cycle < p + k) @(cycle_done);
+      core_queue.delete();
+      port_from_queue = 0;
+      port_bundle = '0;
+      core_reset_request = 1;
+      for (int i = 0; i < 60; i++) core_queue.push_back(bundle_of(request(i % 3)));
+      wait_cycles(2);
+      released = core_release_cycle;
+      while (core_recovering || !core_rst_prev) @(cycle_done);
+      start_watch();
+      wait_done_count(writes_done + 1, 40);
+      first_stalls = stall_seen.size();
+      present_alone(0, 1, random512(), p);
+      while (core_queue.size() > 4) @(cycle_done);
+      watching = 0;
+      if (first_stalls > (model.guard ? 1 : 0) || first_stalls == 1 && stall_seen[0] < released + 1 + 8) begin
+        fail($sformatf("guard_core_reset k=%0d: stalls%s cycles after the reset release, before the second write", k,
+                       cycle_list(stall_seen, released)));
+      end
+      for (int i = 0; i < first_stalls; i++) void'(stall_seen.pop_front());
+      if (model.guard) expect_stalls($sformatf("guard_core_reset k=%0d, second write", k), p, '{8});
+      else expect_stalls($sformatf("guard_core_reset k=%0d, second write", k), p, '{});
+      wait_core();
+      wait_writes();
+      $display("case guard_core_reset k=%0d: first write completed with %0d stalls, second write presented %0d cycles after the reset release, stalls at p+%s",
+               k, first_stalls, p - released, cycle_list(stall_seen, p));
+    end
+    $display("case guard_core_reset: %s", errors == errors_before ? "passed" : "FAILED");
+  endtask
+
+  // Case guard_dma_reset. A write waits k cycles (k = 0, 2, 4) under loads,
+  // and a one-cycle DMA reset, sampled at most seven cycles into the wait,
+  // drops it. A second write is presented through
+  // the reset and accepted at the first edge with the readies high, with the
+  // DMA side idle, so its p is known: it must wait its own eight cycles.
+  task automatic case_guard_dma_reset();
+    int errors_before = errors;
+    push_pointer(0, 320, 0, 16384, 0, 0);
+    wait_writes();
+    for (int k = 0; k <= 4; k += 2) begin
+      int p;
+      int p2;
+      for (int i = 0; i < 60; i++) core_queue.push_back(bundle_of(request(0)));
+      wait_cycles(4);
+      present_alone(10, 1, random512(), p);
+      while (cycle < p + k) @(cycle_done);
+      while (((cycle - last_dma_cycle) & 1) != 0) @(cycle_done);
+      dma_reset_request = 1;
+      @(cycle_done);
+      start_watch();
+      push_write(10, random512());
+      wait_accepts(writes_accepted + 1, 0);
+      p2 = last_write_accept_cycle + 3;
+      if (model.dma_present_cycle != p2) fail("guard_dma_reset: write after the reset not presented at a known cycle");
+      while (core_queue.size() > 4) @(cycle_done);
+      watching = 0;
+      if (model.guard) expect_stalls($sformatf("guard_dma_reset k=%0d", k), p2, '{8});
+      else expect_stalls($sformatf("guard_dma_reset k=%0d", k), p2, '{});
+      wait_core();
+      wait_writes();
+      $display("case guard_dma_reset k=%0d: DMA reset driven %0d cycles into the wait, next write accepted in the DMA cycle from h+%0d, stalls at p+%s",
+               k, dma_reset_edge_cycle - p, (last_write_accept_cycle - dma_reset_edge_cycle - 4) / 2, cycle_list(stall_seen, p2));
+    end
+    $display("case guard_dma_reset: %s", errors == errors_before ? "passed" : "FAILED");
+  endtask
+
+  // Case guard_store_and_loads. ld0 and ld1 read samples 337 to 368 (banks 2
+  // to 6, one row, shared) and the store writes words 38 to 41 (banks 6, 7, 0
+  // and 1), so every bundle replays its store once and needs banks 0 to 3 in
+  // both of its AG cycles. A write to unit 10 (words 40 to 43) is forced
+  // through. The stream starts at either parity, so that p+8 meets a fresh
+  // bundle, which waits in IN with all three requests, in one round, and the
+  // store's replay round, which moves to p+9, in the other. The store lands
+  // after the forced write and its words stay.
+  task automatic case_guard_store_and_loads();
+    int errors_before = errors;
+    int fresh_rounds = 0;
+    push_pointer(0, 337, 0, 16384, 0, 0);
+    push_pointer(1, 304, 0, 16384, 0, 0);
+    push_pointer(2, 320, 0, 16384, 0, 0);
+    wait_writes();
+    for (int round = 0; round < 2; round++) begin
+      int p;
+      int start;
+      bit [511:0] stored = random512();
+      bit [511:0] fresh = random512();
+      bit [511:0] unit10;
+      while (((cycle - last_dma_cycle) & 1) != round) @(cycle_done);
+      start = cycle;
+      start_watch();
+      for (int i = 0; i < 24; i++) core_queue.push_back(bundle_of(request(0), request(0), request(1), '0, stored));
+      wait_cycles(1);
+      present_alone(10, 1, fresh, p);
+      while (core_queue.size() > 2) @(cycle_done);
+      wait_cycles(4);
+      watching = 0;
+      if (model.guard) begin
+        // Fresh bundles enter AG in start+1, start+3 and so on
+        bit fresh_at_force = ((p + 8 - (start + 1)) % 2) == 0;
+        if (!((p + 8) inside {stall_seen})) fail($sformatf("guard_store_and_loads round %0d: no stall in p+8", round));
+        if (fresh_at_force) begin
+          // the held bundle enters AG in p+9 and its store replays in p+10
+          fresh_rounds++;
+          if ((p + 9) inside {stall_seen} || !((p + 10) inside {stall_seen})) begin
+            fail($sformatf("guard_store_and_loads round %0d: stalls at p+%s with the bundle held", round, cycle_list(stall_seen, p)));
+          end
+        end else if (!((p + 9) inside {stall_seen})) begin
+          fail($sformatf("guard_store_and_loads round %0d: the store's replay round did not move to p+9", round));
+        end
+      end
+      wait_core();
+      wait_writes();
+      captured_ld0_vectors.delete();
+      capture_vectors = 1;
+      core_queue.push_back(bundle_of(request(2)));
+      wait_core();
+      capture_vectors = 0;
+      // In the base revision the write lands after every store
+      unit10 = fresh;
+      if (model.guard) unit10[255:0] = stored[511:256];
+      expect_vector("guard_store_and_loads: unit 10 after the store and the write", unit10, captured_ld0_vectors);
+      $display("case guard_store_and_loads round %0d: p = start+%0d, stalls at p+%s", round, p - start, cycle_list(stall_seen, p));
+    end
+    if (model.guard && fresh_rounds != 1) fail("guard_store_and_loads: p+8 did not meet a fresh bundle in exactly one round");
+    $display("case guard_store_and_loads: %s", errors == errors_before ? "passed" : "FAILED");
+  endtask
+
+  // Case guard_config. (a) A read of unit 10 waits under loads, and a
+  // configuration packet for the channel priority reaches the core side. The
+  // core stalls until IN is empty, and in that cycle the read is granted
+  // without the force. The loads go on and no forced grant follows. (b) A
+  // write waits under loads with a configuration packet behind it. The write
+  // is forced through, and the packet is applied after the replay.
+  task automatic case_guard_config();
+    int errors_before = errors;
+    int placed_before;
+    int p;
+    int answered;
+    push_pointer(0, 320, 0, 16384, 0, 0);
+    wait_writes();
+    placed_before = forces_placed;
+    for (int i = 0; i < 40; i++) core_queue.push_back(bundle_of(request(0)));
+    wait_cycles(4);
+    answered = reads_answered;
+    start_watch();
+    present_alone(10, 0, '0, p);
+    push_write('h101, 512'(0), 1);
+    while (core_queue.size() > 4) @(cycle_done);
+    watching = 0;
+    if (reads_answered != answered + 1) fail("guard_config (a): read not granted in the cycle that applied the packet");
+    if (forces_placed != placed_before) fail("guard_config (a): a forced grant after the packet");
+    wait_core();
+    wait_writes();
+    wait_reads();
+    $display("case guard_config (a): read presented from p, stalls at p+%s", cycle_list(stall_seen, p));
+
+    placed_before = forces_placed;
+    for (int i = 0; i < 40; i++) core_queue.push_back(bundle_of(request(0)));
+    wait_cycles(4);
+    start_watch();
+    present_alone(10, 1, random512(), p);
+    push_write('h101, 512'(0), 1);
+    while (core_queue.size() > 4) @(cycle_done);
+    watching = 0;
+    if (model.guard) begin
+      if (forces_placed != placed_before + 1) fail("guard_config (b): the write was not forced");
+      if (stall_seen.size() == 0 || stall_seen[0] != p + 8) fail($sformatf("guard_config (b): stalls at p+%s", cycle_list(stall_seen, p)));
+    end
+    wait_core();
+    wait_writes();
+    $display("case guard_config (b): write presented from p, stalls at p+%s", cycle_list(stall_seen, p));
+    $display("case guard_config: %s", errors == errors_before ? "passed" : "FAILED");
   endtask
 
   initial begin
@@ -2287,6 +3077,10 @@ module yelm_vlsu_tb;
     last_dma_cycle = -1;
     last_dma_wr_ready = 0;
     last_dma_rd_ready = 0;
+    forces_learned = 0;
+    forces_placed = 0;
+    watching = 0;
+    foreach (history_cycle[i]) history_cycle[i] = -1;
     measuring = 0;
     measured_bundles = 0;
     measured_requests = 0;
@@ -2333,6 +3127,7 @@ module yelm_vlsu_tb;
       "hazards":    test_hazards();
       "core_reset": test_core_reset();
       "dma_reset":  test_dma_reset();
+      "guard":      test_guard();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
