@@ -62,7 +62,8 @@
    "+test=dma",
    "+test=hazards",
    "+test=core_reset",
-   "+test=dma_reset"
+   "+test=dma_reset",
+   "+test=guard"
   ]
  },
  "spec": "doc/specification.rst",

@@ -52,6 +52,9 @@
   "inc": [],
   "data": [],
   "seconds": 40,
+  "defines": [
+   "ECO_REVISION"
+  ],
   "plusargs": [
    "+test=workload",
    "+test=kernel",
@@ -62,7 +65,8 @@
    "+test=dma",
    "+test=hazards",
    "+test=core_reset",
-   "+test=dma_reset"
+   "+test=dma_reset",
+   "+test=guard"
   ]
  },
  "spec": "doc/specification.rst",
