@@ -9,9 +9,9 @@ BUILD ?= ../build/model
 
 LIVENESS_FAILURE := liveness property "DMA request eventually granted" violated
 
-.PHONY: all messages messages-starvation messages-eco pipeline clean
+.PHONY: all messages messages-starvation messages-eco messages-eco-traffic pipeline clean
 
-all: messages messages-starvation messages-eco pipeline
+all: messages messages-starvation messages-eco messages-eco-traffic pipeline
 
 # model variants, made by rewriting the switch constants
 $(BUILD)/messages.m: vlsu_messages.m
@@ -25,6 +25,10 @@ $(BUILD)/messages_starvation.m: vlsu_messages.m
 $(BUILD)/messages_eco.m: vlsu_messages.m
 	mkdir -p $(BUILD)
 	sed 's/^  STREAMING : false;/  STREAMING : true;/; s/^  ECO_GUARD : false;/  ECO_GUARD : true;/' $< > $@
+
+$(BUILD)/messages_eco_traffic.m: vlsu_messages.m
+	mkdir -p $(BUILD)
+	sed 's/^  ECO_GUARD : false;/  ECO_GUARD : true;/' $< > $@
 
 $(BUILD)/pipeline.m: vlsu_pipeline.m
 	mkdir -p $(BUILD)
@@ -43,7 +47,7 @@ $(BUILD)/%: $(BUILD)/%.c
 .SECONDEXPANSION:
 
 # A passing run must say so, and every run has a time limit.
-messages pipeline messages-eco: %: $(BUILD)/$$(subst -,_,%)
+messages pipeline messages-eco messages-eco-traffic: %: $(BUILD)/$$(subst -,_,%)
 	timeout $(TIME_LIMIT) $< > $<.log 2>&1 || { tail -n 60 $<.log; exit 1; }
 	grep -q 'No error found' $<.log
 	grep -E 'states, .* rules fired' $<.log

@@ -1,8 +1,9 @@
 -- Message model of the DMA channels, the core bundle handshake and both resets
 
--- The Makefile builds three variants from this file by rewriting the first
+-- The Makefile builds four variants from this file by rewriting the first
 -- two constants: base revision, base revision under a streaming kernel
--- (expected to fail the grant liveness), and ECO revision under the kernel.
+-- (expected to fail the grant liveness), and ECO revision under the kernel
+-- and under any core traffic with both resets.
 const
   ECO_GUARD : false;
   STREAMING : false;
@@ -689,8 +690,7 @@ begin
     if i < router_write_count then
       if router_writes[i].kind = WRITE then
         last_known[router_writes[i].addr] := false;
-      else
-            end;
+      end;
     end;
   end;
   undefine router_writes;
