@@ -22,10 +22,25 @@ step() {
   fi
 }
 
+# A step started in the background, joined later with its log
+finish() {
+  local status=0
+  wait "$1" || status=$?
+  cat "$2"
+  return "$status"
+}
+
 config=signoff/yelm_vlsu.toml
 out=build/ci
 
 step function signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out/function"
+
+# The ECO revision's function checks run beside the layout steps
+mkdir -p "$out"
+{ make eco-rtl && signoff run "$config" -D revision=eco --only lock,design,bench,coverage,mutants --out "$out/function-eco"; } \
+  > "$out/function-eco.log" 2>&1 &
+eco_function=$!
+
 step place make place
 step equivalence make equiv
 step early signoff run "$config" --early build/place/yelm_vlsu.def --out "$out/early"
@@ -38,6 +53,7 @@ step reset-unknowns make xcheck
 step reset-unknowns-bad-case make xcheck-case
 step reset-release make reset-checks
 step reset-release-bad-case make reset-checks-case
+step function-eco finish "$eco_function" "$out/function-eco.log"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
