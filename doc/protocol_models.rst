@@ -62,7 +62,7 @@ bundle taken while a replay is pending. The checks are:
   drain and a pending configuration packet is applied.
 - deadlock: no reachable state in which every rule leaves the state unchanged.
 
-The same file builds three variants, chosen by two constants that the
+The same file builds four variants, chosen by two constants that the
 Makefile rewrites:
 
 - base revision, any core traffic, both resets;
@@ -75,9 +75,26 @@ Makefile rewrites:
 - ECO revision under the same kernel. The guard counts core cycles in which
   the pending DMA request is not granted, and after eight it forces the
   request through. An invariant checks that no request waits more than eight
-  cycles, and every liveness property must hold.
+  cycles, and every liveness property must hold;
+- ECO revision under any core traffic with both resets, with the same
+  invariant and properties. This is the base variant with the guard on, so
+  the guard also meets configuration packets, replays and either reset in
+  mid-count.
 
-Left out of the message model: core stores (by the ownership rule only DMA
+In the model the guard's counter and force are one variable,
+``guard_count``, which counts waiting cycles up to eight and forces the
+grant while it stands at eight. In the forced cycle the loads on the DMA's
+bank group lose and go again in the next cycle, while loads on the other
+group go on. The hardware holds the whole bundle for that cycle instead
+(*Yelm-VLSU specification*, section Functional ECO revision). Both give DMA
+its banks in the ninth cycle and delay the loads that need them by one
+cycle, which is what ownership, data, order and deadlock turn on. The exact
+cycles, and the bundle held whole, are checked by the testbench against the
+reference model (*Yelm-VLSU testbench*).
+
+Left out of the message model: the coefficient read (a coefficient read
+against a coefficient write behaves as a load against a sample write), core
+stores (by the ownership rule only DMA
 writes a buffer that DMA owns, and for starvation a store behaves as a load),
 pointer and coefficient page packets (their ordering against the pipeline is
 the pipeline model's job), queue depths above one, and exact cycle counts of
@@ -119,14 +136,17 @@ the bundle enters AG. The checks are:
 Left out of the pipeline model: ld1 and the coefficient generator (a third
 and fourth requester add only more replay rounds), faults (a faulting writer
 does not commit, which the reference would mirror), modes other than none
-and post-increment, and the ECO force, which only adds a replay cycle that
-the model already covers.
+and post-increment, and the ECO force. The force holds IN and the replay
+latch for one cycle with no pointer read and no commit. IN waiting behind a
+replay is in the model, but a replay round in which nothing is granted is
+not, and the testbench checks that case instead.
 
 Results
 -------
 
-One ``make model`` run on this machine with rumur 2025.02.02 and four threads
-took 141 s in all, compile included:
+One ``make model`` run on this machine with rumur 2025.02.02 and four threads,
+on commit ``13d2873`` and beside other jobs on the machine, took 389 s in all,
+compile included. Every model stays under the five-minute limit on its own:
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +160,7 @@ took 141 s in all, compile included:
      - no error
      - 2,828,967
      - 20,965,358
-     - 72 s
+     - 83 s
    * - Message model, base revision, streaming kernel
      - grant liveness fails, as expected
      - 30,587
@@ -150,12 +170,21 @@ took 141 s in all, compile included:
      - no error
      - 101,115
      - 331,940
-     - 1 s
+     - 3 s
+   * - Message model, ECO revision, any core traffic and both resets
+     - no error
+     - 7,238,767
+     - 51,238,808
+     - 208 s
    * - Pipeline model
      - no error
      - 56,160
      - 6,065,280
-     - 40 s
+     - 45 s
+
+The ECO invariant "guard bounds the wait" was seen to fail on a broken copy
+of the model (not kept) in which the force never comes: under the streaming
+kernel it stopped after 953 states.
 
 Every check in the pipeline model was also seen to fail on a broken copy of
 the model (these copies are not kept): with every granted request
@@ -231,10 +260,10 @@ takes the head, and from then on the core presents a load on sample banks
 0-3 in every cycle. The bridge's request loses every cycle and no state with
 the request granted can be reached, so ``dma_wr_done`` never comes and the
 write channel stays blocked. With the ECO guard the same kernel sees the
-write granted in the ninth cycle and the load replayed. Testbench cases, one
-per revision: a load stream on banks 0-3 with a DMA write to unit 0 (base: no
-``dma_wr_done`` while the stream runs; ECO: ``dma_wr_done`` within the bound
-and one stall cycle).
+write granted in the ninth cycle and the load one cycle later. Testbench case
+``guard_loads``, in both revisions: a load stream on banks 0 to 3 with a DMA
+write to unit 10 (base: no ``dma_wr_done`` while the stream runs; ECO:
+``dma_wr_done`` while it runs, and one stall cycle, in the forced cycle).
 
 **Writer rule and configuration timing (from the broken copies).** With
 every granted request committing, ld0 (pointer 0, post-increment) and the
