@@ -440,7 +440,7 @@ check-spares-case: $(PLACE_DB)
 		echo "check-spares-case: the bad layout was rejected on each planted fault"
 
 include scripts/checks.mk
-include scripts/picture.mk
+include scripts/mutants.mk scripts/picture.mk
 
 # ECO patch: the ECO netlist matched to the routed base netlist by function,
 # and the logic without a match copied into the base. Both revisions take the
