@@ -541,3 +541,71 @@ not displaced but waits one cycle whole, so its loads return one cycle later
 in grant order, and each forced grant costs exactly one extra stall cycle,
 also when it falls on a replay round (planned: cases
 ``guard_store_and_loads``, ``guard_clear`` and ``guard_config``).
+
+Surviving mutants
+=================
+
+The sign-off mutant check (default draw, commit ``0a82360``) left three
+survivors, within its bars: 15, 21 and 93. Mutant 93 removes the core reset
+of the wrap count of pointer entry 20, so ``count_q[20]`` keeps its value
+over a core reset. No testbench run kills it, and the proof below shows
+that none can while ``scan_en`` is low. After a core reset the entry holds the reset window, whose last start address is
+negative, so every access through it faults and writes its old address and
+count back. The count is read again only after a configuration write to the
+entry, which clears it, and a configuration write waits for a cycle with IN
+empty and no replay (DR-1), so it never meets a commit to the same entry.
+
+``make prove-mutants`` proves that the mutant and the RTL are sequentially
+equivalent. It applies ``tests/cases/mutants/mutant93.patch`` to a copy of
+the RTL and builds a miter of the IN and AG stages of both copies
+(``vlsu_ingress``, and ``vlsu_issue`` with the pointer file and the address
+generators) with Yosys. The rest of the block is cut out: what it drives into
+these stages becomes inputs shared by the two copies, and what the stages
+drive into it is compared in every cycle, valid or not. Since the rest is the
+same in both copies, equal outputs of the stages give equal ports. Every
+register of the stages is compared as well, except entry 20's count and the
+four generators' held counts. These are compared through a relation, bound
+into ``vlsu_issue`` by ``scripts/mutant_proof/count_relation.sv``: the count
+may differ only while entry 20 holds its reset window, and a held count only
+when its replay commits nowhere, or into entry 20 while it holds that
+window. Two facts of the ingress registers close the induction, and are
+proved with it: a writer is a valid request, and it selects one entry at
+most. SymbiYosys (smtbmc with Yices) then proves the miter by induction of
+one step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Value
+   * - Result
+     - Proved: base case and induction step pass
+   * - Time
+     - 942 s on one thread, miter build included
+   * - Inputs
+     - All free in every cycle, the two reset stages of the core domain
+       included, apart from ``scan_en``
+   * - ``scan_en``
+     - Held low, as in functional mode. With ``scan_en`` high every clock
+       gate opens, entry 20 can take a window from the configuration data
+       register without its count being cleared, and the two differ.
+   * - Start
+     - Both copies in the same state. The base case is checked from the
+       all-zero state. The induction step holds for every state in which the
+       copies agree outside the relation and the two ingress facts hold,
+       which is every state after a core reset, whatever the power-up values.
+   * - Clock gates
+     - The kit cell is modeled as a latch and an AND and then taken as an
+       enable of the registers behind it, which is exact for a
+       single-clock stage
+   * - Failing case
+     - ``make prove-mutants-case`` runs the same proof on mutant 24 (bit 2 of
+       the fourth generator's term in entry 20's committed count inverted,
+       killed by ``+test=modes``). The induction step fails (63 s),
+       and a search of six cycles finds entry 20's count differing in cycle 2
+       (43 s).
+
+Survivors 15 (bit 6 of the coefficient generator's held count stuck at 0)
+and 21 (bit 0 of entry 16's count reset value inverted) have no test or
+proof yet.
