@@ -397,11 +397,12 @@ for one cycle (*Yelm-VLSU specification*, section Functional ECO revision).
 The table gives each fault found and how the design now in the specification
 answers it.
 
-Bench cases named "planned" are being written for a run ``+test=guard`` and
-are not yet in the testbench. The simulation traces named below are directed
-runs of the ECO RTL, made to check the cycles of the interface document, and
-are not part of the testbench. The random simulation compares the two
-synthesized netlists on 512 vectors with the registers paired by name.
+The bench cases named below are those of the run ``+test=guard``, which
+passes in both revisions (*Yelm-VLSU testbench*). The simulation traces
+named below are directed runs of the ECO RTL, made to check the cycles of
+the interface document, and are not part of the testbench. The random
+simulation compares the two synthesized netlists on 512 vectors with the
+registers paired by name.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +428,8 @@ synthesized netlists on 512 vectors with the registers paired by name.
      - Base netlist: both bits on the tie-low net. ``make equiv
        REVISION=eco`` passes and the same netlist differs from the base RTL
        at ``core_stall``. Traces of ld0 and of the coefficient read against
-       a DMA write in every cycle. Planned: cases ``guard_loads`` and
-       ``guard_coefficients``.
+       a DMA write in every cycle. Cases ``guard_loads`` and
+       ``guard_coefficients`` pass.
    * - ER-2
      - Copying every ECO net without a functional match copies the whole
        changed cone (row registers, MA registers, commits), about 450 to 600
@@ -531,16 +532,17 @@ synthesized netlists on 512 vectors with the registers paired by name.
        known from the first reset edge.
      - Trace of a DMA reset seen in ``p+7``: no stall and no force in
        ``p+8``. The reset-unknown run on the ECO RTL and on its synthesized
-       netlist: no unknown control output. Planned: cases
-       ``guard_dma_reset`` and ``guard_core_reset``.
+       netlist: no unknown control output. Cases ``guard_dma_reset`` and
+       ``guard_core_reset`` pass. The clear on a core reset does not show at
+       the ports, which the case only bounds.
 
 The cases that the review found to hold (ER-12 to ER-25) were worked again
 against the redesigned guard, in traces of the ECO RTL where they turn on
 cycles. They still hold, and they are simpler: a bundle caught by the force is
 not displaced but waits one cycle whole, so its loads return one cycle later
 in grant order, and each forced grant costs exactly one extra stall cycle,
-also when it falls on a replay round (planned: cases
-``guard_store_and_loads``, ``guard_clear`` and ``guard_config``).
+also when it falls on a replay round (cases ``guard_store_and_loads``,
+``guard_clear`` and ``guard_config``, which pass).
 
 Surviving mutants
 =================
@@ -608,4 +610,15 @@ one step.
 
 Survivors 15 (bit 6 of the coefficient generator's held count stuck at 0)
 and 21 (bit 0 of entry 16's count reset value inverted) have no test or
-proof yet.
+proof yet. No test can kill them. The coefficient read never loses a bank,
+so its generator never commits from the replay latch, and a count reset
+value is never read, as for mutant 93.
+
+The ECO revision's default draw (``signoff run signoff/yelm_vlsu.toml -D
+revision=eco --only lock,design,bench,coverage,mutants`` on commit
+``9379057``) holds the same mutants with the same results: 28 of 30 caught
+over all modules and 19 of 20 in control logic, survivors 15, 21 and 93.
+The reworked guard holds the whole bundle instead of displacing requests, so
+the coefficient read does not lose a bank in that revision either, and the
+three stay out of reach of any test there too. The base run of the same
+commit gave the same figures.
