@@ -72,9 +72,8 @@ not expect, in the forced cycle itself. The testbench then steps the last
 cycles again with the forced cycle placed in each of the last seven in turn,
 for every such request whose banks the core needed in each of the eight
 cycles before it, and keeps the explanation under which every recorded output
-matches. A later
-mismatch can still take it back. Each run prints how many forced grants the
-model placed itself and how many it found this way.
+matches. A later mismatch can still take it back. Each run prints how many
+forced grants the model placed itself and how many it found this way.
 
 What this leaves unchecked is listed under `Weaknesses`_.
 
@@ -199,8 +198,8 @@ Every check passed.
 
 The ``guard`` run of the ECO revision placed 23 forced grants itself and
 found 8 from the outputs (the second writes of ``guard_clear`` (a)). The
-random runs placed 85 and 66 forced grants, the ``dma`` run 30 and found 12,
-``hazards`` found 8 and ``dma_reset`` placed 12 and found 13.
+random runs placed 85 and 66 forced grants, the ``dma`` run placed 12 and
+found 14, ``hazards`` found 8 and ``dma_reset`` placed 30 and found 12.
 
 Mutants
 -------
@@ -225,7 +224,8 @@ Weaknesses
   and an unexpected stall can come from a forced grant or from a packet. The
   queues against the guard are left to the ``dma``, ``dma_reset`` and
   ``hazards`` runs and to the message model (*Protocol models*), and the
-  guard against a packet to ``guard_config`` and the message model.
+  guard against a packet to ``guard_config`` and the message model. The
+  base revision's random runs keep their stimulus.
 * The guard's clear on a core reset does not show at the ports. The bridge
   empties in the reset, so the wait clears anyway in the cycles with no
   request presented, and the DMA side presents its request again at an open
