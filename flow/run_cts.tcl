@@ -22,10 +22,16 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_stage $::env(REPORT_DIR)/tree
 
-# Setup only: hold is repaired on the global routes, because the estimates
-# here put the SRAM clocks on their long buffer wires far later than the
-# routed wires do, which strung hold buffers before the SRAM inputs.
+# Setup only: hold is repaired on the global routes, and at the SRAM inputs
+# on the routed wires, because the estimates here put the SRAM clocks on
+# their long buffer wires far later than the routed wires do, which strung
+# hold buffers before the SRAM inputs. The setup repair mends hold that it
+# finds missed on its own, so the SRAM inputs are kept from it.
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::flow(sram_master)"] \
+    -filter "direction == input"]
+set_false_path -hold -to $sram_inputs
 repair_timing -setup -setup_margin $::flow(setup_margin)
+unset_path_exceptions -hold -to $sram_inputs
 
 detailed_placement
 check_placement -verbose

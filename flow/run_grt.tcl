@@ -29,6 +29,13 @@ if {$first_markers ne "NULL"} {
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# The SRAM inputs wait for the extracted wires of the hold stage, also in
+# the hold pass of setup repair: the global routes price the SRAM clocks 4
+# to 9 ps later against their data than the routed wires do, which strung
+# unneeded hold buffers before the coefficient banks.
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::flow(sram_master)"] \
+    -filter "direction == input"]
+set_false_path -hold -to $sram_inputs
 repair_timing -setup -setup_margin $::flow(setup_margin)
 
 unset_case_analysis [get_ports scan_en]
@@ -38,13 +45,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold comes after the last design repair, whose buffers take long wires
 # off register outputs and so make their paths faster. The scan inputs keep
 # their hold checks with the scan enable held low, so the chains get hold
-# repair for shift here too. The SRAM inputs wait for the extracted wires of
-# the hold stage: the global routes price the SRAM clocks 4 to 9 ps later
-# against their data than the routed wires do, which strung unneeded hold
-# buffers before the coefficient banks.
-set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::flow(sram_master)"] \
-    -filter "direction == input"]
-set_false_path -hold -to $sram_inputs
+# repair for shift here too.
 repair_timing -hold -hold_margin $::flow(hold_margin)
 unset_path_exceptions -hold -to $sram_inputs
 
