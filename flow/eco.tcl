@@ -12,7 +12,7 @@ set ::eco(setup_margin) $::flow(setup_margin)
 set ::eco(hold_margin) 5.0
 
 # Rounds of repair and route on extracted wires, while a path through the
-# patch misses setup or the hold margin
+# patch misses a margin
 set ::eco(timing_rounds) 3
 
 # Rounds of the place estimate of new cells, each cell moving to the mean of

@@ -268,7 +268,8 @@ dict for {name _} [eco_signal_nets $new_insts] {
 set route_seconds [eco_route $::touched $::env(REPORT_DIR)]
 lappend timing_lines [format "detailed route   %d s, %d nets" $route_seconds [dict size $::touched]]
 
-# Repair on the extracted wires, a round at a time. The repair takes the
+# Repair on the extracted wires, a round at a time, until the patch's paths
+# keep the margins that the repair aims at. The repair takes the
 # wires off the nets whose cells it changes, and the nets of the cells that
 # the placer moves are routed again with them.
 for {set round 1} {$round <= $::eco(timing_rounds)} {incr round} {
@@ -276,7 +277,7 @@ for {set round 1} {$round <= $::eco(timing_rounds)} {incr round} {
     set setup_slack [eco_worst_slack $patch_insts max]
     set hold_slack [eco_worst_slack $patch_insts min]
     lappend timing_lines [format "round %d          setup %.1f ps, hold %.1f ps on extracted wires" $round $setup_slack $hold_slack]
-    if {$setup_slack >= 0 && $hold_slack >= $::eco(hold_margin)} break
+    if {$setup_slack >= $::eco(setup_margin) && $hold_slack >= $::eco(hold_margin)} break
     if {$round == $::eco(timing_rounds)} break
 
     global_route -start_incremental
