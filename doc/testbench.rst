@@ -201,6 +201,13 @@ found 8 from the outputs (the second writes of ``guard_clear`` (a)). The
 random runs placed 85 and 66 forced grants, the ``dma`` run placed 12 and
 found 14, ``hazards`` found 8 and ``dma_reset`` placed 30 and found 12.
 
+The ``guard`` run was also seen to fail on three changed copies of the ECO
+RTL, built outside the repository and not kept: the force decided after
+seven waiting cycles instead of eight (failed in ``guard_loads``), a wait
+that does not clear while no request is presented (failed from the first
+cycles of the run), and a wait that also counts the MA cycle of a grant
+(``guard_loads`` saw a second stall in ``p+10``).
+
 Mutants
 -------
 
