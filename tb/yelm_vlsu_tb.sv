@@ -2975,7 +2975,8 @@ module yelm_vlsu_tb;
   // core stalls until IN is empty, and in that cycle the read is granted
   // without the force. The loads go on and no forced grant follows. (b) A
   // write waits under loads with a configuration packet behind it. The write
-  // is forced through, and the packet is applied after the replay.
+  // is forced through, and the packet is applied in a later cycle with IN
+  // empty, which the model places by core_stall.
   task automatic case_guard_config();
     int errors_before = errors;
     int placed_before;
