@@ -621,4 +621,11 @@ over all modules and 19 of 20 in control logic, survivors 15, 21 and 93.
 The reworked guard holds the whole bundle instead of displacing requests, so
 the coefficient read does not lose a bank in that revision either, and the
 three stay out of reach of any test there too. The base run of the same
-commit gave the same figures.
+commit gave the same figures. A second draw on the ECO revision (``--only
+mutants --seed 2``, same commit) caught 30 of 30 and 18 of 20. Its two
+survivors cannot be reached either: 90 changes the load of load 0's replay
+hold, and load 0 never replays, and 109 changes the reset value of the wait
+count of the DMA read queue's second slot, which is loaded with the slot and
+read only while the slot holds a read. No draw so far has hit the guard's
+own logic. The ``guard`` run was seen to fail on three hand-made changes of
+it instead (*Yelm-VLSU testbench*, section Results).
