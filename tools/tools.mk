@@ -17,6 +17,13 @@ PNR_CMD = $(PNR_TOOL) -no_init -no_splash -threads $(NUM_THREADS) -exit
 PNR_CTS_OPTIONS := -max_skew 25
 export PNR_CTS_OPTIONS
 
+# Its detailed router gives up on a route whose violation count falls
+# slowly, unless it has a time limit, which it then spends on new starts
+# while they gain (s). Without one, a route with crowded M6 over column 1
+# stopped at 1,624 violations after four and a half minutes.
+PNR_DRT_OPTIONS := -droute_time_limit 2400
+export PNR_DRT_OPTIONS
+
 # Plain OpenROAD for reading a database without the router's own commands
 CHECK_CMD = openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
