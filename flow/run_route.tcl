@@ -8,8 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_guides $::env(STAGE_GUIDES)
 
+# PNR_DRT_OPTIONS holds the router's own options beyond OpenROAD's (tools/)
 detailed_route -output_drc $::env(REPORT_DIR)/violations.rpt \
-    -bottom_routing_layer $::flow(min_routing_layer) -top_routing_layer $::flow(max_routing_layer) -verbose 1
+    -bottom_routing_layer $::flow(min_routing_layer) -top_routing_layer $::flow(max_routing_layer) -verbose 1 \
+    {*}$::env(PNR_DRT_OPTIONS)
 
 write_verilog -remove_cells [list $::flow(tap_master)] $::env(STAGE_OUT).v
 save_stage $::env(STAGE_OUT)
