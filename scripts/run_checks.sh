@@ -47,6 +47,7 @@ step early signoff run "$config" --early build/place/yelm_vlsu.def --out "$out/e
 step floorplan make check-floorplan
 step floorplan-bad-case make check-floorplan-case
 step spares-bad-case make check-spares-case
+step eco-check-bad-case make check-eco-case
 step scan-shift make scan-shift
 step scan-shift-bad-case make scan-shift-case
 step reset-unknowns make xcheck
