@@ -1,6 +1,7 @@
-// How a pointer file whose count of one entry may keep its value over a core
+// How a pointer file whose count of one entry may take another value at a core
 // reset relates to the original. Bound into the AG stage of both copies; the
 // masked values are compared between them and must be equal in every cycle.
+// COUNT_ENTRY names the entry (20 unless defined).
 
 module count_relation #(
   parameter int PTR_DEPTH = 24,
@@ -43,12 +44,16 @@ module count_relation #(
 
 endmodule
 
+`ifndef COUNT_ENTRY
+`define COUNT_ENTRY 20
+`endif
+
 bind vlsu_issue count_relation #(
   .PTR_DEPTH (PTR_DEPTH),
-  .ENTRY     (20)
+  .ENTRY     (`COUNT_ENTRY)
 ) u_count_relation (
-  .count             (u_ptrfile.count_q[20]),
-  .unconfigured      (u_ptrfile.g_entry[20].entry_last[15]),
+  .count             (u_ptrfile.count_q[`COUNT_ENTRY]),
+  .unconfigured      (u_ptrfile.g_entry[`COUNT_ENTRY].entry_last[15]),
   .held_count        ({g_agen[3].u_agen.held_next_count, g_agen[2].u_agen.held_next_count,
                        g_agen[1].u_agen.held_next_count, g_agen[0].u_agen.held_next_count}),
   .held_select       ({g_agen[3].u_agen.held_commit_select, g_agen[2].u_agen.held_commit_select,

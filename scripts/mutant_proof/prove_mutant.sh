@@ -2,7 +2,8 @@
 # Sequential equivalence of the RTL and one mutant of it, proved by induction
 # on the AG stage. Usage: prove_mutant.sh OUT PATCH RELATION LOOSE RTL_FILES...
 # LOOSE lists the registers, as Yosys selections, that may differ between the
-# copies and are held by the relation's masked outputs instead.
+# copies and are held by the relation's masked outputs or assertions instead.
+# RELATION_DEFINES adds macro definitions for the relation (-D NAME=VALUE).
 # PROOF_MODE=bmc PROOF_DEPTH=N searches N cycles for a difference instead.
 # Exit 0 proved (or no difference found), 1 not proved or a difference
 # found, 2 no answer (error or time-out).
@@ -17,6 +18,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 timeout_s=${PROOF_TIMEOUT:-3600}
 mode=${PROOF_MODE:-prove}
 depth=${PROOF_DEPTH:-1}
+defines=${RELATION_DEFINES:-}
 
 rm -rf "$out"
 mkdir -p "$out/gold" "$out/gate"
@@ -36,6 +38,13 @@ for module in vlsu_reset_pipe vlsu_config vlsu_store_align vlsu_bank vlsu_load_r
     cut="$cut --blackboxed-module $module"
 done
 
+compared="w:*"
+set -f
+for pattern in $loose; do
+    compared="$compared $pattern %d"
+done
+set +f
+
 for side in gold gate; do
     files=""
     for file in "$@"; do
@@ -43,11 +52,11 @@ for side in gold gate; do
     done
     cat > "$out/$side.ys" <<SCRIPT
 read_verilog -sv cell_models.v
-read_slang --top yelm_vlsu --single-unit $cut $files $(basename "$relation")
+read_slang --top yelm_vlsu --single-unit $defines $cut $files $(basename "$relation")
 hierarchy -top yelm_vlsu
 proc
 flatten
-expose w:*u_count_relation.masked_*
+expose w:*_relation.masked_*
 expose -evert t:vlsu_*
 hierarchy -top yelm_vlsu
 memory_map
@@ -58,7 +67,7 @@ delete -port w:scan_en
 connect -set scan_en 1'b0
 cd ..
 opt -fast
-expose -dff w:* $loose %u %d
+expose -dff $compared
 rename yelm_vlsu $side
 SCRIPT
 done
