@@ -374,10 +374,20 @@ check-routed-case:
 		done; \
 		echo "check-routed-case: the bad layout was rejected on each planted fault"
 
-# Whole sign-off of the block, after building it
-# Sign-off: the command on the final layout, then the project's own checks
-signoff: final check-routed check-floorplan scan-shift xcheck reset-checks
-	signoff run signoff/yelm_vlsu.toml
+# Sign-off of both revisions: each layout built and held to the project's own
+# checks, then the command on the base and on the ECO revision.
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+ECO_CHECKS_DIR := $(BUILD)/eco/checks
+
+signoff: final check-routed check-floorplan scan-shift xcheck reset-checks signoff-eco-checks
+	signoff run signoff/yelm_vlsu.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/yelm_vlsu.toml -D revision=eco $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-eco-checks
+signoff-eco-checks: final
+	$(MAKE) REVISION=eco eco check-eco eco-scan-shift eco-equiv eco-equiv-base-fails
+	$(MAKE) REVISION=eco CHECKS_DIR=$(ECO_CHECKS_DIR) xcheck-rtl xcheck-synth reset-checks
 
 # Equivalence of a netlist with the RTL, scan held off: the placed netlist in
 # the base revision, and the synthesized netlist of the ECO RTL, which has no
