@@ -201,6 +201,11 @@ found 8 from the outputs (the second writes of ``guard_clear`` (a)). The
 random runs placed 85 and 66 forced grants, the ``dma`` run placed 12 and
 found 14, ``hazards`` found 8 and ``dma_reset`` placed 30 and found 12.
 
+On the base revision ``signoff run signoff/yelm_vlsu.toml --only gatesim``
+(commit ``45ec7e5``) passed every run on the synthesized and on the final
+netlist, from three random starts and from all ones (22 of 22 items). The
+ECO revision's netlists were not simulated with this bench.
+
 The ``guard`` run was also seen to fail on three changed copies of the ECO
 RTL, built outside the repository and not kept: the force decided after
 seven waiting cycles instead of eight (failed in ``guard_loads``), a wait
