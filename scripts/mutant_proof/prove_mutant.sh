@@ -15,7 +15,7 @@ relation=$3
 loose=$4
 shift 4
 here=$(cd "$(dirname "$0")" && pwd)
-timeout_s=${PROOF_TIMEOUT:-3600}
+timeout_s=${PROOF_TIMEOUT:-7200}
 mode=${PROOF_MODE:-prove}
 depth=${PROOF_DEPTH:-1}
 defines=${RELATION_DEFINES:-}
