@@ -547,33 +547,146 @@ also when it falls on a replay round (cases ``guard_store_and_loads``,
 Surviving mutants
 =================
 
-The sign-off mutant check (default draw, commit ``0a82360``) left three
-survivors, within its bars: 15, 21 and 93. Mutant 93 removes the core reset
-of the wrap count of pointer entry 20, so ``count_q[20]`` keeps its value
-over a core reset. No testbench run kills it, and the proof below shows
-that none can while ``scan_en`` is low. After a core reset the entry holds the reset window, whose last start address is
+The sign-off mutant check of the base revision (default draw, commit
+``0a82360``) left three survivors, within its bars: 15, 21 and 93. The ECO
+revision's default draw (``signoff run signoff/yelm_vlsu.toml -D
+revision=eco --only lock,design,bench,coverage,mutants`` on commit
+``9379057``) holds the same mutants with the same results: 28 of 30 caught
+over all modules and 19 of 20 in control logic, survivors 15, 21 and 93. The
+base run of the same commit gave the same figures. The draw takes each mutant
+from the text of its expression, and the ECO patch changes neither the
+pointer file nor the generators, so the survivors are the same changes in
+both revisions. A second draw on the ECO revision (``--only mutants --seed
+2``, same commit) caught 30 of 30 and 18 of 20, with survivors 90 and 109.
+No draw so far has hit the guard's own logic. The ``guard`` run was seen to
+fail on three hand-made changes of it instead (*Yelm-VLSU testbench*,
+section Results).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mutant
+     - Change
+   * - 15
+     - Bit 6 of the coefficient generator's held count
+       (``g_agen[3].u_agen.held_next_count``) reads as 0, both where a replay
+       commits it and where the register keeps its value
+   * - 21
+     - Entry 16's count resets to 1 instead of 0
+   * - 93
+     - Entry 20's count keeps its value over a core reset
+   * - 90 (seed 2)
+     - Load 0's held count loads in every cycle, not only in a bundle's first
+       AG cycle
+   * - 109 (seed 2)
+     - Bit 1 of the reset value of the wait count of the DMA read queue's
+       second slot (``u_dma.rd_skid_wait``) inverted
+
+No testbench run kills them. For all but 109 the proofs below show that none
+can while ``scan_en`` is low.
+
+Mutants 21 and 93 change the reset value of one entry's count. After a core
+reset the entry holds the reset window, whose last start address is
 negative, so every access through it faults and writes its old address and
 count back. The count is read again only after a configuration write to the
 entry, which clears it, and a configuration write waits for a cycle with IN
 empty and no replay (DR-1), so it never meets a commit to the same entry.
 
-``make prove-mutants`` proves that the mutant and the RTL are sequentially
-equivalent. It applies ``tests/cases/mutants/mutant93.patch`` to a copy of
-the RTL and builds a miter of the IN and AG stages of both copies
-(``vlsu_ingress``, and ``vlsu_issue`` with the pointer file and the address
-generators) with Yosys. The rest of the block is cut out: what it drives into
-these stages becomes inputs shared by the two copies, and what the stages
-drive into it is compared in every cycle, valid or not. Since the rest is the
-same in both copies, equal outputs of the stages give equal ports. Every
-register of the stages is compared as well, except entry 20's count and the
-four generators' held counts. These are compared through a relation, bound
-into ``vlsu_issue`` by ``scripts/mutant_proof/count_relation.sv``: the count
-may differ only while entry 20 holds its reset window, and a held count only
-when its replay commits nowhere, or into entry 20 while it holds that
-window. Two facts of the ingress registers close the induction, and are
-proved with it: a writer is a valid request, and it selects one entry at
-most. SymbiYosys (smtbmc with Yices) then proves the miter by induction of
-one step.
+Mutants 15 and 90 change held values that are never read. Load 0 ranks first
+on the sample banks and the coefficient read on the coefficient banks, so
+neither loses a bank or waits in a replay (``waiting_q[0]`` and
+``waiting_q[3]`` stay low). A generator's held values are read only in a
+replay, and only a pending request commits. The reworked ECO guard keeps
+this. A forced cycle holds the whole core bundle out of AG instead of taking
+banks from single requests, so load 0 and the coefficient read are held in
+IN with their bundle and read their pointers again in the bundle's next first
+AG cycle. In the ECO revision the coefficient read still never
+replays, so mutant 15 is out of reach in both revisions, and it is proved
+equivalent rather than killed. The ``guard_coefficients`` case (a coefficient
+read every cycle at counts 63 to 67 against coefficient DMA writes) cannot
+kill it either, because the forced cycle holds the read in IN.
+
+Mutant 109 is in the DMA unit. The slot's wait count is loaded with the slot
+and read only while the slot holds a read, so no test reaches it. It lies
+outside the stages that the proofs below take, and has no proof.
+
+``make prove-mutants`` proves mutants 15, 21, 93 and 90 (seed 2)
+sequentially equivalent to the RTL, the four side by side on one thread
+each, and ``make prove-mutants REVISION=eco`` does the same on the ECO RTL
+(``build/eco/rtl``). Each proof applies its patch from
+``tests/cases/mutants`` to a copy of the RTL and builds a miter of the IN and
+AG stages of both copies (``vlsu_ingress``, and ``vlsu_issue`` with the
+pointer file and the address generators) with Yosys. The rest of the block
+is cut out: what it drives into these stages becomes inputs shared by the two
+copies, and what the stages drive into it is compared in every cycle, valid
+or not. Since the rest is the same in both copies, equal outputs of the
+stages give equal ports. In the ECO revision the bridge is cut out with the
+rest, so the guard's force and its next value are free inputs, which covers
+whatever the guard does. Every register of the stages is compared as well,
+except the few that the mutant may change. These are held by a relation
+bound into ``vlsu_issue`` from ``scripts/mutant_proof``. SymbiYosys (smtbmc
+with Yices) then proves the miter by induction of one step. The relations'
+facts are assertions of the miter, so they are proved with it, not assumed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Mutant
+     - Registers not compared
+     - Relation
+   * - 21, 93
+     - The entry's count, the four generators' held counts
+     - ``count_relation.sv``, for entry 16 or 20: the count may differ only
+       while the entry holds its reset window, and a held count only when its
+       replay commits nowhere, or into the entry while it holds that window.
+       Two facts of the ingress registers close the induction: a writer is a
+       valid request, and it selects one entry at most.
+   * - 15, 90
+     - The coefficient generator's held count (15) or load 0's (90)
+     - ``replay_relation.sv``: load 0 and the coefficient read never wait in
+       a replay, and no two generators' commit selects overlap, neither the
+       writers' selects in IN nor the held selects. Without the second fact
+       a replay's commit would also take in the bits of a held count whose
+       own request is not pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Mutant
+     - Revision
+     - Result and time
+   * - 15
+     - base
+     - Proved, 398 s
+   * - 15
+     - ECO
+     - Proved, 387 s
+   * - 21
+     - base
+     - Proved, 3280 s
+   * - 21
+     - ECO
+     - Proved, 1482 s
+   * - 93
+     - base
+     - Proved, 829 s
+   * - 93
+     - ECO
+     - Proved, 522 s
+   * - 90 (seed 2)
+     - base
+     - Proved, 374 s
+   * - 90 (seed 2)
+     - ECO
+     - Proved, 420 s
+
+Times are on one thread, miter build included, with other proofs running
+beside them. The runs took the scripts of commit ``87aef92`` and the RTL and
+ECO patch as they stand since commit ``d730c9f``. The proofs assume the
+following in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -581,51 +694,48 @@ one step.
 
    * - Item
      - Value
-   * - Result
-     - Proved: base case and induction step pass
-   * - Time
-     - 942 s on one thread, miter build included
    * - Inputs
      - All free in every cycle, the two reset stages of the core domain
        included, apart from ``scan_en``
    * - ``scan_en``
      - Held low, as in functional mode. With ``scan_en`` high every clock
-       gate opens, entry 20 can take a window from the configuration data
-       register without its count being cleared, and the two differ.
+       gate opens, entry 20 (93) or 16 (21) can take a window from the
+       configuration data register without its count being cleared, and the
+       two differ. The proofs of 15 and 90 hold ``scan_en`` low as well.
+       Whether they also hold with it high was not run.
    * - Start
      - Both copies in the same state. The base case is checked from the
        all-zero state. The induction step holds for every state in which the
-       copies agree outside the relation and the two ingress facts hold,
+       copies agree outside the relation and the relation's facts hold,
        which is every state after a core reset, whatever the power-up values.
    * - Clock gates
      - The kit cell is modeled as a latch and an AND and then taken as an
        enable of the registers behind it, which is exact for a
        single-clock stage
-   * - Failing case
-     - ``make prove-mutants-case`` runs the same proof on mutant 24 (bit 2 of
-       the fourth generator's term in entry 20's committed count inverted,
-       killed by ``+test=modes``). The induction step fails (63 s),
-       and a search of six cycles finds entry 20's count differing in cycle 2
-       (43 s).
 
-Survivors 15 (bit 6 of the coefficient generator's held count stuck at 0)
-and 21 (bit 0 of entry 16's count reset value inverted) have no test or
-proof yet. No test can kill them. The coefficient read never loses a bank,
-so its generator never commits from the replay latch, and a count reset
-value is never read, as for mutant 93.
+``make prove-mutants-case`` (and ``REVISION=eco``) runs each relation on a
+change that it must not hide. Each run must see the induction step fail, and
+a search of six cycles from the all-zero state must find the difference.
 
-The ECO revision's default draw (``signoff run signoff/yelm_vlsu.toml -D
-revision=eco --only lock,design,bench,coverage,mutants`` on commit
-``9379057``) holds the same mutants with the same results: 28 of 30 caught
-over all modules and 19 of 20 in control logic, survivors 15, 21 and 93.
-The reworked guard holds the whole bundle instead of displacing requests, so
-the coefficient read does not lose a bank in that revision either, and the
-three stay out of reach of any test there too. The base run of the same
-commit gave the same figures. A second draw on the ECO revision (``--only
-mutants --seed 2``, same commit) caught 30 of 30 and 18 of 20. Its two
-survivors cannot be reached either: 90 changes the load of load 0's replay
-hold, and load 0 never replays, and 109 changes the reset value of the wait
-count of the DMA read queue's second slot, which is loaded with the slot and
-read only while the slot holds a read. No draw so far has hit the guard's
-own logic. The ``guard`` run was seen to fail on three hand-made changes of
-it instead (*Yelm-VLSU testbench*, section Results).
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 19 19
+
+   * - Case, relation
+     - Change
+     - Base
+     - ECO
+   * - Mutant 24, count relation on entry 20 (for 93)
+     - Bit 2 of the fourth generator's term in entry 20's committed count
+       inverted, killed by the testbench in both revisions
+     - Induction fails (48 s), entry 20's count differs in cycle 2 (38 s)
+     - Induction fails (73 s), entry 20's count differs in cycle 2 (36 s)
+   * - ``entry16_commit``, count relation on entry 16 (for 21)
+     - Mutant 24's change moved to entry 16
+     - Induction fails (105 s), entry 16's count differs in cycle 2 (53 s)
+     - Induction fails (61 s), entry 16's count differs in cycle 2 (32 s)
+   * - ``load_held_count``, replay relation (for 15 and 90)
+     - Mutant 15's fault on bit 0 of both load generators' held counts.
+       Load 1 replays, so the fault shows.
+     - Induction fails (93 s), entry 14's count differs in cycle 3 (147 s)
+     - Induction fails (119 s), entry 10's count differs in cycle 3 (109 s)
