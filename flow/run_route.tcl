@@ -8,10 +8,32 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_guides $::env(STAGE_GUIDES)
 
-# PNR_DRT_OPTIONS holds the router's own options beyond OpenROAD's (tools/)
 detailed_route -output_drc $::env(REPORT_DIR)/violations.rpt \
-    -bottom_routing_layer $::flow(min_routing_layer) -top_routing_layer $::flow(max_routing_layer) -verbose 1 \
-    {*}$::env(PNR_DRT_OPTIONS)
+    -bottom_routing_layer $::flow(min_routing_layer) -top_routing_layer $::flow(max_routing_layer) -verbose 1
+
+# The router stops a route whose violation count falls slowly, as over the
+# crowded M6 of column 1. Further calls with the router's own options
+# (PNR_DRT_OPTIONS, tools/) go on from the wires left, while the count falls.
+proc violation_count {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+set violations [violation_count $::env(REPORT_DIR)/violations.rpt]
+for {set call 2} {$violations > 0 && $call <= 6} {incr call} {
+    puts "route: $violations violations before call $call"
+    detailed_route -output_drc $::env(REPORT_DIR)/violations.rpt \
+        -bottom_routing_layer $::flow(min_routing_layer) -top_routing_layer $::flow(max_routing_layer) -verbose 1 \
+        {*}$::env(PNR_DRT_OPTIONS)
+    set left [violation_count $::env(REPORT_DIR)/violations.rpt]
+    if {$left >= $violations} {
+        set violations $left
+        break
+    }
+    set violations $left
+}
+puts "route: $violations violations left"
 
 write_verilog -remove_cells [list $::flow(tap_master)] $::env(STAGE_OUT).v
 save_stage $::env(STAGE_OUT)
