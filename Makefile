@@ -128,7 +128,7 @@ FINAL_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_final.tcl
 # Stages from the clock tree on time both corners at once
 TIMED_CORNERS := slow fast
 
-.PHONY: all eco-rtl eco-synth synth floorplan scan place cts grt route hold final gds handoff clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case check-spares-case model clean FORCE
+.PHONY: target-slacks all eco-rtl eco-synth synth floorplan scan place cts grt route hold final gds handoff clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case check-spares-case model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -347,6 +347,20 @@ $(FINAL_DIR)/reports/clocks_%.txt: $(FINAL_DB) scripts/clock_report.tcl
 	@mv $@.new $@
 
 clocks: $(CTS_DIR)/reports/clocks_slow.txt $(CTS_DIR)/reports/clocks_fast.txt
+
+# Worst setup and hold of each clock and port side on the final layout, one
+# session a mode and corner, for the table of targets
+SLACK_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FINAL_DIR)/reports/slacks_$(mode)_$(corner).txt))
+
+$(FINAL_DIR)/reports/slacks_%.txt: $(FINAL_DB) scripts/target_slacks.tcl
+	SLACK_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def SLACK_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef \
+		SLACK_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc SLACK_CORNER=$(word 2,$(subst _, ,$*)) \
+		SLACK_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*)))" SLACK_REPORT=$@.new \
+		$(CHECK_CMD) scripts/target_slacks.tcl > $(FINAL_DIR)/slacks_$*.log 2>&1 || { tail -5 $(FINAL_DIR)/slacks_$*.log; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+target-slacks: $(SLACK_REPORTS)
 
 # The routed design held to the layout targets: the floorplan and scan items
 # again, then utilization, SLVT share, keep-out and routing layers
