@@ -216,13 +216,21 @@ Floorplan.
        not by less demand, so the router may see more capacity than there
        is.
      - serious
-     - The derating stays at 0.25 on M2 to M4, where the pins are reached.
-       M5 to M7 are not derated, because over the SRAMs M6 carries straight
-       runs with no pin access. Spreading column 1's crossings over its
-       height is open.
-     - Runs R9 and R16: the demand table, the overflow check and the
-       detailed route. R16's detailed route closed with zero violations,
-       which shows the capacity model was not optimistic.
+     - Open. The demand report now splits each column by SRAM. On the
+       global route of run R20 the wires over column 1 take 80% of M6's
+       free tracks over its south SRAM, 51% over the middle one and 30%
+       over the north one, and every 10 um band from 60 to 120 um is full,
+       so the finding stands. The detailed router stopped three times on
+       that crowding (1,624, 454 and 122 violations left, most over banks
+       2 and 1) and reached zero in a fourth call, which the route stage
+       now makes while the count falls. A 0.25 cut of M6 over the columns
+       in global routing, to spread the crossings north, left 2,801 tracks
+       of overflow and was taken back. The west pins already take 75% of
+       that edge's slots (FR-10), so spreading them has little room.
+       Placing the registers at both ends of these wires by region, spread
+       along the column, has not been tried.
+     - Run R20: the demand table, the overflow check and the detailed
+       route's calls in its log.
    * - FR-2
      - The review computed the SRAM origins in core coordinates and found
        every SRAM pin half an M4 pitch off its track.

@@ -688,14 +688,33 @@ tree to the regular threshold flavour, which has the same footprint and pins,
 until the means at SS lie within 2 ps. In run R19 the extracted means were
 21.7 ps apart before this trim, and two ``clk_dma`` buffers moved.
 
-Extracted at SS in run R19, the ``clk_core`` registers arrive at a mean of
-293.5 ps with 55.2 ps of skew and the ``clk_dma`` registers at 291.8 ps with
-19.0 ps, so the means are 1.7 ps apart (7.5 ps at FF, where the trim does not
-aim). The port registers lie within 28.9 ps of the mean, and the SRAM clocks
-arrive 25.4 to 64.8 ps before it. In run R16 the hold repair put strings of
-buffers at the coefficient banks' inputs (212 buffers at bank 9, 197 at bank
-10), because the estimate of the long SRAM clock-buffer wires before
-extraction makes those clocks later than they are. This is open.
+Hold is repaired in two places. The global route stage repairs it without
+a margin, after its last design repair (whose buffers on long register
+outputs make those paths faster), and leaves the SRAM inputs out, also of
+the hold pass of setup repair. Its estimates price the long SRAM clock-buffer
+wires 4 to 9 ps later against their data than extraction does, and with the
+21 ps margin of run R19 every input of the coefficient banks got a string of
+buffers (535 hold buffers at SRAM inputs, 196 at bank 9). The hold stage
+after detailed routing then extracts the layout, adds buffers only at
+endpoints below 10 ps at either corner, and routes them incrementally. Its
+10 ps covers the 3 to 4 ps by which the flow's extracted hold reads better
+than sign-off's. In run R20 it added 249 buffers, and 114 hold buffers stand
+at SRAM inputs, none with more than three in a row.
+
+Extracted at SS in run R20, the ``clk_core`` registers arrive at a mean of
+280.5 ps with 46.8 ps of skew and the ``clk_dma`` registers at 276.0 ps with
+56.9 ps, so the means are 4.5 ps apart (9.7 ps at FF, where the trim does not
+aim). The SRAM clocks arrive 28.2 to 65.4 ps before the ``clk_core`` mean.
+The earliest ``clk_core`` registers are the store aligner's input registers
+in the west strip, behind their own clock gate (261 ps), and the latest are
+bank 1's read-capture registers, behind bank 1's read gate on a leaf whose
+registers lie on both sides of column 1 (308 ps). The structure adds most of
+the spread: the tree alone has about 15 ps of skew before the SRAM clocks
+are attached, and ``attach_sram_clocks`` moves a late SRAM's clock buffer
+input up the tree but leaves the buffer in place, so its long tap loads a
+mid-level net. Moving those buffers beside their new drivers took the skew
+to 16.9 ps in a trial, but put banks 0 and 3 8 to 27 ps after the register
+mean, where their inputs would need hold strings again, so it was not taken.
 
 Scan
 ----
