@@ -604,6 +604,13 @@ the columns start at x = 17.172, 65.124, 90.342 and 119.394 um.
    * - 135.03 to 166.97
      - DMA strip (31.93 um): ``vlsu_dma`` and ``vlsu_dma_bridge``, east pins
 
+.. figure:: images/layout_floorplan.png
+   :width: 480
+
+   The final layout of run R20 without its wires (``make picture``): the
+   SRAMs by bank with their pin sides dark, the keep-out hatched, the soft
+   blockages in the column margins, and the pins ticked on their edges.
+
 The placer is left free inside the channels. Regions for the issue cluster and
 the bridge were tried and cost timing, because they pulled the loop's
 registers away from the ingress registers at the west edge (run P1). Load data
