@@ -11,5 +11,5 @@ gds = "build/eco/final/yelm_vlsu.gds"
 [frozen]
 start = "build/final/yelm_vlsu.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_dma_bridge.wait_count*", "u_dma_bridge.dma_req_force*"]
-reason = "the guard's four registers are new clk_core sinks, each a spare flop of the base under its register's name or a new scan flop on a leaf buffer of the base tree"
+except = ["u_dma_bridge.wait_count*", "u_dma_bridge.dma_req_force*", "spare_*_flop*"]
+reason = "the guard's four registers are spare flops of the base, on the same clk_core leaves and places, renamed to their registers' names, so the tree sees four spare sinks go and four guard sinks come"
