@@ -390,13 +390,15 @@ check-routed-case:
 
 # Sign-off of both revisions: each layout built and held to the project's own
 # checks, then the command on the base and on the ECO revision.
-# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv,
+# SIGNOFF_ECO_FLAGS those of the ECO revision's run alone.
 SIGNOFF_FLAGS ?=
+SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_CHECKS_DIR := $(BUILD)/eco/checks
 
 signoff: final check-routed check-floorplan scan-shift xcheck reset-checks signoff-eco-checks
 	signoff run signoff/yelm_vlsu.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/yelm_vlsu.toml -D revision=eco $(SIGNOFF_FLAGS)
+	signoff run signoff/yelm_vlsu.toml -D revision=eco $(SIGNOFF_ECO_FLAGS)
 
 .PHONY: signoff-eco-checks
 signoff-eco-checks: final
