@@ -4,13 +4,15 @@
 Items: the SRAMs at the same places and orientations, the supply wiring
 unchanged, the instances added and moved (at most 400 together; filler cells
 aside, a spare taken over under another name counts as neither), every new or
-taken-over flop on the output net of a clock leaf buffer of the base, and the
-scan chains whole from scan_in to scan_out, each base chain with only the new
-flops put into it, every new flop inside its chain's strip. Every failed item
-prints a FAIL line, and the exit status is 1 if any did, or if a file could
-not be read.
+taken-over flop on the output net of a clock leaf buffer of the base, with no
+clock gate between it and clk_core, the routed wires of every clock net as in
+the base, and the scan chains whole from scan_in to scan_out, each base chain
+with only the new flops put into it, every new flop inside its chain's strip.
+Every failed item prints a FAIL line, and the exit status is 1 if any did, or
+if a file could not be read.
 """
 import argparse
+import collections
 import hashlib
 import os
 import re
@@ -24,6 +26,7 @@ FILLER = re.compile(r"^FILLER")
 SCAN_FLOP = scan_chains.SCAN_FLOP
 TREE_CELL = re.compile(r"^(BUF|INV)\w*_ASAP7_75t_\w+$")
 FLAVOUR = scan_chains.FLAVOUR
+WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 # A new flop may stand this far (um) outside the x range of its chain's base flops
 STRIP_TOLERANCE = 10.0
 
@@ -79,12 +82,85 @@ class Layout:
         if not nets:
             raise ValueError(f"{path} has no NETS section")
         self.wiring = {}
+        statements = {}
         for statement in nets.group(1).split(";"):
             words = statement.split(None, 2)
             if len(words) > 1 and words[0] == "-":
                 self.wiring[words[1]] = hashlib.md5(statement.encode()).digest()
+                statements[scan_chains.unescape(words[1])] = statement
         del text
-        self.netlist = scan_chains.Netlist(*scan_chains.sections(path), outputs)
+        masters, self.pins = scan_chains.sections(path)
+        self.netlist = scan_chains.Netlist(masters, self.pins, outputs)
+        self.clock_nets = self.clock_tree(outputs)
+        self.clock_statements = {net: statements[net] for net in self.clock_nets if net in statements}
+        del statements
+
+    def clock_tree(self, outputs):
+        """Every net from the clock ports through buffers, inverters and clock gates.
+
+        Each net maps to its port, the inversions on the way and the clock
+        gates passed, found by walking forward from the port, not by name.
+        """
+        tree = {}
+        front = []
+        for port in scan_chains.CLOCK_PORTS:
+            net = self.netlist.port_net.get(port)
+            if net is None:
+                raise ValueError(f"{self.path} has no net on {port}")
+            tree[net] = (port, 0, ())
+            front.append(net)
+        while front:
+            net = front.pop()
+            port, inversions, gates = tree[net]
+            for instance, pin in self.pins.get(net, []):
+                if instance == "PIN":
+                    continue
+                master = self.netlist.masters[instance]
+                if scan_chains.CLOCK_GATE.match(master) and pin == "CLK":
+                    step = (port, inversions, gates + (instance,))
+                elif scan_chains.BUFFER.match(master) and pin == "A":
+                    step = (port, inversions, gates)
+                elif scan_chains.INVERTER.match(master) and pin == "A":
+                    step = (port, inversions + 1, gates)
+                else:
+                    continue
+                for output in outputs[FLAVOUR.sub("", master)]:
+                    out_net = self.netlist.net_of.get((instance, output))
+                    if out_net is not None and out_net not in tree:
+                        tree[out_net] = step
+                        front.append(out_net)
+        return tree
+
+    def clock_net(self, net, renamed):
+        """Properties, pins (under their base names) and wire segments of one clock net."""
+        words = self.clock_statements[net].split()[2:]
+        pins = set()
+        while len(words) >= 4 and words[0] == "(":
+            pins.add((renamed.get(scan_chains.unescape(words[1]), scan_chains.unescape(words[1])), words[2]))
+            words = words[4:]
+        properties = []
+        segments = []
+        segment = None
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word == "+" and index + 1 < len(words) and words[index + 1] in WIRING:
+                properties.append(words[index + 1])
+                segment = []
+                segments.append(segment)
+                index += 2
+                continue
+            if word == "+":
+                segment = None
+            if segment is None:
+                properties.append(word)
+            elif word == "NEW":
+                segment = []
+                segments.append(segment)
+            else:
+                segment.append(word)
+            index += 1
+        return " ".join(properties), pins, collections.Counter(" ".join(segment) for segment in segments)
 
     def centre_x(self, name):
         return self.places[name][1][0] / self.units
@@ -174,7 +250,7 @@ def main():
     print(f"info nets        {len(set(eco.wiring) - set(base.wiring))} added, {len(set(base.wiring) - set(eco.wiring))} removed, "
           f"{rerouted} kept with other pins or wires")
 
-    # New and taken-over flops on clock leaves of the base
+    # New and taken-over flops on ungated clk_core leaves of the base
     new_flops = [name for name in added + list(renamed) if SCAN_FLOP.match(eco_cells[name][0])]
     off_leaf = []
     for flop in new_flops:
@@ -184,18 +260,62 @@ def main():
         if driver is None or driver != base_driver or not TREE_CELL.match(base.places[driver[0]][0]):
             off_leaf.append(f"{flop} (clock net {net})")
             continue
-        base_sinks = [instance for instance, pin in scan_chains_pins(base, net) if pin == "CLK"
+        base_sinks = [instance for instance, pin in base.pins.get(net, []) if pin == "CLK"
                       and SCAN_FLOP.match(base.places[instance][0])]
-        try:
-            port, inversions = eco.netlist.clock_port(flop)
-        except SystemExit as stop:
-            off_leaf.append(f"{flop} ({stop})")
+        if net not in eco.clock_nets:
+            off_leaf.append(f"{flop} (on {net}, which no clock port reaches)")
             continue
-        if not base_sinks or port != "clk_core" or inversions % 2:
+        port, inversions, gates = eco.clock_nets[net]
+        if gates:
+            off_leaf.append(f"{flop} (on {net}, behind the clock gate {gates[-1]})")
+        elif not base_sinks or port != "clk_core" or inversions % 2:
             off_leaf.append(f"{flop} (on {net}, {port})")
     result(not off_leaf, "flop_clock",
-           f"{len(new_flops)} new or taken-over flops on clk_core leaf nets of the base"
-           + (f", not: {' '.join(off_leaf[:4])}" if off_leaf else ""))
+           f"{len(new_flops)} new or taken-over flops on ungated clk_core leaf nets of the base"
+           + (f", not: {' '.join(off_leaf)}" if off_leaf else ""))
+
+    # Clock nets: the same nets, pins and wires as in the base
+    listed = {(flop, "CLK") for flop in new_flops if flop not in renamed}
+    changed = []
+    for net in sorted(set(base.clock_nets) - set(eco.clock_nets)):
+        changed.append(net)
+        print(f"info clock net   {net} ({base.clock_nets[net][0]}) is no longer reached from its port")
+    for net in sorted(set(eco.clock_nets) - set(base.clock_nets)):
+        changed.append(net)
+        print(f"info clock net   {net} ({eco.clock_nets[net][0]}) is not a clock net of the base")
+    compared = sorted(set(base.clock_nets) & set(eco.clock_nets))
+    for net in compared:
+        base_properties, base_pins, base_segments = base.clock_net(net, {})
+        eco_properties, eco_pins, eco_segments = eco.clock_net(net, renamed)
+        gained = sorted(eco_pins - base_pins)
+        lost = sorted(base_pins - eco_pins)
+        unlisted = [pin for pin in gained if pin not in listed]
+        gained_wires = eco_segments - base_segments
+        lost_wires = base_segments - eco_segments
+        notes = []
+        if eco_properties != base_properties:
+            notes.append(f"properties {eco_properties!r}, base {base_properties!r}")
+        if gained:
+            notes.append("gains " + " ".join(f"{instance}/{pin}" + ("" if (instance, pin) in listed else " (not a new flop)")
+                                             for instance, pin in gained))
+        if lost:
+            notes.append("loses " + " ".join(f"{instance}/{pin}" for instance, pin in lost))
+        if lost_wires:
+            notes.append(f"base segments gone: {sum(lost_wires.values())}, first {next(iter(lost_wires))}")
+        if gained_wires:
+            notes.append(f"segments added: {sum(gained_wires.values())}, first {next(iter(gained_wires))}")
+        if notes:
+            print(f"info clock net   {net} ({eco.clock_nets[net][0]}): " + "; ".join(notes))
+        # A new flop on a leaf brings its own wire, but the base wires of that leaf must stay
+        joined = gained and not unlisted
+        if eco_properties != base_properties or unlisted or lost or lost_wires or (gained_wires and not joined):
+            changed.append(net)
+    ports = collections.Counter(base.clock_nets[net][0] for net in compared)
+    result(base.clock_nets and not changed, "clock_wires",
+           f"{len(compared)} clock nets compared ("
+           + ", ".join(f"{ports[port]} {port}" for port in scan_chains.CLOCK_PORTS) + "), "
+           + (f"pins and wires as in the base, {len(renamed)} spares under new names" if not changed
+              else f"{len(changed)} differ: {' '.join(changed[:8])}"))
 
     # Chains: whole, and each the base chain with new flops put in
     base_chains, base_error = base.chains()
@@ -233,10 +353,6 @@ def main():
 
     print(f"check_eco: {failures} items failed" if failures else "check_eco: all items passed")
     return 1 if failures else 0
-
-
-def scan_chains_pins(layout, net):
-    return [(instance, pin) for (instance, pin), other in layout.netlist.net_of.items() if other == net]
 
 
 if __name__ == "__main__":

@@ -83,7 +83,8 @@ $(ECO_FINAL_DIR)/reports/timing.txt: $(ECO_TIMING)
 eco: final $(ECO_FINAL_DIR)/reports/timing.txt
 
 # The ECO layout against its base: SRAMs, supply wiring, the instance
-# budget, and the new flops on base clock leaves and in the chains
+# budget, the new flops on ungated base clock leaves and in the chains, and
+# the wires of every clock net
 check-eco: $(ECO_DB)
 	python3 scripts/check_eco.py --base $(ECO_BASE_DIR)/$(DESIGN_TOP).def --eco $(ECO_FINAL_DIR)/$(DESIGN_TOP).def \
 		--lef $(CELL_LEFS) $(SRAM_LEF)
@@ -134,15 +135,19 @@ eco-equiv-base-fails: $(ECO_DIR)/equiv_base/failed
 endif
 
 # The check must reject an ECO layout with a moved and a turned SRAM, a
-# shifted supply strap, 401 added cells, a flop on a new clock buffer and a
-# flop on no chain
+# shifted supply strap, 401 added cells, a flop on a new clock buffer, a flop
+# behind a clock gate, a moved wire on a clock leaf net and a flop on no chain
 ECO_CASE_DIR := $(ECO_DIR)/cases/eco_bad
+ECO_CASE_FAULTS := macros supply budget flop_clock:new_flop_on_new_leaf flop_clock:new_flop_behind_gate \
+	clock_wires:clock_leaf_net scan_chains
 check-eco-case:
 	@python3 tests/cases/eco_bad/make_defs.py $(ECO_CASE_DIR)
 	@python3 scripts/check_eco.py --base $(ECO_CASE_DIR)/base.def --eco $(ECO_CASE_DIR)/eco.def --lef $(CELL_LEFS) $(SRAM_LEF) \
 		> $(ECO_CASE_DIR)/check.log 2>&1; status=$$?; cat $(ECO_CASE_DIR)/check.log; \
 		if [ $$status -eq 0 ]; then echo "check-eco-case: the bad ECO layout passed"; exit 1; fi; \
-		for item in macros supply budget flop_clock scan_chains; do \
-			grep -q "^FAIL $$item " $(ECO_CASE_DIR)/check.log || { echo "check-eco-case: $$item was not caught"; exit 1; }; \
+		for fault in $(ECO_CASE_FAULTS); do \
+			item=$${fault%%:*}; name=$${fault#*:}; \
+			grep -Eq "^FAIL $$item .*$${name#$$item}" $(ECO_CASE_DIR)/check.log \
+				|| { echo "check-eco-case: $$fault was not caught"; exit 1; }; \
 		done; \
 		echo "check-eco-case: the bad ECO layout was rejected on each planted fault"
