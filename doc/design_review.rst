@@ -482,19 +482,32 @@ registers paired by name.
        spare flops only from leaves that buffers and inverters reach from
        the ``clk_core`` port, or else hangs a new scan flop on such a leaf.
      - The stage's choice of leaves. ``make eco-equiv`` proves clock gates
-       as enables, so a gated counter fails it. The ECO check traces each
-       new flop to ``clk_core`` but does not yet reject a clock gate on the
-       way.
+       as enables, so a gated counter fails it. ``make check-eco``
+       (``flop_clock``) rejects a new or taken-over flop with a clock gate
+       between it and ``clk_core``, and ``make check-eco-case`` must see a
+       new flop on a leaf behind a clock gate rejected. On the ECO layout of
+       the R20 base the four registers sit on ``clknet_leaf_61_clk_core``,
+       which no clock gate drives, and the item passes.
    * - ER-6
      - The incremental route can reroute a ``clk_core`` leaf net in channel
        A, and every frozen check still passes.
      - minor
      - The stage destroys only the wires of the nets it touched, but the
-       router may still move other wires to make way, so the ECO check
-       reports how many kept nets got other wires. A comparison of the clock
-       nets' routed wires with the base DEF is not yet in the check.
-     - ``make check-eco``: 11 kept nets with other pins or wires on a trial
-       patch whose stage touched 7 nets.
+       router may still move other wires to make way. The ECO check traces
+       every clock net from both clock ports and compares its pins and
+       routed segments with the base DEF. It fails on any change other than
+       a taken-over spare under its register's name or a new flop joining a
+       leaf whose base segments all stay. The stage does not yet keep the
+       router off the clock nets.
+     - ``make check-eco`` (``clock_wires``), and ``make check-eco-case``,
+       which must reject a moved segment on a clock leaf net. On the ECO
+       layout of the R20 base the check compares 731 clock nets (551 of
+       ``clk_core``, 180 of ``clk_dma``) and fails on two that the stage did
+       not edit. Bank 1's SRAM clock net ``sram_clock_net_314093`` lost 7
+       base segments and gained 8 (its M5 drop to the SRAM pin moved 48 nm
+       in x and its M7 trunk ends 0.32 um lower). The leaf
+       ``clknet_leaf_4__10759_`` behind bank 1's read gate kept its wires
+       and gained one M3 patch. This is open.
    * - ER-7
      - The power grid row named a check without saying what it compares, and
        sign-off's grid and ir checks pass on a changed but valid grid.

@@ -1028,9 +1028,14 @@ final DEF.
      - Sign-off's frozen check (clock_tree: cells, places and sinks), with
        the guard's four registers listed as new sinks. ECO check
        (``flop_clock``): every new or taken-over flop on a ``clk_core`` leaf
-       net of the base, traced to the port. The check does not yet compare
-       the routed wires of the clock nets with the base, nor reject a clock
-       gate between the port and a new flop.
+       net of the base that buffers and inverters alone reach from the port,
+       with no clock gate on the way. ECO check (``clock_wires``): every net
+       traced from ``clk_core`` and ``clk_dma`` through buffers, inverters
+       and clock gates down to the register and SRAM clock pins keeps the
+       base DEF's pins and routed segments. A taken-over spare keeps its pin
+       under its register's name. A new flop may join a leaf only if every
+       base segment of that leaf stays, and any other pin gained or lost
+       fails.
    * - Scan chains
      - ECO check (``scan_chains``): every chain whole, in its base order, with
        only the new flops put in, each within its chain's strip. The scan
