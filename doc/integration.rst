@@ -6,7 +6,10 @@ Yelm-VLSU integration notes
 um, with twelve SRAMs inside, signals on M1 to M7 and its supply pins on M8.
 It faces the core on its west edge and the tile router on its east edge, and
 its clocks and scan ports enter on the south edge. The ports themselves are
-described in the *Yelm-VLSU interface* document.
+described in the *Yelm-VLSU interface* document. The block comes in two
+revisions, the base revision and the ECO revision with the DMA starvation
+guard. They have the same outline, pins and clock tree, and the tile takes the
+views of one of them (`Two revisions`_).
 
 ``make handoff`` writes the views that the tile needs into
 ``build/handoff/``. They are made from the final database
@@ -14,15 +17,19 @@ described in the *Yelm-VLSU interface* document.
 nothing else, so it rebuilds no stage when the final database is up to date
 (when it is not, make rebuilds it first, as for any other target). It takes
 about a minute, in six short layout sessions of four threads each
-(``HANDOFF_THREADS``).
+(``HANDOFF_THREADS``). ``make handoff REVISION=eco`` writes the same files
+for the ECO revision into ``build/eco/handoff/``, from the ECO layout
+(``build/eco/final/yelm_vlsu.odb``) and its GDS.
 
-The figures in these notes are read from the views of run R19, the final
-database that passed sign-off. The flow's final report of that run gives a
-worst setup slack of 67.0 ps at SS and a worst hold slack of 6.6 ps at FF,
-and the sign-off gave 86.6 ps and 2.9 ps. A rebuild of the final database
-can move the figures by tens of picoseconds (R19 moved the latest ``core_*``
-output by 65 ps at SS), so the views of a rebuild must be measured again and
-are then the reference.
+The figures in these notes are read from the base views of run R20 in
+``build/handoff/``, made from that run's final database, unless a figure
+names another run. The flow's final report of R20 gives a worst setup slack
+of 90.0 ps at SS and a worst hold slack of 10.1 ps at FF, and the sessions
+that wrote the timing models gave 90.0 ps and 8.1 ps. These notes give no
+sign-off figure for R20. The last sign-off figures are those of R19 (86.6 ps
+and 2.9 ps). A rebuild of the final database can move the figures by tens of
+picoseconds (R19 moved the latest ``core_*`` output by 65 ps at SS), so the
+views of a rebuild must be measured again and are then the reference.
 
 Views
 =====
@@ -105,12 +112,14 @@ allow for them:
 
 * The models contain the block's on-chip variation (5% early and late, 10% on
   the SRAMs, which have a typical view only). Set the derate of the block's
-  instance to 1.0 in the tile, or a global derate counts it twice (it added
-  35 ps to the clock-to-output of ``core_stall`` at SS).
+  instance to 1.0 in the tile, or a global derate counts it twice (a late
+  derate of 1.05 added 34.1 ps to the clock-to-output of ``core_stall`` in
+  the SS model of R20).
 * The models contain no clock uncertainty. The tile applies its own.
 * ``scan_en`` is held at 0 in functional mode, so it has no arcs. In scan
   shift both clocks run at 10 ns (``yelm_vlsu_shift.sdc``), and the block's
-  shift paths met setup with 6.3 ns to spare.
+  shift paths met setup with 6.4 ns to spare at SS, read flat on the views
+  of R20 (the flow's shift report of R20 gives 6.3 ns).
 
 The Liberty area of the cell is the area of its standard cells and SRAMs, not
 the outline. The outline is in the abstract.
@@ -122,17 +131,22 @@ Clocks and latency
 on its own pin. Its rising edges must fall on every second ``clk_core``
 rising edge at the block's pins, because paths between the two clocks are
 timed as synchronous paths of one core period and the block has no
-synchronizers. Inside the block both trees end at nearly the same mean
-arrival, within 4 ps at SS and 5 ps at FF in the table below.
+synchronizers. Inside the block the mean arrival of ``clk_core`` is 9.0 ps
+later than that of ``clk_dma`` at SS, 9.9 ps at TT and 11.5 ps at FF in the
+table below. The flow's clock report, read with the constraints' driving
+cell on each clock port, gives 4.5 ps at SS and 9.7 ps at FF (run R20). The
+tile should therefore aim each clock pin at its own mean.
 
 The tile's tree must reach each clock pin early by the block's insertion
 delay, so that the block's registers are clocked together with the tile's.
 The table gives the block's insertion delay at each corner in ps, from the
-clock pin to the registers, read on the extracted parasitics without a
-driver on the clock port. The minimum and maximum are the clock tree paths of
-the Liberty files at a sharp input edge. The minimum of ``clk_core`` is an
-SRAM clock pin, which the block clocks up to about 70 ps before its registers
-on purpose.
+clock pin to the registers. The mean is that of the registers' clock pins
+(clock gates and SRAMs aside), read flat on the hand-off netlist and SPEF
+with the written constraints, without a driver on the clock port and at a
+sharp edge. The minimum and maximum are the clock tree paths of the Liberty
+files at a sharp input edge. The minimum of ``clk_core`` is an SRAM clock
+pin, which the block clocks up to about 65 ps before its registers on purpose
+(205.7 ps against the mean of 271.0 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -146,26 +160,26 @@ on purpose.
      - min
      - max
    * - SS
-     - 281
-     - 213
-     - 317
-     - 285
-     - 271
-     - 305
+     - 271.0
+     - 202.4
+     - 305.9
+     - 262.0
+     - 248.9
+     - 319.0
    * - TT
-     - 208
-     - 162
-     - 236
-     - 207
-     - 196
-     - 223
+     - 202.0
+     - 156.2
+     - 231.4
+     - 192.1
+     - 182.9
+     - 227.2
    * - FF
-     - 168
-     - 131
-     - 194
-     - 163
-     - 153
-     - 176
+     - 164.0
+     - 131.2
+     - 190.3
+     - 152.5
+     - 144.9
+     - 174.1
 
 Port budgets
 ============
@@ -216,39 +230,39 @@ that edge).
      - TT
      - FF
    * - ``core_stall`` clock-to-output, late / early
-     - 691.0 / 582.5
-     - 484.3 / 411.4
-     - 367.2 / 311.2
+     - 681.4 / 590.3
+     - 477.3 / 416.0
+     - 362.4 / 317.1
    * - ``dma_wr_ready`` clock-to-output, late / early
-     - 604.8 / 522.0
-     - 419.7 / 370.6
-     - 316.0 / 280.0
+     - 623.6 / 521.4
+     - 428.1 / 364.2
+     - 317.8 / 271.2
    * - ``core_*`` outputs, latest / earliest
-     - 771.1 / 416.0
-     - 544.3 / 298.2
-     - 414.8 / 232.3
+     - 707.1 / 405.5
+     - 491.3 / 292.2
+     - 369.0 / 225.0
    * - ``dma_*`` outputs, latest / earliest
-     - 616.3 / 421.5
-     - 426.2 / 298.5
-     - 319.7 / 228.4
+     - 649.4 / 395.9
+     - 443.5 / 281.7
+     - 326.3 / 216.9
    * - ``core_ld0_ptr[0]`` setup / hold
-     - 158.1 / 183.8
-     - 77.4 / 143.4
-     - 35.4 / 123.2
+     - 196.0 / 171.7
+     - 97.7 / 134.4
+     - 43.0 / 118.8
    * - ``core_*`` inputs, worst setup / hold
-     - 214.7 / 196.1
-     - 115.8 / 155.8
-     - 63.1 / 135.8
+     - 216.9 / 210.3
+     - 112.1 / 161.8
+     - 56.0 / 136.2
    * - ``dma_*`` inputs, worst setup / hold
-     - 328.4 / 211.3
-     - 210.5 / 160.7
-     - 145.7 / 131.6
+     - 324.2 / 214.2
+     - 214.8 / 157.1
+     - 154.2 / 124.9
 
 For example, at SS a ``core_*`` input that meets its budget arrives 470 ps
-after the mean register clock, which is 751 ps after the edge at the pin.
-The worst setup at the pin needs it by 926 ps (1,176 ps less the worst setup
-and the 35 ps uncertainty), which leaves 175 ps. The worst hold at the pin is
-196 ps at SS, less than the 281 ps by which the tile clocks the pin early, so
+after the mean register clock, which is 741 ps after the edge at the pin.
+The worst setup at the pin needs it by 924 ps (1,176 ps less the worst setup
+and the 35 ps uncertainty), which leaves 183 ps. The worst hold at the pin is
+210 ps at SS, less than the 271 ps by which the tile clocks the pin early, so
 a tile register that launches on the same edge changes the input only after
 the block has taken it.
 
@@ -286,7 +300,8 @@ tile grid lands on them from M9. Nothing else of the block is on M8, and
 nothing is on M9. The block's own static drop, measured from these pins, is
 2.11% of the supply in the sign-off of run R19 (an estimate, see the
 *Yelm-VLSU specification*), so the tile grid above the block has the rest of
-the 3%.
+the 3%. The views hold no power data, so this figure was not measured again
+on R20. R20 keeps R19's power grid and SRAMs.
 
 The keep-out is the 30 x 30 um at the northeast corner of the die (x from
 139.128 to 169.128 um and y from 247.83 to 277.83 um). The block has no cells,
@@ -310,30 +325,191 @@ data has no memories. The SRAM's LEF and Liberty are the kit's own
 the timing of the SRAM paths rests on its typical view with a 10% derate, so
 it is an estimate.
 
+Two revisions
+=============
+
+Both revisions are delivered. The ECO revision is the base layout of run R20
+with the DMA starvation guard patched in (*Yelm-VLSU specification*, section
+Functional ECO revision).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 24 24
+
+   * - Revision
+     - Run
+     - Command
+     - Views
+     - Made from
+   * - base
+     - R20
+     - ``make handoff``
+     - ``build/handoff/``
+     - ``build/final/``
+   * - ECO
+     - E1
+     - ``make handoff REVISION=eco``
+     - ``build/eco/handoff/``
+     - ``build/eco/final/``
+
+The outline, pins, constraints and clock tree of the two revisions are the
+same. We compared the two sets of views as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Compared
+     - Result
+   * - Outline and pins
+     - ``yelm_vlsu.lef`` of both, everything before the obstructions, with
+       ``diff``
+     - Identical: the size, the 3,233 signal pins and the ``VDD`` and ``VSS``
+       straps, each with the same shapes and layers
+   * - Obstructions
+     - The obstruction rectangles of both abstracts, layer by layer
+     - M1 and M8 identical. 515 of the 17,882 metal rectangles differ, all
+       on M2 to M7, and 231 of the 17,529 implant rectangles, spread over
+       most of the core where the patch placed cells and routed nets again.
+       Neither abstract has an M1 to M4 obstruction in the keep-out.
+   * - Constraints
+     - ``yelm_vlsu_func.sdc`` and ``yelm_vlsu_shift.sdc`` of both, with
+       ``diff``
+     - Identical, including the register that the port budgets count from
+   * - Clock tree
+     - The netlists, traced from ``clk_core`` and ``clk_dma`` through
+       buffers, inverters and clock gates to every sink
+     - The same 729 cells on the same nets, and 9,937 sinks in each. On one
+       leaf net (``clknet_leaf_61_clk_core``) the four spare flops of the
+       stall site are the guard's four registers in the ECO revision.
+   * - Layout
+     - ``yelm_vlsu.gds`` of both
+     - One top cell of 169.128 x 277.83 um and twelve empty SRAM cells in
+       each
+
+The netlist, the SPEF and the GDS differ by the patch, and the timing models
+differ as below.
+
+Behaviour at the ports
+----------------------
+
+In the base revision DMA ranks below every core request, so loads that use
+DMA's banks in every cycle hold a DMA request off for ever, and every later
+DMA write, configuration packet and read waits behind it. In the ECO revision
+a DMA request that is not granted in its first eight cycles (``p`` to
+``p+7``) is granted in ``p+8``. In that cycle ``core_stall`` is high, no core
+request is in AG and the bundle at the ports is not taken, even when no core
+request lost a bank. The wait of a DMA request is therefore bounded, and the
+guard takes at most one core cycle in ten. For the core this is an ordinary
+stall, and the bundle is presented again in the next cycle. The *Yelm-VLSU
+interface* (section DMA starvation and the guard) gives the cycles at the
+ports.
+
+Timing
+------
+
+We compared the timing models of the two revisions pin by pin at each
+corner, under the top of `Checks of the views`_: clock-to-output late and
+early at every output, setup and hold at every input at a sharp edge, and the
+clock tree paths and the minimum period of each clock pin. Every ``dma_*``
+figure, the setup and hold of the scan inputs and every clock tree path
+agree within 0.2 ps. The table gives what differs, as ECO minus base in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_stall`` clock-to-output, late / early
+     - +4.6 / +5.4
+     - +3.2 / +3.4
+     - +2.3 / +2.4
+   * - Other ``core_*`` outputs, largest change
+       (``core_cf_rdata[232]``)
+     - +2.1
+     - +1.6
+     - +1.1
+   * - ``core_*`` input setup, largest change
+     - +4.3
+     - +3.7
+     - +2.5
+   * - ``core_*`` input hold, largest change
+     - -3.1
+     - -2.1
+     - -1.6
+   * - ``core_*`` inputs, worst setup / hold of the group
+     - +2.5 / 0.0
+     - +1.8 / 0.0
+     - +1.2 / 0.0
+   * - ``clk_core`` minimum period
+     - +57.1
+     - +13.2
+     - 0.0
+
+The largest input changes are at ``core_ld0_ptr[1]`` (setup at SS),
+``core_cf_ptr[0]`` (setup at TT and FF) and ``core_ld1_imm[0]`` (hold). At
+each corner 89 of the 601 ``core_*`` inputs and 43 to 52 of the 1,544
+``core_*`` outputs change by 0.05 ps or more. The ECO model's ``core_stall``
+at SS is 686.0 / 595.7 ps and its worst ``core_*`` input setup 219.4 ps.
+The minimum period is the block's own worst register path: at SS it is
+1,143.1 ps in the ECO model against 1,086.0 ps in the base, because the
+ECO's worst setup slack at SS, from ``replay_q`` to the clock gate of pointer
+entry 12, is 32.9 ps against 90.0 ps in the sessions that wrote the models.
+Both stay below the 1,176 ps period.
+
+Choosing a revision
+-------------------
+
+The tile takes one revision's GDS, abstract, netlist, timing models, SPEF
+and constraints as one set, all from ``build/handoff/`` or all from
+``build/eco/handoff/``. The views of one revision must never be mixed with
+the other's. The abstract's pins and the constraints are the same, but the
+GDS, netlist and SPEF differ by the patch's cells and wires, and the base
+models miss the ECO's ``core_stall`` timing and minimum period.
+
+With the base revision, firmware must leave cycles without a coefficient
+read, and without loads on the banks that DMA needs, for DMA to make progress
+(*Yelm-VLSU specification*, section DMA starvation in the base revision). The
+ECO revision lifts that rule at the cost of the guard's stall.
+
 Checks of the views
 ===================
 
-We checked the views of run R19 as follows:
+We checked the base views of run R20 as follows:
 
-* The abstract has the 3,233 signal pins of the netlist's ports, with the
-  same names, and the two supply pins. Every ``core_*`` pin is on the west
-  edge, every ``dma_*`` pin on the east edge and every clock and scan pin on
+* The abstract is 169.128 x 277.83 um and has the 3,233 signal pins of the
+  netlist's ports, with the same names, and the two supply pins with 13 M8
+  straps each. Every ``core_*`` pin (2,145) and every ``dma_*`` pin (1,053)
+  is on M4 on the west and east edge, every clock and scan pin (35) on M5 on
   the south edge, and none is in the keep-out. The abstract has no M1 to M4
-  obstruction over the keep-out.
-* Each timing model was read into OpenSTA under a small top that instantiates
-  the block from its Liberty and ties every port to a top port. The figures
-  above come from that top. Every figure in the port table falls from SS to
-  TT to FF.
+  obstruction over the keep-out, and it obstructs M5 to M8 there.
+* Each timing model was read into OpenSTA under a small top that
+  instantiates the block from its Liberty and ties every port to a top port.
+  The clock-to-output figures above come from that top. The setup and hold
+  figures are the models' constraint tables at a sharp edge on both pins,
+  which that top gave too for the three ports we tried at SS. Every figure
+  in the port table falls from SS to TT to FF.
 * The abstract and the SS model were read into OpenROAD under the same top.
+  The instance takes its 169.128 x 277.83 um outline and 3,235 pins from the
+  abstract, and ``core_stall`` times at 681.4 ps as in OpenSTA.
 * The netlist, the SPEF and the written functional constraints were read
-  flat into OpenSTA. The worst setup slack at SS was 68.8 ps and the worst
-  hold slack at FF 6.6 ps, against 62.9 and 6.6 ps in the layout sessions
-  that wrote the views.
-* The GDS has one top cell, ``yelm_vlsu``, of the die's size, and twelve
-  instances of the empty SRAM cell.
+  flat into OpenSTA. The worst setup slack at SS was 91.0 ps and the worst
+  hold slack at FF 9.6 ps, against 90.0 and 8.1 ps in the sessions that
+  wrote the models, which have no driver on the ports.
+* The GDS is a copy of the final GDS. It has one top cell, ``yelm_vlsu``, of
+  the die's size, and twelve instances of the empty SRAM cell.
+
+The ECO views were compared with the base views as in `Two revisions`_, and
+read the same ways. Their flat timing gave 32.9 ps of setup slack at SS and
+9.6 ps of hold slack at FF, and under the top in OpenROAD ``core_stall``
+timed at 686.0 ps.
 
 Not checked: the views in a real tile (flat timing of the tile against its
-timing with these models, the tile's DRC and LVS with the SRAM layout merged),
-and the ``[[macro]]`` and ``levels`` checks of the sign-off command, which
-need a tile configuration. The ECO revision has no views yet. It will need
-its own, made the same way from its own final database.
+timing with these models, the tile's DRC and LVS with the SRAM layout
+merged), and the ``[[macro]]`` and ``levels`` checks of the sign-off command,
+which need a tile configuration. The IR drop was not measured on R20 (see
+`Pins, power and the keep-out`_).
