@@ -26,9 +26,16 @@ proc read_extracted {name} {
 read_extracted $::env(STAGE_OUT)_routed.spef
 report_stage $::env(REPORT_DIR)/routed
 
+# Slew and load on the extracted wires first, since the detailed router can
+# take a net round the crowded M6 over column 1 far enough to break the
+# slew limit. The scan enable is freed for it, as at global route.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # The scan inputs keep their hold checks with the scan enable held low, so
 # the shift paths of the chains are repaired here too.
-global_route -start_incremental
 repair_timing -hold -hold_margin $::flow(routed_hold_margin) -hold_missed_only
 detailed_placement
 global_route -end_incremental
