@@ -396,14 +396,18 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_CHECKS_DIR := $(BUILD)/eco/checks
 
-signoff: final check-routed check-floorplan scan-shift xcheck reset-checks signoff-eco-checks
-	signoff run signoff/yelm_vlsu.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/yelm_vlsu.toml -D revision=eco $(SIGNOFF_ECO_FLAGS)
-
-.PHONY: signoff-eco-checks
-signoff-eco-checks: final
-	$(MAKE) REVISION=eco eco check-eco eco-scan-shift eco-equiv eco-equiv-base-fails
-	$(MAKE) REVISION=eco CHECKS_DIR=$(ECO_CHECKS_DIR) xcheck-rtl xcheck-synth reset-checks
+# Both layouts are built first. A failed check of the project's own does not
+# stop the others or the command's runs, but fails the target at the end.
+signoff: final
+	@failed=""; \
+	$(MAKE) -k check-routed check-floorplan scan-shift xcheck reset-checks || failed="$$failed base-checks"; \
+	$(MAKE) REVISION=eco eco || failed="$$failed eco"; \
+	$(MAKE) -k REVISION=eco check-eco eco-scan-shift eco-equiv eco-equiv-base-fails || failed="$$failed eco-checks"; \
+	$(MAKE) -k REVISION=eco CHECKS_DIR=$(ECO_CHECKS_DIR) xcheck-rtl xcheck-synth reset-checks || failed="$$failed eco-simulations"; \
+	signoff run signoff/yelm_vlsu.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff-base"; \
+	signoff run signoff/yelm_vlsu.toml -D revision=eco $(SIGNOFF_ECO_FLAGS) || failed="$$failed signoff-eco"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both revisions passed, the project's checks too"
 
 # Equivalence of a netlist with the RTL, scan held off: the placed netlist in
 # the base revision, and the synthesized netlist of the ECO RTL, which has no
