@@ -929,11 +929,14 @@ presented goes on counting.
 The force term comes from registers alone (``dma_req_force``,
 ``dma_req_valid`` and ``ma_dma_grant``), and so does ``pending``. Both meet
 the bank decode, which arrives late, only at the bank needs and the grants,
-so the guard adds no gate level to the pointer loop, and the reserve of
-`Pointer loop budget`_ is left for the patch's wires. The stall term adds one
-gate after ``dma_granted`` on the path into ``stall_q``, a single register
-beside the arbiters, whose path is shorter than the loop by the commit and
-the entry write enables (estimate until the ECO layout's timing report).
+so in the RTL the guard adds no gate level after the bank decode. The stall
+term adds one gate after ``dma_granted`` on the path into ``stall_q``, a
+single register beside the arbiters, whose path is shorter than the loop by
+the commit and the entry write enables. In the layout of run E1 the loop is
+still the worst path, at +41.9 ps at SS in the flow's report against +90.0 ps
+in the base: the patch's four gates from ``dma_req_valid`` to the ``pending``
+masks take 358 ps, so the masked ``pending`` arrives where the base's
+arrived late enough to matter.
 
 Synthesis of the ECO RTL at commit ``d730c9f`` gave 34,175 logic cells and
 9,188 flops, against 34,305 and 9,184 for the base. The difference in cells
