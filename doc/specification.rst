@@ -933,8 +933,9 @@ so in the RTL the guard adds no gate level after the bank decode. The stall
 term adds one gate after ``dma_granted`` on the path into ``stall_q``, a
 single register beside the arbiters, whose path is shorter than the loop by
 the commit and the entry write enables. In the layout of run E1 the loop is
-still the worst path, at +41.9 ps at SS in the flow's report against +90.0 ps
-in the base: the patch's four gates from ``dma_req_valid`` to the ``pending``
+still the worst path, at +32.3 ps at SS in the flow's report (to the clock
+gate of a pointer entry) against +90.0 ps in the base, and +42.2 ps to the
+entries' data pins: the patch's four gates from ``dma_req_valid`` to the ``pending``
 masks take 358 ps, so the masked ``pending`` arrives where the base's
 arrived late enough to matter.
 

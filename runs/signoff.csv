@@ -5,15 +5,15 @@ yelm_vlsu-base,bench_load_latency_cycles,5
 yelm_vlsu-base,bench_requests_per_cycle,4
 yelm_vlsu-base,bench_workload_end_ns,5634.6
 yelm_vlsu-base,bench_workload_start_ns,2012.5
-yelm_vlsu-base,cell_area_um2,7562.78
+yelm_vlsu-base,cell_area_um2,7355.11
 yelm_vlsu-base,core_area_um2,46028.1
 yelm_vlsu-base,die_area_um2,46988.8
 yelm_vlsu-base,excepted_endpoints,0
 yelm_vlsu-base,exceptions,2
-yelm_vlsu-base,hold_slack_ns,0.002907
+yelm_vlsu-base,hold_slack_ns,0.005526
 yelm_vlsu-base,period_ns,1.176
-yelm_vlsu-base,power_mw,79.1947
-yelm_vlsu-base,setup_slack_ns,0.08661
+yelm_vlsu-base,power_mw,78.8182
+yelm_vlsu-base,setup_slack_ns,0.097323
 yelm_vlsu-base,synth_cells,34322
-yelm_vlsu-base,timed_endpoints,44290
-yelm_vlsu-base,wire_length_um,974882
+yelm_vlsu-base,timed_endpoints,44314
+yelm_vlsu-base,wire_length_um,959453
