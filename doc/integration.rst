@@ -23,13 +23,17 @@ for the ECO revision into ``build/eco/handoff/``, from the ECO layout
 
 The figures in these notes are read from the base views of run R20 in
 ``build/handoff/``, made from that run's final database, unless a figure
-names another run. The flow's final report of R20 gives a worst setup slack
-of 90.0 ps at SS and a worst hold slack of 10.1 ps at FF, and the sessions
-that wrote the timing models gave 90.0 ps and 8.1 ps. These notes give no
-sign-off figure for R20. The last sign-off figures are those of R19 (86.6 ps
-and 2.9 ps). A rebuild of the final database can move the figures by tens of
-picoseconds (R19 moved the latest ``core_*`` output by 65 ps at SS), so the
-views of a rebuild must be measured again and are then the reference.
+names another run. The delivered base layout is R20b, which is R20 with two
+cells resized by the hold stage's slew repair in the west strip, and the
+ECO figures come from the ECO layout on R20, which the ECO on R20b repeats
+with the same patch. These two differences were not measured again in the
+views. The flow's final report of R20 gives a worst setup slack of 90.0 ps
+at SS and a worst hold slack of 10.1 ps at FF, and the sessions that wrote
+the timing models gave 90.0 ps and 8.1 ps. The whole sign-off of R20b gives
+97.3 ps and 5.5 ps (``runs/r20_base_closure.rst``). A rebuild of the final
+database can move the figures by tens of picoseconds (R19 moved the latest
+``core_*`` output by 65 ps at SS), so the views of a rebuild must be
+measured again and are then the reference.
 
 Views
 =====
@@ -328,7 +332,7 @@ it is an estimate.
 Two revisions
 =============
 
-Both revisions are delivered. The ECO revision is the base layout of run R20
+Both revisions are delivered. The ECO revision is the base layout of run R20b
 with the DMA starvation guard patched in (*Yelm-VLSU specification*, section
 Functional ECO revision).
 
@@ -342,7 +346,7 @@ Functional ECO revision).
      - Views
      - Made from
    * - base
-     - R20
+     - R20b
      - ``make handoff``
      - ``build/handoff/``
      - ``build/final/``
