@@ -987,7 +987,10 @@ the ``pending`` nets, 5 for the hold terms, 1 at ``replay_q``, 3 or 4 at
 loads. No base gate is removed or moved. The requirements expect 60 to 90
 gates, and this is fewer because the arbiters and the row selects stay as
 they are. With the flops taken from spares the patch adds about 35 instances
-against the limit of 400.
+against the limit of 400. The patch that the script found for run E1 is
+larger: 51 gates, with 23 base nets rewired and 24 base gates removed, and
+no base cell moved. Its search takes the best gain per copied cell first and
+is not minimal, and 12 of its gates are inverters for polarity.
 
 The counter's gates are placed beside its three flops at the bridge site,
 which follows the bridge's request registers towards the banks, and
