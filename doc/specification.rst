@@ -1001,8 +1001,7 @@ channel A, where the ``pending`` nets, ``replay_q``, ``waiting_q`` and
 fan-out, with every unchanged cell locked, and routes only the wires of the
 nets it touched. In run E1 the stage took all four flops from the stall
 site, whose spares lay 20 to 22 um from the places their logic wanted, on
-one ungated leaf (``clknet_leaf_61_clk_core``), and the counter's gates
-followed them there.
+one ungated leaf (``clknet_leaf_61_clk_core``).
 
 The four flops must sit on ungated ``clk_core`` leaves, because on a leaf
 behind a clock gate the counter would advance only in enabled cycles and
