@@ -148,3 +148,66 @@ stage has them.
      - 0 beyond stock rules
      - 7,563
      - ``r19_dma_order.rst``; SIGNOFF PASS, 29 checks passed, record included
+   * - R20 route
+     - detailed route, first call
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,624 (router)
+     - n/a
+     - ``r20_base_closure.rst``; spare cells and hold stage; the router stopped on crowded M6 over column 1
+   * - R20
+     - routed GDS, router called again while its count fell, hold stage on extracted wires
+     - +90.0 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``r20_base_closure.rst``
+   * - R20 whole
+     - whole sign-off, both modes
+     - met (figure not kept)
+     - 0
+     - met (figure not kept)
+     - 0
+     - 0 beyond stock rules
+     - 7,355
+     - ``r20_base_closure.rst``; SIGNOFF FAIL on electrical (3 pins over the slew limit at SS); stopped before its last timing items
+   * - R20b
+     - R20 with slew and load repaired in the hold stage (2 cells resized)
+     - +90.0 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``r20_base_closure.rst``
+   * - R20b whole
+     - whole sign-off, both modes, ``--record``
+     - +97.3
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 7,355
+     - ``r20_base_closure.rst``; SIGNOFF PASS, 28 checks passed
+   * - E1
+     - ECO stage on R20b: 51 gates, 4 spare flops, incremental route
+     - +32.3 (flow)
+     - 0
+     - +9.9 (flow)
+     - 0
+     - 0 (router)
+     - 7,358
+     - ``e1_eco_guard.rst``
+   * - E1 whole
+     - whole sign-off of the ECO revision, both modes, ``--record``
+     - +61.3
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 7,358
+     - ``e1_eco_guard.rst``; SIGNOFF PASS, 29 checks passed, frozen included

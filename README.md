@@ -6,99 +6,153 @@ core of a 5G baseband SoC. Every core cycle it takes up to four requests (two
 coefficient read), serves them from twelve single-port 256x128 SRAM banks
 with a five-cycle load latency, and answers a 512-bit DMA port from the tile
 router on a half-rate clock. It is one flat hard block, `yelm_vlsu`, in ASAP7
-for 850 MHz at SS, 0.63 V, 100 C.
+for 850 MHz at SS, 0.63 V, 100 C, delivered in two revisions: the base
+revision, and an ECO revision that adds a guard against DMA starvation.
 
-<img src="doc/images/layout_final.png" width="260" alt="Routed layout of yelm_vlsu">
+<img src="doc/images/layout_final.png" width="320" alt="Floorplan of yelm_vlsu">
 
-The picture is the routed layout of run R19 (`scripts/layout_picture.tcl`
-wrote it from the final DEF). The twelve SRAMs stand in four columns, the
-core interface is on the west edge, the DMA port on the east edge, and the
-keep-out for the tile's process and thermal monitor is the empty northeast
-corner.
+The picture is the final layout of run R20 drawn without its wires (`make
+picture`). The twelve SRAMs stand in four columns (S0 to S7 are the sample
+banks, C0 to C3 the coefficient banks, each with its pin side dark), the
+core interface is on the west edge (orange), the DMA port on the east edge
+(green), clocks and scan on the south edge, and the keep-out for the tile's
+process and thermal monitor is the hatched northeast corner.
 
 ## Status
 
-**Base revision signed off.** The whole sign-off run of R19 on commit
-`9b93e96` printed `SIGNOFF PASS` in both modes: 28 checks passed, and frozen,
-antenna, rebuilt, levels, faults and record had nothing to judge (the run
-wrote `runs/signoff.csv` with `--record`). `make signoff` then ran on commit
-`203afda`: the layout was up to date, so it rebuilt nothing, the project's
-own checks (routed layout, floorplan, scan shift, reset unknowns, reset
-release) passed, and the command printed `SIGNOFF PASS` with 29 checks
-passed, record included. The figures below come from that layout. The
-pending list is empty. The drc check runs the kit's deck on a draw of 96 of
-the die's 476 windows. Two further draws (`signoff run --only drc --seed 2`
-and `--seed 3`, which may overlap the first) also passed; the whole die has
-not been judged in one run. The thinnest figure is hold at FF,
-+2.9 ps on a scan hop between two bank read registers
-(`runs/r19_dma_order.rst`).
+**Release 1.0.** Both revisions are built from this repository and judged by
+the sign-off command. The base revision's layout, run R20b, passed the whole
+sign-off in both modes (`SIGNOFF PASS`, 28 checks passed, on commit
+`361baa2`, with `--record`). The ECO revision's layout, run E1, passed the
+whole sign-off in both modes (`SIGNOFF PASS`, 29 checks passed, frozen
+included, with `--record`) on the same commit, but one of the project's own
+ECO checks fails (clock wiring, under Open), so the ECO revision is not
+fully signed off. Release 1.0 is the commit tagged `v1.0`, with the open
+items below.
 
-R19 carries one RTL change after the freeze: a second review of the plan
-showed a DMA write overtaking an earlier read of the same unit, and
-`vlsu_dma` now keeps reads and writes of one unit in acceptance order
-(`doc/design_review.rst`, SR-1 to SR-4). On the way the flow gained a fixed
-outline, a clock-tree trim on extracted wires after routing, and a clean
-congestion report for the incremental global route.
+The base revision closes the last review points of the first sign-off (R19):
+spare cells at the three ECO sites, hold repair on extracted wires after
+routing (hold buffers at the SRAM inputs from 535 to 114), +5.5 ps of worst
+hold at FF in both modes (R19: +2.9 ps), the surviving mutants proved
+equivalent, and the picture above (`runs/r20_base_closure.rst`). The ECO
+revision adds the DMA starvation guard of the specification as a script on
+R20b's routed database: 51 gates and 4 flops taken from spare flops, none of
+the base cells moved (`runs/e1_eco_guard.rst`).
 
-Not done: the functional ECO revision (guard against DMA starvation) has not
-been started. `make handoff` writes the hand-off views (`doc/integration.rst`).
+To rebuild and sign off both revisions from a clean checkout, run
+`make signoff` (about 30 minutes of layout, 10 of ECO, then whole sign-off
+runs of about 55 and 45 minutes on 10 to 12 cores). `make signoff`
+itself has not been run on the release commit; the runs above were made
+one at a time on the same files (`runs/index.rst`).
 
-**RTL freeze.** The RTL is frozen from commit "Freeze the RTL" on, and an RTL
-change needs a reason from a report, a review finding or a failing test. The
-only change since is the DMA order fix above. The frozen outline is the one
-that the netlist at freeze gave at 48% utilization with the SRAMs and an
-aspect of 1.65: core 166.968 x 275.670 um, die 169.128 x 277.830 um. The
-current netlist has 34,305 cells (buffers, ties and SRAMs aside) and fills it
-to 48.06%.
+## Targets
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1.176 ns, setup slack >= 0 | +86.6 ps | sign-off, R19 |
-| Hold, all corners and modes | slack >= 0 with 8 ps uncertainty | +2.9 ps (FF) | sign-off, R19 |
-| AG pointer loop reserve for the ECO | >= 30 ps at SS | >= +86.6 ps (sign-off's worst path is elsewhere), +85.5 ps in the flow's report | sign-off and flow, R19 |
-| Load latency without conflicts | <= 5 cycles | 5 | testbench `+test=workload` |
-| Requests per cycle, workload | 4.0 | 4.000 | testbench `+test=workload` |
-| Outline | about 1.6:1, long west and east edges | 166.968 x 275.670 um core, 1.65:1 | R19 |
-| Starting utilization | 48% | 48.06% at the floorplan, 53.0% routed | R19 |
-| Keep-out, 30 x 30 um at the northeast corner | no cells, no M1 to M4 | clean | R19, `make check-routed` |
-| Signal layers | M1 to M7 | M1 to M7 | R19, `make check-routed` |
-| SLVT share | <= 25% of cells | 1.4% | R19, `make check-routed` |
-| Global-route overflow | 0 | 0 | R19, `make grt` |
-| Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.11% (14.7 mV), SRAMs 61.2 mW of 79.2 mW | sign-off, R19 |
-| Clock trees at one mean insertion delay | means within 10 ps (own limit) | 1.7 ps at SS, 7.5 ps at FF | R19, `make final` clock reports |
-| Cells | about 50,000 (estimate) | 34,305 synthesized at `PTR_DEPTH` 24, 52,206 routed | R19 |
+One row for each target of the specification. Base figures come from run
+R20b (its whole sign-off on commit `361baa2`), ECO figures from run E1
+(its whole sign-off on commit `361baa2`). "Sign-off" is the `signoff`
+command; "flow" figures are the layout flow's own extracted timing
+(`make target-slacks`, a session for each mode and corner). Run names refer to
+`runs/index.rst`.
 
-Run names refer to `runs/index.rst`. The design has one level, so flat timing
-across a hierarchy does not apply.
+| Target | Required | Base, R20b | ECO, E1 | Measured by |
+|---|---|---|---|---|
+| clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +97.3 ps (AG loop) | +61.3 ps (guard to a bank write enable) | sign-off |
+| clk_dma setup, func, SS | 2.352 ns (425 MHz), 70 ps uncertainty | +361.9 ps | +361.9 ps | flow |
+| Hold, func, every corner | slack >= 0 with 8 ps uncertainty | +5.5 ps (FF), +23.2 (SS) | +6.4 ps (FF, an SRAM input, estimate), +23.2 (SS) | sign-off |
+| Setup, scan shift at 100 MHz | slack >= 0 | +6,319.8 ps (SS) | +6,319.8 ps (SS) | sign-off |
+| Hold, scan shift, every corner | slack >= 0 | +5.6 ps (FF) | +6.4 ps (FF) | sign-off |
+| Hold margin for the tile (own target) | >= +5 ps in both modes | +5.5 ps | +6.4 ps | sign-off |
+| West edge budget, `core_*` | 470 ps in, 530 ps out | worst setup +146.3 in, +167.6 out; hold +43.3 in, +118.2 out (SS) | worst setup +144.3 in, +167.5 out; hold +43.2 in, +118.2 out (SS) | flow |
+| East edge budget, `dma_*` | 1.15 ns in and out | worst setup +518.5 in, +731.1 out; hold +19.5 in, +129.5 out (SS) | same as the base | flow |
+| AG pointer loop | one cycle; base keeps >= 30 ps for the ECO | +97.3 ps (sign-off), +90.0 (flow) | >= +61.3 ps (sign-off), +42.2 (flow) | sign-off, flow |
+| Load latency without conflicts | <= 5 cycles | 5 | 5 | testbench `+test=workload` |
+| Requests per cycle, workload | 4.0 | 4.000 | 4.000 | testbench `+test=workload` |
+| Outline | about 1.6:1, long west and east edges | core 166.968 x 275.670 um, 1.65:1 | same (frozen) | `make check-routed` |
+| Die area (goal at RTL freeze) | <= 47,000 um2 | 46,989 um2 | same | sign-off |
+| Starting utilization | 48% | 48.06% at the floorplan, 52.60% routed | 52.6% routed | `make check-floorplan` |
+| Keep-out, 30 x 30 um northeast | no cells, no M1 to M4 | clean | clean | `make check-routed` |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | `make check-routed`, sign-off |
+| SLVT share | <= 25% of cells | 1.7% | 1.7% | `make check-routed` |
+| Global-route overflow | 0 | 0 | no global route of its own | `make grt` |
+| Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (VSS), 2.04% (VDD); 78.8 mW at TT | 2.10% (VSS), 2.04% (VDD); 78.8 mW at TT | sign-off |
+| Clock trees at one mean insertion delay | means within 10 ps (own limit) | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | `make final` clock reports |
+| Cells | about 50,000 (estimate) | 34,305 synthesized, 49,652 routed | 34,175 synthesized, 49,679 routed | `make synth`, flow |
+| ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 51 gates and 4 flops added, 0 moved, 24 removed | `make check-eco`, sign-off frozen |
+| ECO frozen items | macros, pins, power grid, clock tree | - | ports, pins, pin order, outline and clock tree cells kept (sign-off); SRAMs and supply wiring as in the base; 2 of 731 clock nets rewired (`make check-eco` fails) | sign-off frozen, `make check-eco` |
+| Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 32 and 24 gates, 4 flops each | 4 stall-site flops used | `make check-floorplan` |
+
+## Open
+
+- **ECO clock wiring.** The ECO's detailed route moved two of the base's
+  731 clock nets near bank 1 (bank 1's SRAM clock net, same length with its
+  M7 to M5 jog 0.32 um lower, and one M3 patch on a leaf of bank 1's read
+  gate). The tree's cells, places and sinks are unchanged and sign-off's
+  frozen check passes, but `make check-eco` fails its `clock_wires` item, so
+  `make signoff` ends in a failure. It stands in `signoff/pending`.
+- **Column 1's M6 crossings (FR-1).** The wires between the west strip and
+  channel A fill M6 over column 1's south SRAM to 80%, and the detailed
+  route of R20 closed only on the fourth call of the router.
+- **Pointer loop in the ECO revision.** The guard's patch gates sit at the
+  start of the loop and took 48 ps of its slack at SS in the flow (+90.0 to
+  +42.2 ps, +32.3 ps to a pointer entry's clock gate), more than the 30 ps
+  kept for it; at sign-off the worst path of the ECO revision is +61.3 ps, from the guard to a bank write enable, against +97.3 ps in the base.
+- **Thin figures.** Worst hold is +5.5 ps at FF on a west input path in both
+  revisions, just over the +5 ps kept for the tile. At FF the two clock
+  trees' means are 9.7 ps apart against the own limit of 10 ps, and
+  `clk_dma` has a late branch (its skid registers 52 ps after its mean at
+  SS). `clk_core`'s 46.8 ps of skew comes from how the SRAM clocks are hung
+  on the tree, and is explained, not fixed (`runs/r20_base_closure.rst`).
+- **ECO size against the estimates.** 51 gates and 4 flops, against the
+  requirements' 60 to 90 gates and 3 flops and the plan's 30 to 35 gates;
+  nine states need four flops (specification, Functional ECO revision).
+- **Spare count on the ECO layout.** The floorplan check counts the stall
+  site's taken spare flops as missing on the ECO layout, so it is run on the
+  base layout only.
+- **Mutants.** The survivors (15, 21 and 93 in both revisions, 90 of a
+  second ECO draw) are proved equivalent only with `scan_en` low; 21 and 93
+  differ with `scan_en` high. The second ECO draw's survivor 109 has no proof.
+- **Checks not run in full.** The drc check judged a draw of 96 of 476
+  windows. `make signoff` was not run on the release commit, and CI took 28
+  minutes beside the layout runs, against the 20 it aims at. The hand-off
+  views' figures in `doc/integration.rst` were read on R20 and the first ECO
+  layout on it, not on R20b and E1. The GDS holds the SRAMs as empty cells,
+  to be merged at the tile.
 
 ## Building and testing
 
 The project needs the sign-off command `signoff` (version 1.6d), the
 synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, Verilator and KLayout, and the ASAP7 platform
-under `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is never
-committed.
+`tools/README.rst`, OpenROAD, Verilator, Yosys with SymbiYosys and KLayout,
+and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` holds
+every result and is never committed. Times below are on 8 threads of a
+15-core machine.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: function checks (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan rules, scan shift and reset-unknown simulations, each with its failing case |
-| `make final` | Synthesis to routed GDS (about 30 minutes on 8 threads) |
-| `make handoff` | The hand-off views of the final layout in `build/handoff/`: GDS, abstract, netlist, constraints, and a timing model and SPEF at SS, TT and FF (about a minute; `doc/integration.rst`) |
-| `make signoff` | Everything to GDS, then the sign-off command and the project's own checks |
+| `make check` | The test command: function checks of both revisions (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan and spare-cell rules, scan shift and reset-unknown simulations, the ECO patch and ECO layout checks' failing cases (about 12 minutes) |
+| `make final` | The base revision from RTL to routed GDS (about 30 minutes) |
+| `make eco` | The ECO revision: the ECO RTL synthesized, its patch computed against the base layout and routed into a copy of it (about 10 minutes after `make final`) |
+| `make handoff`, `make handoff REVISION=eco` | Each revision's hand-off views in `build/handoff/` or `build/eco/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute each; `doc/integration.rst`) |
+| `make signoff` | Both revisions built, the project's own checks of both, then the sign-off command on each revision (about two hours) |
+| `make target-slacks` | Worst setup and hold of each clock and port side, at SS and FF in both modes |
+| `make prove-mutants` | The equivalence proofs of the surviving mutants (about an hour; `REVISION=eco` for the ECO RTL) |
 | `make model` | The protocol models (rumur, a few minutes, outside CI) |
+| `make picture` | The floorplan pictures of the final layout |
 
-Only `SIGNOFF PASS` from `signoff run signoff/yelm_vlsu.toml` is sign-off.
+Only `SIGNOFF PASS` from `signoff run signoff/yelm_vlsu.toml` (base) and
+`signoff run signoff/yelm_vlsu.toml -D revision=eco` (ECO) is sign-off.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/` | Testbench and its reference model; protocol models |
+| `rtl/` | SystemVerilog of the base revision, one module per file (frozen) |
+| `eco/` | The ECO revision's RTL patch and design description |
+| `tb/`, `model/` | Testbench and its reference model for both revisions; protocol models |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Layout scripts by stage (OpenROAD commands) |
+| `flow/` | Layout scripts by stage and the ECO stage (OpenROAD commands) |
 | `tools/` | Tool commands, synthesis script and tool notes |
-| `scripts/`, `tests/` | The project's own checks and their failing cases |
-| `signoff/` | Sign-off configuration, locked limits, pending list |
-| `doc/` | Specification, interface, integration notes, design review, protocol models |
+| `scripts/`, `tests/` | The project's own checks, the ECO patch computation, and the checks' failing cases |
+| `signoff/` | Sign-off configuration of both revisions, locked limits |
+| `doc/` | Specification, interface, integration notes, design review, protocol models, testbench |
 | `runs/` | Run table and records |
