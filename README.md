@@ -129,7 +129,7 @@ every result and is never committed. Times below are on 8 threads of a
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: function checks of both revisions (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan and spare-cell rules, scan shift and reset-unknown simulations, the ECO patch and ECO layout checks' failing cases (about 12 minutes) |
+| `make check` | The test command: function checks of both revisions (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan and spare-cell rules, scan shift and reset-unknown simulations, the ECO layout check's failing case (28 minutes in its last run, beside layout runs) |
 | `make final` | The base revision from RTL to routed GDS (about 30 minutes) |
 | `make eco` | The ECO revision: the ECO RTL synthesized, its patch computed against the base layout and routed into a copy of it (about 10 minutes after `make final`) |
 | `make handoff`, `make handoff REVISION=eco` | Each revision's hand-off views in `build/handoff/` or `build/eco/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute each; `doc/integration.rst`) |
