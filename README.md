@@ -112,8 +112,8 @@ command; "flow" figures are the layout flow's own extracted timing
   second ECO draw) are proved equivalent only with `scan_en` low; 21 and 93
   differ with `scan_en` high. The second ECO draw's survivor 109 has no proof.
 - **Checks not run in full.** The drc check judged a draw of 96 of 476
-  windows. `make signoff` was not run on the release commit, and CI took 28
-  minutes beside the layout runs, against the 20 it aims at. The hand-off
+  windows. `make signoff` was not run on the release commit, and CI took 22
+  minutes on a clean clone, against the 20 it aims at. The hand-off
   views' figures in `doc/integration.rst` were read on R20 and the first ECO
   layout on it, not on R20b and E1. The GDS holds the SRAMs as empty cells,
   to be merged at the tile.
@@ -129,7 +129,7 @@ every result and is never committed. Times below are on 8 threads of a
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: function checks of both revisions (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan and spare-cell rules, scan shift and reset-unknown simulations, the ECO layout check's failing case (28 minutes in its last run, beside layout runs) |
+| `make check` | The test command: function checks of both revisions (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan and spare-cell rules, scan shift and reset-unknown simulations, the ECO layout check's failing case (22 minutes on a clean clone with an empty HOME, release commit) |
 | `make final` | The base revision from RTL to routed GDS (about 30 minutes) |
 | `make eco` | The ECO revision: the ECO RTL synthesized, its patch computed against the base layout and routed into a copy of it (about 10 minutes after `make final`) |
 | `make handoff`, `make handoff REVISION=eco` | Each revision's hand-off views in `build/handoff/` or `build/eco/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute each; `doc/integration.rst`) |
