@@ -8,13 +8,15 @@ MUTANT_RTL := $(if $(filter eco,$(REVISION)),$(ECO_RTL_DIR)/applied)
 MUTANT_PROOF_JOBS ?= 4
 
 # Proofs and their failing cases
-MUTANT_PROOFS := mutant93 mutant15 mutant21 seed2_mutant90
-MUTANT_PROOF_CASES := mutant24 load_held_count entry16_commit
+MUTANT_PROOFS := mutant93 mutant15 mutant21 seed2_mutant90 seed2_mutant109
+MUTANT_PROOF_CASES := mutant24 load_held_count entry16_commit skid_wait_load
 
 # Per proof: relation, registers that may differ between the copies (held by
-# the relation instead) and macros of the relation
+# the relation instead), macros of the relation, and the unit taken as the top
+# where the proof is not on the IN and AG stages of the whole block
 COUNT_RELATION := scripts/mutant_proof/count_relation.sv
 REPLAY_RELATION := scripts/mutant_proof/replay_relation.sv
+SKID_RELATION := scripts/mutant_proof/skid_relation.sv
 
 # Mutant 93 of the default draw: entry 20's count keeps its value over a reset
 mutant93_RELATION := $(COUNT_RELATION)
@@ -36,6 +38,13 @@ seed2_mutant90_RELATION := $(REPLAY_RELATION)
 seed2_mutant90_LOOSE := w:*g_agen?0?.u_agen.held_next_count
 seed2_mutant90_DEFINES :=
 
+# Mutant 109 of the draw with seed 2: the DMA read queue's skid wait count
+# resets to 2
+seed2_mutant109_RELATION := $(SKID_RELATION)
+seed2_mutant109_LOOSE := w:rd_skid_wait
+seed2_mutant109_DEFINES :=
+seed2_mutant109_TOP := vlsu_dma
+
 # Mutant 24 inverts a bit of the count committed to entry 20 and is killed by
 # the testbench's modes run
 mutant24_RELATION := $(mutant93_RELATION)
@@ -53,7 +62,14 @@ entry16_commit_RELATION := $(mutant21_RELATION)
 entry16_commit_LOOSE := $(mutant21_LOOSE)
 entry16_commit_DEFINES := $(mutant21_DEFINES)
 
-mutant_proof = RELATION_DEFINES='$($(1)_DEFINES)' $(MUTANT_PROOF) $(realpath $(REVISION_BUILD))/mutants/$(2) \
+# A read enters the skid slot with bit 1 of its wait count inverted (the
+# failing case of mutant 109)
+skid_wait_load_RELATION := $(seed2_mutant109_RELATION)
+skid_wait_load_LOOSE := $(seed2_mutant109_LOOSE)
+skid_wait_load_DEFINES := $(seed2_mutant109_DEFINES)
+skid_wait_load_TOP := $(seed2_mutant109_TOP)
+
+mutant_proof = RELATION_DEFINES='$($(1)_DEFINES)' PROOF_TOP='$($(1)_TOP)' $(MUTANT_PROOF) $(realpath $(REVISION_BUILD))/mutants/$(2) \
 	$(MUTANT_CASES)/$(1).patch $($(1)_RELATION) '$($(1)_LOOSE)' $(RTL_FILES)
 
 .PHONY: prove-mutants prove-mutants-case $(addprefix prove-,$(MUTANT_PROOFS)) \

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Sequential equivalence of the RTL and one mutant of it, proved by induction
-# on the AG stage. Usage: prove_mutant.sh OUT PATCH RELATION LOOSE RTL_FILES...
+# on the IN and AG stages, or on the one unit that PROOF_TOP names.
+# Usage: prove_mutant.sh OUT PATCH RELATION LOOSE RTL_FILES...
 # LOOSE lists the registers, as Yosys selections, that may differ between the
 # copies and are held by the relation's masked outputs or assertions instead.
 # RELATION_DEFINES adds macro definitions for the relation (-D NAME=VALUE).
@@ -19,6 +20,7 @@ timeout_s=${PROOF_TIMEOUT:-7200}
 mode=${PROOF_MODE:-prove}
 depth=${PROOF_DEPTH:-1}
 defines=${RELATION_DEFINES:-}
+top=${PROOF_TOP:-yelm_vlsu}
 
 rm -rf "$out"
 mkdir -p "$out/gold" "$out/gate"
@@ -30,13 +32,16 @@ if ! patch -s -d "$out/gate" -p2 --no-backup-if-mismatch < "$patch"; then
     exit 2
 fi
 
-# Everything outside the IN and AG stages is cut out: its outputs become
-# shared free inputs of the miter and its inputs compared outputs
+# On the whole block everything outside the IN and AG stages is cut out: its
+# outputs become shared free inputs of the miter and its inputs compared
+# outputs. A unit taken as the top is read with its own submodules.
 cut=""
-for module in vlsu_reset_pipe vlsu_config vlsu_store_align vlsu_bank vlsu_load_rotate vlsu_egress \
-        vlsu_dma_bridge vlsu_dma; do
-    cut="$cut --blackboxed-module $module"
-done
+if [ "$top" = yelm_vlsu ]; then
+    for module in vlsu_reset_pipe vlsu_config vlsu_store_align vlsu_bank vlsu_load_rotate vlsu_egress \
+            vlsu_dma_bridge vlsu_dma; do
+        cut="$cut --blackboxed-module $module"
+    done
+fi
 
 compared="w:*"
 set -f
@@ -52,23 +57,23 @@ for side in gold gate; do
     done
     cat > "$out/$side.ys" <<SCRIPT
 read_verilog -sv cell_models.v
-read_slang --top yelm_vlsu --single-unit $defines $cut $files $(basename "$relation")
-hierarchy -top yelm_vlsu
+read_slang --top $top --single-unit $defines $cut $files $(basename "$relation")
+hierarchy -top $top
 proc
 flatten
 expose w:*_relation.masked_*
 expose -evert t:vlsu_*
-hierarchy -top yelm_vlsu
+hierarchy -top $top
 memory_map
 opt_clean
 formalff -declockgate
-cd yelm_vlsu
+cd $top
 delete -port w:scan_en
 connect -set scan_en 1'b0
 cd ..
 opt -fast
 expose -dff $compared
-rename yelm_vlsu $side
+rename $top $side
 SCRIPT
 done
 
