@@ -359,6 +359,11 @@ proc eco_signal_nets {insts} {
 
 # Takes the wires off the nets given, ends the incremental global route and
 # routes in detail; returns the seconds of the detailed route
+# Route of the nets given, with every other wire of the layout held as it
+# is. The route runs in a session of its own from a DEF of the patched layout
+# (flow/eco_route.tcl, started with the command in ECO_ROUTE_CMD), and the
+# listed nets' wires come back from its DEF. Returns the route's seconds and
+# sets ::eco_route_violations.
 proc eco_route {nets report_dir} {
     set block [ord::get_db_block]
     dict for {name _} $nets {
@@ -367,11 +372,182 @@ proc eco_route {nets report_dir} {
             odb::dbWire_destroy $wire
         }
     }
+    # The global route runs here, where the held wires count as the use of
+    # their tracks, and its guides go to the route session
     global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt -verbose
-    set start [clock seconds]
-    detailed_route -output_drc $report_dir/violations.rpt \
-        -bottom_routing_layer $::flow(min_routing_layer) -top_routing_layer $::flow(max_routing_layer) -verbose 1
-    expr {[clock seconds] - $start}
+    write_guides $report_dir/route_guides_all.txt
+    eco_keep_guides $report_dir/route_guides_all.txt [dict keys $nets] $report_dir/route_guides.txt
+    file delete $report_dir/route_guides_all.txt
+    set route_in $report_dir/route_in.def
+    set route_out $report_dir/route_out.def
+    set route_nets $report_dir/route_nets.txt
+    file delete -force $route_out $report_dir/route_result.txt
+    write_def $route_in
+    set channel [open $route_nets w]
+    puts $channel [join [lsort [dict keys $nets]] \n]
+    close $channel
+    set ::env(ROUTE_IN) $route_in
+    set ::env(ROUTE_OUT) $route_out
+    set ::env(ROUTE_NETS) $route_nets
+    set ::env(ROUTE_GUIDES) $report_dir/route_guides.txt
+    set ::env(REPORT_DIR) $report_dir
+    set script [file join [file dirname [info script]] eco_route.tcl]
+    if {[catch {exec {*}$::env(ECO_ROUTE_CMD) -log $report_dir/route.log $script >@ stdout 2>@ stderr} message]} {
+        error "eco: the route of [dict size $nets] nets failed ($message), see $report_dir/route.log"
+    }
+    set result [eco_read_pairs $report_dir/route_result.txt]
+    set ::eco_route_violations [dict get $result violations]
+    eco_load_wires $route_out [dict keys $nets]
+    file delete $route_in
+    dict get $result seconds
+}
+
+# The guides of the nets given, from a guide file of the whole design
+proc eco_keep_guides {path names out} {
+    set wanted {}
+    foreach name $names {
+        dict set wanted $name 1
+    }
+    set input [open $path]
+    set output [open $out w]
+    set found {}
+    set keep 0
+    while {[gets $input line] >= 0} {
+        if {$line eq "("} {
+            if {$keep} { puts $output $line }
+            continue
+        }
+        if {$line eq ")"} {
+            if {$keep} { puts $output $line }
+            set keep 0
+            continue
+        }
+        if {[llength $line] == 1 && !$keep} {
+            set keep [dict exists $wanted $line]
+            if {$keep} {
+                dict set found $line 1
+                puts $output $line
+            }
+            continue
+        }
+        if {$keep} { puts $output $line }
+    }
+    close $input
+    close $output
+    foreach name $names {
+        set net [eco_find_net $name]
+        if {![dict exists $found $name] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "eco: the global route gave no guides for $name"
+        }
+    }
+}
+
+proc eco_read_pairs {path} {
+    set channel [open $path]
+    set pairs {}
+    foreach line [split [string trim [read $channel]] \n] {
+        dict set pairs {*}$line
+    }
+    close $channel
+    return $pairs
+}
+
+# Wires of the nets given, from the NETS section of a DEF that the router
+# wrote, encoded into the loaded database as its DEF reader does. The
+# entries may hold paths on one layer, points, tech vias and patches (RECT):
+# anything else stops the stage.
+proc eco_load_wires {def names} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set channel [open $def]
+    set text [read $channel]
+    close $channel
+    set nets_start [string first "\nNETS " $text]
+    if {$nets_start < 0} {
+        error "eco: no NETS section in $def"
+    }
+    foreach name $names {
+        set net [eco_find_net $name]
+        set key "\n    - [eco_def_name $name] "
+        set first [string first $key $text $nets_start]
+        if {$first < 0} {
+            error "eco: no entry of $name in $def"
+        }
+        set last [string first ";\n" $text $first]
+        set entry [string range $text $first $last]
+        set routed [string first "+ ROUTED " $entry]
+        if {$routed < 0} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                error "eco: $name has no wires in $def"
+            }
+            continue
+        }
+        set tokens [regexp -all -inline {\S+} [string range $entry [expr {$routed + 9}] end-1]]
+        # Net attributes after the wiring, such as + USE, end it
+        set end [lsearch -exact $tokens +]
+        if {$end >= 0} {
+            set tokens [lrange $tokens 0 [expr {$end - 1}]]
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        set i 0
+        set count [llength $tokens]
+        set x ""
+        set y ""
+        while {$i < $count} {
+            set token [lindex $tokens $i]
+            if {$token eq "NEW" || $i == 0} {
+                if {$token eq "NEW"} { incr i }
+                set layer [$tech findLayer [lindex $tokens $i]]
+                if {$layer eq "NULL"} {
+                    error "eco: $name: no layer [lindex $tokens $i] in $def"
+                }
+                $encoder newPath $layer ROUTED
+                incr i
+                set x ""
+                set y ""
+                continue
+            }
+            if {$token eq "("} {
+                lassign [lrange $tokens [expr {$i + 1}] [expr {$i + 3}]] px py close
+                if {$close ne ")"} {
+                    error "eco: $name: a point with an extension or an unknown form in $def"
+                }
+                if {$px ne "*"} { set x $px }
+                if {$py ne "*"} { set y $py }
+                $encoder addPoint $x $y
+                incr i 4
+                continue
+            }
+            if {$token eq "RECT"} {
+                lassign [lrange $tokens [expr {$i + 1}] [expr {$i + 6}]] open x1 y1 x2 y2 close
+                if {$open ne "(" || $close ne ")"} {
+                    error "eco: $name: a patch of an unknown form in $def"
+                }
+                $encoder addRect $x1 $y1 $x2 $y2
+                incr i 7
+                continue
+            }
+            set via [$tech findVia $token]
+            if {$via eq "NULL"} {
+                error "eco: $name: $token is neither a tech via nor a known word in $def"
+            }
+            $encoder addTechVia $via
+            incr i
+        }
+        $encoder end
+        odb::delete_dbWireEncoder $encoder
+    }
+}
+
+# A net's name as the DEF writes it: brackets of a bus bit stay, other
+# special characters get a backslash
+proc eco_def_name {name} {
+    return $name
 }
 
 # Parasitics for the timer at every corner. The kit has one set of

@@ -247,15 +247,20 @@ detailed_placement
 # Paths through the patch, on estimates for its new nets and extracted wires
 # elsewhere. Where one misses, the repair works on the patch alone.
 set timing_lines {}
+# Each line is also told as it comes
+proc eco_tell {line} {
+    lappend ::timing_lines $line
+    puts "eco: $line"
+}
 set setup_slack [eco_worst_slack $patch_insts max]
 set hold_slack [eco_worst_slack $patch_insts min]
-lappend timing_lines [format "patch paths      setup %.1f ps, hold %.1f ps on estimates" $setup_slack $hold_slack]
+eco_tell [format "patch paths      setup %.1f ps, hold %.1f ps on estimates" $setup_slack $hold_slack]
 if {$setup_slack < $::eco(setup_margin) || $hold_slack < $::eco(hold_margin)} {
     set repaired [eco_repair $patch_insts $::touched $::eco(setup_margin) $::eco(hold_margin)]
     lappend new_insts {*}$repaired
     lappend patch_insts {*}$repaired
     detailed_placement
-    lappend timing_lines [format "patch repair     %d cells added, setup %.1f ps, hold %.1f ps on estimates" [llength $repaired] \
+    eco_tell [format "patch repair     %d cells added, setup %.1f ps, hold %.1f ps on estimates" [llength $repaired] \
         [eco_worst_slack $patch_insts max] [eco_worst_slack $patch_insts min]]
 }
 eco_unlock $statuses
@@ -266,7 +271,7 @@ dict for {name _} [eco_signal_nets $new_insts] {
     dict set ::touched $name 1
 }
 set route_seconds [eco_route $::touched $::env(REPORT_DIR)]
-lappend timing_lines [format "detailed route   %d s, %d nets" $route_seconds [dict size $::touched]]
+eco_tell [format "detailed route   %d s, %d nets" $route_seconds [dict size $::touched]]
 
 # Repair on the extracted wires, a round at a time, until the patch's paths
 # keep the margins that the repair aims at. The repair takes the
@@ -276,7 +281,8 @@ for {set round 1} {$round <= $::eco(timing_rounds)} {incr round} {
     eco_extract $::env(REPORT_DIR)/round.spef
     set setup_slack [eco_worst_slack $patch_insts max]
     set hold_slack [eco_worst_slack $patch_insts min]
-    lappend timing_lines [format "round %d          setup %.1f ps, hold %.1f ps on extracted wires" $round $setup_slack $hold_slack]
+    eco_tell [format "round %d          setup %.1f ps, hold %.1f ps on extracted wires" $round $setup_slack $hold_slack]
+    report_checks -path_delay max -fields {cap fanout} -digits 1
     if {$setup_slack >= $::eco(setup_margin) && $hold_slack >= $::eco(hold_margin)} break
     if {$round == $::eco(timing_rounds)} break
 
@@ -299,11 +305,10 @@ for {set round 1} {$round <= $::eco(timing_rounds)} {incr round} {
     }
     set nets [eco_signal_nets $changed]
     set route_seconds [eco_route $nets $::env(REPORT_DIR)]
-    lappend timing_lines [format "round %d repair   %d cells added, %d changed, detailed route %d s, %d nets" $round \
+    eco_tell [format "round %d repair   %d cells added, %d changed, detailed route %d s, %d nets" $round \
         [llength $repaired] [expr {[llength $changed] - [llength $repaired]}] $route_seconds [dict size $nets]]
 }
-set markers [$block findMarkerCategory DRC]
-set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+set violations $::eco_route_violations
 
 filler_placement $::flow(filler_cells)
 global_connect

@@ -10,7 +10,7 @@ ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_BASE_DB := $(ECO_BASE_DIR)/$(DESIGN_TOP).odb
 ECO_DB := $(ECO_FINAL_DIR)/$(DESIGN_TOP).odb
 ECO_EDITS := $(ECO_DIR)/work/edits.tcl
-ECO_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/eco.tcl flow/run_eco.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/eco.tcl flow/eco_route.tcl flow/run_eco.tcl
 BASE_FINAL_DIR := $(BUILD)/final
 BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
@@ -46,7 +46,7 @@ $(ECO_FINAL_DIR)/inputs.md5: $(ECO_BASE_DB) $(ECO_EDITS) FORCE
 $(ECO_DB): $(ECO_FINAL_DIR)/inputs.md5
 	STAGE_IN=$(ECO_BASE_DB) STAGE_SPEF=$(ECO_BASE_DIR)/$(DESIGN_TOP).spef ECO_EDITS=$(ECO_EDITS) \
 		STAGE_OUT=$(ECO_FINAL_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(ECO_FINAL_DIR)/reports \
-		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(ECO_FINAL_DIR)/eco.log flow/run_eco.tcl > /dev/null \
+		STAGE_CORNERS="$(TIMED_CORNERS)" ECO_ROUTE_CMD="$(PNR_CMD)" $(PNR_CMD) -log $(ECO_FINAL_DIR)/eco.log flow/run_eco.tcl > /dev/null \
 		|| { tail -5 $(ECO_FINAL_DIR)/eco.log; exit 1; }
 	@cat $(ECO_FINAL_DIR)/reports/edits.txt
 
