@@ -1,6 +1,8 @@
 # Holds a floorplan or placed DEF of yelm_vlsu, and the layout settings, to
 # the floorplan and scan targets. Run in openroad with CHECK_DEF (the DEF),
 # CHECK_SETTINGS (the settings file) and CHECK_STAGE (floorplan or placed).
+# On an ECO layout, CHECK_SPARES_TAKEN names the ECO stage's edits report and
+# CHECK_SPARES_BASE the base DEF that the stage started from.
 # Every failed item prints a FAIL line, and the exit status is 1 if any did.
 
 set utilization_tolerance 1.0
@@ -209,37 +211,47 @@ set high [[$tech findLayer $::flow(max_routing_layer)] getRoutingLevel]
 result [expr {$low >= 1 && $high <= 7}] routing_layers "$::flow(min_routing_layer) to $::flow(max_routing_layer) (M1 to M7 allowed)"
 
 # Scan: every flop swapped, and after placement sixteen stitched chains
+
+# Flops of one chain from scan_out back to scan_in, through buffers and
+# inverters, and whether scan_in was reached
+proc chain_flops {block index limit} {
+    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set flops {}
+    while {$net ne "NULL" && [llength $flops] <= $limit} {
+        if {[llength [$net getBTerms]] > 1 || ([llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$index\]")} break
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend flops [$inst getName]
+            set net [[$inst findITerm SI] getNet]
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    set reached [expr {$net ne "NULL" && [lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_in\[$index\]"] >= 0}]
+    list $reached $flops
+}
+
 if {$stage eq "placed"} {
     result [expr {$flops == 0 && $scan_flops > 0}] scan_flops "$scan_flops scan flops, $flops plain flops left"
     set lengths {}
     set chain_faults {}
     set chained {}
+    set chains {}
     for {set index 0} {$index < $::flow(scan_chains)} {incr index} {
-        set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-        set length 0
-        set last ""
-        while {$net ne "NULL" && $length <= $scan_flops} {
-            if {[llength [$net getBTerms]] > 1 || ([llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$index\]")} break
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver $iterm }
-            }
-            if {$driver eq ""} break
-            set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDF* $master]} {
-                if {$last eq ""} { set last [$inst getName] }
-                dict set chained [$inst getName] $index
-                incr length
-                set net [[$inst findITerm SI] getNet]
-            } else {
-                set net [[$inst findITerm A] getNet]
-            }
+        lassign [chain_flops $block $index $scan_flops] reached order
+        dict set chains $index $order
+        foreach name $order {
+            dict set chained $name $index
         }
-        set reached [expr {$net ne "NULL" && [lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_in\[$index\]"] >= 0}]
+        set last [lindex $order 0]
         if {!$reached} { lappend chain_faults "chain $index does not reach scan_in\[$index\]" }
         if {[regexp {(^|\.)(u_[^.]*reset[^.]*|[^.]*reset_pipe[^.]*)\.} $last]} { lappend chain_faults "chain $index ends on $last" }
-        lappend lengths $length
+        lappend lengths [llength $order]
     }
     set total [tcl::mathop::+ {*}$lengths]
     result [expr {[llength $chain_faults] == 0 && $total == $scan_flops}] scan_chains \
@@ -252,36 +264,161 @@ if {$stage eq "placed"} {
 # within reach of the centroid of its site's registers
 if {$stage eq "placed"} {
     source [file join [file dirname [info script]] .. flow spares.tcl]
+
+    # Spares taken over by an ECO. The ECO stage's report has a line
+    # "flop REGISTER: spare SPARE at ..." for each, and a flop total that the
+    # lines must add up to. A taken spare counts as used under its
+    # register's name, and must keep the place, the clock leaf and the chain
+    # neighbours that the spare had in the base layout.
+    set taken {}
+    set new_flops {}
+    set list_faults {}
+    set base_block ""
+    set base_chains {}
+    if {[info exists ::env(CHECK_SPARES_TAKEN)]} {
+        set report $::env(CHECK_SPARES_TAKEN)
+        if {[catch {open $report} channel]} {
+            lappend list_faults "no report $report"
+        } else {
+            set totals {}
+            foreach line [split [read $channel] \n] {
+                if {[regexp {^flops +[0-9]+ \(([0-9]+) spare, ([0-9]+) new\)$} $line -> spare_total new_total]} {
+                    set totals [list $spare_total $new_total]
+                } elseif {[regexp {^flop (\S+): spare (\S+) at } $line -> register spare]} {
+                    if {[dict exists $taken $spare] || $register in [dict values $taken]} {
+                        lappend list_faults "listed twice: $line"
+                    }
+                    if {![regexp {^spare_([a-z]+)_flop[0-9]+$} $spare -> site] || ![dict exists $::spares(sites) $site]} {
+                        lappend list_faults "$spare is no spare flop of a site"
+                    }
+                    dict set taken $spare $register
+                } elseif {[regexp {^flop (\S+): new } $line -> register]} {
+                    lappend new_flops $register
+                } elseif {[string match flop* $line]} {
+                    lappend list_faults "unread line: $line"
+                }
+            }
+            close $channel
+            if {$totals eq ""} {
+                lappend list_faults "$report gives no flop total"
+            } elseif {$totals ne [list [dict size $taken] [llength $new_flops]]} {
+                lappend list_faults "$report gives [lindex $totals 0] spare and [lindex $totals 1] new flops, and its lines [dict size $taken] and [llength $new_flops]"
+            }
+        }
+
+        # The base layout in a database of its own
+        if {![info exists ::env(CHECK_SPARES_BASE)]} {
+            lappend list_faults "no base DEF to find the taken spares in"
+        } else {
+            set base_db [odb::dbDatabase_create]
+            odb::read_lef $base_db $platform/lef/asap7_tech_1x_201209.lef
+            foreach flavour {R L SL} {
+                odb::read_lef $base_db $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+            }
+            odb::read_lef $base_db $platform/lef/fakeram_256x128.lef
+            if {[catch {odb::read_def [$base_db getTech] $::env(CHECK_SPARES_BASE)} chip] || $chip eq "NULL"} {
+                lappend list_faults "the base DEF $::env(CHECK_SPARES_BASE) was not read"
+            } else {
+                set base_block [$chip getBlock]
+                set limit [llength [$base_block getInsts]]
+                for {set index 0} {$index < $::flow(scan_chains)} {incr index} {
+                    dict set base_chains $index [lindex [chain_flops $base_block $index $limit] 1]
+                }
+            }
+        }
+        puts [format "info %-14s %d spare flops taken over by the ECO, %d new flops, from %s: %s" spare_taken [dict size $taken] \
+            [llength $new_flops] $report [join [lmap {spare register} $taken {format "%s as %s" $spare $register}] {, }]]
+    }
+
+    # Chain (index) of a flop and the flops on either side of it, from
+    # scan_out back to scan_in, with the flops in skip left out and names
+    # changed as in rename
+    proc chain_place {chains name skip rename} {
+        dict for {index flops} $chains {
+            set kept {}
+            foreach flop $flops {
+                if {$flop in $skip} continue
+                lappend kept [expr {[dict exists $rename $flop] ? [dict get $rename $flop] : $flop}]
+            }
+            set at [lsearch -exact $kept $name]
+            if {$at < 0} continue
+            set after [expr {$at > 0 ? [lindex $kept [expr {$at - 1}]] : "scan_out\[$index\]"}]
+            set before [expr {$at < [llength $kept] - 1 ? [lindex $kept [expr {$at + 1}]] : "scan_in\[$index\]"}]
+            return [list $index $after $before]
+        }
+        return {}
+    }
+
+    # Master of the spare's kind, or any scan flop for a spare flop
+    proc spare_master_fits {inst kind} {
+        set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+        set planned [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $::spares(masters) $kind] {}]
+        expr {$kind eq "flop" ? [string match SDF* $master] : $master eq $planned}
+    }
+
     set short {}
     set clock_faults {}
     set chain_faults {}
     set far {}
+    set moved {}
     set counted {}
     set reach {}
     dict for {site patterns} $::spares(sites) {
+        # Members: instance, kind and the spare's own name
         set found {}
         set members {}
         foreach inst [$block getInsts] {
             if {![regexp "^spare_${site}_(\[a-z\]+)\[0-9\]+\$" [$inst getName] -> kind]} continue
-            set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
-            set planned [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $::spares(masters) $kind] {}]
-            if {$kind eq "flop" ? ![string match SDF* $master] : $master ne $planned} continue
+            if {![spare_master_fits $inst $kind]} continue
+            if {[dict exists $taken [$inst getName]]} {
+                lappend list_faults "[$inst getName] is listed as taken and keeps its own name"
+                continue
+            }
             dict incr found $kind
-            lappend members $inst
+            lappend members [list $inst $kind [$inst getName]]
         }
+        set used 0
+        dict for {spare register} $taken {
+            if {![regexp "^spare_${site}_(\[a-z\]+)\[0-9\]+\$" $spare -> kind]} continue
+            set inst [$block findInst $register]
+            if {$inst eq "NULL"} {
+                lappend list_faults "$register, listed on $spare, is not in the layout"
+                continue
+            }
+            if {![spare_master_fits $inst $kind]} {
+                lappend list_faults "$register, listed on $spare, is a [[$inst getMaster] getName]"
+                continue
+            }
+            if {$base_block eq "" || [$base_block findInst $spare] eq "NULL"} {
+                lappend list_faults "$spare, listed for $register, is not in the base layout"
+                continue
+            }
+            dict incr found $kind
+            incr used
+            lappend members [list $inst $kind $spare]
+        }
+        set have_names [lmap member $members {lindex $member 2}]
         set wanted [dict merge [dict get $::spares(gates) $site] [list flop [dict get $::spares(flops) $site]]]
         set gates 0
         dict for {kind count} $wanted {
             set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
-            if {$have < $count} { lappend short "$site $kind $have of $count" }
+            if {$have < $count} {
+                set missing {}
+                for {set n 0} {$n < $count} {incr n} {
+                    if {"spare_${site}_$kind$n" ni $have_names} { lappend missing spare_${site}_$kind$n }
+                }
+                lappend short "$site $kind $have of $count (missing [join $missing {, }])"
+            }
             if {$kind ne "flop"} { incr gates $have }
         }
-        lappend counted "$site $gates gates [expr {[dict exists $found flop] ? [dict get $found flop] : 0}] flops"
+        lappend counted "$site $gates gates [expr {[dict exists $found flop] ? [dict get $found flop] : 0}] flops[expr {$used ? " ($used taken over)" : ""}]"
 
         # Clock: up the leaf net through buffers, inverters and clock gates
-        foreach inst $members {
-            if {![string match spare_${site}_flop* [$inst getName]]} continue
+        foreach member $members {
+            lassign $member inst kind spare
+            if {$kind ne "flop"} continue
             set name [$inst getName]
+            set label [expr {$name eq $spare ? $name : "$name ($spare)"}]
             set leaf [[$inst findITerm CLK] getNet]
             set others 0
             if {$leaf ne "NULL"} {
@@ -306,34 +443,69 @@ if {$stage eq "placed"} {
                 set net [$input getNet]
             }
             if {$port ne "clk_core"} {
-                lappend clock_faults "$name on [expr {$port eq {} ? {no clock port} : $port}]"
+                lappend clock_faults "$label on [expr {$port eq {} ? {no clock port} : $port}]"
             } elseif {$others == 0} {
-                lappend clock_faults "$name alone on its leaf"
+                lappend clock_faults "$label alone on its leaf"
             }
-            if {![dict exists $chained $name]} { lappend chain_faults "$name on no chain" }
+            if {$name ne $spare} {
+                set base_leaf [[[$base_block findInst $spare] findITerm CLK] getNet]
+                set leaf_name [expr {$leaf eq "NULL" ? "no net" : [$leaf getName]}]
+                set base_leaf_name [expr {$base_leaf eq "NULL" ? "no net" : [$base_leaf getName]}]
+                if {$leaf_name ne $base_leaf_name} {
+                    lappend clock_faults "$label on $leaf_name, the spare on $base_leaf_name"
+                }
+            }
+
+            # Chain: a taken spare between the same flops as the spare,
+            # leaving out the ECO's new flops
+            if {![dict exists $chained $name]} {
+                lappend chain_faults "$label on no chain"
+            } elseif {$name ne $spare} {
+                set now [chain_place $chains $name $new_flops {}]
+                set before [chain_place $base_chains $name {} $taken]
+                if {$now ne $before} {
+                    lappend chain_faults "$label in chain [lindex $now 0] between [lindex $now 1] and [lindex $now 2], the spare [expr {$before eq {} ? {on no chain} : "in chain [lindex $before 0] between [lindex $before 1] and [lindex $before 2]"}]"
+                }
+            }
         }
 
-        # Place: the registers' centroid in this layout
+        # Place: the registers' centroid in this layout, and a taken spare
+        # where the spare was
+        foreach member $members {
+            lassign $member inst kind spare
+            if {[$inst getName] eq $spare} continue
+            set base_inst [$base_block findInst $spare]
+            if {[$inst getLocation] ne [$base_inst getLocation] || [$inst getOrient] ne [$base_inst getOrient]} {
+                lappend moved [format "%s (%s) at (%.3f, %.3f) %s, the spare at (%.3f, %.3f) %s" [$inst getName] $spare \
+                    {*}[lmap value [$inst getLocation] {um $value}] [$inst getOrient] \
+                    {*}[lmap value [$base_inst getLocation] {um $value}] [$base_inst getOrient]]
+            }
+        }
         if {[catch {spare_site_anchor $block $patterns} anchor]} {
             lappend far "$site has no registers to be placed beside"
             continue
         }
         lassign $anchor anchor_x anchor_y
         set worst 0.0
-        foreach inst $members {
+        foreach member $members {
+            lassign $member inst kind spare
             set box [$inst getBBox]
             set distance [um [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $anchor_x, ([$box yMin] + [$box yMax]) / 2 - $anchor_y)}]]
             set worst [expr {max($worst, $distance)}]
             if {$distance > $::spares(site_distance)} {
-                lappend far [format "%s %.1f um" [$inst getName] $distance]
+                lappend far [format "%s %.1f um" [expr {[$inst getName] eq $spare ? $spare : "[$inst getName] ($spare)"}] $distance]
             }
         }
         lappend reach [format "%s %.1f um" $site $worst]
     }
-    result [expr {[llength $short] == 0}] spare_counts "[join $counted {, }], [llength $short] kinds short [lrange $short 0 5]"
-    result [expr {[llength $clock_faults] == 0}] spare_clocks "[llength $clock_faults] spare flops off a clk_core leaf [lrange $clock_faults 0 3]"
-    result [expr {[llength $chain_faults] == 0}] spare_chains "[llength $chain_faults] spare flops on no chain [lrange $chain_faults 0 3]"
-    result [expr {[llength $far] == 0}] spare_places "farthest from the site's register centroid: [join $reach {, }] (at most $::spares(site_distance)), [llength $far] beyond [lrange $far 0 3]"
+    set listed [expr {[info exists ::env(CHECK_SPARES_TAKEN)] ? ", [llength $list_faults] faults in the taken list [lrange $list_faults 0 3]" : ""}]
+    result [expr {[llength $short] == 0 && [llength $list_faults] == 0}] spare_counts \
+        "[join $counted {, }], [llength $short] kinds short [lrange $short 0 5]$listed"
+    result [expr {[llength $clock_faults] == 0}] spare_clocks "[llength $clock_faults] spare flops off a clk_core leaf or their spare's leaf [lrange $clock_faults 0 3]"
+    result [expr {[llength $chain_faults] == 0}] spare_chains "[llength $chain_faults] spare flops on no chain or off their spare's place in it [lrange $chain_faults 0 3]"
+    set places [expr {[info exists ::env(CHECK_SPARES_TAKEN)] ? ", [llength $moved] taken over off their spare's place [lrange $moved 0 3]" : ""}]
+    result [expr {[llength $far] == 0 && [llength $moved] == 0}] spare_places \
+        "farthest from the site's register centroid: [join $reach {, }] (at most $::spares(site_distance)), [llength $far] beyond [lrange $far 0 3]$places"
 }
 
 puts [expr {$failures ? "check_floorplan: $failures items failed" : "check_floorplan: all items passed"}]

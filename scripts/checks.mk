@@ -1,5 +1,5 @@
-# Scan shift, unknown control outputs after reset and the reset release
-# assertions, beside the sign-off checks
+# Scan shift, unknown control outputs after reset, the reset release
+# assertions and the spare cells of the ECO layout, beside the sign-off checks
 
 include tools/checks-sim.mk
 
@@ -190,3 +190,55 @@ reset-checks-case: $(CELL_FLAVOURS)
 	$(call reset_checks_damage,reset_ready_last_only,vlsu_dma,dma_reset,$(RESET_READY_CASE_MESSAGE))
 	$(call reset_checks_damage,reset_core_in_reset_last_only,vlsu_dma_bridge,core_reset,$(RESET_BRIDGE_CASE_MESSAGE))
 	@echo "reset-checks-case: each planted reset fault fired its assertion"
+
+# Spare cells on the ECO layout
+
+# The ECO stage takes spare flops over under its registers' names and lists
+# each in its edits report. The ECO layout's check reads that list and the
+# base DEF that the stage started from.
+ifeq ($(REVISION),eco)
+check-routed: private export CHECK_SPARES_TAKEN = $(ECO_FINAL_DIR)/reports/edits.txt
+check-routed: private export CHECK_SPARES_BASE = $(ECO_BASE_DIR)/$(DESIGN_TOP).def
+endif
+
+# The check must reject a copy of the ECO layout with a bridge spare flop
+# renamed without a line on the list, and with the registers on three taken
+# stall spares moved 2 um, hung on another leaf and moved in the chains. It
+# must also reject the ECO layout itself against a list without the line of
+# one taken spare.
+SPARES_ECO_CASE_DIR := $(BUILD)/eco/cases/spares_eco_bad
+SPARES_ECO_DAMAGED_FAULTS := spare_counts:spare_bridge_flop1 spare_places:spare_stall_flop3 spare_clocks:spare_stall_flop1 \
+	spare_chains:spare_stall_flop2
+SPARES_ECO_UNLISTED := spare_stall_flop0
+
+# $(1): case, $(2): DEF, $(3): list of taken spares, $(4): faults as item:spare
+define spares_eco_case
+	@CHECK_DEF=$(2) CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=placed CHECK_SPARES_TAKEN=$(3) \
+		CHECK_SPARES_BASE=$(ECO_BASE_DIR)/$(DESIGN_TOP).def $(CHECK_CMD) scripts/check_floorplan.tcl \
+		> $(SPARES_ECO_CASE_DIR)/$(1).log 2>&1; \
+		status=$$?; grep -E '^(FAIL|check_floorplan)' $(SPARES_ECO_CASE_DIR)/$(1).log | sed 's/^/$(1): /'; \
+		if [ $$status -eq 0 ]; then echo "check-spares-eco-case: the $(1) layout passed"; exit 1; fi; \
+		for fault in $(4); do \
+			grep "^FAIL $${fault%%:*} " $(SPARES_ECO_CASE_DIR)/$(1).log | grep -Eq "$${fault#*:}([^0-9]|$$)" \
+				|| { echo "check-spares-eco-case: $(1) $$fault was not caught"; exit 1; }; \
+		done
+endef
+
+.PHONY: check-spares-eco-case
+
+ifeq ($(REVISION),base)
+check-spares-eco-case: $(FINAL_DB)
+	$(MAKE) REVISION=eco $@
+else
+check-spares-eco-case: $(FINAL_DB)
+	@mkdir -p $(SPARES_ECO_CASE_DIR)
+	@CASE_DEF=$(ECO_FINAL_DIR)/$(DESIGN_TOP).def CASE_TAKEN=$(ECO_FINAL_DIR)/reports/edits.txt \
+		CASE_OUT=$(SPARES_ECO_CASE_DIR)/$(DESIGN_TOP).def $(CHECK_CMD) tests/cases/spares_eco_bad/damage.tcl \
+		> $(SPARES_ECO_CASE_DIR)/damage.log 2>&1 || { tail -5 $(SPARES_ECO_CASE_DIR)/damage.log; exit 1; }
+	$(call spares_eco_case,damaged,$(SPARES_ECO_CASE_DIR)/$(DESIGN_TOP).def,$(ECO_FINAL_DIR)/reports/edits.txt,$(SPARES_ECO_DAMAGED_FAULTS))
+	@grep -q ': spare $(SPARES_ECO_UNLISTED) at ' $(ECO_FINAL_DIR)/reports/edits.txt \
+		|| { echo "check-spares-eco-case: $(SPARES_ECO_UNLISTED) is not on the list"; exit 1; }
+	@grep -v ': spare $(SPARES_ECO_UNLISTED) at ' $(ECO_FINAL_DIR)/reports/edits.txt > $(SPARES_ECO_CASE_DIR)/edits.txt
+	$(call spares_eco_case,unlisted,$(ECO_FINAL_DIR)/$(DESIGN_TOP).def,$(SPARES_ECO_CASE_DIR)/edits.txt,spare_counts:$(SPARES_ECO_UNLISTED))
+	@echo "check-spares-eco-case: the damaged ECO layout and the list short of a line were rejected on each planted fault"
+endif
