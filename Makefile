@@ -402,7 +402,7 @@ signoff: final
 	@failed=""; \
 	$(MAKE) -k check-routed check-floorplan scan-shift xcheck reset-checks || failed="$$failed base-checks"; \
 	$(MAKE) REVISION=eco eco || failed="$$failed eco"; \
-	$(MAKE) -k REVISION=eco check-eco eco-scan-shift eco-equiv eco-equiv-base-fails || failed="$$failed eco-checks"; \
+	$(MAKE) -k REVISION=eco check-eco check-routed check-spares-eco-case eco-scan-shift eco-equiv eco-equiv-base-fails || failed="$$failed eco-checks"; \
 	$(MAKE) -k REVISION=eco CHECKS_DIR=$(ECO_CHECKS_DIR) xcheck-rtl xcheck-synth reset-checks || failed="$$failed eco-simulations"; \
 	signoff run signoff/yelm_vlsu.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff-base"; \
 	signoff run signoff/yelm_vlsu.toml -D revision=eco $(SIGNOFF_ECO_FLAGS) || failed="$$failed signoff-eco"; \
