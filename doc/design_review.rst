@@ -539,10 +539,21 @@ registers paired by name.
      - After the ECO takes spares, the spare count of the floorplan check
        fails on the ECO layout.
      - minor
-     - The count applies to the base layout. A taken-over spare carries its
-       register's name, and counting it as used on the ECO layout is not yet
-       done.
-     - ``make check-floorplan`` on the base layout.
+     - The check now reads the spare flops that the ECO stage took over from
+       the stage's edits report, which names each spare and its register,
+       and counts a listed spare as used under the register's name. The
+       register must keep the spare's place and orientation, clock leaf and
+       chain neighbours in the base DEF. A spare missing without a line in
+       the report still fails.
+     - ``make check-floorplan`` on the base layout, and ``make check-routed
+       REVISION=eco`` on the ECO layout, now among the ECO revision's checks
+       in ``make signoff``. On run E1's layout every spare item passes with
+       the stall site's four flops taken over.
+       ``make check-spares-eco-case`` must see rejected a copy of the ECO
+       layout with a bridge spare flop renamed off the report and three
+       taken spares moved 2 um, on another leaf and elsewhere in the chains,
+       and the ECO layout itself against the report without one spare's
+       line.
    * - ER-11
      - The reset terms of the counter and force do nothing that the waiting
        rule does not do one edge later.

@@ -1053,10 +1053,15 @@ final DEF.
      - Locked in the ECO stage. ECO check (``budget``): at most 400 instances
        added or moved, with removed and taken-over cells listed.
    * - Spare cells
-     - The floorplan check counts the spares of each site on the base layout.
-       On the ECO layout a taken-over spare carries its register's name, and
-       the count does not yet take it as used, so that check applies to the
-       base layout only.
+     - The floorplan check counts the spares of each site on the ECO layout
+       too (``make check-routed REVISION=eco``). It reads the spare flops
+       that the ECO stage took over from the stage's edits report and counts
+       each as used under its register's name, provided the register keeps
+       the spare's place and orientation, clock leaf and chain neighbours in
+       the base DEF. A spare missing without a line in the report fails, and
+       ``make check-spares-eco-case`` must see such a layout rejected. On run
+       E1's layout every spare item passes, with the stall site's four flops
+       taken over.
    * - Function
      - The ECO layout netlist is proved equal to the ECO RTL
        (``make eco-equiv``), and the same proof must fail against the base

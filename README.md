@@ -79,7 +79,7 @@ command; "flow" figures are the layout flow's own extracted timing
 | Cells | about 50,000 (estimate) | 34,305 synthesized, 49,652 routed | 34,175 synthesized, 49,679 routed | `make synth`, flow |
 | ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 51 gates and 4 flops added, 0 moved, 24 removed | `make check-eco`, sign-off frozen |
 | ECO frozen items | macros, pins, power grid, clock tree | - | ports, pins, pin order, outline and clock tree cells kept (sign-off); SRAMs and supply wiring as in the base; 2 of 731 clock nets rewired (`make check-eco` fails) | sign-off frozen, `make check-eco` |
-| Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 32 and 24 gates, 4 flops each | 4 stall-site flops used | `make check-floorplan` |
+| Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 32 and 24 gates, 4 flops each | same, the stall site's 4 flops taken over by the guard's registers, each on its spare's place, clock leaf and chain place | `make check-floorplan`, `make check-routed REVISION=eco` |
 
 ## Open
 
@@ -105,9 +105,6 @@ command; "flow" figures are the layout flow's own extracted timing
 - **ECO size against the estimates.** 51 gates and 4 flops, against the
   requirements' 60 to 90 gates and 3 flops and the plan's 30 to 35 gates;
   nine states need four flops (specification, Functional ECO revision).
-- **Spare count on the ECO layout.** The floorplan check counts the stall
-  site's taken spare flops as missing on the ECO layout, so it is run on the
-  base layout only.
 - **Mutants.** The survivors (15, 21 and 93 in both revisions, 90 of a
   second ECO draw) are proved equivalent only with `scan_en` low; 21 and 93
   differ with `scan_en` high. The second ECO draw's survivor 109 has no proof.
