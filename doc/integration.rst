@@ -13,27 +13,42 @@ views of one of them (`Two revisions`_).
 
 ``make handoff`` writes the views that the tile needs into
 ``build/handoff/``. They are made from the final database
-(``build/final/yelm_vlsu.odb``) and its GDS, and the target depends on
-nothing else, so it rebuilds no stage when the final database is up to date
-(when it is not, make rebuilds it first, as for any other target). It takes
-about a minute, in six short layout sessions of four threads each
-(``HANDOFF_THREADS``). ``make handoff REVISION=eco`` writes the same files
-for the ECO revision into ``build/eco/handoff/``, from the ECO layout
-(``build/eco/final/yelm_vlsu.odb``) and its GDS.
+(``build/final/yelm_vlsu.odb``) and its GDS. ``make handoff REVISION=eco``
+writes the same files for the ECO revision into ``build/eco/handoff/``, from
+the ECO layout (``build/eco/final/yelm_vlsu.odb``) and its GDS. Each takes
+about a minute and a half, in six short layout sessions of four threads each
+(``HANDOFF_THREADS``).
 
-The figures in these notes are read from the base views of run R20 in
-``build/handoff/``, made from that run's final database, unless a figure
-names another run. The delivered base layout is R20b, which is R20 with two
-cells resized by the hold stage's slew repair in the west strip, and the
-ECO figures come from the ECO layout on R20, which the ECO on R20b repeats
-with the same patch. These two differences were not measured again in the
-views. The flow's final report of R20 gives a worst setup slack of 90.0 ps
-at SS and a worst hold slack of 10.1 ps at FF, and the sessions that wrote
-the timing models gave 90.0 ps and 8.1 ps. The whole sign-off of R20b gives
-97.3 ps and 5.5 ps (``runs/r20_base_closure.rst``). A rebuild of the final
-database can move the figures by tens of picoseconds (R19 moved the latest
-``core_*`` output by 65 ps at SS), so the views of a rebuild must be
-measured again and are then the reference.
+Make brings the layout up to date first. A layout stage runs again only when
+the content stamp of its inputs changes, and ``NUM_THREADS`` is part of every
+stamp, so leave it at the value that built the layout (8, the default).
+Given on make's command line, ``NUM_THREADS`` also overrides
+``HANDOFF_THREADS``. The GDS merge and the two checks after global routing go
+by file dates instead, and run again when a checkout gives
+``scripts/merge_gds.py``, ``scripts/check_overflow.py`` or
+``scripts/route_demand.tcl`` a later date than their outputs. That changes
+no layout, but it rewrites files of the final and global route stages. The
+views of R20b and E2 were made with every stamp current and with those
+outputs held as they were (make's ``-o`` option).
+
+The figures in these notes are read from the base views of run R20b in
+``build/handoff/`` and from the ECO views of run E2 in
+``build/eco/handoff/``, unless a figure names another source. R20b is the
+delivered base layout. E2 is the ECO on it as the ECO stage now makes it:
+the patch's nets are routed with every other wire held, and a second round
+adds 42 repair buffers (``build/eco/final/reports/edits.txt``). The flow's
+final report of R20b (``build/final/reports/summary.txt``) gives a worst
+setup slack of 90.0 ps at SS and a worst hold slack of 10.1 ps at FF, and the
+sessions that wrote its timing models gave 90.0 ps and 8.1 ps
+(``build/handoff/work/corner_ss.log`` and ``corner_ff.log``). The whole
+sign-off of R20b gives 97.3 ps and 5.5 ps (``runs/r20_base_closure.rst``).
+For E2 the flow's reports on extracted wires, one corner a session, give
+90.0 ps at SS and 9.9 ps at FF, as they do for R20b
+(``build/eco/final/reports/timing.txt``), and its model sessions gave
+90.0 ps and 8.1 ps again. E2 has no whole sign-off in
+the run records. A rebuild of the final database can move the figures by
+tens of picoseconds (R19 moved the latest ``core_*`` output by 65 ps at SS),
+so the views of a rebuild must be measured again and are then the reference.
 
 Views
 =====
@@ -79,28 +94,43 @@ Views
 
 The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF
 at 0.77 V and 0 C. The kit has one set of extraction rules, so the three SPEF
-files hold the same parasitics and differ only in the rounding of a few
-values. The logs of the sessions are kept in ``build/handoff/work/``.
+files hold the same parasitics. In both revisions the TT and FF files differ
+from the SS file in 524 and 748 of its 4.4 million lines, in the numbering
+of internal nodes and the last digit of some coupling capacitances. The logs
+of the sessions are kept in ``build/handoff/work/`` and
+``build/eco/handoff/work/``.
 
 The written constraints need nothing else to be read. The block's own files
 take their port budgets from the mean clock arrival at the registers, which
 the sign-off command's SDC procedures measure. ``write_sdc`` puts that down as
 ``-reference_pin`` on the register that the tree clocks nearest the mean, so
 the budgets in the written files count from a named clock pin of the
-netlist.
+netlist. In both modes and both revisions that pin is
+``u_issue.g_agen[0].u_agen.held_address[0]$_DFF_P_/CLK`` for ``clk_core``
+and ``u_dma.wr_skid_data[161]$_DFF_P_/CLK`` for ``clk_dma``.
 
 Timing models
 =============
 
 Each model is written from a copy of the functional constraints from which
-every ``set_driving_cell`` line is filtered out at build time
-(``build/handoff/work/model.sdc``). A driving cell on a clock port would
-otherwise be counted into every arc of the model, and the tile would then
-read hold at the block's ports as better than it is. The copy keeps the
-clocks, the case analysis, the derates and the budgets. Each model is written
-in a session with one corner loaded, because a model written with several
-corners loaded takes the slow corner's clock-to-output at the fast corner too,
-which hides hold misses at the tile.
+every ``set_driving_cell`` line is filtered out at build time. A driving cell
+on a clock port would otherwise be counted into every arc of the model, and
+the tile would then read hold at the block's ports as better than it is. The
+copy keeps the clocks, the case analysis, the derates and the budgets. Each
+model is written in a session with one corner loaded, because a model written
+with several corners loaded takes the slow corner's clock-to-output at the
+fast corner too, which hides hold misses at the tile.
+
+Both conditions hold in the build as it stands. The Makefile's rule for
+``build/handoff/work/model.sdc`` (``build/eco/handoff/work/model.sdc`` for
+the ECO revision) removes the ``set_driving_cell`` lines of
+``constraints/func.sdc`` with ``grep -v``, and the copies made for R20b and
+E2 hold none. The Makefile then runs ``flow/handoff_corner.tcl`` once for
+each corner with ``STAGE_CORNERS`` naming that corner alone, and
+``flow/setup.tcl`` reads only that corner's 15 cell libraries and the SRAM's.
+The session logs of R20b and E2 (``work/corner_ss.log``, ``corner_tt.log``
+and ``corner_ff.log``) show each session reading its own corner's libraries
+and no other.
 
 Every arc counts from the block's pins. Clock-to-output runs from the edge at
 ``clk_core`` or ``clk_dma`` to the output pin, and the setup and hold of an
@@ -118,15 +148,19 @@ allow for them:
   the SRAMs, which have a typical view only). Set the derate of the block's
   instance to 1.0 in the tile, or a global derate counts it twice (a late
   derate of 1.05 added 34.1 ps to the clock-to-output of ``core_stall`` in
-  the SS model of R20).
+  R20b's SS model, ``build/handoff/yelm_vlsu_ss.lib``, and 34.2 ps in E2's).
 * The models contain no clock uncertainty. The tile applies its own.
 * ``scan_en`` is held at 0 in functional mode, so it has no arcs. In scan
   shift both clocks run at 10 ns (``yelm_vlsu_shift.sdc``), and the block's
   shift paths met setup with 6.4 ns to spare at SS, read flat on the views
-  of R20 (the flow's shift report of R20 gives 6.3 ns).
+  of R20b and of E2 (``yelm_vlsu.v``, ``yelm_vlsu_ss.spef`` and
+  ``yelm_vlsu_shift.sdc``). The flow's shift reports give 6.3 ns for both
+  (``build/final/reports/shift/summary.txt`` and
+  ``build/eco/final/reports/shift/summary.txt``).
 
-The Liberty area of the cell is the area of its standard cells and SRAMs, not
-the outline. The outline is in the abstract.
+The Liberty area of the cell is the area of its standard cells and SRAMs
+(23,866.4 um2 in R20b's models and 23,872.9 um2 in E2's), not the outline of
+46,989 um2. The outline is in the abstract.
 
 Clocks and latency
 ==================
@@ -138,8 +172,10 @@ timed as synchronous paths of one core period and the block has no
 synchronizers. Inside the block the mean arrival of ``clk_core`` is 9.0 ps
 later than that of ``clk_dma`` at SS, 9.9 ps at TT and 11.5 ps at FF in the
 table below. The flow's clock report, read with the constraints' driving
-cell on each clock port, gives 4.5 ps at SS and 9.7 ps at FF (run R20). The
-tile should therefore aim each clock pin at its own mean.
+cell on each clock port, gives 4.5 ps at SS and 9.7 ps at FF for R20b
+(``build/final/reports/clocks_slow.txt`` and ``clocks_fast.txt``) and the
+same for E2 (``build/eco/final/reports/``). The tile should therefore aim
+each clock pin at its own mean.
 
 The tile's tree must reach each clock pin early by the block's insertion
 delay, so that the block's registers are clocked together with the tile's.
@@ -151,6 +187,12 @@ sharp edge. The minimum and maximum are the clock tree paths of the Liberty
 files at a sharp input edge. The minimum of ``clk_core`` is an SRAM clock
 pin, which the block clocks up to about 65 ps before its registers on purpose
 (205.7 ps against the mean of 271.0 ps at SS).
+
+The table is read on R20b's views in ``build/handoff/``: the means on
+``yelm_vlsu.v``, the SPEF of each corner and ``yelm_vlsu_func.sdc`` with its
+two ``set_driving_cell`` lines on the clock ports removed, the minimum and
+maximum on ``yelm_vlsu_ss.lib``, ``yelm_vlsu_tt.lib`` and
+``yelm_vlsu_ff.lib``. E2's views give the same figures to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +232,9 @@ Port budgets
 
 The block was built to these budgets. They count from the mean clock arrival
 at the block's registers, so in the tile they count from the mean arrival at
-the tile's registers once the two trees are balanced.
+the tile's registers once the two trees are balanced. They are those of
+``constraints/func.sdc``, which the written ``yelm_vlsu_func.sdc`` of both
+revisions carries.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +267,10 @@ reaches the block's clock pins at time zero, zero port delays and the block's
 own loads (4 fF on ``core_*`` outputs, 8 fF on ``dma_*`` outputs). Setup and
 hold are the time for which the data must be stable before and after the
 clock edge at the pin (a negative setup means that the data can arrive after
-that edge).
+that edge). The table is read on R20b's models
+(``build/handoff/yelm_vlsu_ss.lib``, ``yelm_vlsu_tt.lib`` and
+``yelm_vlsu_ff.lib``). E2's models differ from them by at most 6.3 ps on the
+``core_*`` ports and 0.23 ps on the ``dma_*`` ports, as `Timing`_ gives.
 
 .. list-table::
    :header-rows: 1
@@ -268,10 +315,14 @@ The worst setup at the pin needs it by 924 ps (1,176 ps less the worst setup
 and the 35 ps uncertainty), which leaves 183 ps. The worst hold at the pin is
 210 ps at SS, less than the 271 ps by which the tile clocks the pin early, so
 a tile register that launches on the same edge changes the input only after
-the block has taken it.
+the block has taken it. With E2's SS model the worst setup is 221.6 ps,
+which leaves 178 ps, and the worst hold is again 210 ps.
 
 Pins, power and the keep-out
 ============================
+
+The pins are read on ``build/handoff/yelm_vlsu.lef`` of R20b. E2's abstract
+has the same pins and straps (`Two revisions`_).
 
 .. list-table::
    :header-rows: 1
@@ -302,16 +353,21 @@ The supply pins are the block's M8 straps, 1.6 um wide, one ``VDD`` and one
 ``VSS`` strap in every 21.6 um, running east to west over the whole core. The
 tile grid lands on them from M9. Nothing else of the block is on M8, and
 nothing is on M9. The block's own static drop, measured from these pins, is
-2.11% of the supply in the sign-off of run R19 (an estimate, see the
-*Yelm-VLSU specification*), so the tile grid above the block has the rest of
-the 3%. The views hold no power data, so this figure was not measured again
-on R20. R20 keeps R19's power grid and SRAMs.
+2.10% of the supply on the worst rail (``VSS``, 14.7 mV at bank 6's SRAM) in
+the whole sign-off of run R20b (``runs/r20_base_closure.rst``). It is an
+estimate (see the *Yelm-VLSU specification*), and the tile grid above the
+block has the rest of the 3%. The same sign-off gives 78.8 mW for the block
+at TT on the workload test. The views hold no power data, so neither figure
+was read from them. The first ECO layout, E1, gave 2.10% and 78.8 mW in its
+sign-off (``runs/e1_eco_guard.rst``). E2 has had no sign-off of drop and
+power yet. It keeps R20b's power grid and SRAMs.
 
 The keep-out is the 30 x 30 um at the northeast corner of the die (x from
-139.128 to 169.128 um and y from 247.83 to 277.83 um). The block has no cells,
-no pins and no wires on M1 to M4 there, and the abstract has no M1 to M4
-obstruction there either, so the tile's process and thermal monitor can be
-placed and wired there on those layers.
+139.128 to 169.128 um and y from 247.83 to 277.83 um in the abstracts of
+both revisions). The block has no cells, no pins and no wires on M1 to M4
+there, and the abstract has no M1 to M4 obstruction there either, so the
+tile's process and thermal monitor can be placed and wired there on those
+layers.
 The outline in the abstract is still the whole rectangle, so the tile must
 allow the monitor's instance to overlap the block's outline in that corner.
 M5 to M8 are used by the block over the corner (signal wires and the M8
@@ -334,7 +390,10 @@ Two revisions
 
 Both revisions are delivered. The ECO revision is the base layout of run R20b
 with the DMA starvation guard patched in (*Yelm-VLSU specification*, section
-Functional ECO revision).
+Functional ECO revision). In run E2 the ECO stage added the guard's 51
+gates, took the four spare flops of the stall site for its registers,
+removed 24 cells, routed the changed nets with every other wire held and
+then added 42 repair buffers (``build/eco/final/reports/edits.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -351,13 +410,14 @@ Functional ECO revision).
      - ``build/handoff/``
      - ``build/final/``
    * - ECO
-     - E1
+     - E2
      - ``make handoff REVISION=eco``
      - ``build/eco/handoff/``
      - ``build/eco/final/``
 
 The outline, pins, constraints and clock tree of the two revisions are the
-same. We compared the two sets of views as follows:
+same. We compared the views of R20b in ``build/handoff/`` with those of E2 in
+``build/eco/handoff/`` as follows:
 
 .. list-table::
    :header-rows: 1
@@ -373,10 +433,12 @@ same. We compared the two sets of views as follows:
        straps, each with the same shapes and layers
    * - Obstructions
      - The obstruction rectangles of both abstracts, layer by layer
-     - M1 and M8 identical. 515 of the 17,882 metal rectangles differ, all
-       on M2 to M7, and 231 of the 17,529 implant rectangles, spread over
-       most of the core where the patch placed cells and routed nets again.
-       Neither abstract has an M1 to M4 obstruction in the keep-out.
+     - M1 and M8 identical. R20b has 17,876 metal and 17,537 implant
+       rectangles, E2 17,871 and 17,638. 319 metal rectangles, all on M2 to
+       M7, and 345 implant rectangles are in one abstract only, all within
+       x 7 to 115 um and y 150 to 214 um, where the patch placed its cells
+       and routed its nets. Neither abstract has an M1 to M4 obstruction in
+       the keep-out.
    * - Constraints
      - ``yelm_vlsu_func.sdc`` and ``yelm_vlsu_shift.sdc`` of both, with
        ``diff``
@@ -417,8 +479,11 @@ We compared the timing models of the two revisions pin by pin at each
 corner, under the top of `Checks of the views`_: clock-to-output late and
 early at every output, setup and hold at every input at a sharp edge, and the
 clock tree paths and the minimum period of each clock pin. Every ``dma_*``
-figure, the setup and hold of the scan inputs and every clock tree path
-agree within 0.2 ps. The table gives what differs, as ECO minus base in ps.
+figure agrees within 0.25 ps (the largest change is +0.23 ps, the setup of
+``dma_wr_data[29]`` at SS), the setup and hold of the scan inputs within
+0.01 ps and every clock tree path within 0.02 ps. The table gives what
+differs, as E2's models (``build/eco/handoff/yelm_vlsu_ss.lib``,
+``_tt.lib`` and ``_ff.lib``) minus R20b's in ps.
 
 .. list-table::
    :header-rows: 1
@@ -429,41 +494,46 @@ agree within 0.2 ps. The table gives what differs, as ECO minus base in ps.
      - TT
      - FF
    * - ``core_stall`` clock-to-output, late / early
-     - +4.6 / +5.4
-     - +3.2 / +3.4
-     - +2.3 / +2.4
+     - +2.4 / +2.1
+     - +1.6 / +1.7
+     - +1.1 / +1.1
    * - Other ``core_*`` outputs, largest change
        (``core_cf_rdata[232]``)
-     - +2.1
-     - +1.6
-     - +1.1
+     - +2.3
+     - +1.8
+     - +1.4
    * - ``core_*`` input setup, largest change
-     - +4.3
-     - +3.7
-     - +2.5
+     - +6.3
+     - +4.0
+     - +1.8
    * - ``core_*`` input hold, largest change
-     - -3.1
-     - -2.1
-     - -1.6
+     - +2.7
+     - +1.7
+     - +1.2
    * - ``core_*`` inputs, worst setup / hold of the group
-     - +2.5 / 0.0
+     - +4.6 / 0.0
+     - +2.9 / 0.0
      - +1.8 / 0.0
-     - +1.2 / 0.0
-   * - ``clk_core`` minimum period
-     - +57.1
-     - +13.2
-     - 0.0
+   * - ``clk_core`` and ``clk_dma`` minimum period
+     - +0.1 / +0.1
+     - +0.1 / +0.1
+     - +0.1 / 0.0
 
-The largest input changes are at ``core_ld0_ptr[1]`` (setup at SS),
-``core_cf_ptr[0]`` (setup at TT and FF) and ``core_ld1_imm[0]`` (hold). At
-each corner 89 of the 601 ``core_*`` inputs and 43 to 52 of the 1,544
-``core_*`` outputs change by 0.05 ps or more. The ECO model's ``core_stall``
-at SS is 686.0 / 595.7 ps and its worst ``core_*`` input setup 219.4 ps.
+The largest input changes are at ``core_ld0_ptr[4]`` (setup at SS and TT),
+``core_cf_ptr[3]`` (setup at FF) and ``core_st_ptr[4]`` (hold at every
+corner). 111 of the 601 ``core_*`` inputs change by 0.05 ps or more at SS
+and 88 at TT and FF, and 23 of the 1,544 ``core_*`` outputs at SS and 22 at
+TT and FF. The ECO model's ``core_stall`` at SS is 683.8 / 592.4 ps and its
+worst ``core_*`` input setup 221.6 ps (``core_cf_ptr[3]``, as in the base).
 The minimum period is the block's own worst register path: at SS it is
-1,143.1 ps in the ECO model against 1,086.0 ps in the base, because the
-ECO's worst setup slack at SS, from ``replay_q`` to the clock gate of pointer
-entry 12, is 32.9 ps against 90.0 ps in the sessions that wrote the models.
-Both stay below the 1,176 ps period.
+1,086.1 ps in the ECO model against 1,086.0 ps in the base, because the
+worst setup slack at SS is 90.0 ps in the sessions that wrote both models.
+The flow's reports give that slack to the pointer loop in both revisions
+(``build/eco/final/reports/timing.txt``). Read flat, E2's worst path at SS
+runs from ``u_ingress.in_select[37]`` to the bank write enable
+``u_issue.ma_bank_we[5]`` with 90.8 ps, against 91.0 ps for R20b's worst,
+into ``u_issue.u_ptrfile.addr_q[22][6]``. Both stay below the 1,176 ps
+period.
 
 Choosing a revision
 -------------------
@@ -473,7 +543,8 @@ and constraints as one set, all from ``build/handoff/`` or all from
 ``build/eco/handoff/``. The views of one revision must never be mixed with
 the other's. The abstract's pins and the constraints are the same, but the
 GDS, netlist and SPEF differ by the patch's cells and wires, and the base
-models miss the ECO's ``core_stall`` timing and minimum period.
+models miss the ECO's ``core_stall`` timing (up to 2.4 ps later) and its
+input setup (up to 6.3 ps longer).
 
 With the base revision, firmware must leave cycles without a coefficient
 read, and without loads on the banks that DMA needs, for DMA to make progress
@@ -483,7 +554,7 @@ ECO revision lifts that rule at the cost of the guard's stall.
 Checks of the views
 ===================
 
-We checked the base views of run R20 as follows:
+We checked the base views of run R20b as follows:
 
 * The abstract is 169.128 x 277.83 um and has the 3,233 signal pins of the
   netlist's ports, with the same names, and the two supply pins with 13 M8
@@ -495,8 +566,9 @@ We checked the base views of run R20 as follows:
   instantiates the block from its Liberty and ties every port to a top port.
   The clock-to-output figures above come from that top. The setup and hold
   figures are the models' constraint tables at a sharp edge on both pins,
-  which that top gave too for the three ports we tried at SS. Every figure
-  in the port table falls from SS to TT to FF.
+  which that top gave too for the three ports we tried at SS
+  (``core_cf_ptr[3]``, ``core_st_data[251]`` and ``dma_wr_valid``). Every
+  figure in the port table falls from SS to TT to FF, in E2's models too.
 * The abstract and the SS model were read into OpenROAD under the same top.
   The instance takes its 169.128 x 277.83 um outline and 3,235 pins from the
   abstract, and ``core_stall`` times at 681.4 ps as in OpenSTA.
@@ -504,16 +576,21 @@ We checked the base views of run R20 as follows:
   flat into OpenSTA. The worst setup slack at SS was 91.0 ps and the worst
   hold slack at FF 9.6 ps, against 90.0 and 8.1 ps in the sessions that
   wrote the models, which have no driver on the ports.
-* The GDS is a copy of the final GDS. It has one top cell, ``yelm_vlsu``, of
-  the die's size, and twelve instances of the empty SRAM cell.
+* The netlist is the final stage's (``build/final/yelm_vlsu.v``), byte for
+  byte. The GDS is a copy of the final GDS. It has one top cell,
+  ``yelm_vlsu``, of the die's size, and twelve instances of the empty SRAM
+  cell.
 
-The ECO views were compared with the base views as in `Two revisions`_, and
-read the same ways. Their flat timing gave 32.9 ps of setup slack at SS and
-9.6 ps of hold slack at FF, and under the top in OpenROAD ``core_stall``
-timed at 686.0 ps.
+The ECO views of E2 were compared with the base views as in `Two
+revisions`_, and read the same ways. Their flat timing gave 90.8 ps of setup
+slack at SS and 9.6 ps of hold slack at FF, and under the top in OpenROAD
+``core_stall`` timed at 683.8 ps. Their netlist and GDS are those of
+``build/eco/final/``, byte for byte. The ECO stage ran again after that GDS
+was written and gave the same netlist, and a GDS streamed from its new DEF
+has the same shapes (KLayout's layout comparison), so that GDS was kept.
 
 Not checked: the views in a real tile (flat timing of the tile against its
 timing with these models, the tile's DRC and LVS with the SRAM layout
 merged), and the ``[[macro]]`` and ``levels`` checks of the sign-off command,
-which need a tile configuration. The IR drop was not measured on R20 (see
-`Pins, power and the keep-out`_).
+which need a tile configuration. The IR drop and power were not measured on
+E2, and E2 has had no whole sign-off (see `Pins, power and the keep-out`_).
