@@ -525,3 +525,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(HOLD_DIR) $(FINAL_DIR) $(EQUIV_DIR)
 
 include scripts/ci.mk
+include scripts/metal_checks.mk

@@ -1,0 +1,41 @@
+# The ECO check in metal-only mode on small layouts: a base, a metal-only ECO
+# of it, and that ECO with one planted fault each. The base against itself
+# and the ECO must pass. Each fault must fail exactly the items listed for it
+# (case:item:name), and each of them must name the cell, net or layer.
+METAL_CASE_DIR := $(BUILD)/metal/cases/metal_bad
+METAL_CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+METAL_CASE_FAULTS := added_cell:cells:extra_buffer removed_filler:cells:FILLER_0_3 resized_cell:cells:logic_inv \
+	moved_cell:cells:logic_nand turned_cell:cells:TAP_TAPCELL_ROW_0 renamed_spare:cells:spare_stall_inv0 \
+	moved_clock_wire:clock_wires:clock_leaf_net moved_supply_strap:supply:VDD wire_on_m8:masks:M8 \
+	flop_in_chain:scan_chains:extra_flop flop_in_chain:cells:extra_flop flop_in_chain:clock_wires:clock_leaf_net \
+	gated_spare_flop:flop_clock:spare_stall_flop1
+METAL_CASES := $(sort $(foreach fault,$(METAL_CASE_FAULTS),$(word 1,$(subst :, ,$(fault)))))
+metal_case_check = python3 scripts/check_eco.py --metal-only --base $(METAL_CASE_DIR)/base.def --eco $(1) \
+	--lef $(METAL_CHECK_LEFS) > $(2) 2>&1
+
+.PHONY: check-metal-case
+check-metal-case:
+	@python3 tests/cases/metal_bad/make_defs.py $(METAL_CASE_DIR)
+	@for layout in base metal; do \
+		$(call metal_case_check,$(METAL_CASE_DIR)/$$layout.def,$(METAL_CASE_DIR)/check_$$layout.log) \
+			|| { cat $(METAL_CASE_DIR)/check_$$layout.log; echo "check-metal-case: the $$layout layout did not pass"; exit 1; }; \
+	done; \
+	grep '^info masks' $(METAL_CASE_DIR)/check_metal.log; \
+	echo "check-metal-case: the base against itself and its metal-only ECO passed"
+	@for case in $(METAL_CASES); do \
+		log=$(METAL_CASE_DIR)/check_$$case.log; \
+		$(call metal_case_check,$(METAL_CASE_DIR)/bad_$$case.def,$$log); status=$$?; \
+		grep '^FAIL' $$log | sed "s/^/$$case: /"; \
+		if [ $$status -eq 0 ]; then echo "check-metal-case: $$case passed"; exit 1; fi; \
+		expected=""; \
+		for fault in $(METAL_CASE_FAULTS); do \
+			test "$${fault%%:*}" = "$$case" || continue; \
+			item=$${fault#*:}; name=$${item#*:}; item=$${item%%:*}; \
+			grep -Eq "^FAIL $$item .*$$name" $$log || { echo "check-metal-case: $$case did not fail $$item on $$name"; exit 1; }; \
+			expected="$$expected $$item"; \
+		done; \
+		failed=$$(awk '$$1 == "FAIL" {print $$2}' $$log | sort -u | tr '\n' ' '); \
+		wanted=$$(printf '%s\n' $$expected | sort -u | tr '\n' ' '); \
+		test "$$failed" = "$$wanted" || { echo "check-metal-case: $$case failed $$failed where $$wanted was planted"; exit 1; }; \
+	done; \
+	echo "check-metal-case: each bad metal-only layout was rejected by the items of its planted fault"
