@@ -613,10 +613,11 @@ section Results).
        AG cycle
    * - 109 (seed 2)
      - Bit 1 of the reset value of the wait count of the DMA read queue's
-       second slot (``u_dma.rd_skid_wait``) inverted
+       second slot (``u_dma.rd_skid_wait``) inverted, so that the count
+       resets to 2
 
-No testbench run kills them. For all but 109 the proofs below show that none
-can while ``scan_en`` is low.
+No testbench run kills them, and the proofs below show that none can while
+``scan_en`` is low.
 
 Mutants 21 and 93 change the reset value of one entry's count. After a core
 reset the entry holds the reset window, whose last start address is
@@ -639,12 +640,16 @@ equivalent rather than killed. The ``guard_coefficients`` case (a coefficient
 read every cycle at counts 63 to 67 against coefficient DMA writes) cannot
 kill it either, because the forced cycle holds the read in IN.
 
-Mutant 109 is in the DMA unit. The slot's wait count is loaded with the slot
-and read only while the slot holds a read, so no test reaches it. It lies
-outside the stages that the proofs below take, and has no proof.
+Mutant 109 is in the DMA unit. The skid slot's wait count leaves the slot
+only with a read, when the read moves to the head and takes the count along.
+An empty slot's count only counts down in place. A read that enters the
+slot loads the count from the order check, and a DMA reset empties the slot
+on the same edge that resets the count. The reset value therefore never
+reaches the head, and no test can see it at the ports. The DMA unit is the
+same in both revisions.
 
-``make prove-mutants`` proves mutants 15, 21, 93 and 90 (seed 2)
-sequentially equivalent to the RTL, the four side by side on one thread
+``make prove-mutants`` proves mutants 15, 21, 93, 90 (seed 2) and 109
+(seed 2) sequentially equivalent to the RTL, four at a time on one thread
 each, and ``make prove-mutants REVISION=eco`` does the same on the ECO RTL
 (``build/eco/rtl``). Each proof applies its patch from
 ``tests/cases/mutants`` to a copy of the RTL and builds a miter of the IN and
@@ -655,11 +660,16 @@ copies, and what the stages drive into it is compared in every cycle, valid
 or not. Since the rest is the same in both copies, equal outputs of the
 stages give equal ports. In the ECO revision the bridge is cut out with the
 rest, so the guard's force and its next value are free inputs, which covers
-whatever the guard does. Every register of the stages is compared as well,
-except the few that the mutant may change. These are held by a relation
-bound into ``vlsu_issue`` from ``scripts/mutant_proof``. SymbiYosys (smtbmc
-with Yices) then proves the miter by induction of one step. The relations'
-facts are assertions of the miter, so they are proved with it, not assumed.
+whatever the guard does. The proof of 109 takes the DMA unit alone instead
+(``vlsu_dma`` with its reset register and clock gates), and every input of
+the unit is free, the DMA reset and the bridge's retire lines included. Here
+too the rest of the block is the same in both copies, so equal outputs of the
+unit give equal ports. Every register of the stages or the unit is compared
+as well, except the few that the mutant may change. These are held by a
+relation bound into ``vlsu_issue`` (``vlsu_dma`` for 109) from
+``scripts/mutant_proof``. SymbiYosys (smtbmc with Yices) then proves the
+miter by induction of one step. The relations' facts are assertions of the
+miter, so they are proved with it, not assumed.
 
 .. list-table::
    :header-rows: 1
@@ -682,6 +692,12 @@ facts are assertions of the miter, so they are proved with it, not assumed.
        writers' selects in IN nor the held selects. Without the second fact
        a replay's commit would also take in the bits of a held count whose
        own request is not pending.
+   * - 109 (seed 2)
+     - The DMA read queue's skid wait count (``rd_skid_wait``)
+     - ``skid_relation.sv``: the two copies' counts are equal whenever the
+       skid slot holds a read (``rd_skid_valid``). No other fact is needed,
+       because a read that enters the slot loads the count and a DMA reset
+       empties the slot.
 
 .. list-table::
    :header-rows: 1
@@ -692,33 +708,41 @@ facts are assertions of the miter, so they are proved with it, not assumed.
      - Result and time
    * - 15
      - base
-     - Proved, 398 s
+     - Proved, 295 s
    * - 15
      - ECO
-     - Proved, 387 s
+     - Proved, 296 s
    * - 21
      - base
-     - Proved, 3280 s
+     - Proved, 2391 s
    * - 21
      - ECO
-     - Proved, 1482 s
+     - Proved, 935 s
    * - 93
      - base
-     - Proved, 829 s
+     - Proved, 736 s
    * - 93
      - ECO
-     - Proved, 522 s
+     - Proved, 380 s
    * - 90 (seed 2)
      - base
-     - Proved, 374 s
+     - Proved, 284 s
    * - 90 (seed 2)
      - ECO
-     - Proved, 420 s
+     - Proved, 318 s
+   * - 109 (seed 2)
+     - base
+     - Proved, 66 s
+   * - 109 (seed 2)
+     - ECO
+     - Proved, 56 s
 
-Times are on one thread, miter build included, with other proofs running
-beside them. The runs took the scripts of commit ``87aef92`` and the RTL and
-ECO patch as they stand since commit ``d730c9f``. The proofs assume the
-following in both revisions.
+The figures come from one run of ``make prove-mutants NUM_THREADS=8`` (2392 s
+in all) and one of ``make prove-mutants REVISION=eco NUM_THREADS=8`` (937 s),
+both on the scripts of commit ``21ff4b7`` and the RTL and ECO patch as they
+stand since commit ``d730c9f``. Times are on one thread, miter build
+included, with other proofs and other jobs running beside them. The proofs
+assume the following in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -728,18 +752,25 @@ following in both revisions.
      - Value
    * - Inputs
      - All free in every cycle, the two reset stages of the core domain
-       included, apart from ``scan_en``
+       included (for 109 the DMA reset and the unit's reset register), apart
+       from ``scan_en``
    * - ``scan_en``
      - Held low, as in functional mode. With ``scan_en`` high every clock
        gate opens, entry 20 (93) or 16 (21) can take a window from the
        configuration data register without its count being cleared, and the
-       two differ. The proofs of 15 and 90 hold ``scan_en`` low as well.
-       Whether they also hold with it high was not run.
+       two differ. The proofs of 15, 90 and 109 hold ``scan_en`` low as
+       well. Whether 15 and 90 also hold with it high was not run. For 109
+       one run outside the target left ``scan_en`` as a free input of the
+       miter (a copy of the proof script without the two lines that tie it
+       low, base RTL, commit ``21ff4b7``), and it was proved in 75 s. The
+       skid count is not behind a clock gate, and the unit's gates open alike
+       in both copies.
    * - Start
      - Both copies in the same state. The base case is checked from the
        all-zero state. The induction step holds for every state in which the
        copies agree outside the relation and the relation's facts hold,
-       which is every state after a core reset, whatever the power-up values.
+       which is every state after a core reset (a DMA reset for 109),
+       whatever the power-up values.
    * - Clock gates
      - The kit cell is modeled as a latch and an AND and then taken as an
        enable of the registers behind it, which is exact for a
@@ -747,7 +778,9 @@ following in both revisions.
 
 ``make prove-mutants-case`` (and ``REVISION=eco``) runs each relation on a
 change that it must not hide. Each run must see the induction step fail, and
-a search of six cycles from the all-zero state must find the difference.
+a search of six cycles from the all-zero state must find the difference. The
+figures below come from one run in each revision (244 s and 212 s in all) on
+the scripts of commit ``21ff4b7``.
 
 .. list-table::
    :header-rows: 1
@@ -760,14 +793,21 @@ a search of six cycles from the all-zero state must find the difference.
    * - Mutant 24, count relation on entry 20 (for 93)
      - Bit 2 of the fourth generator's term in entry 20's committed count
        inverted, killed by the testbench in both revisions
-     - Induction fails (48 s), entry 20's count differs in cycle 2 (38 s)
-     - Induction fails (73 s), entry 20's count differs in cycle 2 (36 s)
+     - Induction fails (47 s), entry 20's count differs in cycle 2 (35 s)
+     - Induction fails (65 s), entry 20's count differs in cycle 2 (36 s)
    * - ``entry16_commit``, count relation on entry 16 (for 21)
      - Mutant 24's change moved to entry 16
-     - Induction fails (105 s), entry 16's count differs in cycle 2 (53 s)
-     - Induction fails (61 s), entry 16's count differs in cycle 2 (32 s)
+     - Induction fails (88 s), entry 16's count differs in cycle 2 (37 s)
+     - Induction fails (53 s), entry 16's count differs in cycle 2 (34 s)
    * - ``load_held_count``, replay relation (for 15 and 90)
      - Mutant 15's fault on bit 0 of both load generators' held counts.
        Load 1 replays, so the fault shows.
-     - Induction fails (93 s), entry 14's count differs in cycle 3 (147 s)
-     - Induction fails (119 s), entry 10's count differs in cycle 3 (109 s)
+     - Induction fails (91 s), entry 14's count differs in cycle 3 (150 s)
+     - Induction fails (112 s), entry 10's count differs in cycle 3 (99 s)
+   * - ``skid_wait_load``, skid relation (for 109)
+     - Bit 1 of the wait count that a read takes into the skid slot
+       inverted. The count is read when the read moves to the head.
+     - Induction fails (29 s), the slot's masked count differs in cycle 5
+       (3 s)
+     - Induction fails (29 s), the slot's masked count differs in cycle 5
+       (3 s)

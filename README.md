@@ -107,7 +107,9 @@ command; "flow" figures are the layout flow's own extracted timing
   nine states need four flops (specification, Functional ECO revision).
 - **Mutants.** The survivors (15, 21 and 93 in both revisions, 90 of a
   second ECO draw) are proved equivalent only with `scan_en` low; 21 and 93
-  differ with `scan_en` high. The second ECO draw's survivor 109 has no proof.
+  differ with `scan_en` high. The second ECO draw's survivor 109 is proved
+  on the DMA unit alone, also with `scan_en` low (`make prove-mutants`:
+  proved in 66 s on the base RTL and 56 s with `REVISION=eco`).
 - **Checks not run in full.** The drc check judged a draw of 96 of 476
   windows. `make signoff` was not run on the release commit, and CI took 22
   minutes on a clean clone, against the 20 it aims at. The hand-off
