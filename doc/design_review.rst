@@ -497,8 +497,11 @@ registers paired by name.
        every clock net from both clock ports and compares its pins and
        routed segments with the base DEF. It fails on any change other than
        a taken-over spare under its register's name or a new flop joining a
-       leaf whose base segments all stay. The stage does not yet keep the
-       router off the clock nets.
+       leaf whose base segments all stay. Since run E2 the stage routes its
+       changed nets in a session of their own from the DEF, with every other
+       routed net, the clock nets among them, held as special wires
+       (``flow/eco_route.tcl``), and copies only the changed nets' wires
+       back.
      - ``make check-eco`` (``clock_wires``), and ``make check-eco-case``,
        which must reject a moved segment on a clock leaf net. On the ECO
        layout of the R20 base the check compares 731 clock nets (551 of
@@ -507,7 +510,9 @@ registers paired by name.
        base segments and gained 8 (its M5 drop to the SRAM pin moved 48 nm
        in x and its M7 trunk ends 0.32 um lower). The leaf
        ``clknet_leaf_4__10759_`` behind bank 1's read gate kept its wires
-       and gained one M3 patch. This is open.
+       and gained one M3 patch. On run E2's layout the item passes: all
+       731 clock nets keep the base's pins and wires, and only the 76 base
+       nets whose pins the patch changes differ from the base (E1: 390).
    * - ER-7
      - The power grid row named a check without saying what it compares, and
        sign-off's grid and ir checks pass on a changed but valid grid.

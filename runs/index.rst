@@ -211,3 +211,48 @@ stage has them.
      - 0 beyond stock rules
      - 7,358
      - ``e1_eco_guard.rst``; SIGNOFF PASS, 29 checks passed, frozen included
+   * - E2
+     - ECO stage on R20b as E1, the patch routed with every other wire
+       held, 42 repair buffers
+     - +90.0 (flow)
+     - 0
+     - +9.9 (flow)
+     - 0
+     - 0 (router)
+     - 7,362
+     - ``e2_eco_held_wires.rst``; ``make check-eco`` passes all six items
+   * - E2 whole
+     - whole sign-off of the ECO revision, both modes, ``--record``
+     - +97.3
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 7,362
+     - ``e2_eco_held_wires.rst``; SIGNOFF PASS, 29 checks passed, frozen
+       included
+
+A run with ``--record`` writes its figures to ``runs/signoff.csv`` and has
+no record check (28 checks passed for the base, 29 for the ECO revision); a
+later run of the same layout without it compares its figures with that file
+and counts the record check too (29 and 30).
+
+Releases
+--------
+
+A release is named by its commit on ``main``; a tag made in a working copy
+is not carried with the repository. ``git checkout COMMIT && make signoff``
+rebuilds and signs off both revisions of that commit from an empty
+``build/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Release
+     - Commit
+     - Layouts and verdicts
+   * - 1.0
+     - ``87e21ac``
+     - base R20b (SIGNOFF PASS), ECO E1 (SIGNOFF PASS, the project's ECO
+       check failing its clock wiring item)

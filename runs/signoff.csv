@@ -23,15 +23,15 @@ yelm_vlsu-eco,bench_load_latency_cycles,5
 yelm_vlsu-eco,bench_requests_per_cycle,4
 yelm_vlsu-eco,bench_workload_end_ns,5634.6
 yelm_vlsu-eco,bench_workload_start_ns,2012.5
-yelm_vlsu-eco,cell_area_um2,7357.65
+yelm_vlsu-eco,cell_area_um2,7361.63
 yelm_vlsu-eco,core_area_um2,46028.1
 yelm_vlsu-eco,die_area_um2,46988.8
 yelm_vlsu-eco,excepted_endpoints,0
 yelm_vlsu-eco,exceptions,2
-yelm_vlsu-eco,hold_slack_ns,0.006357
+yelm_vlsu-eco,hold_slack_ns,0.005325
 yelm_vlsu-eco,period_ns,1.176
-yelm_vlsu-eco,power_mw,78.823
-yelm_vlsu-eco,setup_slack_ns,0.0613
+yelm_vlsu-eco,power_mw,78.8261
+yelm_vlsu-eco,setup_slack_ns,0.097306
 yelm_vlsu-eco,synth_cells,34192
 yelm_vlsu-eco,timed_endpoints,44326
-yelm_vlsu-eco,wire_length_um,960650
+yelm_vlsu-eco,wire_length_um,960809
