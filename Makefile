@@ -6,8 +6,9 @@ PYTHON_EXE ?= python3
 
 BUILD ?= build
 
-# Revision: base, or eco for the functional ECO. The ECO revision builds from
-# a patched copy of the RTL into a folder of its own.
+# Revision: base, eco for the functional ECO, or metal for the same function
+# on the base's spare cells. The ECO revision builds from a patched copy of
+# the RTL into a folder of its own.
 REVISION ?= base
 ifeq ($(REVISION),base)
 REVISION_BUILD := $(BUILD)
@@ -15,8 +16,11 @@ DESIGN_JSON := design.json
 else ifeq ($(REVISION),eco)
 REVISION_BUILD := $(BUILD)/eco
 DESIGN_JSON := eco/design.json
+else ifeq ($(REVISION),metal)
+REVISION_BUILD := $(BUILD)/metal
+DESIGN_JSON := eco/design.json
 else
-$(error REVISION must be base or eco, not $(REVISION))
+$(error REVISION must be base, eco or metal, not $(REVISION))
 endif
 
 SYNTH_DIR := $(REVISION_BUILD)/synth
@@ -517,6 +521,7 @@ eco-patch-case: $(ECO_PATCH_DIR)/patch.json
 endif
 
 include scripts/eco.mk
+include scripts/metal.mk
 
 model:
 	$(MAKE) -C model

@@ -1,0 +1,94 @@
+# Metal-only ECO revision: the ECO revision's patch mapped onto the spare
+# cells of the base layout, written as a description for the layout stage
+# and as a patched netlist
+
+METAL_DIR := $(BUILD)/metal
+METAL_PATCH_DIR := $(METAL_DIR)/patch
+METAL_BASE := $(BUILD)/final/$(DESIGN_TOP)
+METAL_ECO_PATCH := $(BUILD)/eco/patch/patch.json
+METAL_ECO_NETLIST := $(BUILD)/eco/synth/$(DESIGN_TOP).v
+METAL_DESCRIPTION := $(METAL_PATCH_DIR)/metal.json
+METAL_NETLIST := $(METAL_PATCH_DIR)/netlist.v
+METAL_PROOF_NETLIST := $(METAL_PATCH_DIR)/netlist_registers.v
+
+# The guard's registers stay on the stall site's spare flops that the ECO
+# layout gave them
+METAL_FLOPS := u_dma_bridge.dma_req_force=spare_stall_flop3 'u_dma_bridge.wait_count[0]=spare_stall_flop1' \
+	'u_dma_bridge.wait_count[1]=spare_stall_flop2' 'u_dma_bridge.wait_count[2]=spare_stall_flop0'
+METAL_RUN = python3 scripts/metal_patch.py --base $(METAL_BASE).v --eco $(METAL_ECO_NETLIST) --lib $(SLOW_LIBS) $(SRAM_LIB)
+METAL_FAULTS := wrong-pin swapped-flops unmoved-load
+METAL_SESSION = METAL_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" METAL_DEF=$(METAL_BASE).def METAL_SDC=$(FUNC_SDC)
+
+.PHONY: metal-patch metal-patch-case metal-estimate
+
+ifeq ($(REVISION),metal)
+
+# The timing sessions read one corner and take no more threads than that needs
+$(METAL_PATCH_DIR)/base_timing.txt $(METAL_PATCH_DIR)/estimate_base.txt $(METAL_PATCH_DIR)/estimate_metal.txt: \
+	private NUM_THREADS = 4
+
+# Base layout's timing at the loads that the patch moves. The base layout and
+# the ECO patch are inputs here, read as they are: metal-patch under another
+# revision brings them up to date first.
+$(METAL_PATCH_DIR)/timing.md5: FORCE
+	$(call stamp,$(METAL_BASE).def $(METAL_BASE).spef $(METAL_ECO_PATCH) $(FUNC_SDC) scripts/metal_timing.tcl,"$(SLOW_LIBS) $(SRAM_LIB)")
+
+$(METAL_PATCH_DIR)/base_timing.txt: $(METAL_PATCH_DIR)/timing.md5
+	$(METAL_SESSION) METAL_SPEF=$(METAL_BASE).spef METAL_PATCH=$(METAL_ECO_PATCH) METAL_REPORT=$@.new \
+		$(CHECK_CMD) scripts/metal_timing.tcl > $(METAL_PATCH_DIR)/timing.log 2>&1 \
+		|| { tail -5 $(METAL_PATCH_DIR)/timing.log; exit 1; }
+	@mv $@.new $@
+
+$(METAL_PATCH_DIR)/inputs.md5: FORCE
+	$(call stamp,$(METAL_BASE).v $(METAL_BASE).def $(METAL_ECO_NETLIST) $(METAL_ECO_PATCH) scripts/metal_patch.py \
+		scripts/eco_patch.py,"$(SLOW_LIBS) $(SRAM_LIB)" "$(METAL_FLOPS)")
+
+# Exit 2 of the script is a patch that does not fit the spares: its report
+# with the shortfall stays in metal.txt. The layout keeps the spare flops'
+# names; the equivalence checker pairs registers by name, so the proof
+# reads a copy of the netlist with the four under their registers' names.
+$(METAL_DESCRIPTION): $(METAL_PATCH_DIR)/inputs.md5 $(METAL_PATCH_DIR)/base_timing.txt
+	$(METAL_RUN) --def $(METAL_BASE).def --lef $(CELL_LEFS) $(SRAM_LEF) --patch $(METAL_ECO_PATCH) \
+		--base-timing $(METAL_PATCH_DIR)/base_timing.txt --flop $(METAL_FLOPS) --out $@ --netlist $(METAL_NETLIST) \
+		--registers-netlist $(METAL_PROOF_NETLIST) \
+		--report $(METAL_PATCH_DIR)/metal.txt --work $(METAL_PATCH_DIR)/work > $(METAL_PATCH_DIR)/metal.log 2>&1 \
+		|| { tail -5 $(METAL_PATCH_DIR)/metal.log; exit 1; }
+	@sed -n '/^mapping/,/^Delay/p' $(METAL_PATCH_DIR)/metal.txt
+
+metal-patch: $(METAL_DESCRIPTION)
+
+# The check must pass on the patch and fail on each planted fault: a spare
+# input on the wrong net, two spare flops' data inputs swapped and a load
+# left on its old net
+metal-patch-case: $(METAL_DESCRIPTION)
+	@mkdir -p $(METAL_PATCH_DIR)/cases
+	@$(METAL_RUN) --check $< --netlist $(METAL_PATCH_DIR)/cases/none.v > $(METAL_PATCH_DIR)/cases/none.log 2>&1 \
+		|| { cat $(METAL_PATCH_DIR)/cases/none.log; echo "metal-patch-case: the patch itself fails its check"; exit 1; }
+	@for fault in $(METAL_FAULTS); do \
+		$(METAL_RUN) --check $< --fault $$fault --netlist $(METAL_PATCH_DIR)/cases/$$fault.v \
+			> $(METAL_PATCH_DIR)/cases/$$fault.log 2>&1; status=$$?; \
+		grep '^metal_patch: \(planted\|check\|error\)' $(METAL_PATCH_DIR)/cases/$$fault.log | cut -c1-160; \
+		if [ $$status -eq 0 ]; then echo "metal-patch-case: $$fault was not caught"; exit 1; fi; \
+		grep -q '^metal_patch: \(check FAILED\|error: \)' $(METAL_PATCH_DIR)/cases/$$fault.log \
+			|| { echo "metal-patch-case: $$fault ended without a check verdict"; exit 1; }; \
+	done; \
+	echo "metal-patch-case: the check rejected each planted fault"
+
+# Setup at SS with wires estimated from placement, on the base layout and
+# on the base with the patch's connections, for the specification's figures
+$(METAL_PATCH_DIR)/estimate_%.txt: $(METAL_DESCRIPTION) scripts/metal_estimate.tcl
+	$(METAL_SESSION) METAL_PATCH=$< METAL_APPLY=$(if $(filter metal,$*),1,0) METAL_REPORT=$@ \
+		$(CHECK_CMD) scripts/metal_estimate.tcl > $(METAL_PATCH_DIR)/estimate_$*.log 2>&1 \
+		|| { tail -5 $(METAL_PATCH_DIR)/estimate_$*.log; exit 1; }
+
+metal-estimate: $(METAL_PATCH_DIR)/estimate_base.txt $(METAL_PATCH_DIR)/estimate_metal.txt
+	@echo "base:"; cat $(METAL_PATCH_DIR)/estimate_base.txt; echo "with the metal patch:"; cat $(METAL_PATCH_DIR)/estimate_metal.txt
+
+else
+
+# The base layout and the ECO patch are brought up to date first
+metal-patch metal-patch-case metal-estimate: $(BUILD)/final/$(DESIGN_TOP).odb
+	$(MAKE) REVISION=eco eco-patch
+	$(MAKE) REVISION=metal $@
+
+endif
