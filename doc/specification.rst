@@ -1067,6 +1067,306 @@ final DEF.
        (``make eco-equiv``), and the same proof must fail against the base
        RTL with differences found (``make eco-equiv-base-fails``).
 
+Metal-only ECO revision
+=======================
+
+Release 1.1 puts the guard of the `Functional ECO revision`_ into the base
+layout of run R20b with the metal and via masks alone. The function is the
+ECO revision's, from the same ECO RTL, and the bench and reference model do
+not change. No cell is added, removed, resized or moved, fillers included,
+so the guard must be built from the cells of `ECO spare sites`_ and from
+wires. The revision is called ``metal``. ``make metal-patch`` maps the
+patch onto the spares and writes the connections (``metal.json``, whose
+format the script's header gives) and the patched netlist (``netlist.v``)
+into ``build/metal/patch``, and the metal layout stage makes those
+connections in a copy of R20b's routed database. The figures of this
+section come from ``make metal-patch`` and ``make metal-estimate`` on
+commit ``d9018a3``, on R20b's final layout and run E1's patch, and are
+estimates until a metal layout is routed and extracted.
+
+Patch on the spare kinds
+------------------------
+
+``scripts/metal_patch.py`` starts from the patch of run E1 (`Layout
+patch`_). The guard's four registers stay on the stall site's four spare
+flops that run E1 took (``spare_stall_flop3`` for ``dma_req_force``,
+``flop1``, ``flop2`` and ``flop0`` for ``wait_count[0]`` to ``[2]``), on
+the same leaf and in the same chain places. The gates are rebuilt before
+they are mapped, because run E1's cones copy much of the ECO netlist's
+logic where a mask of an existing net would do:
+
+* 17 of the 23 nets whose loads run E1 moved equal the base net they
+  replace ANDed with one mask, the complement of ``dma_forced``. Each
+  becomes one AND of the base net and the mask. These are eight nets at
+  the start of the loop that compute ``pending`` or follow it directly,
+  six nets further on, and three terms that reach IN's registers in the
+  west strip.
+* 5 equal the base net except in the forced cycle: the next values of
+  ``waiting_q[0]``, ``waiting_q[3]`` and ``replay_q``, and two terms
+  further down the loop. Each becomes a mux of the base net and the
+  output's own cone with the mask's forced value put in.
+* The next value of ``stall_q`` keeps its cone.
+
+After mapping, four of the six masked nets further on (9 loads each) need
+no mask of their own, because the nets before them are masked already, so
+their loads stay where they are. The patch moves 61 load pins on 18 nets,
+where run E1 moved 100 on 23. Of the 24 base cells that run E1 removed, 17
+stay in use as they are, since the patch or another kept cell reads their
+outputs, and 7 stay placed with nothing left on their outputs (two of
+them the tie cells of ``waiting_q[0]`` and ``waiting_q[3]``).
+
+The rebuilt cones are mapped with Yosys and ABC onto a Liberty file written
+at run time that holds the spare kinds alone: NAND2, NOR2, INV, AOI21,
+OAI21 and AO22, and an AND2 and OR2 that only an AO22 (with two inputs left
+on the tie) or a freed base cell can take. Before and after each mapping,
+every gate whose value a base net already carries, or whose complement it
+carries, gives way to that net, by random-simulation signatures on 8,192
+patterns, so that an input's complement comes from the base where it
+exists. The mask stays one net through every mapping. Each gate then takes
+a spare of its kind, or of another kind wired to do its function (an INV on
+a NAND2 with both inputs on one net, a NAND2 on an AOI21 whose B stays on
+its tie), for the least wire, and the nets with the least slack weigh more
+in later rounds. A spare BUFx2 goes after each output that loads more than
+12 fF where that gains slack. Eighty mappings were tried: five libraries
+(NAND2, NOR2 and INV alone; with AOI21 and OAI21; with AO22; with areas
+weighted by scarcity; with AND2 and OR2), four ABC scripts, with and
+without freed base cells, on the rebuilt and on run E1's cones.
+
+Every mapping of the rebuilt cones fits, with 60 to 85 gates. Run E1's
+cones need 66 to 100, and 16 of their 40 mappings lack 1 to 10 spares,
+mostly NOR2 and NAND2; none of the NAND2, NOR2 and INV library fits. The
+mapping taken (AOI21 and OAI21 library, ABC's own script, spares only) has
+63 gates and gives the best slack estimate. The self-check applies the
+connections to the routed base netlist, writes it, reads it back and
+compares it with the ECO netlist at all 12,951 registers, SRAM inputs,
+clock gate enables and outputs on 32,768 fresh patterns with ``scan_en``
+low: none differ.
+``make metal-patch-case`` must see that check fail on a spare input moved
+to another patch net, on two spare flops' data inputs swapped and on a load
+left on its old net.
+
+.. list-table:: Spares used and available, ``make metal-patch`` on R20b and run E1's patch
+   :header-rows: 1
+   :widths: 12 11 11 11 11 11 11 11 11
+
+   * - Site
+     - NAND2
+     - NOR2
+     - INV
+     - AOI21
+     - OAI21
+     - AO22
+     - BUF
+     - Flop
+   * - arbiter
+     - 8/12
+     - 7/10
+     - 4/8
+     - 3/6
+     - 4/6
+     - 0/2
+     - 1/4
+     - 0/4
+   * - stall
+     - 8/8
+     - 6/6
+     - 6/6
+     - 4/4
+     - 4/4
+     - 2/2
+     - 2/2
+     - 4/4
+   * - bridge
+     - 1/6
+     - 2/4
+     - 1/4
+     - 0/3
+     - 0/3
+     - 0/2
+     - 0/2
+     - 0/4
+
+By function the 63 gates are 21 NAND2, 13 NOR2, 16 INV, 4 AOI21, 4 OAI21
+and 5 BUF, and 13 of them sit on a spare of another kind. The stall site's
+two AO22 serve as buffers (one AND with both inputs on the net, the other
+left on the tie), not as a mux, so they need no spare inverter for a
+select complement.
+
+Sites and the guard
+-------------------
+
+The ``pending`` consumers whose loads move lie around (57, 186) um in
+channel A, 21 um north of the stall site and 40 um west of the arbiter and
+bridge sites. ``dma_req_valid`` and ``ma_dma_grant`` stand in channel B at
+about (110, 161) um, and the force flop at the stall site.
+
+.. list-table:: Gates by site and by the part of the guard they serve
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Site
+     - Mask
+     - Masks
+     - Held nets and stall
+     - Counter and force
+   * - arbiter
+     - 3
+     - 0
+     - 17
+     - 7
+   * - stall
+     - 0
+     - 20
+     - 12
+     - 0
+   * - bridge
+     - 0
+     - 2
+     - 2
+     - 0
+
+The arbiter site builds the mask from ``dma_req_valid``, ``ma_dma_grant``
+and the force flop's output, and a BUFx2 there drives it 45 um to the
+masks. It also holds the wait counter's and the force flop's next-state
+logic, and the part of the held terms that the stall site has no room for.
+The stall site holds the masks of the ``pending`` nets and the rest of the
+held terms, and uses every one of its 32 gates.
+
+Wire and the pointer loop
+-------------------------
+
+The mapping adds 1,748 um of wire by half-perimeter from the DEF's pin
+places: 1,018 um on 63 new nets and 730 um on base nets that gain a spare
+input. On the pointer loop the mask net is 45 um, each mask takes 18 to
+35 um back to its loads in channel A, and the held term that crosses the
+loop again further down (``_16062_``) takes 39 um. The consume terms
+and the hold terms of ``waiting_q[0]`` and ``waiting_q[3]`` run 62 to
+67 um to the west strip.
+
+The estimate at SS times the base layout and the base with the patch's
+connections in one way, with wires estimated from placement at the flow's
+signal RC (``make metal-estimate``). On the base it reads the pointer loop
+at +88.0 ps, within 2 ps of the extracted +90.0 ps of run R20b.
+
+.. list-table:: Setup at SS, placement-estimated wires, ``make metal-estimate``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - Base (R20b)
+     - Metal patch
+     - Change
+   * - Worst setup slack
+     - +74.1
+     - -164.4
+     - -238.5
+   * - Pointer loop
+     - +88.0
+     - -136.2
+     - -224.2
+
+Run E1 took 48 ps of the loop (+90.0 to +42.2 ps, extracted) with four
+gates of 358 ps placed beside their loads, in sizes and flavours that its
+stage chose. The spare cells are x1 drives of the regular flavour, cannot
+be resized, and stand 21 to 45 um from the loop's loads, so the
+same function costs about 224 ps here. The worst loop path of the estimate
+runs from ``dma_req_valid`` through the mask's NAND2 and the BUFx2 that
+carries the mask 45 um to the stall site (156 ps), the two x1 gates of a
+mask and their wire back to channel A (212 ps), the base's logic, and the
+two x1 gates where the loop crosses the patch again at ``_16062_`` (91 ps)
+to a pointer entry's address register. By this
+estimate the metal revision misses the pointer loop by about 136 ps at SS,
+against a required slack of zero and the 30 ps that the base keeps for the
+ECO. The spares hold the guard in count and kind, but not within reach of
+the loop. This stays open until a routed and extracted metal layout gives
+the figure, and a next base needs a spare plan closer to the loop:
+
+* a site among the ``pending`` consumers of channel A, at about
+  (57, 186) um, for the masks and the held terms, which take 53 of the 63
+  gates here (17 NAND2, 12 NOR2, 14 INV, 3 AOI21, 2 OAI21 and 5 buffers):
+  at least 18 NAND2, 12 NOR2, 14 INV, 4 AOI21, 4 OAI21 and 4 buffers of at
+  least x4, against the stall site's 32 gates, all of which this mapping
+  uses;
+* the bridge site beside ``dma_req_valid`` and ``ma_dma_grant`` in
+  channel B rather than in the gap between columns 2 and 3, with the
+  counter's gates and two buffers of at least x4 for the mask;
+* x2 drives of NAND2, NOR2 and INV at both, for the 20 to 45 um runs.
+
+Ties and spare pins
+-------------------
+
+Each spare's inputs sit on the tie net of its row, shared by up to 23
+pins. Only the pins that a gate uses are lifted off that net, and the tie
+cell and the other pins stay. The mapping lifts 122 pins from 14 tie nets.
+Three tie nets of the stall site lose all their pins (``spare_stall_low0``,
+``low1`` and ``low5``), and their tie cells stay placed with an empty
+output net. An input that the gate's function does not need stays on its
+tie (an AOI21 used as a NAND2 keeps B low). A spare flop's data input
+leaves its tie for the counter's logic, and its output net, which also
+feeds the next scan input, keeps its chain. The chain therefore shifts the
+guard's registers inverted, as in run E1.
+
+Layers
+------
+
+Signals route on M2 to M7 and clocks on M4 to M7 (`Pins and layers`_).
+The spares' pins are on M1, so their new wires reach them through V1 and
+may add access shapes on M1. The metal revision may therefore change M1 to
+M7 and the vias V1 to V6 for signal nets. V7, M8,
+V8 and M9 carry supply alone and must not change, every supply and clock
+wire stays as in R20b, and the layers below M1 stay with the cells.
+
+Frozen items and their checks
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Check
+   * - Ports, pins, pin order, outline
+     - Sign-off's frozen check on R20b's final DEF (``ports``, ``pins``,
+       ``pin_order``, ``outline``)
+   * - Clock tree
+     - Sign-off's frozen check (``clock_tree``: cells, places and sinks).
+       The ECO check in metal-only mode (``clock_wires``): every net traced
+       from both clock ports keeps the base DEF's pins and routed segments.
+       The spare flops keep their names, leaves and chains, so the tree
+       sees no sink come or go.
+   * - Every cell's place, master and orientation, fillers included
+     - Sign-off's frozen check (``placement``). The ECO check in metal-only
+       mode (``cells``): every instance of the base DEF, fillers and taps
+       included, under its name, master, place and orientation, so no cell
+       is added, removed, renamed, resized, moved or turned.
+   * - Clocks of the guard's registers
+     - The ECO check (``flop_clock``): a spare flop whose data input has
+       left its tie cell sits on an ungated ``clk_core`` leaf.
+   * - Base layers of the GDS
+     - Sign-off's frozen check (``base_layers``) against R20b
+   * - Supply wiring
+     - The ECO check (``supply``): every special net's wiring equals the
+       base DEF's. Sign-off's grid and IR checks on top.
+   * - Changed masks
+     - The ECO check (``masks``) compares every changed net's shapes layer
+       by layer and lists the layers with shapes added or removed. A change
+       outside M1 to M7 and V1 to V6, or a signal shape on V7, M8, V8 or M9,
+       fails.
+   * - Scan chains
+     - The ECO check (``scan_chains``): every chain whole and in its base
+       order, with no flop renamed or added. The scan shift simulation on
+       the metal netlist.
+   * - Function
+     - The metal layout's netlist proved equal to the ECO RTL, and the same
+       proof failing against the base RTL. The layout keeps the spare
+       flops' names, while the equivalence checker pairs registers by name:
+       on ``netlist.v`` it found no partner for the guard's registers and
+       ended undecided. The proof therefore reads a copy with the four
+       spare flops under their registers' names (``netlist_registers.v``).
+       On the mapping's copy, run by hand with ``scan_en`` low, it proved
+       the netlist equal to the ECO RTL in 18 s and found it different
+       from the base RTL at ``core_stall``.
+
 Sizes and margins
 =================
 
