@@ -23,7 +23,8 @@ else
 $(error REVISION must be base, eco or metal, not $(REVISION))
 endif
 
-SYNTH_DIR := $(REVISION_BUILD)/synth
+# The metal revision has the ECO revision's RTL and takes its synthesis
+SYNTH_DIR := $(if $(filter metal,$(REVISION)),$(BUILD)/eco/synth,$(REVISION_BUILD)/synth)
 FLOORPLAN_DIR := $(REVISION_BUILD)/floorplan
 SCAN_DIR := $(REVISION_BUILD)/scan
 PLACE_DIR := $(REVISION_BUILD)/place
@@ -146,7 +147,7 @@ define stamp
 endef
 
 # Synthesis
-$(SYNTH_DIR)/inputs.md5: $(if $(filter eco,$(REVISION)),$(ECO_RTL_DIR)/applied) FORCE
+$(SYNTH_DIR)/inputs.md5: $(if $(filter eco metal,$(REVISION)),$(ECO_RTL_DIR)/applied) FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,"$(SYNTH_PARAMETERS)" "$(NUM_THREADS)" "$(DONT_USE_CELLS)" "$(SLOW_LIBS)")
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
@@ -521,7 +522,7 @@ eco-patch-case: $(ECO_PATCH_DIR)/patch.json
 endif
 
 include scripts/eco.mk
-include scripts/metal.mk
+include scripts/metal.mk scripts/metal_layout.mk
 
 model:
 	$(MAKE) -C model

@@ -28,6 +28,11 @@ ifeq ($(REVISION),base)
 eco check-eco eco-scan-shift eco-equiv eco-equiv-base-fails: $(FINAL_DB)
 	$(MAKE) REVISION=eco $@
 
+else ifeq ($(REVISION),metal)
+
+eco check-eco eco-scan-shift eco-equiv eco-equiv-base-fails:
+	$(MAKE) REVISION=eco $@
+
 else
 
 # The stage works on a copy of the base layout and never writes the base

@@ -1,0 +1,124 @@
+# Metal-only ECO revision, layout: the patch of scripts/metal.mk wired into a
+# copy of the routed base database by flow/run_metal.tcl, and the checks of
+# the result against the base. The metal layout is the final layout of the
+# metal revision, so the GDS, clock, shift and hand-off rules of the Makefile
+# serve it under REVISION=metal.
+
+METAL_BASE_DIR := $(METAL_DIR)/base
+METAL_FINAL_DIR := $(METAL_DIR)/final
+METAL_BASE_DB := $(METAL_BASE_DIR)/$(DESIGN_TOP).odb
+METAL_DB := $(METAL_FINAL_DIR)/$(DESIGN_TOP).odb
+METAL_SCRIPTS := $(FLOW_COMMON) flow/clock.tcl flow/eco.tcl flow/eco_route.tcl flow/run_metal.tcl
+METAL_TIMING := $(foreach layout,$(METAL_BASE_DIR) $(METAL_FINAL_DIR),$(foreach report,$(ECO_REPORTS),$(layout)/reports/$(report)/summary.txt))
+
+# Mode and corner of a report's name, such as func_slow
+metal_mode = $(word 1,$(subst _, ,$(1)))
+metal_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: metal check-metal metal-scan-shift metal-equiv metal-equiv-base-fails
+
+ifeq ($(REVISION),metal)
+
+# The stage works on a copy of the base layout and never writes the base
+$(METAL_BASE_DB): $(BUILD)/final/$(DESIGN_TOP).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(DESIGN_TOP).def $(BUILD)/final/$(DESIGN_TOP).v $(BUILD)/final/$(DESIGN_TOP).spef $(@D)/
+	cp $< $@
+
+$(METAL_FINAL_DIR)/inputs.md5: $(METAL_BASE_DB) $(METAL_DESCRIPTION) FORCE
+	$(call stamp,$(METAL_BASE_DB) $(METAL_BASE_DIR)/$(DESIGN_TOP).spef $(METAL_DESCRIPTION) $(FUNC_SDC) $(METAL_SCRIPTS) \
+		scripts/metal_edits.py tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(METAL_DB): $(METAL_FINAL_DIR)/inputs.md5
+	python3 scripts/metal_edits.py $(METAL_DESCRIPTION) $(METAL_FINAL_DIR)/edits.tcl
+	STAGE_IN=$(METAL_BASE_DB) STAGE_SPEF=$(METAL_BASE_DIR)/$(DESIGN_TOP).spef METAL_EDITS=$(METAL_FINAL_DIR)/edits.tcl \
+		STAGE_OUT=$(METAL_FINAL_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(METAL_FINAL_DIR)/reports \
+		STAGE_CORNERS="$(TIMED_CORNERS)" ECO_ROUTE_CMD="$(PNR_CMD)" $(PNR_CMD) -log $(METAL_FINAL_DIR)/metal.log \
+		flow/run_metal.tcl > /dev/null || { tail -5 $(METAL_FINAL_DIR)/metal.log; exit 1; }
+	@cat $(METAL_FINAL_DIR)/reports/edits.txt
+
+$(METAL_BASE_DIR)/reports/%/summary.txt: $(METAL_BASE_DB) flow/report_corner.tcl flow/reports.tcl $(FLOW_COMMON)
+	STAGE_IN=$(METAL_BASE_DB) STAGE_SPEF=$(METAL_BASE_DIR)/$(DESIGN_TOP).spef SDC_FILE=constraints/$(call metal_mode,$*).sdc \
+		REPORT_DIR=$(@D) STAGE_CORNERS=$(call metal_corner,$*) $(PNR_CMD) -log $(METAL_BASE_DIR)/report_$*.log \
+		flow/report_corner.tcl > /dev/null || { tail -5 $(METAL_BASE_DIR)/report_$*.log; exit 1; }
+
+$(METAL_FINAL_DIR)/reports/%/summary.txt: $(METAL_DB) flow/report_corner.tcl flow/reports.tcl $(FLOW_COMMON)
+	STAGE_IN=$(METAL_DB) STAGE_SPEF=$(METAL_FINAL_DIR)/$(DESIGN_TOP).spef SDC_FILE=constraints/$(call metal_mode,$*).sdc \
+		REPORT_DIR=$(@D) STAGE_CORNERS=$(call metal_corner,$*) $(PNR_CMD) -log $(METAL_FINAL_DIR)/report_$*.log \
+		flow/report_corner.tcl > /dev/null || { tail -5 $(METAL_FINAL_DIR)/report_$*.log; exit 1; }
+
+# Both layouts side by side; an item missing from a summary stops the build
+$(METAL_FINAL_DIR)/reports/timing.txt: $(METAL_TIMING)
+	@{ printf '%-16s' ''; for report in $(ECO_REPORTS); do printf ' %22s' $$report; done; printf '\n'; \
+		printf '%-16s' ''; for report in $(ECO_REPORTS); do printf ' %10s %11s' base metal; done; printf '\n'; \
+		for item in wns_ps tns_ps hold_ps hold_tns_ps pointer_loop_ps cells; do \
+			printf '%-16s' $$item; \
+			for report in $(ECO_REPORTS); do \
+				base=$$(awk -v item=$$item '$$1 == item {print $$2}' $(METAL_BASE_DIR)/reports/$$report/summary.txt); \
+				metal=$$(awk -v item=$$item '$$1 == item {print $$2}' $(METAL_FINAL_DIR)/reports/$$report/summary.txt); \
+				test -n "$$base" -a -n "$$metal" || { echo "no $$item in the $$report summaries" >&2; exit 1; }; \
+				printf ' %10s %11s' $$base $$metal; \
+			done; printf '\n'; \
+		done; } > $@.new
+	@mv $@.new $@
+	@cat $@
+
+metal: final $(METAL_FINAL_DIR)/reports/timing.txt
+
+# The metal layout against its base: every cell as it was, fillers
+# included, SRAMs, supply and clock wiring unchanged, the chains as in the
+# base, the spare flops that take registers on ungated leaves, and the masks
+# that changed
+check-metal: $(METAL_DB)
+	python3 scripts/check_eco.py --metal-only --base $(METAL_BASE_DIR)/$(DESIGN_TOP).def \
+		--eco $(METAL_FINAL_DIR)/$(DESIGN_TOP).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+
+# Scan shift through every chain of the metal layout's netlist
+METAL_SCAN_DIR := $(METAL_DIR)/checks/scan_shift
+metal-scan-shift: $(CELL_FLAVOURS) $(METAL_DB)
+	@mkdir -p $(METAL_SCAN_DIR)
+	@python3 scripts/scan_chains.py $(METAL_FINAL_DIR)/$(DESIGN_TOP).def $(METAL_SCAN_DIR)/chains.svh $(METAL_SCAN_DIR)/chains.txt \
+		$(CELL_MODELS) $(SRAM_MODEL) > /dev/null
+	@$(call sim_file_list,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v,tests/scan_shift_tb.sv,$(METAL_SCAN_DIR)) > $(METAL_SCAN_DIR)/files.f
+	@$(call SIM_RUN,$(METAL_SCAN_DIR)/files.f,scan_shift_tb,$(METAL_SCAN_DIR)/sim.log); \
+		status=$$?; \
+		grep -E '^(chain .*FAIL|SCAN SHIFT)' $(METAL_SCAN_DIR)/sim.log | sed 's/^/metal-scan-shift: /'; \
+		if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(METAL_SCAN_DIR)/sim.log; then \
+			echo "metal-scan-shift: FAIL (exit $$status, see $(METAL_SCAN_DIR)/sim.log)"; exit 1; \
+		fi
+
+# Equivalence of the metal layout's netlist with the ECO RTL, and the same
+# netlist against the base RTL, which must fail with differences found
+$(METAL_DIR)/equiv_eco/inputs.md5: $(METAL_DB) FORCE
+	$(call stamp,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk,"$(NUM_THREADS)")
+
+$(METAL_DIR)/equiv_eco/passed: $(METAL_DIR)/equiv_eco/inputs.md5
+	$(call EQUIV_RUN,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v,$(realpath $(BUILD))/metal/equiv_eco/job)
+	touch $@
+
+metal-equiv: $(METAL_DIR)/equiv_eco/passed
+
+$(METAL_DIR)/equiv_base/inputs.md5: $(METAL_DB) FORCE
+	$(call stamp,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v $(BUILD)/synth/$(DESIGN_TOP).v $(BASE_RTL_FILES) tools/tools.mk,"$(NUM_THREADS)")
+
+$(METAL_DIR)/equiv_base/job.done: private SYNTH_DIR := $(BUILD)/synth
+$(METAL_DIR)/equiv_base/job.done: private RTL_FILES := $(BASE_RTL_FILES)
+$(METAL_DIR)/equiv_base/job.done: $(METAL_DIR)/equiv_base/inputs.md5
+	$(call EQUIV_RUN,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v,$(realpath $(BUILD))/metal/equiv_base/job)
+	touch $@
+.IGNORE: $(METAL_DIR)/equiv_base/job.done
+
+$(METAL_DIR)/equiv_base/failed: $(METAL_DIR)/equiv_base/job.done
+	$(call EQUIV_DIFFERS,$(METAL_DIR)/equiv_base/job)
+	touch $@
+
+metal-equiv-base-fails: $(METAL_DIR)/equiv_base/failed
+
+else
+
+# The base layout and the ECO patch are brought up to date first
+metal check-metal metal-scan-shift metal-equiv metal-equiv-base-fails: $(BUILD)/final/$(DESIGN_TOP).odb
+	$(MAKE) REVISION=eco eco-patch
+	$(MAKE) REVISION=metal $@
+
+endif
