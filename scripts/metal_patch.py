@@ -26,7 +26,8 @@ database keeps them (brackets escaped, as in the ECO patch).
                 lifted    input pins that leave their tie net (a freed cell:
                           its base net)
                 output    {"pin": pin, "net": net}, always a new net
-                was       {pin: net} before the change, for each pin changed
+                was       {pin: net} before the change, for each pin changed;
+                          "" for a pin that was on no net (a spare's output)
   flops       one entry for each spare flop that takes a register:
               {"instance", "register", "d", "d_was", "qn"}; qn is the
               spare's own output net, kept, which also feeds the next scan
@@ -1722,8 +1723,8 @@ class MetalPatch:
                 lifted.append(pin)
                 was[pin] = old
             output = {"pin": template["output"], "net": real(gate.output)}
-            if template["output"] in connections:
-                was[template["output"]] = base.net_names[connections[template["output"]]]
+            was[template["output"]] = (base.net_names[connections[template["output"]]]
+                                       if template["output"] in connections else "")
             gates.append({"instance": slot["instance"], "master": master.name, "site": slot["site"], "kind": slot["kind"],
                           "function": gate.function, "part": part(gate.output), "inputs": inputs, "lifted": lifted,
                           "output": output, "was": was})
@@ -1775,7 +1776,7 @@ class MetalPatch:
             master, connections = base.cells[name]
             kept_cells.append({"instance": name, "master": master.name,
                                "output_net": base.net_names[connections[master.outputs[0]]]})
-        emptied = sorted(g["was"][g["output"]["pin"]] for g in gates if g["output"]["pin"] in g["was"])
+        emptied = sorted(g["was"][g["output"]["pin"]] for g in gates if g["was"].get(g["output"]["pin"]))
 
         # Wire of every net the patch touches
         wire_new = {}
