@@ -88,23 +88,30 @@ metal-scan-shift: $(CELL_FLAVOURS) $(METAL_DB)
 		fi
 
 # Equivalence of the metal layout's netlist with the ECO RTL, and the same
-# netlist against the base RTL, which must fail with differences found
-$(METAL_DIR)/equiv_eco/inputs.md5: $(METAL_DB) FORCE
-	$(call stamp,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk,"$(NUM_THREADS)")
+# netlist against the base RTL, which must fail with differences found. Both
+# read a copy of the netlist with the four spare flops under the names of
+# the registers that they took, from the patch's list.
+METAL_EQUIV_NETLIST := $(METAL_DIR)/equiv_netlist.v
+
+$(METAL_EQUIV_NETLIST): $(METAL_DB) $(METAL_DESCRIPTION) scripts/metal_register_names.py
+	python3 scripts/metal_register_names.py $(METAL_DESCRIPTION) $(METAL_FINAL_DIR)/$(DESIGN_TOP).v $@
+
+$(METAL_DIR)/equiv_eco/inputs.md5: $(METAL_EQUIV_NETLIST) FORCE
+	$(call stamp,$(METAL_EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk,"$(NUM_THREADS)")
 
 $(METAL_DIR)/equiv_eco/passed: $(METAL_DIR)/equiv_eco/inputs.md5
-	$(call EQUIV_RUN,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v,$(realpath $(BUILD))/metal/equiv_eco/job)
+	$(call EQUIV_RUN,$(METAL_EQUIV_NETLIST),$(realpath $(BUILD))/metal/equiv_eco/job)
 	touch $@
 
 metal-equiv: $(METAL_DIR)/equiv_eco/passed
 
-$(METAL_DIR)/equiv_base/inputs.md5: $(METAL_DB) FORCE
-	$(call stamp,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v $(BUILD)/synth/$(DESIGN_TOP).v $(BASE_RTL_FILES) tools/tools.mk,"$(NUM_THREADS)")
+$(METAL_DIR)/equiv_base/inputs.md5: $(METAL_EQUIV_NETLIST) FORCE
+	$(call stamp,$(METAL_EQUIV_NETLIST) $(BUILD)/synth/$(DESIGN_TOP).v $(BASE_RTL_FILES) tools/tools.mk,"$(NUM_THREADS)")
 
 $(METAL_DIR)/equiv_base/job.done: private SYNTH_DIR := $(BUILD)/synth
 $(METAL_DIR)/equiv_base/job.done: private RTL_FILES := $(BASE_RTL_FILES)
 $(METAL_DIR)/equiv_base/job.done: $(METAL_DIR)/equiv_base/inputs.md5
-	$(call EQUIV_RUN,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v,$(realpath $(BUILD))/metal/equiv_base/job)
+	$(call EQUIV_RUN,$(METAL_EQUIV_NETLIST),$(realpath $(BUILD))/metal/equiv_base/job)
 	touch $@
 .IGNORE: $(METAL_DIR)/equiv_base/job.done
 
