@@ -15,7 +15,7 @@ METAL_TIMING := $(foreach layout,$(METAL_BASE_DIR) $(METAL_FINAL_DIR),$(foreach 
 metal_mode = $(word 1,$(subst _, ,$(1)))
 metal_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: metal check-metal metal-scan-shift metal-equiv metal-equiv-base-fails
+.PHONY: metal check-metal metal-scan-shift metal-equiv metal-equiv-base-fails signoff-metal
 
 ifeq ($(REVISION),metal)
 
@@ -121,11 +121,32 @@ $(METAL_DIR)/equiv_base/failed: $(METAL_DIR)/equiv_base/job.done
 
 metal-equiv-base-fails: $(METAL_DIR)/equiv_base/failed
 
+# Unknown control outputs after reset, on the metal layout's netlist
+$(eval $(call xcheck_run,metal,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v,$(METAL_DB)))
+
 else
 
 # The base layout and the ECO patch are brought up to date first
-metal check-metal metal-scan-shift metal-equiv metal-equiv-base-fails: $(BUILD)/final/$(DESIGN_TOP).odb
+metal check-metal metal-scan-shift metal-equiv metal-equiv-base-fails xcheck-metal: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) REVISION=eco eco-patch
 	$(MAKE) REVISION=metal $@
 
 endif
+
+# The metal revision from the base layout: its stage, its own checks (the
+# metal-only ECO check, the routed and spare rules, scan shift, equivalence
+# both ways, unknown values after reset on its netlist, the reset release
+# assertions on the ECO RTL that it implements), then the sign-off command.
+# It stands apart from make signoff until its setup closes (README, Open).
+METAL_CHECKS_DIR := $(METAL_DIR)/checks
+SIGNOFF_METAL_FLAGS ?=
+
+signoff-metal: $(BUILD)/final/$(DESIGN_TOP).odb
+	@failed=""; \
+	$(MAKE) REVISION=eco eco-patch || failed="$$failed eco-patch"; \
+	$(MAKE) REVISION=metal metal || failed="$$failed metal"; \
+	$(MAKE) -k REVISION=metal CHECKS_DIR=$(METAL_CHECKS_DIR) check-metal check-routed metal-scan-shift metal-equiv \
+		metal-equiv-base-fails xcheck-metal reset-checks || failed="$$failed metal-checks"; \
+	signoff run signoff/yelm_vlsu.toml -D revision=metal $(SIGNOFF_METAL_FLAGS) || failed="$$failed signoff-metal"; \
+	if [ -n "$$failed" ]; then echo "signoff-metal: failed:$$failed"; exit 1; fi; \
+	echo "signoff-metal: the metal revision passed, the project's checks too"
