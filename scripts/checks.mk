@@ -31,7 +31,7 @@ $(CELL_FLAVOURS): scripts/cell_flavours.py
 # $(1): design files, $(2): testbench, $(3): include folder or nothing,
 # $(4): SRAM model in place of the kit's, or nothing
 # The ECO revision's bench and reference model take the guard from a define.
-sim_file_list = printf '%s\n' $(if $(filter eco,$(REVISION)),+define+ECO_REVISION) $(CELL_MODELS) $(or $(4),$(SRAM_MODEL)) $(CELL_FLAVOURS) $(1) $(if $(3),+incdir+$(3)) $(2)
+sim_file_list = printf '%s\n' $(if $(filter eco metal,$(REVISION)),+define+ECO_REVISION) $(CELL_MODELS) $(or $(4),$(SRAM_MODEL)) $(CELL_FLAVOURS) $(1) $(if $(3),+incdir+$(3)) $(2)
 
 .PHONY: scan-shift scan-shift-case xcheck xcheck-case reset-checks reset-checks-case
 
