@@ -136,6 +136,30 @@ foreach name [dict get $patch emptied_nets] {
     odb::dbNet_destroy $net
 }
 
+# A net that the edits leave with a driver and no load (a tie net whose
+# spares all left it, a dead cell's output) loses its driver and goes: the
+# base leaves a spare's output on no net, and so does this layout
+set unloaded {}
+dict for {name _} $::touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads]} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $inst setDoNotTouch $kept
+    }
+    lappend unloaded $name
+}
+foreach name $unloaded {
+    dict unset ::touched $name
+    odb::dbNet_destroy [$block findNet $name]
+}
+
 # Every touched net has one driver, and no cell has changed
 dict for {name _} $::touched {
     set net [eco_find_net $name]
@@ -156,18 +180,38 @@ eco_check_base $base_states
 set route_seconds [eco_route $::touched $::env(REPORT_DIR)]
 eco_extract $::env(REPORT_DIR)/metal.spef
 file delete $::env(REPORT_DIR)/metal.spef
-set setup_slack [eco_worst_slack $used max]
-set hold_slack [eco_worst_slack $used min]
-report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $used {$inst getName}]]] \
-    -fields {cap fanout} -digits 1
-report_checks -path_delay min -through [get_pins -of_objects [get_cells [lmap inst $used {$inst getName}]]] \
-    -fields {cap fanout} -digits 1
+# Paths through the patch: through the used gates' outputs and the taken
+# flops' data inputs, so that a base scan hop into a spare flop's scan input
+# does not count
+set patch_pins {}
+foreach gate [dict get $patch gates] {
+    lappend patch_pins [get_pins [dict get $gate instance]/[dict get [dict get $gate output] pin]]
+}
+foreach flop [dict get $patch flops] {
+    lappend patch_pins [get_pins [dict get $flop instance]/D]
+}
+proc metal_worst {pins delay} {
+    set worst ""
+    foreach path_end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} {
+        error "metal: no timed path through the patch"
+    }
+    return $worst
+}
+set setup_slack [metal_worst $patch_pins max]
+set hold_slack [metal_worst $patch_pins min]
+report_checks -path_delay max -through $patch_pins -fields {cap fanout slew} -digits 1
+report_checks -path_delay min -through $patch_pins -fields {cap fanout slew} -digits 1
 eco_check_base $base_states
 
 set report {}
 lappend report [format "spare gates used %d" [llength [dict get $patch gates]]]
 lappend report [format "spare flops used %d" [llength [dict get $patch flops]]]
 lappend report [format "pins changed     %d on spares, %d loads moved" $changed_pins $moved_loads]
+lappend report [format "nets removed     %d left with a driver alone: %s" [llength $unloaded] [lsort $unloaded]]
 lappend report [format "nets routed      %d in %d s" [dict size $::touched] $route_seconds]
 lappend report [format "route violations %d" $::eco_route_violations]
 lappend report [format "patch paths      setup %.1f ps, hold %.1f ps on extracted wires" $setup_slack $hold_slack]
