@@ -16,10 +16,26 @@ METAL_PROOF_NETLIST := $(METAL_PATCH_DIR)/netlist_registers.v
 METAL_FLOPS := u_dma_bridge.dma_req_force=spare_stall_flop3 'u_dma_bridge.wait_count[0]=spare_stall_flop1' \
 	'u_dma_bridge.wait_count[1]=spare_stall_flop2' 'u_dma_bridge.wait_count[2]=spare_stall_flop0'
 METAL_RUN = python3 scripts/metal_patch.py --base $(METAL_BASE).v --eco $(METAL_ECO_NETLIST) --lib $(SLOW_LIBS) $(SRAM_LIB)
+
+# The DMA request's valid register drives seven loads from a x1 output; a
+# second tap 35 um away at the arbiter site slowed it by 54 ps on a routed
+# metal layout, so the patch reads only its inverted copy (net1189)
+METAL_UNLOADED := 'u_dma_bridge.dma_req_valid$$_DFFE_PP_/QN'
+
+# Slack by moved net on a routed metal layout, to weigh the placement of the
+# spares by (make metal-routed-slack writes it from the current layout). It
+# is left out: taken from the first split layout it lost 58 ps there.
+METAL_ROUTED_SLACK :=
+
+# The estimate ranks the eighty mappings on placement wires and missed the
+# routed figure by 170 ps, so the mapping is the one judged on routed
+# layouts; METAL_MAPPING= ranks them all again
+METAL_MAPPING := masked/aoi-oai/default/spares
+
 METAL_FAULTS := wrong-pin swapped-flops unmoved-load
 METAL_SESSION = METAL_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" METAL_DEF=$(METAL_BASE).def METAL_SDC=$(FUNC_SDC)
 
-.PHONY: metal-patch metal-patch-case metal-estimate
+.PHONY: metal-patch metal-patch-case metal-estimate metal-routed-slack
 
 ifeq ($(REVISION),metal)
 
@@ -41,7 +57,7 @@ $(METAL_PATCH_DIR)/base_timing.txt: $(METAL_PATCH_DIR)/timing.md5
 
 $(METAL_PATCH_DIR)/inputs.md5: FORCE
 	$(call stamp,$(METAL_BASE).v $(METAL_BASE).def $(METAL_ECO_NETLIST) $(METAL_ECO_PATCH) scripts/metal_patch.py \
-		scripts/eco_patch.py,"$(SLOW_LIBS) $(SRAM_LIB)" "$(METAL_FLOPS)")
+		scripts/eco_patch.py $(METAL_ROUTED_SLACK),"$(SLOW_LIBS) $(SRAM_LIB)" "$(METAL_FLOPS)" "$(METAL_UNLOADED)" "$(METAL_MAPPING)")
 
 # Exit 2 of the script is a patch that does not fit the spares: its report
 # with the shortfall stays in metal.txt. The layout keeps the spare flops'
@@ -49,7 +65,9 @@ $(METAL_PATCH_DIR)/inputs.md5: FORCE
 # reads a copy of the netlist with the four under their registers' names.
 $(METAL_DESCRIPTION): $(METAL_PATCH_DIR)/inputs.md5 $(METAL_PATCH_DIR)/base_timing.txt
 	$(METAL_RUN) --def $(METAL_BASE).def --lef $(CELL_LEFS) $(SRAM_LEF) --patch $(METAL_ECO_PATCH) \
-		--base-timing $(METAL_PATCH_DIR)/base_timing.txt --flop $(METAL_FLOPS) --out $@ --netlist $(METAL_NETLIST) \
+		--base-timing $(METAL_PATCH_DIR)/base_timing.txt $(if $(METAL_ROUTED_SLACK),--routed-slack $(METAL_ROUTED_SLACK)) \
+		--unloaded $(METAL_UNLOADED) $(if $(METAL_MAPPING),--only '^$(METAL_MAPPING)$$') \
+		--flop $(METAL_FLOPS) --out $@ --netlist $(METAL_NETLIST) \
 		--registers-netlist $(METAL_PROOF_NETLIST) \
 		--report $(METAL_PATCH_DIR)/metal.txt --work $(METAL_PATCH_DIR)/work > $(METAL_PATCH_DIR)/metal.log 2>&1 \
 		|| { tail -5 $(METAL_PATCH_DIR)/metal.log; exit 1; }
@@ -81,13 +99,27 @@ $(METAL_PATCH_DIR)/estimate_%.txt: $(METAL_DESCRIPTION) scripts/metal_estimate.t
 		$(CHECK_CMD) scripts/metal_estimate.tcl > $(METAL_PATCH_DIR)/estimate_$*.log 2>&1 \
 		|| { tail -5 $(METAL_PATCH_DIR)/estimate_$*.log; exit 1; }
 
+# Slack of each moved net on the current metal layout, for a next mapping
+# (METAL_ROUTED_SLACK=build/metal/routed_slack.txt takes it)
+$(METAL_DIR)/routed_slack.txt: $(METAL_DIR)/final/$(DESIGN_TOP).odb scripts/metal_timing.tcl
+	METAL_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" METAL_DEF=$(METAL_DIR)/final/$(DESIGN_TOP).def METAL_SDC=$(FUNC_SDC) \
+		METAL_SPEF=$(METAL_DIR)/final/$(DESIGN_TOP).spef METAL_PATCH=$(METAL_DESCRIPTION) METAL_REPORT=$@.new \
+		$(CHECK_CMD) scripts/metal_timing.tcl > $(METAL_DIR)/routed_slack.log 2>&1 \
+		|| { tail -5 $(METAL_DIR)/routed_slack.log; exit 1; }
+	@{ echo "# Written by make metal-routed-slack (scripts/metal_timing.tcl) on the metal layout of $$(md5sum < $(METAL_DESCRIPTION) | cut -c1-12)"; \
+		cat $@.new; } > $@
+	@rm $@.new
+	@cat $@
+
+metal-routed-slack: $(METAL_DIR)/routed_slack.txt
+
 metal-estimate: $(METAL_PATCH_DIR)/estimate_base.txt $(METAL_PATCH_DIR)/estimate_metal.txt
 	@echo "base:"; cat $(METAL_PATCH_DIR)/estimate_base.txt; echo "with the metal patch:"; cat $(METAL_PATCH_DIR)/estimate_metal.txt
 
 else
 
 # The base layout and the ECO patch are brought up to date first
-metal-patch metal-patch-case metal-estimate: $(BUILD)/final/$(DESIGN_TOP).odb
+metal-patch metal-patch-case metal-estimate metal-routed-slack: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) REVISION=eco eco-patch
 	$(MAKE) REVISION=metal $@
 

@@ -62,7 +62,9 @@ inputs and its required times at the moved loads (--base-timing, written by
 metal_timing.tcl), and steps through the patch by the slow Liberty tables,
 with the pins' load and the half-perimeter wire at the flow's signal RC,
 worst of rise and fall. It ranks the mappings; metal_estimate.tcl times the
-one taken.
+one taken. Given --routed-slack, the slack of each moved net as measured on
+a routed metal layout weighs the placement instead, and the site nearest the
+late loads is kept for the gates on late paths.
 """
 
 import argparse
@@ -935,6 +937,29 @@ class MetalPatch:
                         stack += [connections[p] for p in master.outputs if p in connections]
             self.crossings[group["key"]] = sorted(found)
 
+    def read_routed_slack(self):
+        """Slack of each group of moved loads and of each spare flop's input
+        on a routed metal layout (metal_timing.tcl on its description)."""
+        self.routed = {}
+        if not self.options.routed_slack:
+            return
+        keys = {}
+        for group in self.move_groups:
+            keys.setdefault(group["from"], []).append(group["key"])
+        keys.update({flop["instance"]: [flop["key"]] for flop in self.flop_map.values()})
+        with open(self.options.routed_slack) as handle:
+            for line in handle:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) != 3 or words[0] not in ("group", "flop"):
+                    fail("%s: cannot read '%s'" % (self.options.routed_slack, line.strip()))
+                if words[1] not in keys:
+                    fail("%s: %s is not a moved net or spare flop of this patch" % (self.options.routed_slack, words[1]))
+                for key in keys[words[1]]:
+                    self.routed[key] = min(self.routed.get(key, float("inf")), float(words[2]))
+        self.log("routed slack: %d groups, worst %.1f ps" % (len(self.routed), min(self.routed.values())))
+
     # Values of the base nets, and the nets that a gate may stand on
 
     def prepare_values(self):
@@ -1001,7 +1026,19 @@ class MetalPatch:
         for nets in table.values():
             nets.sort(key=lambda n: (n in self.dead_output, cells[base.driver[n][0]][0].buffer,
                                      self.base_netlist.net_names[n]))
+
+        # Outputs that the patch must not load: read through their complement
+        self.unloaded = {}
+        for item in self.options.unloaded:
+            instance, _, pin = item.rpartition("/")
+            if instance not in cells or pin not in cells[instance][1]:
+                fail("--unloaded %s: no such pin in the base netlist" % item)
+            net = cells[instance][1][pin]
+            self.unloaded[net] = item
         self.table = table
+        for net, item in self.unloaded.items():
+            if self.base_net(self.values[net] ^ self.mask, False) is None:
+                fail("--unloaded %s: no base net carries its complement" % item)
         self.log("base nets by value: %d, %d nets in the moved loads' fan-out" % (len(table), len(forbidden)))
 
     def value_of(self, net, values):
@@ -1062,6 +1099,26 @@ class MetalPatch:
         network.rename(replace)
         network.sweep_dead()
         return removed
+
+    def unload(self, network):
+        """Every read of an unloaded net becomes an inverter of its
+        complement."""
+        names = self.base_netlist.net_names
+        replace = {}
+        for net in self.unloaded:
+            complement = self.base_net(self.values[net] ^ self.mask, False)
+            replace[names[net]] = complement
+        added = {}
+
+        def inverter(net):
+            if net not in added:
+                added[net] = "%s_unloaded" % net
+                network.gates.append(Gate("unload_%s" % net, "INV", {"A": replace[net]}, added[net]))
+            return added[net]
+        for gate in list(network.gates):
+            gate.inputs = {pin: inverter(net) if net in replace else net for pin, net in gate.inputs.items()}
+        network.outputs = {key: inverter(net) if net in replace else net for key, net in network.outputs.items()}
+        return len(added)
 
     def rewrite_complements(self, network, allow_dead):
         """A gate whose complement a base net carries becomes an inverter of
@@ -1271,6 +1328,9 @@ class MetalPatch:
                 break
             best = mapped
             network = mapped.copy()
+        # After the mapping, so that its choice of gates stays as it was
+        if best is not None and self.unload(best):
+            self.check_network(best, trial["name"])
         return best
 
     # Slots and fixed pins
@@ -1408,14 +1468,50 @@ class MetalPatch:
         if not loads:
             return None
         buffered = network.copy()
-        for number, (_, net) in enumerate(sorted(loads, reverse=True)[:free]):
+        number = 0
+        for _, net in sorted(loads, reverse=True):
+            if number >= free:
+                break
+            groups = self.reader_groups(network, placement, net) if self.options.split_sites else None
+            if groups:
+                # Readers at other sites get a buffer each, those beside the
+                # driver stay on it
+                for site, readers in sorted(groups.items()):
+                    if number >= free:
+                        break
+                    output = "%s_buffered_%s" % (net, site)
+                    for index in readers:
+                        gate = buffered.gates[index]
+                        gate.inputs = {pin: (output if value == net else value) for pin, value in gate.inputs.items()}
+                    buffered.gates.append(Gate("buffer_g%d" % number, "BUF", {"A": net}, output))
+                    number += 1
+                continue
             output = "%s_buffered" % net
             for gate in buffered.gates:
                 gate.inputs = {pin: (output if value == net else value) for pin, value in gate.inputs.items()}
             buffered.outputs = {key: (output if value == net and key != MASK_KEY else value)
                                 for key, value in buffered.outputs.items()}
             buffered.gates.append(Gate("buffer_g%d" % number, "BUF", {"A": net}, output))
+            number += 1
         return buffered
+
+    def reader_groups(self, network, placement, net):
+        """Readers of a gate's output by the site of their spare, for the
+        sites other than the driver's that hold at least two of them; None
+        where the net has loads of its own or no such site."""
+        if placement.fixed.get(net, {}).get("loads"):
+            return None
+        driver = placement.assignment[placement.driver[net]]
+        home = placement.slots[driver]["site"] if driver is not None else None
+        groups = {}
+        for reader in placement.readers.get(net, ()):
+            slot = placement.assignment[reader]
+            if slot is None:
+                return None
+            groups.setdefault(placement.slots[slot]["site"], []).append(reader)
+        remote = {site: readers for site, readers in groups.items()
+                  if site != home and len(readers) >= self.options.split_readers}
+        return remote or None
 
     def place_once(self, network, freed):
         kept = self.kept_dead(network)
@@ -1423,7 +1519,13 @@ class MetalPatch:
         options = self.options_for(network, slots)
         fixed = self.fixed_pins(network)
         base_pins = {net: self.base_net_pins(net) for net in fixed if net in self.base_netlist.net_ids}
+        # Slack measured on a routed metal layout weighs the nets first, since
+        # the estimate reads wires from placement and misses their detours
+        if self.routed:
+            self.reserve(network, slots, options)
         placement = Placement(network, slots, options, fixed, base_pins, self.options.substitute_cost)
+        if self.routed:
+            placement.weights = self.net_weights(network, {"slack": self.routed}, {})
         placement.run()
 
         # Nets on paths with little slack weigh more, a few rounds, and the
@@ -1462,13 +1564,13 @@ class MetalPatch:
         placement.kept = kept
         return placement
 
-    def net_weights(self, network, estimate, weights):
-        """Weight of each net by the least slack of the outputs that its
-        gate reaches; a weight only grows from round to round."""
+    @staticmethod
+    def least_slack(network, slack):
+        """Least slack of the outputs that each gate's output reaches."""
         least = {}
         for key, net in network.outputs.items():
-            if key in estimate["slack"]:
-                least[net] = min(least.get(net, float("inf")), estimate["slack"][key])
+            if key in slack:
+                least[net] = min(least.get(net, float("inf")), slack[key])
         readers = {}
         for gate in network.gates:
             for net in gate.inputs.values():
@@ -1476,6 +1578,31 @@ class MetalPatch:
         for gate in reversed(network.ordered()):
             reached = [least.get(g.output, float("inf")) for g in readers.get(gate.output, ())]
             least[gate.output] = min([least.get(gate.output, float("inf"))] + reached)
+        return least
+
+    def reserve(self, network, slots, options):
+        """The site nearest the loads of the outputs that miss on the routed
+        layout is kept for the gates on late paths: a gate whose outputs all
+        keep more than --reserve-slack pays for a slot there."""
+        late = [load for group in self.move_groups if self.routed.get(group["key"], 0.0) < self.options.reserve_slack
+                for load in group["loads"]]
+        if not late or not self.options.reserve_cost:
+            return None
+        points = [self.layout.place(instance, pin) for instance, pin in late]
+        site = self.nearest_site((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+        least = self.least_slack(network, self.routed)
+        for index, gate in enumerate(network.gates):
+            if least.get(gate.output, float("-inf")) <= self.options.reserve_slack:
+                continue
+            for slot, choice in options[index].items():
+                if slots[slot]["site"] == site:
+                    choice["penalty"] += self.options.reserve_cost
+        return site
+
+    def net_weights(self, network, estimate, weights):
+        """Weight of each net by the least slack of the outputs that its
+        gate reaches; a weight only grows from round to round."""
+        least = self.least_slack(network, estimate["slack"])
         scale = self.options.timing_scale
         found = dict(weights)
         for gate in network.gates:
@@ -1650,6 +1777,7 @@ class MetalPatch:
                 continue
             again = max([through[j]["arrival_ps"] for j in self.crossings.get(key, ()) if j in through] or [0.0])
             slack[key] = round(required - from_inputs[key]["arrival_ps"] - again, 1)
+
         return {"from_start": from_inputs, "through": through, "slack": slack}
 
     # The description
@@ -1821,6 +1949,7 @@ class MetalPatch:
         self.read_spares()
         self.read_eco_patch()
         self.read_base_timing()
+        self.read_routed_slack()
         self.prepare_values()
         self.masked = self.masked_cones()
         os.makedirs(self.options.work, exist_ok=True)
@@ -2200,6 +2329,16 @@ def main():
                         help="load (fF) over which a gate's output gets a spare buffer; 0 for none")
     parser.add_argument("--timing-scale", type=float, default=150.0, help="slack (ps) below which a net weighs more")
     parser.add_argument("--timing-weight", type=float, default=3.0, help="added weight of a net at zero slack")
+    parser.add_argument("--routed-slack", help="slack by moved net on a routed metal layout (metal_timing.tcl)")
+    parser.add_argument("--reserve-slack", type=float, default=0.0,
+                        help="routed slack (ps) above which a gate pays for a slot at the late outputs' site")
+    parser.add_argument("--reserve-cost", type=float, default=40.0,
+                        help="um of wire that such a gate pays there; 0 for none")
+    parser.add_argument("--split-sites", type=int, default=1,
+                        help="1: a heavy net's readers at another site get a buffer of their own")
+    parser.add_argument("--split-readers", type=int, default=2, help="least readers at a site for its own buffer")
+    parser.add_argument("--unloaded", nargs="+", default=[],
+                        help="output pins (INSTANCE/PIN) that the patch must not load; it reads their complement")
     parser.add_argument("--loop-step", type=float, default=5.0,
                         help="ps within which two mappings' loop estimates count as equal")
     options = parser.parse_args()

@@ -1,8 +1,10 @@
 # Timing at SS on the base layout's extracted wires, for the metal patch's
 # delay estimate: arrival and slack at the load pins that the ECO patch
-# moves, and arrival and slew at the driver of every signal net. Run in
-# openroad with METAL_DEF, METAL_SPEF, METAL_SDC, METAL_LIBS, METAL_PATCH
-# (the ECO patch) and METAL_REPORT (the file written).
+# moves, and arrival and slew at the driver of every signal net. Given a
+# metal layout and its own description instead, the slack of each group of
+# moved loads as routed. Run in openroad with METAL_DEF, METAL_SPEF,
+# METAL_SDC, METAL_LIBS, METAL_PATCH (the ECO patch or the metal
+# description) and METAL_REPORT (the file written).
 
 package require json
 
@@ -35,6 +37,29 @@ proc find_pin {name} {
 
 set lines {}
 set block [ord::get_db_block]
+
+# On a metal layout, with its own description as METAL_PATCH: the worst
+# slack through each group of moved loads and at each spare flop's input
+if {[dict exists $patch moves]} {
+    foreach move [dict get $patch moves] {
+        set pins [lmap load [dict get $move loads] {find_pin [dict get $load instance]/[dict get $load pin]}]
+        set paths [find_timing_paths -path_delay max -through $pins -group_path_count 1]
+        if {[llength $paths]} {
+            lappend lines [format "group %s %.2f" [dict get $move from] [get_property [lindex $paths 0] slack]]
+        }
+    }
+    foreach flop [dict get $patch flops] {
+        set paths [find_timing_paths -path_delay max -to [find_pin [dict get $flop instance]/D] -group_path_count 1]
+        if {[llength $paths]} {
+            lappend lines [format "flop %s %.2f" [dict get $flop instance] [get_property [lindex $paths 0] slack]]
+        }
+    }
+    set channel [open $::env(METAL_REPORT) w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts "metal_timing: [llength $lines] groups written to $::env(METAL_REPORT)"
+    exit
+}
 
 # Unconstrained pins read as a huge slack, which the patch script skips
 foreach move [dict get $patch rewire] {
