@@ -1427,6 +1427,8 @@ class MetalPatch:
     def place(self, network, freed):
         """Gates onto spares, then buffers on the heaviest nets where spare
         buffers are left and the worst slack gains by them."""
+        if self.options.duplicate:
+            self.duplicate(network)
         placement = self.place_once(network, freed)
         if not self.options.buffer_load or placement.missing or not (self.arrival and self.required):
             return placement
@@ -1446,6 +1448,31 @@ class MetalPatch:
             trial.buffers = len(buffered.gates) - len(placement.gates)
             return trial
         return placement
+
+    def duplicate(self, network):
+        """A gate read both by a gate that drives moved loads and by other
+        gates is copied for the former, so that each can sit near its own
+        loads."""
+        outputs = {net for key, net in network.outputs.items() if key != MASK_KEY}
+        readers = {}
+        for index, gate in enumerate(network.gates):
+            for net in set(gate.inputs.values()):
+                readers.setdefault(net, []).append(index)
+        copies = 0
+        for gate in list(network.gates):
+            if gate.output in outputs or gate.output == network.outputs.get(MASK_KEY):
+                continue
+            reading = readers.get(gate.output, [])
+            final = [i for i in reading if network.gates[i].output in outputs]
+            if not final or len(final) == len(reading):
+                continue
+            copy = "%s_copy" % gate.output
+            network.gates.append(Gate(gate.name + "_copy", gate.function, dict(gate.inputs), copy, gate.master))
+            for index in final:
+                reader = network.gates[index]
+                reader.inputs = {pin: copy if net == gate.output else net for pin, net in reader.inputs.items()}
+            copies += 1
+        return copies
 
     def buffer_nets(self, network, placement):
         """The network with a buffer after each gate whose output load is
@@ -1909,7 +1936,7 @@ class MetalPatch:
         # Wire of every net the patch touches
         wire_new = {}
         wire_base = {}
-        for net in placement.nets():
+        for net in sorted(placement.nets()):
             cost = placement.net_cost(net, placement.assignment)
             if net in names:
                 wire_new[names[net]] = round(cost, 2)
@@ -2334,6 +2361,8 @@ def main():
                         help="routed slack (ps) above which a gate pays for a slot at the late outputs' site")
     parser.add_argument("--reserve-cost", type=float, default=40.0,
                         help="um of wire that such a gate pays there; 0 for none")
+    parser.add_argument("--duplicate", type=int, default=1,
+                        help="1: a gate shared by a moved net's last gate and others is copied for the former")
     parser.add_argument("--split-sites", type=int, default=1,
                         help="1: a heavy net's readers at another site get a buffer of their own")
     parser.add_argument("--split-readers", type=int, default=2, help="least readers at a site for its own buffer")
