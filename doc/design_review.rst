@@ -581,6 +581,169 @@ in grant order, and each forced grant costs exactly one extra stall cycle,
 also when it falls on a replay round (cases ``guard_store_and_loads``,
 ``guard_clear`` and ``guard_config``, which pass).
 
+Review of the metal-only ECO plan
+=================================
+
+The plan of the metal revision (*Yelm-VLSU specification*, section
+Metal-only ECO revision, with the mapping of commit ``d9018a3`` and the first
+metal layout of the stage of commit ``62f9f55``) was checked against the
+requirements, the specification and the records of runs E1 and E2, apart
+from the work that made it. The concrete cases named below were worked on the
+first routed metal layout (called M0 here: the mapping of
+``d9018a3``, routed and extracted, in the flow's own timing sessions, one
+corner a session) and on R20b, with the metal-only ECO check and the scan
+shift simulation run on M0. Sign-off was not run in the review. The table gives
+each finding, its failing case, what was done, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - MR-1
+     - The forced cycle's path from ``u_dma_bridge.dma_req_valid`` through
+       the spares into ``pending`` misses setup at SS by far more than the
+       plan's estimate. M0: pointer loop -212.8 ps (``addr_q[6][1]``, plan
+       -136.2), worst -304.9 ps (``dma_req_valid`` to ``replay_q``, plan
+       -164.4), 593 endpoints failing. The worst path crosses the patch three
+       times, eight x1 spare stages of 686 ps in all: the source reaches the
+       arbiter site after 34 um and the stall site after 37 more, a BUFx2
+       drives the mask to 16 pins (25.1 fF, 114.7 ps), and the full stall
+       site sends one mask to the bridge site, 25 um from its 11 loads
+       (49.5 um routed, 130.1 ps, 280 ps slew).
+     - major
+     - No cell may be added, so the spares fall short on distance and drive,
+       not on count or kind. Measured layouts then led the mapping: the DMA
+       request's valid register is read only through its inverted copy, the
+       mask gets a buffer of its own for each other site, and a gate shared by
+       a moved net's last gate and other gates is copied. The patch paths'
+       worst went from -304.9 ps (M0) to -179.4 ps (M1, the final mapping)
+       at SS in the flow, the loop to -175.8 ps. The shortfall is recorded with its best
+       figure and a spare plan for a next base (specification, Metal-only ECO
+       revision).
+     - ``make metal`` (flow timing, base against metal, every mode and
+       corner), and sign-off's slack on the metal layout (run M1,
+       ``runs/m1_metal_guard.rst``).
+   * - MR-2
+     - The mapping's per-output delay table does not add crossings in series
+       and ranked the 80 trials: at ``replay_q``'s data input it gave
+       +129.7 ps where the routed M0 has -304.9 ps. Routed nets run 1.6 times
+       their half-perimeter (``metal_n42`` 49.5 against 30.5 um) because the
+       held wires push them aside.
+     - minor
+     - The routed figure, not the estimate, is the shortfall in the
+       specification and the run record. The final mapping is fixed by
+       measured layouts (``METAL_MAPPING`` in ``scripts/metal.mk``), not by the
+       estimate, which missed the routed figures by 70 to 170 ps.
+     - The run record sets the estimate of the chosen mapping beside its
+       routed figure.
+   * - MR-3
+     - ``make metal-equiv`` first read the layout's netlist with the spare
+       flops under their own names, on which the equivalence checker finds no
+       partner for the guard's registers and ends undecided. The renamed copy
+       that the mapping writes comes from the base netlist, not from the
+       layout, so it says nothing about what the stage built.
+     - major
+     - ``scripts/metal_register_names.py`` writes a copy of the layout's own
+       netlist with exactly the four spare flops of the patch's list under
+       their registers' names, and both proofs read it. Sign-off's equiv and
+       rtl pair the spare names by themselves.
+     - ``make metal-equiv`` (equivalent to the ECO RTL) and ``make
+       metal-equiv-base-fails`` (differs from the base RTL), and sign-off's
+       equiv and rtl on the metal layout (both passed on M0).
+   * - MR-4
+     - The stage's hold figure for the patch (+20.5 ps) was a base scan hop
+       into a taken spare flop's scan input, since it timed through every pin
+       of the used cells. The shortest register-to-register path through the
+       patch has +79.7 ps at FF. New neighbours couple onto held clock wires:
+       eight clock nets gain up to 1.0 fF, their sinks' arrivals at FF move by
+       up to 0.75 ps.
+     - minor
+     - The stage now times the patch through the used gates' outputs and the
+       taken flops' data inputs (+79.7 ps at FF on M0). The clock coupling is
+       judged by sign-off's hold and clocks on the metal layout, beside E2's.
+     - The hold rows of ``make metal``'s timing table, and sign-off's slack
+       and clocks on the metal layout.
+   * - MR-5
+     - The taken spare flops' scan position and clock leaf: chains unchanged,
+       QN-only flops as every scan flop of the base, four flops on the
+       ungated ``clknet_leaf_61_clk_core``.
+     - note
+     - None needed: the chains and leaves are the base's, and the frozen
+       check needs no except.
+     - ``make check-metal`` (``flop_clock``, ``scan_chains``) and ``make
+       metal-scan-shift`` (16 chains, 9,196 flops, passed on M0).
+   * - MR-6
+     - No unknown-value simulation ran on the metal netlist, and under
+       ``REVISION=metal`` the bench would have run without the ECO
+       revision's define, against the base reference model.
+     - minor
+     - ``make xcheck-metal`` simulates the metal layout's netlist from
+       unknown; the simulation file lists give the ECO define to ``metal``
+       too. The reset release assertions bind into the RTL's hierarchy and
+       run on the ECO RTL that the metal revision implements, not on its
+       netlist.
+     - ``make xcheck-metal`` and ``make reset-checks REVISION=metal`` in
+       ``make signoff-metal``. No failing case of the metal netlist's
+       simulation was made; the RTL's (``make xcheck-case``) stands.
+   * - MR-7
+     - Seven nets were left with a driver and no load (three spare tie nets,
+       the base's tie nets of ``waiting_q[0]`` and ``[3]``, two dead cells'
+       outputs), a kind of net that R20b has none of. A tie net of the stall
+       site holds 24 pins, not the plan's 23.
+     - minor
+     - The stage takes the driver off each such net and removes it, as the
+       base leaves a spare's output on no net. The dead cells keep their
+       inputs on live nets (0.5 to 0.7 fF each): moving them would add wire on
+       the loop.
+     - The stage's report lists the removed nets (seven on M0's mapping).
+   * - MR-8
+     - A gate whose nearest site is full goes to any other site without a
+       word (the ``_14996_`` mask went from the full stall site to the bridge
+       site). The shortfall path has no failing case, and the floorplan
+       check counts used spares as free.
+     - minor
+     - Open. The mapping's report gives gates per site; a spill limit, a
+       shortfall case and a free-spare count on the metal layout are not
+       written.
+     - None yet.
+   * - MR-9
+     - A site is anchored at the centroid of registers matched by name: the
+       stall site's six registers spread over 72 um, and the guard's masked
+       loads at about (57, 186) were never part of the anchor.
+     - minor
+     - For a next base: anchor each site on the cells a fix would change
+       (specification, Metal-only ECO revision, spare plan).
+     - None in this base.
+   * - MR-10
+     - The guard's four flops stay on the stall site's spares, where run E1
+       took them, while the mapping put their logic at the arbiter site: 327 um
+       of wire, 18% of the routed new wire, with +252 to +284 ps of setup on
+       their data inputs.
+     - note
+     - Kept: their paths have slack, and the same four flops keep the ECO
+       revision's scan order.
+     - ``make check-metal`` and the stage's timing report.
+   * - MR-11
+     - The changed masks are counted from DEF shapes: every layer from M1 to
+       M7 and V1 to V6. The M1 count is via enclosures only; no wire is drawn
+       on M1.
+     - note
+     - The check's ``masks`` item lists the layers; a comparison of the two
+       GDS layer by layer was not made.
+     - ``make check-metal`` (``masks``).
+   * - MR-12
+     - Antennas on the new wires (up to 69 um, to x1 gate inputs) are not
+       judged: the kit has no antenna rules, and a metal-only change can add
+       no diode.
+     - note
+     - Written down as unchecked in the integration notes.
+     - None available.
+
 Surviving mutants
 =================
 
