@@ -1074,15 +1074,21 @@ Release 1.1 puts the guard of the `Functional ECO revision`_ into the base
 layout of run R20b with the metal and via masks alone. The function is the
 ECO revision's, from the same ECO RTL, and the bench and reference model do
 not change. No cell is added, removed, resized or moved, fillers included,
-so the guard must be built from the cells of `ECO spare sites`_ and from
-wires. The revision is called ``metal``. ``make metal-patch`` maps the
-patch onto the spares and writes the connections (``metal.json``, whose
-format the script's header gives) and the patched netlist (``netlist.v``)
-into ``build/metal/patch``, and the metal layout stage makes those
-connections in a copy of R20b's routed database. The figures of this
-section come from ``make metal-patch`` and ``make metal-estimate`` on
-commit ``d9018a3``, on R20b's final layout and run E1's patch, and are
-estimates until a metal layout is routed and extracted.
+so the guard is built from the cells of `ECO spare sites`_ and from wires.
+The revision is called ``metal``. ``make metal-patch`` maps the patch onto
+the spares and writes the connections (``metal.json``, whose format the
+script's header gives) and the patched netlist into ``build/metal/patch``.
+``make metal`` wires those connections into a copy of R20b's routed
+database, routes the changed nets and times the result beside the base.
+
+The figures of this section come from routed and extracted metal layouts.
+Run M0 is the first mapping (commit ``d9018a3``) on the first layout stage
+(commit ``62f9f55``). Run M1 is the final mapping (commit ``cd108b2``) on
+the stage of commit ``61d39db``, and its reports are in
+``build/metal/final``. The spares build the guard in count and kind but not
+in time. In M1 the guard's paths miss setup at SS by 179.4 ps in the flow's
+timing, so the metal revision is not signed off (`Shortfall and the next
+base's spares`_).
 
 Patch on the spare kinds
 ------------------------
@@ -1091,9 +1097,10 @@ Patch on the spare kinds
 patch`_). The guard's four registers stay on the stall site's four spare
 flops that run E1 took (``spare_stall_flop3`` for ``dma_req_force``,
 ``flop1``, ``flop2`` and ``flop0`` for ``wait_count[0]`` to ``[2]``), on
-the same leaf and in the same chain places. The gates are rebuilt before
-they are mapped, because run E1's cones copy much of the ECO netlist's
-logic where a mask of an existing net would do:
+the same leaf and in the same chain places, so the metal revision keeps the
+ECO revision's scan order. The gates are rebuilt before they are mapped,
+because run E1's cones copy much of the ECO netlist's logic where a mask of
+an existing net would do:
 
 * 17 of the 23 nets whose loads run E1 moved equal the base net they
   replace ANDed with one mask, the complement of ``dma_forced``. Each
@@ -1112,8 +1119,8 @@ no mask of their own, because the nets before them are masked already, so
 their loads stay where they are. The patch moves 61 load pins on 18 nets,
 where run E1 moved 100 on 23. Of the 24 base cells that run E1 removed, 17
 stay in use as they are, since the patch or another kept cell reads their
-outputs, and 7 stay placed with nothing left on their outputs (two of
-them the tie cells of ``waiting_q[0]`` and ``waiting_q[3]``).
+outputs, and 7 stay placed as dead cells (two of them the tie cells of
+``waiting_q[0]`` and ``waiting_q[3]``).
 
 The rebuilt cones are mapped with Yosys and ABC onto a Liberty file written
 at run time that holds the spare kinds alone: NAND2, NOR2, INV, AOI21,
@@ -1127,25 +1134,42 @@ a spare of its kind, or of another kind wired to do its function (an INV on
 a NAND2 with both inputs on one net, a NAND2 on an AOI21 whose B stays on
 its tie), for the least wire, and the nets with the least slack weigh more
 in later rounds. A spare BUFx2 goes after each output that loads more than
-12 fF where that gains slack. Eighty mappings were tried: five libraries
-(NAND2, NOR2 and INV alone; with AOI21 and OAI21; with AO22; with areas
-weighted by scarcity; with AND2 and OR2), four ABC scripts, with and
-without freed base cells, on the rebuilt and on run E1's cones.
+12 fF where that gains slack.
 
-Every mapping of the rebuilt cones fits, with 60 to 85 gates. Run E1's
-cones need 66 to 100, and 16 of their 40 mappings lack 1 to 10 spares,
-mostly NOR2 and NAND2; none of the NAND2, NOR2 and INV library fits. The
-mapping taken (AOI21 and OAI21 library, ABC's own script, spares only) has
-63 gates and gives the best slack estimate. The self-check applies the
-connections to the routed base netlist, writes it, reads it back and
-compares it with the ECO netlist at all 12,951 registers, SRAM inputs,
-clock gate enables and outputs on 32,768 fresh patterns with ``scan_en``
-low: none differ.
-``make metal-patch-case`` must see that check fail on a spare input moved
-to another patch net, on two spare flops' data inputs swapped and on a load
-left on its old net.
+Three rules were added after the first routed layout, and the final
+mapping uses all three:
 
-.. list-table:: Spares used and available, ``make metal-patch`` on R20b and run E1's patch
+* The patch does not load the DMA request's valid register
+  (``u_dma_bridge.dma_req_valid``), an SDFHx1 whose only output, QN,
+  drives six pins in R20b's DEF and keeps exactly those. The mask reads ``net1189``, the output of the
+  base inverter ``rebuffer1189`` on that QN, and the counter reads an
+  inverter of ``net1189`` built on a spare (``spare_arbiter_nand10``, a
+  NAND2 with both inputs on the net). ``METAL_UNLOADED`` in
+  ``scripts/metal.mk`` names the pin.
+* The mask is split by site. Its NAND2 at the arbiter site drives the
+  readers of its own site, and its readers at another site, where there are
+  two or more, get a BUFx2 of their own, placed at the driver's site.
+* A gate that feeds both a moved net's last gate and other gates is copied,
+  so that each copy can stand beside its own readers. The NAND of the mask
+  and ``_14913_`` fed the mask's inverter, whose eight loads are in channel
+  A, and also the NOR that holds ``_17302_`` on its way to the arbiter. With
+  the copy, the mask of ``_14913_`` sits at the stall site and the copy for
+  the hold term at the arbiter site.
+
+The patch of M1 has 66 spare gates and the stall site's four spare flops,
+and takes no freed base cell. By function the gates are 23 NAND2, 13 NOR2,
+17 INV, 4 AOI21, 4 OAI21 and 5 BUF, and 12 of them sit on a spare of
+another kind. One AO22 of the stall site serves as a buffer (``metal.txt``
+and ``metal.json`` of M1). The self-check applies the connections to the
+routed base netlist, writes it, reads it back and compares it with the ECO
+netlist at all 12,951 registers, SRAM inputs, clock gate enables and
+outputs on 32,768 fresh patterns with ``scan_en`` low. On M1's mapping none
+differ. ``make metal-patch-case`` must see that check fail on a spare input
+moved to another patch net, on two spare flops' data inputs swapped and on
+a load left on its old net, and on M1's mapping it rejects all three
+(``build/metal/patch/cases``).
+
+.. list-table:: Spares used and available, run M1 (``build/metal/patch/metal.txt``)
    :header-rows: 1
    :widths: 12 11 11 11 11 11 11 11 11
 
@@ -1159,38 +1183,120 @@ left on its old net.
      - BUF
      - Flop
    * - arbiter
-     - 8/12
-     - 7/10
-     - 4/8
+     - 9/12
+     - 6/10
+     - 5/8
+     - 5/6
      - 3/6
-     - 4/6
      - 0/2
-     - 1/4
+     - 2/4
      - 0/4
    * - stall
      - 8/8
-     - 6/6
+     - 4/6
      - 6/6
      - 4/4
      - 4/4
-     - 2/2
+     - 1/2
      - 2/2
      - 4/4
    * - bridge
-     - 1/6
-     - 2/4
+     - 2/6
+     - 3/4
      - 1/4
      - 0/3
-     - 0/3
+     - 1/3
      - 0/2
      - 0/2
      - 0/4
 
-By function the 63 gates are 21 NAND2, 13 NOR2, 16 INV, 4 AOI21, 4 OAI21
-and 5 BUF, and 13 of them sit on a spare of another kind. The stall site's
-two AO22 serve as buffers (one AND with both inputs on the net, the other
-left on the tie), not as a mux, so they need no spare inverter for a
-select complement.
+Mapping chosen on routed layouts
+--------------------------------
+
+Eighty mappings were tried: five libraries (NAND2, NOR2 and INV alone; with
+AOI21 and OAI21; with AO22; with areas weighted by scarcity; with AND2 and
+OR2), four ABC scripts, with and without freed base cells, on the rebuilt
+and on run E1's cones. Every mapping of the rebuilt cones fits, with 60 to
+85 gates. Run E1's cones need 66 to 100, and 16 of their 40 mappings lack 1
+to 10 spares, mostly NOR2 and NAND2. The mapping's own delay estimate
+ranked them on placement wires, and its first five lay within 53 ps of each
+other. Neither that estimate nor the timed one of ``make metal-estimate`` is
+a bound, and on M0 they missed the routed figures by up to 435 and 166 ps
+(`Wire and timing`_). The mapping is therefore fixed to the one that the
+estimate ranked first (the AOI21 and OAI21 library, ABC's own script,
+spares only, named by ``METAL_MAPPING`` in ``scripts/metal.mk``), and the
+rules above were judged on routed layouts.
+
+Each row below is one build of ``make metal``, routed and extracted, with
+the figures of its ``edits.txt`` and ``timing.txt``. Trials 1 to 5 were made
+in one session between M0 and M1, and only M1's reports remain in
+``build/metal/final``. Setup is the worst path through the patch at SS,
+hold the shortest through the patch at FF, both in the functional mode.
+
+.. list-table:: Patch paths on routed metal layouts (flow, extracted)
+   :header-rows: 1
+   :widths: 10 42 12 12 12 12
+
+   * - Run
+     - Mapping
+     - Setup SS (ps)
+     - Pointer loop SS (ps)
+     - TNS SS (ps)
+     - Hold FF (ps)
+   * - M0
+     - Commit ``d9018a3``, 63 gates
+     - -304.9
+     - -212.8
+     - -53,508
+     - +20.5
+   * - Trial 1
+     - Valid register read through ``net1189`` alone, mask split by site
+     - -212.7
+     - -135.3
+     - -16,965
+     - +20.6
+   * - Trial 2
+     - Trial 1 with placement weighted by routed slack, a site kept for the
+       late gates, gates moved in groups
+     - -271.2
+     - -242.9
+     - -52,884
+     - +41.2
+   * - Trial 3
+     - Moves in groups, buffers kept at their driver's site, the split always
+       taken
+     - -252.7
+     - -252.6
+     - -52,960
+     - +67.0
+   * - Trial 4
+     - Trial 3 with each net weighted by its own estimated slack
+     - -228.4
+     - -165.4
+     - -22,297
+     - +69.7
+   * - Trial 5
+     - Trial 1's mapping on the stage of commit ``61d39db``
+     - -202.8
+     - -133.0
+     - -16,257
+     - +73.7
+   * - M1
+     - Trial 5 with the gate copy, 66 gates
+     - -179.4
+     - -175.8
+     - -30,413
+     - +74.4
+
+M0's hold figure is a base scan hop into a taken spare flop's scan input,
+because that stage timed through every pin of the used cells. On the stage
+of commit ``61d39db`` the shortest path through M0's patch has +79.7 ps.
+Trial 1's +20.6 ps is probably the same hop. Trials 2 to 4 each lost 16 to
+59 ps of worst slack against trial 1 and were dropped. M1 gains 23.4 ps of
+worst slack on trial 5, at the cost of 42.8 ps on the pointer loop and a
+larger TNS. It is kept because the worst path through the patch, not the
+loop alone, sets the clock at which the revision could run. The whole
+block's hold at FF stayed at +9.8 to +9.9 ps throughout.
 
 Sites and the guard
 -------------------
@@ -1200,7 +1306,7 @@ channel A, 21 um north of the stall site and 40 um west of the arbiter and
 bridge sites. ``dma_req_valid`` and ``ma_dma_grant`` stand in channel B at
 about (110, 161) um, and the force flop at the stall site.
 
-.. list-table:: Gates by site and by the part of the guard they serve
+.. list-table:: Gates by site and by the part of the guard they serve, run M1 (``metal.txt``)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -1212,112 +1318,329 @@ about (110, 161) um, and the force flop at the stall site.
    * - arbiter
      - 3
      - 0
-     - 17
+     - 20
      - 7
    * - stall
      - 0
-     - 20
-     - 12
+     - 22
+     - 7
      - 0
    * - bridge
      - 0
      - 2
-     - 2
+     - 5
      - 0
 
-The arbiter site builds the mask from ``dma_req_valid``, ``ma_dma_grant``
-and the force flop's output, and a BUFx2 there drives it 45 um to the
-masks. It also holds the wait counter's and the force flop's next-state
-logic, and the part of the held terms that the stall site has no room for.
-The stall site holds the masks of the ``pending`` nets and the rest of the
-held terms, and uses every one of its 32 gates.
+The arbiter site builds the mask from ``net1189``, ``ma_dma_grant`` and the
+force flop's output, and two BUFx2 there carry it to the readers at the
+stall and bridge sites. It also holds the wait counter's and the force
+flop's next-state logic and most of the held terms. The stall site holds the
+masks of the ``pending`` nets and the rest of the held terms. It uses 29 of
+its 32 gates, every NAND2, INV, AOI21, OAI21 and BUF among them, so the mask
+of ``_17844_`` and five held-term gates go to the bridge site.
 
-Wire and the pointer loop
--------------------------
+The guard's flops at the stall site and their logic at the arbiter site lie
+about 35 um apart, so their four data nets and four output nets take 307 um
+of routed wire (run M1's DEF). Their data inputs keep +263.5 to +288.5 ps of
+setup at SS (run M1, a timing session on its database and SPEF), so the
+choice costs wire but not timing.
 
-The mapping adds 1,748 um of wire by half-perimeter from the DEF's pin
-places: 1,018 um on 63 new nets and 730 um on base nets that gain a spare
-input. On the pointer loop the mask net is 45 um, each mask takes 18 to
-35 um back to its loads in channel A, and the held term that crosses the
-loop again further down (``_16062_``) takes 39 um. The consume terms
-and the hold terms of ``waiting_q[0]`` and ``waiting_q[3]`` run 62 to
-67 um to the west strip.
+Layout stage
+------------
 
-The estimate at SS times the base layout and the base with the patch's
-connections in one way, with wires estimated from placement at the flow's
-signal RC (``make metal-estimate``). On the base it reads the pointer loop
-at +88.0 ps, within 2 ps of the extracted +90.0 ps of run R20b.
+``flow/run_metal.tcl`` works on a copy of R20b's database in
+``build/metal/base``. It reads the patch as Tcl (``scripts/metal_edits.py``
+writes it from ``metal.json``), refuses a patch that lists a shortfall, and
+checks each pin against the patch before and after it moves it. Spare
+instances keep their names, and the stage stops if the number of instances
+or any cell's master, place or orientation changes.
 
-.. list-table:: Setup at SS, placement-estimated wires, ``make metal-estimate``
+Each spare's inputs sit on the tie net of its row, shared by up to 24 input
+pins (``spare_stall_low4`` in R20b's DEF). The stage lifts only the pins
+that a gate uses, one by one, and the tie cell and the other pins stay. An
+input that the gate's function does not need stays on its tie (an AOI21
+used as a NAND2 keeps B low). In M1 it lifts 126 pins from 14 tie nets,
+122 gate inputs and the four flops' data inputs, and gives each spare
+output a new net (``edits.txt`` counts 192 spare pins changed and 61 loads
+moved). A spare flop's data input leaves its tie for the counter's logic,
+and its output net, which also feeds the next scan input, keeps its chain.
+The chain therefore shifts the guard's registers inverted, as in run E1.
+
+After the edits seven nets have a driver and no load: three tie nets of the
+stall site whose spares all left (``spare_stall_low0``, ``low1`` and
+``low5``), the base tie nets of ``waiting_q[0]`` and ``waiting_q[3]``
+(``net13722`` and ``_33860_``), and the outputs of two dead cells
+(``_33772_`` and ``net3385``). The stage takes the driver off each and
+removes the net, as the base leaves a spare's output on no net. The tie
+cells and dead cells stay placed. The dead cells' inputs stay on their live
+nets, because moving them would add wire on the loop.
+
+The changed nets are routed with every other wire held, the method of the
+ECO revision since run E2. The stage's incremental global route gives
+guides for the changed nets. A route session of its own
+(``flow/eco_route.tcl``) reads the patched DEF, turns every other routed net
+into special wires of the same shapes, which the router takes as fixed, and
+routes the listed nets alone. Their wires are then copied back into the
+stage's database. In M1 the session held 52,269 nets and routed 109 (66 new
+nets and 43 base nets whose pins changed) in 21 s with no violation
+(``route_result.txt`` and ``edits.txt``). There is no repair round, because
+a metal-only change can neither resize a cell nor add a buffer.
+
+The stage then extracts the layout and times the patch through the used
+gates' outputs and the taken flops' data inputs, setup at SS and hold at FF
+in the functional mode. A path that reaches a taken flop through its scan
+input is a base scan hop and does not count. ``make metal`` then times the
+base copy and the metal layout in both modes at both corners
+(``timing.txt``). The stage writes the database, the DEF, the netlist
+without fillers and taps, and the SPEF, and the Makefile's GDS, clock,
+shift and hand-off rules serve the metal layout under ``REVISION=metal``.
+
+Wire and timing
+---------------
+
+By half-perimeter from the DEF's pin places the mapping adds 1,727 um of
+wire, 994.6 um on the 66 new nets and 732.3 um on base nets that gain a
+spare input (run M1, ``metal.txt``). Routed, the 109 nets take 2,283 um on M2 to
+M7 with 1,763 vias and no wire on M1 (run M1, the route session's
+``route.log``). Of that, 1,049 um are on the new nets, and the 43 base nets
+grow from 487 um in R20b to 1,235 um (run M1's DEF against R20b's).
+
+.. list-table:: Routed wire of the changed nets by layer, run M1 (``route.log``)
+   :header-rows: 1
+
+   * - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+   * - 223 um
+     - 449 um
+     - 288 um
+     - 461 um
+     - 789 um
+     - 71 um
+     - 2,283 um
+
+.. list-table:: Block timing, base copy against the metal layout, run M1 (``build/metal/final/reports/timing.txt``, flow, extracted, one corner a session)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure (ps)
+     - Func SS
+     - Func FF
+     - Shift SS
+     - Shift FF
+   * - Worst setup, R20b
+     - +90.0
+     - +381.3
+     - +6,315.8
+     - +6,607.6
+   * - Worst setup, M1
+     - -179.4
+     - +381.3
+     - +6,315.8
+     - +6,607.6
+   * - Setup TNS, M1
+     - -30,412.6
+     - 0
+     - 0
+     - 0
+   * - Pointer loop, R20b
+     - +90.0
+     - +547.3
+     - +8,914.0
+     - +9,371.3
+   * - Pointer loop, M1
+     - -175.8
+     - +472.9
+     - +8,648.2
+     - +9,296.9
+   * - Worst hold, R20b
+     - +19.5
+     - +9.9
+     - +19.5
+     - +9.8
+   * - Worst hold, M1
+     - +19.5
+     - +9.8
+     - +19.5
+     - +9.8
+
+The block's worst setup path is the patch's. It runs from
+``dma_req_valid`` to ``u_issue.ma_bank_we[5]`` at -179.4 ps, and 500
+endpoints fail at SS (run M1, ``edits.txt``, and a timing session on its
+database and SPEF for the count). Hold is not at risk. The shortest path
+through the patch, from ``waiting_q[1]`` to ``replay_q``, has +74.4 ps at
+FF (``edits.txt``), and the block's worst hold moves by 0.1 ps. The clock
+nets keep R20b's wires, but new neighbours couple onto them, so the clock
+arrivals and hold are judged again by sign-off on the metal layout.
+
+The estimate that the plan rested on (``make metal-estimate``, placement
+wires at the flow's signal RC, on M0's mapping) was optimistic by 77 to
+166 ps against M0's routed layout. The mapping's own per-output table, which
+ranked the trials and adds no crossings in series, gave +129.7 ps at
+``replay_q``'s data input, where M0 has -304.9 ps (*Yelm-VLSU design
+review*, section Review of the metal-only ECO plan, MR-2). On M1's mapping
+that table gives -151.2 ps as its worst, against -179.4 ps routed, and
+``make metal-estimate`` was not run on it.
+
+.. list-table:: Estimate against the routed layout, setup at SS (M0's mapping; ``build/metal/patch/estimate_metal.txt`` and M0's ``edits.txt``)
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure (ps)
-     - Base (R20b)
-     - Metal patch
-     - Change
-   * - Worst setup slack
-     - +74.1
+     - Estimate
+     - M0 routed
+     - Error
+   * - Worst setup
      - -164.4
-     - -238.5
-   * - Pointer loop
-     - +88.0
+     - -304.9
+     - 140.5
+   * - Pointer loop (``addr_q[6][1]``)
      - -136.2
-     - -224.2
+     - -212.8
+     - 76.6
+   * - ``replay_q``'s data input
+     - -139.2
+     - -304.9
+     - 165.7
 
-Run E1 took 48 ps of the loop (+90.0 to +42.2 ps, extracted) with four
-gates of 358 ps placed beside their loads, in sizes and flavours that its
-stage chose. The spare cells are x1 drives of the regular flavour, cannot
-be resized, and stand 21 to 45 um from the loop's loads, so the
-same function costs about 224 ps here. The worst loop path of the estimate
-runs from ``dma_req_valid`` through the mask's NAND2 and the BUFx2 that
-carries the mask 45 um to the stall site (156 ps), the two x1 gates of a
-mask and their wire back to channel A (212 ps), the base's logic, and the
-two x1 gates where the loop crosses the patch again at ``_16062_`` (91 ps)
-to a pointer entry's address register. By this
-estimate the metal revision misses the pointer loop by about 136 ps at SS,
-against a required slack of zero and the 30 ps that the base keeps for the
-ECO. The spares hold the guard in count and kind, but not within reach of
-the loop. This stays open until a routed and extracted metal layout gives
-the figure, and a next base needs a spare plan closer to the loop:
+Sign-off's figures are in the run record (runs/m1_metal_guard.rst).
 
-* a site among the ``pending`` consumers of channel A, at about
-  (57, 186) um, for the masks and the held terms, which take 53 of the 63
-  gates here (17 NAND2, 12 NOR2, 14 INV, 3 AOI21, 2 OAI21 and 5 buffers):
-  at least 18 NAND2, 12 NOR2, 14 INV, 4 AOI21, 4 OAI21 and 4 buffers of at
-  least x4, against the stall site's 32 gates, all of which this mapping
-  uses;
-* the bridge site beside ``dma_req_valid`` and ``ma_dma_grant`` in
-  channel B rather than in the gap between columns 2 and 3, with the
-  counter's gates and two buffers of at least x4 for the mask;
-* x2 drives of NAND2, NOR2 and INV at both, for the 20 to 45 um runs.
+Shortfall and the next base's spares
+------------------------------------
 
-Ties and spare pins
--------------------
+The spares build the guard in count (66 of 104 gates, 4 of 12 flops) and in
+kind, but not in time. In M1 the guard's paths miss setup at SS by 179.4 ps
+and the pointer loop by 175.8 ps, against +90.0 ps for the loop in R20b
+(`Wire and timing`_). No cell may be added or resized, so the only freedom
+left is which spare takes which gate and how the fanout is split, and the
+trials above did not close the gap. The item stays open with M1's figure.
 
-Each spare's inputs sit on the tie net of its row, shared by up to 23
-pins. Only the pins that a gate uses are lifted off that net, and the tie
-cell and the other pins stay. The mapping lifts 122 pins from 14 tie nets.
-Three tie nets of the stall site lose all their pins (``spare_stall_low0``,
-``low1`` and ``low5``), and their tie cells stay placed with an empty
-output net. An input that the gate's function does not need stays on its
-tie (an AOI21 used as a NAND2 keeps B low). A spare flop's data input
-leaves its tie for the counter's logic, and its output net, which also
-feeds the next scan input, keeps its chain. The chain therefore shifts the
-guard's registers inverted, as in run E1.
+M1's worst path shows what limits it. Its six spare stages (five x1 gates
+and the BUFx2) take 399.3 ps, and the valid register's inverted copy, which
+now drives 36 um, takes another 111.3 ps:
+
+.. list-table:: Worst path through the patch, run M1 (``metal.log``, func, SS, extracted)
+   :header-rows: 1
+   :widths: 36 22 26 16
+
+   * - Stage
+     - Cell
+     - Load
+     - Delay (ps)
+   * - ``dma_req_valid`` QN
+     - SDFHx1 (base)
+     - 6 pins, 5.1 fF
+     - 121.6
+   * - ``rebuffer1189``
+     - INVx1 (base)
+     - ``net1189``, 4 pins, 11.6 fF, 35.9 um
+     - 111.3
+   * - ``spare_arbiter_nand4`` (mask)
+     - NAND2x1
+     - 5 pins, 4.3 fF
+     - 68.4
+   * - ``spare_arbiter_buf0``
+     - BUFx2
+     - 11 pins, 21.0 fF, 48.2 um
+     - 99.7
+   * - ``spare_stall_nand5``, ``inv2`` (mask of ``_14913_``)
+     - NAND2x1, INVx1
+     - 8 pins, 10.6 fF, 23.5 um
+     - 57.4 + 73.0
+   * - Base logic
+     -
+     -
+     - 172.5
+   * - ``spare_bridge_nand2``, ``inv3`` (mask of ``_17844_``)
+     - NAND2x1, INVx1
+     - 1 pin, 10.5 fF, 40.6 um
+     - 29.4 + 71.4
+   * - Base logic to ``ma_bank_we[5]``
+     -
+     -
+     - 433.3
+
+The wire lengths are routed lengths from run M1's DEF. Three things set the
+figure:
+
+* Drive. The valid register and its copy are x1 cells of the base, and the
+  spares are x1 gates of the regular flavour (BUFx2 for the buffer) that
+  cannot be resized. A spare stage that drives 24 to 48 um takes 71 to
+  108 ps, and the loop path's mask of ``_13610_`` (``spare_stall_nand2``
+  and ``nor4``) takes 210.1 ps (``pointer_loop.txt``).
+* Distance. The mask starts at the valid register in channel B and reaches
+  the arbiter site over 36 um of wire. The buffered mask net then takes
+  48 um to the stall and bridge sites, and the masks and held terms run 24
+  to 42 um from there to their loads.
+* Room. The stall site is the only site near the masked loads, and its
+  eight NAND2 and six INV cannot hold every mask and held term, so the mask
+  of ``_17844_`` goes to the bridge site. A path that crosses the patch more
+  than once pays each crossing in series: M1's worst path crosses it twice,
+  M0's three times.
+
+A next base should hold spares where the guard's logic is, so that the
+masks are formed beside their registers and driven back to their loads at
+x2 and x4:
+
+* A site in channel A near (57, 186) um, among the ``pending`` consumers:
+  12 NAND2x2, 12 INVx2 (two of them INVx4 for the masks with 11 loads),
+  4 NOR2, 2 AOI21x2, 2 OAI21 and 2 BUFx4 to drive the mask again.
+* A small site in channel B near (110, 162) um, beside ``dma_req_valid``
+  and ``ma_dma_grant``: 2 NAND2x2, 2 NOR2x2, 2 INVx2 and 2 BUFx4, so that
+  the mask is formed next to its registers and driven at x4.
+* Near ``replay_q`` at (62, 177) um, an AOI21x2 and an INVx2 for the
+  replay hold term.
+* The arbiter site as it stands, for the counter and the force flop's
+  logic.
+
+Each site should be anchored on the cells that a fix would change, the
+loads that it moves and the registers that it starts from, not on the
+centroid of registers matched by name (*Yelm-VLSU design review*, section
+Review of the metal-only ECO plan, MR-9). The stall site's registers spread
+over 72 um, and the loads that the guard's masks drive were never part of
+its anchor.
 
 Layers
 ------
 
 Signals route on M2 to M7 and clocks on M4 to M7 (`Pins and layers`_).
 The spares' pins are on M1, so their new wires reach them through V1 and
-may add access shapes on M1. The metal revision may therefore change M1 to
-M7 and the vias V1 to V6 for signal nets. V7, M8,
-V8 and M9 carry supply alone and must not change, every supply and clock
-wire stays as in R20b, and the layers below M1 stay with the cells.
+add via enclosures on M1. The metal revision may therefore change M1 to M7
+and the vias V1 to V6 for signal nets. V7, M8, V8 and M9 carry supply alone
+and must not change, every supply and clock wire stays as in R20b, and the
+layers below M1 stay with the cells. On run M1's layout the ECO check's
+``masks`` item finds shapes added or removed on all thirteen layers from M1
+to M7 and V1 to V6 (``make check-metal``). The M1 shapes are via enclosures
+only, since no wire is drawn on that layer. The list comes from DEF shapes. No
+layer-by-layer comparison of the two GDS files was made, so it is not known
+whether the M1 mask really changes.
+
+Antennas on the new wires are not judged. The kit has no antenna rules, and
+a metal-only change cannot add a diode. The longest new wires end on x1
+gate inputs and on flop data inputs.
 
 Frozen items and their checks
 -----------------------------
+
+Sign-off's ``[frozen]`` table for the metal revision holds the layout
+against R20b's final DEF and keeps ``ports``, ``pins``, ``pin_order``,
+``outline``, ``clock_tree``, ``placement`` and ``base_layers``, with no
+``except``. The spare flops keep their names, leaves and chains, so the tree
+sees no sink come or go, and no cell moves. The project's own metal-only
+ECO check is ``make check-metal`` (``scripts/check_eco.py --metal-only``
+against R20b's final DEF). ``make check-metal-case`` runs it in CI on small
+DEFs, where a base and a metal-only ECO of it must pass and eleven copies
+with one planted fault each must fail exactly their items.
+``make signoff-metal`` runs the stage, the project's checks below and
+sign-off of ``yelm_vlsu-metal``. It stands apart from ``make signoff`` while
+the setup miss is open. The M1 figures in the table come from ``make
+check-metal`` on run M1, where every item passes, from the floorplan check's
+``check.log`` and from the scan shift's ``sim.log`` in
+``build/metal/checks/scan_shift``.
 
 .. list-table::
    :header-rows: 1
@@ -1326,46 +1649,60 @@ Frozen items and their checks
    * - Item
      - Check
    * - Ports, pins, pin order, outline
-     - Sign-off's frozen check on R20b's final DEF (``ports``, ``pins``,
-       ``pin_order``, ``outline``)
+     - Sign-off's frozen check (``ports``, ``pins``, ``pin_order``,
+       ``outline``)
+   * - SRAM places and orientations
+     - The ECO check (``macros``)
+   * - Every cell's place, master and orientation, fillers included
+     - Sign-off's frozen check (``placement``). The ECO check (``cells``):
+       every instance of the base DEF, fillers and taps included, under its
+       name, master, place and orientation, so no cell is added, removed,
+       renamed, resized, moved or turned. Run M1 keeps all 611,704
+       instances, 551,175 fillers and 10,865 taps among them.
    * - Clock tree
      - Sign-off's frozen check (``clock_tree``: cells, places and sinks).
-       The ECO check in metal-only mode (``clock_wires``): every net traced
-       from both clock ports keeps the base DEF's pins and routed segments.
-       The spare flops keep their names, leaves and chains, so the tree
-       sees no sink come or go.
-   * - Every cell's place, master and orientation, fillers included
-     - Sign-off's frozen check (``placement``). The ECO check in metal-only
-       mode (``cells``): every instance of the base DEF, fillers and taps
-       included, under its name, master, place and orientation, so no cell
-       is added, removed, renamed, resized, moved or turned.
+       The ECO check (``clock_wires``): every net traced from both clock
+       ports keeps the base DEF's pins and routed segments (731 nets in run M1).
    * - Clocks of the guard's registers
      - The ECO check (``flop_clock``): a spare flop whose data input has
-       left its tie cell sits on an ungated ``clk_core`` leaf.
-   * - Base layers of the GDS
-     - Sign-off's frozen check (``base_layers``) against R20b
+       left its tie cell sits on an ungated ``clk_core`` leaf of the base
+       (``clknet_leaf_61_clk_core`` for all four in run M1).
    * - Supply wiring
      - The ECO check (``supply``): every special net's wiring equals the
        base DEF's. Sign-off's grid and IR checks on top.
+   * - Base layers of the GDS
+     - Sign-off's frozen check (``base_layers``) against R20b
    * - Changed masks
      - The ECO check (``masks``) compares every changed net's shapes layer
        by layer and lists the layers with shapes added or removed. A change
        outside M1 to M7 and V1 to V6, or a signal shape on V7, M8, V8 or M9,
        fails.
    * - Scan chains
-     - The ECO check (``scan_chains``): every chain whole and in its base
-       order, with no flop renamed or added. The scan shift simulation on
-       the metal netlist.
+     - The ECO check (``scan_chains``): every chain whole and exactly its
+       base chain, with no flop renamed or added. ``make metal-scan-shift``
+       shifts through every chain of the metal netlist, with the chains read
+       from the metal DEF (16 chains and 9,196 flops passed in run M1).
    * - Function
-     - The metal layout's netlist proved equal to the ECO RTL, and the same
-       proof failing against the base RTL. The layout keeps the spare
-       flops' names, while the equivalence checker pairs registers by name:
-       on ``netlist.v`` it found no partner for the guard's registers and
-       ended undecided. The proof therefore reads a copy with the four
-       spare flops under their registers' names (``netlist_registers.v``).
-       On the mapping's copy, run by hand with ``scan_en`` low, it proved
-       the netlist equal to the ECO RTL in 18 s and found it different
-       from the base RTL at ``core_stall``.
+     - ``scripts/metal_register_names.py`` writes a copy of the metal
+       layout's own netlist in which the four spare flops of the patch's
+       list stand under their registers' names, and nothing else changes.
+       The equivalence checker pairs registers by name and finds no partner
+       for the guard's registers otherwise. ``make metal-equiv`` proves that
+       copy equal to the ECO RTL, and ``make metal-equiv-base-fails``
+       requires the same proof against the base RTL to fail with
+       differences found. Sign-off's ``equiv`` and ``rtl`` run on top.
+   * - Unknown values and resets
+     - ``make xcheck-metal`` simulates the metal layout's netlist from
+       unknown values and requires every control output to be known after
+       reset. The guard's registers are spare flops without a reset pin and
+       become known only through the mapped cones. The reset release
+       assertions (``make reset-checks``) bind into the RTL's hierarchy and
+       run on the ECO RTL that the metal revision implements.
+   * - Spare cells
+     - The floorplan check (``make check-routed``) passes on run M1, but it
+       counts a spare by name and master, so the 66 gates and 4 flops that
+       the patch uses still count as free. This is open (*Yelm-VLSU
+       design review*, section Review of the metal-only ECO plan, MR-8).
 
 Sizes and margins
 =================
