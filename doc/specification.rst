@@ -1690,14 +1690,19 @@ check-metal`` on run M1, where every item passes, from the floorplan check's
        for the guard's registers otherwise. ``make metal-equiv`` proves that
        copy equal to the ECO RTL, and ``make metal-equiv-base-fails``
        requires the same proof against the base RTL to fail with
-       differences found. Sign-off's ``equiv`` and ``rtl`` run on top.
+       differences found. On run M1's netlist the copy was proved equal to
+       the ECO RTL, and against the base RTL the designs differ at
+       ``core_stall`` (``build/metal/equiv_eco`` and ``equiv_base``).
+       Sign-off's ``equiv`` and ``rtl`` run on top.
    * - Unknown values and resets
      - ``make xcheck-metal`` simulates the metal layout's netlist from
        unknown values and requires every control output to be known after
        reset. The guard's registers are spare flops without a reset pin and
        become known only through the mapped cones. The reset release
        assertions (``make reset-checks``) bind into the RTL's hierarchy and
-       run on the ECO RTL that the metal revision implements.
+       run on the ECO RTL that the metal revision implements. Both passed
+       with run M1 (``build/metal/checks``, ``xcheck/metal`` and
+       ``reset_checks``).
    * - Spare cells
      - The floorplan check (``make check-routed``) passes on run M1, but it
        counts a spare by name and master, so the 66 gates and 4 flops that
