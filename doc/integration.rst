@@ -6,16 +6,20 @@ Yelm-VLSU integration notes
 um, with twelve SRAMs inside, signals on M1 to M7 and its supply pins on M8.
 It faces the core on its west edge and the tile router on its east edge, and
 its clocks and scan ports enter on the south edge. The ports themselves are
-described in the *Yelm-VLSU interface* document. The block comes in two
-revisions, the base revision and the ECO revision with the DMA starvation
-guard. They have the same outline, pins and clock tree, and the tile takes the
-views of one of them (`Two revisions`_).
+described in the *Yelm-VLSU interface* document. The block comes in three
+revisions: the base revision, the ECO revision with the DMA starvation guard,
+and the metal revision, which builds the same guard from the base layout's
+spare cells on the metal and via masks alone and is not signed off. They have
+the same outline, pins and clock tree, and the tile takes the views of one of
+them (`Two revisions`_ and `Metal-only revision`_).
 
 ``make handoff`` writes the views that the tile needs into
 ``build/handoff/``. They are made from the final database
 (``build/final/yelm_vlsu.odb``) and its GDS. ``make handoff REVISION=eco``
 writes the same files for the ECO revision into ``build/eco/handoff/``, from
-the ECO layout (``build/eco/final/yelm_vlsu.odb``) and its GDS. Each takes
+the ECO layout (``build/eco/final/yelm_vlsu.odb``) and its GDS, and ``make
+handoff REVISION=metal`` writes them into ``build/metal/handoff/`` from the
+metal layout (``build/metal/final/yelm_vlsu.odb``) and its GDS. Each takes
 about a minute and a half, in six short layout sessions of four threads each
 (``HANDOFF_THREADS``).
 
@@ -551,6 +555,270 @@ read, and without loads on the banks that DMA needs, for DMA to make progress
 (*Yelm-VLSU specification*, section DMA starvation in the base revision). The
 ECO revision lifts that rule at the cost of the guard's stall.
 
+Metal-only revision
+===================
+
+The metal revision (``REVISION=metal``) has the ECO revision's function,
+from the same ECO RTL, but builds the guard from the spare cells of R20b's
+layout and from new wires, so that only the metal and via masks change
+(*Yelm-VLSU specification*, section Metal-only ECO revision). No cell is
+added, removed, resized or moved, fillers included. The figures of this
+section come from run M1, the metal stage on R20b with the patch of commit
+``cd108b2``, and from its views in ``build/metal/handoff/``, unless a figure
+names another source. In run M1 the stage took 66 spare gates and the stall
+site's four spare flops, changed 192 pins on spares, moved 61 loads, removed
+the 7 nets that the edits left with a driver alone, and routed 109 nets with
+every other wire held and no route violation
+(``build/metal/final/reports/edits.txt``).
+
+The metal revision is not signed off, because its setup misses at SS. The
+flow's reports on extracted wires give a worst setup slack of -179.4 ps at SS
+(TNS -30,412.6 ps) and -175.8 ps on the pointer loop, where R20b has +90.0 ps
+for both (``build/metal/final/reports/timing.txt``). The worst path starts at
+the DMA request's valid register (``u_dma_bridge.dma_req_valid``), passes the
+mask's NAND2 and BUFx2 at the arbiter site, two x1 spares at the stall site
+and two at the bridge site, and ends at the bank write enable
+``u_issue.ma_bank_we[5]``
+(``build/metal/final/reports/func_slow/setup.txt``). Hold is met, with 9.8 ps
+at FF in the same reports against 9.9 ps for R20b.
+
+The views of run M1 were made by ``make handoff REVISION=metal`` with
+``NUM_THREADS=8`` in the environment. The stamps of the metal patch and the
+metal stage were current, and make's ``-o`` held the metal layout's database
+and GDS as they were, so no stage ran again. The sessions that wrote the
+timing models gave a worst setup slack of -179.4 ps at SS and a worst hold
+slack of 8.0 ps at FF (``build/metal/handoff/work/corner_ss.log`` and
+``corner_ff.log``), against 90.0 and 8.1 ps for R20b.
+
+Changed masks
+-------------
+
+``make REVISION=metal check-metal`` compares run M1's DEF
+(``build/metal/final/yelm_vlsu.def``) with R20b's
+(``build/metal/base/yelm_vlsu.def``, a copy of ``build/final/yelm_vlsu.def``)
+and passed all its items. It found every one of the 611,704 instances,
+fillers and taps included, under its base name, master, place and
+orientation, the supply wiring and the wires of all 731 clock nets as in the
+base, and the 16 scan chains in their base order. It then compares the
+shapes of every net, special net and port layer by layer. New or removed
+shapes are on 13 layers, M1 to M7 and the vias V1 to V6, and none are on V7,
+M8, V8 or M9:
+
+.. list-table:: Changed shapes, ``make REVISION=metal check-metal`` on run M1
+   :header-rows: 1
+   :widths: 16 21 21 42
+
+   * - Layer
+     - Shapes added
+     - Shapes removed
+     - Nets or ports with changes
+   * - M1
+     - 246
+     - 187
+     - 113
+   * - V1
+     - 246
+     - 187
+     - 113
+   * - M2
+     - 1,156
+     - 601
+     - 116
+   * - V2
+     - 445
+     - 119
+     - 103
+   * - M3
+     - 1,193
+     - 311
+     - 103
+   * - V3
+     - 299
+     - 58
+     - 63
+   * - M4
+     - 791
+     - 158
+     - 63
+   * - V4
+     - 202
+     - 40
+     - 56
+   * - M5
+     - 807
+     - 113
+     - 56
+   * - V5
+     - 197
+     - 19
+     - 45
+   * - M6
+     - 404
+     - 43
+     - 45
+   * - V6
+     - 68
+     - 8
+     - 20
+   * - M7
+     - 103
+     - 12
+     - 20
+
+The check counts each via on its cut layer and on both of its metal layers
+(the 997 via shapes on M2 are V1's 433 and V2's 564). On M1 every changed
+shape is the lower pad of a V1 via, and no M1 wire was added. The removed
+shapes are the old routes of the nets that the stage rerouted or removed.
+Because the cells are the base's in the same places, the layers below M1
+come from the same cells as in R20b, and the masks that change are those of
+the table. The list comes from the DEF shapes alone. We made no comparison
+of the two GDS files, so it has not been confirmed on the mask data itself.
+
+Metal views against the base
+----------------------------
+
+We compared the views of run M1 in ``build/metal/handoff/`` with those of
+R20b in ``build/handoff/`` as the ECO views were compared (`Two
+revisions`_):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Compared
+     - Result
+   * - Outline and pins
+     - ``yelm_vlsu.lef`` of both, everything before the obstructions, with
+       ``diff``
+     - Identical: the size, the 3,233 signal pins and the ``VDD`` and ``VSS``
+       straps
+   * - Obstructions
+     - The obstruction rectangles of both abstracts, layer by layer
+     - M1, M8 and the implant layers identical (17,537 implant rectangles in
+       each). R20b has 17,876 metal rectangles, run M1 17,878. 224 metal
+       rectangles, all on M2 to M7, are in one abstract only (111 in R20b's,
+       113 in run M1's), all within x 1.2 to 136.1 um and y 138.4 to 213.3
+       um. Neither abstract has an M1 to M4 obstruction in the keep-out.
+   * - Constraints
+     - ``yelm_vlsu_func.sdc`` and ``yelm_vlsu_shift.sdc`` of both, with
+       ``diff``
+     - Identical
+   * - Clock tree
+     - The netlists, traced from ``clk_core`` and ``clk_dma`` to every sink
+     - The same 729 cells on the same nets and the same 9,937 sinks by name.
+       The four spare flops that hold the guard's registers keep their names
+       on ``clknet_leaf_61_clk_core``.
+   * - Layout
+     - ``yelm_vlsu.gds``
+     - One top cell of 169.128 x 277.83 um and twelve empty SRAM cells
+   * - Area
+     - The Liberty area of the SS models
+     - 23,866.4 um2 in both
+
+The netlist, the SPEF and the GDS differ by the new connections and wires.
+The insertion delays of `Clocks and latency`_ are the same within 0.1 ps, read
+on run M1's views in the same way.
+
+Ports and timing of the metal revision
+--------------------------------------
+
+At the ports the metal revision behaves as the ECO revision (`Behaviour at
+the ports`_). We compared the timing models of run M1 with R20b's pin by pin
+at each corner, as for E2 (`Timing`_). Every ``dma_*`` figure agrees within
+0.13 ps, the scan inputs within 0.01 ps, ``clk_dma``'s minimum period exactly,
+and every clock tree path within 0.2 ps (the minimum of ``clk_core``, an SRAM
+clock pin, +0.19 ps at SS). The table gives the rest, as run M1's models
+(``build/metal/handoff/yelm_vlsu_ss.lib``, ``_tt.lib`` and ``_ff.lib``)
+minus R20b's (``build/handoff/``) in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_stall`` clock-to-output, late / early
+     - +0.9 / +1.1
+     - +0.6 / +0.8
+     - +0.4 / +0.6
+   * - Other ``core_*`` outputs, largest change
+       (``core_cf_rdata[238]``)
+     - +2.0
+     - +1.4
+     - +1.1
+   * - ``core_*`` input setup, largest increase / decrease
+     - +3.3 / -4.9
+     - +2.3 / -3.0
+     - +1.6 / -1.9
+   * - ``core_*`` input hold, largest increase / decrease
+     - +1.1 / -2.0
+     - +0.8 / -1.5
+     - +0.6 / -1.0
+   * - ``core_*`` inputs, worst setup / hold of the group
+     - -0.02 / +0.26
+     - -0.02 / +0.15
+     - -0.05 / +0.09
+   * - ``clk_core`` minimum period
+     - +269.5
+     - +147.8
+     - +74.4
+
+The largest setup increase is at ``core_cf_ptr[2]`` and the largest decrease
+at ``core_st_ptr[0]`` at every corner. Run M1's ``core_stall`` at SS is
+682.3 / 591.4 ps, and the worst ``core_*`` input setup is 216.9 ps
+(``core_cf_ptr[3]``, as in the base). 601 of the 601 ``core_*`` inputs change
+by 0.05 ps or more at SS and 600 at TT and FF, most of them by 0.2 to 0.4 ps
+at SS with less setup and more hold. 23 of the 1,544 ``core_*`` outputs change
+at SS and TT and 14 at FF. The clock wires are the base's, but new wires run
+beside some of them: in the SS parasitics, 8 clock nets have up to 0.43 fF
+more capacitance than in R20b's (``clknet_leaf_6_clk_core``), and read flat
+on the views, the clock reaches 3,357 of the 9,208 register clock pins 0.1 to
+0.9 ps later at SS, which matches the small shift at the inputs.
+
+The minimum period is the block's own worst register path, and it carries the
+miss. At SS it is 1,355.5 ps in run M1's model against 1,086.0 ps in R20b's,
+the 1,176 ps period plus the 179.4 ps by which the guard's paths miss. Under
+the small top of `Checks of the views`_, OpenSTA reports the ``clk_core`` pin
+of run M1's SS model 179.45 ps short of a 1,176 ps period
+(``report_check_types -min_period``), while R20b's model meets it with
+90.0 ps. A tile that times run M1's SS model at 850 MHz therefore sees the
+miss at the clock pin, not at the data ports, whose figures stay within a few
+picoseconds of the base's. At TT (928.7 ps) and FF (703.1 ps) the minimum
+period is below 1,176 ps. Read flat on the views, the worst setup slack at SS
+is -166.9 ps, into the pointer entry register
+``u_issue.u_ptrfile.addr_q[6][1]``, with a TNS of -27,006.9 ps.
+
+Choosing eco or metal
+---------------------
+
+Both carry the guard and behave the same at the ports. The tile takes the
+views of one revision as one set, all from ``build/eco/handoff/`` or all from
+``build/metal/handoff/``, and never mixes them with another revision's. The
+pins and the constraints of the three revisions are the same, but the GDS,
+netlist, SPEF and timing models differ, and only run M1's SS model has a
+minimum period above 1,176 ps.
+
+Take ``eco``, the all-layer revision, wherever new masks on every layer can
+be made. It is signed off: its layout, run E2, passed the whole sign-off in
+both modes with 97.3 ps of setup slack at SS, as the base
+(``runs/e2_eco_held_wires.rst``). Its stage adds 51 gates and 42 repair
+cells and removes 24 cells (``build/eco/final/reports/edits.txt``), so every
+layer of the block changes, the layers below M1 included.
+
+Take ``metal``, the metal-only revision, only where the block's masks below
+M1 are already frozen as R20b's and the clock can be relaxed. At SS run M1
+needs a ``clk_core`` period of at least 1,355.5 ps by its model's minimum
+period (about 738 MHz against 850 MHz), because its setup misses by
+179.4 ps (``build/metal/final/reports/edits.txt`` and ``timing.txt``). The
+other way to a metal-only guard at full speed is a next base with the spare
+plan that the *Yelm-VLSU specification* gives (section Metal-only ECO
+revision, Wire and the pointer loop): a site among the ``pending`` consumers
+of channel A and x2 drives. A metal ECO on such a base needs its own
+sign-off. The metal revision, run M1, is not signed off.
+
 Checks of the views
 ===================
 
@@ -589,8 +857,24 @@ slack at SS and 9.6 ps of hold slack at FF, and under the top in OpenROAD
 was written and gave the same netlist, and a GDS streamed from its new DEF
 has the same shapes (KLayout's layout comparison), so that GDS was kept.
 
+The metal views of run M1 were compared with the base views as in
+`Metal-only revision`_, and read the same ways. Their flat timing gave
+-166.9 ps of setup slack at SS and 9.6 ps of hold slack at FF, and in scan
+shift 6,440.1 ps of setup slack at SS and 11.0 ps of hold slack at FF. Every
+figure in the port table falls from SS to TT to FF in run M1's models too.
+Under the top in OpenROAD the instance takes its 169.128 x 277.83 um outline
+and 3,235 pins from run M1's abstract, and ``core_stall`` times at 682.3 ps.
+A late derate of 1.05 adds 34.1 ps to ``core_stall`` in run M1's SS model, as
+in R20b's. The netlist and GDS are those of ``build/metal/final/``, byte for
+byte.
+
 Not checked: the views in a real tile (flat timing of the tile against its
 timing with these models, the tile's DRC and LVS with the SRAM layout
 merged), and the ``[[macro]]`` and ``levels`` checks of the sign-off command,
 which need a tile configuration. The IR drop and power were not measured on
 E2, and E2 has had no whole sign-off (see `Pins, power and the keep-out`_).
+
+Not checked on run M1: antennas on the new wires are not judged, because the
+kit has no antenna rules (its technology LEF has none). The changed masks
+were listed from the DEF shapes, and the GDS of run M1 was not compared with
+R20b's. These notes give no IR drop, power, DRC or LVS figures for run M1.
