@@ -49,9 +49,10 @@ sign-off of R20b gives 97.3 ps and 5.5 ps (``runs/r20_base_closure.rst``).
 For E2 the flow's reports on extracted wires, one corner a session, give
 90.0 ps at SS and 9.9 ps at FF, as they do for R20b
 (``build/eco/final/reports/timing.txt``), and its model sessions gave
-90.0 ps and 8.1 ps again. E2 has no whole sign-off in
-the run records. A rebuild of the final database can move the figures by
-tens of picoseconds (R19 moved the latest ``core_*`` output by 65 ps at SS),
+90.0 ps and 8.1 ps again. The whole sign-off of E2 gives 97.3 ps and
+5.3 ps (``runs/e2_eco_held_wires.rst``). A rebuild of the final database can
+move the figures by tens of picoseconds (R19 moved the latest ``core_*``
+output by 65 ps at SS),
 so the views of a rebuild must be measured again and are then the reference.
 
 Views
@@ -363,8 +364,8 @@ estimate (see the *Yelm-VLSU specification*), and the tile grid above the
 block has the rest of the 3%. The same sign-off gives 78.8 mW for the block
 at TT on the workload test. The views hold no power data, so neither figure
 was read from them. The first ECO layout, E1, gave 2.10% and 78.8 mW in its
-sign-off (``runs/e1_eco_guard.rst``). E2 has had no sign-off of drop and
-power yet. It keeps R20b's power grid and SRAMs.
+sign-off (``runs/e1_eco_guard.rst``), and E2 gave the same in its own
+(``runs/e2_eco_held_wires.rst``). It keeps R20b's power grid and SRAMs.
 
 The keep-out is the 30 x 30 um at the northeast corner of the die (x from
 139.128 to 169.128 um and y from 247.83 to 277.83 um in the abstracts of
@@ -871,8 +872,7 @@ byte.
 Not checked: the views in a real tile (flat timing of the tile against its
 timing with these models, the tile's DRC and LVS with the SRAM layout
 merged), and the ``[[macro]]`` and ``levels`` checks of the sign-off command,
-which need a tile configuration. The IR drop and power were not measured on
-E2, and E2 has had no whole sign-off (see `Pins, power and the keep-out`_).
+which need a tile configuration.
 
 Not checked on run M1: antennas on the new wires are not judged, because the
 kit has no antenna rules (its technology LEF has none). The changed masks
