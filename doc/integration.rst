@@ -52,8 +52,8 @@ For E2 the flow's reports on extracted wires, one corner a session, give
 90.0 ps and 8.1 ps again. The whole sign-off of E2 gives 97.3 ps and
 5.3 ps (``runs/e2_eco_held_wires.rst``). A rebuild of the final database can
 move the figures by tens of picoseconds (R19 moved the latest ``core_*``
-output by 65 ps at SS),
-so the views of a rebuild must be measured again and are then the reference.
+output by 65 ps at SS), so the views of a rebuild must be measured again and
+are then the reference.
 
 Views
 =====
