@@ -232,6 +232,38 @@ stage has them.
      - ``e2_eco_held_wires.rst``; SIGNOFF PASS, 29 checks passed, frozen
        included
 
+   * - M0
+     - metal stage on R20b, first mapping onto the spares (63 gates, 4
+       spare flops), changed nets routed with every other wire held
+     - -304.9 (flow)
+     - -53,508
+     - +9.9 (flow)
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``m1_metal_guard.rst``; recorded there as the mapping's first layout
+   * - M1
+     - metal stage, mapping led by measured layouts (66 gates, 4 spare
+       flops)
+     - -179.4 (flow)
+     - -30,413
+     - +9.8 (flow)
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``m1_metal_guard.rst``; ``make check-metal`` passes every item
+   * - M1 whole
+     - whole sign-off of the metal revision, both modes, ``--record``
+     - -144.3
+     - -16,490
+     - +5.7 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 7,355
+     - ``m1_metal_guard.rst``; SIGNOFF FAIL on slack alone, 28 checks passed, frozen with placement and base layers included
+
+The metal runs' names (M0, M1) are run names, not metal layers.
+
 A run with ``--record`` writes its figures to ``runs/signoff.csv`` and has
 no record check (28 checks passed for the base, 29 for the ECO revision); a
 later run of the same layout without it compares its figures with that file
@@ -256,3 +288,11 @@ rebuilds and signs off both revisions of that commit from an empty
      - ``87e21ac``
      - base R20b (SIGNOFF PASS), ECO E1 (SIGNOFF PASS, the project's ECO
        check failing its clock wiring item)
+   * - 1.0.1
+     - ``5f2849c``
+     - base R20b and ECO E2; ``make signoff`` on a fresh clone passed both
+       (SIGNOFF PASS, 29 and 30 checks, 129 minutes on 8 threads)
+   * - 1.1
+     - ``d5b7710``
+     - base R20b and ECO E2 as in 1.0.1; metal M1 (not signed off: setup at
+       SS -144.3 ps)

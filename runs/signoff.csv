@@ -35,3 +35,21 @@ yelm_vlsu-eco,setup_slack_ns,0.097306
 yelm_vlsu-eco,synth_cells,34192
 yelm_vlsu-eco,timed_endpoints,44326
 yelm_vlsu-eco,wire_length_um,960809
+yelm_vlsu-metal,bench_cycles,4987
+yelm_vlsu-metal,bench_kernel_requests_per_cycle,1.89
+yelm_vlsu-metal,bench_load_latency_cycles,5
+yelm_vlsu-metal,bench_requests_per_cycle,4
+yelm_vlsu-metal,bench_workload_end_ns,5634.6
+yelm_vlsu-metal,bench_workload_start_ns,2012.5
+yelm_vlsu-metal,cell_area_um2,7355.11
+yelm_vlsu-metal,core_area_um2,46028.1
+yelm_vlsu-metal,die_area_um2,46988.8
+yelm_vlsu-metal,excepted_endpoints,0
+yelm_vlsu-metal,exceptions,2
+yelm_vlsu-metal,hold_slack_ns,0.005677
+yelm_vlsu-metal,period_ns,1.176
+yelm_vlsu-metal,power_mw,78.8259
+yelm_vlsu-metal,setup_slack_ns,-0.144325
+yelm_vlsu-metal,synth_cells,34192
+yelm_vlsu-metal,timed_endpoints,44326
+yelm_vlsu-metal,wire_length_um,961234

@@ -6,8 +6,10 @@ core of a 5G baseband SoC. Every core cycle it takes up to four requests (two
 coefficient read), serves them from twelve single-port 256x128 SRAM banks
 with a five-cycle load latency, and answers a 512-bit DMA port from the tile
 router on a half-rate clock. It is one flat hard block, `yelm_vlsu`, in ASAP7
-for 850 MHz at SS, 0.63 V, 100 C, delivered in two revisions: the base
-revision, and an ECO revision that adds a guard against DMA starvation.
+for 850 MHz at SS, 0.63 V, 100 C. It is delivered in two signed-off
+revisions, the base revision and an ECO revision that adds a guard against
+DMA starvation, and carries a third, metal-only build of the same guard on
+the base's spare cells, which is not signed off.
 
 <img src="doc/images/layout_final.png" width="320" alt="Floorplan of yelm_vlsu">
 
@@ -20,16 +22,35 @@ process and thermal monitor is the hatched northeast corner.
 
 ## Status
 
-**Release 1.0.1 (in progress on this commit).** Both revisions are built
-from this repository and judged by the sign-off command. The base
-revision's layout, run R20b, passed the whole sign-off in both modes
-(`SIGNOFF PASS`, 28 checks passed, on commit `361baa2`, with `--record`).
-The ECO revision's layout, run E2, passed the whole sign-off in both modes
-(`SIGNOFF PASS`, 29 checks passed, frozen included, with `--record`, on the
-layout of commit `a6d2f23`), and the project's own ECO check passes all six
-items on it. A run with `--record` has no record check; a later run of the
-same layout compares its figures with `runs/signoff.csv` and counts it (29
-and 30). Release 1.0 is commit `87e21ac` (`runs/index.rst`, Releases).
+**Release 1.1 is commit `d5b7710`** (records of its runs follow it on
+`main`). It holds three revisions:
+
+- **base**, run R20b: `SIGNOFF PASS` in both modes (28 checks with
+  `--record` on commit `361baa2`; 29 with the record check in the runs
+  below).
+- **eco** (all-layer ECO), run E2: `SIGNOFF PASS` in both modes, frozen
+  included (29 checks with `--record`; 30 below), and the project's ECO
+  check passes all six items. Its route holds every other wire of the base,
+  the 731 clock nets among them (`runs/e2_eco_held_wires.rst`).
+- **metal** (metal-only ECO on the spare cells), run M1: **not signed off**.
+  The guard fits the spares in count and kind (66 gates and 4 flops, no
+  cell added, removed, resized or moved), and the frozen placement and
+  base layers, equivalence, and the project's metal-only checks pass, but
+  the guard's paths miss setup at SS: -144.3 ps at sign-off
+  (`runs/m1_metal_guard.rst`; specification, Metal-only ECO revision, with
+  the spare plan that a next base needs).
+
+**Release 1.0.1 is commit `5f2849c`.** `make signoff` on a fresh clone of
+it with `build/` empty, 8 threads (2026-12-20, 19:04 to 21:13, 129
+minutes) built the base layout and the ECO revision, ran every own check of
+both, and ended `SIGNOFF PASS yelm_vlsu-base: 29 passed` and `SIGNOFF PASS
+yelm_vlsu-eco: 30 passed`, then `signoff: both revisions passed, the
+project's checks too`. Every figure equalled the records (the record
+check passed 20 of 20 items in each run); only the bench's wall time
+differed. Layout, ECO and own checks took 37 minutes, the base sign-off 44
+and the ECO sign-off 48. Release 1.0 is commit `87e21ac`. Each release
+rebuilds with `git checkout COMMIT && make signoff` (`runs/index.rst`,
+Releases).
 
 The base revision closes the last review points of the first sign-off (R19):
 spare cells at the three ECO sites, hold repair on extracted wires after
@@ -38,53 +59,73 @@ hold at FF in both modes (R19: +2.9 ps), the surviving mutants proved
 equivalent, and the picture above (`runs/r20_base_closure.rst`). The ECO
 revision adds the DMA starvation guard of the specification as a script on
 R20b's routed database: 51 gates and 4 flops taken from spare flops, none of
-the base cells moved (`runs/e1_eco_guard.rst`). Its route now holds every
-other wire of the base as it is, the clock nets among them, and a repair
-round of 42 buffers keeps the pointer loop's slack as the base has it
-(`runs/e2_eco_held_wires.rst`).
+the base cells moved (`runs/e1_eco_guard.rst`), and a repair round of 42
+buffers that keeps the pointer loop's slack as the base has it.
 
-To rebuild and sign off both revisions from a clean checkout, run
-`make signoff` (about 30 minutes of layout, 10 of ECO, then whole sign-off
-runs of about 55 and 50 minutes).
+To rebuild and sign off the base and ECO revisions from a clean checkout,
+run `make signoff` (about two hours and ten minutes on 8 threads, as
+above). `make signoff-metal` builds the metal revision on the base layout,
+runs its own checks and its sign-off; it is kept out of `make signoff`
+while its setup is open.
 
 ## Targets
 
 One row for each target of the specification. Base figures come from run
 R20b (its whole sign-off on commit `361baa2`), ECO figures from run E2
-(its whole sign-off on the layout of commit `a6d2f23`). "Sign-off" is the `signoff`
+(its whole sign-off on the layout of commit `a6d2f23`; both reproduced by
+`make signoff` on release 1.0.1), metal figures from run M1 (its whole
+sign-off on the layout of commit `cd108b2`; "not read" marks a figure not
+measured on it). "Sign-off" is the `signoff`
 command; "flow" figures are the layout flow's own extracted timing
 (`make target-slacks`, a session for each mode and corner). Run names refer to
 `runs/index.rst`.
 
-| Target | Required | Base, R20b | ECO, E2 | Measured by |
-|---|---|---|---|---|
-| clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +97.3 ps (AG loop) | +97.3 ps (AG loop) | sign-off |
-| clk_dma setup, func, SS | 2.352 ns (425 MHz), 70 ps uncertainty | +361.9 ps | +361.9 ps | flow |
-| Hold, func, every corner | slack >= 0 with 8 ps uncertainty | +5.5 ps (FF), +23.2 (SS) | +5.3 ps (FF, the same west input path), +23.2 (SS) | sign-off |
-| Setup, scan shift at 100 MHz | slack >= 0 | +6,319.8 ps (SS) | +6,319.8 ps (SS) | sign-off |
-| Hold, scan shift, every corner | slack >= 0 | +5.6 ps (FF) | +5.4 ps (FF) | sign-off |
-| Hold margin for the tile (own target) | >= +5 ps in both modes | +5.5 ps | +5.3 ps | sign-off |
-| West edge budget, `core_*` | 470 ps in, 530 ps out | worst setup +146.3 in, +167.6 out; hold +43.3 in, +118.2 out (SS) | worst setup +144.3 in, +167.5 out; hold +43.2 in, +118.2 out (SS) | flow |
-| East edge budget, `dma_*` | 1.15 ns in and out | worst setup +518.5 in, +731.1 out; hold +19.5 in, +129.5 out (SS) | same as the base | flow |
-| AG pointer loop | one cycle; base keeps >= 30 ps for the ECO | +97.3 ps (sign-off), +90.0 (flow) | +97.3 ps (sign-off), +90.0 (flow) | sign-off, flow |
-| Load latency without conflicts | <= 5 cycles | 5 | 5 | testbench `+test=workload` |
-| Requests per cycle, workload | 4.0 | 4.000 | 4.000 | testbench `+test=workload` |
-| Outline | about 1.6:1, long west and east edges | core 166.968 x 275.670 um, 1.65:1 | same (frozen) | `make check-routed` |
-| Die area (goal at RTL freeze) | <= 47,000 um2 | 46,989 um2 | same | sign-off |
-| Starting utilization | 48% | 48.06% at the floorplan, 52.60% routed | 52.6% routed | `make check-floorplan` |
-| Keep-out, 30 x 30 um northeast | no cells, no M1 to M4 | clean | clean | `make check-routed` |
-| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | `make check-routed`, sign-off |
-| SLVT share | <= 25% of cells | 1.7% | 1.7% | `make check-routed` |
-| Global-route overflow | 0 | 0 | no global route of its own | `make grt` |
-| Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (VSS), 2.04% (VDD); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | sign-off |
-| Clock trees at one mean insertion delay | means within 10 ps (own limit) | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | `make final` clock reports |
-| Cells | about 50,000 (estimate) | 34,305 synthesized, 49,652 routed | 34,175 synthesized, 49,721 routed | `make synth`, flow |
-| ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 51 gates, 4 spare flops and 42 repair buffers added, 0 moved, 24 removed (93 of 400) | `make check-eco`, sign-off frozen |
-| ECO frozen items | macros, pins, power grid, clock tree | - | ports, pins, pin order, outline and clock tree cells kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | sign-off frozen, `make check-eco` |
-| Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 32 and 24 gates, 4 flops each | same, the stall site's 4 flops taken over by the guard's registers, each on its spare's place, clock leaf and chain place | `make check-floorplan`, `make check-routed REVISION=eco` |
+| Target | Required | Base, R20b | ECO, E2 | Metal, M1 (not signed off) | Measured by |
+|---|---|---|---|---|---|
+| clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +97.3 ps (AG loop) | +97.3 ps (AG loop) | **-144.3 ps (fails)** (guard to a bank write enable; flow -179.4 ps) | sign-off |
+| clk_dma setup, func, SS | 2.352 ns (425 MHz), 70 ps uncertainty | +361.9 ps | +361.9 ps | not read | flow |
+| Hold, func, every corner | slack >= 0 with 8 ps uncertainty | +5.5 ps (FF), +23.2 (SS) | +5.3 ps (FF, the same west input path), +23.2 (SS) | +5.7 ps (FF), +23.2 (SS) | sign-off |
+| Setup, scan shift at 100 MHz | slack >= 0 | +6,319.8 ps (SS) | +6,319.8 ps (SS) | +6,319.8 ps (SS) | sign-off |
+| Hold, scan shift, every corner | slack >= 0 | +5.6 ps (FF) | +5.4 ps (FF) | +5.7 ps (FF) | sign-off |
+| Hold margin for the tile (own target) | >= +5 ps in both modes | +5.5 ps | +5.3 ps | +5.7 ps | sign-off |
+| West edge budget, `core_*` | 470 ps in, 530 ps out | worst setup +146.3 in, +167.6 out; hold +43.3 in, +118.2 out (SS) | worst setup +144.3 in, +167.5 out; hold +43.2 in, +118.2 out (SS) | not read | flow |
+| East edge budget, `dma_*` | 1.15 ns in and out | worst setup +518.5 in, +731.1 out; hold +19.5 in, +129.5 out (SS) | same as the base | not read | flow |
+| AG pointer loop | one cycle; base keeps >= 30 ps for the ECO | +97.3 ps (sign-off), +90.0 (flow) | +97.3 ps (sign-off), +90.0 (flow) | -175.8 ps (flow): misses | sign-off, flow |
+| Load latency without conflicts | <= 5 cycles | 5 | 5 | as ECO (same RTL) | testbench `+test=workload` |
+| Requests per cycle, workload | 4.0 | 4.000 | 4.000 | as ECO (same RTL) | testbench `+test=workload` |
+| Outline | about 1.6:1, long west and east edges | core 166.968 x 275.670 um, 1.65:1 | same (frozen) | same (frozen) | `make check-routed` |
+| Die area (goal at RTL freeze) | <= 47,000 um2 | 46,989 um2 | same | same | sign-off |
+| Starting utilization | 48% | 48.06% at the floorplan, 52.60% routed | 52.6% routed | 52.6% routed (no cell changed) | `make check-floorplan` |
+| Keep-out, 30 x 30 um northeast | no cells, no M1 to M4 | clean | clean | clean | `make check-routed` |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used; masks M1 (via landings), V1 to V6, M2 to M7 changed | `make check-routed`, sign-off |
+| SLVT share | <= 25% of cells | 1.7% | 1.7% | 1.7% | `make check-routed` |
+| Global-route overflow | 0 | 0 | no global route of its own | no global route of its own | `make grt` |
+| Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (VSS), 2.04% (VDD); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | sign-off |
+| Clock trees at one mean insertion delay | means within 10 ps (own limit) | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | 4.6 ps at SS, 9.8 ps at FF | `make final` clock reports |
+| Cells | about 50,000 (estimate) | 34,305 synthesized, 49,652 routed | 34,175 synthesized, 49,721 routed | 34,175 synthesized (ECO RTL), 49,652 routed, as the base | `make synth`, flow |
+| ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 51 gates, 4 spare flops and 42 repair buffers added, 0 moved, 24 removed (93 of 400) | 66 spare gates and 4 spare flops connected; 0 instances added, removed, resized or moved | `make check-eco`, sign-off frozen |
+| ECO frozen items | macros, pins, power grid, clock tree | - | ports, pins, pin order, outline and clock tree cells kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | ports, pins, pin order, outline, clock tree, placement and base layers kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | sign-off frozen, `make check-eco` |
+| Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 32 and 24 gates, 4 flops each | same, the stall site's 4 flops taken over by the guard's registers, each on its spare's place, clock leaf and chain place | 66 gates and 4 flops used; stall site full (32 of 32 gates) | `make check-floorplan`, `make check-routed REVISION=eco` |
 
 ## Open
 
+- **Metal revision's setup (release 1.1).** Run M1 misses setup at SS by
+  144.3 ps at sign-off (flow: -179.4 ps, pointer loop -175.8 ps). The
+  guard's path from the DMA request's valid register crosses the pointer
+  loop through x1 spares at sites 34 to 37 um apart, and the stall site, the
+  only one near the masked loads, is full. No cell may be added, so the
+  item stays open with this figure; the specification (Metal-only ECO
+  revision) gives the spare plan that a next base needs. `make
+  signoff-metal` therefore fails at its sign-off, and `make signoff` does
+  not include it.
+- **Metal checks not written or not run.** A gate that finds its nearest
+  site full goes to another site without a report, the patch mapping's
+  shortfall path has no failing case, and the floorplan check counts used
+  spares as free (review finding MR-8). The changed masks are counted from
+  DEF shapes; no GDS comparison was made. Antennas on the new wires are not
+  judged (the kit has no antenna rules). `make signoff` and `make
+  signoff-metal` were not run on a clean checkout of release 1.1; its metal
+  runs were made one at a time in the working build.
 - **Column 1's M6 crossings (FR-1).** The wires between the west strip and
   channel A fill M6 over column 1's south SRAM to 80%, and the detailed
   route of R20 closed only on the fourth call of the router.
@@ -109,7 +150,9 @@ command; "flow" figures are the layout flow's own extracted timing
   on the DMA unit alone, also with `scan_en` low (`make prove-mutants`:
   proved in 66 s on the base RTL and 56 s with `REVISION=eco`).
 - **Checks not run in full.** The drc check judged a draw of 96 of 476
-  windows. CI took 22 minutes on a clean clone, against the 20 it aims at.
+  windows. CI took 22.4 minutes on a clean clone of `41c347e` (whose files
+  differ from release 1.1 only in `tools/README.rst`), beside a sign-off
+  run, against the 20 it aims at: 16 steps passed, none failed.
   The GDS holds the SRAMs as empty cells, to be merged at the tile.
 
 ## Building and testing
@@ -126,27 +169,30 @@ every result and is never committed. Times below are on 8 threads of a
 | `make check` | The test command: function checks of both revisions (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan and spare-cell rules, scan shift and reset-unknown simulations, the ECO layout check's failing cases, all-layer and metal-only (22 minutes on a clean clone with an empty HOME, release commit) |
 | `make final` | The base revision from RTL to routed GDS (about 30 minutes) |
 | `make eco` | The ECO revision: the ECO RTL synthesized, its patch computed against the base layout and routed into a copy of it (about 10 minutes after `make final`) |
-| `make handoff`, `make handoff REVISION=eco` | Each revision's hand-off views in `build/handoff/` or `build/eco/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute and a half each; `doc/integration.rst`, read on R20b and E2) |
-| `make signoff` | Both revisions built, the project's own checks of both, then the sign-off command on each revision (about two hours) |
+| `make handoff`, `make handoff REVISION=eco`, `make handoff REVISION=metal` | Each revision's hand-off views in `build/handoff/`, `build/eco/handoff/` or `build/metal/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute and a half each; `doc/integration.rst`, read on R20b, E2 and M1) |
+| `make signoff` | The base and ECO revisions built, the project's own checks of both, then the sign-off command on each (129 minutes on release 1.0.1's commit `5f2849c`, 8 threads) |
+| `make metal`, `make check-metal` | The metal revision: the patch mapped onto the spare cells (`make metal-patch`, about 10 minutes) and wired and routed into a copy of the base layout (about 3 minutes), and its metal-only check against the base |
+| `make signoff-metal` | The metal revision, its own checks and its sign-off (about an hour; fails while its setup is open) |
 | `make target-slacks` | Worst setup and hold of each clock and port side, at SS and FF in both modes |
 | `make prove-mutants` | The equivalence proofs of the surviving mutants (about an hour; `REVISION=eco` for the ECO RTL) |
 | `make model` | The protocol models (rumur, a few minutes, outside CI) |
 | `make picture` | The floorplan pictures of the final layout |
 
-Only `SIGNOFF PASS` from `signoff run signoff/yelm_vlsu.toml` (base) and
-`signoff run signoff/yelm_vlsu.toml -D revision=eco` (ECO) is sign-off.
+Only `SIGNOFF PASS` from `signoff run signoff/yelm_vlsu.toml` (base),
+`signoff run signoff/yelm_vlsu.toml -D revision=eco` (ECO) and
+`signoff run signoff/yelm_vlsu.toml -D revision=metal` (metal) is sign-off.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the base revision, one module per file (frozen) |
-| `eco/` | The ECO revision's RTL patch and design description |
+| `eco/` | The ECO revision's RTL patch and design description (the metal revision takes them too) |
 | `tb/`, `model/` | Testbench and its reference model for both revisions; protocol models |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Layout scripts by stage and the ECO stage (OpenROAD commands) |
+| `flow/` | Layout scripts by stage, the ECO and metal stages and the held-wire route (OpenROAD commands) |
 | `tools/` | Tool commands, synthesis script and tool notes |
-| `scripts/`, `tests/` | The project's own checks, the ECO patch computation, and the checks' failing cases |
-| `signoff/` | Sign-off configuration of both revisions, locked limits |
+| `scripts/`, `tests/` | The project's own checks, the ECO patch computation and its mapping onto the spares, and the checks' failing cases |
+| `signoff/` | Sign-off configuration of the three revisions, locked limits |
 | `doc/` | Specification, interface, integration notes, design review, protocol models, testbench |
 | `runs/` | Run table and records |
