@@ -480,7 +480,7 @@ ports.
 Timing
 ------
 
-We compared the timing models of the two revisions pin by pin at each
+The timing models of the two revisions were compared pin by pin at each
 corner, under the top of `Checks of the views`_: clock-to-output late and
 early at every output, setup and hold at every input at a sharp edge, and the
 clock tree paths and the minimum period of each clock pin. Every ``dma_*``
@@ -575,7 +575,10 @@ every other wire held and no route violation
 The metal revision is not signed off, because its setup misses at SS. The
 flow's reports on extracted wires give a worst setup slack of -179.4 ps at SS
 (TNS -30,412.6 ps) and -175.8 ps on the pointer loop, where R20b has +90.0 ps
-for both (``build/metal/final/reports/timing.txt``). The worst path starts at
+for both (``build/metal/final/reports/timing.txt``). Its whole sign-off with
+``--record`` ended ``SIGNOFF FAIL`` on slack alone: -144.3 ps at SS on the
+same path, 318 endpoints failing, hold +5.7 ps at FF, and the frozen
+placement and base layers unchanged (``runs/m1_metal_guard.rst``). The worst path starts at
 the DMA request's valid register (``u_dma_bridge.dma_req_valid``), passes the
 mask's NAND2 and BUFx2 at the arbiter site, two x1 spares at the stall site
 and two at the bridge site, and ends at the bank write enable
@@ -678,7 +681,7 @@ of the two GDS files, so it has not been confirmed on the mask data itself.
 Metal views against the base
 ----------------------------
 
-We compared the views of run M1 in ``build/metal/handoff/`` with those of
+The views of run M1 in ``build/metal/handoff/`` were compared with those of
 R20b in ``build/handoff/`` as the ECO views were compared (`Two
 revisions`_):
 
@@ -823,7 +826,7 @@ sign-off. The metal revision, run M1, is not signed off.
 Checks of the views
 ===================
 
-We checked the base views of run R20b as follows:
+The base views of run R20b were checked as follows:
 
 * The abstract is 169.128 x 277.83 um and has the 3,233 signal pins of the
   netlist's ports, with the same names, and the two supply pins with 13 M8
@@ -835,7 +838,7 @@ We checked the base views of run R20b as follows:
   instantiates the block from its Liberty and ties every port to a top port.
   The clock-to-output figures above come from that top. The setup and hold
   figures are the models' constraint tables at a sharp edge on both pins,
-  which that top gave too for the three ports we tried at SS
+  which that top gave too for the three ports tried at SS
   (``core_cf_ptr[3]``, ``core_st_data[251]`` and ``dma_wr_valid``). Every
   figure in the port table falls from SS to TT to FF, in E2's models too.
 * The abstract and the SS model were read into OpenROAD under the same top.

@@ -978,7 +978,7 @@ bit of the base netlist equal those of the ECO netlist in the same random
 simulation. That shows where to cut, and the proof of the ECO layout netlist
 against the ECO RTL decides.
 
-We estimate about 30 to 35 gates and four flops: 8 gates for the counter and
+The estimate is about 30 to 35 gates and four flops: 8 gates for the counter and
 the force (the ECO netlist's count, three of them inverters because the flops
 have only an inverted output), 2 for ``dma_forced`` and its complement, 8 at
 the ``pending`` nets, 5 for the hold terms, 1 at ``replay_q``, 3 or 4 at

@@ -45,7 +45,7 @@ route stage on the same clock-tree database:
      - 53,270
      - 7,611.0
 
-We took 21 ps (1.4% more cell area).
+The run took 21 ps (1.4% more cell area).
 
 Result
 ------
