@@ -45,7 +45,7 @@ route stage on the same clock-tree database:
      - 53,270
      - 7,611.0
 
-The run took 21 ps (1.4% more cell area).
+Run R18 took the 21 ps margin (1.4% more cell area than 15 ps).
 
 Result
 ------
