@@ -2,7 +2,9 @@
 # the floorplan and scan targets. Run in openroad with CHECK_DEF (the DEF),
 # CHECK_SETTINGS (the settings file) and CHECK_STAGE (floorplan or placed).
 # On an ECO layout, CHECK_SPARES_TAKEN names the ECO stage's edits report and
-# CHECK_SPARES_BASE the base DEF that the stage started from.
+# CHECK_SPARES_BASE the base DEF that the stage started from. On a metal
+# layout, CHECK_SPARES_PATCH names the metal patch's description and
+# CHECK_SPARES_BASE the base DEF.
 # Every failed item prints a FAIL line, and the exit status is 1 if any did.
 
 set utilization_tolerance 1.0
@@ -275,6 +277,27 @@ if {$stage eq "placed"} {
     set list_faults {}
     set base_block ""
     set base_chains {}
+
+    # The base layout in a database of its own, and its chains
+    proc read_base_layout {path} {
+        global platform base_block base_chains list_faults
+        set base_db [odb::dbDatabase_create]
+        odb::read_lef $base_db $platform/lef/asap7_tech_1x_201209.lef
+        foreach flavour {R L SL} {
+            odb::read_lef $base_db $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+        }
+        odb::read_lef $base_db $platform/lef/fakeram_256x128.lef
+        if {[catch {odb::read_def [$base_db getTech] $path} chip] || $chip eq "NULL"} {
+            lappend list_faults "the base DEF $path was not read"
+            return
+        }
+        set base_block [$chip getBlock]
+        set limit [llength [$base_block getInsts]]
+        for {set index 0} {$index < $::flow(scan_chains)} {incr index} {
+            dict set base_chains $index [lindex [chain_flops $base_block $index $limit] 1]
+        }
+    }
+
     if {[info exists ::env(CHECK_SPARES_TAKEN)]} {
         set report $::env(CHECK_SPARES_TAKEN)
         if {[catch {open $report} channel]} {
@@ -310,24 +333,105 @@ if {$stage eq "placed"} {
         if {![info exists ::env(CHECK_SPARES_BASE)]} {
             lappend list_faults "no base DEF to find the taken spares in"
         } else {
-            set base_db [odb::dbDatabase_create]
-            odb::read_lef $base_db $platform/lef/asap7_tech_1x_201209.lef
-            foreach flavour {R L SL} {
-                odb::read_lef $base_db $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-            }
-            odb::read_lef $base_db $platform/lef/fakeram_256x128.lef
-            if {[catch {odb::read_def [$base_db getTech] $::env(CHECK_SPARES_BASE)} chip] || $chip eq "NULL"} {
-                lappend list_faults "the base DEF $::env(CHECK_SPARES_BASE) was not read"
-            } else {
-                set base_block [$chip getBlock]
-                set limit [llength [$base_block getInsts]]
-                for {set index 0} {$index < $::flow(scan_chains)} {incr index} {
-                    dict set base_chains $index [lindex [chain_flops $base_block $index $limit] 1]
-                }
-            }
+            read_base_layout $::env(CHECK_SPARES_BASE)
         }
         puts [format "info %-14s %d spare flops taken over by the ECO, %d new flops, from %s: %s" spare_taken [dict size $taken] \
             [llength $new_flops] $report [join [lmap {spare register} $taken {format "%s as %s" $spare $register}] {, }]]
+    }
+
+    # Spares taken by a metal-only patch keep their names, and the patch's
+    # description lists them: each spare gate in "gates" (a base cell that
+    # the ECO removed stands there with the site "freed" and is no spare),
+    # and each spare flop in "flops", whatever it holds. A listed spare
+    # counts as used, and keeps the place of the base layout, a flop its
+    # clock leaf and chain neighbours too. A spare off the list keeps every
+    # connection of the base layout.
+    set patch_spares {}
+    set metal [info exists ::env(CHECK_SPARES_PATCH)]
+    if {$metal} {
+        set description $::env(CHECK_SPARES_PATCH)
+        set entries {}
+        if {[catch {
+            package require json
+            set channel [open $description]
+            set patch [json::json2dict [read $channel]]
+            close $channel
+        } message]} {
+            lappend list_faults "$description was not read ($message)"
+        } elseif {![dict exists $patch format] || [dict get $patch format] ne "yelm-metal-patch 1"} {
+            lappend list_faults "$description is no metal patch description"
+        } elseif {![dict exists $patch gates] || ![dict exists $patch flops]} {
+            lappend list_faults "$description lists no gates or no flops"
+        } elseif {[dict exists $patch shortfall] && [dict size [dict get $patch shortfall]] > 0} {
+            lappend list_faults "$description has a shortfall ([dict get $patch shortfall]) and connects no spare"
+        } else {
+            foreach gate [dict get $patch gates] {
+                if {[dict exists $gate site] && [dict get $gate site] eq "freed"} continue
+                lappend entries [lmap key {instance site kind} {expr {[dict exists $gate $key] ? [dict get $gate $key] : ""}}]
+            }
+            foreach flop [dict get $patch flops] {
+                lappend entries [list [expr {[dict exists $flop instance] ? [dict get $flop instance] : ""}] "" flop]
+            }
+        }
+        foreach entry $entries {
+            lassign $entry name site kind
+            if {![regexp {^spare_([a-z]+)_([a-z]+)[0-9]+$} $name -> name_site name_kind] || ![dict exists $::spares(sites) $name_site]} {
+                lappend list_faults "[expr {$name eq {} ? {an entry without an instance} : $name}], listed as taken, is no spare of a site"
+            } elseif {$name_kind ne $kind || ($site ne "" && $site ne $name_site)} {
+                lappend list_faults "$name is listed as a $kind spare[expr {$site eq {} ? {} : " of $site"}]"
+            } elseif {[dict exists $patch_spares $name]} {
+                lappend list_faults "$name is listed twice"
+            } else {
+                dict set patch_spares $name $kind
+            }
+        }
+
+        if {[info exists ::env(CHECK_SPARES_TAKEN)]} {
+            lappend list_faults "both an ECO report and a metal patch name the taken spares"
+        } elseif {![info exists ::env(CHECK_SPARES_BASE)]} {
+            lappend list_faults "no base DEF to hold the spares to"
+        } else {
+            read_base_layout $::env(CHECK_SPARES_BASE)
+        }
+        puts [format "info %-14s %d spare gates and %d spare flops taken by the metal patch, from %s" spare_patch \
+            [llength [lsearch -all -not -exact [dict values $patch_spares] flop]] [llength [lsearch -all -exact [dict values $patch_spares] flop]] $description]
+    }
+
+    # Signal pins of an instance and their nets, "" for none
+    proc pin_nets {inst} {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            dict set nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        return $nets
+    }
+
+    # Pins whose net differs from the base instance's, but those in skip,
+    # each as {pin net base_net}
+    proc pin_changes {inst base_inst skip} {
+        set now [pin_nets $inst]
+        set changes {}
+        dict for {pin before} [pin_nets $base_inst] {
+            if {$pin in $skip} continue
+            set after [expr {[dict exists $now $pin] ? [dict get $now $pin] : ""}]
+            if {$after ne $before} { lappend changes [list $pin $after $before] }
+        }
+        return $changes
+    }
+
+    proc describe_changes {changes} {
+        join [lmap change $changes {
+            lassign $change pin after before
+            format "%s on %s, in the base on %s" $pin [expr {$after eq "" ? "no net" : $after}] [expr {$before eq "" ? "no net" : $before}]
+        }] {, }
+    }
+
+    # Whether a spare is held to its base instance: taken over under a
+    # register's name, or listed by the metal patch
+    proc against_base {name spare} {
+        expr {$name ne $spare || ([dict exists $::patch_spares $spare] && $::base_block ne "" && [$::base_block findInst $spare] ne "NULL")}
     }
 
     # Chain (index) of a flop and the flops on either side of it, from
@@ -363,13 +467,19 @@ if {$stage eq "placed"} {
     set moved {}
     set counted {}
     set reach {}
+    set free_counts {}
     dict for {site patterns} $::spares(sites) {
         # Members: instance, kind and the spare's own name
         set found {}
         set members {}
         foreach inst [$block getInsts] {
             if {![regexp "^spare_${site}_(\[a-z\]+)\[0-9\]+\$" [$inst getName] -> kind]} continue
-            if {![spare_master_fits $inst $kind]} continue
+            if {![spare_master_fits $inst $kind]} {
+                if {[dict exists $patch_spares [$inst getName]]} {
+                    lappend list_faults "[$inst getName], listed as taken, is a [[$inst getMaster] getName]"
+                }
+                continue
+            }
             if {[dict exists $taken [$inst getName]]} {
                 lappend list_faults "[$inst getName] is listed as taken and keeps its own name"
                 continue
@@ -397,11 +507,56 @@ if {$stage eq "placed"} {
             incr used
             lappend members [list $inst $kind $spare]
         }
+
+        # Taken by the metal patch: a listed spare must be there and changed,
+        # a flop on its D input alone, and a spare off the list unchanged. A
+        # tie cell may be left on no net, because the stage removes a tie
+        # net once every input on it is lifted; any other change fails.
+        set patched {}
+        if {$metal} {
+            dict for {spare kind} $patch_spares {
+                if {[string match spare_${site}_* $spare] && [$block findInst $spare] eq "NULL"} {
+                    lappend list_faults "$spare, listed as taken, is not in the layout"
+                }
+            }
+            foreach member $members {
+                lassign $member inst kind spare
+                set listed [dict exists $patch_spares $spare]
+                if {$listed} { dict incr patched $kind }
+                if {$base_block eq ""} continue
+                set base_inst [$base_block findInst $spare]
+                if {$base_inst eq "NULL"} {
+                    lappend list_faults "$spare is not in the base layout"
+                    continue
+                }
+                set changes [pin_changes $inst $base_inst {}]
+                if {$kind eq "tie"} {
+                    set changes [lsearch -all -inline -not -index 1 -exact $changes ""]
+                    if {[llength $changes]} {
+                        lappend list_faults "$spare has [describe_changes $changes]"
+                    }
+                } elseif {!$listed && [llength $changes]} {
+                    lappend list_faults "$spare is not on the list and has [describe_changes $changes]"
+                } elseif {$listed && [llength $changes] == 0} {
+                    lappend list_faults "$spare, listed as taken, is connected as in the base"
+                } elseif {$listed && $kind eq "flop"} {
+                    set changes [pin_changes $inst $base_inst {D CLK}]
+                    if {[llength $changes]} {
+                        lappend chain_faults "$spare has [describe_changes $changes]"
+                    }
+                }
+            }
+        }
+
         set have_names [lmap member $members {lindex $member 2}]
         set wanted [dict merge [dict get $::spares(gates) $site] [list flop [dict get $::spares(flops) $site]]]
         set gates 0
+        set gates_patched 0
+        set free {}
         dict for {kind count} $wanted {
             set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+            set have_patched [expr {[dict exists $patched $kind] ? [dict get $patched $kind] : 0}]
+            lappend free "$kind [expr {$have - $have_patched}] of $have"
             if {$have < $count} {
                 set missing {}
                 for {set n 0} {$n < $count} {incr n} {
@@ -409,9 +564,15 @@ if {$stage eq "placed"} {
                 }
                 lappend short "$site $kind $have of $count (missing [join $missing {, }])"
             }
-            if {$kind ne "flop"} { incr gates $have }
+            if {$kind ne "flop"} {
+                incr gates $have
+                incr gates_patched $have_patched
+            }
         }
-        lappend counted "$site $gates gates [expr {[dict exists $found flop] ? [dict get $found flop] : 0}] flops[expr {$used ? " ($used taken over)" : ""}]"
+        lappend counted "$site $gates gates [expr {[dict exists $found flop] ? [dict get $found flop] : 0}] flops[expr {$used ? " ($used taken over)" : ""}][expr {$metal ? " ($gates_patched gates and [expr {[dict exists $patched flop] ? [dict get $patched flop] : 0}] flops taken by the patch)" : ""}]"
+        if {$metal} {
+            lappend free_counts [format "info %-14s %s %s" spare_free $site [join $free {, }]]
+        }
 
         # Clock: up the leaf net through buffers, inverters and clock gates
         foreach member $members {
@@ -419,6 +580,7 @@ if {$stage eq "placed"} {
             if {$kind ne "flop"} continue
             set name [$inst getName]
             set label [expr {$name eq $spare ? $name : "$name ($spare)"}]
+            set base_label [expr {$name eq $spare ? "in the base" : "the spare"}]
             set leaf [[$inst findITerm CLK] getNet]
             set others 0
             if {$leaf ne "NULL"} {
@@ -447,12 +609,12 @@ if {$stage eq "placed"} {
             } elseif {$others == 0} {
                 lappend clock_faults "$label alone on its leaf"
             }
-            if {$name ne $spare} {
+            if {[against_base $name $spare]} {
                 set base_leaf [[[$base_block findInst $spare] findITerm CLK] getNet]
                 set leaf_name [expr {$leaf eq "NULL" ? "no net" : [$leaf getName]}]
                 set base_leaf_name [expr {$base_leaf eq "NULL" ? "no net" : [$base_leaf getName]}]
                 if {$leaf_name ne $base_leaf_name} {
-                    lappend clock_faults "$label on $leaf_name, the spare on $base_leaf_name"
+                    lappend clock_faults "$label on $leaf_name, $base_label on $base_leaf_name"
                 }
             }
 
@@ -460,11 +622,11 @@ if {$stage eq "placed"} {
             # leaving out the ECO's new flops
             if {![dict exists $chained $name]} {
                 lappend chain_faults "$label on no chain"
-            } elseif {$name ne $spare} {
+            } elseif {[against_base $name $spare]} {
                 set now [chain_place $chains $name $new_flops {}]
                 set before [chain_place $base_chains $name {} $taken]
                 if {$now ne $before} {
-                    lappend chain_faults "$label in chain [lindex $now 0] between [lindex $now 1] and [lindex $now 2], the spare [expr {$before eq {} ? {on no chain} : "in chain [lindex $before 0] between [lindex $before 1] and [lindex $before 2]"}]"
+                    lappend chain_faults "$label in chain [lindex $now 0] between [lindex $now 1] and [lindex $now 2], $base_label [expr {$before eq {} ? {on no chain} : "in chain [lindex $before 0] between [lindex $before 1] and [lindex $before 2]"}]"
                 }
             }
         }
@@ -473,11 +635,13 @@ if {$stage eq "placed"} {
         # where the spare was
         foreach member $members {
             lassign $member inst kind spare
-            if {[$inst getName] eq $spare} continue
+            if {![against_base [$inst getName] $spare]} continue
             set base_inst [$base_block findInst $spare]
             if {[$inst getLocation] ne [$base_inst getLocation] || [$inst getOrient] ne [$base_inst getOrient]} {
-                lappend moved [format "%s (%s) at (%.3f, %.3f) %s, the spare at (%.3f, %.3f) %s" [$inst getName] $spare \
+                lappend moved [format "%s at (%.3f, %.3f) %s, %s at (%.3f, %.3f) %s" \
+                    [expr {[$inst getName] eq $spare ? $spare : "[$inst getName] ($spare)"}] \
                     {*}[lmap value [$inst getLocation] {um $value}] [$inst getOrient] \
+                    [expr {[$inst getName] eq $spare ? "in the base" : "the spare"}] \
                     {*}[lmap value [$base_inst getLocation] {um $value}] [$base_inst getOrient]]
             }
         }
@@ -499,11 +663,18 @@ if {$stage eq "placed"} {
         lappend reach [format "%s %.1f um" $site $worst]
     }
     set listed [expr {[info exists ::env(CHECK_SPARES_TAKEN)] ? ", [llength $list_faults] faults in the taken list [lrange $list_faults 0 3]" : ""}]
+    if {$metal} {
+        puts [join $free_counts \n]
+        set listed ", [llength $list_faults] faults in the patch's list of taken spares [lrange $list_faults 0 3]"
+    }
     result [expr {[llength $short] == 0 && [llength $list_faults] == 0}] spare_counts \
         "[join $counted {, }], [llength $short] kinds short [lrange $short 0 5]$listed"
     result [expr {[llength $clock_faults] == 0}] spare_clocks "[llength $clock_faults] spare flops off a clk_core leaf or their spare's leaf [lrange $clock_faults 0 3]"
     result [expr {[llength $chain_faults] == 0}] spare_chains "[llength $chain_faults] spare flops on no chain or off their spare's place in it [lrange $chain_faults 0 3]"
     set places [expr {[info exists ::env(CHECK_SPARES_TAKEN)] ? ", [llength $moved] taken over off their spare's place [lrange $moved 0 3]" : ""}]
+    if {$metal} {
+        set places ", [llength $moved] taken by the patch off their base place [lrange $moved 0 3]"
+    }
     result [expr {[llength $far] == 0 && [llength $moved] == 0}] spare_places \
         "farthest from the site's register centroid: [join $reach {, }] (at most $::spares(site_distance)), [llength $far] beyond [lrange $far 0 3]$places"
 }

@@ -1,5 +1,6 @@
 # Scan shift, unknown control outputs after reset, the reset release
-# assertions and the spare cells of the ECO layout, beside the sign-off checks
+# assertions and the spare cells of the ECO and metal layouts, beside the
+# sign-off checks
 
 include tools/checks-sim.mk
 
@@ -241,4 +242,60 @@ check-spares-eco-case: $(FINAL_DB)
 	@grep -v ': spare $(SPARES_ECO_UNLISTED) at ' $(ECO_FINAL_DIR)/reports/edits.txt > $(SPARES_ECO_CASE_DIR)/edits.txt
 	$(call spares_eco_case,unlisted,$(ECO_FINAL_DIR)/$(DESIGN_TOP).def,$(SPARES_ECO_CASE_DIR)/edits.txt,spare_counts:$(SPARES_ECO_UNLISTED))
 	@echo "check-spares-eco-case: the damaged ECO layout and the list short of a line were rejected on each planted fault"
+endif
+
+# Spare cells on the metal layout
+
+# The metal patch keeps the spares' names and lists the spares it takes in
+# its description. The metal layout's check reads that list and the base DEF
+# that the stage started from.
+ifeq ($(REVISION),metal)
+check-routed: private export CHECK_SPARES_PATCH = $(METAL_DESCRIPTION)
+check-routed: private export CHECK_SPARES_BASE = $(METAL_BASE_DIR)/$(DESIGN_TOP).def
+endif
+
+# The check must reject a copy of the metal layout with the first listed
+# spare gate removed, the next one on the master of another kind, a spare
+# gate off the list wired to a patch net and the first listed spare flop on
+# another clock leaf, and the metal layout itself against a copy of the
+# description without its first spare gate. The planted spares are taken
+# from the description as it is, and each case must fail exactly the items
+# of its faults, each naming its spare.
+SPARES_METAL_CASE_DIR := $(BUILD)/metal/cases/spares_metal_bad
+
+# $(1): case, $(2): DEF, $(3): description, $(4): file of faults as item:spare
+define spares_metal_case
+	@CHECK_DEF=$(2) CHECK_SETTINGS=flow/settings.tcl CHECK_STAGE=placed CHECK_SPARES_PATCH=$(3) \
+		CHECK_SPARES_BASE=$(METAL_BASE_DIR)/$(DESIGN_TOP).def $(CHECK_CMD) scripts/check_floorplan.tcl \
+		> $(SPARES_METAL_CASE_DIR)/$(1).log 2>&1; \
+		status=$$?; grep -E '^(FAIL|check_floorplan)' $(SPARES_METAL_CASE_DIR)/$(1).log | sed 's/^/$(1): /'; \
+		if [ $$status -eq 0 ]; then echo "check-spares-metal-case: the $(1) layout passed"; exit 1; fi; \
+		faults=$$(cat $(4)); \
+		test -n "$$faults" || { echo "check-spares-metal-case: no faults planted in $(1)"; exit 1; }; \
+		for fault in $$faults; do \
+			grep "^FAIL $${fault%%:*} " $(SPARES_METAL_CASE_DIR)/$(1).log | grep -Eq "$${fault#*:}([^0-9]|$$)" \
+				|| { echo "check-spares-metal-case: $(1) $$fault was not caught"; exit 1; }; \
+		done; \
+		failed=$$(awk '$$1 == "FAIL" {print $$2}' $(SPARES_METAL_CASE_DIR)/$(1).log | sort -u | tr '\n' ' '); \
+		wanted=$$(for fault in $$faults; do echo $${fault%%:*}; done | sort -u | tr '\n' ' '); \
+		test "$$failed" = "$$wanted" || { echo "check-spares-metal-case: $(1) failed $$failed where $$wanted was planted"; exit 1; }
+endef
+
+.PHONY: check-spares-metal-case
+
+ifeq ($(REVISION),metal)
+check-spares-metal-case: $(FINAL_DB)
+	@rm -rf $(SPARES_METAL_CASE_DIR) && mkdir -p $(SPARES_METAL_CASE_DIR)
+	@CASE_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def CASE_PATCH=$(METAL_DESCRIPTION) CASE_OUT=$(SPARES_METAL_CASE_DIR)/$(DESIGN_TOP).def \
+		CASE_FAULTS=$(SPARES_METAL_CASE_DIR)/damaged.faults $(CHECK_CMD) tests/cases/spares_metal_bad/damage.tcl \
+		> $(SPARES_METAL_CASE_DIR)/damage.log 2>&1 || { tail -5 $(SPARES_METAL_CASE_DIR)/damage.log; exit 1; }
+	$(call spares_metal_case,damaged,$(SPARES_METAL_CASE_DIR)/$(DESIGN_TOP).def,$(METAL_DESCRIPTION),$(SPARES_METAL_CASE_DIR)/damaged.faults)
+	@spare=$$(python3 tests/cases/spares_metal_bad/unlist.py $(METAL_DESCRIPTION) $(SPARES_METAL_CASE_DIR)/metal.json) \
+		|| exit 1; echo "spare_counts:$$spare" > $(SPARES_METAL_CASE_DIR)/unlisted.faults
+	$(call spares_metal_case,unlisted,$(FINAL_DIR)/$(DESIGN_TOP).def,$(SPARES_METAL_CASE_DIR)/metal.json,$(SPARES_METAL_CASE_DIR)/unlisted.faults)
+	@echo "check-spares-metal-case: the damaged metal layout and the description short of a spare were rejected on each planted fault"
+else
+check-spares-metal-case: $(BUILD)/final/$(DESIGN_TOP).odb
+	$(MAKE) REVISION=eco eco-patch
+	$(MAKE) REVISION=metal $@
 endif
