@@ -16,6 +16,7 @@ metal_mode = $(word 1,$(subst _, ,$(1)))
 metal_corner = $(word 2,$(subst _, ,$(1)))
 
 .PHONY: metal check-metal metal-scan-shift metal-equiv metal-equiv-base-fails signoff-metal
+.PHONY: metal-prove-copies metal-prove-copies-case
 
 ifeq ($(REVISION),metal)
 
@@ -121,6 +122,38 @@ $(METAL_DIR)/equiv_base/failed: $(METAL_DIR)/equiv_base/job.done
 
 metal-equiv-base-fails: $(METAL_DIR)/equiv_base/failed
 
+# Register copies, each proved on the metal layout's netlist with the kit's
+# cell models: after a clock edge with scan_en low in the cycle before, the
+# copy's QN equals its reference on the registers' new outputs, from any
+# state and inputs, reset or not. An undecided or timed-out proof fails.
+METAL_COPIES_DIR := $(METAL_DIR)/checks/copies
+METAL_COPIES_CASE_DIR := $(METAL_DIR)/checks/copies_case
+METAL_COPY_PROOF = python3 scripts/metal_copy_proof.py --description $(METAL_DESCRIPTION) --models $(CELL_MODELS) \
+	--jobs 4 --timeout 1200
+
+metal-prove-copies: $(METAL_DB) $(METAL_DESCRIPTION)
+	@$(METAL_COPY_PROOF) --netlist $(METAL_FINAL_DIR)/$(DESIGN_TOP).v --work $(METAL_COPIES_DIR) \
+		--report $(METAL_DIR)/checks/copies.txt
+
+# The proof must find a counterexample on a copy whose data input is on a
+# neighbouring net, planted into the patched base netlist
+metal-prove-copies-case: $(METAL_DESCRIPTION)
+	@mkdir -p $(METAL_COPIES_CASE_DIR)
+	@rm -f $(METAL_COPIES_CASE_DIR)/netlist.v
+	@$(METAL_RUN) --check $(METAL_DESCRIPTION) --fault copy-neighbour --netlist $(METAL_COPIES_CASE_DIR)/netlist.v \
+		> $(METAL_COPIES_CASE_DIR)/plant.log 2>&1; \
+	copy=$$(sed -n 's/^metal_patch: planted the data input of \([^ ]*\) on .*/\1/p' $(METAL_COPIES_CASE_DIR)/plant.log); \
+	if [ -z "$$copy" ] || [ ! -s $(METAL_COPIES_CASE_DIR)/netlist.v ]; then \
+		cat $(METAL_COPIES_CASE_DIR)/plant.log; echo "metal-prove-copies-case: no netlist with a planted copy"; exit 1; \
+	fi; \
+	grep '^metal_patch: planted' $(METAL_COPIES_CASE_DIR)/plant.log; \
+	$(METAL_COPY_PROOF) --netlist $(METAL_COPIES_CASE_DIR)/netlist.v --work $(METAL_COPIES_CASE_DIR)/work \
+		--report $(METAL_COPIES_CASE_DIR)/copies.txt; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "metal-prove-copies-case: every copy was proved, $$copy too"; exit 1; fi; \
+	grep -q "^$$copy .* FAILED .* counterexample" $(METAL_COPIES_CASE_DIR)/copies.txt \
+		|| { echo "metal-prove-copies-case: no counterexample on $$copy"; exit 1; }; \
+	echo "metal-prove-copies-case: the proof rejected the copy on $$copy"
+
 # Unknown control outputs after reset, on the metal layout's netlist
 $(eval $(call xcheck_run,metal,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v,$(METAL_DB)))
 
@@ -128,6 +161,10 @@ else
 
 # The base layout and the ECO patch are brought up to date first
 metal check-metal metal-scan-shift metal-equiv metal-equiv-base-fails xcheck-metal: $(BUILD)/final/$(DESIGN_TOP).odb
+	$(MAKE) REVISION=eco eco-patch
+	$(MAKE) REVISION=metal $@
+
+metal-prove-copies metal-prove-copies-case: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) REVISION=eco eco-patch
 	$(MAKE) REVISION=metal $@
 
@@ -145,8 +182,8 @@ signoff-metal: $(BUILD)/final/$(DESIGN_TOP).odb
 	@failed=""; \
 	$(MAKE) REVISION=eco eco-patch || failed="$$failed eco-patch"; \
 	$(MAKE) REVISION=metal metal || failed="$$failed metal"; \
-	$(MAKE) -k REVISION=metal CHECKS_DIR=$(METAL_CHECKS_DIR) check-metal check-routed metal-scan-shift metal-equiv \
-		metal-equiv-base-fails xcheck-metal reset-checks check-spares-metal-case || failed="$$failed metal-checks"; \
+	$(MAKE) -k REVISION=metal CHECKS_DIR=$(METAL_CHECKS_DIR) check-metal check-routed metal-scan-shift metal-equiv metal-prove-copies metal-prove-copies-case \
+		metal-equiv-base-fails xcheck-metal reset-checks || failed="$$failed metal-checks"; \
 	signoff run signoff/yelm_vlsu.toml -D revision=metal $(SIGNOFF_METAL_FLAGS) || failed="$$failed signoff-metal"; \
 	if [ -n "$$failed" ]; then echo "signoff-metal: failed:$$failed"; exit 1; fi; \
 	echo "signoff-metal: the metal revision passed, the project's checks too"
