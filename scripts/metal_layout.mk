@@ -183,7 +183,7 @@ signoff-metal: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) REVISION=eco eco-patch || failed="$$failed eco-patch"; \
 	$(MAKE) REVISION=metal metal || failed="$$failed metal"; \
 	$(MAKE) -k REVISION=metal CHECKS_DIR=$(METAL_CHECKS_DIR) check-metal check-routed metal-scan-shift metal-equiv metal-prove-copies metal-prove-copies-case \
-		metal-equiv-base-fails xcheck-metal reset-checks || failed="$$failed metal-checks"; \
+		metal-equiv-base-fails xcheck-metal reset-checks check-spares-metal-case || failed="$$failed metal-checks"; \
 	signoff run signoff/yelm_vlsu.toml -D revision=metal $(SIGNOFF_METAL_FLAGS) || failed="$$failed signoff-metal"; \
 	if [ -n "$$failed" ]; then echo "signoff-metal: failed:$$failed"; exit 1; fi; \
 	echo "signoff-metal: the metal revision passed, the project's checks too"
