@@ -589,10 +589,10 @@ Metal-only ECO revision, with the mapping of commit ``d9018a3`` and the first
 metal layout of the stage of commit ``62f9f55``) was checked against the
 requirements, the specification and the records of runs E1 and E2, apart
 from the work that made it. The concrete cases named below were worked on the
-first routed metal layout (called M0 here: the mapping of
+first routed metal layout (called K0 here: the mapping of
 ``d9018a3``, routed and extracted, in the flow's own timing sessions, one
 corner a session) and on R20b, with the metal-only ECO check and the scan
-shift simulation run on M0. Sign-off was not run in the review. The table gives
+shift simulation run on K0. Sign-off was not run in the review. The table gives
 each finding, its failing case, what was done, and what covers it.
 
 .. list-table::
@@ -607,7 +607,7 @@ each finding, its failing case, what was done, and what covers it.
    * - MR-1
      - The forced cycle's path from ``u_dma_bridge.dma_req_valid`` through
        the spares into ``pending`` misses setup at SS by far more than the
-       plan's estimate. M0: pointer loop -212.8 ps (``addr_q[6][1]``, plan
+       plan's estimate. K0: pointer loop -212.8 ps (``addr_q[6][1]``, plan
        -136.2), worst -304.9 ps (``dma_req_valid`` to ``replay_q``, plan
        -164.4), 593 endpoints failing. The worst path crosses the patch three
        times, eight x1 spare stages of 686 ps in all: the source reaches the
@@ -621,17 +621,17 @@ each finding, its failing case, what was done, and what covers it.
        request's valid register is read only through its inverted copy, the
        mask gets a buffer of its own for each other site, and a gate shared by
        a moved net's last gate and other gates is copied. The patch paths'
-       worst went from -304.9 ps (M0) to -179.4 ps (M1, the final mapping)
+       worst went from -304.9 ps (K0) to -179.4 ps (K1, the final mapping)
        at SS in the flow, the loop to -175.8 ps. The shortfall is recorded with its best
        figure and a spare plan for a next base (specification, Metal-only ECO
        revision).
      - ``make metal`` (flow timing, base against metal, every mode and
-       corner), and sign-off's slack on the metal layout (run M1,
-       ``runs/m1_metal_guard.rst``).
+       corner), and sign-off's slack on the metal layout (run K1,
+       ``runs/k1_metal_guard.rst``).
    * - MR-2
      - The mapping's per-output delay table does not add crossings in series
        and ranked the 80 trials: at ``replay_q``'s data input it gave
-       +129.7 ps where the routed M0 has -304.9 ps. Routed nets run 1.6 times
+       +129.7 ps where the routed K0 has -304.9 ps. Routed nets run 1.6 times
        their half-perimeter (``metal_n42`` 49.5 against 30.5 um) because the
        held wires push them aside.
      - minor
@@ -654,7 +654,7 @@ each finding, its failing case, what was done, and what covers it.
        rtl pair the spare names by themselves.
      - ``make metal-equiv`` (equivalent to the ECO RTL) and ``make
        metal-equiv-base-fails`` (differs from the base RTL), and sign-off's
-       equiv and rtl on the metal layout (both passed on M0).
+       equiv and rtl on the metal layout (both passed on K0).
    * - MR-4
      - The stage's hold figure for the patch (+20.5 ps) was a base scan hop
        into a taken spare flop's scan input, since it timed through every pin
@@ -664,7 +664,7 @@ each finding, its failing case, what was done, and what covers it.
        up to 0.75 ps.
      - minor
      - The stage now times the patch through the used gates' outputs and the
-       taken flops' data inputs (+79.7 ps at FF on M0). The clock coupling is
+       taken flops' data inputs (+79.7 ps at FF on K0). The clock coupling is
        judged by sign-off's hold and clocks on the metal layout, beside E2's.
      - The hold rows of ``make metal``'s timing table, and sign-off's slack
        and clocks on the metal layout.
@@ -676,7 +676,7 @@ each finding, its failing case, what was done, and what covers it.
      - None needed: the chains and leaves are the base's, and the frozen
        check needs no except.
      - ``make check-metal`` (``flop_clock``, ``scan_chains``) and ``make
-       metal-scan-shift`` (16 chains, 9,196 flops, passed on M0).
+       metal-scan-shift`` (16 chains, 9,196 flops, passed on K0).
    * - MR-6
      - No unknown-value simulation ran on the metal netlist, and under
        ``REVISION=metal`` the bench would have run without the ECO
@@ -700,7 +700,7 @@ each finding, its failing case, what was done, and what covers it.
        base leaves a spare's output on no net. The dead cells keep their
        inputs on live nets (0.5 to 0.7 fF each): moving them would add wire on
        the loop.
-     - The stage's report lists the removed nets (seven on M0's mapping).
+     - The stage's report lists the removed nets (seven on K0's mapping).
    * - MR-8
      - A gate whose nearest site is full goes to any other site without a
        word (the ``_14996_`` mask went from the full stall site to the bridge

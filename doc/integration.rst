@@ -564,9 +564,9 @@ from the same ECO RTL, but builds the guard from the spare cells of R20b's
 layout and from new wires, so that only the metal and via masks change
 (*Yelm-VLSU specification*, section Metal-only ECO revision). No cell is
 added, removed, resized or moved, fillers included. The figures of this
-section come from run M1, the metal stage on R20b with the patch of commit
+section come from run K1, the metal stage on R20b with the patch of commit
 ``cd108b2``, and from its views in ``build/metal/handoff/``, unless a figure
-names another source. In run M1 the stage took 66 spare gates and the stall
+names another source. In run K1 the stage took 66 spare gates and the stall
 site's four spare flops, changed 192 pins on spares, moved 61 loads, removed
 the 7 nets that the edits left with a driver alone, and routed 109 nets with
 every other wire held and no route violation
@@ -578,7 +578,7 @@ flow's reports on extracted wires give a worst setup slack of -179.4 ps at SS
 for both (``build/metal/final/reports/timing.txt``). Its whole sign-off with
 ``--record`` ended ``SIGNOFF FAIL`` on slack alone: -144.3 ps at SS on the
 same path, 318 endpoints failing, hold +5.7 ps at FF, and the frozen
-placement and base layers unchanged (``runs/m1_metal_guard.rst``). The worst path starts at
+placement and base layers unchanged (``runs/k1_metal_guard.rst``). The worst path starts at
 the DMA request's valid register (``u_dma_bridge.dma_req_valid``), passes the
 mask's NAND2 and BUFx2 at the arbiter site, two x1 spares at the stall site
 and two at the bridge site, and ends at the bank write enable
@@ -586,7 +586,7 @@ and two at the bridge site, and ends at the bank write enable
 (``build/metal/final/reports/func_slow/setup.txt``). Hold is met, with 9.8 ps
 at FF in the same reports against 9.9 ps for R20b.
 
-The views of run M1 were made by ``make handoff REVISION=metal`` with
+The views of run K1 were made by ``make handoff REVISION=metal`` with
 ``NUM_THREADS=8`` in the environment. The stamps of the metal patch and the
 metal stage were current, and make's ``-o`` held the metal layout's database
 and GDS as they were, so no stage ran again. The sessions that wrote the
@@ -597,7 +597,7 @@ slack of 8.0 ps at FF (``build/metal/handoff/work/corner_ss.log`` and
 Changed masks
 -------------
 
-``make REVISION=metal check-metal`` compares run M1's DEF
+``make REVISION=metal check-metal`` compares run K1's DEF
 (``build/metal/final/yelm_vlsu.def``) with R20b's
 (``build/metal/base/yelm_vlsu.def``, a copy of ``build/final/yelm_vlsu.def``)
 and passed all its items. It found every one of the 611,704 instances,
@@ -608,7 +608,7 @@ shapes of every net, special net and port layer by layer. New or removed
 shapes are on 13 layers, M1 to M7 and the vias V1 to V6, and none are on V7,
 M8, V8 or M9:
 
-.. list-table:: Changed shapes, ``make REVISION=metal check-metal`` on run M1
+.. list-table:: Changed shapes, ``make REVISION=metal check-metal`` on run K1
    :header-rows: 1
    :widths: 16 21 21 42
 
@@ -681,7 +681,7 @@ of the two GDS files, so it has not been confirmed on the mask data itself.
 Metal views against the base
 ----------------------------
 
-The views of run M1 in ``build/metal/handoff/`` were compared with those of
+The views of run K1 in ``build/metal/handoff/`` were compared with those of
 R20b in ``build/handoff/`` as the ECO views were compared (`Two
 revisions`_):
 
@@ -700,9 +700,9 @@ revisions`_):
    * - Obstructions
      - The obstruction rectangles of both abstracts, layer by layer
      - M1, M8 and the implant layers identical (17,537 implant rectangles in
-       each). R20b has 17,876 metal rectangles, run M1 17,878. 224 metal
+       each). R20b has 17,876 metal rectangles, run K1 17,878. 224 metal
        rectangles, all on M2 to M7, are in one abstract only (111 in R20b's,
-       113 in run M1's), all within x 1.2 to 136.1 um and y 138.4 to 213.3
+       113 in run K1's), all within x 1.2 to 136.1 um and y 138.4 to 213.3
        um. Neither abstract has an M1 to M4 obstruction in the keep-out.
    * - Constraints
      - ``yelm_vlsu_func.sdc`` and ``yelm_vlsu_shift.sdc`` of both, with
@@ -722,17 +722,17 @@ revisions`_):
 
 The netlist, the SPEF and the GDS differ by the new connections and wires.
 The insertion delays of `Clocks and latency`_ are the same within 0.1 ps, read
-on run M1's views in the same way.
+on run K1's views in the same way.
 
 Ports and timing of the metal revision
 --------------------------------------
 
 At the ports the metal revision behaves as the ECO revision (`Behaviour at
-the ports`_). We compared the timing models of run M1 with R20b's pin by pin
+the ports`_). We compared the timing models of run K1 with R20b's pin by pin
 at each corner, as for E2 (`Timing`_). Every ``dma_*`` figure agrees within
 0.13 ps, the scan inputs within 0.01 ps, ``clk_dma``'s minimum period exactly,
 and every clock tree path within 0.2 ps (the minimum of ``clk_core``, an SRAM
-clock pin, +0.19 ps at SS). The table gives the rest, as run M1's models
+clock pin, +0.19 ps at SS). The table gives the rest, as run K1's models
 (``build/metal/handoff/yelm_vlsu_ss.lib``, ``_tt.lib`` and ``_ff.lib``)
 minus R20b's (``build/handoff/``) in ps.
 
@@ -771,7 +771,7 @@ minus R20b's (``build/handoff/``) in ps.
      - +74.4
 
 The largest setup increase is at ``core_cf_ptr[2]`` and the largest decrease
-at ``core_st_ptr[0]`` at every corner. Run M1's ``core_stall`` at SS is
+at ``core_st_ptr[0]`` at every corner. Run K1's ``core_stall`` at SS is
 682.3 / 591.4 ps, and the worst ``core_*`` input setup is 216.9 ps
 (``core_cf_ptr[3]``, as in the base). 601 of the 601 ``core_*`` inputs change
 by 0.05 ps or more at SS and 600 at TT and FF, most of them by 0.2 to 0.4 ps
@@ -783,12 +783,12 @@ on the views, the clock reaches 3,357 of the 9,208 register clock pins 0.1 to
 0.9 ps later at SS, which matches the small shift at the inputs.
 
 The minimum period is the block's own worst register path, and it carries the
-miss. At SS it is 1,355.5 ps in run M1's model against 1,086.0 ps in R20b's,
+miss. At SS it is 1,355.5 ps in run K1's model against 1,086.0 ps in R20b's,
 the 1,176 ps period plus the 179.4 ps by which the guard's paths miss. Under
 the small top of `Checks of the views`_, OpenSTA reports the ``clk_core`` pin
-of run M1's SS model 179.45 ps short of a 1,176 ps period
+of run K1's SS model 179.45 ps short of a 1,176 ps period
 (``report_check_types -min_period``), while R20b's model meets it with
-90.0 ps. A tile that times run M1's SS model at 850 MHz therefore sees the
+90.0 ps. A tile that times run K1's SS model at 850 MHz therefore sees the
 miss at the clock pin, not at the data ports, whose figures stay within a few
 picoseconds of the base's. At TT (928.7 ps) and FF (703.1 ps) the minimum
 period is below 1,176 ps. Read flat on the views, the worst setup slack at SS
@@ -802,7 +802,7 @@ Both carry the guard and behave the same at the ports. The tile takes the
 views of one revision as one set, all from ``build/eco/handoff/`` or all from
 ``build/metal/handoff/``, and never mixes them with another revision's. The
 pins and the constraints of the three revisions are the same, but the GDS,
-netlist, SPEF and timing models differ, and only run M1's SS model has a
+netlist, SPEF and timing models differ, and only run K1's SS model has a
 minimum period above 1,176 ps.
 
 Take ``eco``, the all-layer revision, wherever new masks on every layer can
@@ -813,7 +813,7 @@ cells and removes 24 cells (``build/eco/final/reports/edits.txt``), so every
 layer of the block changes, the layers below M1 included.
 
 Take ``metal``, the metal-only revision, only where the block's masks below
-M1 are already frozen as R20b's and the clock can be relaxed. At SS run M1
+M1 are already frozen as R20b's and the clock can be relaxed. At SS run K1
 needs a ``clk_core`` period of at least 1,355.5 ps by its model's minimum
 period (about 738 MHz against 850 MHz), because its setup misses by
 179.4 ps (``build/metal/final/reports/edits.txt`` and ``timing.txt``). The
@@ -821,7 +821,7 @@ other way to a metal-only guard at full speed is a next base with the spare
 plan that the *Yelm-VLSU specification* gives (section Metal-only ECO
 revision, Wire and the pointer loop): a site among the ``pending`` consumers
 of channel A and x2 drives. A metal ECO on such a base needs its own
-sign-off. The metal revision, run M1, is not signed off.
+sign-off. The metal revision, run K1, is not signed off.
 
 Checks of the views
 ===================
@@ -861,14 +861,14 @@ slack at SS and 9.6 ps of hold slack at FF, and under the top in OpenROAD
 was written and gave the same netlist, and a GDS streamed from its new DEF
 has the same shapes (KLayout's layout comparison), so that GDS was kept.
 
-The metal views of run M1 were compared with the base views as in
+The metal views of run K1 were compared with the base views as in
 `Metal-only revision`_, and read the same ways. Their flat timing gave
 -166.9 ps of setup slack at SS and 9.6 ps of hold slack at FF, and in scan
 shift 6,440.1 ps of setup slack at SS and 11.0 ps of hold slack at FF. Every
-figure in the port table falls from SS to TT to FF in run M1's models too.
+figure in the port table falls from SS to TT to FF in run K1's models too.
 Under the top in OpenROAD the instance takes its 169.128 x 277.83 um outline
-and 3,235 pins from run M1's abstract, and ``core_stall`` times at 682.3 ps.
-A late derate of 1.05 adds 34.1 ps to ``core_stall`` in run M1's SS model, as
+and 3,235 pins from run K1's abstract, and ``core_stall`` times at 682.3 ps.
+A late derate of 1.05 adds 34.1 ps to ``core_stall`` in run K1's SS model, as
 in R20b's. The netlist and GDS are those of ``build/metal/final/``, byte for
 byte.
 
@@ -877,7 +877,7 @@ timing with these models, the tile's DRC and LVS with the SRAM layout
 merged), and the ``[[macro]]`` and ``levels`` checks of the sign-off command,
 which need a tile configuration.
 
-Not checked on run M1: antennas on the new wires are not judged, because the
+Not checked on run K1: antennas on the new wires are not judged, because the
 kit has no antenna rules (its technology LEF has none). The changed masks
-were listed from the DEF shapes, and the GDS of run M1 was not compared with
-R20b's. These notes give no IR drop, power, DRC or LVS figures for run M1.
+were listed from the DEF shapes, and the GDS of run K1 was not compared with
+R20b's. These notes give no IR drop, power, DRC or LVS figures for run K1.

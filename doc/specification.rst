@@ -1082,11 +1082,11 @@ script's header gives) and the patched netlist into ``build/metal/patch``.
 database, routes the changed nets and times the result beside the base.
 
 The figures of this section come from routed and extracted metal layouts.
-Run M0 is the first mapping (commit ``d9018a3``) on the first layout stage
-(commit ``62f9f55``). Run M1 is the final mapping (commit ``cd108b2``) on
+Run K0 is the first mapping (commit ``d9018a3``) on the first layout stage
+(commit ``62f9f55``). Run K1 is the final mapping (commit ``cd108b2``) on
 the stage of commit ``61d39db``, and its reports are in
 ``build/metal/final``. The spares build the guard in count and kind but not
-in time. In M1 the guard's paths miss setup at SS by 179.4 ps in the flow's
+in time. In K1 the guard's paths miss setup at SS by 179.4 ps in the flow's
 timing, so the metal revision is not signed off (`Shortfall and the next
 base's spares`_).
 
@@ -1156,20 +1156,20 @@ mapping uses all three:
   the copy, the mask of ``_14913_`` sits at the stall site and the copy for
   the hold term at the arbiter site.
 
-The patch of M1 has 66 spare gates and the stall site's four spare flops,
+The patch of K1 has 66 spare gates and the stall site's four spare flops,
 and takes no freed base cell. By function the gates are 23 NAND2, 13 NOR2,
 17 INV, 4 AOI21, 4 OAI21 and 5 BUF, and 12 of them sit on a spare of
 another kind. One AO22 of the stall site serves as a buffer (``metal.txt``
-and ``metal.json`` of M1). The self-check applies the connections to the
+and ``metal.json`` of K1). The self-check applies the connections to the
 routed base netlist, writes it, reads it back and compares it with the ECO
 netlist at all 12,951 registers, SRAM inputs, clock gate enables and
-outputs on 32,768 fresh patterns with ``scan_en`` low. On M1's mapping none
+outputs on 32,768 fresh patterns with ``scan_en`` low. On K1's mapping none
 differ. ``make metal-patch-case`` must see that check fail on a spare input
 moved to another patch net, on two spare flops' data inputs swapped and on
-a load left on its old net, and on M1's mapping it rejects all three
+a load left on its old net, and on K1's mapping it rejects all three
 (``build/metal/patch/cases``).
 
-.. list-table:: Spares used and available, run M1 (``build/metal/patch/metal.txt``)
+.. list-table:: Spares used and available, run K1 (``build/metal/patch/metal.txt``)
    :header-rows: 1
    :widths: 12 11 11 11 11 11 11 11 11
 
@@ -1221,7 +1221,7 @@ and on run E1's cones. Every mapping of the rebuilt cones fits, with 60 to
 to 10 spares, mostly NOR2 and NAND2. The mapping's own delay estimate
 ranked them on placement wires, and its first five lay within 53 ps of each
 other. Neither that estimate nor the timed one of ``make metal-estimate`` is
-a bound, and on M0 they missed the routed figures by up to 435 and 166 ps
+a bound, and on K0 they missed the routed figures by up to 435 and 166 ps
 (`Wire and timing`_). The mapping is therefore fixed to the one that the
 estimate ranked first (the AOI21 and OAI21 library, ABC's own script,
 spares only, named by ``METAL_MAPPING`` in ``scripts/metal.mk``), and the
@@ -1229,7 +1229,7 @@ rules above were judged on routed layouts.
 
 Each row below is one build of ``make metal``, routed and extracted, with
 the figures of its ``edits.txt`` and ``timing.txt``. Trials 1 to 5 were made
-in one session between M0 and M1, and only M1's reports remain in
+in one session between K0 and K1, and only K1's reports remain in
 ``build/metal/final``. Setup is the worst path through the patch at SS,
 hold the shortest through the patch at FF, both in the functional mode.
 
@@ -1243,7 +1243,7 @@ hold the shortest through the patch at FF, both in the functional mode.
      - Pointer loop SS (ps)
      - TNS SS (ps)
      - Hold FF (ps)
-   * - M0
+   * - K0
      - Commit ``d9018a3``, 63 gates
      - -304.9
      - -212.8
@@ -1281,18 +1281,18 @@ hold the shortest through the patch at FF, both in the functional mode.
      - -133.0
      - -16,257
      - +73.7
-   * - M1
+   * - K1
      - Trial 5 with the gate copy, 66 gates
      - -179.4
      - -175.8
      - -30,413
      - +74.4
 
-M0's hold figure is a base scan hop into a taken spare flop's scan input,
+K0's hold figure is a base scan hop into a taken spare flop's scan input,
 because that stage timed through every pin of the used cells. On the stage
-of commit ``61d39db`` the shortest path through M0's patch has +79.7 ps.
+of commit ``61d39db`` the shortest path through K0's patch has +79.7 ps.
 Trial 1's +20.6 ps is probably the same hop. Trials 2 to 4 each lost 16 to
-59 ps of worst slack against trial 1 and were dropped. M1 gains 23.4 ps of
+59 ps of worst slack against trial 1 and were dropped. K1 gains 23.4 ps of
 worst slack on trial 5, at the cost of 42.8 ps on the pointer loop and a
 larger TNS. It is kept because the worst path through the patch, not the
 loop alone, sets the clock at which the revision could run. The whole
@@ -1306,7 +1306,7 @@ channel A, 21 um north of the stall site and 40 um west of the arbiter and
 bridge sites. ``dma_req_valid`` and ``ma_dma_grant`` stand in channel B at
 about (110, 161) um, and the force flop at the stall site.
 
-.. list-table:: Gates by site and by the part of the guard they serve, run M1 (``metal.txt``)
+.. list-table:: Gates by site and by the part of the guard they serve, run K1 (``metal.txt``)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -1341,8 +1341,8 @@ of ``_17844_`` and five held-term gates go to the bridge site.
 
 The guard's flops at the stall site and their logic at the arbiter site lie
 about 35 um apart, so their four data nets and four output nets take 307 um
-of routed wire (run M1's DEF). Their data inputs keep +263.5 to +288.5 ps of
-setup at SS (run M1, a timing session on its database and SPEF), so the
+of routed wire (run K1's DEF). Their data inputs keep +263.5 to +288.5 ps of
+setup at SS (run K1, a timing session on its database and SPEF), so the
 choice costs wire but not timing.
 
 Layout stage
@@ -1359,7 +1359,7 @@ Each spare's inputs sit on the tie net of its row, shared by up to 24 input
 pins (``spare_stall_low4`` in R20b's DEF). The stage lifts only the pins
 that a gate uses, one by one, and the tie cell and the other pins stay. An
 input that the gate's function does not need stays on its tie (an AOI21
-used as a NAND2 keeps B low). In M1 it lifts 126 pins from 14 tie nets,
+used as a NAND2 keeps B low). In K1 it lifts 126 pins from 14 tie nets,
 122 gate inputs and the four flops' data inputs, and gives each spare
 output a new net (``edits.txt`` counts 192 spare pins changed and 61 loads
 moved). A spare flop's data input leaves its tie for the counter's logic,
@@ -1381,7 +1381,7 @@ guides for the changed nets. A route session of its own
 (``flow/eco_route.tcl``) reads the patched DEF, turns every other routed net
 into special wires of the same shapes, which the router takes as fixed, and
 routes the listed nets alone. Their wires are then copied back into the
-stage's database. In M1 the session held 52,269 nets and routed 109 (66 new
+stage's database. In K1 the session held 52,269 nets and routed 109 (66 new
 nets and 43 base nets whose pins changed) in 21 s with no violation
 (``route_result.txt`` and ``edits.txt``). There is no repair round, because
 a metal-only change can neither resize a cell nor add a buffer.
@@ -1400,12 +1400,12 @@ Wire and timing
 
 By half-perimeter from the DEF's pin places the mapping adds 1,727 um of
 wire, 994.6 um on the 66 new nets and 732.3 um on base nets that gain a
-spare input (run M1, ``metal.txt``). Routed, the 109 nets take 2,283 um on M2 to
-M7 with 1,763 vias and no wire on M1 (run M1, the route session's
+spare input (run K1, ``metal.txt``). Routed, the 109 nets take 2,283 um on M2 to
+M7 with 1,763 vias and no wire on M1 (run K1, the route session's
 ``route.log``). Of that, 1,049 um are on the new nets, and the 43 base nets
-grow from 487 um in R20b to 1,235 um (run M1's DEF against R20b's).
+grow from 487 um in R20b to 1,235 um (run K1's DEF against R20b's).
 
-.. list-table:: Routed wire of the changed nets by layer, run M1 (``route.log``)
+.. list-table:: Routed wire of the changed nets by layer, run K1 (``route.log``)
    :header-rows: 1
 
    * - M2
@@ -1423,7 +1423,7 @@ grow from 487 um in R20b to 1,235 um (run M1's DEF against R20b's).
      - 71 um
      - 2,283 um
 
-.. list-table:: Block timing, base copy against the metal layout, run M1 (``build/metal/final/reports/timing.txt``, flow, extracted, one corner a session)
+.. list-table:: Block timing, base copy against the metal layout, run K1 (``build/metal/final/reports/timing.txt``, flow, extracted, one corner a session)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -1437,12 +1437,12 @@ grow from 487 um in R20b to 1,235 um (run M1's DEF against R20b's).
      - +381.3
      - +6,315.8
      - +6,607.6
-   * - Worst setup, M1
+   * - Worst setup, K1
      - -179.4
      - +381.3
      - +6,315.8
      - +6,607.6
-   * - Setup TNS, M1
+   * - Setup TNS, K1
      - -30,412.6
      - 0
      - 0
@@ -1452,7 +1452,7 @@ grow from 487 um in R20b to 1,235 um (run M1's DEF against R20b's).
      - +547.3
      - +8,914.0
      - +9,371.3
-   * - Pointer loop, M1
+   * - Pointer loop, K1
      - -175.8
      - +472.9
      - +8,648.2
@@ -1462,7 +1462,7 @@ grow from 487 um in R20b to 1,235 um (run M1's DEF against R20b's).
      - +9.9
      - +19.5
      - +9.8
-   * - Worst hold, M1
+   * - Worst hold, K1
      - +19.5
      - +9.8
      - +19.5
@@ -1470,7 +1470,7 @@ grow from 487 um in R20b to 1,235 um (run M1's DEF against R20b's).
 
 The block's worst setup path is the patch's. It runs from
 ``dma_req_valid`` to ``u_issue.ma_bank_we[5]`` at -179.4 ps, and 500
-endpoints fail at SS (run M1, ``edits.txt``, and a timing session on its
+endpoints fail at SS (run K1, ``edits.txt``, and a timing session on its
 database and SPEF for the count). Hold is not at risk. The shortest path
 through the patch, from ``waiting_q[1]`` to ``replay_q``, has +74.4 ps at
 FF (``edits.txt``), and the block's worst hold moves by 0.1 ps. The clock
@@ -1478,21 +1478,21 @@ nets keep R20b's wires, but new neighbours couple onto them, so the clock
 arrivals and hold are judged again by sign-off on the metal layout.
 
 The estimate that the plan rested on (``make metal-estimate``, placement
-wires at the flow's signal RC, on M0's mapping) was optimistic by 77 to
-166 ps against M0's routed layout. The mapping's own per-output table, which
+wires at the flow's signal RC, on K0's mapping) was optimistic by 77 to
+166 ps against K0's routed layout. The mapping's own per-output table, which
 ranked the trials and adds no crossings in series, gave +129.7 ps at
-``replay_q``'s data input, where M0 has -304.9 ps (*Yelm-VLSU design
-review*, section Review of the metal-only ECO plan, MR-2). On M1's mapping
+``replay_q``'s data input, where K0 has -304.9 ps (*Yelm-VLSU design
+review*, section Review of the metal-only ECO plan, MR-2). On K1's mapping
 that table gives -151.2 ps as its worst, against -179.4 ps routed, and
 ``make metal-estimate`` was not run on it.
 
-.. list-table:: Estimate against the routed layout, setup at SS (M0's mapping; ``build/metal/patch/estimate_metal.txt`` and M0's ``edits.txt``)
+.. list-table:: Estimate against the routed layout, setup at SS (K0's mapping; ``build/metal/patch/estimate_metal.txt`` and K0's ``edits.txt``)
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure (ps)
      - Estimate
-     - M0 routed
+     - K0 routed
      - Error
    * - Worst setup
      - -164.4
@@ -1507,23 +1507,23 @@ that table gives -151.2 ps as its worst, against -179.4 ps routed, and
      - -304.9
      - 165.7
 
-Sign-off's figures are in the run record (runs/m1_metal_guard.rst).
+Sign-off's figures are in the run record (runs/k1_metal_guard.rst).
 
 Shortfall and the next base's spares
 ------------------------------------
 
 The spares build the guard in count (66 of 104 gates, 4 of 12 flops) and in
-kind, but not in time. In M1 the guard's paths miss setup at SS by 179.4 ps
+kind, but not in time. In K1 the guard's paths miss setup at SS by 179.4 ps
 and the pointer loop by 175.8 ps, against +90.0 ps for the loop in R20b
 (`Wire and timing`_). No cell may be added or resized, so the only freedom
 left is which spare takes which gate and how the fanout is split, and the
-trials above did not close the gap. The item stays open with M1's figure.
+trials above did not close the gap. The item stays open with K1's figure.
 
-M1's worst path shows what limits it. Its six spare stages (five x1 gates
+K1's worst path shows what limits it. Its six spare stages (five x1 gates
 and the BUFx2) take 399.3 ps, and the valid register's inverted copy, which
 now drives 36 um, takes another 111.3 ps:
 
-.. list-table:: Worst path through the patch, run M1 (``metal.log``, func, SS, extracted)
+.. list-table:: Worst path through the patch, run K1 (``metal.log``, func, SS, extracted)
    :header-rows: 1
    :widths: 36 22 26 16
 
@@ -1564,7 +1564,7 @@ now drives 36 um, takes another 111.3 ps:
      -
      - 433.3
 
-The wire lengths are routed lengths from run M1's DEF. Three things set the
+The wire lengths are routed lengths from run K1's DEF. Three things set the
 figure:
 
 * Drive. The valid register and its copy are x1 cells of the base, and the
@@ -1579,8 +1579,8 @@ figure:
 * Room. The stall site is the only site near the masked loads, and its
   eight NAND2 and six INV cannot hold every mask and held term, so the mask
   of ``_17844_`` goes to the bridge site. A path that crosses the patch more
-  than once pays each crossing in series: M1's worst path crosses it twice,
-  M0's three times.
+  than once pays each crossing in series: K1's worst path crosses it twice,
+  K0's three times.
 
 A next base should hold spares where the guard's logic is, so that the
 masks are formed beside their registers and driven back to their loads at
@@ -1612,7 +1612,7 @@ The spares' pins are on M1, so their new wires reach them through V1 and
 add via enclosures on M1. The metal revision may therefore change M1 to M7
 and the vias V1 to V6 for signal nets. V7, M8, V8 and M9 carry supply alone
 and must not change, every supply and clock wire stays as in R20b, and the
-layers below M1 stay with the cells. On run M1's layout the ECO check's
+layers below M1 stay with the cells. On run K1's layout the ECO check's
 ``masks`` item finds shapes added or removed on all thirteen layers from M1
 to M7 and V1 to V6 (``make check-metal``). The M1 shapes are via enclosures
 only, since no wire is drawn on that layer. The list comes from DEF shapes. No
@@ -1637,8 +1637,8 @@ DEFs, where a base and a metal-only ECO of it must pass and eleven copies
 with one planted fault each must fail exactly their items.
 ``make signoff-metal`` runs the stage, the project's checks below and
 sign-off of ``yelm_vlsu-metal``. It stands apart from ``make signoff`` while
-the setup miss is open. The M1 figures in the table come from ``make
-check-metal`` on run M1, where every item passes, from the floorplan check's
+the setup miss is open. The K1 figures in the table come from ``make
+check-metal`` on run K1, where every item passes, from the floorplan check's
 ``check.log`` and from the scan shift's ``sim.log`` in
 ``build/metal/checks/scan_shift``.
 
@@ -1657,16 +1657,16 @@ check-metal`` on run M1, where every item passes, from the floorplan check's
      - Sign-off's frozen check (``placement``). The ECO check (``cells``):
        every instance of the base DEF, fillers and taps included, under its
        name, master, place and orientation, so no cell is added, removed,
-       renamed, resized, moved or turned. Run M1 keeps all 611,704
+       renamed, resized, moved or turned. Run K1 keeps all 611,704
        instances, 551,175 fillers and 10,865 taps among them.
    * - Clock tree
      - Sign-off's frozen check (``clock_tree``: cells, places and sinks).
        The ECO check (``clock_wires``): every net traced from both clock
-       ports keeps the base DEF's pins and routed segments (731 nets in run M1).
+       ports keeps the base DEF's pins and routed segments (731 nets in run K1).
    * - Clocks of the guard's registers
      - The ECO check (``flop_clock``): a spare flop whose data input has
        left its tie cell sits on an ungated ``clk_core`` leaf of the base
-       (``clknet_leaf_61_clk_core`` for all four in run M1).
+       (``clknet_leaf_61_clk_core`` for all four in run K1).
    * - Supply wiring
      - The ECO check (``supply``): every special net's wiring equals the
        base DEF's. Sign-off's grid and IR checks on top.
@@ -1681,7 +1681,7 @@ check-metal`` on run M1, where every item passes, from the floorplan check's
      - The ECO check (``scan_chains``): every chain whole and exactly its
        base chain, with no flop renamed or added. ``make metal-scan-shift``
        shifts through every chain of the metal netlist, with the chains read
-       from the metal DEF (16 chains and 9,196 flops passed in run M1).
+       from the metal DEF (16 chains and 9,196 flops passed in run K1).
    * - Function
      - ``scripts/metal_register_names.py`` writes a copy of the metal
        layout's own netlist in which the four spare flops of the patch's
@@ -1690,7 +1690,7 @@ check-metal`` on run M1, where every item passes, from the floorplan check's
        for the guard's registers otherwise. ``make metal-equiv`` proves that
        copy equal to the ECO RTL, and ``make metal-equiv-base-fails``
        requires the same proof against the base RTL to fail with
-       differences found. On run M1's netlist the copy was proved equal to
+       differences found. On run K1's netlist the copy was proved equal to
        the ECO RTL, and against the base RTL the designs differ at
        ``core_stall`` (``build/metal/equiv_eco`` and ``equiv_base``).
        Sign-off's ``equiv`` and ``rtl`` run on top.
@@ -1701,10 +1701,10 @@ check-metal`` on run M1, where every item passes, from the floorplan check's
        become known only through the mapped cones. The reset release
        assertions (``make reset-checks``) bind into the RTL's hierarchy and
        run on the ECO RTL that the metal revision implements. Both passed
-       with run M1 (``build/metal/checks``, ``xcheck/metal`` and
+       with run K1 (``build/metal/checks``, ``xcheck/metal`` and
        ``reset_checks``).
    * - Spare cells
-     - The floorplan check (``make check-routed``) passes on run M1, but it
+     - The floorplan check (``make check-routed``) passes on run K1, but it
        counts a spare by name and master, so the 66 gates and 4 flops that
        the patch uses still count as free. This is open (*Yelm-VLSU
        design review*, section Review of the metal-only ECO plan, MR-8).

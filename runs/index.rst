@@ -232,7 +232,7 @@ stage has them.
      - ``e2_eco_held_wires.rst``; SIGNOFF PASS, 29 checks passed, frozen
        included
 
-   * - M0
+   * - K0 (named M0 until release 1.1)
      - metal stage on R20b, first mapping onto the spares (63 gates, 4
        spare flops), changed nets routed with every other wire held
      - -304.9 (flow)
@@ -241,8 +241,8 @@ stage has them.
      - 0
      - 0 (router)
      - 7,355
-     - ``m1_metal_guard.rst``; recorded there as the mapping's first layout
-   * - M1
+     - ``k1_metal_guard.rst``; recorded there as the mapping's first layout
+   * - K1 (named M1 until release 1.1)
      - metal stage, mapping led by measured layouts (66 gates, 4 spare
        flops)
      - -179.4 (flow)
@@ -251,8 +251,8 @@ stage has them.
      - 0
      - 0 (router)
      - 7,355
-     - ``m1_metal_guard.rst``; ``make check-metal`` passes every item
-   * - M1 whole
+     - ``k1_metal_guard.rst``; ``make check-metal`` passes every item
+   * - K1 whole
      - whole sign-off of the metal revision, both modes, ``--record``
      - -144.3
      - -16,490
@@ -260,9 +260,10 @@ stage has them.
      - 0
      - 0 beyond stock rules
      - 7,355
-     - ``m1_metal_guard.rst``; SIGNOFF FAIL on slack alone, 28 checks passed, frozen with placement and base layers included
+     - ``k1_metal_guard.rst``; SIGNOFF FAIL on slack alone, 28 checks passed, frozen with placement and base layers included
 
-The metal runs' names (M0, M1) are run names, not metal layers.
+The metal revision's runs are named K0, K1 and so on, since no layer name
+of the kit starts with K.
 
 A run with ``--record`` writes its figures to ``runs/signoff.csv`` and has
 no record check (28 checks passed for the base, 29 for the ECO revision); a
@@ -294,5 +295,5 @@ rebuilds and signs off both revisions of that commit from an empty
        (SIGNOFF PASS, 29 and 30 checks, 129 minutes on 8 threads)
    * - 1.1
      - ``d5b7710``
-     - base R20b and ECO E2 as in 1.0.1; metal M1 (not signed off: setup at
+     - base R20b and ECO E2 as in 1.0.1; metal K1 (not signed off: setup at
        SS -144.3 ps)

@@ -1,15 +1,15 @@
 =======================================================
-M1: the starvation guard on the spare cells, metal only
+K1: the starvation guard on the spare cells, metal only
 =======================================================
 
-M1 is the metal revision: the ECO revision's function (the same ECO RTL,
+K1 is the metal revision: the ECO revision's function (the same ECO RTL,
 bench and reference model) wired into the spare cells of run R20b's routed
 database on the metal and via masks alone. No cell was added, removed,
 resized or moved, fillers included, and every spare kept its name. The plan,
 its review (MR-1 to MR-12 in the design review) and the spare plan for a
 next base are in the specification, section Metal-only ECO revision.
 
-M1 does not sign off: the guard's path from the DMA request's valid register
+K1 does not sign off: the guard's path from the DMA request's valid register
 through x1 spares into the pointer loop misses setup at SS. The spares hold
 the guard in count and kind, but not in time.
 
@@ -20,7 +20,7 @@ Patch and mapping
 around one mask, the complement of the forced cycle, maps it with Yosys and
 ABC onto a run-time library of the spare kinds alone, and assigns each gate
 to a spare. The stall site's four spare flops take the guard's four
-registers, as in E1. The first routed mapping (M0, commit ``d9018a3``)
+registers, as in E1. The first routed mapping (K0, commit ``d9018a3``)
 missed by 304.9 ps; the mapping was then led by measured layouts, one run at
 a time on the same stage (``make metal``, about 3 minutes each, 8 threads):
 
@@ -32,7 +32,7 @@ a time on the same stage (``make metal``, about 3 minutes each, 8 threads):
      - Patch paths, setup at SS (ps)
      - Pointer loop at SS (ps)
      - TNS at SS (ps)
-   * - M0
+   * - K0
      - mapping of ``d9018a3``
      - -304.9
      - -212.8
@@ -54,14 +54,14 @@ a time on the same stage (``make metal``, about 3 minutes each, 8 threads):
      - -202.8
      - -133.0
      - -16,257
-   * - M1
+   * - K1
      - trial 5 with a gate shared by a moved net's last gate and other gates
        copied (commit ``cd108b2``, the default)
      - -179.4
      - -175.8
      - -30,413
 
-M1 is kept for its worst path; trial 5 had the better loop and total.
+K1 is kept for its worst path; trial 5 had the better loop and total.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ M5 461, M6 789, M7 71 um).
 
    * - Flow, extracted, one corner a session (ps; ``timing.txt``)
      - R20b
-     - M1
+     - K1
    * - Setup at SS, func (worst; total)
      - +90.0; 0
      - -179.4; -30,412.6
@@ -174,7 +174,7 @@ Checks
    :header-rows: 1
 
    * - Check
-     - Result on M1
+     - Result on K1
    * - ``make check-metal``
      - all items passed: every instance of the base under its name, master,
        place and orientation (611,704, fillers and taps included); supply
@@ -220,7 +220,7 @@ levels, faults and record had nothing to judge. Its figures went to
    * - Sign-off figure
      - R20b
      - E2
-     - M1
+     - K1
    * - Verdict
      - PASS
      - PASS

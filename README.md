@@ -32,12 +32,12 @@ process and thermal monitor is the hatched northeast corner.
   included (29 checks with `--record`; 30 below), and the project's ECO
   check passes all six items. Its route holds every other wire of the base,
   the 731 clock nets among them (`runs/e2_eco_held_wires.rst`).
-- **metal** (metal-only ECO on the spare cells), run M1: **not signed off**.
+- **metal** (metal-only ECO on the spare cells), run K1: **not signed off**.
   The guard fits the spares in count and kind (66 gates and 4 flops, no
   cell added, removed, resized or moved), and the frozen placement and
   base layers, equivalence, and the project's metal-only checks pass, but
   the guard's paths miss setup at SS: -144.3 ps at sign-off
-  (`runs/m1_metal_guard.rst`; specification, Metal-only ECO revision, with
+  (`runs/k1_metal_guard.rst`; specification, Metal-only ECO revision, with
   the spare plan that a next base needs).
 
 **Release 1.0.1 is commit `5f2849c`.** `make signoff` on a fresh clone of
@@ -73,14 +73,14 @@ while its setup is open.
 One row for each target of the specification. Base figures come from run
 R20b (its whole sign-off on commit `361baa2`), ECO figures from run E2
 (its whole sign-off on the layout of commit `a6d2f23`; both reproduced by
-`make signoff` on release 1.0.1), metal figures from run M1 (its whole
+`make signoff` on release 1.0.1), metal figures from run K1 (its whole
 sign-off on the layout of commit `cd108b2`; "not read" marks a figure not
 measured on it). "Sign-off" is the `signoff`
 command; "flow" figures are the layout flow's own extracted timing
 (`make target-slacks`, a session for each mode and corner). Run names refer to
 `runs/index.rst`.
 
-| Target | Required | Base, R20b | ECO, E2 | Metal, M1 (not signed off) | Measured by |
+| Target | Required | Base, R20b | ECO, E2 | Metal, K1 (not signed off) | Measured by |
 |---|---|---|---|---|---|
 | clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +97.3 ps (AG loop) | +97.3 ps (AG loop) | **-144.3 ps (fails)** (guard to a bank write enable; flow -179.4 ps) | sign-off |
 | clk_dma setup, func, SS | 2.352 ns (425 MHz), 70 ps uncertainty | +361.9 ps | +361.9 ps | not read | flow |
@@ -109,7 +109,7 @@ command; "flow" figures are the layout flow's own extracted timing
 
 ## Open
 
-- **Metal revision's setup (release 1.1).** Run M1 misses setup at SS by
+- **Metal revision's setup (release 1.1).** Run K1 misses setup at SS by
   144.3 ps at sign-off (flow: -179.4 ps, pointer loop -175.8 ps). The
   guard's path from the DMA request's valid register crosses the pointer
   loop through x1 spares at sites 34 to 37 um apart, and the stall site, the
@@ -169,7 +169,7 @@ every result and is never committed. Times below are on 8 threads of a
 | `make check` | The test command: function checks of both revisions (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan and spare-cell rules, scan shift and reset-unknown simulations, the ECO layout check's failing cases, all-layer and metal-only (22 minutes on a clean clone with an empty HOME, release commit) |
 | `make final` | The base revision from RTL to routed GDS (about 30 minutes) |
 | `make eco` | The ECO revision: the ECO RTL synthesized, its patch computed against the base layout and routed into a copy of it (about 10 minutes after `make final`) |
-| `make handoff`, `make handoff REVISION=eco`, `make handoff REVISION=metal` | Each revision's hand-off views in `build/handoff/`, `build/eco/handoff/` or `build/metal/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute and a half each; `doc/integration.rst`, read on R20b, E2 and M1) |
+| `make handoff`, `make handoff REVISION=eco`, `make handoff REVISION=metal` | Each revision's hand-off views in `build/handoff/`, `build/eco/handoff/` or `build/metal/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute and a half each; `doc/integration.rst`, read on R20b, E2 and K1) |
 | `make signoff` | The base and ECO revisions built, the project's own checks of both, then the sign-off command on each (129 minutes on release 1.0.1's commit `5f2849c`, 8 threads) |
 | `make metal`, `make check-metal` | The metal revision: the patch mapped onto the spare cells (`make metal-patch`, about 10 minutes) and wired and routed into a copy of the base layout (about 3 minutes), and its metal-only check against the base |
 | `make signoff-metal` | The metal revision, its own checks and its sign-off (about an hour; fails while its setup is open) |
