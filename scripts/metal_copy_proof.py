@@ -145,6 +145,7 @@ class Netlist:
     def __init__(self, path):
         self.path = path
         self.text = open(path).read()
+        self.md5 = hashlib.md5(self.text.encode()).hexdigest()
         header_end = self.text.index(");") + 2
         self.top = re.search(r"module\s+(\S+)", self.text).group(1)
         self.ports = {}
@@ -360,14 +361,6 @@ def prove(folder, yosys, sby):
     return "undecided", "%s (proof.log)" % status, seconds
 
 
-def md5(path):
-    digest = hashlib.md5()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--description", required=True)
@@ -384,7 +377,10 @@ def main():
     parser.add_argument("--sby", default="sby")
     options = parser.parse_args()
 
-    description = json.load(open(options.description))
+    with open(options.description, "rb") as handle:
+        data = handle.read()
+    description = json.loads(data)
+    description_md5 = hashlib.md5(data).hexdigest()
     copies = [flop for flop in description["flops"] if flop.get("copy_of")]
     if options.only:
         missing = set(options.only) - {copy["instance"] for copy in copies}
@@ -426,14 +422,17 @@ def main():
     lines = ["# Each register copy's QN after a clock edge of %s against its reference on the registers' new" % options.clock,
              "# outputs. Assumed: %s low in the cycle before the edge. Free: every state and input before" % options.scan_enable,
              "# it, reset asserted or not, and in both cycles every flop other than the copy and its registers",
-             "# netlist %s (md5 %s)" % (options.netlist, md5(options.netlist)),
-             "# description %s (md5 %s)" % (options.description, md5(options.description))]
+             "# netlist %s (md5 %s)" % (options.netlist, netlist.md5),
+             "# description %s (md5 %s)" % (options.description, description_md5)]
     failed = 0
     for copy in copies:
         verdict, detail, seconds = results[copy["instance"]]
         word = "proved" if verdict == "proved" else "FAILED"
         failed += word == "FAILED"
         note = "" if verdict == "proved" else "  %s%s" % (verdict, ": " + detail if detail else "")
+        data_net = netlist.cells.get(copy["instance"], {}).get("pins", {}).get("D")
+        if data_net is not None and data_net != key(copy["d"]):
+            note += "  (data input on %s, the description gives %s)" % (data_net, copy["d"])
         lines.append("%-22s copy of %-10s %-7s %6.1f s%s" % (copy["instance"], copy["copy_of"], word, seconds, note))
     with open(options.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
