@@ -39,3 +39,47 @@ check-metal-case:
 		test "$$failed" = "$$wanted" || { echo "check-metal-case: $$case failed $$failed where $$wanted was planted"; exit 1; }; \
 	done; \
 	echo "check-metal-case: each bad metal-only layout was rejected by the items of its planted fault"
+
+# The masks that the metal revision changes, from the GDS files: every layer
+# of the base and metal GDS compared by XOR of the flattened top cells. A
+# change on a layer outside the ones that the metal-only ECO check allows, or
+# a layer that the kit does not name, fails. Neither GDS is rebuilt here.
+METAL_MASK_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+METAL_MASKS_THREADS ?= 4
+masks_gds_check = $(PYTHON_EXE) scripts/check_masks_gds.py --base $(1) --revised $(2) --tech $(LAYER_MAP) \
+	--allowed $(METAL_MASK_LAYERS) --threads $(METAL_MASKS_THREADS) $(3) > $(4) 2>&1
+
+.PHONY: metal-masks-gds metal-masks-gds-case
+metal-masks-gds:
+	@mkdir -p $(METAL_DIR)/checks
+	@$(call masks_gds_check,$(BUILD)/final/$(DESIGN_TOP).gds,$(METAL_DIR)/final/$(DESIGN_TOP).gds,,$(METAL_DIR)/checks/masks_gds.txt); \
+		status=$$?; cat $(METAL_DIR)/checks/masks_gds.txt; exit $$status
+
+# The same check on small GDS files: the base against itself and a metal-only
+# change of it must pass, with the masks listed, and each planted shape
+# (case:layer) must fail on its layer alone. A missing file must fail too.
+# Small tiles cut the shapes, so the counts also show that the pieces join.
+MASKS_CASE_DIR := $(BUILD)/metal/cases/masks_gds
+MASKS_CASE_CHANGED := M2 V1 V2 M3
+MASKS_CASE_FAULTS := active:11/0 v7:75/0 unnamed:31/0 label:40/2 missing:bad_missing.gds
+
+metal-masks-gds-case:
+	@rm -rf $(MASKS_CASE_DIR)
+	@$(PYTHON_EXE) tests/cases/masks_gds/make_gds.py $(MASKS_CASE_DIR)
+	@for layout in base metal; do \
+		log=$(MASKS_CASE_DIR)/check_$$layout.log; \
+		$(call masks_gds_check,$(MASKS_CASE_DIR)/base.gds,$(MASKS_CASE_DIR)/$$layout.gds,--tile 3,$$log) \
+			|| { cat $$log; echo "metal-masks-gds-case: the $$layout layout did not pass"; exit 1; }; \
+		grep '^masks_gds:' $$log | sed "s/^/$$layout: /"; \
+	done; \
+	grep -q '^masks_gds: PASS, masks changed: $(MASKS_CASE_CHANGED) (' $(MASKS_CASE_DIR)/check_metal.log \
+		|| { echo "metal-masks-gds-case: the metal layout did not change exactly $(MASKS_CASE_CHANGED)"; exit 1; }
+	@for fault in $(MASKS_CASE_FAULTS); do \
+		case=$${fault%%:*}; layer=$${fault#*:}; log=$(MASKS_CASE_DIR)/check_$$case.log; \
+		$(call masks_gds_check,$(MASKS_CASE_DIR)/base.gds,$(MASKS_CASE_DIR)/bad_$$case.gds,--tile 3,$$log); status=$$?; \
+		grep '^FAIL' $$log | sed "s/^/$$case: /"; \
+		if [ $$status -eq 0 ]; then echo "metal-masks-gds-case: $$case passed"; exit 1; fi; \
+		grep -q "^FAIL masks_gds .*$$layer" $$log || { echo "metal-masks-gds-case: $$case did not fail on $$layer"; exit 1; }; \
+		if grep '^FAIL' $$log | grep -vq "$$layer"; then echo "metal-masks-gds-case: $$case failed on more than $$layer"; exit 1; fi; \
+	done; \
+	echo "metal-masks-gds-case: each planted shape and the missing file failed on its own layer or file"
