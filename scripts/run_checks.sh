@@ -49,6 +49,7 @@ step floorplan-bad-case make check-floorplan-case
 step spares-bad-case make check-spares-case
 step eco-check-bad-case make check-eco-case
 step metal-check-bad-case make check-metal-case
+step masks-gds-bad-case make metal-masks-gds-case
 step scan-shift make scan-shift
 step scan-shift-bad-case make scan-shift-case
 step reset-unknowns make xcheck
