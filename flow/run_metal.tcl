@@ -114,7 +114,12 @@ foreach flop [dict get $patch flops] {
     }
     eco_touch $qn
     lappend used $inst
-    lappend flop_lines [format "flop %s: spare %s, clock leaf %s" [dict get $flop register] [$inst getName] \
+    # A register copy names the net whose value it holds
+    set held [dict get $flop register]
+    if {[dict exists $flop copy_of]} {
+        set held "copy of [dict get $flop copy_of]"
+    }
+    lappend flop_lines [format "flop %s: spare %s, clock leaf %s" $held [$inst getName] \
         [[[$inst findITerm CLK] getNet] getName]]
 }
 

@@ -31,7 +31,14 @@ database keeps them (brackets escaped, as in the ECO patch).
   flops       one entry for each spare flop that takes a register:
               {"instance", "register", "d", "d_was", "qn"}; qn is the
               spare's own output net, kept, which also feeds the next scan
-              input, so the chain shifts the register inverted
+              input, so the chain shifts the register inverted. A register
+              copy (--copy) has "register" empty and "copy_of" (the base net,
+              "mask", or "!mask" for the mask's complement), "registers" (the
+              flop output nets that its value is computed from) and
+              "reference": {"gates": [{"function" or "master", "inputs",
+              "output"}], "output"}, the gates that compute the value it
+              holds from those registers' current outputs (local nets named
+              ref_*); its data input computes the same from their next values
   moves       {"from": base net, "to": net, "loads": [{"instance", "pin"}]}
   dead_cells  base cells that the ECO revision removed, left placed:
               {"instance", "master", "output_net", "loads_left"}, with
@@ -43,6 +50,10 @@ database keeps them (brackets escaped, as in the ECO patch).
               "tie_net", "tie_cell", "pins_left"}; only the pin leaves the
               tie net, and the tie cell stays, with pins_left pins on it
   usage       {site: {kind: {"used", "available"}}}, flops included
+  spills      gates on a spare away from the site nearest the place they
+              want: {"instance", "function", "kind", "site", "wanted_site",
+              "reason" (short: no free spare of the kind there; cheaper),
+              "wanted_um"}
   shortfall   {site: {kind: n}}: gates that found no spare, by the site
               nearest to where they want to be; empty when the patch fits.
               When it is not empty, "unplaced" lists those gates and no
@@ -56,6 +67,15 @@ database keeps them (brackets escaped, as in the ECO patch).
   trials      every mapping tried: name, gates by function, gates without
               a spare, shortfall, wire, worst slack estimate
   self_check  {"patterns", "seed", "checkpoints", "mismatches"}
+
+Beyond the mapping of release 1.1: --copy puts the mask (and its
+complement) on free spare flops a clock early; --take-all gives a masked
+net every load of its base net, so that the nets after it need no mask of
+their own; --push-mask moves the mask of such a net onto the early inputs of
+the net's driver (or of a copy of a gate that feeds it), each pin with gates
+of its own; --or-form writes a held output whose base net is already low in
+the forced cycle as that net OR the cofactor (specification, Metal-only ECO
+revision, third attempt).
 
 The delay estimate starts from the base layout's arrivals at the patch's
 inputs and its required times at the moved loads (--base-timing, written by
@@ -809,6 +829,16 @@ class MetalPatch:
             for pin in master.inputs:
                 if pin not in connections or base.net_names[connections[pin]] not in self.tie_of:
                     fail("spare %s/%s is not on a tie net" % (name, pin))
+        # Spares held back (the shortfall's failing case): SITE:KIND takes
+        # every spare of that kind at that site out
+        for item in self.options.withhold:
+            site, _, kind = item.partition(":")
+            gone = [n for n, spare in self.spares.items() if spare["site"] == site and spare["kind"] == kind]
+            if not gone:
+                fail("--withhold %s: no such spares" % item)
+            for name in gone:
+                del self.spares[name]
+            self.log("withheld %d spares: %s" % (len(gone), item))
         self.available = {}
         for spare in self.spares.values():
             site = self.available.setdefault(spare["site"], {})
@@ -875,6 +905,29 @@ class MetalPatch:
         self.cones.sweep_dead()
         self.log("ECO patch: %d gates, %d load groups, %d flop inputs, %d input nets; %d loads on dead cells stay" % (
             len(self.cones.gates), len(self.move_groups), len(self.flop_map), len(self.cones.inputs()), self.dead_loads))
+
+        # A base net copied on a spare flop gives the copy every load it has,
+        # those that the ECO patch leaves on it too
+        self.extra_loads = {}
+        for item in self.options.copy + self.options.take_all:
+            net = item.partition("=")[0]
+            if net in ("mask", "!mask", "mask2"):
+                continue
+            net_id = base.net_ids.get(net)
+            if net_id is None:
+                fail("--copy %s: no net %s in the base netlist" % (item, net))
+            # The ECO revision's removed cells among them too: they stay
+            # placed here, and on the copy they compute the new values
+            loads = [(cell, pin) for cell, pin in self.base.loads[net_id] if cell != "port"]
+            if any(cell == "port" for cell, _ in self.base.loads[net_id]):
+                fail("--copy %s: %s reaches an output port" % (item, net))
+            groups = [g for g in self.move_groups if g["from"] == net]
+            if len(groups) > 1:
+                fail("--copy %s: %d load groups move off %s" % (item, len(groups), net))
+            if groups:
+                extra = [load for load in loads if load not in groups[0]["loads"]]
+                groups[0]["loads"] = groups[0]["loads"] + extra
+                self.extra_loads[net] = extra
 
     # Timing of the base layout at the moved loads
 
@@ -976,6 +1029,9 @@ class MetalPatch:
         for move in patch["rewire"]:
             move["loads"] = [load for load in move["loads"] if load.get("inst") not in dead]
         patch["rewire"] = [move for move in patch["rewire"] if move["loads"]]
+        for net, extra in self.extra_loads.items():
+            move = [m for m in patch["rewire"] if m["base_net"] == net][0]
+            move["loads"] = move["loads"] + [{"inst": cell, "pin": pin} for cell, pin in extra]
         patched = PatchedNetlist(self.base_netlist, patch, self.library, self.options.eco_prefix)
         model = Model(patched, self.options.clocks, self.held, "ECO patch in the base")
         spares = {"reg:" + name: "reg:" + flop["instance"] for name, flop in self.flop_map.items()}
@@ -1137,9 +1193,10 @@ class MetalPatch:
 
     def check_network(self, network, label):
         """Outputs against the ECO patch's on the same values."""
-        reference = self.network_values(self.cones)
+        expected = getattr(self, "expected", None) or self.cones
+        reference = self.network_values(expected)
         values = self.network_values(network)
-        for key, net in self.cones.outputs.items():
+        for key, net in expected.outputs.items():
             if self.value_of(network.outputs[key], values) != self.value_of(net, reference):
                 fail("mapping %s: output %s differs from the ECO patch" % (label, key))
 
@@ -1256,6 +1313,21 @@ class MetalPatch:
                     gates.append(Gate(original.name + "_c" + key, original.function, inputs, copies[original.output],
                                       original.master))
                 rest = copies.get(cones.outputs[key], cones.outputs[key])
+                # Where the base net is low whenever the mask stops it (its
+                # cone already reads masked nets), the output is the base net
+                # OR the cofactor in the forced cycle: one stage on the base
+                # net, the cofactor early
+                if self.options.or_form:
+                    probe = Network(gates + [], {"rest": rest})
+                    rest_value = self.value_of(rest, self.network_values(probe))
+                    if kept & (mask ^ mask_value) & (mask ^ rest_value) == 0:
+                        forced = gate("INV", {"A": mask_net}) if not mask_inverted else mask_net
+                        term = gate("AND2", {"A": forced, "B": rest})
+                        outputs[key] = gate("OR2", {"A": polarity(group["from"], invert_from), "B": term})
+                        cofactors += 1
+                        self.forms[key] = "held"
+                        self.log("held output %s: base net OR the forced cycle's cofactor" % group["from"])
+                        break
                 if not mask_inverted:
                     outputs[key] = gate("MUX2", {"S": mask_net, "A": polarity(group["from"], invert_from), "B": rest})
                 else:
@@ -1271,6 +1343,573 @@ class MetalPatch:
         self.log("masked cones: %d gates before mapping, %d outputs as a mux with a cofactored cone" % (
             len(network.gates), cofactors))
         return network
+
+    # Masks pushed to early inputs
+
+    def earliest_equal(self, net):
+        """The base net that carries the value of 'net' or its complement with
+        the earliest arrival on the base layout: (name, inverted)."""
+        names = self.base_netlist.net_names
+        value = self.value_of(net, {})
+        best = (self.arrival.get(net, (float("inf"),))[0], net, False)
+        for inverted, wanted in ((False, value), (True, value ^ self.mask)):
+            for net_id in self.table.get(wanted, ()):
+                name = names[net_id]
+                if net_id in self.unloaded or net_id in self.dead_output:
+                    continue
+                # A register's own output is left alone: a new load on a
+                # x1 flop output slows every path from it
+                driver = self.base.driver[net_id]
+                if driver and driver[0] != "port" and self.base_netlist.cells[driver[0]][0].kind == "flop":
+                    continue
+                arrival = self.arrival.get(name, (float("inf"),))[0]
+                # Each pushed gate already on a net counts against it, so
+                # that the loads spread over the nets of one value
+                arrival += self.options.push_load_ps * self.push_uses.get(name, 0)
+                if arrival < best[0]:
+                    best = (arrival, name, inverted)
+        return best[1], best[2], best[0]
+
+    def push_masks(self, network):
+        """A masked pending net whose driver is a gate of AND and OR terms
+        takes the mask on the driver's early inputs instead: the subset of
+        its input pins (and of the pins of a gate that feeds it alone) whose
+        masking gives the masked value, cheapest by the base arrival of the
+        net that carries the pin's value (or its complement) plus the wire
+        from that net's driver through the nearest spare site to the pin.
+        The net's loads then stay where they are. Each pushed pin gets gates
+        of its own after the mapping (pushed_gates), so that no mapping joins
+        two pins' masks into one net across the block."""
+        from itertools import combinations
+        base = self.base_netlist
+        cells = base.cells
+        mask = self.mask
+        if MASK_KEY not in network.outputs:
+            fail("--push-mask: the patch has no mask")
+        mask_net = network.outputs[MASK_KEY]
+        values = self.network_values(network)
+        through = self.value_of(mask_net, values)
+        self.pushed = []
+        self.push_uses = {}
+        site_places = {}
+        for name, spare in self.spares.items():
+            site_places.setdefault(spare["site"], []).append(self.layout.place(name))
+        centres = {site: (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+                   for site, places in site_places.items()}
+
+        def cost(cell, pin, root=None):
+            source, inverted, arrival = self.earliest_equal(base.net_names[cells[cell][1][pin]])
+            start = self.driver_place(source)
+            # A pin of a feeder reaches the driver through a copy of that
+            # feeder: its wire ends at the driver's pin, and the copy is one
+            # stage more
+            end = self.layout.place(*root) if root else self.layout.place(cell, pin)
+            arrival += self.options.push_stage_ps if root else 0.0
+            hop = min(abs(start[0] - c[0]) + abs(start[1] - c[1]) + abs(c[0] - end[0]) + abs(c[1] - end[1])
+                      for c in centres.values())
+            return arrival + self.options.push_ps_per_um * hop
+        for net in self.options.push_direct:
+            # Groups whose new net is their base net masked: each load gets
+            # its own pair of gates from the earliest net of that value
+            groups = [g for g in self.move_groups if g["from"] == net and g["key"] in network.outputs]
+            if not groups:
+                fail("--push-direct %s: no load group on that net" % net)
+            for group in groups:
+                target = self.value_of(network.outputs[group["key"]], values)
+                through = self.value_of(mask_net, values)
+                # The net held low in the forced cycle, or held high
+                if target == self.value_of(net, {}) & through:
+                    mode = "and"
+                elif target == self.value_of(net, {}) | (through ^ mask):
+                    mode = "or"
+                else:
+                    fail("--push-direct %s: the group's new net is not the net held in the forced cycle" % net)
+                del network.outputs[group["key"]]
+                self.move_groups.remove(group)
+                for cell, pin in group["loads"]:
+                    source, inverted, arrival = self.earliest_equal(net)
+                    self.push_uses[source] = self.push_uses.get(source, 0) + 1
+                    key = "p%d" % (len(self.pushed) + 1)
+                    self.pushed.append({"key": key, "source": source, "inverted": inverted, "cell": cell,
+                                        "pin": pin, "factor": mask_net, "through": through, "mode": mode})
+                    self.forms[key] = "mask"
+                    self.move_groups.append({"key": key, "from": net, "loads": [(cell, pin)]})
+                    self.log("push-direct %s: %s/%s takes %s%s masked (%.0f ps on the base)" % (
+                        net, cell, pin, "!" if inverted else "", source, arrival))
+        for net in self.options.push_mask:
+            groups = [g for g in self.move_groups if g["from"] == net and g["key"] in network.outputs]
+            if len(groups) != 1:
+                fail("--push-mask %s: not one load group on that net" % net)
+            group = groups[0]
+            target = self.value_of(network.outputs[group["key"]], values)
+            factor = mask_net
+            through = self.value_of(mask_net, values)
+            if self.forms.get(group["key"]) != "mask":
+                # A held output that is its base net AND a factor: the
+                # factor is the output's cone with the base net at 1
+                factor = self.cofactor(network, network.outputs[group["key"]], net)
+                values = self.network_values(network)
+                through = self.value_of(factor, values)
+                if target != self.value_of(net, {}) & through:
+                    self.log("push-mask %s: the output is not its base net AND a factor; it stays" % net)
+                    continue
+            driver = self.base.driver[base.net_ids[net]]
+            master, connections = cells[driver[0]]
+            if master.kind != "comb":
+                fail("--push-mask %s: driven by %s, not by logic" % (net, driver[0]))
+            feeders = {}
+            candidates = []
+            for pin in master.inputs:
+                candidates.append((driver[0], pin))
+                feeder = self.base.driver[connections[pin]]
+                # A feeder with other loads is copied for this pin if one
+                # of its own pins is chosen
+                if feeder and feeder[0] != "port" and cells[feeder[0]][0].kind == "comb" \
+                        and feeder[0] not in self.base.clock_cells and len(cells[feeder[0]][0].outputs) == 1 \
+                        and (self.options.push_copy_feeders or len(self.base.loads[connections[pin]]) == 1):
+                    feeders[pin] = feeder[0]
+                    candidates += [(feeder[0], p) for p in cells[feeder[0]][0].inputs]
+
+            root_of = {f: (driver[0], p) for p, f in feeders.items()
+                       if len(self.base.loads[connections[p]]) > 1}
+
+            def output_with(masked):
+                def read(cell, pin):
+                    value = self.values[cells[cell][1][pin]]
+                    return value & through if (cell, pin) in masked else value
+                inputs = []
+                for pin in master.inputs:
+                    if pin in feeders:
+                        inner = cells[feeders[pin]][0]
+                        function = inner.functions[inner.outputs[0]].compile(inner.inputs)
+                        inputs.append(function(mask, *[read(feeders[pin], p) for p in inner.inputs]))
+                        if (driver[0], pin) in masked:
+                            inputs[-1] &= through
+                    else:
+                        inputs.append(read(driver[0], pin))
+                return master.functions[driver[1]].compile(master.inputs)(mask, *inputs)
+            found = None
+            for size in (1, 2, 3):
+                for subset in combinations(candidates, size):
+                    if output_with(set(subset)) != target:
+                        continue
+                    latest = max(cost(c, p, root_of.get(c)) for c, p in subset)
+                    if found is None or latest < found[0]:
+                        found = (latest, subset)
+                if found:
+                    break
+            if found is None:
+                self.log("push-mask %s: no subset of early pins gives the masked value; it stays masked" % net)
+                continue
+            del network.outputs[group["key"]]
+            self.move_groups.remove(group)
+            shared = {}
+            for cell, pin in found[1]:
+                root_pin = [p for p, f in feeders.items() if f == cell and cell != driver[0]]
+                if root_pin and len(self.base.loads[connections[root_pin[0]]]) > 1:
+                    shared.setdefault((cell, root_pin[0]), []).append(pin)
+            for (feeder, root_pin), pins in shared.items():
+                # The feeder's copy with its chosen pins masked drives the
+                # driver's pin; the feeder keeps its other loads unchanged.
+                # Its gates are mapped on their own after the mapping.
+                inner, inner_connections = cells[feeder]
+                inputs = {}
+                for p in inner.inputs:
+                    net_name = base.net_names[inner_connections[p]]
+                    source, inverted, _ = self.earliest_equal(net_name)
+                    self.push_uses[source] = self.push_uses.get(source, 0) + 1
+                    inputs[p] = {"source": source, "inverted": inverted, "masked": p in pins}
+                key = "p%d" % (len(self.pushed) + 1)
+                self.pushed.append({"key": key, "kind": "feeder", "feeder": feeder, "master": inner.name,
+                                    "inputs": inputs, "factor": factor, "through": through,
+                                    "cell": driver[0], "pin": root_pin})
+                if factor != mask_net:
+                    network.outputs["f" + key] = factor
+                self.forms[key] = "mask"
+                self.move_groups.append({"key": key, "from": base.net_names[connections[root_pin]],
+                                         "loads": [(driver[0], root_pin)]})
+                self.log("push-mask %s: %s/%s takes a copy of %s with %s masked" % (
+                    net, driver[0], root_pin, feeder, " ".join(pins)))
+            for cell, pin in found[1]:
+                if any(cell == f for f, _ in shared):
+                    continue
+                source, inverted, arrival = self.earliest_equal(base.net_names[cells[cell][1][pin]])
+                self.push_uses[source] = self.push_uses.get(source, 0) + 1
+                key = "p%d" % (len(self.pushed) + 1)
+                self.pushed.append({"key": key, "source": source, "inverted": inverted, "cell": cell, "pin": pin,
+                                    "factor": factor, "through": through})
+                if factor != mask_net:
+                    network.outputs["f" + key] = factor
+                self.forms[key] = "mask"
+                self.move_groups.append({"key": key, "from": base.net_names[cells[cell][1][pin]],
+                                         "loads": [(cell, pin)]})
+                self.log("push-mask %s: %s/%s takes %s%s masked (%.0f ps on the base, %.0f with the wire)" % (
+                    net, cell, pin, "!" if inverted else "", source, arrival, cost(cell, pin, root_of.get(cell))))
+        network.sweep_dead()
+        # The mask stays an input of the network while pushed gates read it
+        self.pushed_mask = mask_net
+        self.pushed_through = through
+
+    def cofactor(self, network, net, base_net):
+        """A copy of the cone of 'net' with the base net held at 1."""
+        driven = network.drivers()
+        copies = {}
+        stack = [net]
+        cone = []
+        while stack:
+            current = stack.pop()
+            if current in copies or current not in driven:
+                continue
+            copies[current] = "%s_at1_%s" % (current, base_net)
+            cone.append(driven[current])
+            stack.extend(driven[current].inputs.values())
+        for original in cone:
+            inputs = {pin: ("<1>" if value == base_net else copies.get(value, value))
+                      for pin, value in original.inputs.items()}
+            network.gates.append(Gate(original.name + "_at1", original.function, inputs, copies[original.output],
+                                      original.master))
+        return copies.get(net, net)
+
+    def pushed_gates(self, network, trial=None, label="push"):
+        """The pushed masks' gates, added after the mapping: a NOR2 of the
+        complement and the inverted mask copy's output where both exist,
+        else a NAND2 and an INV."""
+        if not getattr(self, "pushed", None):
+            return
+        mask_net = self.pushed_mask
+        for copy in self.copies:
+            if copy["source"] == mask_net or copy["of"] == "mask":
+                mask_net = copy["qn"]
+        # A second copy of the mask, where one is given, drives the pushed
+        # gates, so that neither copy's output carries every mask reader
+        for copy in self.copies:
+            if copy["of"] == "mask2":
+                mask_net = copy["qn"]
+        forced = None
+        for copy in self.copies:
+            if copy["of"] == "!mask":
+                forced = copy["qn"]
+        for item in self.pushed:
+            output = "push_%s" % item["key"]
+            if item.get("kind") == "feeder":
+                # A copy of the feeder with its masked pins, mapped alone so
+                # that no other pin's mask joins it
+                factor = network.outputs["f" + item["key"]] if item["factor"] != self.pushed_mask else mask_net
+                gates = []
+                inputs = {}
+                for pin, entry in item["inputs"].items():
+                    data = entry["source"]
+                    if entry["inverted"]:
+                        data = "%s_%s_inv" % (output, pin)
+                        gates.append(Gate(data, "INV", {"A": entry["source"]}, data))
+                    if entry["masked"]:
+                        masked = "%s_%s_masked" % (output, pin)
+                        gates.append(Gate(masked, "AND2", {"A": data, "B": factor}, masked))
+                        data = masked
+                    inputs[pin] = data
+                gates.append(Gate(output, None, inputs, output, item["master"]))
+                small = map_network(Network(gates, {"y": output}), self.library, trial, self.options.work,
+                                    "%s_%s" % (label, item["key"]), self.options.yosys)
+                if forced:
+                    for gate in small.gates:
+                        if gate.function == "INV" and gate.inputs["A"] == mask_net:
+                            small.rename({gate.output: forced})
+                    small.sweep_dead()
+                network.gates.extend(small.gates)
+                network.outputs[item["key"]] = small.outputs["y"]
+                continue
+            if item["factor"] != self.pushed_mask:
+                # A held output's factor: mapped with the rest, read here
+                factor = network.outputs["f" + item["key"]]
+                data = item["source"]
+                if item["inverted"]:
+                    data = "push_%s_inv" % item["key"]
+                    network.gates.append(Gate("push_%s_inv" % item["key"], "INV", {"A": item["source"]}, data))
+                nand = "push_%s_nand" % item["key"]
+                network.gates.append(Gate("push_%s_nand" % item["key"], "NAND2", {"A": data, "B": factor}, nand))
+                network.gates.append(Gate("push_%s_out" % item["key"], "INV", {"A": nand}, output))
+                network.outputs[item["key"]] = output
+                continue
+            if item.get("mode") == "or":
+                # The net OR the forced cycle: a NAND2 of its complement and
+                # the mask
+                data = item["source"]
+                if not item["inverted"]:
+                    data = "push_%s_inv" % item["key"]
+                    network.gates.append(Gate("push_%s_inv" % item["key"], "INV", {"A": item["source"]}, data))
+                network.gates.append(Gate("push_%s_nand" % item["key"], "NAND2", {"A": data, "B": mask_net}, output))
+            elif item["inverted"] and forced:
+                network.gates.append(Gate("push_%s_nor" % item["key"], "NOR2", {"A": item["source"], "B": forced},
+                                          output))
+            else:
+                data = item["source"]
+                if item["inverted"]:
+                    data = "push_%s_inv" % item["key"]
+                    network.gates.append(Gate("push_%s_inv" % item["key"], "INV", {"A": item["source"]}, data))
+                nand = "push_%s_nand" % item["key"]
+                network.gates.append(Gate("push_%s_nand" % item["key"], "NAND2", {"A": data, "B": mask_net}, nand))
+                network.gates.append(Gate("push_%s_out" % item["key"], "INV", {"A": nand}, output))
+            network.outputs[item["key"]] = output
+        values = self.network_values(network)
+        cells = self.base_netlist.cells
+        for item in self.pushed:
+            if item.get("kind") == "feeder":
+                inner, inner_connections = cells[item["feeder"]]
+                function = inner.functions[inner.outputs[0]].compile(inner.inputs)
+                expected = function(self.mask, *[self.values[inner_connections[p]] & item["through"]
+                                                 if item["inputs"][p]["masked"] else self.values[inner_connections[p]]
+                                                 for p in inner.inputs])
+            elif item.get("mode") == "or":
+                expected = self.values[cells[item["cell"]][1][item["pin"]]] | (item["through"] ^ self.mask)
+            else:
+                expected = self.values[cells[item["cell"]][1][item["pin"]]] & item["through"]
+            if self.value_of(network.outputs[item["key"]], values) != expected:
+                fail("the pushed mask of %s/%s does not mask its net" % (item["cell"], item["pin"]))
+
+    # Register copies
+
+    def taken_flops(self):
+        """The spare flops that take a register, then those that take a copy."""
+        return list(self.flop_map.values()) + getattr(self, "copies", [])
+
+    def moved_target(self, network):
+        """(instance, pin) of each load that the patch moves, to its new net."""
+        target = {}
+        for group in self.move_groups:
+            if group["key"] in network.outputs:
+                for load in group["loads"]:
+                    target[load] = network.outputs[group["key"]]
+        return target
+
+    def reference(self, network, net):
+        """The gates that compute a patch net from register outputs alone: its
+        cone in the patch, then the base cells behind the base nets it reads
+        (with the patch's connections where a base cell's input moves), up to
+        flop outputs. Returns (gates in order, flop output nets)."""
+        base = self.base_netlist
+        driven = network.drivers()
+        moved = self.moved_target(network)
+        gates = {}
+        leaves = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in gates or current in leaves or current in CONSTANTS:
+                continue
+            if current in driven:
+                gate = driven[current]
+                gates[current] = gate.copy()
+                stack.extend(gate.inputs.values())
+                continue
+            net_id = base.net_ids.get(current)
+            if net_id is None:
+                fail("copy: net %s is neither in the patch nor in the base" % current)
+            driver = self.base.driver[net_id]
+            if driver is None or driver[0] == "port":
+                fail("copy: %s comes from %s, not from registers alone" % (current, driver))
+            master, connections = base.cells[driver[0]]
+            if master.kind == "flop":
+                leaves.add(current)
+                continue
+            if master.kind != "comb" or driver[0] in self.base.clock_cells or len(master.outputs) != 1:
+                fail("copy: %s is driven by %s (%s), not by logic of one output" % (current, driver[0], master.name))
+            inputs = {}
+            for pin in master.inputs:
+                inputs[pin] = moved.get((driver[0], pin), base.net_names[connections[pin]])
+            gates[current] = Gate("ref_" + driver[0], None, inputs, current, master.name)
+            stack.extend(inputs.values())
+        order = Network(list(gates.values()), {"out": net}).ordered()
+        return order, leaves
+
+    def next_state(self, network, leaf, gates, suffix):
+        """A gate list computing the value that the flop output net 'leaf'
+        takes after the next clock edge with scan_en low: the flop's data
+        input as the patch leaves it, through the output's own function."""
+        base = self.base_netlist
+        instance, pin = self.base.driver[base.net_ids[leaf]]
+        master, connections = base.cells[instance]
+        if "D" not in master.inputs or pin not in ("Q", "QN"):
+            fail("copy: %s/%s is not the Q or QN of a D flop" % (instance, pin))
+        data = None
+        for flop in self.flop_map.values():
+            if flop["instance"] == instance:
+                data = network.outputs[flop["key"]]
+        if data is None:
+            data = self.moved_target(network).get((instance, "D"), base.net_names[connections["D"]])
+        if pin == "Q":
+            return data
+        output = "%s%s" % (leaf, suffix)
+        gates.append(Gate("next_" + output, "INV", {"A": data}, output))
+        return output
+
+    def drop_redundant(self):
+        """With a copied net's every load on its copy, a load group whose new
+        value its base net already carries moves nothing."""
+        values = self.network_values(self.cones)
+        copied = {item.partition("=")[0] for item in self.options.copy + self.options.take_all}
+        dropped = []
+        for group in list(self.move_groups):
+            if group["from"] in copied:
+                continue
+            out = self.cones.outputs[group["key"]]
+            if self.value_of(out, values) == self.value_of(group["from"], {}):
+                self.move_groups.remove(group)
+                del self.cones.outputs[group["key"]]
+                self.cones.rename({out: group["from"]})
+                dropped.append(group["from"])
+        self.cones.sweep_dead()
+        self.log("load groups whose base net carries the new value once the copies take every load: %s" % (
+            " ".join(dropped) or "none"))
+
+    def drop_dead_groups(self, network, dead_cells):
+        """Load groups whose loads all lie on cells that now drive nothing."""
+        dropped = []
+        for group in list(self.move_groups):
+            if group["loads"] and all(cell in dead_cells for cell, _ in group["loads"]):
+                self.move_groups.remove(group)
+                del network.outputs[group["key"]]
+                dropped.append(group["from"])
+        network.sweep_dead()
+        if dropped:
+            self.log("load groups onto cells that drive nothing after the copies: %s" % " ".join(dropped))
+
+    def apply_copies(self, network):
+        """Each --copy NET=SPARE puts the value of a patch net on a free spare
+        flop a clock early: the flop's data input computes the net's cone
+        from the registers' next values, so that its QN equals the net in
+        every cycle after a clock edge with scan_en low. NET names a moved
+        base net (the loads that the patch moves off it go to the copy) or
+        'mask' (every reader of the mask reads the copy)."""
+        base = self.base_netlist
+        taken = {f["instance"] for f in self.flop_map.values()}
+        mask = self.mask
+        bare = []
+        emptied = set()
+        # '!mask' and 'mask2' first: they read the mask before a copy of it
+        # replaces it
+        for item in sorted(self.options.copy, key=lambda i: not (i.startswith("!") or i.startswith("mask2="))):
+            name, _, spare = item.partition("=")
+            inverted = name.startswith("!")
+            second = name == "mask2"
+            if inverted:
+                name = name[1:]
+                if name != "mask":
+                    fail("--copy %s: only the mask has an inverted copy" % item)
+            if second:
+                name = "mask"
+            if self.spares.get(spare, {}).get("kind") != "flop":
+                fail("--copy %s: %s is not a spare flop" % (item, spare))
+            if spare in taken:
+                fail("--copy %s: %s is taken already" % (item, spare))
+            taken.add(spare)
+            connections = base.cells[spare][1]
+            d_was = base.net_names[connections["D"]]
+            if d_was not in self.tie_of:
+                fail("--copy %s: %s has its D on %s, not on a tie net" % (item, spare, d_was))
+            qn = base.net_names[connections["QN"]]
+            if name == "mask":
+                if MASK_KEY not in network.outputs:
+                    fail("--copy mask: the patch has no mask")
+                source = network.outputs[MASK_KEY]
+                groups = []
+            else:
+                groups = [g for g in self.move_groups if g["from"] == name and g["key"] in network.outputs]
+                if len({network.outputs[g["key"]] for g in groups}) > 1:
+                    fail("--copy %s: the groups moving off %s get different nets" % (item, name))
+                if groups:
+                    source = network.outputs[groups[0]["key"]]
+                else:
+                    # No group: the net's own value, which the patch may
+                    # change through its driver's inputs
+                    source = name
+                    net_id = base.net_ids[name]
+                    bare.append({"from": name, "loads": [(cell, pin) for cell, pin in self.base.loads[net_id]
+                                                         if cell != "port"]})
+                    groups = [bare[-1]]
+            suffix = "_next_%s" % spare
+            order, leaves = self.reference(network, source)
+            cone = []
+            after = {}
+            for leaf in sorted(leaves):
+                after[leaf] = self.next_state(network, leaf, cone, suffix)
+            for gate in order:
+                inputs = {pin: after.get(net, net) for pin, net in gate.inputs.items()}
+                output = gate.output + suffix
+                cone.append(Gate(gate.name + suffix, gate.function, inputs, output, gate.master))
+                after[gate.output] = output
+            data = "%s_d" % spare
+            value = self.value_of(source, self.network_values(network))
+            if second:
+                # A second copy of the mask: only the pushed masks' gates
+                # read it (pushed_gates), the network's gates keep the first
+                cone.append(Gate("copy_" + spare, "INV", {"A": after[source]}, data))
+                network.gates.extend(cone)
+                network.outputs["d_" + spare] = data
+                self.values[base.net_ids[qn]] = value
+                self.copies.append({"instance": spare, "key": "d_" + spare, "d_was": d_was, "qn": qn,
+                                    "of": "mask2", "source": source, "loads": [],
+                                    "reference": [{"function": g.function, "master": g.master,
+                                                   "inputs": dict(g.inputs), "output": g.output} for g in order],
+                                    "registers": sorted(leaves)})
+                self.log("second copy of the mask on %s, for the pushed masks' gates" % spare)
+                continue
+            if inverted:
+                # The flop takes the next value itself, so its QN is the
+                # complement; the patch's gates read it wherever they need
+                # that complement (the sweeps find it by value)
+                cone.append(Gate("copy_" + spare, "BUF", {"A": after[source]}, data))
+                order = order + [Gate("ref_not", "INV", {"A": source}, "not_" + source)]
+                network.gates.extend(cone)
+                network.outputs["d_" + spare] = data
+                qn_id = base.net_ids[qn]
+                self.values[qn_id] = value ^ mask
+                self.table.setdefault(value ^ mask, []).insert(0, qn_id)
+                self.copies.append({"instance": spare, "key": "d_" + spare, "d_was": d_was, "qn": qn,
+                                    "of": "!" + name, "source": "not_" + source, "loads": [],
+                                    "reference": [{"function": g.function, "master": g.master,
+                                                   "inputs": dict(g.inputs), "output": g.output} for g in order],
+                                    "registers": sorted(leaves)})
+                self.log("inverted copy of %s on %s: %d gates from the next values of %d flop outputs" % (
+                    name, spare, len(cone), len(leaves)))
+                continue
+            cone.append(Gate("copy_" + spare, "INV", {"A": after[source]}, data))
+            # The copy's QN carries the source's value from here on
+            for gate in network.gates:
+                gate.inputs = {pin: (qn if net == source else net) for pin, net in gate.inputs.items()}
+            for group in groups:
+                if "key" in group:
+                    del network.outputs[group["key"]]
+                    self.move_groups.remove(group)
+                driver = self.base.driver[base.net_ids[group["from"]]]
+                if driver and driver[0] != "port":
+                    emptied.add(driver[0])
+            if name == "mask":
+                del network.outputs[MASK_KEY]
+            network.outputs = {key: (qn if net == source else net) for key, net in network.outputs.items()}
+            network.gates.extend(cone)
+            network.outputs["d_" + spare] = data
+            self.values[base.net_ids[qn]] = value
+            loads = [load for group in groups for load in group["loads"]]
+            self.copies.append({"instance": spare, "key": "d_" + spare, "d_was": d_was, "qn": qn, "of": name,
+                                "source": source, "loads": loads,
+                                "reference": [{"function": g.function, "master": g.master, "inputs": dict(g.inputs),
+                                               "output": g.output} for g in order],
+                                "registers": sorted(leaves)})
+            self.log("copy of %s on %s: %d gates from the next values of %d flop outputs, %d loads" % (
+                name, spare, len(cone), len(leaves), len(loads)))
+            if value in (0, mask):
+                fail("--copy %s: the net is constant" % item)
+        network.sweep_dead()
+        self.drop_dead_groups(network, emptied)
+        self.check_copies(network)
+
+    def check_copies(self, network):
+        """A copy whose data input is constant holds nothing; the copies
+        themselves are checked one cycle on by the self-check."""
+        values = self.network_values(network)
+        for copy in self.copies:
+            if self.value_of(network.outputs[copy["key"]], values) in (0, self.mask):
+                fail("copy on %s: its data input is constant" % copy["instance"])
 
     # Mappings
 
@@ -1328,6 +1967,21 @@ class MetalPatch:
                 break
             best = mapped
             network = mapped.copy()
+        # A sweep that finds a gate constant leaves its readers on the
+        # constant: map again, which takes the constant into them
+        for extra in range(4):
+            if best is None or not any(net in CONSTANTS for g in best.gates for net in g.inputs.values()):
+                break
+            boundary = [best.outputs[MASK_KEY]] if MASK_KEY in best.outputs else []
+            best = map_network(best, self.library, trial, self.options.work, "%s_c%d" % (label, extra),
+                               self.options.yosys, boundary)
+            self.sweep(best, allow_dead)
+            self.check_network(best, trial["name"])
+        if best is not None and any(net in CONSTANTS for g in best.gates for net in g.inputs.values()):
+            fail("mapping %s: a gate still reads a constant" % trial["name"])
+        # The pushed masks' own gates, which no mapping may join
+        if best is not None:
+            self.pushed_gates(best, trial, label + "_push")
         # After the mapping, so that its choice of gates stays as it was
         if best is not None and self.unload(best):
             self.check_network(best, trial["name"])
@@ -1402,7 +2056,7 @@ class MetalPatch:
             target = entry(network.outputs[group["key"]])
             for instance, pin in group["loads"]:
                 target["loads"].append((self.layout.place(instance, pin), self.load_cap(instance, pin)))
-        for flop in self.flop_map.values():
+        for flop in self.taken_flops():
             target = entry(network.outputs[flop["key"]])
             target["loads"].append((self.layout.place(flop["instance"], "D"), self.load_cap(flop["instance"], "D")))
         return pins
@@ -1843,12 +2497,15 @@ class MetalPatch:
                 if driver:
                     stack.extend(driver.inputs.values())
         flop_keys = {flop["key"] for flop in self.flop_map.values()}
+        copy_keys = {copy["key"] for copy in self.copies}
         forms = getattr(self, "forms", {}) if trial["cut"] == "masked" else {}
 
         def part(net):
             keys = served.get(net, set())
             if MASK_KEY in keys:
                 return "mask"
+            if keys and keys <= copy_keys:
+                return "copy"
             if keys and keys <= flop_keys:
                 return "counter"
             if not forms:
@@ -1887,7 +2544,26 @@ class MetalPatch:
         for register, flop in sorted(self.flop_map.items()):
             flops.append({"instance": flop["instance"], "register": register, "d": real(network.outputs[flop["key"]]),
                           "d_was": flop["d_was"], "qn": flop["qn"]})
+        # A copy's reference: the gates that compute its value from the
+        # current registers, for the proofs (base nets by name; the patch's
+        # nets by the names given here, or a reference net of its own)
+        for copy in self.copies:
+            local = {g["output"] for g in copy["reference"]}
+
+            def ref_net(net):
+                return "ref_%s_%s" % (copy["instance"], net) if net in local else net
+            reference = [{"function": g["function"], "master": g["master"],
+                          "inputs": {pin: ref_net(net) for pin, net in g["inputs"].items()},
+                          "output": ref_net(g["output"])} for g in copy["reference"]]
+            flops.append({"instance": copy["instance"], "register": "", "copy_of": copy["of"],
+                          "d": real(network.outputs[copy["key"]]), "d_was": copy["d_was"], "qn": copy["qn"],
+                          "reference": {"gates": reference, "output": ref_net(copy["source"])},
+                          "registers": copy["registers"]})
         moves = []
+        for copy in self.copies:
+            if copy["loads"]:
+                moves.append({"from": copy["of"], "to": copy["qn"],
+                              "loads": [{"instance": i, "pin": p} for i, p in copy["loads"]]})
         for group in self.move_groups:
             target = real(network.outputs[group["key"]])
             if target == group["from"]:
@@ -1967,6 +2643,7 @@ class MetalPatch:
             "ties": ties,
             "usage": usage,
             "shortfall": placement.shortfall,
+            "spills": self.spills(network, placement),
             "wire": {"new_nets": wire_new, "base_nets": wire_base,
                      "total_um": round(sum(wire_new.values()) + sum(wire_base.values()), 2)},
         }, names
@@ -1978,7 +2655,18 @@ class MetalPatch:
         self.read_base_timing()
         self.read_routed_slack()
         self.prepare_values()
+        if self.options.copy or self.options.take_all:
+            self.drop_redundant()
         self.masked = self.masked_cones()
+        self.copies = []
+        if self.options.copy or self.options.push_mask:
+            if self.masked is None:
+                fail("register copies and pushed masks need the cones rebuilt around the mask")
+            if self.options.push_mask:
+                self.push_masks(self.masked)
+            if self.options.copy:
+                self.apply_copies(self.masked)
+            self.expected = self.masked.copy()
         os.makedirs(self.options.work, exist_ok=True)
         results = []
         for number, trial in enumerate(self.trials()):
@@ -2028,6 +2716,27 @@ class MetalPatch:
                                  "eco_patch_md5": md5(self.options.patch), "base_timing": self.options.base_timing}
         return description
 
+    def spills(self, network, placement):
+        """Gates on a spare away from the site nearest the place they want
+        (the mean of what they connect to): where that site is short of the
+        kind, or where the placement found another site cheaper."""
+        found = []
+        for index, gate in enumerate(network.gates):
+            slot = placement.assignment[index]
+            if slot is None or placement.slots[slot]["site"] == "freed":
+                continue
+            wanted = self.nearest_site(placement.wanted[index])
+            site = placement.slots[slot]["site"]
+            if site == wanted:
+                continue
+            kind = placement.slots[slot]["kind"]
+            free = self.available.get(wanted, {}).get(kind, 0) - placement.usage.get(wanted, {}).get(kind, 0)
+            found.append({"instance": placement.slots[slot]["instance"], "function": gate.function, "kind": kind,
+                          "site": site, "wanted_site": wanted,
+                          "reason": "short" if free <= 0 else "cheaper",
+                          "wanted_um": [round(c, 2) for c in placement.wanted[index]]})
+        return found
+
     def shortfall_description(self, network, placement, trial):
         """What the spares lack for the best mapping, and where the gates
         without a spare want to be; no connection is given then."""
@@ -2064,13 +2773,13 @@ class MetalPatch:
             loads = [self.base_netlist.cells[i][0].kind for i, _ in group["loads"]]
             labels[group["key"]] = {"net": group["from"], "loads": len(group["loads"]),
                                     "into": "register" if all(k == "flop" for k in loads) else "logic"}
-        for flop in self.flop_map.values():
+        for flop in self.taken_flops():
             labels[flop["key"]] = {"net": "%s/D" % flop["instance"], "loads": 1, "into": "register"}
         rows = []
         for key, label in labels.items():
             row = dict(label)
             row["required_ps"] = round(self.required[key], 1) if key in self.required else None
-            row["crosses_again"] = [labels[j]["net"] for j in self.crossings.get(key, ())]
+            row["crosses_again"] = [labels[j]["net"] for j in self.crossings.get(key, ()) if j in labels]
             start = estimate["from_start"].get(key)
             through = estimate["through"].get(key)
             row["arrival_ps"] = start["arrival_ps"] if start else None
@@ -2078,8 +2787,8 @@ class MetalPatch:
             row["slack_ps"] = estimate["slack"].get(key)
             rows.append(row)
         return {"outputs": rows,
-                "paths": {labels[k]["net"]: named(p) for k, p in estimate["from_start"].items()},
-                "through": {labels[k]["net"]: named(p) for k, p in estimate["through"].items()}}
+                "paths": {labels[k]["net"]: named(p) for k, p in estimate["from_start"].items() if k in labels},
+                "through": {labels[k]["net"]: named(p) for k, p in estimate["through"].items() if k in labels}}
 
 
 # Applying a description to the base netlist
@@ -2141,7 +2850,8 @@ def write_netlist(description, base_netlist, out_path, registers=False):
     """The base netlist's text with the changed instances written again;
     with 'registers', the spare flops under their registers' names."""
     edits = edits_of(description, base_netlist)
-    renamed = {flop["instance"]: flop["register"] for flop in description["flops"]} if registers else {}
+    renamed = {flop["instance"]: flop["register"] for flop in description["flops"]
+               if not flop.get("copy_of")} if registers else {}
     text = open(base_netlist.path).read()
     spans = {}
     for match in INSTANCE_HEAD.finditer(text):
@@ -2181,19 +2891,66 @@ def write_netlist(description, base_netlist, out_path, registers=False):
     os.replace(out_path + ".new", out_path)
 
 
+def evaluate_reference(reference, value_of, library, mask):
+    """Value of a copy's reference net from the values of the nets it reads."""
+    values = {}
+    for gate in reference["gates"]:
+        def read(net):
+            if net in values:
+                return values[net]
+            if net in CONSTANTS:
+                return 0 if net == "<0>" else mask
+            return value_of(net)
+        if gate["master"]:
+            master = library.master(gate["master"])
+            compiled = master.functions[master.outputs[0]].compile(master.inputs)
+            values[gate["output"]] = compiled(mask, *[read(gate["inputs"][p]) for p in master.inputs])
+        else:
+            pins, _, function = FUNCTIONS[gate["function"]]
+            values[gate["output"]] = function(mask, *[read(gate["inputs"][p]) for p in pins])
+    if reference["output"] not in values:
+        fail("a copy's reference does not compute %s" % reference["output"])
+    return values[reference["output"]]
+
+
 def self_check(description, base_netlist, eco_model, library, options, netlist_path, seed, width):
     """The written netlist against the ECO netlist on fresh patterns, every
     register, SRAM input, clock gate enable and output port; the spare flops
-    stand under their registers' names for the comparison."""
+    stand under their registers' names for the comparison. A register copy
+    starts from its reference's value on the other registers (what holds
+    after a clock edge with scan_en low), and one cycle on it must equal its
+    reference again: the registers then take the values that their data
+    inputs had."""
     patched = Netlist(netlist_path, library)
+    copies = [flop for flop in description["flops"] if flop.get("copy_of")]
     for flop in description["flops"]:
         if flop["instance"] not in patched.cells:
             fail("spare flop %s is not in the written netlist" % flop["instance"])
+        if flop.get("copy_of"):
+            continue
         patched.cells[flop["register"]] = patched.cells.pop(flop["instance"])
         patched.order[patched.order.index(flop["instance"])] = flop["register"]
     model = Model(patched, options.clocks, eco_model.held, "metal")
+    mask = (1 << width) - 1
     variables = Variables(seed, width)
-    patched_checks = model.checkpoint_values(model.simulate(variables, width), width)
+
+    def reference_values(values):
+        found = {}
+        for copy in copies:
+            def value_of(net):
+                net_id = patched.net_ids.get(net)
+                if net_id is None or values[net_id] is None:
+                    fail("the reference of %s reads %s, which has no value" % (copy["instance"], net))
+                return values[net_id]
+            found[copy["instance"]] = evaluate_reference(copy["reference"], value_of, library, mask)
+        return found
+
+    overrides = {}
+    if copies:
+        start = reference_values(model.simulate(variables, width))
+        overrides = {"reg:" + name: value ^ mask for name, value in start.items()}
+    values = model.simulate(variables, width, overrides)
+    patched_checks = model.checkpoint_values(values, width)
     eco_checks = eco_model.checkpoint_values(eco_model.simulate(variables, width), width)
     base_regs = {key for key, _ in base_netlist_regs(base_netlist)}
     mismatches = []
@@ -2206,7 +2963,16 @@ def self_check(description, base_netlist, eco_model, library, options, netlist_p
             mismatches.append(key + " missing in the ECO netlist")
         elif patched_checks[key] != eco_checks[key]:
             mismatches.append(key)
-    return len(eco_checks), mismatches
+    if copies:
+        if reference_values(values) != start:
+            mismatches.append("a copy's reference reads a copy")
+        following = {key: value for key, value in patched_checks.items() if key.startswith("reg:")}
+        later = model.simulate(Variables(seed + 1, width), width, following)
+        again = reference_values(later)
+        for copy in copies:
+            if following["reg:" + copy["instance"]] ^ mask != again[copy["instance"]]:
+                mismatches.append("copy:%s one cycle on" % copy["instance"])
+    return len(eco_checks) + len(copies), mismatches
 
 
 def base_netlist_regs(netlist):
@@ -2215,7 +2981,7 @@ def base_netlist_regs(netlist):
             yield "reg:" + name, name
 
 
-FAULTS = ("wrong-pin", "swapped-flops", "unmoved-load")
+FAULTS = ("wrong-pin", "swapped-flops", "unmoved-load", "copy-neighbour")
 
 
 def plant(description, fault):
@@ -2250,6 +3016,20 @@ def plant(description, fault):
                 print("metal_patch: planted %s/%s left on %s" % (load["instance"], load["pin"], move["from"]))
                 return description
         fail("planted fault unmoved-load: no move with two loads")
+    if fault == "copy-neighbour":
+        copies = [flop for flop in description["flops"] if flop.get("copy_of")]
+        if not copies:
+            fail("planted fault copy-neighbour: no register copy")
+        copy = copies[0]
+        # The net of the gate written just before the one that drives the
+        # copy's data input: a neighbour in the patch
+        nets = description["new_nets"]
+        if copy["d"] not in nets or nets.index(copy["d"]) == 0:
+            fail("planted fault copy-neighbour: %s has no neighbouring net" % copy["d"])
+        neighbour = nets[nets.index(copy["d"]) - 1]
+        print("metal_patch: planted the data input of %s on %s instead of %s" % (copy["instance"], neighbour, copy["d"]))
+        copy["d"] = neighbour
+        return description
     fail("unknown fault %s" % fault)
 
 
@@ -2280,15 +3060,26 @@ def report_text(description):
     if "freed" in description["usage"]:
         lines.append("freed    %s" % ", ".join("%s %d" % (k, v["used"]) for k, v in description["usage"]["freed"].items()))
     if description["gates"]:
-        parts = ("mask", "masks", "held", "counter", "cones")
+        parts = ("mask", "masks", "held", "counter", "copy", "cones")
         lines += ["", "Gates by site and part (mask: the forced-cycle mask; masks: the nets masked by it;",
                   "held: nets that keep their value in the forced cycle, and the stall; counter: the wait",
-                  "counter and force register inputs; cones: the ECO patch's own cones)",
+                  "counter and force register inputs; copy: the data inputs of register copies; cones: the",
+                  "ECO patch's own cones)",
                   "%-8s %s" % ("site", "  ".join("%-8s" % p for p in parts))]
         for site in SITES + ("freed",):
             counts = [sum(1 for g in description["gates"] if g["site"] == site and g["part"] == p) for p in parts]
             if any(counts):
                 lines.append("%-8s %s" % (site, "  ".join("%-8d" % c for c in counts)))
+    spills = description.get("spills", [])
+    if spills:
+        lines += ["", "Spills: %d gates on a spare away from the site nearest their place (short: that site has no "
+                  "free spare of the kind; cheaper: the placement found less wire there)" % len(spills)]
+        for spill in spills:
+            lines.append("  SPILL %-22s %-6s %-5s at %-8s wants %-8s %s" % (
+                spill["instance"], spill["function"], spill["kind"], spill["site"], spill["wanted_site"],
+                spill["reason"]))
+    elif "spills" in description:
+        lines += ["", "Spills: none"]
     if description["shortfall"]:
         lines.append("")
         lines.append("SHORTFALL " + "; ".join("%s: %s" % (site, ", ".join("%s %d" % kv for kv in sorted(kinds.items())))
@@ -2368,6 +3159,28 @@ def main():
     parser.add_argument("--split-readers", type=int, default=2, help="least readers at a site for its own buffer")
     parser.add_argument("--unloaded", nargs="+", default=[],
                         help="output pins (INSTANCE/PIN) that the patch must not load; it reads their complement")
+    parser.add_argument("--copy", nargs="+", default=[],
+                        help="NET=SPARE_FLOP: the value of the patch net that replaces the base net NET (or of "
+                             "'mask') held on a free spare flop, a clock early")
+    parser.add_argument("--push-ps-per-um", type=float, default=2.5,
+                        help="ps per um of wire that a pushed mask's pin choice counts (x1 spare at SS, routed)")
+    parser.add_argument("--withhold", nargs="+", default=[], metavar="SITE:KIND",
+                        help="spares taken out of the patch's reach (for the shortfall's failing case)")
+    parser.add_argument("--push-load-ps", type=float, default=0.0,
+                        help="ps that each pushed gate already on a net adds to that net as a source")
+    parser.add_argument("--push-stage-ps", type=float, default=40.0,
+                        help="ps that a feeder's copy adds to a pushed mask's pin choice")
+    parser.add_argument("--push-copy-feeders", type=int, default=0,
+                        help="1: a pushed mask may go onto a pin of a gate that feeds the driver and others, "
+                             "through a copy of that gate")
+    parser.add_argument("--push-direct", nargs="+", default=[],
+                        help="base nets whose load groups are the net masked: each load gets its own gates")
+    parser.add_argument("--push-mask", nargs="+", default=[],
+                        help="masked nets (taken whole) whose mask moves onto their driver's early inputs")
+    parser.add_argument("--take-all", nargs="+", default=[],
+                        help="base nets whose every load takes the patch's new net, not only those the ECO patch moves")
+    parser.add_argument("--or-form", type=int, default=0,
+                        help="1: a held output whose base net is low in the forced cycle is that net OR the cofactor")
     parser.add_argument("--loop-step", type=float, default=5.0,
                         help="ps within which two mappings' loop estimates count as equal")
     options = parser.parse_args()
