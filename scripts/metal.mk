@@ -13,8 +13,8 @@ METAL_PROOF_NETLIST := $(METAL_PATCH_DIR)/netlist_registers.v
 
 # The guard's registers stay on the stall site's spare flops that the ECO
 # layout gave them
-METAL_FLOPS := u_dma_bridge.dma_req_force=spare_stall_flop3 'u_dma_bridge.wait_count[0]=spare_stall_flop1' \
-	'u_dma_bridge.wait_count[1]=spare_stall_flop2' 'u_dma_bridge.wait_count[2]=spare_stall_flop0'
+METAL_FLOPS := u_dma_bridge.dma_req_force=spare_arbiter_flop3 'u_dma_bridge.wait_count[0]=spare_arbiter_flop1' \
+	'u_dma_bridge.wait_count[1]=spare_arbiter_flop2' 'u_dma_bridge.wait_count[2]=spare_arbiter_flop0'
 METAL_RUN = python3 scripts/metal_patch.py --base $(METAL_BASE).v --eco $(METAL_ECO_NETLIST) --lib $(SLOW_LIBS) $(SRAM_LIB)
 
 # The DMA request's valid register drives seven loads from a x1 output; a
@@ -32,7 +32,31 @@ METAL_ROUTED_SLACK :=
 # layouts; METAL_MAPPING= ranks them all again
 METAL_MAPPING := masked/aoi-oai/default/spares
 
-METAL_FAULTS := wrong-pin swapped-flops unmoved-load
+# Register copies: each free spare flop named here holds the patch's value of
+# a base net (or of the mask) a clock early, from the registers' next values,
+# and takes every load of that net (specification, Metal-only ECO revision)
+METAL_COPIES := mask=spare_stall_flop0 !mask=spare_stall_flop1 mask2=spare_stall_flop2
+
+# The pending nets: every load takes the masked net, so that no net after
+# them needs a mask of its own
+METAL_TAKE_ALL := _14913_ _14996_ _15608_ _13610_
+
+# Masked pending nets whose mask moves onto their driver's early inputs
+METAL_PUSH_MASK := _14913_ _14996_ _13610_ _16062_
+METAL_PUSH_COPY_FEEDERS := 1
+
+# The ECO patch's masked inputs of the last pending net's driver: each load
+# gets its own gates
+METAL_PUSH_DIRECT :=
+
+# ps that each pushed gate already on a source net counts against it
+METAL_PUSH_LOAD_PS := 0
+
+# A held output whose base net is already low in the forced cycle becomes
+# that net OR the forced cycle's value
+METAL_OR_FORM := 1
+
+METAL_FAULTS := wrong-pin swapped-flops unmoved-load copy-neighbour
 METAL_SESSION = METAL_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" METAL_DEF=$(METAL_BASE).def METAL_SDC=$(FUNC_SDC)
 
 .PHONY: metal-patch metal-patch-case metal-estimate metal-routed-slack
@@ -57,23 +81,58 @@ $(METAL_PATCH_DIR)/base_timing.txt: $(METAL_PATCH_DIR)/timing.md5
 
 $(METAL_PATCH_DIR)/inputs.md5: FORCE
 	$(call stamp,$(METAL_BASE).v $(METAL_BASE).def $(METAL_ECO_NETLIST) $(METAL_ECO_PATCH) scripts/metal_patch.py \
-		scripts/eco_patch.py $(METAL_ROUTED_SLACK),"$(SLOW_LIBS) $(SRAM_LIB)" "$(METAL_FLOPS)" "$(METAL_UNLOADED)" "$(METAL_MAPPING)")
+		scripts/eco_patch.py $(METAL_ROUTED_SLACK),"$(SLOW_LIBS) $(SRAM_LIB)" "$(METAL_FLOPS)" "$(METAL_UNLOADED)" "$(METAL_MAPPING)" "$(METAL_COPIES)" \
+		"$(METAL_TAKE_ALL)" "$(METAL_OR_FORM)" "$(METAL_PUSH_MASK)" \
+		"$(METAL_PUSH_COPY_FEEDERS)" "$(METAL_PUSH_DIRECT)" "$(METAL_PUSH_LOAD_PS)")
 
 # Exit 2 of the script is a patch that does not fit the spares: its report
 # with the shortfall stays in metal.txt. The layout keeps the spare flops'
 # names; the equivalence checker pairs registers by name, so the proof
 # reads a copy of the netlist with the four under their registers' names.
+METAL_PATCH_ARGS = --def $(METAL_BASE).def --lef $(CELL_LEFS) $(SRAM_LEF) --patch $(METAL_ECO_PATCH) \
+	--base-timing $(METAL_PATCH_DIR)/base_timing.txt $(if $(METAL_ROUTED_SLACK),--routed-slack $(METAL_ROUTED_SLACK)) \
+	--unloaded $(METAL_UNLOADED) $(if $(METAL_MAPPING),--only '^$(METAL_MAPPING)$$') \
+	--flop $(METAL_FLOPS) $(if $(METAL_COPIES),--copy $(METAL_COPIES)) \
+	$(if $(METAL_TAKE_ALL),--take-all $(METAL_TAKE_ALL)) $(if $(METAL_PUSH_MASK),--push-mask $(METAL_PUSH_MASK)) \
+	--push-copy-feeders $(METAL_PUSH_COPY_FEEDERS) $(if $(METAL_PUSH_DIRECT),--push-direct $(METAL_PUSH_DIRECT)) \
+	--push-load-ps $(METAL_PUSH_LOAD_PS) --or-form $(METAL_OR_FORM)
+
 $(METAL_DESCRIPTION): $(METAL_PATCH_DIR)/inputs.md5 $(METAL_PATCH_DIR)/base_timing.txt
-	$(METAL_RUN) --def $(METAL_BASE).def --lef $(CELL_LEFS) $(SRAM_LEF) --patch $(METAL_ECO_PATCH) \
-		--base-timing $(METAL_PATCH_DIR)/base_timing.txt $(if $(METAL_ROUTED_SLACK),--routed-slack $(METAL_ROUTED_SLACK)) \
-		--unloaded $(METAL_UNLOADED) $(if $(METAL_MAPPING),--only '^$(METAL_MAPPING)$$') \
-		--flop $(METAL_FLOPS) --out $@ --netlist $(METAL_NETLIST) \
+	$(METAL_RUN) $(METAL_PATCH_ARGS) --out $@ --netlist $(METAL_NETLIST) \
 		--registers-netlist $(METAL_PROOF_NETLIST) \
 		--report $(METAL_PATCH_DIR)/metal.txt --work $(METAL_PATCH_DIR)/work > $(METAL_PATCH_DIR)/metal.log 2>&1 \
 		|| { tail -5 $(METAL_PATCH_DIR)/metal.log; exit 1; }
 	@sed -n '/^mapping/,/^Delay/p' $(METAL_PATCH_DIR)/metal.txt
 
 metal-patch: $(METAL_DESCRIPTION)
+
+# Spills and the shortfall (MR-8). With the stall site's NAND2 spares held
+# back, the gates that want them must be listed as spills from that site, not
+# placed elsewhere in silence; with every spare that can take a NAND2 held
+# back at all three sites, the script must end with exit 2 and a SHORTFALL
+# line, and write no connection.
+METAL_SPILL_CASE := stall:nand
+METAL_SHORT_CASE := $(foreach site,arbiter stall bridge,$(foreach kind,nand aoi oai mux,$(site):$(kind)))
+
+.PHONY: metal-shortfall-case
+metal-shortfall-case: $(METAL_PATCH_DIR)/inputs.md5 $(METAL_PATCH_DIR)/base_timing.txt
+	@mkdir -p $(METAL_PATCH_DIR)/cases/spill $(METAL_PATCH_DIR)/cases/short
+	@$(METAL_RUN) $(METAL_PATCH_ARGS) --withhold $(METAL_SPILL_CASE) --out $(METAL_PATCH_DIR)/cases/spill/metal.json \
+		--netlist $(METAL_PATCH_DIR)/cases/spill/netlist.v --report $(METAL_PATCH_DIR)/cases/spill/metal.txt \
+		--work $(METAL_PATCH_DIR)/cases/spill/work > $(METAL_PATCH_DIR)/cases/spill/metal.log 2>&1; status=$$?; \
+		grep '^  SPILL\|^Spills' $(METAL_PATCH_DIR)/cases/spill/metal.txt; \
+		test $$status -eq 0 || { tail -5 $(METAL_PATCH_DIR)/cases/spill/metal.log; echo "metal-shortfall-case: the spill run failed"; exit 1; }; \
+		grep -q '^  SPILL .* wants stall .* short$$' $(METAL_PATCH_DIR)/cases/spill/metal.txt \
+			|| { echo "metal-shortfall-case: no spill from the stall site was reported"; exit 1; }
+	@$(METAL_RUN) $(METAL_PATCH_ARGS) --withhold $(METAL_SHORT_CASE) --out $(METAL_PATCH_DIR)/cases/short/metal.json \
+		--netlist $(METAL_PATCH_DIR)/cases/short/netlist.v --report $(METAL_PATCH_DIR)/cases/short/metal.txt \
+		--work $(METAL_PATCH_DIR)/cases/short/work > $(METAL_PATCH_DIR)/cases/short/metal.log 2>&1; status=$$?; \
+		grep '^SHORTFALL' $(METAL_PATCH_DIR)/cases/short/metal.txt; \
+		test $$status -eq 2 || { tail -5 $(METAL_PATCH_DIR)/cases/short/metal.log; echo "metal-shortfall-case: the short run ended with $$status, not 2"; exit 1; }; \
+		grep -q '^SHORTFALL .*nand' $(METAL_PATCH_DIR)/cases/short/metal.txt \
+			|| { echo "metal-shortfall-case: the shortfall does not name the NAND2 gates"; exit 1; }; \
+		test ! -e $(METAL_PATCH_DIR)/cases/short/netlist.v || { echo "metal-shortfall-case: a netlist was written"; exit 1; }; \
+		echo "metal-shortfall-case: the spill was reported and the shortfall stopped the patch"
 
 # The check must pass on the patch and fail on each planted fault: a spare
 # input on the wrong net, two spare flops' data inputs swapped and a load
@@ -119,7 +178,7 @@ metal-estimate: $(METAL_PATCH_DIR)/estimate_base.txt $(METAL_PATCH_DIR)/estimate
 else
 
 # The base layout and the ECO patch are brought up to date first
-metal-patch metal-patch-case metal-estimate metal-routed-slack: $(BUILD)/final/$(DESIGN_TOP).odb
+metal-patch metal-patch-case metal-shortfall-case metal-estimate metal-routed-slack: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) REVISION=eco eco-patch
 	$(MAKE) REVISION=metal $@
 
