@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--allowed", nargs="+", required=True, help="names of the layers that may change")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tile", type=float, default=20.0, help="tile edge in um")
+    parser.add_argument("--name", nargs="+", default=[], metavar="LAYER/DATATYPE=NAME",
+                        help="a layer that the kit names without a number, as the GDS writer numbered it")
     args = parser.parse_args()
     started = time.time()
     failures = []
@@ -83,6 +85,16 @@ def main():
     except (OSError, RuntimeError, ValueError, ElementTree.ParseError) as error:
         fail(f"the kit's layer map could not be read: {error}")
         return finish([], 0)
+    for item in args.name:
+        match = re.match(r"^(\d+)/(\d+)=(\S+)$", item)
+        if not match:
+            fail(f"--name {item} is not LAYER/DATATYPE=NAME")
+            continue
+        key = (int(match.group(1)), int(match.group(2)))
+        if key in names:
+            fail(f"--name {item}: the kit names {key[0]}/{key[1]} {names[key]} already")
+            continue
+        names[key] = match.group(3)
     for name in args.allowed:
         if name not in names.values():
             fail(f"the allowed layer {name} is not in the kit's layer map")

@@ -50,9 +50,14 @@ masks_gds_check = $(PYTHON_EXE) scripts/check_masks_gds.py --base $(1) --revised
 	--allowed $(METAL_MASK_LAYERS) --threads $(METAL_MASKS_THREADS) $(3) > $(4) 2>&1
 
 .PHONY: metal-masks-gds metal-masks-gds-case
+# The kit's technology puts the DEF's placement blockages on a layer named
+# PLACEMENT_BLK without a number, and the GDS of scripts/merge_gds.py carries
+# them on 31/0: that layer is named here, and it may not change either
+METAL_MASKS_NAMED := 31/0=PLACEMENT_BLK
+
 metal-masks-gds:
 	@mkdir -p $(METAL_DIR)/checks
-	@$(call masks_gds_check,$(BUILD)/final/$(DESIGN_TOP).gds,$(METAL_DIR)/final/$(DESIGN_TOP).gds,,$(METAL_DIR)/checks/masks_gds.txt); \
+	@$(call masks_gds_check,$(BUILD)/final/$(DESIGN_TOP).gds,$(METAL_DIR)/final/$(DESIGN_TOP).gds,--name $(METAL_MASKS_NAMED),$(METAL_DIR)/checks/masks_gds.txt); \
 		status=$$?; cat $(METAL_DIR)/checks/masks_gds.txt; exit $$status
 
 # The same check on small GDS files: the base against itself and a metal-only
