@@ -15,7 +15,7 @@ set dbu [eco_dbu]
 # The patch, as scripts/metal_edits.py writes it from the mapping's JSON
 source $::env(METAL_EDITS)
 set patch $::metal_patch
-if {[dict get $patch format] ne "yelm-metal-patch 1"} {
+if {[dict get $patch format] ne "yelm-metal-patch 2"} {
     error "metal: $::env(METAL_EDITS) holds no metal patch"
 }
 if {[dict size [dict get $patch shortfall]]} {

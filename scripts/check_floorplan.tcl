@@ -358,7 +358,7 @@ if {$stage eq "placed"} {
             close $channel
         } message]} {
             lappend list_faults "$description was not read ($message)"
-        } elseif {![dict exists $patch format] || [dict get $patch format] ne "yelm-metal-patch 1"} {
+        } elseif {![dict exists $patch format] || [dict get $patch format] ne "yelm-metal-patch 2"} {
             lappend list_faults "$description is no metal patch description"
         } elseif {![dict exists $patch gates] || ![dict exists $patch flops]} {
             lappend list_faults "$description lists no gates or no flops"

@@ -2,7 +2,7 @@
 """Metal-only ECO: the ECO revision's patch mapped onto the spare cells of the
 base layout, so that no cell is added, removed, resized or moved.
 
-Output (--out), JSON with "format": "yelm-metal-patch 1". Names are as the
+Output (--out), JSON with "format": "yelm-metal-patch 2". Names are as the
 database keeps them (brackets escaped, as in the ECO patch).
 
   inputs      base netlist and DEF, ECO netlist and ECO patch, with md5 sums
@@ -40,9 +40,12 @@ database keeps them (brackets escaped, as in the ECO patch).
               holds from those registers' current outputs (local nets named
               ref_*); its data input computes the same from their next values
   moves       {"from": base net, "to": net, "loads": [{"instance", "pin"}]}
-  dead_cells  base cells that the ECO revision removed, left placed:
-              {"instance", "master", "output_net", "loads_left"}, with
-              loads_left the pins other than dead cells' left on that net
+  dead_cells  base cells that the ECO revision removed, left placed and
+              driving no live load: {"instance", "master", "output_net",
+              "loads_left"}, loads_left 0
+  reused_cells  base cells that the ECO revision removed whose output keeps
+              live loads here (a net taken whole gives them new inputs), in
+              the same form, loads_left the live pins on the output
   kept_cells  cells the ECO revision removed whose output the patch reads
               as it is: {"instance", "master", "output_net"}
   emptied_nets  base nets left without pins (a freed cell's old output)
@@ -98,7 +101,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_patch import Library, Model, Netlist, PatchedNetlist, PatchError, Variables, md5  # noqa: E402
 
-FORMAT = "yelm-metal-patch 1"
+FORMAT = "yelm-metal-patch 2"
 SITES = ("arbiter", "stall", "bridge")
 SPARE_NAME = re.compile(r"^spare_(arbiter|stall|bridge)_([a-z]+)(\d+)$")
 NET_PREFIX = "metal_n"
@@ -924,6 +927,8 @@ class MetalPatch:
             groups = [g for g in self.move_groups if g["from"] == net]
             if len(groups) > 1:
                 fail("--copy %s: %d load groups move off %s" % (item, len(groups), net))
+            if not groups and item in self.options.take_all:
+                fail("--take-all %s: no load group of the ECO patch moves off that net" % net)
             if groups:
                 extra = [load for load in loads if load not in groups[0]["loads"]]
                 groups[0]["loads"] = groups[0]["loads"] + extra
@@ -1164,6 +1169,40 @@ class MetalPatch:
         for net in self.unloaded:
             complement = self.base_net(self.values[net] ^ self.mask, False)
             replace[names[net]] = complement
+        # With --unload-flops, a register's own output that the patch reads
+        # gives way to a logic net of the same value, or else to an inverter
+        # of its complement's, since a x1 flop output slows every path from
+        # it with each new load (the second copy's flops excepted)
+        same = {}
+        if self.options.unload_flops:
+            copies = {copy["qn"] for copy in getattr(self, "copies", [])}
+            cells = self.base_netlist.cells
+            for net in network.inputs():
+                net_id = self.base_netlist.net_ids.get(net)
+                if net_id is None or net in copies or net_id in self.unloaded or net_id in self.base.clock_nets:
+                    continue
+                driver = self.base.driver[net_id]
+                if not driver or driver[0] == "port" or cells[driver[0]][0].kind != "flop":
+                    continue
+                if self.spares.get(driver[0], {}).get("kind") == "flop":
+                    continue
+                for candidate in self.table.get(self.values[net_id], ()):
+                    other = self.base.driver[candidate]
+                    if candidate != net_id and other and cells[other[0]][0].kind == "comb" \
+                            and candidate not in self.dead_output:
+                        same[net] = names[candidate]
+                        break
+                else:
+                    complement = self.base_net(self.values[net_id] ^ self.mask, False)
+                    if complement is not None and cells[self.base.driver[
+                            self.base_netlist.net_ids[complement]][0]][0].kind == "comb":
+                        replace[net] = complement
+            if same or replace:
+                self.log("unloaded register outputs: %s" % " ".join(sorted(set(same) | {
+                    n for n in replace if n not in (names[u] for u in self.unloaded)})))
+        for gate in network.gates:
+            gate.inputs = {pin: same.get(net, net) for pin, net in gate.inputs.items()}
+        network.outputs = {key: same.get(net, net) for key, net in network.outputs.items()}
         added = {}
 
         def inverter(net):
@@ -1346,7 +1385,7 @@ class MetalPatch:
 
     # Masks pushed to early inputs
 
-    def earliest_equal(self, net):
+    def earliest_equal(self, net, load_ps=None):
         """The base net that carries the value of 'net' or its complement with
         the earliest arrival on the base layout: (name, inverted)."""
         names = self.base_netlist.net_names
@@ -1365,7 +1404,7 @@ class MetalPatch:
                 arrival = self.arrival.get(name, (float("inf"),))[0]
                 # Each pushed gate already on a net counts against it, so
                 # that the loads spread over the nets of one value
-                arrival += self.options.push_load_ps * self.push_uses.get(name, 0)
+                arrival += (self.options.push_load_ps if load_ps is None else load_ps) * self.push_uses.get(name, 0)
                 if arrival < best[0]:
                     best = (arrival, name, inverted)
         return best[1], best[2], best[0]
@@ -1408,34 +1447,6 @@ class MetalPatch:
             hop = min(abs(start[0] - c[0]) + abs(start[1] - c[1]) + abs(c[0] - end[0]) + abs(c[1] - end[1])
                       for c in centres.values())
             return arrival + self.options.push_ps_per_um * hop
-        for net in self.options.push_direct:
-            # Groups whose new net is their base net masked: each load gets
-            # its own pair of gates from the earliest net of that value
-            groups = [g for g in self.move_groups if g["from"] == net and g["key"] in network.outputs]
-            if not groups:
-                fail("--push-direct %s: no load group on that net" % net)
-            for group in groups:
-                target = self.value_of(network.outputs[group["key"]], values)
-                through = self.value_of(mask_net, values)
-                # The net held low in the forced cycle, or held high
-                if target == self.value_of(net, {}) & through:
-                    mode = "and"
-                elif target == self.value_of(net, {}) | (through ^ mask):
-                    mode = "or"
-                else:
-                    fail("--push-direct %s: the group's new net is not the net held in the forced cycle" % net)
-                del network.outputs[group["key"]]
-                self.move_groups.remove(group)
-                for cell, pin in group["loads"]:
-                    source, inverted, arrival = self.earliest_equal(net)
-                    self.push_uses[source] = self.push_uses.get(source, 0) + 1
-                    key = "p%d" % (len(self.pushed) + 1)
-                    self.pushed.append({"key": key, "source": source, "inverted": inverted, "cell": cell,
-                                        "pin": pin, "factor": mask_net, "through": through, "mode": mode})
-                    self.forms[key] = "mask"
-                    self.move_groups.append({"key": key, "from": net, "loads": [(cell, pin)]})
-                    self.log("push-direct %s: %s/%s takes %s%s masked (%.0f ps on the base)" % (
-                        net, cell, pin, "!" if inverted else "", source, arrival))
         for net in self.options.push_mask:
             groups = [g for g in self.move_groups if g["from"] == net and g["key"] in network.outputs]
             if len(groups) != 1:
@@ -1545,6 +1556,35 @@ class MetalPatch:
                                          "loads": [(cell, pin)]})
                 self.log("push-mask %s: %s/%s takes %s%s masked (%.0f ps on the base, %.0f with the wire)" % (
                     net, cell, pin, "!" if inverted else "", source, arrival, cost(cell, pin, root_of.get(cell))))
+        for net in self.options.push_direct:
+            # Groups whose new net is their base net masked: each load gets
+            # its own pair of gates from the earliest net of that value, after
+            # the pushed masks, whose loads count against a source net
+            groups = [g for g in self.move_groups if g["from"] == net and g["key"] in network.outputs]
+            if not groups:
+                fail("--push-direct %s: no load group on that net" % net)
+            for group in groups:
+                target = self.value_of(network.outputs[group["key"]], values)
+                through = self.value_of(mask_net, values)
+                # The net held low in the forced cycle, or held high
+                if target == self.value_of(net, {}) & through:
+                    mode = "and"
+                elif target == self.value_of(net, {}) | (through ^ mask):
+                    mode = "or"
+                else:
+                    fail("--push-direct %s: the group's new net is not the net held in the forced cycle" % net)
+                del network.outputs[group["key"]]
+                self.move_groups.remove(group)
+                for cell, pin in group["loads"]:
+                    source, inverted, arrival = self.earliest_equal(net, self.options.push_direct_load_ps)
+                    self.push_uses[source] = self.push_uses.get(source, 0) + 1
+                    key = "p%d" % (len(self.pushed) + 1)
+                    self.pushed.append({"key": key, "source": source, "inverted": inverted, "cell": cell,
+                                        "pin": pin, "factor": mask_net, "through": through, "mode": mode})
+                    self.forms[key] = "mask"
+                    self.move_groups.append({"key": key, "from": net, "loads": [(cell, pin)]})
+                    self.log("push-direct %s: %s/%s takes %s%s masked (%.0f ps on the base)" % (
+                        net, cell, pin, "!" if inverted else "", source, arrival))
         network.sweep_dead()
         # The mask stays an input of the network while pushed gates read it
         self.pushed_mask = mask_net
@@ -1730,6 +1770,26 @@ class MetalPatch:
         master, connections = base.cells[instance]
         if "D" not in master.inputs or pin not in ("Q", "QN"):
             fail("copy: %s/%s is not the Q or QN of a D flop" % (instance, pin))
+        # A copy takes its registers' data inputs as their next values,
+        # which holds only for a register on the copy's own clock, ungated
+        clock = [connections[p] for p in master.clock_pins if p in connections]
+        if len(clock) != 1:
+            fail("copy: %s has no single clock pin" % instance)
+        net = clock[0]
+        for _ in range(100):
+            driver = self.base.driver[net]
+            if driver is None:
+                fail("copy: the clock of %s has no driver" % instance)
+            if driver[0] == "port":
+                if driver[1] != self.options.clocks[0]:
+                    fail("copy: %s is clocked from %s, not %s" % (instance, driver[1], self.options.clocks[0]))
+                break
+            cell_master, cell_connections = base.cells[driver[0]]
+            if cell_master.kind == "gate" or not cell_master.buffer or len(cell_master.inputs) != 1:
+                fail("copy: %s's clock passes %s (%s), not buffers alone" % (instance, driver[0], cell_master.name))
+            net = cell_connections[cell_master.inputs[0]]
+        else:
+            fail("copy: the clock of %s is not traced" % instance)
         data = None
         for flop in self.flop_map.values():
             if flop["instance"] == instance:
@@ -1837,6 +1897,8 @@ class MetalPatch:
                 output = gate.output + suffix
                 cone.append(Gate(gate.name + suffix, gate.function, inputs, output, gate.master))
                 after[gate.output] = output
+            if self.options.copy_simplify:
+                self.simplify_cone(network, cone, after[source], [after[leaf] for leaf in sorted(leaves)], spare)
             data = "%s_d" % spare
             value = self.value_of(source, self.network_values(network))
             if second:
@@ -1902,6 +1964,34 @@ class MetalPatch:
         network.sweep_dead()
         self.drop_dead_groups(network, emptied)
         self.check_copies(network)
+
+    def simplify_cone(self, network, cone, output, inputs, spare):
+        """A next value that the copy's value does not depend on, given the
+        others, is held constant in its cone, so that the mapping leaves it
+        out: judged on the patterns of the base nets' values (8,192 states
+        and inputs), and proved afterwards by the copy proof. The valid
+        register's next value is one: the force flop's next value is high
+        only while the request waits, so the request is still there."""
+        base_values = self.network_values(network)
+
+        def value_with(replace):
+            values = dict(base_values)
+            for gate in cone:
+                held = Gate(gate.name, gate.function, {p: replace.get(n, n) for p, n in gate.inputs.items()},
+                            gate.output, gate.master)
+                values[gate.output] = self.evaluate(held, values)
+            return values[output]
+        reference = value_with({})
+        replace = {}
+        for net in inputs:
+            for constant in CONSTANTS:
+                trial = dict(replace, **{net: constant})
+                if value_with(trial) == reference:
+                    replace = trial
+                    self.log("copy on %s: its value does not depend on %s, held at %s" % (spare, net, constant))
+                    break
+        for gate in cone:
+            gate.inputs = {p: replace.get(n, n) for p, n in gate.inputs.items()}
 
     def check_copies(self, network):
         """A copy whose data input is constant holds nothing; the copies
@@ -2084,6 +2174,19 @@ class MetalPatch:
         if self.options.duplicate:
             self.duplicate(network)
         placement = self.place_once(network, freed)
+        if self.options.max_slew_ps and not placement.missing:
+            slow = self.slow_outputs(network, placement)
+            if slow:
+                buffered = self.buffer_nets(network, placement, only=set(slow))
+                if buffered is not None:
+                    trial = self.place_once(buffered, freed)
+                    if not trial.missing:
+                        self.log("slew: a buffer after %s (estimated %s ps at SS)" % (
+                            " ".join(slow), " ".join("%.0f" % v for v in slow.values())))
+                        network.gates, network.outputs = buffered.gates, buffered.outputs
+                        placement = trial
+                    else:
+                        self.log("slew: no spare buffer left for %s" % " ".join(slow))
         if not self.options.buffer_load or placement.missing or not (self.arrival and self.required):
             return placement
         estimate = self.estimates(network, placement)
@@ -2128,9 +2231,38 @@ class MetalPatch:
             copies += 1
         return copies
 
-    def buffer_nets(self, network, placement):
+    def slow_outputs(self, network, placement):
+        """Gates whose output transition at SS, on the estimated load (pins
+        and half-perimeter wire), is over --max-slew-ps."""
+        slow = {}
+        for index, gate in enumerate(network.gates):
+            slot = placement.assignment[index]
+            if slot is None:
+                continue
+            entry = placement.fixed.get(gate.output)
+            cap = sum(c for _, c in entry["loads"]) if entry else 0.0
+            for reader in placement.readers.get(gate.output, ()):
+                other = placement.assignment[reader]
+                if other is not None:
+                    template = placement.options[reader][other]["template"]
+                    for pin, source in template["pins"].items():
+                        if source is not None and network.gates[reader].inputs[source] == gate.output:
+                            cap += self.timing.pin_cap(placement.slots[other]["master"], pin)
+            load = cap + WIRE_C * hpwl(placement.net_points(gate.output, placement.assignment))
+            master = placement.slots[slot]["master"]
+            template = placement.options[index][slot]["template"]
+            worst = 0.0
+            for pin, source in template["pins"].items():
+                if source is not None and self.timing.cell(master)[1].get((pin, template["output"])):
+                    worst = max(worst, self.timing.stage(master, pin, template["output"], 40.0, load)[1])
+            if worst > self.options.max_slew_ps:
+                slow[gate.output] = worst
+        return slow
+
+    def buffer_nets(self, network, placement, only=None):
         """The network with a buffer after each gate whose output load is
-        over the limit, heaviest first, as many as the spare buffers allow."""
+        over the limit, heaviest first, as many as the spare buffers allow;
+        with 'only', after each of those gates' outputs whatever its load."""
         free = sum(count.get("buf", 0) for count in self.available.values())
         loads = []
         for index, gate in enumerate(network.gates):
@@ -2144,12 +2276,14 @@ class MetalPatch:
                         if source is not None and network.gates[reader].inputs[source] == gate.output:
                             cap += self.timing.pin_cap(placement.slots[slot]["master"], pin)
             load = cap + WIRE_C * hpwl(placement.net_points(gate.output, placement.assignment))
-            if load >= self.options.buffer_load:
+            if (gate.output in only) if only is not None else load >= self.options.buffer_load:
                 loads.append((load, gate.output))
         if not loads:
             return None
         buffered = network.copy()
         number = 0
+        # Buffer names go on from those of an earlier round
+        serial = sum(1 for gate in network.gates if gate.name.startswith("buffer_g"))
         for _, net in sorted(loads, reverse=True):
             if number >= free:
                 break
@@ -2164,7 +2298,7 @@ class MetalPatch:
                     for index in readers:
                         gate = buffered.gates[index]
                         gate.inputs = {pin: (output if value == net else value) for pin, value in gate.inputs.items()}
-                    buffered.gates.append(Gate("buffer_g%d" % number, "BUF", {"A": net}, output))
+                    buffered.gates.append(Gate("buffer_g%d" % (serial + number), "BUF", {"A": net}, output))
                     number += 1
                 continue
             output = "%s_buffered" % net
@@ -2172,7 +2306,7 @@ class MetalPatch:
                 gate.inputs = {pin: (output if value == net else value) for pin, value in gate.inputs.items()}
             buffered.outputs = {key: (output if value == net and key != MASK_KEY else value)
                                 for key, value in buffered.outputs.items()}
-            buffered.gates.append(Gate("buffer_g%d" % number, "BUF", {"A": net}, output))
+            buffered.gates.append(Gate("buffer_g%d" % (serial + number), "BUF", {"A": net}, output))
             number += 1
         return buffered
 
@@ -2590,6 +2724,7 @@ class MetalPatch:
         moved = {(load["instance"], load["pin"]) for move in moves for load in move["loads"]}
         dead = set(self.dead) - placement.kept - reused
         dead_cells = []
+        reused_cells = []
         for name in self.dead:
             if name not in dead:
                 continue
@@ -2600,8 +2735,11 @@ class MetalPatch:
                 for cell, pin in self.base.loads[net]:
                     if cell == "port" or ((cell, pin) not in moved and cell not in dead):
                         left += 1
-            dead_cells.append({"instance": name, "master": master.name,
-                               "output_net": base.net_names[outputs[0]] if outputs else None, "loads_left": left})
+            entry = {"instance": name, "master": master.name,
+                     "output_net": base.net_names[outputs[0]] if outputs else None, "loads_left": left}
+            # A cell that the ECO revision removed but whose output still has
+            # live loads carries the function here: it is reused, not dead
+            (reused_cells if left else dead_cells).append(entry)
         kept_cells = []
         for name in sorted(placement.kept):
             master, connections = base.cells[name]
@@ -2638,6 +2776,7 @@ class MetalPatch:
             "flops": flops,
             "moves": moves,
             "dead_cells": dead_cells,
+            "reused_cells": reused_cells,
             "kept_cells": kept_cells,
             "emptied_nets": emptied,
             "ties": ties,
@@ -3046,6 +3185,8 @@ def report_text(description):
                                                   len({m["from"] for m in description["moves"]})),
              "lifted tie pins  %d" % len(description["ties"]),
              "dead cells       %d, left placed" % len(description["dead_cells"]),
+             "reused cells     %d (removed by the ECO revision, live loads here)" % len(
+                 description.get("reused_cells", [])),
              "kept cells       %d" % len(description["kept_cells"]),
              "wire             %.1f um (new nets %.1f, added to base nets %.1f)" % (
                  description["wire"]["total_um"], sum(description["wire"]["new_nets"].values()),
@@ -3166,6 +3307,14 @@ def main():
                         help="ps per um of wire that a pushed mask's pin choice counts (x1 spare at SS, routed)")
     parser.add_argument("--withhold", nargs="+", default=[], metavar="SITE:KIND",
                         help="spares taken out of the patch's reach (for the shortfall's failing case)")
+    parser.add_argument("--unload-flops", type=int, default=0,
+                        help="1: no register output takes a load of the patch where a logic net carries its value")
+    parser.add_argument("--max-slew-ps", type=float, default=0.0,
+                        help="estimated output transition at SS above which a spare buffer follows a gate; 0: none")
+    parser.add_argument("--copy-simplify", type=int, default=1,
+                        help="1: a next value that a copy does not depend on is held constant in its cone")
+    parser.add_argument("--push-direct-load-ps", type=float, default=15.0,
+                        help="the same for --push-direct, whose gates are chosen after the pushed masks'")
     parser.add_argument("--push-load-ps", type=float, default=0.0,
                         help="ps that each pushed gate already on a net adds to that net as a source")
     parser.add_argument("--push-stage-ps", type=float, default=40.0,
