@@ -11,8 +11,10 @@ METAL_DESCRIPTION := $(METAL_PATCH_DIR)/metal.json
 METAL_NETLIST := $(METAL_PATCH_DIR)/netlist.v
 METAL_PROOF_NETLIST := $(METAL_PATCH_DIR)/netlist_registers.v
 
-# The guard's registers stay on the stall site's spare flops that the ECO
-# layout gave them
+# The guard's registers go on the arbiter site's spare flops, beside the
+# counter's logic; the stall site's flops take the mask's copies
+# (METAL_COPIES). The ECO layout had them on the stall site's flops, so the
+# metal revision's scan order differs from the ECO revision's there.
 METAL_FLOPS := u_dma_bridge.dma_req_force=spare_arbiter_flop3 'u_dma_bridge.wait_count[0]=spare_arbiter_flop1' \
 	'u_dma_bridge.wait_count[1]=spare_arbiter_flop2' 'u_dma_bridge.wait_count[2]=spare_arbiter_flop0'
 METAL_RUN = python3 scripts/metal_patch.py --base $(METAL_BASE).v --eco $(METAL_ECO_NETLIST) --lib $(SLOW_LIBS) $(SRAM_LIB)
@@ -39,7 +41,7 @@ METAL_COPIES := mask=spare_stall_flop0 !mask=spare_stall_flop1 mask2=spare_stall
 
 # The pending nets: every load takes the masked net, so that no net after
 # them needs a mask of its own
-METAL_TAKE_ALL := _14913_ _14996_ _15608_ _13610_
+METAL_TAKE_ALL := _14913_ _14996_ _13610_
 
 # Masked pending nets whose mask moves onto their driver's early inputs
 METAL_PUSH_MASK := _14913_ _14996_ _13610_ _16062_
@@ -55,6 +57,16 @@ METAL_PUSH_LOAD_PS := 0
 # A held output whose base net is already low in the forced cycle becomes
 # that net OR the forced cycle's value
 METAL_OR_FORM := 1
+
+# 1: no register output takes a load of the patch where a logic net carries
+# its value. Off: in K14 it moved bit 3's select onto a later buffer chain
+# and lost 115 ps; the pushed masks keep their own rule (no flop output)
+METAL_UNLOAD_FLOPS := 0
+
+# A spare buffer follows a gate whose estimated output transition at SS is
+# over this (ps): K12's bit-3 select NAND2, estimated at 266 ps, reached
+# 366 ps routed, over the 320 ps limit
+METAL_MAX_SLEW_PS := 180
 
 METAL_FAULTS := wrong-pin swapped-flops unmoved-load copy-neighbour
 METAL_SESSION = METAL_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" METAL_DEF=$(METAL_BASE).def METAL_SDC=$(FUNC_SDC)
@@ -83,7 +95,8 @@ $(METAL_PATCH_DIR)/inputs.md5: FORCE
 	$(call stamp,$(METAL_BASE).v $(METAL_BASE).def $(METAL_ECO_NETLIST) $(METAL_ECO_PATCH) scripts/metal_patch.py \
 		scripts/eco_patch.py $(METAL_ROUTED_SLACK),"$(SLOW_LIBS) $(SRAM_LIB)" "$(METAL_FLOPS)" "$(METAL_UNLOADED)" "$(METAL_MAPPING)" "$(METAL_COPIES)" \
 		"$(METAL_TAKE_ALL)" "$(METAL_OR_FORM)" "$(METAL_PUSH_MASK)" \
-		"$(METAL_PUSH_COPY_FEEDERS)" "$(METAL_PUSH_DIRECT)" "$(METAL_PUSH_LOAD_PS)")
+		"$(METAL_PUSH_COPY_FEEDERS)" "$(METAL_PUSH_DIRECT)" "$(METAL_PUSH_LOAD_PS)" "$(METAL_UNLOAD_FLOPS)" \
+		"$(METAL_MAX_SLEW_PS)")
 
 # Exit 2 of the script is a patch that does not fit the spares: its report
 # with the shortfall stays in metal.txt. The layout keeps the spare flops'
@@ -95,7 +108,8 @@ METAL_PATCH_ARGS = --def $(METAL_BASE).def --lef $(CELL_LEFS) $(SRAM_LEF) --patc
 	--flop $(METAL_FLOPS) $(if $(METAL_COPIES),--copy $(METAL_COPIES)) \
 	$(if $(METAL_TAKE_ALL),--take-all $(METAL_TAKE_ALL)) $(if $(METAL_PUSH_MASK),--push-mask $(METAL_PUSH_MASK)) \
 	--push-copy-feeders $(METAL_PUSH_COPY_FEEDERS) $(if $(METAL_PUSH_DIRECT),--push-direct $(METAL_PUSH_DIRECT)) \
-	--push-load-ps $(METAL_PUSH_LOAD_PS) --or-form $(METAL_OR_FORM)
+	--push-load-ps $(METAL_PUSH_LOAD_PS) --or-form $(METAL_OR_FORM) --unload-flops $(METAL_UNLOAD_FLOPS) \
+	--max-slew-ps $(METAL_MAX_SLEW_PS)
 
 $(METAL_DESCRIPTION): $(METAL_PATCH_DIR)/inputs.md5 $(METAL_PATCH_DIR)/base_timing.txt
 	$(METAL_RUN) $(METAL_PATCH_ARGS) --out $@ --netlist $(METAL_NETLIST) \
