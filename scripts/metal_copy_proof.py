@@ -6,7 +6,8 @@ the outputs that the same edge gave the registers it reads.
 Usage: metal_copy_proof.py --description metal.json --netlist NETLIST.v
        --models KIT_MODEL.v... --work DIR --report FILE [--only INSTANCE...]
 Exit 0 when every copy is proved, 1 when one is not (a counterexample, an
-undecided or timed-out proof, or an error).
+undecided or timed-out proof, or an error) or when a copy's data input is not
+on the net that the description gives.
 """
 
 import argparse
@@ -427,12 +428,21 @@ def main():
     failed = 0
     for copy in copies:
         verdict, detail, seconds = results[copy["instance"]]
-        word = "proved" if verdict == "proved" else "FAILED"
+        notes = [] if verdict == "proved" else ["%s%s" % (verdict, ": " + detail if detail else "")]
+
+        # A data input off the description's net fails even where the proof
+        # holds, since the layout then differs from what the patch records
+        cell = netlist.cells.get(copy["instance"])
+        data_net = cell["pins"].get("D") if cell else None
+        if cell and not data_net:
+            notes.append("data input unconnected, the description gives %s" % copy["d"])
+        elif cell and data_net != key(copy["d"]):
+            notes.append("data input on %s, the description gives %s" % (data_net, copy["d"]))
+        if verdict == "proved" and notes:
+            notes.insert(0, "proved")
+        word = "FAILED" if notes else "proved"
         failed += word == "FAILED"
-        note = "" if verdict == "proved" else "  %s%s" % (verdict, ": " + detail if detail else "")
-        data_net = netlist.cells.get(copy["instance"], {}).get("pins", {}).get("D")
-        if data_net is not None and data_net != key(copy["d"]):
-            note += "  (data input on %s, the description gives %s)" % (data_net, copy["d"])
+        note = "  " + "; ".join(notes) if notes else ""
         lines.append("%-22s copy of %-10s %-7s %6.1f s%s" % (copy["instance"], copy["copy_of"], word, seconds, note))
     with open(options.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")

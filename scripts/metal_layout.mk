@@ -125,7 +125,8 @@ metal-equiv-base-fails: $(METAL_DIR)/equiv_base/failed
 # Register copies, each proved on the metal layout's netlist with the kit's
 # cell models: after a clock edge with scan_en low in the cycle before, the
 # copy's QN equals its reference on the registers' new outputs, from any
-# state and inputs, reset or not. An undecided or timed-out proof fails.
+# state and inputs, reset or not. An undecided or timed-out proof fails, and
+# so does a copy whose data input is not on the description's net.
 METAL_COPIES_DIR := $(METAL_DIR)/checks/copies
 METAL_COPIES_CASE_DIR := $(METAL_DIR)/checks/copies_case
 METAL_COPY_PROOF = python3 scripts/metal_copy_proof.py --description $(METAL_DESCRIPTION) --models $(CELL_MODELS) \
@@ -135,24 +136,51 @@ metal-prove-copies: $(METAL_DB) $(METAL_DESCRIPTION)
 	@$(METAL_COPY_PROOF) --netlist $(METAL_FINAL_DIR)/$(DESIGN_TOP).v --work $(METAL_COPIES_DIR) \
 		--report $(METAL_DIR)/checks/copies.txt
 
-# The proof must find a counterexample on a copy whose data input is on a
-# neighbouring net, planted into the patched base netlist
-metal-prove-copies-case: $(METAL_DESCRIPTION)
-	@mkdir -p $(METAL_COPIES_CASE_DIR)
-	@rm -f $(METAL_COPIES_CASE_DIR)/netlist.v
-	@$(METAL_RUN) --check $(METAL_DESCRIPTION) --fault copy-neighbour --netlist $(METAL_COPIES_CASE_DIR)/netlist.v \
-		> $(METAL_COPIES_CASE_DIR)/plant.log 2>&1; \
-	copy=$$(sed -n 's/^metal_patch: planted the data input of \([^ ]*\) on .*/\1/p' $(METAL_COPIES_CASE_DIR)/plant.log); \
-	if [ -z "$$copy" ] || [ ! -s $(METAL_COPIES_CASE_DIR)/netlist.v ]; then \
-		cat $(METAL_COPIES_CASE_DIR)/plant.log; echo "metal-prove-copies-case: no netlist with a planted copy"; exit 1; \
+# The proof must reject three copies planted wrong, each on the copy's own
+# line: a data input on a neighbouring net, written from the description
+# into the patched base netlist (a counterexample and the net); a data input
+# that is right except after a reset edge, written into a copy of the
+# layout's netlist under its own net name (a counterexample alone); and a
+# data input through a buffer, right in function but on a net that the
+# description does not give (the net alone)
+COPY_PLANT = python3 tests/cases/copies_bad/plant.py --description $(METAL_DESCRIPTION) \
+	--netlist $(METAL_FINAL_DIR)/$(DESIGN_TOP).v --models $(CELL_MODELS)
+COPY_REJECTED_NEIGHBOUR := counterexample: [^;]*; data input on [^ ]*, the description gives [^ ]*$$
+COPY_REJECTED_RESET := counterexample: [^;]*$$
+COPY_REJECTED_BUFFERED := proved; data input on [^ ]*, the description gives [^ ]*$$
+
+# $(1): case folder with netlist.v and plant.log, $(2): prove the planted copy
+# alone, or nothing, $(3): end of that copy's line
+define metal_copies_case
+	@folder=$(METAL_COPIES_CASE_DIR)/$(1); \
+	copy=$$(sed -n 's/^\(metal_patch\|plant\): planted the data input of \([^ ]*\) .*/\2/p' $$folder/plant.log); \
+	if [ -z "$$copy" ] || [ ! -s $$folder/netlist.v ]; then \
+		cat $$folder/plant.log; echo "metal-prove-copies-case: $(1): no netlist with a planted copy"; exit 1; \
 	fi; \
-	grep '^metal_patch: planted' $(METAL_COPIES_CASE_DIR)/plant.log; \
-	$(METAL_COPY_PROOF) --netlist $(METAL_COPIES_CASE_DIR)/netlist.v --work $(METAL_COPIES_CASE_DIR)/work \
-		--report $(METAL_COPIES_CASE_DIR)/copies.txt; status=$$?; \
-	if [ $$status -eq 0 ]; then echo "metal-prove-copies-case: every copy was proved, $$copy too"; exit 1; fi; \
-	grep -q "^$$copy .* FAILED .* counterexample" $(METAL_COPIES_CASE_DIR)/copies.txt \
-		|| { echo "metal-prove-copies-case: no counterexample on $$copy"; exit 1; }; \
-	echo "metal-prove-copies-case: the proof rejected the copy on $$copy"
+	grep -h 'planted' $$folder/plant.log | cut -c1-240 | sed 's/^/$(1): /'; \
+	$(METAL_COPY_PROOF) --netlist $$folder/netlist.v --work $$folder/work --report $$folder/copies.txt \
+		$(if $(2),--only $$copy) > $$folder/proof.log 2>&1; status=$$?; \
+	grep -v '^#' $$folder/copies.txt 2>/dev/null | sed 's/^/$(1): /'; \
+	if [ $$status -eq 0 ]; then echo "metal-prove-copies-case: $(1): every copy was proved, $$copy too"; exit 1; fi; \
+	grep -Eq "^$$copy .* FAILED .* $(3)" $$folder/copies.txt \
+		|| { tail -3 $$folder/proof.log; echo "metal-prove-copies-case: $(1): $$copy was not rejected as planted"; exit 1; }; \
+	if grep -v '^#' $$folder/copies.txt | grep -v "^$$copy " | grep -q ' FAILED '; then \
+		echo "metal-prove-copies-case: $(1): a copy that was not planted failed"; exit 1; \
+	fi
+endef
+
+metal-prove-copies-case: $(METAL_DB) $(METAL_DESCRIPTION)
+	@rm -rf $(METAL_COPIES_CASE_DIR) && mkdir -p $(addprefix $(METAL_COPIES_CASE_DIR)/,neighbour reset_only buffered)
+	@$(METAL_RUN) --check $(METAL_DESCRIPTION) --fault copy-neighbour --netlist $(METAL_COPIES_CASE_DIR)/neighbour/netlist.v \
+		> $(METAL_COPIES_CASE_DIR)/neighbour/plant.log 2>&1 || true
+	$(call metal_copies_case,neighbour,,$(COPY_REJECTED_NEIGHBOUR))
+	@$(COPY_PLANT) --kind reset-only --out $(METAL_COPIES_CASE_DIR)/reset_only/netlist.v \
+		> $(METAL_COPIES_CASE_DIR)/reset_only/plant.log 2>&1 || true
+	$(call metal_copies_case,reset_only,,$(COPY_REJECTED_RESET))
+	@$(COPY_PLANT) --kind buffered --out $(METAL_COPIES_CASE_DIR)/buffered/netlist.v \
+		> $(METAL_COPIES_CASE_DIR)/buffered/plant.log 2>&1 || true
+	$(call metal_copies_case,buffered,only,$(COPY_REJECTED_BUFFERED))
+	@echo "metal-prove-copies-case: the proof rejected each planted copy"
 
 # Unknown control outputs after reset, on the metal layout's netlist
 $(eval $(call xcheck_run,metal,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v,$(METAL_DB)))
