@@ -393,12 +393,14 @@ check-routed-case:
 		done; \
 		echo "check-routed-case: the bad layout was rejected on each planted fault"
 
-# Sign-off of both revisions: each layout built and held to the project's own
-# checks, then the command on the base and on the ECO revision.
-# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv,
-# SIGNOFF_ECO_FLAGS those of the ECO revision's run alone.
+# Sign-off of the three revisions: each layout built and held to the project's
+# own checks, then the command on the base, the ECO and the metal revision
+# (make signoff-metal, scripts/metal_layout.mk). SIGNOFF_FLAGS=--record
+# writes the figures of every run to runs/signoff.csv, SIGNOFF_ECO_FLAGS and
+# SIGNOFF_METAL_FLAGS those of one revision's run alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_METAL_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_CHECKS_DIR := $(BUILD)/eco/checks
 
 # Both layouts are built first. A failed check of the project's own does not
@@ -411,8 +413,9 @@ signoff: final
 	$(MAKE) -k REVISION=eco CHECKS_DIR=$(ECO_CHECKS_DIR) xcheck-rtl xcheck-synth reset-checks || failed="$$failed eco-simulations"; \
 	signoff run signoff/yelm_vlsu.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff-base"; \
 	signoff run signoff/yelm_vlsu.toml -D revision=eco $(SIGNOFF_ECO_FLAGS) || failed="$$failed signoff-eco"; \
+	$(MAKE) signoff-metal SIGNOFF_METAL_FLAGS="$(SIGNOFF_METAL_FLAGS)" || failed="$$failed metal"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions passed, the project's checks too"
+	echo "signoff: the three revisions passed, the project's checks too"
 
 # Equivalence of a netlist with the RTL, scan held off: the placed netlist in
 # the base revision, and the synthesized netlist of the ECO RTL, which has no

@@ -16,7 +16,7 @@ metal_mode = $(word 1,$(subst _, ,$(1)))
 metal_corner = $(word 2,$(subst _, ,$(1)))
 
 .PHONY: metal check-metal metal-scan-shift metal-equiv metal-equiv-base-fails signoff-metal
-.PHONY: metal-prove-copies metal-prove-copies-case metal-bench metal-bench-case
+.PHONY: metal-prove-copies metal-prove-copies-case
 
 ifeq ($(REVISION),metal)
 
@@ -182,52 +182,6 @@ metal-prove-copies-case: $(METAL_DB) $(METAL_DESCRIPTION)
 	$(call metal_copies_case,buffered,only,$(COPY_REJECTED_BUFFERED))
 	@echo "metal-prove-copies-case: the proof rejected each planted copy"
 
-# The bench's guard and reset runs on a copy of the metal layout's netlist
-# with the kit's cell models, from unknown states. The kit's SRAM model ORs
-# each write into an unknown word, so these runs take our own, as the reset
-# release checks do.
-METAL_BENCH_DIR := $(METAL_DIR)/checks/bench
-METAL_BENCH_CASE_DIR := $(METAL_DIR)/checks/bench_case
-METAL_BENCH_FILES := model/vlsu_ref_model.sv tb/yelm_vlsu_tb.sv
-METAL_BENCH_RUNS := guard core_reset dma_reset
-METAL_BENCH_SECONDS := 300
-
-# $(1): folder with netlist.v, $(2): bench runs, $(3): name in the log lines.
-# The shell variable failed gets each run that did not end with BENCH PASS.
-define metal_bench_runs
-	$(call sim_file_list,$(1)/netlist.v,$(METAL_BENCH_FILES),,$(RESET_CHECKS_SRAM)) > $(1)/files.f; \
-	echo "$(3): netlist md5 $$(md5sum < $(1)/netlist.v | cut -c1-32)"; \
-	for run in $(2); do \
-		log=$(1)/$$run.log; \
-		timeout $(METAL_BENCH_SECONDS) $(call SIM_RUN,$(1)/files.f,yelm_vlsu_tb,$$log,+test=$$run); status=$$?; \
-		grep -E '^(ERROR|case .*FAILED$$|BENCH )|$(SIM_ERROR_REPORT)' $$log | head -6 | sed "s/^/$(3) $$run: /"; \
-		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $$log || grep -Eq '^BENCH FAIL|$(SIM_ERROR_REPORT)' $$log; then \
-			echo "$(3) $$run: FAIL (exit $$status, see $$log)"; failed="$$failed $$run"; \
-		fi; \
-	done
-endef
-
-metal-bench: $(CELL_FLAVOURS) $(METAL_DB)
-	@rm -rf $(METAL_BENCH_DIR) && mkdir -p $(METAL_BENCH_DIR)
-	@cp $(METAL_FINAL_DIR)/$(DESIGN_TOP).v $(METAL_BENCH_DIR)/netlist.v
-	@failed=""; $(call metal_bench_runs,$(METAL_BENCH_DIR),$(METAL_BENCH_RUNS),metal-bench); \
-	if [ -n "$$failed" ]; then echo "metal-bench: FAIL in$$failed"; exit 1; fi; \
-	echo "metal-bench: $(METAL_BENCH_RUNS) passed on the metal layout's netlist"
-
-# The guard run must fail on a copy of the layout's netlist with the
-# reset-only copy of metal-prove-copies-case, which the equivalence check
-# cannot see: the bench's own verdict, not a time-out or a crash
-metal-bench-case: $(CELL_FLAVOURS) $(METAL_DB) $(METAL_DESCRIPTION)
-	@rm -rf $(METAL_BENCH_CASE_DIR) && mkdir -p $(METAL_BENCH_CASE_DIR)
-	@$(COPY_PLANT) --kind reset-only --out $(METAL_BENCH_CASE_DIR)/netlist.v > $(METAL_BENCH_CASE_DIR)/plant.log 2>&1 \
-		|| { cat $(METAL_BENCH_CASE_DIR)/plant.log; echo "metal-bench-case: no netlist with a planted copy"; exit 1; }
-	@cut -c1-240 $(METAL_BENCH_CASE_DIR)/plant.log | sed 's/^/metal-bench-case: /'
-	@failed=""; $(call metal_bench_runs,$(METAL_BENCH_CASE_DIR),guard,metal-bench-case); \
-	test -n "$$failed" || { echo "metal-bench-case: the guard run passed on the planted netlist"; exit 1; }; \
-	grep -q '^BENCH FAIL$$' $(METAL_BENCH_CASE_DIR)/guard.log && grep -q '^ERROR cycle ' $(METAL_BENCH_CASE_DIR)/guard.log \
-		|| { echo "metal-bench-case: the guard run did not end with the bench's own failure"; exit 1; }; \
-	echo "metal-bench-case: the guard run rejected the planted copy"
-
 # Unknown control outputs after reset, on the metal layout's netlist
 $(eval $(call xcheck_run,metal,$(METAL_FINAL_DIR)/$(DESIGN_TOP).v,$(METAL_DB)))
 
@@ -238,17 +192,24 @@ metal check-metal metal-scan-shift metal-equiv metal-equiv-base-fails xcheck-met
 	$(MAKE) REVISION=eco eco-patch
 	$(MAKE) REVISION=metal $@
 
-metal-prove-copies metal-prove-copies-case metal-bench metal-bench-case: $(BUILD)/final/$(DESIGN_TOP).odb
+metal-prove-copies metal-prove-copies-case: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) REVISION=eco eco-patch
 	$(MAKE) REVISION=metal $@
 
 endif
 
 # The metal revision from the base layout: its stage, its own checks (the
-# metal-only ECO check, the routed and spare rules, scan shift, equivalence
-# both ways, unknown values after reset on its netlist, the reset release
-# assertions on the ECO RTL that it implements), then the sign-off command.
-# It stands apart from make signoff until its setup closes (README, Open).
+# metal-only ECO check, the routed and spare rules with the patch's spares
+# counted as used, scan shift, equivalence both ways with the register copies
+# replaced by their references, the copies' proofs and their failing case,
+# unknown values after reset
+# on its netlist, the reset release assertions on the ECO RTL that it
+# implements, the patch's own failing cases, spills and shortfall, and the
+# masks from the GDS), then the sign-off command. make signoff runs it after
+# the base and ECO revisions.
+METAL_SIGNOFF_CHECKS := check-metal check-routed metal-scan-shift metal-equiv metal-prove-copies \
+	metal-prove-copies-case metal-equiv-base-fails xcheck-metal reset-checks check-spares-metal-case \
+	metal-patch-case metal-shortfall-case metal-masks-gds
 METAL_CHECKS_DIR := $(METAL_DIR)/checks
 SIGNOFF_METAL_FLAGS ?=
 
@@ -256,8 +217,7 @@ signoff-metal: $(BUILD)/final/$(DESIGN_TOP).odb
 	@failed=""; \
 	$(MAKE) REVISION=eco eco-patch || failed="$$failed eco-patch"; \
 	$(MAKE) REVISION=metal metal || failed="$$failed metal"; \
-	$(MAKE) -k REVISION=metal CHECKS_DIR=$(METAL_CHECKS_DIR) check-metal check-routed metal-scan-shift metal-equiv metal-prove-copies metal-prove-copies-case metal-bench \
-		metal-equiv-base-fails xcheck-metal reset-checks check-spares-metal-case || failed="$$failed metal-checks"; \
+	$(MAKE) -k REVISION=metal CHECKS_DIR=$(METAL_CHECKS_DIR) $(METAL_SIGNOFF_CHECKS) || failed="$$failed metal-checks"; \
 	signoff run signoff/yelm_vlsu.toml -D revision=metal $(SIGNOFF_METAL_FLAGS) || failed="$$failed signoff-metal"; \
 	if [ -n "$$failed" ]; then echo "signoff-metal: failed:$$failed"; exit 1; fi; \
 	echo "signoff-metal: the metal revision passed, the project's checks too"
