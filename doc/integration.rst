@@ -9,9 +9,9 @@ its clocks and scan ports enter on the south edge. The ports themselves are
 described in the *Yelm-VLSU interface* document. The block comes in three
 revisions: the base revision, the ECO revision with the DMA starvation guard,
 and the metal revision, which builds the same guard from the base layout's
-spare cells on the metal and via masks alone and is not signed off. They have
-the same outline, pins and clock tree, and the tile takes the views of one of
-them (`Two revisions`_ and `Metal-only revision`_).
+spare cells on the metal and via masks alone. They have the same outline,
+pins and clock tree, and the tile takes the views of one of them (`Two
+revisions`_ and `Metal-only revision`_).
 
 ``make handoff`` writes the views that the tile needs into
 ``build/handoff/``. They are made from the final database
@@ -564,179 +564,200 @@ from the same ECO RTL, but builds the guard from the spare cells of R20b's
 layout and from new wires, so that only the metal and via masks change
 (*Yelm-VLSU specification*, section Metal-only ECO revision). No cell is
 added, removed, resized or moved, fillers included. The figures of this
-section come from run K1, the metal stage on R20b with the patch of commit
-``cd108b2``, and from its views in ``build/metal/handoff/``, unless a figure
-names another source. In run K1 the stage took 66 spare gates and the stall
-site's four spare flops, changed 192 pins on spares, moved 61 loads, removed
-the 7 nets that the edits left with a driver alone, and routed 109 nets with
-every other wire held and no route violation
-(``build/metal/final/reports/edits.txt``).
+section come from run K15, the metal stage on R20b with the patch of
+commits ``4955d4a`` and ``166941a``, and from its views in
+``build/metal/handoff/``, unless a figure names another source. K15 is the
+final layout of the third attempt at the setup that run K1 of release 1.1
+missed (*Yelm-VLSU specification*, section Metal-only ECO revision, Third
+attempt). Its stage took 63 spare gates and seven spare flops, changed 190
+pins on spares, moved 15 loads, removed the 8 nets that the edits left with
+a driver alone, and routed 110 nets with every other wire held and no route
+violation (``build/metal/final/reports/edits.txt``).
 
-The metal revision is not signed off, because its setup misses at SS. The
-flow's reports on extracted wires give a worst setup slack of -179.4 ps at SS
-(TNS -30,412.6 ps) and -175.8 ps on the pointer loop, where R20b has +90.0 ps
-for both (``build/metal/final/reports/timing.txt``). Its whole sign-off with
-``--record`` ended ``SIGNOFF FAIL`` on slack alone: -144.3 ps at SS on the
-same path, 318 endpoints failing, hold +5.7 ps at FF, and the frozen
-placement and base layers unchanged (``runs/k1_metal_guard.rst``). The worst path starts at
-the DMA request's valid register (``u_dma_bridge.dma_req_valid``), passes the
-mask's NAND2 and BUFx2 at the arbiter site, two x1 spares at the stall site
-and two at the bridge site, and ends at the bank write enable
-``u_issue.ma_bank_we[5]``
-(``build/metal/final/reports/func_slow/setup.txt``). Hold is met, with 9.8 ps
-at FF in the same reports against 9.9 ps for R20b.
+Four of the seven flops hold the guard's registers. The other three are
+register copies of the guard's mask, which take the mask a clock early
+and drive it from the stall site beside the loads that it masks
+(`Register copies, reset and scan`_). Three masked ``pending`` nets take
+their mask on their drivers' early inputs, so the mask no longer crosses the
+block from the DMA request's valid register as it did in run K1.
 
-The views of run K1 were made by ``make handoff REVISION=metal`` with
-``NUM_THREADS=8`` in the environment. The stamps of the metal patch and the
-metal stage were current, and make's ``-o`` held the metal layout's database
-and GDS as they were, so no stage ran again. The sessions that wrote the
-timing models gave a worst setup slack of -179.4 ps at SS and a worst hold
-slack of 8.0 ps at FF (``build/metal/handoff/work/corner_ss.log`` and
-``corner_ff.log``), against 90.0 and 8.1 ps for R20b.
+The flow's reports on extracted wires give a worst setup slack of -14.1 ps
+at SS, with a TNS of -34.3 ps, where R20b has +90.0 ps
+(``build/metal/final/reports/timing.txt``). The worst path is also the
+pointer loop's. It starts at the copy of the mask's complement
+(``spare_stall_flop1``, which drives seven pins), passes two spare stages
+of the stall site and the pointer loop's logic, and ends at the pointer
+entry register ``u_issue.u_ptrfile.addr_q[6][1]``
+(``build/metal/final/reports/func_slow/setup.txt``). Hold keeps +9.8 ps at
+FF against +9.9 ps for R20b, and in scan shift the worst setup and hold are
+R20b's. Run K1 had -179.4 ps at SS, with a TNS of -30,412.6 ps.
+
+Sign-off's verdict and figures: see runs/k15_metal_copies.rst.
+
+The views of run K15 were made by ``make handoff REVISION=metal
+NUM_THREADS=4``. Make's ``-o`` held the metal layout's database
+(``build/metal/final/yelm_vlsu.odb``) and the patch's description
+(``build/metal/patch/metal.json``) as they were, so no stamp was recomputed,
+neither the patch nor the stage ran again, and the GDS is the stage's own,
+copied. The run took 70 s. The sessions that wrote the timing models gave a
+worst setup slack of -14.1 ps at SS and a worst hold slack of 8.1 ps at FF
+(``build/metal/handoff/work/corner_ss.log`` and ``corner_ff.log``), against
+90.0 and 8.1 ps for R20b and E2.
 
 Changed masks
 -------------
 
-``make REVISION=metal check-metal`` compares run K1's DEF
-(``build/metal/final/yelm_vlsu.def``) with R20b's
-(``build/metal/base/yelm_vlsu.def``, a copy of ``build/final/yelm_vlsu.def``)
-and passed all its items. It found every one of the 611,704 instances,
-fillers and taps included, under its base name, master, place and
-orientation, the supply wiring and the wires of all 731 clock nets as in the
-base, and the 16 scan chains in their base order. It then compares the
-shapes of every net, special net and port layer by layer. New or removed
-shapes are on 13 layers, M1 to M7 and the vias V1 to V6, and none are on V7,
-M8, V8 or M9:
+``make REVISION=metal metal-masks-gds`` compares R20b's GDS
+(``build/final/yelm_vlsu.gds``) with run K15's
+(``build/metal/final/yelm_vlsu.gds``, the file that the hand-off copies)
+layer by layer, as the XOR of the two flattened top cells, and fails on any
+change outside M1 to M7 and V1 to V6. On run K15 it passed in 302 s on four
+threads (``build/metal/checks/masks_gds.txt``). Of the 41 layers of the two
+files, 12 change, the vias V1 to V6 and the metals M2 to M7, and they are
+the masks that the metal revision orders:
 
-.. list-table:: Changed shapes, ``make REVISION=metal check-metal`` on run K1
+.. list-table:: Changed masks, ``make REVISION=metal metal-masks-gds`` on run K15
    :header-rows: 1
-   :widths: 16 21 21 42
+   :widths: 16 28 28 28
 
    * - Layer
-     - Shapes added
-     - Shapes removed
-     - Nets or ports with changes
-   * - M1
-     - 246
-     - 187
-     - 113
+     - Added (um2)
+     - Removed (um2)
+     - XOR shapes
    * - V1
-     - 246
-     - 187
-     - 113
+     - 0.073
+     - 0.055
+     - 395
    * - M2
-     - 1,156
-     - 601
-     - 116
+     - 2.937
+     - 0.729
+     - 406
    * - V2
-     - 445
-     - 119
-     - 103
+     - 0.136
+     - 0.040
+     - 542
    * - M3
-     - 1,193
-     - 311
-     - 103
+     - 6.579
+     - 1.500
+     - 420
    * - V3
-     - 299
-     - 58
-     - 63
+     - 0.120
+     - 0.032
+     - 352
    * - M4
-     - 791
-     - 158
-     - 63
+     - 7.522
+     - 1.924
+     - 303
    * - V4
-     - 202
-     - 40
-     - 56
+     - 0.115
+     - 0.042
+     - 273
    * - M5
-     - 807
-     - 113
-     - 56
+     - 9.240
+     - 2.974
+     - 236
    * - V5
-     - 197
-     - 19
-     - 45
+     - 0.134
+     - 0.032
+     - 216
    * - M6
-     - 404
-     - 43
-     - 45
+     - 22.142
+     - 3.308
+     - 153
    * - V6
-     - 68
-     - 8
-     - 20
+     - 0.086
+     - 0.015
+     - 99
    * - M7
-     - 103
-     - 12
-     - 20
+     - 2.140
+     - 0.483
+     - 49
 
-The check counts each via on its cut layer and on both of its metal layers
-(the 997 via shapes on M2 are V1's 433 and V2's 564). On M1 every changed
-shape is the lower pad of a V1 via, and no M1 wire was added. The removed
-shapes are the old routes of the nets that the stage rerouted or removed.
-Because the cells are the base's in the same places, the layers below M1
-come from the same cells as in R20b, and the masks that change are those of
-the table. The list comes from the DEF shapes alone. We made no comparison
-of the two GDS files, so it has not been confirmed on the mask data itself.
+M1 does not change, nor does any layer below it, V7, M8 or any pin or label
+layer. ``make REVISION=metal check-metal``, which compares the DEF files
+(``build/metal/final/yelm_vlsu.def`` against R20b's copy in
+``build/metal/base/``), also passed all its items on run K15. It found every
+one of the 611,704 instances, fillers and taps included, under its base
+name, master, place and orientation, the supply wiring and the wires of all
+731 clock nets as in the base, and the 16 scan chains in their base order.
+Its shape count lists M1 as well (225 via pads added, 170 removed), because
+it counts the lower pad of every V1 via. Those pads lie within M1 shapes
+that both layouts have (the cells' pins), so the M1 mask is the same, as the
+GDS comparison shows.
 
-Metal views against the base
-----------------------------
+Its clock item names six of the seven taken spare flops. It takes
+``spare_arbiter_flop0`` for a base register, because that flop's output also
+drives a hold buffer in R20b, so its clock leaf
+(``clknet_leaf_58_clk_core``) is read from ``edits.txt`` and not from that
+item.
 
-The views of run K1 in ``build/metal/handoff/`` were compared with those of
-R20b in ``build/handoff/`` as the ECO views were compared (`Two
-revisions`_):
+Metal views against the base and ECO views
+------------------------------------------
+
+The views of run K15 in ``build/metal/handoff/`` were compared with those of
+R20b in ``build/handoff/`` and of E2 in ``build/eco/handoff/`` as the ECO
+views were compared (`Two revisions`_):
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 20 32 48
 
    * - Item
      - Compared
      - Result
    * - Outline and pins
-     - ``yelm_vlsu.lef`` of both, everything before the obstructions, with
-       ``diff``
+     - ``yelm_vlsu.lef`` of the three, everything before the obstructions
      - Identical: the size, the 3,233 signal pins and the ``VDD`` and ``VSS``
        straps
    * - Obstructions
-     - The obstruction rectangles of both abstracts, layer by layer
-     - M1, M8 and the implant layers identical (17,537 implant rectangles in
-       each). R20b has 17,876 metal rectangles, run K1 17,878. 224 metal
-       rectangles, all on M2 to M7, are in one abstract only (111 in R20b's,
-       113 in run K1's), all within x 1.2 to 136.1 um and y 138.4 to 213.3
-       um. Neither abstract has an M1 to M4 obstruction in the keep-out.
+     - The obstruction rectangles of the abstracts, layer by layer
+     - Against R20b, M1, M8 and the implant layers are identical (17,537
+       implant rectangles in each). R20b has 17,876 metal rectangles and run
+       K15 17,878. 338 metal rectangles, all on M2 to M7, are in one abstract
+       only (168 in R20b's, 170 in run K15's), all within x 1.2 to 136.1 um
+       and y 130.5 to 232.3 um. Against E2, 435 metal and 345 implant
+       rectangles are in one abstract only, the implants being E2's added and
+       removed cells. No abstract has an M1 to M4 obstruction in the
+       keep-out.
    * - Constraints
-     - ``yelm_vlsu_func.sdc`` and ``yelm_vlsu_shift.sdc`` of both, with
-       ``diff``
-     - Identical
+     - ``yelm_vlsu_func.sdc`` and ``yelm_vlsu_shift.sdc`` of the three
+     - Identical, including the register that the port budgets count from
    * - Clock tree
      - The netlists, traced from ``clk_core`` and ``clk_dma`` to every sink
-     - The same 729 cells on the same nets and the same 9,937 sinks by name.
-       The four spare flops that hold the guard's registers keep their names
-       on ``clknet_leaf_61_clk_core``.
+     - The same 729 cells on the same nets and 9,937 sinks in each. Against
+       R20b every sink has the same name. Against E2 one leaf differs: on
+       ``clknet_leaf_61_clk_core`` E2 has the guard's four registers under
+       their own names where run K15 has ``spare_stall_flop0`` to ``flop3``.
    * - Layout
      - ``yelm_vlsu.gds``
      - One top cell of 169.128 x 277.83 um and twelve empty SRAM cells
    * - Area
      - The Liberty area of the SS models
-     - 23,866.4 um2 in both
+     - 23,866.4 um2, as R20b (E2 23,872.9 um2)
 
 The netlist, the SPEF and the GDS differ by the new connections and wires.
-The insertion delays of `Clocks and latency`_ are the same within 0.1 ps, read
-on run K1's views in the same way.
+The insertion delays of `Clocks and latency`_ are the same to 0.1 ps, read
+on run K15's views in the same way. New wires run beside some clock nets. In
+the SS parasitics, 36 of the 672 ``clknet`` nets differ from R20b's by
+0.005 fF or more, from -0.32 to +0.84 fF (``clknet_0__10758_``). Read flat
+on the views at SS, the clock reaches 927 of the 9,208 register clock pins
+0.1 to 1.2 ps later than in R20b and 365 pins 0.1 to 0.4 ps earlier.
 
 Ports and timing of the metal revision
 --------------------------------------
 
 At the ports the metal revision behaves as the ECO revision (`Behaviour at
-the ports`_). We compared the timing models of run K1 with R20b's pin by pin
-at each corner, as for E2 (`Timing`_). Every ``dma_*`` figure agrees within
-0.13 ps, the scan inputs within 0.01 ps, ``clk_dma``'s minimum period exactly,
-and every clock tree path within 0.2 ps (the minimum of ``clk_core``, an SRAM
-clock pin, +0.19 ps at SS). The table gives the rest, as run K1's models
+the ports`_), and its port timing stays within a few picoseconds of the ECO
+revision's. We compared the timing models of run K15 with R20b's and E2's
+pin by pin at each corner, as for E2 (`Timing`_). Against R20b, every
+``dma_*`` figure agrees within 0.13 ps, the scan inputs within 0.01 ps,
+``clk_dma``'s minimum period within 0.01 ps, and every clock tree path
+exactly. The tables give the rest, as run K15's models
 (``build/metal/handoff/yelm_vlsu_ss.lib``, ``_tt.lib`` and ``_ff.lib``)
-minus R20b's (``build/handoff/``) in ps.
+minus R20b's (``build/handoff/``) and minus E2's (``build/eco/handoff/``),
+in ps.
 
-.. list-table::
+.. list-table:: Run K15's models minus R20b's
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -745,65 +766,225 @@ minus R20b's (``build/handoff/``) in ps.
      - TT
      - FF
    * - ``core_stall`` clock-to-output, late / early
-     - +0.9 / +1.1
-     - +0.6 / +0.8
      - +0.4 / +0.6
+     - +0.3 / +0.4
+     - +0.2 / +0.3
    * - Other ``core_*`` outputs, largest change
-       (``core_cf_rdata[238]``)
-     - +2.0
-     - +1.4
+       (``core_cf_rdata[232]``)
+     - +2.3
+     - +1.6
      - +1.1
    * - ``core_*`` input setup, largest increase / decrease
-     - +3.3 / -4.9
-     - +2.3 / -3.0
-     - +1.6 / -1.9
+     - +3.4 / -1.4
+     - +2.5 / -0.9
+     - +1.7 / -0.7
    * - ``core_*`` input hold, largest increase / decrease
-     - +1.1 / -2.0
-     - +0.8 / -1.5
-     - +0.6 / -1.0
+     - +1.1 / -2.5
+     - +0.7 / -1.9
+     - +0.5 / -1.3
    * - ``core_*`` inputs, worst setup / hold of the group
-     - -0.02 / +0.26
-     - -0.02 / +0.15
-     - -0.05 / +0.09
+     - +0.21 / +0.11
+     - +0.16 / +0.06
+     - +0.11 / +0.02
    * - ``clk_core`` minimum period
-     - +269.5
-     - +147.8
-     - +74.4
+     - +104.1
+     - +41.3
+     - +0.3
 
-The largest setup increase is at ``core_cf_ptr[2]`` and the largest decrease
-at ``core_st_ptr[0]`` at every corner. Run K1's ``core_stall`` at SS is
-682.3 / 591.4 ps, and the worst ``core_*`` input setup is 216.9 ps
-(``core_cf_ptr[3]``, as in the base). 601 of the 601 ``core_*`` inputs change
-by 0.05 ps or more at SS and 600 at TT and FF, most of them by 0.2 to 0.4 ps
-at SS with less setup and more hold. 23 of the 1,544 ``core_*`` outputs change
-at SS and TT and 14 at FF. The clock wires are the base's, but new wires run
-beside some of them: in the SS parasitics, 8 clock nets have up to 0.43 fF
-more capacitance than in R20b's (``clknet_leaf_6_clk_core``), and read flat
-on the views, the clock reaches 3,357 of the 9,208 register clock pins 0.1 to
-0.9 ps later at SS, which matches the small shift at the inputs.
+.. list-table:: Run K15's models minus E2's
+   :header-rows: 1
+   :widths: 46 18 18 18
 
-The minimum period is the block's own worst register path, and it carries the
-miss. At SS it is 1,355.5 ps in run K1's model against 1,086.0 ps in R20b's,
-the 1,176 ps period plus the 179.4 ps by which the guard's paths miss. Under
-the small top of `Checks of the views`_, OpenSTA reports the ``clk_core`` pin
-of run K1's SS model 179.45 ps short of a 1,176 ps period
-(``report_check_types -min_period``), while R20b's model meets it with
-90.0 ps. A tile that times run K1's SS model at 850 MHz therefore sees the
-miss at the clock pin, not at the data ports, whose figures stay within a few
-picoseconds of the base's. At TT (928.7 ps) and FF (703.1 ps) the minimum
-period is below 1,176 ps. Read flat on the views, the worst setup slack at SS
-is -166.9 ps, into the pointer entry register
-``u_issue.u_ptrfile.addr_q[6][1]``, with a TNS of -27,006.9 ps.
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_stall`` clock-to-output, late / early
+     - -2.0 / -1.5
+     - -1.4 / -1.3
+     - -0.9 / -0.8
+   * - Other ``core_*`` outputs, largest increase / decrease
+     - +1.3 / -0.7
+     - +0.8 / -0.6
+     - +0.6 / -0.5
+   * - ``core_*`` input setup, largest increase / decrease
+     - +4.2 / -5.8
+     - +2.6 / -3.7
+     - +1.6 / -1.7
+   * - ``core_*`` input hold, largest increase / decrease
+     - +2.3 / -3.0
+     - +0.7 / -2.0
+     - +0.5 / -1.4
+   * - ``core_*`` inputs, worst setup / hold of the group
+     - -4.40 / +0.10
+     - -2.76 / +0.06
+     - -1.72 / +0.02
+   * - ``dma_*`` figures, largest change
+     - -0.24
+     - -0.16
+     - -0.10
+   * - ``clk_core`` minimum period
+     - +104.0
+     - +41.3
+     - +0.2
+
+Against R20b the largest setup increase is at ``core_cf_ptr[2]`` and the
+largest decrease at ``core_st_imm[0]`` at every corner. Run K15's
+``core_stall`` at SS is 681.8 / 591.0 ps, and the worst ``core_*`` input
+setup is 217.2 ps (``core_cf_ptr[3]``, as in the base and in E2). 599 of
+the 601 ``core_*`` inputs change by 0.05 ps or more at SS, 533 at TT and 210
+at FF, nine in ten of them by 0.3 ps or less, and 10 of the 1,544
+``core_*`` outputs at SS and FF and 11 at TT. Against E2, ``core_stall`` is
+up to 2.0 ps earlier and the worst input setup 4.4 ps shorter at SS, and
+the largest ``dma_*`` change is the setup of ``dma_wr_data[29]``, which E2
+moved by +0.23 ps against R20b. The clock tree paths of both clocks agree
+with E2's within 0.02 ps.
+
+The minimum period is the block's own worst register path. At SS it is
+1,190.1 ps in run K15's model against 1,086.0 ps in R20b's and 1,086.1 ps
+in E2's, the 1,176 ps period plus the 14.1 ps by which the flow's worst path
+misses. Under the small top of `Checks of the views`_, OpenSTA reports the
+``clk_core`` pin of run K15's SS model 14.08 ps short of a 1,176 ps period
+(``report_check_types -min_period``), where run K1's model was 179.45 ps
+short. A tile that times run K15's SS model at 850 MHz therefore sees the
+miss at the clock pin, not at the data ports. At TT (822.2 ps) and FF
+(629.0 ps) the minimum period is below 1,176 ps. Read flat on the views, the
+worst setup slack at SS is +6.4 ps into the same register, from the same
+copy, with no failing endpoint. The flat read takes the written constraints
+with their driving cells, while the model sessions take none, and for run K1
+the two reads differed by 12.5 ps (-166.9 against -179.4 ps).
+
+Register copies, reset and scan
+-------------------------------
+
+The metal revision has three registers that no other revision has: copies
+of the guard's mask on the stall site's spare flops. Each is registered from
+the next values of the guard's force register and the grant register, so
+that after every ``clk_core`` edge with ``scan_en`` low its output equals
+the mask that the ECO revision computes from its registers, NOT
+(``dma_req_force`` AND ``dma_req_valid`` AND NOT ``ma_dma_grant``), or its
+complement (*Yelm-VLSU specification*, section Metal-only ECO revision,
+Register copies). ``make metal-prove-copies`` proved this for the three
+copies of run K15's netlist in 37 to 39 s each
+(``build/metal/checks/copies.txt``).
+
+.. list-table:: Register copies and the guard's registers, run K15 (``edits.txt`` and ``metal.json``)
+   :header-rows: 1
+   :widths: 26 42 32
+
+   * - Spare flop
+     - Holds
+     - Clock leaf
+   * - ``spare_stall_flop0``
+     - Copy of the mask, for the patch's own gates
+     - ``clknet_leaf_61_clk_core``
+   * - ``spare_stall_flop1``
+     - Copy of the mask's complement
+     - ``clknet_leaf_61_clk_core``
+   * - ``spare_stall_flop2``
+     - Second copy of the mask, for the pushed masks
+     - ``clknet_leaf_61_clk_core``
+   * - ``spare_arbiter_flop0``
+     - ``u_dma_bridge.wait_count[2]``
+     - ``clknet_leaf_58_clk_core``
+   * - ``spare_arbiter_flop1``
+     - ``u_dma_bridge.wait_count[0]``
+     - ``clknet_leaf_58_clk_core``
+   * - ``spare_arbiter_flop2``
+     - ``u_dma_bridge.wait_count[1]``
+     - ``clknet_leaf_58_clk_core``
+   * - ``spare_arbiter_flop3``
+     - ``u_dma_bridge.dma_req_force``
+     - ``clknet_leaf_58_clk_core``
+
+In functional mode the copies ask nothing of the tile. A spare flop has no
+reset pin, so before the first ``clk_core`` edge after power-up the copies
+are unknown, as the guard's registers are in the ECO revision, whose flops
+are spare flops too. The registers that the copies follow clear while
+``rst_n`` is low, so one clock edge in reset opens every copy's mask, and
+the block needs no reset beyond what the *Yelm-VLSU specification* gives
+(section Resets). ``make metal-bench`` ran the bench's guard, core reset and
+DMA reset tests on run K15's netlist, and each ended with ``BENCH PASS``
+(``build/metal/checks/bench``).
+
+Scan is where the metal revision differs from the ECO revision for the
+tile's test. Each taken flop keeps its spare's place in its chain, its clock
+leaf and its scan enable, so the chains are R20b's (``make check-metal``),
+but the places of the guard's registers are not those of the ECO revision.
+E2 put the guard's registers on the stall site's four spare flops, and run
+K15 puts them on the arbiter site's four and the copies on the stall
+site's. The table gives the eight places, counted from 0 at the chain's
+scan input as in the scan shift check's chain list
+(``build/metal/checks/scan_shift/chains.svh``), and read from each
+netlist.
+
+.. list-table:: Scan places of the guard's spare flops (registers of ``u_dma_bridge``)
+   :header-rows: 1
+   :widths: 14 28 29 29
+
+   * - Chain, place
+     - Spare flop
+     - ECO revision, run E2
+     - Metal revision, run K15
+   * - 7, 446
+     - ``spare_stall_flop2``
+     - ``wait_count[1]``
+     - Second copy of the mask
+   * - 7, 447
+     - ``spare_stall_flop0``
+     - ``wait_count[2]``
+     - Copy of the mask
+   * - 8, 179
+     - ``spare_stall_flop1``
+     - ``wait_count[0]``
+     - Copy of the mask's complement
+   * - 8, 180
+     - ``spare_stall_flop3``
+     - ``dma_req_force``
+     - Free spare
+   * - 9, 336
+     - ``spare_arbiter_flop2``
+     - Free spare
+     - ``wait_count[1]``
+   * - 9, 337
+     - ``spare_arbiter_flop0``
+     - Free spare
+     - ``wait_count[2]``
+   * - 10, 261
+     - ``spare_arbiter_flop1``
+     - Free spare
+     - ``wait_count[0]``
+   * - 10, 262
+     - ``spare_arbiter_flop3``
+     - Free spare
+     - ``dma_req_force``
+
+A copy shifts like any scan flop, but in the first capture cycle after a
+shift it holds the value that was shifted into it, not the mask, and the
+copies of the mask and of its complement can then disagree, a state that no
+revision has in function. From the first clock edge with ``scan_en`` low
+they follow their registers again. Test patterns for the metal revision must
+therefore be generated from its own netlist (``yelm_vlsu.v`` of these
+views), with each copy loaded so that its output equals its reference, the
+mask (for ``spare_stall_flop1`` its complement) computed from the values
+loaded into ``dma_req_force``, ``dma_req_valid`` and ``ma_dma_grant``. The
+patch's description lists each copy's reference
+(``build/metal/patch/metal.json``). Patterns of the ECO revision do not
+carry over, both for the places above and for the copies. The project's scan
+check only shifts (``make metal-scan-shift``, 16 chains and 9,196 flops
+passed on run K15's netlist, ``build/metal/checks/scan_shift``). No capture
+was simulated and no test patterns were made for the metal revision.
 
 Choosing eco or metal
 ---------------------
 
 Both carry the guard and behave the same at the ports. The tile takes the
-views of one revision as one set, all from ``build/eco/handoff/`` or all from
-``build/metal/handoff/``, and never mixes them with another revision's. The
-pins and the constraints of the three revisions are the same, but the GDS,
-netlist, SPEF and timing models differ, and only run K1's SS model has a
-minimum period above 1,176 ps.
+views of one revision as one set, all from ``build/eco/handoff/`` or all
+from ``build/metal/handoff/``, and never mixes them with another revision's.
+The pins and the constraints of the three revisions are the same, but the
+GDS, netlist, SPEF and timing models differ, only run K15's SS model has a
+minimum period above 1,176 ps, and scan patterns are made for each revision
+from its own netlist.
 
 Take ``eco``, the all-layer revision, wherever new masks on every layer can
 be made. It is signed off: its layout, run E2, passed the whole sign-off in
@@ -812,16 +993,13 @@ both modes with 97.3 ps of setup slack at SS, as the base
 cells and removes 24 cells (``build/eco/final/reports/edits.txt``), so every
 layer of the block changes, the layers below M1 included.
 
-Take ``metal``, the metal-only revision, only where the block's masks below
-M1 are already frozen as R20b's and the clock can be relaxed. At SS run K1
-needs a ``clk_core`` period of at least 1,355.5 ps by its model's minimum
-period (about 738 MHz against 850 MHz), because its setup misses by
-179.4 ps (``build/metal/final/reports/edits.txt`` and ``timing.txt``). The
-other way to a metal-only guard at full speed is a next base with the spare
-plan that the *Yelm-VLSU specification* gives (section Metal-only ECO
-revision, Wire and the pointer loop): a site among the ``pending`` consumers
-of channel A and x2 drives. A metal ECO on such a base needs its own
-sign-off. The metal revision, run K1, is not signed off.
+Take ``metal``, the metal-only revision, where the block's masks up to M1
+are already made as R20b's. It changes the twelve masks V1 to V6 and M2 to
+M7 and no other (`Changed masks`_). Whether it runs at 850 MHz is
+sign-off's verdict, given with the run record above. In the flow's timing
+and in its SS model, run K15 needs a ``clk_core`` period of at least
+1,190.1 ps at SS (about 840 MHz), 14.1 ps more than the 1,176 ps of the
+specification's 850 MHz, where run K1 needed 1,355.5 ps.
 
 Checks of the views
 ===================
@@ -861,23 +1039,23 @@ slack at SS and 9.6 ps of hold slack at FF, and under the top in OpenROAD
 was written and gave the same netlist, and a GDS streamed from its new DEF
 has the same shapes (KLayout's layout comparison), so that GDS was kept.
 
-The metal views of run K1 were compared with the base views as in
+The metal views of run K15 were compared with the base and ECO views as in
 `Metal-only revision`_, and read the same ways. Their flat timing gave
--166.9 ps of setup slack at SS and 9.6 ps of hold slack at FF, and in scan
-shift 6,440.1 ps of setup slack at SS and 11.0 ps of hold slack at FF. Every
-figure in the port table falls from SS to TT to FF in run K1's models too.
++6.4 ps of setup slack at SS and 9.6 ps of hold slack at FF, and in scan
+shift 6,439.8 ps of setup slack at SS and 11.2 ps of hold slack at FF. Every
+figure in the port table falls from SS to TT to FF in run K15's models too.
 Under the top in OpenROAD the instance takes its 169.128 x 277.83 um outline
-and 3,235 pins from run K1's abstract, and ``core_stall`` times at 682.3 ps.
-A late derate of 1.05 adds 34.1 ps to ``core_stall`` in run K1's SS model, as
-in R20b's. The netlist and GDS are those of ``build/metal/final/``, byte for
-byte.
+and 3,235 pins from run K15's abstract, and ``core_stall`` times at 681.8 ps.
+A late derate of 1.05 adds 34.1 ps to ``core_stall`` in run K15's SS model,
+as in R20b's. The netlist and GDS are those of ``build/metal/final/``, byte
+for byte.
 
 Not checked: the views in a real tile (flat timing of the tile against its
 timing with these models, the tile's DRC and LVS with the SRAM layout
 merged), and the ``[[macro]]`` and ``levels`` checks of the sign-off command,
 which need a tile configuration.
 
-Not checked on run K1: antennas on the new wires are not judged, because the
-kit has no antenna rules (its technology LEF has none). The changed masks
-were listed from the DEF shapes, and the GDS of run K1 was not compared with
-R20b's. These notes give no IR drop, power, DRC or LVS figures for run K1.
+Not checked on run K15: antennas on the new wires are not judged, because
+the kit has no antenna rules (its technology LEF has none). No capture cycle
+was simulated and no test patterns were made on the metal netlist. These
+notes give no IR drop, power, DRC or LVS figures for run K15.
