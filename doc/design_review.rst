@@ -707,10 +707,18 @@ each finding, its failing case, what was done, and what covers it.
        site). The shortfall path has no failing case, and the floorplan
        check counts used spares as free.
      - minor
-     - Open. The mapping's report gives gates per site; a spill limit, a
-       shortfall case and a free-spare count on the metal layout are not
-       written.
-     - None yet.
+     - Release 1.2: the mapping's report lists each spill, a gate on a spare
+       away from the site nearest its place, and says whether that site was
+       short of the kind or the placement found less wire elsewhere (K15: 13
+       spills, 6 of them short). The routed check of the metal layout counts
+       the spares that the patch's description takes as used and fails on a
+       taken spare left off the list or a listed spare that is damaged or
+       absent. No spill limit was set: the runs judged spills by their
+       routed timing.
+     - ``make metal-shortfall-case`` (the stall site's NAND2 spares held
+       back must give a reported spill from that site; no NAND2-capable
+       spare at any site must end the mapping with exit 2 and a SHORTFALL
+       line, and write no netlist); ``make check-spares-metal-case``.
    * - MR-9
      - A site is anchored at the centroid of registers matched by name: the
        stall site's six registers spread over 72 um, and the guard's masked
@@ -979,3 +987,165 @@ the scripts of commit ``21ff4b7``.
        (3 s)
      - Induction fails (29 s), the slot's masked count differs in cycle 5
        (3 s)
+
+Review of the third metal-only attempt
+======================================
+
+The third attempt at the metal revision's setup (*Yelm-VLSU specification*,
+section Metal-only ECO revision, Third attempt) was checked against the
+requirements apart from the work that made it, on the plan's draft, the
+mapping of run K9 (its description, report and worst paths at SS) and the
+code that builds it. K9's layout netlist had been rebuilt by then, so the
+review applied K9's description to the routed base netlist (``metal_patch.py
+--check``) for its runs. On that netlist it ran the self-check, the copy
+proofs, the equivalence check with the copies replaced by their references,
+the unknown-value run after reset, the scan shift and the bench's guard,
+core_reset and dma_reset runs (seed 1), and it planted faults into copies of
+the description and the netlist. No sign-off check and no routed timing of
+its proposals was run in the review; what was done about each finding, and
+the runs that cover it, were added afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - MC-1
+     - The mask copy's data input reads the force flop's next value,
+       ``dma_req_valid``'s data input and ``dma_granted``, which reads the
+       pending nets that the copy masks: the loop runs through the copy, and
+       in K9 it is the worst path (copy data inputs -16.5 and -11.7 ps at SS,
+       the whole TNS). The valid term is redundant in every state (the force
+       flop's next value is high only while the request waits).
+     - major
+     - A next value that the copy does not depend on is held constant in
+       its cone (``simplify_cone``), so the copies read the force flop's
+       next value and ``dma_granted`` alone. The loop itself stays: the ECO
+       RTL has it through ``ma_dma_grant``.
+     - K15's data inputs of the copies: +9.4, +22.7 and +9.4 ps at SS in
+       the flow; ``make metal-prove-copies`` on K15.
+   * - MC-2
+     - ``spare_stall_oai2`` (K9; ``spare_stall_nand4`` in K12) drives bit 3's
+       masked select across the block at 364 to 366 ps of transition at SS,
+       over the 320 ps limit. Sign-off's ``electrical`` failed on K12 with
+       352 ps at ``_40761_/A1``.
+     - major
+     - The mapping estimates each patch gate's output transition and puts a
+       spare buffer after a gate estimated over 180 ps (``--max-slew-ps``);
+       the threshold is set from K12, where a gate estimated at 266 ps
+       reached 366 ps routed.
+     - Sign-off's ``electrical`` on the final layout.
+   * - MC-3
+     - The mapping's estimate has no required time at a taken flop's data
+       input, so the copies' paths, K9's worst, never entered the ranking.
+     - minor
+     - Not changed: the mapping is fixed by routed runs, not by the
+       estimate, and the stage times every taken flop's data input on the
+       extracted layout (``edits.txt``). Open.
+     - ``make metal`` (the stage's patch paths).
+   * - MC-4
+     - Sign-off's ``equiv`` and ``rtl`` compare register by register; a copy
+       has no register in the ECO netlist or RTL. On K12 both failed: 683
+       registers' next states differ through the three copies, which have no
+       partner.
+     - major
+     - The metal revision's ``files.synth`` is the patch's own netlist, the
+       netlist after the step that registers the mask, and ``[[retimed]]``
+       names the three registers whose AND moved across them, as the
+       command provides. With that, ``rtl`` rests the copies' fan-out on its
+       random runs, not on proofs; the project's own proofs (the copy proofs
+       and the equivalence of the netlist with the copies replaced by their
+       references) are formal.
+     - Sign-off's ``equiv`` and ``rtl`` on the final layout; ``make
+       metal-prove-copies`` and ``make metal-equiv``.
+   * - MC-5
+     - The plan claimed that the reset release assertions cover the copies;
+       under REVISION=metal they run on the ECO RTL and never read the
+       netlist.
+     - minor
+     - The specification cites the copy proofs (from any state, reset
+       asserted or not) and sign-off's gate-level runs of the bench. A
+       project target that ran the bench's guard, core_reset and dma_reset
+       tests on the metal netlist was written and taken out again: that is
+       sign-off's own gate-level check, which the project does not copy.
+     - ``make metal-prove-copies`` and its failing case; sign-off's
+       ``gatesim``.
+   * - MC-6
+     - The copy through the reset cases: a held core reset, a one-cycle
+       reset pulse, a DMA reset alone, the first access after each.
+     - note
+     - None needed: the copy equals the mask in every functional cycle; the
+       cycles not covered are those before the first clock edge (the ECO's
+       mask is as unknown) and the first capture after a scan shift.
+     - The copy proofs; the bench's reset runs on the netlist.
+   * - MC-7
+     - A copy's data input on a wrong net: the project's equivalence check
+       passes (it takes the copy out), the self-check sees only the patch's
+       description, and the proof only noted a data input that differs from
+       the description. A fault that shows only after a DMA reset edge
+       passes the dma_reset and core_reset runs.
+     - major
+     - The copy proof fails when the layout's data input differs from the
+       description's, and its failing case plants, besides the neighbouring
+       net, a reset-only fault (the gates behind the copy's data input with
+       their reset-only inputs tied to their released values, same net
+       name) and a buffered data input (right function, other net).
+     - ``make metal-prove-copies-case``: on K15 each plant is rejected on
+       ``spare_stall_flop1`` (the reset-only one by a counterexample with
+       the DMA reset asserted) while the other copies are proved.
+   * - MC-8
+     - In the first capture after a scan shift the copies hold shifted bits
+       and can disagree with each other; patterns made from the ECO netlist
+       do not carry over. The guard's registers moved to the arbiter site's
+       flops, so the metal revision's scan order is not the ECO revision's.
+     - minor
+     - The specification gives the copies' and the guard's scan places and
+       says that patterns come from the metal netlist, with each copy loaded
+       with its reference's value. No capture or ATPG check exists. Open.
+     - None.
+   * - MC-9
+     - Taking pending nets whole, pushing masks, dropping load groups and
+       the OR forms rest on random signatures until the equivalence runs;
+       the recorded proofs belonged to another description.
+     - minor
+     - Only ``make metal-equiv`` and ``make metal-prove-copies`` on the
+       layout's own netlist prove these choices, and both are recorded for
+       the final layout.
+     - Both, on K15 (run record).
+   * - MC-10
+     - 14 of 23 "dead" cells of K9 drive live loads.
+     - minor
+     - Listed as reused cells, apart from the dead ones.
+     - ``metal.txt``: 9 dead, 14 reused (K15).
+   * - MC-11
+     - ``_15608_`` in the take-all list has no load group, and nothing said so.
+     - minor
+     - Such a net fails the script; ``_15608_`` left the list.
+     - ``metal_patch.py`` (error on the case).
+   * - MC-12
+     - A copy of a register on a gated or other clock would pass the
+       self-check.
+     - minor
+     - A copy whose registers are not on ``clk_core`` through buffers alone
+       is refused.
+     - ``metal_patch.py``, ``next_state``.
+   * - MC-13
+     - The plan's draft left out most methods of K9, and K9 could not be
+       rebuilt from the tree; the description's new keys were undocumented
+       under an unchanged format name.
+     - minor
+     - The specification describes every method; the script's header
+       documents the new keys under ``yelm-metal-patch 2``; each run's
+       settings are in the run record.
+     - The specification and the run record.
+   * - MC-14
+     - The force register has no functional reader left; only the next
+       scan input reads it.
+     - note
+     - Kept as the ECO RTL's register and the proofs' reference; the
+       records say so.
+     - None needed.

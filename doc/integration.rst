@@ -592,7 +592,14 @@ entry register ``u_issue.u_ptrfile.addr_q[6][1]``
 FF against +9.9 ps for R20b, and in scan shift the worst setup and hold are
 R20b's. Run K1 had -179.4 ps at SS, with a TNS of -30,412.6 ps.
 
-Sign-off's verdict and figures: see runs/k15_metal_copies.rst.
+Sign-off passes run K15: its whole sign-off with ``--record`` ended
+``SIGNOFF PASS`` in both modes, 29 checks, with setup +33.6 ps at SS on the
+same endpoint and hold +5.4 ps at FF, frozen placement and base layers
+unchanged (``runs/k15_metal_copies.rst``). Sign-off's own extraction and
+timing read that path 47.7 ps better than the flow's, which wrote the
+views below; the views therefore carry the flow's figure, and a flat
+timing of the tile on them reads the block's ``clk_core`` paths as the flow
+does.
 
 The views of run K15 were made by ``make handoff REVISION=metal
 NUM_THREADS=4``. Make's ``-o`` held the metal layout's database
@@ -903,9 +910,10 @@ are unknown, as the guard's registers are in the ECO revision, whose flops
 are spare flops too. The registers that the copies follow clear while
 ``rst_n`` is low, so one clock edge in reset opens every copy's mask, and
 the block needs no reset beyond what the *Yelm-VLSU specification* gives
-(section Resets). ``make metal-bench`` ran the bench's guard, core reset and
-DMA reset tests on run K15's netlist, and each ended with ``BENCH PASS``
-(``build/metal/checks/bench``).
+(section Resets). The copies' proofs hold from any state, reset asserted
+or not (``make metal-prove-copies``, ``build/metal/checks/copies.txt``), and
+sign-off's gate-level runs of the bench cover the reset sequences on the
+netlist.
 
 Scan is where the metal revision differs from the ECO revision for the
 tile's test. Each taken flop keeps its spare's place in its chain, its clock
@@ -995,11 +1003,13 @@ layer of the block changes, the layers below M1 included.
 
 Take ``metal``, the metal-only revision, where the block's masks up to M1
 are already made as R20b's. It changes the twelve masks V1 to V6 and M2 to
-M7 and no other (`Changed masks`_). Whether it runs at 850 MHz is
-sign-off's verdict, given with the run record above. In the flow's timing
-and in its SS model, run K15 needs a ``clk_core`` period of at least
-1,190.1 ps at SS (about 840 MHz), 14.1 ps more than the 1,176 ps of the
-specification's 850 MHz, where run K1 needed 1,355.5 ps.
+M7 and no other (`Changed masks`_), and it is signed off at 850 MHz (run
+K15, +33.6 ps of setup at SS in sign-off). Its SS timing model, written from
+the flow's extraction, gives a ``clk_core`` minimum period of 1,190.1 ps at
+SS, 14.1 ps more than the 1,176 ps of the specification's 850 MHz (run K1:
+1,355.5 ps); the tile's own timing on these views will read that path short
+by the same amount, where sign-off, with its own extraction, passes it. This
+is open: the views are not written from sign-off's parasitics.
 
 Checks of the views
 ===================

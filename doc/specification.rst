@@ -1083,12 +1083,18 @@ database, routes the changed nets and times the result beside the base.
 
 The figures of this section come from routed and extracted metal layouts.
 Run K0 is the first mapping (commit ``d9018a3``) on the first layout stage
-(commit ``62f9f55``). Run K1 is the final mapping (commit ``cd108b2``) on
-the stage of commit ``61d39db``, and its reports are in
-``build/metal/final``. The spares build the guard in count and kind but not
-in time. In K1 the guard's paths miss setup at SS by 179.4 ps in the flow's
-timing, so the metal revision is not signed off (`Shortfall and the next
-base's spares`_).
+(commit ``62f9f55``). Run K1 is release 1.1's mapping (commit ``cd108b2``)
+on the stage of commit ``61d39db``. In K1 the guard's paths miss setup at SS
+by 179.4 ps in the flow's timing and by 144.3 ps in sign-off's, so release
+1.1 does not sign off the metal revision. The subsections from `Patch on the
+spare kinds`_ to `Wire and timing`_ describe that mapping. Release 1.2 makes
+a third attempt with register copies of the mask and masks moved onto early
+nets (`Third attempt`_). Its
+final layout, run K15, has its reports in ``build/metal/final``, and its
+whole sign-off with ``--record`` ends ``SIGNOFF PASS`` in both modes: setup
++33.6 ps at SS, hold +5.4 ps at FF, frozen placement and base layers
+unchanged (``runs/k15_metal_copies.rst``). The flow's own timing of K15
+reads -14.1 ps at SS on the same endpoint.
 
 Patch on the spare kinds
 ------------------------
@@ -1509,17 +1515,317 @@ that table gives -151.2 ps as its worst, against -179.4 ps routed, and
 
 Sign-off's figures are in the run record (runs/k1_metal_guard.rst).
 
-Shortfall and the next base's spares
-------------------------------------
+Third attempt
+-------------
 
-The spares build the guard in count (66 of 104 gates, 4 of 12 flops) and in
-kind, but not in time. In K1 the guard's paths miss setup at SS by 179.4 ps
-and the pointer loop by 175.8 ps, against +90.0 ps for the loop in R20b
-(`Wire and timing`_). No cell may be added or resized, so the only freedom
-left is which spare takes which gate and how the fanout is split, and the
-trials above did not close the gap. The item stays open with K1's figure.
+Release 1.2 makes a third attempt at K1's setup miss, by a method that
+attacks the distance at its cause instead of choosing spares again. In K1
+the mask is formed at the arbiter site from the valid register, the grant
+and the force flop, 36 um from the valid register, and crosses 48 um more to
+the stall and bridge sites. Each mask stage on a pending net then costs two
+x1 stages and a detour to a site, and K1's worst path crosses two of them.
+This section gives the method, its costs and the routed runs that chose it.
+The runs are named K2 to K15 (K0 and K1 are release 1.1's), and their figures
+are the stage's own (``edits.txt``, flow timing on extracted wires, SS)
+unless sign-off is named. The method's first form was routed (K2, K3) before
+this section was written, and the method was reviewed apart from its making
+after run K9 (*Yelm-VLSU design review*, section Review of the third
+metal-only attempt); K14 and K15 carry the review's fixes.
 
-K1's worst path shows what limits it. Its six spare stages (five x1 gates
+Register copies
+~~~~~~~~~~~~~~~
+
+The lever that K0 and K1 left unused is the eight free spare flops, four at
+the arbiter site and four at the bridge site, and the stall site's four once
+the guard's registers move to the arbiter site, where their logic is. A
+spare flop whose data input computes, from the registers' next values, the
+value that a net of the patch will have in the next cycle holds that net a
+clock early: after every clock edge with ``scan_en`` low, its QN equals the
+net. Such a flop is a register copy. ``scripts/metal_patch.py`` builds one
+for ``--copy NET=SPARE``. It takes the net's cone in the patch and the base
+cells behind the base nets that the cone reads, back to flop outputs, and
+refuses a cone that reaches a primary input or an SRAM output. It replaces
+each flop output by that flop's next value (its data input as the patch
+leaves it, inverted for QN) and maps the result onto spares with the rest of
+the patch. The copy's QN then replaces the net at its readers. The
+description lists each copy with the gates that compute its value from the
+current registers (its reference), for the proofs (`Frozen items and their
+checks`_).
+
+Three kinds of copy were weighed on K1's routed layout and then routed:
+
+* Copies of the registers that the mask reads. A copy of ``dma_req_valid``
+  at each site would let the site form its own mask, but the grant would
+  still come from its one register, and the mask stage on each pending net
+  would stay. With the mask's own arcs disabled in a timing session on K1's
+  database and SPEF, so that no path through the mask counts, K1 still
+  misses by 167.4 ps at SS. Copies of the mask's registers can therefore
+  gain at most 12 ps, and none was built.
+* Copies of the masked pending nets (``_13610_``, ``_14913_``, ``_14996_``
+  and ``_15608_``), so that no mask stage stands on the data side. Each
+  copy's data input is the pending value one cycle on, which moves the
+  replay mux and the mask to the end of the pointer loop, after the
+  arbitration's ``won`` and ``waiting_next``. In K2 every path outside the
+  loop's end passed or missed by less than 21 ps, but the copies' data
+  inputs missed by 260 to 368 ps, and moving the copies to the stall site
+  (K3) changed that by 3 ps. The loop's end has no slack for the mux and the
+  mask, so these copies were dropped.
+* A copy of the mask, registered from the next values of the force flop,
+  ``dma_req_valid`` and the grant register ``ma_dma_grant``. The final
+  patch has three: the mask on ``spare_stall_flop0`` for the patch's own
+  gates, its complement on ``spare_stall_flop1``, so that a mask gate on a
+  complemented net is one NOR2, and a second copy of the mask on
+  ``spare_stall_flop2`` for the pushed gates below, so that no copy drives
+  every mask reader.
+
+The mask's copies cost this, on run K15's layout (the final one; flow
+timing, extracted, one corner a session):
+
+* Data net. The copies' data inputs read the force flop's next value (the
+  counter's logic at the arbiter site), ``dma_req_valid``'s data input and
+  ``dma_granted``, the data input of ``ma_dma_grant``, which the
+  arbitration sets late. The copies close a loop: a copy's output masks the
+  pending nets, which reach the arbitration, which sets the copy's next
+  value, as the ECO RTL's loop runs through ``ma_dma_grant``. In K12 that
+  loop was the worst path (the copies' data inputs at -14.2 and -0.6 ps at
+  SS). The valid register's next value turned out redundant (the force
+  flop's next value is high only while the request waits), so from K14 the
+  copies read the force flop's next value and ``dma_granted`` alone
+  (*Yelm-VLSU design review*, MC-1). In K15 the copies' data inputs keep
+  +9.4, +22.7 and +9.4 ps at SS, and the registers whose data inputs they
+  load keep ``dma_req_valid`` +403.7 ps, ``ma_dma_grant`` +135.4 ps and the
+  force flop +343.1 ps.
+* Reset and unknown values. A spare flop has no reset pin. The copy's next
+  value comes from the registers' next values, which include their
+  synchronous resets: ``dma_req_valid`` and ``ma_dma_grant`` clear with
+  ``rst_n`` low, and the force flop's next value is low then, so one clock
+  edge with ``rst_n`` low leaves every copy at the mask's value after reset,
+  the mask open. Before that first edge a copy is unknown, as the force
+  flop is. The assumption is stated with the proofs, and ``make
+  xcheck-metal`` and the reset release assertions run on the result.
+* Hold. A copy's data path starts at registers and ends at the stall site.
+  Hold at FF is timed with the patch: the copies' data inputs keep +83.7 to
+  +106.3 ps, and the patch's shortest path +46.5 ps.
+* Scan. A copy keeps the spare's place in its chain and its clock leaf, and
+  shifts what comes in. In the first capture cycle after a shift it holds
+  the shifted value, not the mask, and the two copies may disagree: the
+  function holds from the first clock edge with ``scan_en`` low, which is
+  what the proofs assume. Test patterns must therefore come from the metal
+  netlist, with each copy loaded with its reference's value; patterns of
+  the ECO revision do not carry over (MC-8). The copies sit on
+  ``spare_stall_flop0`` to ``flop2`` in their chains' places, and the
+  guard's registers on ``spare_arbiter_flop0`` to ``flop3``, so the metal
+  revision's scan order differs from the ECO revision's at those eight
+  places. The force flop keeps no functional reader: every mask reader
+  reads a copy, and the copies read its next value (MC-14).
+* Clock arrival. The copies are clocked from the stall site's leaf, the
+  force flop from the arbiter site's, and the valid and grant registers from
+  their own leaves. At SS the copies' clocks arrive at 425.5 to 513.5 ps,
+  the force flop's at 394.1, ``dma_req_valid``'s at 429.2 and
+  ``ma_dma_grant``'s at 468.2 ps; at FF at 236.6 to 273.8, 224.1, 244.6 and
+  261.0 ps. A copy is a register of its own, so only its
+  own setup and hold count, and both are timed.
+
+Estimate and calibration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The choice among the three kinds of copy was made on K1's routed database
+and SPEF, in timing sessions that left parts of the patch out (the 167.4 ps
+above), since the placement estimate had been 77 to 166 ps optimistic on K0
+and 28 ps on K1's worst path. The mapping's own estimate stayed optimistic
+on the later mappings: -39.7 ps for K4 (routed -91.2), -58.9 ps for K6
+(-68.4), +62.6 ps for K12 (-14.2) and +57.5 ps for K15 (-14.1). It has no
+required time at a taken flop's data input, so it never saw the copies'
+paths, K2's to K12's worst (MC-3, open). Each step was therefore judged on
+its routed layout, about 4 minutes a run on 8 threads.
+
+Masks on early nets
+~~~~~~~~~~~~~~~~~~~
+
+With the mask early, the cost left is the mask stage on the late pending
+nets. Three changes move it off them:
+
+* Pending nets taken whole (``--take-all``). The ECO patch moves only some
+  loads of each pending net and masks eleven nets further on that read the
+  others. When every load of a pending net takes the masked net, those
+  eleven nets already carry their new values, so their load groups drop
+  (the patch's log names them). The loads include cells that the ECO
+  revision removed: they stay placed here and compute the new values.
+* Masks pushed onto early inputs (``--push-mask``). A masked pending net is
+  the output of an AND-OR cell (AO22, AO32, AO21) whose select inputs come
+  from ``replay_q``'s buffer tree, 300 ps before the pending net. The script
+  finds the smallest set of the driver's input pins, or of the pins of a
+  gate that feeds it, whose masking gives the masked value (checked on
+  8,192 patterns), cheapest by the base arrival of the earliest net that
+  carries the pin's value or its complement, plus 2.5 ps per um of wire from
+  that net's driver through the nearest site to the pin. No register's own
+  output serves as a source, since a new load on a x1 flop output slows
+  every path from it (K6). Each pushed pin gets gates of its own after the
+  mapping, so that no mapping joins two pins' masks into one net across the
+  block (K5), and a gate that feeds the driver and other loads is copied
+  with its input masked (K8, K9). The pending net's loads then stay on it.
+  A held output that is its base net AND a factor, such as ``_16062_``'s,
+  is pushed the same way with that factor in place of the mask.
+* Held outputs as an OR (``--or-form``). Where a held output's base net is
+  already low in the forced cycle (its cone reads the masked pending nets),
+  the output is that net OR the forced cycle's value, one stage on the base
+  net with the other input early.
+
+Third attempt's runs
+~~~~~~~~~~~~~~~~~~~~
+
+Each row is one build of ``make metal`` on the stage of this release, 8
+threads, with every change of the rows above it unless the row says
+otherwise. Setup is the worst patch path at SS and TNS the block's at SS,
+flow timing on extracted wires (``edits.txt`` and a timing session on each
+layout's database and SPEF).
+
+.. list-table:: Third attempt, routed metal layouts (flow, extracted, SS)
+   :header-rows: 1
+   :widths: 8 62 15 15
+
+   * - Run
+     - Change
+     - Setup (ps)
+     - TNS (ps)
+   * - K1
+     - Release 1.1's mapping
+     - -179.4
+     - -30,412.6
+   * - K2
+     - Copies of the four pending nets on the bridge site's flops and of the
+       mask on an arbiter flop
+     - -368.1
+     - -1,560.0
+   * - K3
+     - K2's copies on the stall site's flops, the guard's registers on the
+       arbiter site's
+     - -364.7
+     - -1,494.7
+   * - K4
+     - The pending copies dropped; the mask's copy, the pending nets taken
+       whole, held outputs as an OR
+     - -91.2
+     - -4,331.4
+   * - K5
+     - Masks pushed onto the pending drivers' inputs, the mapping joining
+       equal masks
+     - -200.8
+     - -34,216.8
+   * - K6
+     - Gates of their own for each pushed pin, wire in the choice, the
+       mask's complement copied
+     - -68.4
+     - -2,819.8
+   * - K7
+     - ``_16062_``'s held term pushed onto an AND3 input; no register output
+       as a source
+     - -44.6
+     - -197.3
+   * - K8
+     - Copies of a shared feeder, mapped with the rest
+     - -119.5
+     - -10,408.4
+   * - K9
+     - The feeder copies mapped on their own
+     - -16.5
+     - -28.3
+   * - K10
+     - Bit 3's masked selects pushed per pin, and a second copy of the mask
+     - -78.0
+     - -2,237.8
+   * - K11
+     - K10 with each pushed gate counted against its source net
+     - -100.1
+     - -5,313.8
+   * - K12
+     - K9 with the second copy of the mask
+     - -14.2
+     - -28.9
+   * - K13
+     - K12 with bit 3's selects pushed per pin, after the rest
+     - -204.7
+     - -9,357.4
+   * - K14
+     - K12 with the review's fixes: the copies' redundant input held
+       constant, a spare buffer after a gate estimated over 180 ps of
+       transition, no register output read where a logic net carries its
+       value
+     - -128.7
+     - -3,670.6
+   * - K15
+     - K14 without the last rule (which moved bit 3's select onto a later
+       buffer chain)
+     - -14.1
+     - -34.3
+
+K9 to K15 show how far a single change moves the result on these x1
+spares: a pushed gate that loads a buffer of the replay tree, or a mapping
+that moves one gate to another site, changed the worst path by 60 to 190 ps.
+K10, K11, K13 and K14 each lost against the run before. K12 had the best
+flow figure but failed sign-off's transition limit on bit 3's select
+(352 ps at ``_40761_/A1`` against 320 ps, MC-2), and the final patch is
+K15's.
+
+K15 has 63 spare gates (19 NAND2, 19 NOR2, 13 INV, 5 AOI21, 2 OAI21 and 5
+BUF by function) and 7 spare flops (the guard's four and three copies), 127
+lifted tie pins and 15 load pins moved on 11 nets; 14 cells that the ECO
+revision removed carry the new function here and 9 stay dead (``metal.txt``).
+Thirteen gates sit away from the site nearest their place, six of them
+because that site had no free spare of their kind (the report's spill
+list). In the flow's timing its worst path, from ``spare_stall_flop1`` (the
+mask's complement, driving seven pins) through bit 0's pushed mask to
+``u_issue.u_ptrfile.addr_q[6][1]``, misses by 14.1 ps at SS, and four
+endpoints miss, by 34.3 ps in all (``timing.txt``). Hold keeps +19.5 ps at SS
+and +9.8 ps at FF, and the shift mode is as in R20b.
+
+Three attempts and the next base's spares
+-----------------------------------------
+
+.. list-table:: The three attempts at the metal revision's setup (SS, func)
+   :header-rows: 1
+   :widths: 12 40 16 16 16
+
+   * - Attempt
+     - Method
+     - Flow (ps)
+     - Sign-off (ps)
+     - Verdict
+   * - K0
+     - Mapping onto the spares by placement estimate (release 1.1's first)
+     - -304.9
+     - not run
+     - -
+   * - K1
+     - Mapping led by routed layouts, trials 1 to 5 (release 1.1)
+     - -179.4
+     - -144.3
+     - SIGNOFF FAIL on slack alone
+   * - K15
+     - Register copies of the mask, pending nets taken whole, masks on early
+       nets (release 1.2, `Third attempt`_)
+     - -14.1
+     - +33.6
+     - SIGNOFF PASS, 29 checks
+
+In K1 the spares build the guard in count (66 of 104 gates, 4 of 12 flops)
+and in kind, but not in time: its paths miss setup at SS by 179.4 ps and the
+pointer loop by 175.8 ps, against +90.0 ps for the loop in R20b (`Wire and
+timing`_). No cell may be added or resized, so release 1.1's only freedom
+was which spare takes which gate and how the fanout is split. The third
+attempt used the free spare flops and the base's own early nets instead.
+K15 signs off: sign-off's setup at SS is +33.6 ps on the path from the
+mask's complement copy (``spare_stall_flop1``) through bit 0's pushed mask
+into ``u_issue.u_ptrfile.addr_q[6][1]``, the endpoint of K1's pointer-loop
+miss, and hold at FF is +5.4 ps on the west input path that the base and
+ECO revisions have as their worst. The flow's own timing reads the same
+path at -14.1 ps; sign-off's was 47.7 ps better on it, as it was 35.1 ps
+better on K1's worst path. The margin is thin in the flow's terms, and the
+spares near the pending loads are used up (the stall site's NAND2, NOR2
+and INV all taken, 13 spills), so a further change of the guard would not
+fit these spares. A next base should still hold the spares below.
+
+K1's worst path shows what limits a mapping of release 1.1's kind. Its six spare stages (five x1 gates
 and the BUFx2) take 399.3 ps, and the valid register's inverted copy, which
 now drives 36 um, takes another 111.3 ps:
 
@@ -1612,12 +1918,74 @@ The spares' pins are on M1, so their new wires reach them through V1 and
 add via enclosures on M1. The metal revision may therefore change M1 to M7
 and the vias V1 to V6 for signal nets. V7, M8, V8 and M9 carry supply alone
 and must not change, every supply and clock wire stays as in R20b, and the
-layers below M1 stay with the cells. On run K1's layout the ECO check's
-``masks`` item finds shapes added or removed on all thirteen layers from M1
-to M7 and V1 to V6 (``make check-metal``). The M1 shapes are via enclosures
-only, since no wire is drawn on that layer. The list comes from DEF shapes. No
-layer-by-layer comparison of the two GDS files was made, so it is not known
-whether the M1 mask really changes.
+layers below M1 stay with the cells. The ECO check's ``masks`` item counts
+shapes from the DEF and finds M1 to M7 and V1 to V6 changed on runs K1 and
+K15 (``make check-metal``); the M1 shapes are via enclosures only, since no
+wire is drawn on that layer. ``make metal-masks-gds`` compares the base and
+metal GDS files layer by layer, 41 layers and datatypes in all: a metal-only
+ECO is ordered by that list. On K15 twelve masks change, V1 to V6 and M2 to
+M7, and M1 does not: every via enclosure on M1 lies inside a cell's own M1
+pin shape (``build/metal/checks/masks_gds.txt``, 302 s on 4 threads). The
+same holds for K1 (twelve masks, M1 unchanged). The GDS writer puts the
+DEF's placement blockages on layer 31/0, which the kit's technology names
+PLACEMENT_BLK without a number; the check names it so and requires it
+unchanged, as it requires every base layer.
+
+.. list-table:: Masks that change, run K15 against R20b (``make metal-masks-gds``, GDS XOR)
+   :header-rows: 1
+
+   * - Mask
+     - Added (um2)
+     - Removed (um2)
+     - XOR shapes
+   * - V1
+     - 0.0729
+     - 0.0551
+     - 395
+   * - M2
+     - 2.9370
+     - 0.7294
+     - 406
+   * - V2
+     - 0.1361
+     - 0.0395
+     - 542
+   * - M3
+     - 6.5786
+     - 1.4997
+     - 420
+   * - V3
+     - 0.1201
+     - 0.0320
+     - 352
+   * - M4
+     - 7.5215
+     - 1.9242
+     - 303
+   * - V4
+     - 0.1152
+     - 0.0420
+     - 273
+   * - M5
+     - 9.2395
+     - 2.9741
+     - 236
+   * - V5
+     - 0.1336
+     - 0.0323
+     - 216
+   * - M6
+     - 22.1416
+     - 3.3083
+     - 153
+   * - V6
+     - 0.0860
+     - 0.0154
+     - 99
+   * - M7
+     - 2.1397
+     - 0.4831
+     - 49
 
 Antennas on the new wires are not judged. The kit has no antenna rules, and
 a metal-only change cannot add a diode. The longest new wires end on x1
@@ -1636,11 +2004,10 @@ against R20b's final DEF). ``make check-metal-case`` runs it in CI on small
 DEFs, where a base and a metal-only ECO of it must pass and eleven copies
 with one planted fault each must fail exactly their items.
 ``make signoff-metal`` runs the stage, the project's checks below and
-sign-off of ``yelm_vlsu-metal``. It stands apart from ``make signoff`` while
-the setup miss is open. The K1 figures in the table come from ``make
-check-metal`` on run K1, where every item passes, from the floorplan check's
-``check.log`` and from the scan shift's ``sim.log`` in
-``build/metal/checks/scan_shift``.
+sign-off of ``yelm_vlsu-metal``, and ``make signoff`` runs it after the base
+and ECO revisions. The figures in the table come from ``make check-metal`` on
+run K15, where every item passes, from the floorplan check's ``check.log``
+and from the scan shift's ``sim.log`` in ``build/metal/checks/scan_shift``.
 
 .. list-table::
    :header-rows: 1
@@ -1657,16 +2024,21 @@ check-metal`` on run K1, where every item passes, from the floorplan check's
      - Sign-off's frozen check (``placement``). The ECO check (``cells``):
        every instance of the base DEF, fillers and taps included, under its
        name, master, place and orientation, so no cell is added, removed,
-       renamed, resized, moved or turned. Run K1 keeps all 611,704
+       renamed, resized, moved or turned. Run K15 keeps all 611,704
        instances, 551,175 fillers and 10,865 taps among them.
    * - Clock tree
      - Sign-off's frozen check (``clock_tree``: cells, places and sinks).
        The ECO check (``clock_wires``): every net traced from both clock
-       ports keeps the base DEF's pins and routed segments (731 nets in run K1).
-   * - Clocks of the guard's registers
+       ports keeps the base DEF's pins and routed segments (731 nets in run K15).
+   * - Clocks of the guard's registers and the copies
      - The ECO check (``flop_clock``): a spare flop whose data input has
        left its tie cell sits on an ungated ``clk_core`` leaf of the base
-       (``clknet_leaf_61_clk_core`` for all four in run K1).
+       (six of K15's seven: ``clknet_leaf_58_clk_core`` for the guard's
+       registers, ``clknet_leaf_61_clk_core`` for the copies;
+       ``spare_arbiter_flop0``, whose output also feeds a base cell besides
+       the next scan input, is read as a base register there). The routed
+       check holds every flop of the patch's list to its spare's leaf and
+       chain neighbours (``spare_clocks``, ``spare_chains``).
    * - Supply wiring
      - The ECO check (``supply``): every special net's wiring equals the
        base DEF's. Sign-off's grid and IR checks on top.
@@ -1676,38 +2048,57 @@ check-metal`` on run K1, where every item passes, from the floorplan check's
      - The ECO check (``masks``) compares every changed net's shapes layer
        by layer and lists the layers with shapes added or removed. A change
        outside M1 to M7 and V1 to V6, or a signal shape on V7, M8, V8 or M9,
-       fails.
+       fails. ``make metal-masks-gds`` compares the base and metal GDS
+       files layer by layer (a tiled XOR of the flattened top cells, every
+       layer and datatype in either file) and fails on a change on any layer
+       outside M1 to M7 and V1 to V6 or on a layer that the kit does not
+       name; ``make metal-masks-gds-case`` (in CI) must see it pass a small
+       metal-only change and fail a shape planted on Active and one on V7
+       (`Layers`_).
    * - Scan chains
      - The ECO check (``scan_chains``): every chain whole and exactly its
        base chain, with no flop renamed or added. ``make metal-scan-shift``
        shifts through every chain of the metal netlist, with the chains read
-       from the metal DEF (16 chains and 9,196 flops passed in run K1).
+       from the metal DEF (16 chains and 9,196 flops passed in run K15).
    * - Function
      - ``scripts/metal_register_names.py`` writes a copy of the metal
-       layout's own netlist in which the four spare flops of the patch's
-       list stand under their registers' names, and nothing else changes.
-       The equivalence checker pairs registers by name and finds no partner
-       for the guard's registers otherwise. ``make metal-equiv`` proves that
-       copy equal to the ECO RTL, and ``make metal-equiv-base-fails``
-       requires the same proof against the base RTL to fail with
-       differences found. On run K1's netlist the copy was proved equal to
-       the ECO RTL, and against the base RTL the designs differ at
-       ``core_stall`` (``build/metal/equiv_eco`` and ``equiv_base``).
-       Sign-off's ``equiv`` and ``rtl`` run on top.
+       layout's own netlist in which the spare flops that take the guard's
+       registers stand under their registers' names, and each register copy
+       is taken out, its QN net driven by the copy's reference (the patch's
+       logic from the registers' current outputs). ``make metal-equiv``
+       proves that copy equal to the ECO RTL, and ``make
+       metal-equiv-base-fails`` requires the same proof against the base RTL
+       to fail. ``make metal-prove-copies`` proves, on the layout's netlist
+       with the kit's cell models, that after every clock edge with
+       ``scan_en`` low each copy's QN equals its reference on the registers'
+       new outputs, from every state, reset asserted or not; it fails on a
+       copy whose data input is not the description's net, and ``make
+       metal-prove-copies-case`` must see three planted copies rejected.
+       Together they prove the layout's function equal to the ECO RTL in
+       every cycle after the first clock edge with ``scan_en`` low. Sign-off
+       runs ``equiv`` against the patch's own netlist and ``rtl`` against
+       the ECO RTL, with the three registers whose AND the copies moved under
+       ``[[retimed]]``, so that its ``rtl`` check rests their fan-out on
+       random runs (`Third attempt`_).
    * - Unknown values and resets
      - ``make xcheck-metal`` simulates the metal layout's netlist from
        unknown values and requires every control output to be known after
-       reset. The guard's registers are spare flops without a reset pin and
-       become known only through the mapped cones. The reset release
-       assertions (``make reset-checks``) bind into the RTL's hierarchy and
-       run on the ECO RTL that the metal revision implements. Both passed
-       with run K1 (``build/metal/checks``, ``xcheck/metal`` and
-       ``reset_checks``).
+       reset. The guard's registers and the copies are spare flops without
+       a reset pin and become known through their mapped cones. The reset
+       release assertions (``make reset-checks``) bind into the RTL's
+       hierarchy and run on the ECO RTL that the metal revision implements;
+       they do not read the netlist. The copies through reset rest on their
+       proofs and on sign-off's gate-level runs of the bench.
    * - Spare cells
-     - The floorplan check (``make check-routed``) passes on run K1, but it
-       counts a spare by name and master, so the 66 gates and 4 flops that
-       the patch uses still count as free. This is open (*Yelm-VLSU
-       design review*, section Review of the metal-only ECO plan, MR-8).
+     - The routed check (``make check-routed`` under REVISION=metal) counts
+       the spares that the patch's description takes as used and prints
+       the free ones by site and kind; a taken spare left off the list, or a
+       listed spare missing, of another kind, wired as in the base or off its
+       place, leaf or chain, fails, and so does an unlisted spare whose
+       connections changed. ``make check-spares-metal-case`` must see both
+       kinds of fault rejected. The mapping's report lists the spills
+       between sites, and ``make metal-shortfall-case`` must see a spill
+       reported and a shortfall stop the patch.
 
 Sizes and margins
 =================

@@ -261,22 +261,115 @@ stage has them.
      - 0 beyond stock rules
      - 7,355
      - ``k1_metal_guard.rst``; SIGNOFF FAIL on slack alone, 28 checks passed, frozen with placement and base layers included
+   * - K2
+     - metal stage, third attempt: copies of the four masked pending nets
+       and of the mask on spare flops
+     - -368.1 (flow)
+     - -1,560
+     - not read
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``k15_metal_copies.rst``; the data side passes, the copies' data
+       inputs at the loop's end miss; K3 (the copies on the stall site)
+       -364.7
+   * - K4
+     - a copy of the mask, the pending nets taken whole, held outputs as
+       an OR
+     - -91.2 (flow)
+     - -4,331
+     - not read
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``k15_metal_copies.rst``
+   * - K5
+     - the masks pushed onto the pending drivers' early inputs, one gate
+       for all pins of a value
+     - -200.8 (flow)
+     - -34,217
+     - not read
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``k15_metal_copies.rst``; a x1 gate across the block: gates of their
+       own per pin from K6 (-68.4)
+   * - K7
+     - ``_16062_``'s held term pushed; no register output as a source
+     - -44.6 (flow)
+     - -197
+     - not read
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``k15_metal_copies.rst``
+   * - K9
+     - copies of a shared feeder, mapped on their own
+     - -16.5 (flow)
+     - -28
+     - not read
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``k15_metal_copies.rst``; K8 (mapped with the rest) -119.5
+   * - K12
+     - K9 with a second copy of the mask
+     - -14.2 (flow)
+     - -29
+     - not read
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``k15_metal_copies.rst``; sign-off slack +24.4, transition 352 ps
+       over the limit; K10, K11 and K13 lost against the run before
+   * - K14
+     - the review's fixes (a copy's redundant input held constant, a
+       buffer after a slow spare gate, no register output read)
+     - -128.7 (flow)
+     - -3,671
+     - not read
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``k15_metal_copies.rst``
+   * - K15
+     - K14 without the last rule: release 1.2's metal layout (63 gates, 7
+       spare flops, three of them copies of the mask)
+     - -14.1 (flow)
+     - -34
+     - +9.8 (flow)
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``k15_metal_copies.rst``; ``make check-metal`` and the project's
+       metal checks pass
+   * - K15 whole
+     - whole sign-off of the metal revision, both modes, ``--record``
+     - +33.6
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 7,355
+     - ``k15_metal_copies.rst``; SIGNOFF PASS, 29 checks passed, frozen
+       with placement and base layers included
 
 The metal revision's runs are named K0, K1 and so on, since no layer name
 of the kit starts with K.
 
 A run with ``--record`` writes its figures to ``runs/signoff.csv`` and has
-no record check (28 checks passed for the base, 29 for the ECO revision); a
-later run of the same layout without it compares its figures with that file
-and counts the record check too (29 and 30).
+no record check (28 checks passed for the base, 29 for the ECO and the metal
+revision); a later run of the same layout without it compares its figures
+with that file and counts the record check too (29, 30 and 30).
 
 Releases
 --------
 
 A release is named by its commit on ``main``; a tag made in a working copy
 is not carried with the repository. ``git checkout COMMIT && make signoff``
-rebuilds and signs off both revisions of that commit from an empty
-``build/``.
+rebuilds and signs off the revisions of that commit from an empty
+``build/`` (the base and ECO revisions before release 1.2, all three from
+it on).
 
 .. list-table::
    :header-rows: 1

@@ -46,10 +46,10 @@ yelm_vlsu-metal,core_area_um2,46028.1
 yelm_vlsu-metal,die_area_um2,46988.8
 yelm_vlsu-metal,excepted_endpoints,0
 yelm_vlsu-metal,exceptions,2
-yelm_vlsu-metal,hold_slack_ns,0.005677
+yelm_vlsu-metal,hold_slack_ns,0.005403
 yelm_vlsu-metal,period_ns,1.176
-yelm_vlsu-metal,power_mw,78.8259
-yelm_vlsu-metal,setup_slack_ns,-0.144325
-yelm_vlsu-metal,synth_cells,34192
-yelm_vlsu-metal,timed_endpoints,44326
-yelm_vlsu-metal,wire_length_um,961234
+yelm_vlsu-metal,power_mw,78.8241
+yelm_vlsu-metal,setup_slack_ns,0.033575
+yelm_vlsu-metal,synth_cells,49652
+yelm_vlsu-metal,timed_endpoints,44332
+yelm_vlsu-metal,wire_length_um,960958

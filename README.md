@@ -6,10 +6,10 @@ core of a 5G baseband SoC. Every core cycle it takes up to four requests (two
 coefficient read), serves them from twelve single-port 256x128 SRAM banks
 with a five-cycle load latency, and answers a 512-bit DMA port from the tile
 router on a half-rate clock. It is one flat hard block, `yelm_vlsu`, in ASAP7
-for 850 MHz at SS, 0.63 V, 100 C. It is delivered in two signed-off
-revisions, the base revision and an ECO revision that adds a guard against
-DMA starvation, and carries a third, metal-only build of the same guard on
-the base's spare cells, which is not signed off.
+for 850 MHz at SS, 0.63 V, 100 C. It is delivered in three signed-off
+revisions: the base revision, an ECO revision that adds a guard against DMA
+starvation, and a metal-only build of the same guard on the base's spare
+cells.
 
 <img src="doc/images/layout_final.png" width="320" alt="Floorplan of yelm_vlsu">
 
@@ -22,8 +22,28 @@ process and thermal monitor is the hatched northeast corner.
 
 ## Status
 
+**Release 1.2** is the commit that adds `runs/k15_metal_copies.rst` and the
+metal revision's K15 figures in `runs/signoff.csv` (`runs/index.rst`,
+Releases, names it; records of its runs follow it on `main`). It holds three
+revisions, each signed off:
+
+- **base**, run R20b: `SIGNOFF PASS` in both modes (28 checks with
+  `--record` on commit `361baa2`; 29 with the record check).
+- **eco** (all-layer ECO), run E2: `SIGNOFF PASS` in both modes, frozen
+  included (29 checks with `--record`; 30 with the record check).
+- **metal** (metal-only ECO on the spare cells), run K15: `SIGNOFF PASS` in
+  both modes, 29 checks with `--record`, frozen placement and base layers
+  included: setup +33.6 ps at SS, hold +5.4 ps at FF. The third attempt
+  registers the forced-cycle mask a clock early on spare flops (register
+  copies, proved by the project), gives every load of the pending nets to
+  the masked nets and moves the masks onto early nets (63 spare gates and 7
+  spare flops; no cell added, removed, resized or moved; twelve masks, V1 to
+  V6 and M2 to M7, change). The flow's own timing still reads -14.1 ps at
+  SS on the same path (`runs/k15_metal_copies.rst`; specification,
+  Metal-only ECO revision, Third attempt).
+
 **Release 1.1 is commit `d5b7710`** (records of its runs follow it on
-`main`). It holds three revisions:
+`main`). It held three revisions:
 
 - **base**, run R20b: `SIGNOFF PASS` in both modes (28 checks with
   `--record` on commit `361baa2`; 29 with the record check in the runs
@@ -62,75 +82,78 @@ R20b's routed database: 51 gates and 4 flops taken from spare flops, none of
 the base cells moved (`runs/e1_eco_guard.rst`), and a repair round of 42
 buffers that keeps the pointer loop's slack as the base has it.
 
-To rebuild and sign off the base and ECO revisions from a clean checkout,
-run `make signoff` (about two hours and ten minutes on 8 threads, as
-above). `make signoff-metal` builds the metal revision on the base layout,
-runs its own checks and its sign-off; it is kept out of `make signoff`
-while its setup is open.
+To rebuild and sign off the three revisions from a clean checkout, run
+`make signoff` (release 1.0.1's two revisions took 129 minutes on 8
+threads; the metal revision's stage, checks and sign-off add about 80).
+`make signoff-metal` builds and signs off the metal revision alone on the
+base layout.
 
 ## Targets
 
 One row for each target of the specification. Base figures come from run
 R20b (its whole sign-off on commit `361baa2`), ECO figures from run E2
 (its whole sign-off on the layout of commit `a6d2f23`; both reproduced by
-`make signoff` on release 1.0.1), metal figures from run K1 (its whole
-sign-off on the layout of commit `cd108b2`; "not read" marks a figure not
+`make signoff` on release 1.0.1), metal figures from run K15 (its whole
+sign-off on the layout of commit `9706150`; "not read" marks a figure not
 measured on it). "Sign-off" is the `signoff`
 command; "flow" figures are the layout flow's own extracted timing
 (`make target-slacks`, a session for each mode and corner). Run names refer to
 `runs/index.rst`.
 
-| Target | Required | Base, R20b | ECO, E2 | Metal, K1 (not signed off) | Measured by |
+| Target | Required | Base, R20b | ECO, E2 | Metal, K15 | Measured by |
 |---|---|---|---|---|---|
-| clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +97.3 ps (AG loop) | +97.3 ps (AG loop) | **-144.3 ps (fails)** (guard to a bank write enable; flow -179.4 ps) | sign-off |
+| clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +97.3 ps (AG loop) | +97.3 ps (AG loop) | +33.6 ps (mask copy to the pointer entry `addr_q[6][1]`; flow -14.1 ps) | sign-off |
 | clk_dma setup, func, SS | 2.352 ns (425 MHz), 70 ps uncertainty | +361.9 ps | +361.9 ps | not read | flow |
-| Hold, func, every corner | slack >= 0 with 8 ps uncertainty | +5.5 ps (FF), +23.2 (SS) | +5.3 ps (FF, the same west input path), +23.2 (SS) | +5.7 ps (FF), +23.2 (SS) | sign-off |
+| Hold, func, every corner | slack >= 0 with 8 ps uncertainty | +5.5 ps (FF), +23.2 (SS) | +5.3 ps (FF, the same west input path), +23.2 (SS) | +5.4 ps (FF), +23.2 (SS) | sign-off |
 | Setup, scan shift at 100 MHz | slack >= 0 | +6,319.8 ps (SS) | +6,319.8 ps (SS) | +6,319.8 ps (SS) | sign-off |
-| Hold, scan shift, every corner | slack >= 0 | +5.6 ps (FF) | +5.4 ps (FF) | +5.7 ps (FF) | sign-off |
-| Hold margin for the tile (own target) | >= +5 ps in both modes | +5.5 ps | +5.3 ps | +5.7 ps | sign-off |
+| Hold, scan shift, every corner | slack >= 0 | +5.6 ps (FF) | +5.4 ps (FF) | +5.4 ps (FF) | sign-off |
+| Hold margin for the tile (own target) | >= +5 ps in both modes | +5.5 ps | +5.3 ps | +5.4 ps | sign-off |
 | West edge budget, `core_*` | 470 ps in, 530 ps out | worst setup +146.3 in, +167.6 out; hold +43.3 in, +118.2 out (SS) | worst setup +144.3 in, +167.5 out; hold +43.2 in, +118.2 out (SS) | not read | flow |
 | East edge budget, `dma_*` | 1.15 ns in and out | worst setup +518.5 in, +731.1 out; hold +19.5 in, +129.5 out (SS) | same as the base | not read | flow |
-| AG pointer loop | one cycle; base keeps >= 30 ps for the ECO | +97.3 ps (sign-off), +90.0 (flow) | +97.3 ps (sign-off), +90.0 (flow) | -175.8 ps (flow): misses | sign-off, flow |
+| AG pointer loop | one cycle; base keeps >= 30 ps for the ECO | +97.3 ps (sign-off), +90.0 (flow) | +97.3 ps (sign-off), +90.0 (flow) | +33.6 ps (sign-off), -14.1 (flow) | sign-off, flow |
 | Load latency without conflicts | <= 5 cycles | 5 | 5 | as ECO (same RTL) | testbench `+test=workload` |
 | Requests per cycle, workload | 4.0 | 4.000 | 4.000 | as ECO (same RTL) | testbench `+test=workload` |
 | Outline | about 1.6:1, long west and east edges | core 166.968 x 275.670 um, 1.65:1 | same (frozen) | same (frozen) | `make check-routed` |
 | Die area (goal at RTL freeze) | <= 47,000 um2 | 46,989 um2 | same | same | sign-off |
 | Starting utilization | 48% | 48.06% at the floorplan, 52.60% routed | 52.6% routed | 52.6% routed (no cell changed) | `make check-floorplan` |
 | Keep-out, 30 x 30 um northeast | no cells, no M1 to M4 | clean | clean | clean | `make check-routed` |
-| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used; masks M1 (via landings), V1 to V6, M2 to M7 changed | `make check-routed`, sign-off |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used; masks V1 to V6 and M2 to M7 changed, M1 not | `make check-routed`, sign-off, `make metal-masks-gds` |
 | SLVT share | <= 25% of cells | 1.7% | 1.7% | 1.7% | `make check-routed` |
 | Global-route overflow | 0 | 0 | no global route of its own | no global route of its own | `make grt` |
 | Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (VSS), 2.04% (VDD); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | sign-off |
-| Clock trees at one mean insertion delay | means within 10 ps (own limit) | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | 4.6 ps at SS, 9.8 ps at FF | `make final` clock reports |
+| Clock trees at one mean insertion delay | means within 10 ps (own limit) | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | `make final` clock reports |
 | Cells | about 50,000 (estimate) | 34,305 synthesized, 49,652 routed | 34,175 synthesized, 49,721 routed | 34,175 synthesized (ECO RTL), 49,652 routed, as the base | `make synth`, flow |
-| ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 51 gates, 4 spare flops and 42 repair buffers added, 0 moved, 24 removed (93 of 400) | 66 spare gates and 4 spare flops connected; 0 instances added, removed, resized or moved | `make check-eco`, sign-off frozen |
+| ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 51 gates, 4 spare flops and 42 repair buffers added, 0 moved, 24 removed (93 of 400) | 63 spare gates and 7 spare flops (3 of them copies of the mask) connected; 0 instances added, removed, resized or moved | `make check-eco`, sign-off frozen |
 | ECO frozen items | macros, pins, power grid, clock tree | - | ports, pins, pin order, outline and clock tree cells kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | ports, pins, pin order, outline, clock tree, placement and base layers kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | sign-off frozen, `make check-eco` |
-| Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 32 and 24 gates, 4 flops each | same, the stall site's 4 flops taken over by the guard's registers, each on its spare's place, clock leaf and chain place | 66 gates and 4 flops used; stall site full (32 of 32 gates) | `make check-floorplan`, `make check-routed REVISION=eco` |
+| Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 32 and 24 gates, 4 flops each | same, the stall site's 4 flops taken over by the guard's registers, each on its spare's place, clock leaf and chain place | 63 gates and 7 flops used (arbiter 30 and 4, stall 28 and 3, bridge 5 and 0), counted as used | `make check-floorplan`, `make check-routed REVISION=eco` and `REVISION=metal` |
 
 ## Open
 
-- **Metal revision's setup (release 1.1).** Run K1 misses setup at SS by
-  144.3 ps at sign-off (flow: -179.4 ps, pointer loop -175.8 ps). The
-  guard's path from the DMA request's valid register crosses the pointer
-  loop through x1 spares at sites 34 to 37 um apart, and the stall site, the
-  only one near the masked loads, is full. No cell may be added, so the
-  item stays open with this figure; the specification (Metal-only ECO
-  revision) gives the spare plan that a next base needs. `make
-  signoff-metal` therefore fails at its sign-off, and `make signoff` does
-  not include it.
-- **Metal checks not written or not run.** A gate that finds its nearest
-  site full goes to another site without a report, the patch mapping's
-  shortfall path has no failing case, and the floorplan check counts used
-  spares as free (review finding MR-8). The changed masks are counted from
-  DEF shapes; no GDS comparison was made. Antennas on the new wires are not
-  judged (the kit has no antenna rules). `make signoff` and `make
-  signoff-metal` were not run on a clean checkout of release 1.1; its metal
-  runs were made one at a time in the working build.
+- **Metal revision's margin.** K15 passes sign-off at SS by 33.6 ps, but
+  the flow's own timing reads the same path at -14.1 ps, and the hand-off
+  SS timing model, written from the flow's extraction, gives `clk_core` a
+  minimum period of 1,190.1 ps (`doc/integration.rst`). The spares near the
+  pending loads are used up (13 spills between sites), so a further change
+  of the guard would not fit them; the specification keeps the spare plan
+  that a next base needs.
+- **Metal checks left open.** The mapping's estimate has no required time
+  at a taken flop's data input (review finding MC-3); no capture or pattern
+  check exists for the register copies, whose first capture after a shift
+  holds shifted values (MC-8); `make check-metal`'s clock-leaf item reads
+  `spare_arbiter_flop0` as a base register (the routed check holds its
+  leaf). Sign-off's `rtl` check takes the copies' three registers under
+  `[[retimed]]` and its `equiv` compares the layout with the patch's own
+  netlist; the project's copy proofs and equivalence are what hold the
+  copies to the ECO RTL. Antennas on the new wires are not judged (the kit
+  has no antenna rules).
+- **Release 1.2 on a clean checkout.** `make signoff` on a fresh clone of the
+  release commit is recorded in `runs/index.rst` (Releases) once it has
+  run.
 - **Column 1's M6 crossings (FR-1).** The wires between the west strip and
   channel A fill M6 over column 1's south SRAM to 80%, and the detailed
   route of R20 closed only on the fourth call of the router.
-- **Thin figures.** Worst hold at FF is +5.5 ps (base) and +5.3 ps (ECO) on
-  the same west input path, just over the +5 ps kept for the tile; the two
+- **Thin figures.** Worst hold at FF is +5.5 ps (base), +5.3 ps (ECO) and
+  +5.4 ps (metal) on the same west input path, just over the +5 ps kept for the tile; the two
   differ only by the register that sign-off takes as the input budget's
   reference (`runs/e2_eco_held_wires.rst`). At FF the two clock
   trees' means are 9.7 ps apart against the own limit of 10 ps, and
@@ -150,9 +173,9 @@ command; "flow" figures are the layout flow's own extracted timing
   on the DMA unit alone, also with `scan_en` low (`make prove-mutants`:
   proved in 66 s on the base RTL and 56 s with `REVISION=eco`).
 - **Checks not run in full.** The drc check judged a draw of 96 of 476
-  windows. CI took 22.4 minutes on a clean clone of `41c347e` (whose files
-  differ from release 1.1 only in `tools/README.rst`), beside a sign-off
-  run, against the 20 it aims at: 16 steps passed, none failed.
+  windows. CI took 22.8 minutes on a clean clone of `9706150` (the code of
+  release 1.2), beside a sign-off run, against the 20 it aims at: 17 steps
+  passed, none failed.
   The GDS holds the SRAMs as empty cells, to be merged at the tile.
 
 ## Building and testing
@@ -169,10 +192,10 @@ every result and is never committed. Times below are on 8 threads of a
 | `make check` | The test command: function checks of both revisions (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan and spare-cell rules, scan shift and reset-unknown simulations, the ECO layout check's failing cases, all-layer and metal-only (22 minutes on a clean clone with an empty HOME, release commit) |
 | `make final` | The base revision from RTL to routed GDS (about 30 minutes) |
 | `make eco` | The ECO revision: the ECO RTL synthesized, its patch computed against the base layout and routed into a copy of it (about 10 minutes after `make final`) |
-| `make handoff`, `make handoff REVISION=eco`, `make handoff REVISION=metal` | Each revision's hand-off views in `build/handoff/`, `build/eco/handoff/` or `build/metal/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute and a half each; `doc/integration.rst`, read on R20b, E2 and K1) |
-| `make signoff` | The base and ECO revisions built, the project's own checks of both, then the sign-off command on each (129 minutes on release 1.0.1's commit `5f2849c`, 8 threads) |
-| `make metal`, `make check-metal` | The metal revision: the patch mapped onto the spare cells (`make metal-patch`, about 10 minutes) and wired and routed into a copy of the base layout (about 3 minutes), and its metal-only check against the base |
-| `make signoff-metal` | The metal revision, its own checks and its sign-off (about an hour; fails while its setup is open) |
+| `make handoff`, `make handoff REVISION=eco`, `make handoff REVISION=metal` | Each revision's hand-off views in `build/handoff/`, `build/eco/handoff/` or `build/metal/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute and a half each; `doc/integration.rst`, read on R20b, E2 and K15) |
+| `make signoff` | The three revisions built, the project's own checks of each, then the sign-off command on each (base and ECO: 129 minutes on release 1.0.1's commit `5f2849c`, 8 threads) |
+| `make metal`, `make check-metal` | The metal revision: the patch mapped onto the spare cells (`make metal-patch`, about a minute) and wired and routed into a copy of the base layout (about 3 minutes, 6 with its GDS and reports), and its metal-only check against the base |
+| `make signoff-metal` | The metal revision, its own checks (the metal-only ECO check, spares, scan shift, equivalence, the register copies' proofs, the patch's failing cases, spills and shortfall, the GDS masks) and its sign-off (about 80 minutes) |
 | `make target-slacks` | Worst setup and hold of each clock and port side, at SS and FF in both modes |
 | `make prove-mutants` | The equivalence proofs of the surviving mutants (about an hour; `REVISION=eco` for the ECO RTL) |
 | `make model` | The protocol models (rumur, a few minutes, outside CI) |
