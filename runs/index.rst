@@ -390,3 +390,7 @@ it on).
      - ``d5b7710``
      - base R20b and ECO E2 as in 1.0.1; metal K1 (not signed off: setup at
        SS -144.3 ps)
+   * - 1.2
+     - ``5fd6412``
+     - base R20b and ECO E2 as in 1.0.1; metal K15 (SIGNOFF PASS, 29 checks
+       with ``--record``); ``make signoff`` builds and signs off all three

@@ -22,10 +22,8 @@ process and thermal monitor is the hatched northeast corner.
 
 ## Status
 
-**Release 1.2** is the commit that adds `runs/k15_metal_copies.rst` and the
-metal revision's K15 figures in `runs/signoff.csv` (`runs/index.rst`,
-Releases, names it; records of its runs follow it on `main`). It holds three
-revisions, each signed off:
+**Release 1.2 is commit `5fd6412`** (records of its runs follow it on
+`main`). It holds three revisions, each signed off:
 
 - **base**, run R20b: `SIGNOFF PASS` in both modes (28 checks with
   `--record` on commit `361baa2`; 29 with the record check).
