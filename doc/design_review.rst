@@ -1138,9 +1138,11 @@ the runs that cover it, were added afterwards.
        rebuilt from the tree; the description's new keys were undocumented
        under an unchanged format name.
      - minor
-     - The specification describes every method; the script's header
-       documents the new keys under ``yelm-metal-patch 2``; each run's
-       settings are in the run record.
+     - The specification describes every method and the script's header
+       documents the new keys under ``yelm-metal-patch 2``. The final
+       settings are ``scripts/metal.mk``'s; runs K2 to K14 are described by
+       their changes, and the tree as it stands does not rebuild them, since
+       the script changed between them.
      - The specification and the run record.
    * - MC-14
      - The force register has no functional reader left; only the next
