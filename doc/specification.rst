@@ -1601,8 +1601,11 @@ timing, extracted, one corner a session):
   ``rst_n`` low, and the force flop's next value is low then, so one clock
   edge with ``rst_n`` low leaves every copy at the mask's value after reset,
   the mask open. Before that first edge a copy is unknown, as the force
-  flop is. The assumption is stated with the proofs, and ``make
-  xcheck-metal`` and the reset release assertions run on the result.
+  flop is. What covers the copies through reset is their proof, which
+  holds from any state with reset asserted or not, ``make xcheck-metal``
+  on the netlist, and sign-off's gate-level runs of the bench (its guard,
+  core_reset and dma_reset tests among them). The reset release assertions
+  run on the ECO RTL and do not see the copies (MC-5).
 * Hold. A copy's data path starts at registers and ends at the stall site.
   Hold at FF is timed with the patch: the copies' data inputs keep +83.7 to
   +106.3 ps, and the patch's shortest path +46.5 ps.
