@@ -393,4 +393,6 @@ it on).
    * - 1.2
      - ``5fd6412``
      - base R20b and ECO E2 as in 1.0.1; metal K15 (SIGNOFF PASS, 29 checks
-       with ``--record``); ``make signoff`` builds and signs off all three
+       with ``--record``); ``make signoff`` on a fresh clone built and signed
+       off all three (SIGNOFF PASS, 29, 30 and 30 checks, every figure as
+       recorded, 217 minutes on 8 threads)

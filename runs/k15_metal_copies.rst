@@ -256,5 +256,16 @@ Open
   change of the guard would not fit the spares near the pending loads.
 - The mapping's estimate has no required time at a taken flop's data input
   (MC-3), and no capture or pattern check exists for the copies (MC-8).
-- ``make signoff`` on a clean checkout of release 1.2 is recorded in
-  ``runs/index.rst`` (Releases) and the README.
+- The hand-off views carry the flow's timing (``doc/integration.rst``).
+
+Release 1.2 on a clean checkout
+-------------------------------
+
+``make signoff`` on a fresh clone of release 1.2 (commit ``5fd6412``) with
+``build/`` empty, 8 threads, 2026-12-21 01:29 to 05:06 (217 minutes): the
+metal stage's description and DEF came out byte for byte as K15's in the
+working build (md5 ``922b086`` and ``849faef``), its own checks all passed,
+and its sign-off ended ``SIGNOFF PASS yelm_vlsu-metal: 30 passed`` with the
+record check passing 20 of 20 items, after ``SIGNOFF PASS`` for the base (29)
+and the ECO revision (30). The metal stage and its own checks took 27
+minutes and its sign-off 42.

@@ -23,7 +23,16 @@ process and thermal monitor is the hatched northeast corner.
 ## Status
 
 **Release 1.2 is commit `5fd6412`** (records of its runs follow it on
-`main`). It holds three revisions, each signed off:
+`main`). `make signoff` on a fresh clone of it with `build/` empty, 8
+threads (2026-12-21, 01:29 to 05:06, 217 minutes) built the three layouts,
+ran every own check of each, and ended `SIGNOFF PASS yelm_vlsu-base: 29
+passed`, `SIGNOFF PASS yelm_vlsu-eco: 30 passed` and `SIGNOFF PASS
+yelm_vlsu-metal: 30 passed`, then `signoff: the three revisions passed, the
+project's checks too`. Every figure equalled the records (the record check
+passed 20 of 20 items in each run), and the metal patch and layout came out
+byte for byte as K15's. Layout, ECO and own checks took 39 minutes, the
+base sign-off 56, the ECO sign-off 53, the metal stage and its own checks
+27, and the metal sign-off 42. It holds three revisions, each signed off:
 
 - **base**, run R20b: `SIGNOFF PASS` in both modes (28 checks with
   `--record` on commit `361baa2`; 29 with the record check).
@@ -81,8 +90,7 @@ the base cells moved (`runs/e1_eco_guard.rst`), and a repair round of 42
 buffers that keeps the pointer loop's slack as the base has it.
 
 To rebuild and sign off the three revisions from a clean checkout, run
-`make signoff` (release 1.0.1's two revisions took 129 minutes on 8
-threads; the metal revision's stage, checks and sign-off add about 80).
+`make signoff` (217 minutes on 8 threads for release 1.2, as above).
 `make signoff-metal` builds and signs off the metal revision alone on the
 base layout.
 
@@ -144,9 +152,6 @@ command; "flow" figures are the layout flow's own extracted timing
   netlist; the project's copy proofs and equivalence are what hold the
   copies to the ECO RTL. Antennas on the new wires are not judged (the kit
   has no antenna rules).
-- **Release 1.2 on a clean checkout.** `make signoff` on a fresh clone of the
-  release commit is recorded in `runs/index.rst` (Releases) once it has
-  run.
 - **Column 1's M6 crossings (FR-1).** The wires between the west strip and
   channel A fill M6 over column 1's south SRAM to 80%, and the detailed
   route of R20 closed only on the fourth call of the router.
@@ -191,9 +196,9 @@ every result and is never committed. Times below are on 8 threads of a
 | `make final` | The base revision from RTL to routed GDS (about 30 minutes) |
 | `make eco` | The ECO revision: the ECO RTL synthesized, its patch computed against the base layout and routed into a copy of it (about 10 minutes after `make final`) |
 | `make handoff`, `make handoff REVISION=eco`, `make handoff REVISION=metal` | Each revision's hand-off views in `build/handoff/`, `build/eco/handoff/` or `build/metal/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute and a half each; `doc/integration.rst`, read on R20b, E2 and K15) |
-| `make signoff` | The three revisions built, the project's own checks of each, then the sign-off command on each (base and ECO: 129 minutes on release 1.0.1's commit `5f2849c`, 8 threads) |
+| `make signoff` | The three revisions built, the project's own checks of each, then the sign-off command on each (217 minutes on release 1.2's commit `5fd6412`, 8 threads) |
 | `make metal`, `make check-metal` | The metal revision: the patch mapped onto the spare cells (`make metal-patch`, about a minute) and wired and routed into a copy of the base layout (about 3 minutes, 6 with its GDS and reports), and its metal-only check against the base |
-| `make signoff-metal` | The metal revision, its own checks (the metal-only ECO check, spares, scan shift, equivalence, the register copies' proofs, the patch's failing cases, spills and shortfall, the GDS masks) and its sign-off (about 80 minutes) |
+| `make signoff-metal` | The metal revision, its own checks (the metal-only ECO check, spares, scan shift, equivalence, the register copies' proofs, the patch's failing cases, spills and shortfall, the GDS masks) and its sign-off (about 70 minutes after `make eco`) |
 | `make target-slacks` | Worst setup and hold of each clock and port side, at SS and FF in both modes |
 | `make prove-mutants` | The equivalence proofs of the surviving mutants (about an hour; `REVISION=eco` for the ECO RTL) |
 | `make model` | The protocol models (rumur, a few minutes, outside CI) |
