@@ -14,15 +14,17 @@ if a file could not be read.
 With --metal-only the layout must differ from the base on metal and via
 layers alone: no instance added, removed, renamed, resized, moved or turned,
 fillers and taps included (cells, which makes the budget moot, so it is not
-held); the clock nets, the chains and the supply exactly as in the base; the
-spare flops whose data input left its tie cell on ungated clk_core leaves of
-the base; and the shapes of every net, special net and port compared layer by
-layer (masks), where a layer outside --layers may not change and no net may
-hold a shape on a --supply-layers layer.
+held); the clock nets, the chains and the supply exactly as in the base; every
+spare flop that the metal patch's description (--patch) lists, each a scan
+flop moved off its base tie onto an ungated clk_core leaf of the base, and no
+spare flop taken off the list; and the shapes of every net, special net and
+port compared layer by layer (masks), where a layer outside --layers may not
+change and no net may hold a shape on a --supply-layers layer.
 """
 import argparse
 import collections
 import hashlib
+import json
 import os
 import re
 import sys
@@ -44,6 +46,7 @@ SIGNAL_LAYERS = ("M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6
 SUPPLY_LAYERS = ("V7", "M8", "V8", "M9")
 # A new flop may stand this far (um) outside the x range of its chain's base flops
 STRIP_TOLERANCE = 10.0
+PATCH_FORMAT = "yelm-metal-patch 2"
 
 
 def lef_outputs(paths):
@@ -429,11 +432,12 @@ def cells_item(base, eco, result):
            f"({fillers} fillers and {taps} taps among them)" if not failed else "; ".join(failed))
 
 
-def taken_flops(base, eco):
+def taken_flops(base, eco, listed=()):
     """Spare flops whose data input the base tied and the ECO layout did not.
 
     A spare flop is told by its function in the base, not by its name: its
-    data input on a tie cell and its output on scan inputs alone.
+    data input on a tie cell and its output on scan inputs alone. A flop that
+    the patch lists is only noted here, whatever its output feeds.
     """
     taken = []
     for name, (master, _) in sorted(eco.places.items()):
@@ -449,12 +453,60 @@ def taken_flops(base, eco):
             continue
         loads = [(instance, pin) for instance, pin in base.pins.get(base.netlist.net_of.get((name, "QN")), [])
                  if (instance, pin) != (name, "QN")]
-        if all(pin == "SI" or (instance == "PIN" and pin.startswith("scan_out[")) for instance, pin in loads):
-            print(f"info spare flop  {name}: D from {base_net} to {net or 'no net'}")
+        others = [f"{instance}/{pin}" for instance, pin in loads
+                  if not (pin == "SI" or (instance == "PIN" and pin.startswith("scan_out[")))]
+        if not others:
+            print(f"info spare flop  {name}: D from {base_net} to {net or 'no net'}"
+                  + ("" if name in listed else ", not in the patch's list"))
             taken.append(name)
+        elif name in listed:
+            print(f"info spare flop  {name}: D from {base_net} to {net or 'no net'}, listed by the patch; "
+                  f"its base output also feeds {' '.join(sorted(others)[:4])}")
         else:
             print(f"info flop        {name}, a base register: D from {base_net} (a tie) to {net or 'no net'}")
     return taken
+
+
+def read_patch(path):
+    """Instances of the spare flops that the metal patch's description lists, or the reason it can't be read."""
+    try:
+        with open(path) as stream:
+            patch = json.load(stream)
+    except (OSError, ValueError) as error:
+        return None, f"{path} could not be read: {error}"
+    if not isinstance(patch, dict) or patch.get("format") != PATCH_FORMAT:
+        found = patch.get("format") if isinstance(patch, dict) else None
+        return None, f"{path} is no metal patch description (format {found!r}, not {PATCH_FORMAT!r})"
+    flops = patch.get("flops")
+    if not isinstance(flops, list):
+        return None, f"{path} has no list of flops"
+    names = []
+    for index, entry in enumerate(flops):
+        if not isinstance(entry, dict) or not isinstance(entry.get("instance"), str) or not entry["instance"]:
+            return None, f"{path}: entry {index} of its flops names no instance"
+        names.append(scan_chains.unescape(entry["instance"]))
+    return names, None
+
+
+def listed_flop_fault(base, eco, name):
+    """Why a flop that the patch lists is not a spare scan flop moved off its base tie, or None."""
+    for label, layout in (("base", base), ("ECO", eco)):
+        if name not in layout.places:
+            return f"is listed but not in the {label} layout"
+        if not SCAN_FLOP.match(layout.places[name][0]):
+            return f"is listed but not a scan flop in the {label} layout ({layout.places[name][0]})"
+    base_net = base.netlist.net_of.get((name, "D"))
+    driver = base.netlist.driver.get(base_net)
+    if driver is None or not TIE_CELL.match(base.places[driver[0]][0]):
+        return f"is listed but its data input was on no tie in the base ({base_net or 'no net'})"
+    net = eco.netlist.net_of.get((name, "D"))
+    driver = eco.netlist.driver.get(net)
+    if net is None or net == base_net:
+        return f"is listed but its data input is not moved off its base tie {base_net} (now {net or 'no net'})"
+    if driver is None or TIE_CELL.match(eco.places[driver[0]][0]):
+        return (f"is listed but its data input left its base tie {base_net} for {net}, "
+                + ("which has no driver" if driver is None else f"another tie ({driver[0]})"))
+    return None
 
 
 def layer_order(layer):
@@ -560,7 +612,11 @@ def main():
                         help="layers whose shapes may change in metal-only mode")
     parser.add_argument("--supply-layers", nargs="+", default=list(SUPPLY_LAYERS),
                         help="layers that no net of the ECO layout may use in metal-only mode")
+    parser.add_argument("--patch", help=f"the metal patch's description ({PATCH_FORMAT}), whose flops list "
+                                        "the spare flops taken; required in metal-only mode")
     args = parser.parse_args()
+    if args.patch is not None and not args.metal_only:
+        parser.error("--patch serves --metal-only alone")
 
     outputs = lef_outputs(args.lef)
     try:
@@ -579,6 +635,18 @@ def main():
         print(f"{'pass' if ok else 'FAIL'} {item:<12} {detail}")
         if not ok:
             failures += 1
+
+    # Spare flops that the metal patch takes, from its own description
+    patch_flops = None
+    if args.metal_only:
+        if args.patch is None:
+            result(False, "patch", "no --patch: the metal patch's description must list the spare flops taken")
+        else:
+            patch_flops, error = read_patch(args.patch)
+            if error:
+                result(False, "patch", error)
+            else:
+                print(f"info patch       {args.patch} ({PATCH_FORMAT}): {len(patch_flops)} spare flops listed")
 
     # SRAMs
     base_srams = {name: place for name, place in base.places.items() if place[0] == args.sram}
@@ -627,33 +695,60 @@ def main():
     print(f"info nets        {len(set(eco.wiring) - set(base.wiring))} added, {len(set(base.wiring) - set(eco.wiring))} removed, "
           f"{rerouted} kept with other pins or wires")
 
-    # New and taken-over flops on ungated clk_core leaves of the base
+    # New and taken-over flops on ungated clk_core leaves of the base. In
+    # metal-only mode the patch's list names them: a spare whose output
+    # reaches its chain through a hold buffer reads as a base register by
+    # function, so the function only finds flops that the list left out.
+    listing_faults = []
     if args.metal_only:
-        new_flops = taken_flops(base, eco)
+        found = taken_flops(base, eco, set(patch_flops or []))
+        new_flops = sorted(set(patch_flops or []))
+        twice = sorted(name for name, count in collections.Counter(patch_flops or []).items() if count > 1)
+        listing_faults += [(name, "is listed twice") for name in twice]
+        for name in new_flops:
+            fault = listed_flop_fault(base, eco, name)
+            if fault:
+                listing_faults.append((name, fault))
+        listing_faults += [(name, "is taken but not in the patch's list") for name in found if name not in new_flops]
+        faulty = {name for name, _ in listing_faults}
+        leaf_flops = [name for name in new_flops if name not in faulty]
     else:
         new_flops = [name for name in added + list(renamed) if SCAN_FLOP.match(eco_cells[name][0])]
+        leaf_flops = new_flops
     off_leaf = []
-    for flop in new_flops:
+    for flop in leaf_flops:
         net = eco.netlist.net_of.get((flop, "CLK"))
         driver = eco.netlist.driver.get(net)
         base_driver = base.netlist.driver.get(net)
         if driver is None or driver != base_driver or not TREE_CELL.match(base.places[driver[0]][0]):
-            off_leaf.append(f"{flop} (clock net {net})")
+            off_leaf.append((flop, f"clock net {net}"))
             continue
         base_sinks = [instance for instance, pin in base.pins.get(net, []) if pin == "CLK"
                       and SCAN_FLOP.match(base.places[instance][0])]
         if net not in eco.clock_nets:
-            off_leaf.append(f"{flop} (on {net}, which no clock port reaches)")
+            off_leaf.append((flop, f"on {net}, which no clock port reaches"))
             continue
         port, inversions, gates = eco.clock_nets[net]
         if gates:
-            off_leaf.append(f"{flop} (on {net}, behind the clock gate {gates[-1]})")
+            off_leaf.append((flop, f"on {net}, behind the clock gate {gates[-1]}"))
         elif not base_sinks or port != "clk_core" or inversions % 2:
-            off_leaf.append(f"{flop} (on {net}, {port})")
-    result(not off_leaf, "flop_clock",
-           (f"{len(new_flops)} spare flops taken (data input off its tie cell), on ungated clk_core leaf nets of the base"
-            if args.metal_only else f"{len(new_flops)} new or taken-over flops on ungated clk_core leaf nets of the base")
-           + (f", not: {' '.join(off_leaf)}" if off_leaf else ""))
+            off_leaf.append((flop, f"on {net}, {port}"))
+        elif args.metal_only:
+            print(f"info flop_clock  {flop} on {net}")
+    if not args.metal_only:
+        result(not off_leaf, "flop_clock",
+               f"{len(new_flops)} new or taken-over flops on ungated clk_core leaf nets of the base"
+               + (f", not: {' '.join(f'{flop} ({reason})' for flop, reason in off_leaf)}" if off_leaf else ""))
+    elif patch_flops is None:
+        result(False, "flop_clock", "not judged: no list of the spare flops taken, since the patch's description was not read")
+    else:
+        faults = [f"{name} {fault}" for name, fault in listing_faults]
+        faults += [f"{flop} is off an ungated clk_core leaf ({reason})" for flop, reason in off_leaf]
+        result(not faults, "flop_clock",
+               f"{len(new_flops)} spare flops judged, from the patch's list ({os.path.basename(args.patch)}): "
+               f"each moved off its base tie, on an ungated clk_core leaf net of the base; "
+               f"{sum(1 for name in found if name in new_flops)} of them also found by function"
+               if not faults else "; ".join(faults))
 
     # Clock nets: the same nets, pins and wires as in the base
     listed = set() if args.metal_only else {(flop, "CLK") for flop in new_flops if flop not in renamed}

@@ -1,32 +1,49 @@
 # The ECO check in metal-only mode on small layouts: a base, a metal-only ECO
 # of it, and that ECO with one planted fault each. The base against itself
 # and the ECO must pass. Each fault must fail exactly the items listed for it
-# (case:item:name), and each of them must name the cell, net or layer.
+# (case:item:pattern, a dot for each space), and each of them must name the
+# cell, net, layer or file. Every run reads its own patch description,
+# patch_<layout or case>.json, which the missing_patch case lacks; a run
+# without --patch must fail too.
 METAL_CASE_DIR := $(BUILD)/metal/cases/metal_bad
 METAL_CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 METAL_CASE_FAULTS := added_cell:cells:extra_buffer removed_filler:cells:FILLER_0_3 resized_cell:cells:logic_inv \
 	moved_cell:cells:logic_nand turned_cell:cells:TAP_TAPCELL_ROW_0 renamed_spare:cells:spare_stall_inv0 \
 	moved_clock_wire:clock_wires:clock_leaf_net moved_supply_strap:supply:VDD wire_on_m8:masks:M8 \
 	flop_in_chain:scan_chains:extra_flop flop_in_chain:cells:extra_flop flop_in_chain:clock_wires:clock_leaf_net \
-	gated_spare_flop:flop_clock:spare_stall_flop1
+	gated_spare_flop:flop_clock:spare_stall_flop1.is.off.an.ungated \
+	spare_flop_feeds_logic:flop_clock:spare_bridge_flop0.is.off.an.ungated.clk_core.leaf..on.dma_leaf_net \
+	unlisted_spare_flop:flop_clock:spare_stall_flop3.is.taken.but.not.in.the.patch \
+	listed_flop_on_tie:flop_clock:spare_stall_flop3.is.listed.but.its.data.input.is.not.moved \
+	listed_gate:flop_clock:spare_stall_inv0.is.listed.but.not.a.scan.flop \
+	old_patch_format:patch:patch_old_patch_format.json.is.no.metal.patch.description old_patch_format:flop_clock:not.judged \
+	garbled_patch:patch:patch_garbled_patch.json.could.not.be.read garbled_patch:flop_clock:not.judged \
+	missing_patch:patch:patch_missing_patch.json.could.not.be.read missing_patch:flop_clock:not.judged
 METAL_CASES := $(sort $(foreach fault,$(METAL_CASE_FAULTS),$(word 1,$(subst :, ,$(fault)))))
 metal_case_check = python3 scripts/check_eco.py --metal-only --base $(METAL_CASE_DIR)/base.def --eco $(1) \
-	--lef $(METAL_CHECK_LEFS) > $(2) 2>&1
+	--lef $(METAL_CHECK_LEFS) $(if $(3),--patch $(3)) > $(2) 2>&1
 
 .PHONY: check-metal-case
 check-metal-case:
 	@python3 tests/cases/metal_bad/make_defs.py $(METAL_CASE_DIR)
 	@for layout in base metal; do \
-		$(call metal_case_check,$(METAL_CASE_DIR)/$$layout.def,$(METAL_CASE_DIR)/check_$$layout.log) \
+		$(call metal_case_check,$(METAL_CASE_DIR)/$$layout.def,$(METAL_CASE_DIR)/check_$$layout.log,$(METAL_CASE_DIR)/patch_$$layout.json) \
 			|| { cat $(METAL_CASE_DIR)/check_$$layout.log; echo "check-metal-case: the $$layout layout did not pass"; exit 1; }; \
 	done; \
+	grep '^pass flop_clock' $(METAL_CASE_DIR)/check_metal.log; \
 	grep '^info masks' $(METAL_CASE_DIR)/check_metal.log; \
 	echo "check-metal-case: the base against itself and its metal-only ECO passed"
+	@log=$(METAL_CASE_DIR)/check_no_patch.log; \
+	$(call metal_case_check,$(METAL_CASE_DIR)/metal.def,$$log,); status=$$?; \
+	grep '^FAIL' $$log | sed "s/^/no_patch: /"; \
+	if [ $$status -eq 0 ]; then echo "check-metal-case: the run without --patch passed"; exit 1; fi; \
+	grep -q '^FAIL patch .*no --patch' $$log || { echo "check-metal-case: the run without --patch did not fail on it"; exit 1; }
 	@for case in $(METAL_CASES); do \
 		log=$(METAL_CASE_DIR)/check_$$case.log; \
-		$(call metal_case_check,$(METAL_CASE_DIR)/bad_$$case.def,$$log); status=$$?; \
+		$(call metal_case_check,$(METAL_CASE_DIR)/bad_$$case.def,$$log,$(METAL_CASE_DIR)/patch_$$case.json); status=$$?; \
 		grep '^FAIL' $$log | sed "s/^/$$case: /"; \
 		if [ $$status -eq 0 ]; then echo "check-metal-case: $$case passed"; exit 1; fi; \
+		if grep -q '^Traceback' $$log; then cat $$log; echo "check-metal-case: $$case crashed"; exit 1; fi; \
 		expected=""; \
 		for fault in $(METAL_CASE_FAULTS); do \
 			test "$${fault%%:*}" = "$$case" || continue; \
@@ -38,7 +55,7 @@ check-metal-case:
 		wanted=$$(printf '%s\n' $$expected | sort -u | tr '\n' ' '); \
 		test "$$failed" = "$$wanted" || { echo "check-metal-case: $$case failed $$failed where $$wanted was planted"; exit 1; }; \
 	done; \
-	echo "check-metal-case: each bad metal-only layout was rejected by the items of its planted fault"
+	echo "check-metal-case: each bad metal-only layout or patch description was rejected by the items of its planted fault"
 
 # The masks that the metal revision changes, from the GDS files: every layer
 # of the base and metal GDS compared by XOR of the flattened top cells. A

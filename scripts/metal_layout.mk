@@ -72,7 +72,7 @@ metal: final $(METAL_FINAL_DIR)/reports/timing.txt
 # that changed
 check-metal: $(METAL_DB)
 	python3 scripts/check_eco.py --metal-only --base $(METAL_BASE_DIR)/$(DESIGN_TOP).def \
-		--eco $(METAL_FINAL_DIR)/$(DESIGN_TOP).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+		--eco $(METAL_FINAL_DIR)/$(DESIGN_TOP).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --patch $(METAL_DESCRIPTION)
 
 # Scan shift through every chain of the metal layout's netlist
 METAL_SCAN_DIR := $(METAL_DIR)/checks/scan_shift
