@@ -432,14 +432,17 @@ def cells_item(base, eco, result):
            f"({fillers} fillers and {taps} taps among them)" if not failed else "; ".join(failed))
 
 
-def taken_flops(base, eco, listed=()):
+def taken_flops(base, eco, listed=(), moved=()):
     """Spare flops whose data input the base tied and the ECO layout did not.
 
     A spare flop is told by its function in the base, not by its name: its
     data input on a tie cell and its output on scan inputs alone. A flop that
-    the patch lists is only noted here, whatever its output feeds.
+    the patch lists is only noted here, whatever its output feeds. The other
+    flops that left their tie are returned apart, those whose data input the
+    patch moves (a base register's) aside.
     """
     taken = []
+    unaccounted = []
     for name, (master, _) in sorted(eco.places.items()):
         if not SCAN_FLOP.match(master) or name not in base.places:
             continue
@@ -462,13 +465,19 @@ def taken_flops(base, eco, listed=()):
         elif name in listed:
             print(f"info spare flop  {name}: D from {base_net} to {net or 'no net'}, listed by the patch; "
                   f"its base output also feeds {' '.join(sorted(others)[:4])}")
+        elif name in moved:
+            print(f"info flop        {name}, a base register: D from {base_net} (a tie) to {net or 'no net'}, "
+                  "moved by the patch")
         else:
-            print(f"info flop        {name}, a base register: D from {base_net} (a tie) to {net or 'no net'}")
-    return taken
+            print(f"info flop        {name}: D from {base_net} (a tie) to {net or 'no net'}, "
+                  f"neither listed nor moved by the patch; its base output also feeds {' '.join(sorted(others)[:4])}")
+            unaccounted.append((name, base_net, net))
+    return taken, unaccounted
 
 
 def read_patch(path):
-    """Instances of the spare flops that the metal patch's description lists, or the reason it can't be read."""
+    """Instances of the spare flops that the metal patch's description lists and of the flops whose
+    data input it moves, or the reason it can't be read."""
     try:
         with open(path) as stream:
             patch = json.load(stream)
@@ -485,7 +494,16 @@ def read_patch(path):
         if not isinstance(entry, dict) or not isinstance(entry.get("instance"), str) or not entry["instance"]:
             return None, f"{path}: entry {index} of its flops names no instance"
         names.append(scan_chains.unescape(entry["instance"]))
-    return names, None
+    moved = set()
+    moves = patch.get("moves", [])
+    if not isinstance(moves, list):
+        return None, f"{path} has moves that are no list"
+    for index, move in enumerate(moves):
+        loads = move.get("loads") if isinstance(move, dict) else None
+        if not isinstance(loads, list) or not all(isinstance(load, dict) and "instance" in load for load in loads):
+            return None, f"{path}: entry {index} of its moves has no list of loads"
+        moved.update(scan_chains.unescape(load["instance"]) for load in loads if load.get("pin") == "D")
+    return (names, moved), None
 
 
 def listed_flop_fault(base, eco, name):
@@ -638,15 +656,18 @@ def main():
 
     # Spare flops that the metal patch takes, from its own description
     patch_flops = None
+    patch_moved = set()
     if args.metal_only:
         if args.patch is None:
             result(False, "patch", "no --patch: the metal patch's description must list the spare flops taken")
         else:
-            patch_flops, error = read_patch(args.patch)
+            listing, error = read_patch(args.patch)
             if error:
                 result(False, "patch", error)
             else:
-                print(f"info patch       {args.patch} ({PATCH_FORMAT}): {len(patch_flops)} spare flops listed")
+                patch_flops, patch_moved = listing
+                print(f"info patch       {args.patch} ({PATCH_FORMAT}): {len(patch_flops)} spare flops listed, "
+                      f"{len(patch_moved)} flops' data inputs moved")
 
     # SRAMs
     base_srams = {name: place for name, place in base.places.items() if place[0] == args.sram}
@@ -698,10 +719,12 @@ def main():
     # New and taken-over flops on ungated clk_core leaves of the base. In
     # metal-only mode the patch's list names them: a spare whose output
     # reaches its chain through a hold buffer reads as a base register by
-    # function, so the function only finds flops that the list left out.
+    # function, so the function only finds flops that the list left out, and
+    # such a flop off the list must be a base register whose data input the
+    # patch moves.
     listing_faults = []
     if args.metal_only:
-        found = taken_flops(base, eco, set(patch_flops or []))
+        found, unaccounted = taken_flops(base, eco, set(patch_flops or []), patch_moved)
         new_flops = sorted(set(patch_flops or []))
         twice = sorted(name for name, count in collections.Counter(patch_flops or []).items() if count > 1)
         listing_faults += [(name, "is listed twice") for name in twice]
@@ -710,6 +733,8 @@ def main():
             if fault:
                 listing_faults.append((name, fault))
         listing_faults += [(name, "is taken but not in the patch's list") for name in found if name not in new_flops]
+        listing_faults += [(name, f"left its base tie {base_net} for {net or 'no net'}, but the patch neither lists it "
+                                  "nor moves its data input") for name, base_net, net in unaccounted]
         faulty = {name for name, _ in listing_faults}
         leaf_flops = [name for name in new_flops if name not in faulty]
     else:

@@ -14,6 +14,7 @@ METAL_CASE_FAULTS := added_cell:cells:extra_buffer removed_filler:cells:FILLER_0
 	gated_spare_flop:flop_clock:spare_stall_flop1.is.off.an.ungated \
 	spare_flop_feeds_logic:flop_clock:spare_bridge_flop0.is.off.an.ungated.clk_core.leaf..on.dma_leaf_net \
 	unlisted_spare_flop:flop_clock:spare_stall_flop3.is.taken.but.not.in.the.patch \
+	unlisted_flop_feeds_logic:flop_clock:spare_bridge_flop0.left.its.base.tie.*neither.lists.it \
 	listed_flop_on_tie:flop_clock:spare_stall_flop3.is.listed.but.its.data.input.is.not.moved \
 	listed_gate:flop_clock:spare_stall_inv0.is.listed.but.not.a.scan.flop \
 	old_patch_format:patch:patch_old_patch_format.json.is.no.metal.patch.description old_patch_format:flop_clock:not.judged \

@@ -10,12 +10,12 @@ bad_<fault>.def is that ECO with one fault more: a cell added, a filler
 removed, a cell resized, moved or turned, a spare renamed, a clock wire
 moved, a supply strap moved, a wire on M8, a flop put into a chain, the
 spare flop on the gated clock leaf taken as well, the spare flop on the
-clk_dma leaf taken (its output reaches its chain through a hold buffer), and
-a spare flop taken that the patch does not list. Beside each layout,
-patch_<name>.json is the patch's description that lists its taken spare
-flops; the faults of the list itself (a listed flop left on its tie, a
-listed gate, an old format, a garbled file and no file) go with a copy of the
-ECO.
+clk_dma leaf taken, listed or not (its output reaches its chain through a
+hold buffer), and a spare flop taken that the patch does not list. Beside
+each layout, patch_<name>.json is the patch's description that lists its
+taken spare flops; the faults of the list itself (a listed flop left on its
+tie, a listed gate, an old format, a garbled file and no file) go with a
+copy of the ECO.
 """
 import copy
 import json
@@ -185,10 +185,10 @@ def component(layout, name):
 
 
 def patch(*flops):
-    """The patch's description as the check reads it: its format and the spare flops taken."""
+    """The patch's description as the check reads it: its format, the spare flops taken and no base load moved."""
     entries = [{"instance": name, "register": register, "d": d, "d_was": d_was, "qn": f"{name}_qn"}
                for name, register, d, d_was in flops]
-    return {"format": PATCH_FORMAT, "flops": entries}
+    return {"format": PATCH_FORMAT, "flops": entries, "moves": []}
 
 
 METAL_FLOP = ("spare_stall_flop0", "guard_q", "metal_n0", "spare_stall_low0")
@@ -274,6 +274,9 @@ def faults(metal):
     layout["nets"]["spare_bridge_low0"][1].remove("M1 ( 112600 21200 ) VIA12")
     cases["spare_flop_feeds_logic"] = layout
     patches["spare_flop_feeds_logic"] = patch(METAL_FLOP, ("spare_bridge_flop0", "guard_dma_q", "data_n", "spare_bridge_low0"))
+
+    # The same layout, with the spare neither listed nor its data input moved
+    cases["unlisted_flop_feeds_logic"] = copy.deepcopy(layout)
 
     # Taken on a good leaf, but left off the list
     layout = copy.deepcopy(metal)
