@@ -68,6 +68,15 @@ METAL_UNLOAD_FLOPS := 0
 # 366 ps routed, over the 320 ps limit
 METAL_MAX_SLEW_PS := 180
 
+# Trials of run K16, off in the released metal revision (runs/k16_metal_views.rst).
+# 1: readers of the inverted mask copy at other sites than its own read the
+# mask copy's output through an inverter there (K16c)
+METAL_SPLIT_COPIES := 0
+
+# NET=SPARE_FLOP: once the gates are placed, the patch's readers of NET read
+# a copy of it on that spare flop (K16f and K16g)
+METAL_LATE_COPIES :=
+
 METAL_FAULTS := wrong-pin swapped-flops unmoved-load copy-neighbour
 METAL_SESSION = METAL_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" METAL_DEF=$(METAL_BASE).def METAL_SDC=$(FUNC_SDC)
 
@@ -96,7 +105,7 @@ $(METAL_PATCH_DIR)/inputs.md5: FORCE
 		scripts/eco_patch.py $(METAL_ROUTED_SLACK),"$(SLOW_LIBS) $(SRAM_LIB)" "$(METAL_FLOPS)" "$(METAL_UNLOADED)" "$(METAL_MAPPING)" "$(METAL_COPIES)" \
 		"$(METAL_TAKE_ALL)" "$(METAL_OR_FORM)" "$(METAL_PUSH_MASK)" \
 		"$(METAL_PUSH_COPY_FEEDERS)" "$(METAL_PUSH_DIRECT)" "$(METAL_PUSH_LOAD_PS)" "$(METAL_UNLOAD_FLOPS)" \
-		"$(METAL_MAX_SLEW_PS)")
+		"$(METAL_MAX_SLEW_PS)" "$(METAL_SPLIT_COPIES)" "$(METAL_LATE_COPIES)")
 
 # Exit 2 of the script is a patch that does not fit the spares: its report
 # with the shortfall stays in metal.txt. The layout keeps the spare flops'
@@ -109,7 +118,8 @@ METAL_PATCH_ARGS = --def $(METAL_BASE).def --lef $(CELL_LEFS) $(SRAM_LEF) --patc
 	$(if $(METAL_TAKE_ALL),--take-all $(METAL_TAKE_ALL)) $(if $(METAL_PUSH_MASK),--push-mask $(METAL_PUSH_MASK)) \
 	--push-copy-feeders $(METAL_PUSH_COPY_FEEDERS) $(if $(METAL_PUSH_DIRECT),--push-direct $(METAL_PUSH_DIRECT)) \
 	--push-load-ps $(METAL_PUSH_LOAD_PS) --or-form $(METAL_OR_FORM) --unload-flops $(METAL_UNLOAD_FLOPS) \
-	--max-slew-ps $(METAL_MAX_SLEW_PS)
+	--max-slew-ps $(METAL_MAX_SLEW_PS) --split-copies $(METAL_SPLIT_COPIES) \
+	$(if $(METAL_LATE_COPIES),--late-copy $(METAL_LATE_COPIES))
 
 $(METAL_DESCRIPTION): $(METAL_PATCH_DIR)/inputs.md5 $(METAL_PATCH_DIR)/base_timing.txt
 	$(METAL_RUN) $(METAL_PATCH_ARGS) --out $@ --netlist $(METAL_NETLIST) \

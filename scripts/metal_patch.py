@@ -707,6 +707,25 @@ class Placement:
     def total(self, assignment):
         return sum(self.net_cost(net, assignment) for net in self.nets())
 
+    def extend(self, start):
+        """The gates of 'start' keep their slots; each gate after them takes
+        the free slot nearest the place that it wants."""
+        self.wanted_places()
+        assignment = list(start) + [None] * (len(self.gates) - len(start))
+        taken = {slot for slot in assignment if slot is not None}
+        for index in range(len(start), len(self.gates)):
+            free = [slot for slot in self.options[index] if slot not in taken]
+            if not free:
+                continue
+            place = self.wanted[index]
+            slot = min(free, key=lambda s: abs(self.slots[s]["place"][0] - place[0])
+                       + abs(self.slots[s]["place"][1] - place[1]) + self.penalty(index, s))
+            assignment[index] = slot
+            taken.add(slot)
+        self.assignment = assignment
+        self.wire = self.total(assignment)
+        return assignment
+
     def run(self, start=None):
         self.wanted_places()
         count = len(self.gates)
@@ -2169,6 +2188,81 @@ class MetalPatch:
         return best[1]
 
     def place(self, network, freed):
+        """Gates onto spares and buffers, then the split of the mask copies'
+        readers, in which every other gate keeps its spare."""
+        placement = self.place_gates(network, freed)
+        if placement.missing:
+            return placement
+        split = self.split_copies(network, placement) if self.options.split_copies else None
+        if split is not None:
+            trial = self.place_once(split, freed, start=placement.assignment)
+            if trial.missing:
+                self.log("split copies: no spare inverter left")
+            else:
+                network.gates, network.outputs = split.gates, split.outputs
+                placement = trial
+        if self.options.late_copy:
+            late = self.late_copies(network)
+            trial = self.place_once(late, freed, start=placement.assignment)
+            if trial.missing:
+                fail("late copies: the placement lost a spare")
+            network.gates, network.outputs = late.gates, late.outputs
+            placement = trial
+        return placement
+
+    def late_copies(self, network):
+        """Each --late-copy NET=SPARE, once the gates are placed: the patch's
+        readers of NET read a spare flop that holds NET's value a clock
+        early. Its data input goes on a net that already carries the
+        complement of NET's next value, so that no gate is added and the
+        placement stays as it was."""
+        base = self.base_netlist
+        late = network.copy()
+        taken = {flop["instance"] for flop in self.flop_map.values()} | {copy["instance"] for copy in self.copies}
+        values = self.network_values(late)
+        for item in self.options.late_copy:
+            name, _, spare = item.partition("=")
+            if self.spares.get(spare, {}).get("kind") != "flop" or spare in taken:
+                fail("--late-copy %s: %s is no free spare flop" % (item, spare))
+            taken.add(spare)
+            connections = base.cells[spare][1]
+            d_was = base.net_names[connections["D"]]
+            if d_was not in self.tie_of:
+                fail("--late-copy %s: %s has its D on %s, not on a tie net" % (item, spare, d_was))
+            qn = base.net_names[connections["QN"]]
+            readers = [gate for gate in late.gates if name in gate.inputs.values()]
+            if not readers:
+                fail("--late-copy %s: no gate of the patch reads %s" % (item, name))
+            suffix = "_next_%s" % spare
+            order, leaves = self.reference(late, name)
+            cone = []
+            after = {}
+            for leaf in sorted(leaves):
+                after[leaf] = self.next_state(late, leaf, cone, suffix)
+            for gate in order:
+                inputs = {pin: after.get(net, net) for pin, net in gate.inputs.items()}
+                cone.append(Gate(gate.name + suffix, gate.function, inputs, gate.output + suffix, gate.master))
+                after[gate.output] = gate.output + suffix
+            known = dict(values)
+            for gate in cone:
+                known[gate.output] = self.evaluate(gate, known)
+            wanted = self.value_of(after[name], known) ^ self.mask
+            data = next((net for net, value in values.items() if value == wanted), None) or self.base_net(wanted, False)
+            if data is None:
+                fail("--late-copy %s: no net carries the complement of the next value of %s" % (item, name))
+            for gate in readers:
+                gate.inputs = {pin: (qn if net == name else net) for pin, net in gate.inputs.items()}
+            late.outputs["d_" + spare] = data
+            self.values[base.net_ids[qn]] = self.value_of(name, {})
+            self.copies.append({"instance": spare, "key": "d_" + spare, "d_was": d_was, "qn": qn, "of": name,
+                                "source": name, "loads": [],
+                                "reference": [{"function": g.function, "master": g.master, "inputs": dict(g.inputs),
+                                               "output": g.output} for g in order],
+                                "registers": sorted(leaves)})
+            self.log("late copy of %s on %s for %d readers, data input on %s" % (name, spare, len(readers), data))
+        return late
+
+    def place_gates(self, network, freed):
         """Gates onto spares, then buffers on the heaviest nets where spare
         buffers are left and the worst slack gains by them."""
         if self.options.duplicate:
@@ -2230,6 +2324,42 @@ class MetalPatch:
                 reader.inputs = {pin: copy if net == gate.output else net for pin, net in reader.inputs.items()}
             copies += 1
         return copies
+
+    def split_copies(self, network, placement):
+        """Readers of a mask copy at another site than the copy's read the
+        complementary copy through an inverter there, since that copy's wire
+        already runs to those sites: the copy's own output then stays short."""
+        copies = {copy["of"]: copy for copy in self.copies}
+        split = network.copy()
+
+        def site_of(index):
+            slot = placement.assignment[index]
+            return placement.slots[slot]["site"] if slot is not None else None
+        if "mask" not in copies or "!mask" not in copies:
+            return None
+
+        def far_readers(copy):
+            home = self.spares[copy["instance"]]["site"]
+            return sorted(i for i in placement.readers.get(copy["qn"], ()) if site_of(i) not in (None, home))
+
+        # One of the two splits: the complement then carries both values to
+        # the far sites, so the copy with the more far readers gets it
+        pair = [(copies["!mask"], copies["mask"]), (copies["mask"], copies["!mask"])]
+        pair.sort(key=lambda item: -len(far_readers(item[0])))
+        for copy, complement in pair[:1]:
+            far = far_readers(copy)
+            reached = {site_of(i) for i in placement.readers.get(complement["qn"], ())}
+            reached -= {None, self.spares[complement["instance"]]["site"]}
+            if not far or not reached:
+                continue
+            output = "%s_far" % copy["qn"]
+            for index in far:
+                gate = split.gates[index]
+                gate.inputs = {pin: (output if net == copy["qn"] else net) for pin, net in gate.inputs.items()}
+            split.gates.append(Gate("split_" + copy["instance"], "INV", {"A": complement["qn"]}, output))
+            self.log("split copies: %d readers of %s at %s read an inverter of %s" % (
+                len(far), copy["instance"], " ".join(sorted({site_of(i) for i in far})), complement["instance"]))
+        return split if len(split.gates) > len(network.gates) else None
 
     def slow_outputs(self, network, placement):
         """Gates whose output transition at SS, on the estimated load (pins
@@ -2328,7 +2458,7 @@ class MetalPatch:
                   if site != home and len(readers) >= self.options.split_readers}
         return remote or None
 
-    def place_once(self, network, freed):
+    def place_once(self, network, freed, start=None):
         kept = self.kept_dead(network)
         slots = self.slots(freed, kept)
         options = self.options_for(network, slots)
@@ -2341,11 +2471,14 @@ class MetalPatch:
         placement = Placement(network, slots, options, fixed, base_pins, self.options.substitute_cost)
         if self.routed:
             placement.weights = self.net_weights(network, {"slack": self.routed}, {})
-        placement.run()
+        if start is not None:
+            placement.extend(start)
+        else:
+            placement.run()
 
         # Nets on paths with little slack weigh more, a few rounds, and the
         # best worst slack is kept
-        if self.arrival and self.required:
+        if self.arrival and self.required and start is None:
             best = None
             for _ in range(self.options.timing_rounds):
                 estimate = self.estimates(network, placement)
@@ -3309,6 +3442,10 @@ def main():
                         help="spares taken out of the patch's reach (for the shortfall's failing case)")
     parser.add_argument("--unload-flops", type=int, default=0,
                         help="1: no register output takes a load of the patch where a logic net carries its value")
+    parser.add_argument("--late-copy", nargs="+", default=[], metavar="NET=SPARE_FLOP",
+                        help="after placement, the patch's readers of NET read a copy of it on SPARE_FLOP")
+    parser.add_argument("--split-copies", type=int, default=0,
+                        help="1: readers of a mask copy at other sites read its complement through an inverter")
     parser.add_argument("--max-slew-ps", type=float, default=0.0,
                         help="estimated output transition at SS above which a spare buffer follows a gate; 0: none")
     parser.add_argument("--copy-simplify", type=int, default=1,
