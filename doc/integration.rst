@@ -563,7 +563,8 @@ The metal revision (``REVISION=metal``) has the ECO revision's function,
 from the same ECO RTL, but builds the guard from the spare cells of R20b's
 layout and from new wires, so that only the metal and via masks change
 (*Yelm-VLSU specification*, section Metal-only ECO revision). No cell is
-added, removed, resized or moved, fillers included. The figures of this
+added, resized or moved, fillers included, and seven tie cells whose loads
+the patch took stay in place unconnected. The figures of this
 section come from run K15, the metal stage on R20b with the patch of
 commits ``4955d4a`` and ``166941a``, and from its views in
 ``build/metal/handoff/``, unless a figure names another source. K15 is the
@@ -692,11 +693,9 @@ it counts the lower pad of every V1 via. Those pads lie within M1 shapes
 that both layouts have (the cells' pins), so the M1 mask is the same, as the
 GDS comparison shows.
 
-Its clock item names six of the seven taken spare flops. It takes
-``spare_arbiter_flop0`` for a base register, because that flop's output also
-drives a hold buffer in R20b, so its clock leaf
-(``clknet_leaf_58_clk_core``) is read from ``edits.txt`` and not from that
-item.
+Its clock item judges the seven spare flops that the patch's description
+lists: the guard's four on ``clknet_leaf_58_clk_core`` and the three copies
+on ``clknet_leaf_61_clk_core``, each ungated.
 
 Metal views against the base and ECO views
 ------------------------------------------
@@ -847,16 +846,50 @@ the largest ``dma_*`` change is the setup of ``dma_wr_data[29]``, which E2
 moved by +0.23 ps against R20b. The clock tree paths of both clocks agree
 with E2's within 0.02 ps.
 
-The minimum period is the block's own worst register path. At SS it is
-1,190.1 ps in run K15's model against 1,086.0 ps in R20b's and 1,086.1 ps
-in E2's, the 1,176 ps period plus the 14.1 ps by which the flow's worst path
-misses. Under the small top of `Checks of the views`_, OpenSTA reports the
-``clk_core`` pin of run K15's SS model 14.08 ps short of a 1,176 ps period
+The metal revision's views do not meet 850 MHz at SS. The minimum period is
+the block's own worst register path, and at SS it is 1,190.1 ps in run K15's
+model against 1,086.0 ps in R20b's and 1,086.1 ps in E2's: the 1,176 ps
+period plus the 14.1 ps by which the flow's worst path misses. Under the
+small top of `Checks of the views`_, OpenSTA reports the ``clk_core`` pin of
+run K15's SS model 14.08 ps short of a 1,176 ps period
 (``report_check_types -min_period``), where run K1's model was 179.45 ps
 short. A tile that times run K15's SS model at 850 MHz therefore sees the
 miss at the clock pin, not at the data ports. At TT (822.2 ps) and FF
-(629.0 ps) the minimum period is below 1,176 ps. Read flat on the views, the
-worst setup slack at SS is +6.4 ps into the same register, from the same
+(629.0 ps) the minimum period is below 1,176 ps.
+
+Sign-off passes the same path by 33.6 ps. The 47.7 ps between the two
+come from the timer and the extraction that write the views, and neither
+is wrong for its own model (``runs/k16_metal_views.rst``):
+
+* The flow's timer times a gate whose inputs carry one net as if those
+  inputs switch together, where sign-off's OpenSTA takes each Liberty arc
+  alone. Three base gates on the path have such inputs, and they cost
+  20.2 ps (12.8 ps at ``_40079_`` alone).
+* The flow's extraction reads 5 to 9% more capacitance than sign-off's on
+  the path's nets of 1 fF and more, and more than sign-off's on nearly
+  every other net of the block (5.1% in total). On the patch's x1
+  spares and long wires that costs 27.2 ps.
+
+On R20b's worst path the same two cost 0.9 and 6.3 ps, which is why the base
+views agree with sign-off. Which figure the tile sees depends on how it
+times the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing of the block at the tile
+     - Worst setup at SS
+   * - From the SS model, ``yelm_vlsu_ss.lib``
+     - -14.1 ps (1,190.1 ps minimum period)
+   * - Flat in OpenSTA from ``yelm_vlsu.v`` and ``yelm_vlsu_ss.spef``
+     - +6.4 ps
+   * - Flat from the GDS, with sign-off's extraction
+     - +33.6 ps
+
+The tile times the block from its models, so it sees the first. No change of
+wires alone closed the 14.1 ps: the trials K16a to K16g reached -12.5 ps at
+best, because the stall site's spares are used up. Read flat on the views,
+the worst setup slack at SS is +6.4 ps into the same register, from the same
 copy, with no failing endpoint. The flat read takes the written constraints
 with their driving cells, while the model sessions take none, and for run K1
 the two reads differed by 12.5 ps (-166.9 against -179.4 ps).
@@ -1004,12 +1037,11 @@ layer of the block changes, the layers below M1 included.
 Take ``metal``, the metal-only revision, where the block's masks up to M1
 are already made as R20b's. It changes the twelve masks V1 to V6 and M2 to
 M7 and no other (`Changed masks`_), and it is signed off at 850 MHz (run
-K15, +33.6 ps of setup at SS in sign-off). Its SS timing model, written from
-the flow's extraction, gives a ``clk_core`` minimum period of 1,190.1 ps at
-SS, 14.1 ps more than the 1,176 ps of the specification's 850 MHz (run K1:
-1,355.5 ps); the tile's own timing on these views will read that path short
-by the same amount, where sign-off, with its own extraction, passes it. This
-is open: the views are not written from sign-off's parasitics.
+K15, +33.6 ps of setup at SS in sign-off). Its views do not meet 850 MHz:
+the SS timing model gives a ``clk_core`` minimum period of 1,190.1 ps, 14.1
+ps more than the 1,176 ps of the specification's 850 MHz (run K1: 1,355.5
+ps), and a tile that times the block from these models reads that path
+short by the same amount (`Ports and timing of the metal revision`_).
 
 Checks of the views
 ===================

@@ -1073,8 +1073,11 @@ Metal-only ECO revision
 Release 1.1 puts the guard of the `Functional ECO revision`_ into the base
 layout of run R20b with the metal and via masks alone. The function is the
 ECO revision's, from the same ECO RTL, and the bench and reference model do
-not change. No cell is added, removed, resized or moved, fillers included,
-so the guard is built from the cells of `ECO spare sites`_ and from wires.
+not change. No cell is added, resized or moved, fillers included, so the
+guard is built from the cells of `ECO spare sites`_ and from wires. A tie
+cell whose every load the patch takes stays in its place with no pin on a
+net (seven in run K15), and sign-off's frozen figures count such a cell as
+removed.
 The revision is called ``metal``. ``make metal-patch`` maps the patch onto
 the spares and writes the connections (``metal.json``, whose format the
 script's header gives) and the patched netlist into ``build/metal/patch``.
@@ -2003,9 +2006,11 @@ against R20b's final DEF and keeps ``ports``, ``pins``, ``pin_order``,
 ``except``. The spare flops keep their names, leaves and chains, so the tree
 sees no sink come or go, and no cell moves. The project's own metal-only
 ECO check is ``make check-metal`` (``scripts/check_eco.py --metal-only``
-against R20b's final DEF). ``make check-metal-case`` runs it in CI on small
-DEFs, where a base and a metal-only ECO of it must pass and eleven copies
-with one planted fault each must fail exactly their items.
+against R20b's final DEF, with the patch's description). ``make
+check-metal-case`` runs it in CI on small DEFs, where a base and a
+metal-only ECO of it must pass, and copies with one planted fault each, or
+with a missing, garbled or old-format description, must fail exactly their
+items.
 ``make signoff-metal`` runs the stage, the project's checks below and
 sign-off of ``yelm_vlsu-metal``, and ``make signoff`` runs it after the base
 and ECO revisions. The figures in the table come from ``make check-metal`` on
@@ -2028,18 +2033,20 @@ and from the scan shift's ``sim.log`` in ``build/metal/checks/scan_shift``.
        every instance of the base DEF, fillers and taps included, under its
        name, master, place and orientation, so no cell is added, removed,
        renamed, resized, moved or turned. Run K15 keeps all 611,704
-       instances, 551,175 fillers and 10,865 taps among them.
+       instances, 551,175 fillers and 10,865 taps among them. Seven of its
+       tie cells have no pin on a net, which sign-off's ``cells_removed``
+       figure counts.
    * - Clock tree
      - Sign-off's frozen check (``clock_tree``: cells, places and sinks).
        The ECO check (``clock_wires``): every net traced from both clock
        ports keeps the base DEF's pins and routed segments (731 nets in run K15).
    * - Clocks of the guard's registers and the copies
-     - The ECO check (``flop_clock``): a spare flop whose data input has
-       left its tie cell sits on an ungated ``clk_core`` leaf of the base
-       (six of K15's seven: ``clknet_leaf_58_clk_core`` for the guard's
-       registers, ``clknet_leaf_61_clk_core`` for the copies;
-       ``spare_arbiter_flop0``, whose output also feeds a base cell besides
-       the next scan input, is read as a base register there). The routed
+     - The ECO check (``flop_clock``): every flop that the patch's
+       description lists is a scan flop moved off its tie and sits on an
+       ungated ``clk_core`` leaf of the base, and a flop that left its tie
+       without being listed or moved by the patch fails (K15's seven:
+       ``clknet_leaf_58_clk_core`` for the guard's registers,
+       ``clknet_leaf_61_clk_core`` for the copies). The routed
        check holds every flop of the patch's list to its spare's leaf and
        chain neighbours (``spare_clocks``, ``spare_chains``).
    * - Supply wiring

@@ -353,6 +353,18 @@ stage has them.
      - 7,355
      - ``k15_metal_copies.rst``; SIGNOFF PASS, 29 checks passed, frozen
        with placement and base layers included
+   * - K16a to K16g
+     - metal stage on R20b, trials against the flow's timing of K15 (the
+       copies' far readers split, the replay register's loads moved); none
+       closed, K15 kept
+     - -12.5 best (K16c)
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - 7,355
+     - ``k16_metal_views.rst``; flow and sign-off compared stage by stage
+       on K15 and R20b
 
 The metal revision's runs are named K0, K1 and so on, since no layer name
 of the kit starts with K.

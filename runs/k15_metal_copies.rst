@@ -8,7 +8,9 @@ R20b's routed database on the metal and via masks alone, as in K1, by a
 third method: the mask is registered a clock early on spare flops (register
 copies), the pending nets give every load to the masked net, and the masks
 sit on early inputs of the pending nets' drivers. No cell was added,
-removed, resized or moved, fillers included, and every spare kept its name.
+resized or moved, fillers included, and every spare kept its name. Seven tie
+cells whose every load the patch took are left with no pin on a net
+(`Sign-off`_).
 The method, its costs, the runs K2 to K15 and the spare plan for a next base
 are in the specification, section Metal-only ECO revision (Third attempt);
 the review of the method is in the design review, section Review of the
@@ -135,8 +137,9 @@ since, which passed):
      - all items passed: 611,704 instances as in the base by name, master,
        place and orientation; supply wiring and the 731 clock nets' wires
        as in R20b; six taken spare flops on ungated ``clk_core`` leaves
-       (``spare_arbiter_flop0`` is read as a base register there, since its
-       output also feeds ``hold20065``); the 16 chains exactly the base's;
+       (``spare_arbiter_flop0`` was read as a base register there, since its
+       output also feeds ``hold20065``; from release 1.2.1 the check judges
+       the seven flops that the patch lists, ``k16_metal_views.rst``); the 16 chains exactly the base's;
        shapes changed on M1 to M7 and V1 to V6 by the DEF
    * - ``make check-routed REVISION=metal``
      - passed; the spares taken by the patch count as used: arbiter 30 of
@@ -200,9 +203,12 @@ to the patch's netlist. Lines from its report::
   drop/VSS        2.1043 % (at most 3)
   gatesim         22 of 22 runs pass from seed1, seed2, seed3 and all ones, guard, core_reset and dma_reset among them
 
-The frozen check counts cells left with no connection as removed: the tie
-cells whose spares all left them and the drivers of the nets that the stage
-removed. They stay placed, as ``make check-metal`` confirms.
+The frozen figures count a cell only while one of its pins is on a net, so
+the seven tie cells whose every load the patch took read as removed:
+``spare_arbiter_tie0``, ``spare_stall_tie0``, ``tie2``, ``tie3`` and
+``tie5``, ``_58935_`` and ``u_issue.waiting_q[0]$_DFF_P__13738``. They stay
+placed, as the placement and base-layer items and ``make check-metal``
+confirm (``k16_metal_views.rst``).
 
 .. list-table::
    :header-rows: 1

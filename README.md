@@ -9,7 +9,7 @@ router on a half-rate clock. It is one flat hard block, `yelm_vlsu`, in ASAP7
 for 850 MHz at SS, 0.63 V, 100 C. It is delivered in three signed-off
 revisions: the base revision, an ECO revision that adds a guard against DMA
 starvation, and a metal-only build of the same guard on the base's spare
-cells.
+cells, whose timing views read 14.1 ps short of 850 MHz at SS (Open).
 
 <img src="doc/images/layout_final.png" width="320" alt="Floorplan of yelm_vlsu">
 
@@ -44,10 +44,11 @@ base sign-off 56, the ECO sign-off 53, the metal stage and its own checks
   registers the forced-cycle mask a clock early on spare flops (register
   copies, proved by the project), gives every load of the pending nets to
   the masked nets and moves the masks onto early nets (63 spare gates and 7
-  spare flops; no cell added, removed, resized or moved; twelve masks, V1 to
-  V6 and M2 to M7, change). The flow's own timing still reads -14.1 ps at
-  SS on the same path (`runs/k15_metal_copies.rst`; specification,
-  Metal-only ECO revision, Third attempt).
+  spare flops; no cell added, resized or moved, seven tie cells left
+  unconnected, which sign-off's frozen figures count as removed; twelve
+  masks, V1 to V6 and M2 to M7, change). The flow's own timing still reads
+  -14.1 ps at SS on the same path (`runs/k15_metal_copies.rst`;
+  specification, Metal-only ECO revision, Third attempt).
 
 **Release 1.1 is commit `d5b7710`** (records of its runs follow it on
 `main`). It held three revisions:
@@ -108,7 +109,7 @@ command; "flow" figures are the layout flow's own extracted timing
 
 | Target | Required | Base, R20b | ECO, E2 | Metal, K15 | Measured by |
 |---|---|---|---|---|---|
-| clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +97.3 ps (AG loop) | +97.3 ps (AG loop) | +33.6 ps (mask copy to the pointer entry `addr_q[6][1]`; flow -14.1 ps) | sign-off |
+| clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +97.3 ps (AG loop) | +97.3 ps (AG loop) | +33.6 ps in sign-off (mask copy to the pointer entry `addr_q[6][1]`); -14.1 ps in the flow and its views (SS model: 1,190.1 ps minimum period) | sign-off, flow |
 | clk_dma setup, func, SS | 2.352 ns (425 MHz), 70 ps uncertainty | +361.9 ps | +361.9 ps | not read | flow |
 | Hold, func, every corner | slack >= 0 with 8 ps uncertainty | +5.5 ps (FF), +23.2 (SS) | +5.3 ps (FF, the same west input path), +23.2 (SS) | +5.4 ps (FF), +23.2 (SS) | sign-off |
 | Setup, scan shift at 100 MHz | slack >= 0 | +6,319.8 ps (SS) | +6,319.8 ps (SS) | +6,319.8 ps (SS) | sign-off |
@@ -129,25 +130,29 @@ command; "flow" figures are the layout flow's own extracted timing
 | Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (VSS), 2.04% (VDD); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | sign-off |
 | Clock trees at one mean insertion delay | means within 10 ps (own limit) | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | `make final` clock reports |
 | Cells | about 50,000 (estimate) | 34,305 synthesized, 49,652 routed | 34,175 synthesized, 49,721 routed | 34,175 synthesized (ECO RTL), 49,652 routed, as the base | `make synth`, flow |
-| ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 51 gates, 4 spare flops and 42 repair buffers added, 0 moved, 24 removed (93 of 400) | 63 spare gates and 7 spare flops (3 of them copies of the mask) connected; 0 instances added, removed, resized or moved | `make check-eco`, sign-off frozen |
+| ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 51 gates, 4 spare flops and 42 repair buffers added, 0 moved, 24 removed (93 of 400) | 63 spare gates and 7 spare flops (3 of them copies of the mask) connected; 0 instances added, resized or moved; 7 tie cells left unconnected (sign-off's frozen figure: 7 removed) | `make check-eco`, sign-off frozen |
 | ECO frozen items | macros, pins, power grid, clock tree | - | ports, pins, pin order, outline and clock tree cells kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | ports, pins, pin order, outline, clock tree, placement and base layers kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | sign-off frozen, `make check-eco` |
 | Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 32 and 24 gates, 4 flops each | same, the stall site's 4 flops taken over by the guard's registers, each on its spare's place, clock leaf and chain place | 63 gates and 7 flops used (arbiter 30 and 4, stall 28 and 3, bridge 5 and 0), counted as used | `make check-floorplan`, `make check-routed REVISION=eco` and `REVISION=metal` |
 
 ## Open
 
-- **Metal revision's margin.** K15 passes sign-off at SS by 33.6 ps, but
-  the flow's own timing reads the same path at -14.1 ps, and the hand-off
-  SS timing model, written from the flow's extraction, gives `clk_core` a
-  minimum period of 1,190.1 ps (`doc/integration.rst`). The spares near the
-  pending loads are used up (13 spills between sites), so a further change
-  of the guard would not fit them; the specification keeps the spare plan
-  that a next base needs.
+- **The metal revision's views do not meet 850 MHz.** K15 passes sign-off
+  at SS by 33.6 ps, but the flow, which writes the views, reads the same
+  path at -14.1 ps, and the SS timing model gives `clk_core` a minimum
+  period of 1,190.1 ps. A tile that times the block from its models sees
+  that. The 47.7 ps come from the flow's timer, which times gates whose
+  inputs carry one net as switching together (20.2 ps), and from its
+  extraction, which reads about 5% more capacitance than sign-off's on every
+  net (27.2 ps on the patch's x1 spares). Neither is special to the patch's
+  wires, and on R20b's worst path they cost 0.9 and 6.3 ps
+  (`runs/k16_metal_views.rst`). Seven trials of wires alone (K16a to K16g)
+  reached -12.5 ps at best: the stall site's spares are used up (13 spills
+  between sites). The specification keeps the spare plan that a next base
+  needs.
 - **Metal checks left open.** The mapping's estimate has no required time
   at a taken flop's data input (review finding MC-3); no capture or pattern
   check exists for the register copies, whose first capture after a shift
-  holds shifted values (MC-8); `make check-metal`'s clock-leaf item reads
-  `spare_arbiter_flop0` as a base register (the routed check holds its
-  leaf). Sign-off's `rtl` check takes the copies' three registers under
+  holds shifted values (MC-8). Sign-off's `rtl` check takes the copies' three registers under
   `[[retimed]]` and its `equiv` compares the layout with the patch's own
   netlist; the project's copy proofs and equivalence are what hold the
   copies to the ECO RTL. Antennas on the new wires are not judged (the kit
