@@ -871,7 +871,9 @@ is wrong for its own model (``runs/k16_metal_views.rst``):
   spares and long wires that costs 27.2 ps.
 
 On R20b's worst path the same two cost 0.9 and 6.3 ps, which is why the base
-views agree with sign-off. Which figure the tile sees depends on how it
+views agree with sign-off. A transistor-level check of two of the three gates
+sides with the flow at one and with sign-off at the other, and leaves the
+path at about +20 ps on sign-off's extraction and -7 ps on the flow's. Which figure the tile sees depends on how it
 times the block:
 
 .. list-table::

@@ -163,16 +163,50 @@ clock nets).
 Which figure is right
 ---------------------
 
-Each figure is right for its own model: the joint-input rule is a modelling
-choice of the flow's timer, and the two extractions differ by engine, not by
-what they read. No figure here says which one silicon would follow.
+For the timers we simulated the two gates of the joint-input kind in ngspice
+on the kit's cell netlists and BSIM-CMG models at SS, 0.63 V and 100 C
+(``python3 scripts/joint_inputs_spice.py DIR``, 26 decks in 35 s). The tied
+inputs were driven by one ramp at the path's input transition and load, and
+one tied input alone with the other held, beside the Liberty tables at the
+same slew and load:
 
-The tile will see the flow's. It times the block from the SS model, which
-the flow's timer writes on the flow's extraction, so it reads
-``clk_core``'s minimum period as 1,190.1 ps. A tile that times the block
-flat from the netlist and the delivered SPEF in OpenSTA reads +6.4 ps
-(joint inputs off, the flow's extraction). Only a tile that extracts the
-block's GDS itself reads sign-off's +33.6 ps.
+.. list-table:: Delay at SS (ps), 50% to 50%
+   :header-rows: 1
+
+   * - Gate, edge of the path
+     - One input alone
+     - Tied inputs together
+     - Liberty, largest arc
+     - Flow / sign-off on the path
+   * - AO32x2, A3 and B1 falling, Y falling
+     - 72.3 to 75.6
+     - 88.7
+     - 76.9
+     - 92.9 / 79.1
+   * - AO332x1, A1, B1 and C1 rising, Y rising
+     - 57.3 and 58.7 (A1)
+     - 30.5
+     - 57.1
+     - 69.3 / not on its path
+
+At ``_40079_`` the transistors side with the flow: joint switching is 15 to
+23% slower than one input, and sign-off's single arc reads that gate about
+13 ps short. At ``_45733_`` they side with sign-off, and the flow reads the
+gate more than twice as slow as joint switching is. With each gate at its
+simulated figure, the path reads about +20 ps on sign-off's parasitics and
+about -7 ps on the flow's, so the extraction decides the verdict, and no
+figure here says which extraction is nearer. The simulation has no wiring of
+the block, a linear ramp in place of the characterisation waveform, and for
+the tied inputs only the state with every side input at 1; the bare netlists
+read 2 to 8% above the Liberty tables.
+
+Each figure is right for its own model, then, and the tile will see the
+flow's. It times the block from the SS model, which the flow's timer writes
+on the flow's extraction, so it reads ``clk_core``'s minimum period as
+1,190.1 ps. A tile that times the block flat from the netlist and the
+delivered SPEF in OpenSTA reads +6.4 ps (joint inputs off, the flow's
+extraction). Only a tile that extracts the block's GDS itself reads
+sign-off's +33.6 ps.
 
 Runs
 ----
@@ -276,7 +310,7 @@ description and a listed gate.
 Not checked
 -----------
 
-No transistor-level simulation tells how much slower the three gates are
-when their tied inputs switch together, and no field solver says which
-extraction is nearer. The trials were judged on the flow's timing alone. No
-sign-off ran on K16c, since it did not close.
+No field solver says which extraction is nearer, and the transistor-level
+check covers two of the three gates, at one state of their side inputs. The
+trials were judged on the flow's timing alone. No sign-off ran on K16c,
+since it did not close.
