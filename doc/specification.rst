@@ -2110,6 +2110,873 @@ and from the scan shift's ``sim.log`` in ``build/metal/checks/scan_shift``.
        between sites, and ``make metal-shortfall-case`` must see a spill
        reported and a shortfall stop the patch.
 
+1 GHz speed grade
+=================
+
+The SoC's faster bin runs its DSP cores at 1 GHz, and ``yelm_vlsu_1ghz`` is
+the block's speed grade for it. The grade has the function of the
+`Functional ECO revision`_, starvation guard included, and R20b's outline,
+pins and pin order, so that the tile can take either grade in the same
+place. ``clk_core`` closes at 1.000 ns. The grade is a new layout, not an
+ECO: the ECO RTL is synthesized, placed and routed anew, and the three
+revisions of release 1.2 stay as they are and must still rebuild.
+
+The build is planned as ``make REVISION=1ghz``, which takes the ECO RTL
+through the flow into ``build/1ghz`` with the grade's constraints
+(``constraints/func_1ghz.sdc`` and ``shift_1ghz.sdc``) and a settings file
+of its own for what differs from the 850 MHz flow. Its sign-off
+configuration, ``signoff/yelm_vlsu_1ghz.toml``, includes the locked limits
+``signoff/yelm_vlsu_1ghz.limits.toml``, and ``make signoff-1ghz`` is to
+build the grade and sign it off. Of these, only the limits file is in the
+tree as this plan is written. The rest is planned.
+
+The figures below come from a trial that stopped after the clock-tree
+stage, so they rest on placement estimates. The plan is reviewed before
+the full pass, and the review's findings go into the *Yelm-VLSU design
+review*.
+
+Targets
+-------
+
+The sign-off limits are those of the locked limits file. The tables repeat
+them, with the project's own limits beside them.
+
+.. list-table:: Clocks and modes
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Item
+     - 1 GHz grade
+     - 850 MHz revisions
+   * - ``clk_core``
+     - 1.000 ns (1 GHz) at SS, 0.63 V, 100 C, with 35 ps of setup
+       uncertainty
+     - 1.176 ns, 35 ps
+   * - ``clk_dma``
+     - 2.000 ns (500 MHz), ``clk_core`` divided by two at the tile clock
+       root, with 70 ps
+     - 2.352 ns, 70 ps
+   * - Hold
+     - 8 ps of uncertainty at every corner, and +5 ps kept for the tile in
+       both modes (own target)
+     - the same
+   * - Modes
+     - functional, and scan shift at 100 MHz on both clocks
+     - the same
+   * - Clock trees
+     - means within 10 ps at SS and FF (own limit, the flow's clock
+       reports)
+     - the same
+
+The edge budgets keep the 850 MHz budgets' share of the period. 470 and
+530 ps are 40% and 45% of 1,176 ps, and 1.15 ns is 49% of 2,352 ps, which
+gives 400 and 450 ps at 1.000 ns and 0.98 ns at 2.000 ns. What the logic
+keeps is counted as in `Port budgets`_, with 20 ps of register setup.
+
+.. list-table:: Edge budgets, functional mode
+   :header-rows: 1
+   :widths: 30 18 22 30
+
+   * - Ports
+     - Budget
+     - Share of the period
+     - Left for the logic (ps)
+   * - West inputs, ``core_*``
+     - 400 ps
+     - 40%
+     - 1,000 - 400 - 35 - 20 = 545
+   * - West outputs, ``core_*``
+     - 450 ps
+     - 45%
+     - 1,000 - 450 - 35 = 515
+   * - East inputs, ``dma_*``
+     - 0.98 ns
+     - 49%
+     - 2,000 - 980 - 70 - 20 = 930
+   * - East outputs, ``dma_*``
+     - 0.98 ns
+     - 49%
+     - 2,000 - 980 - 70 = 950
+   * - Clock and scan ports
+     - 400 ps in, 450 ps out
+     - 40%, 45%
+     -
+
+In scan shift every port has 3.0 ns against the 10 ns test clock, as at
+850 MHz.
+
+The SRAM power of the IR drop target scales with the clock: 5 mW at
+850 MHz is 5 x 1,000 / 850 = 5.9 mW at 1 GHz. The limits file counts it as
+the SRAM's Liberty power at 1 GHz (about 2.8 mW) plus 3.1 mW, as the 850 MHz
+limits count the Liberty power plus 2.6 mW.
+
+.. list-table:: Function, outline and physical limits
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Target
+     - Required
+     - Checked by
+   * - Function
+     - the ECO revision's, from the ECO RTL and the bench's ECO define
+     - sign-off's bench, gate-level, rtl and equivalence checks
+   * - Load latency
+     - at most 5 cycles without conflicts
+     - sign-off goal from the bench's workload run
+   * - Requests per cycle
+     - 4.0 on the workload
+     - sign-off goal from the bench's workload run
+   * - Outline, pins and pin order
+     - R20b's: core 166.968 x 275.670 um, 3,233 signal pins on their
+       layers and places
+     - sign-off's frozen check (ports, pins, pin_order, outline) against
+       R20b's final DEF
+   * - Die area
+     - at most 47,000 um2 (R20b's is 46,989 um2)
+     - sign-off goal
+   * - Keep-out
+     - 30 x 30 um at the northeast corner, no cells, no M1 to M4
+     - ``make check-routed``
+   * - Signal layers
+     - M1 to M7
+     - sign-off, ``make check-routed``
+   * - SLVT share
+     - at most 25% of cells
+     - ``make check-routed``
+   * - Global-route overflow
+     - 0
+     - the global route stage
+   * - Static IR drop
+     - at most 3% per rail, each SRAM at 5.9 mW
+     - sign-off
+   * - Size
+     - about 50,000 cells (estimate). The limits file plans 100,000, a
+       ceiling at twice the estimate.
+     - sign-off's size check on the synthesized netlist
+   * - Spares
+     - at the three ECO sites of the spare plan for a next base
+       (`Three attempts and the next base's spares`_): channel A's, with
+       the replay pair beside it, channel B's and the arbiter site
+     - the floorplan check
+
+Note that the trial below placed the spares of `ECO spare sites`_ as the
+850 MHz flow has them. The sites of the spare plan for a next base are not
+in the flow yet.
+
+Limiting paths
+--------------
+
+Runs G0 and G0a, the trial of the 1 GHz grade, synthesized the ECO RTL at
+1.000 ns with the grade's constraints and took it through the floorplan,
+scan, placement and clock-tree stages. G0 has R20b's pins, placed from
+R20b's DEF in the floorplan stage and kept through placement, where the
+flow would place them again after the first global placement. G0a has the
+pins that the flow places from the new netlist. Both have scan flops, the
+RTL's clock gates, the 5% OCV derate and the 35 ps setup uncertainty, and
+both use the flow's placement estimates for parasitics. They share one
+netlist of 34,954 cells and 9,188 registers, which synthesis reported as
+meeting 1.000 ns by its own layout estimate, with no clock relaxed. The two
+runs were built outside the flow's build folders, with copies of two stage
+scripts for G0's pins. They have no run record, and the tree as it stands
+does not rebuild them.
+
+The grade takes R20b's pins, so G0 is the trial that counts, and G0a is
+given in brackets. G0 placed 45,363 cells (6,850.0 um2, 52.3% with the
+SRAMs and taps), 16.3% of them SLVT, and its clock-tree stage ended with
+46,459 cells (7,010.1 um2), 7.2% SLVT. The R20b column comes from R20b's
+stage reports, at its own period of 1.176 ns. The ECO revision has no
+placement of its own, so those figures are of the base RTL.
+
+Each endpoint goes to the class of its worst path:
+
+* AG pointer loop: the pointer entries, generators, waiting, stall and
+  replay registers in ``u_issue``.
+* Arbiters: the MA registers ``u_issue.ma_*`` (bank enables, rows, write
+  selects, load offsets and store rotation).
+* MA to SRAM: the SRAM input pins (``wd_in``, ``addr_in``, ``ce_in``,
+  ``we_in``).
+* Rotators: the west output registers in ``u_egress`` and the bridge's read
+  return data.
+* SRAM outputs: paths that start at an SRAM.
+* DMA port: a ``dma_*`` port at either end.
+* Crossings: one end in ``u_dma`` and the other outside it.
+
+.. list-table:: Worst setup slack by class at SS (ps), G0 (G0a)
+   :header-rows: 1
+   :widths: 24 17 21 18 20
+
+   * - Class
+     - Placement
+     - Tree built, before repair
+     - End of the clock-tree stage
+     - R20b, the same three stages
+   * - AG pointer loop
+     - +10.1 (+49.8)
+     - -12.8, 6 failing (+1.8)
+     - +52.8 (+56.5)
+     - +64.4, +35.8, +76.9
+   * - Arbiters
+     - +40.7 (+57.2)
+     - +3.9 (+39.6)
+     - +66.1 (+64.8)
+     - +73.0, +41.2, +94.2
+   * - MA to SRAM
+     - +37.2 (+30.9)
+     - -44.5, 3 failing (-34.6, 6 failing)
+     - +76.1 (+103.5)
+     - +119.6, +50.1, +120.7
+   * - Rotators
+     - +19.2 (+51.6)
+     - -21.9, 1 failing (+15.4)
+     - +65.4 (+70.6)
+     - +78.2, +50.6, +162.6
+   * - SRAM outputs
+     - +533.5 (+547.4)
+     - +532.4 (+565.6)
+     - +526.0 (+565.6)
+     - +751.4, +751.8, +752.1
+   * - DMA port
+     - +401.5 (+425.1)
+     - +367.8 (+584.1)
+     - +486.1 (+343.8)
+     - +588.8, +738.7, +514.9
+   * - Crossings
+     - +60.3 (+108.1)
+     - +8.3 (+73.9)
+     - +97.2 (+83.7)
+     - +171.8, +143.8, +294.0
+   * - West edge, ``core_*``
+     - +91.1 (+100.6)
+     - +47.4 (+62.0)
+     - +64.0 (+95.1)
+     - +155.7, +100.0, +97.7
+
+No endpoint fails at placement or after the stage's repair. With the tree
+built and before repair, G0's total negative slack is -130.8 ps (loop
+-26.5, MA to SRAM -82.5, rotators -21.9) and G0a's -82.6 ps, all of it MA
+to SRAM. The stage's own repair, with the flow's 30 ps margin, brings both
+back, and the trial meets its goal of placement within about 5% of the
+period at SS.
+
+.. list-table:: Representative paths, G0 at placement, SS (the same paths are the worst after the tree)
+   :header-rows: 1
+   :widths: 14 38 14 16 18
+
+   * - Class
+     - Path
+     - Stages (SLVT)
+     - Cells / wire (ps)
+     - Tree's cost (ps), G0 (G0a; R20b)
+   * - AG pointer loop
+     - ``u_ingress.in_select[8]`` to ``u_issue.u_ptrfile.addr_q[19][6]``
+     - 27 (25)
+     - 753.9 / 53.9
+     - 20.0 (52.4; 29.9)
+   * - Arbiters
+     - ``u_ingress.in_select[26]`` to ``u_issue.ma_bank_ce[2]``
+     - 22 (17)
+     - 718.2 / 56.6
+     - 34.5 (13.5; 33.2)
+   * - MA to SRAM
+     - ``u_issue.ma_st_rot[1]`` to bank 2's ``wd_in[83]``
+     - 9 (2)
+     - 687.9 / 111.1
+     - 71.1 (88.5; 57.7)
+   * - Rotators
+     - ``g_bank[3].u_bank.rt_data[108]`` to
+       ``u_egress.core_ld1_rdata[492]``
+     - 10 (0)
+     - 688.7 / 98.4
+     - 40.2 (37.1; 24.5)
+   * - DMA port
+     - ``dma_wr_addr[2]`` to ``u_dma.wr_head_wait[0]``
+     - 10 (1)
+     - 494.9 / 19.7
+     -
+
+The wire column is the RC delay on the input pins. Wire capacitance sits
+in the driving cells' delays, so it understates what the wires cost. The
+tree's cost is the launch clock's late arrival less the capture clock's
+early one and the common-path credit, on the class's worst path.
+
+The loop's path runs, as at 850 MHz, from the one-hot pointer select in IN
+through the pointer read, bank decode, conflict check and grant to the
+entry's update mux. In G0a the worst after the tree is the modulo-wrap
+compare (``count_q[13][1]`` to ``addr_q[7][2]``, 15 stages). The loop's
+flops are SDFHx1 of the regular flavour, and its launch flops take 158 to
+183 ps from clock to output at 170 to 240 ps of slew.
+
+The MA to SRAM class is the one that the trial found beside the four that
+were expected. The store-rotation and DMA write-select registers in MA
+(``ma_st_rot``, ``ma_bank_wdma``) drive the 128-bit word muxes of all eight
+sample banks. About 280 ps of the path is the select's buffer tree and
+about 440 ps the two AO32 levels with their buffers. The SRAM clocks are
+led 26 to 49 ps ahead of the register mean (G0a) for the SRAMs' 50 ps hold,
+and that lead is most of what the tree costs this class.
+
+The rotator path is the read word's fan-out to both rotators, the
+coefficient output and the bridge, and then the six rotation levels, all of
+the regular flavour. In G0a the worst rotator path is the select
+(``u_ld1_rotate.rt_offset[0]``, 13 buffer stages before one AO32). The SRAM
+read data does not limit, since the SRAM outputs keep +533 ps to the read
+registers.
+
+The arbiters and the DMA port do not limit. At the end of the clock-tree
+stage the worst east input is ``dma_wr_valid`` at +348.4 ps (G0a:
+``dma_wr_addr`` into ``u_dma.wr_head_wait[0]``, +343.8 ps) and the worst
+east output ``dma_rsp_data`` from ``u_dma.dma_rsp_data`` at +524.3 ps
+(G0a: ``dma_rd_ready``, +564.8 ps).
+
+The trial did not measure these:
+
+* Global route, detailed route, extraction and sign-off timing at 1 GHz.
+  Every slack above rests on placement parasitics, and no sign-off check
+  was run.
+* Hold after repair. Only the deficits ahead of the flow's hold repair were
+  read (`Costs`_).
+* Useful skew, placement regions and layer assignment as applied changes.
+  Their figures are slack rooms and wire bounds.
+* More than one placement per pin set. G0 and G0a, one netlist with two
+  pin sets, differ by 6 to 48 ps a class at placement, which is as large
+  as most lever figures below.
+* The SRAMs' timing, which rests on the kit's typical-only model, so every
+  SRAM path figure is an estimate.
+
+Levers
+------
+
+Every lever was tried on G0's and G0a's databases with the tree built and
+before the stage's repair, where a lever must act: propagated clocks,
+placement parasitics, SS. The table gives G0's worst slack by class after
+each lever. G0a's figures lie within 40 ps of them.
+
+.. list-table:: Levers on G0's tree-stage database, worst setup slack at SS (ps)
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Lever
+     - Loop
+     - Arbiters
+     - MA to SRAM
+     - Rotators
+   * - Tree built, no lever
+     - -12.8
+     - +3.9
+     - -44.5
+     - -21.9
+   * - The class's near-critical cells to SLVT
+     - +8.3
+     - +37.5
+     - +50.2
+     - +51.0
+   * - The four classes' cells and their 515 flops to SLVT (19.1%)
+     - +29.6
+     - +63.3
+     - +74.5
+     - +51.1
+   * - Repair, margin 30 ps, SLVT allowed (the flow's)
+     - +52.8
+     - +66.1
+     - +76.1
+     - +65.4
+   * - Repair, margin 150 ps, no SLVT
+     - +82.8
+     - +109.0
+     - +162.3
+     - +174.0
+   * - Repair, margin 150 ps, no SLVT, flop sizing allowed
+     - +129.5
+     - +145.9
+     - +158.2
+     - +165.9
+   * - Repair, margin 150 ps, SLVT allowed (21.6% SLVT)
+     - +171.4
+     - +174.0
+     - +213.3
+     - +211.9
+   * - Signal wires at M5's RC
+     - +9.5
+     - +19.5
+     - -15.1
+     - +2.6
+   * - Signal wires at half the default RC
+     - +82.8
+     - +131.1
+     - +133.1
+     - +148.2
+   * - No signal wire (bound)
+     - +130.8
+     - +232.6
+     - +268.9
+     - +245.7
+
+Threshold flavour. The cells on the worst path of every endpoint under
++50 ps, without flops, clock gates and SRAMs, went to the SLVT cell of the
+same footprint: 632 cells for the loop, 24 for the arbiters, 133 for MA to
+SRAM and 121 for the rotators. That gained 95 ps on MA to SRAM, 73 ps on the
+rotators and 34 ps on the arbiters, but only 21 ps on the loop, whose path
+has 25 of its 27 stages in SLVT already. The loop's flops are its next step,
+and SLVT flops gave it another 21 ps. At the end of the flow's clock-tree
+stage 7.2% of G0's cells are SLVT, so about 17 points of the 25%, some
+8,000 cells, are free.
+
+Sizing and buffering. This is the flow's setup repair at a larger margin.
+At 150 ps without new SLVT it gains 96 ps on the loop and 105 to 207 ps on
+the other classes, and with SLVT allowed the loop reaches +171.4 ps at 21.6%
+SLVT, where the gain stops (G0a reached 22.9% SLVT at a 300 ps margin,
+with the loop still at +171 ps). That costs 6.9% more cells and 3.3% more
+cell area. Note that the repair never resizes a flop: ``SDF*`` and the LVT
+and SLVT flops are in the flow's dont-use list, so 9,182 of the 9,188 flops
+stay SDFHx1. With
+SDFHx1 to SDFHx4 of the regular flavour allowed, sizing adds 47 ps on the
+loop and 37 ps on the arbiters without SLVT, and nothing once SLVT is
+allowed.
+
+Useful skew. The room is the setup slack into a launch register (to clock
+it earlier) and out of a capture register (to clock it later), on G0's tree
+state. The loop's launch registers ``in_select`` have at least 68 ps, set by
+the west input budget, and its capture registers ``addr_q`` at least 37 ps.
+But ``addr_q`` and ``count_q`` feed each other, so skew inside the loop only
+moves slack round the cycle. The tree leaves 13 ps of adverse skew on G0's
+worst loop path (33 ps in G0a), and a skew-aware tree or an early
+``in_select`` clock is worth 20 to 60 ps to the loop (estimate). MA to
+SRAM's launch registers ``ma_st_rot`` and ``ma_bank_wdma`` (about ten) have
+at least 157 ps (G0a) and can be clocked early at no SRAM-input hold cost,
+because their own paths to the SRAMs run through the select's 280 ps buffer
+tree. Delaying the SRAM clocks instead would spend the lead kept for the
+SRAM hold. The rotators' capture registers in ``u_egress`` have at least
+179 ps, set by the west output budget.
+
+Layer assignment. With every signal wire at M5's RC the classes gain 8 to
+30 ps. M5 has the average capacitance per um and 40% less resistance, so
+promoting a class's long nets gives at most that, and less once vias count.
+
+Placement regions. The wires' RC is 7 to 14% of the logic delay, but their
+load weighs more: at half the default RC the classes gain 95 to 180 ps. A
+region shortens a class's local nets and not the selects that span the
+banks, so for the loop a region is worth about 20 to 40 ps at 25 to 50%
+shorter nets (estimate). At 850 MHz the regions for the issue cluster cost
+timing, because they pulled the loop away from the IN registers at the west
+edge (run P1). G0 shows the same coupling from the pin side, since with
+R20b's pin order the loop read 39.7 ps less at placement than in G0a, part
+of it placement noise.
+
+.. list-table:: Lever taken first, by class
+   :header-rows: 1
+   :widths: 14 32 32 22
+
+   * - Class
+     - First lever
+     - Why
+     - Next
+   * - AG pointer loop
+     - Setup repair at a larger margin, with SDFHx2 to SDFHx4 of the
+       regular flavour allowed on the loop's flops
+     - The path is SLVT already, so threshold gives 21 ps. Sizing the x1
+       flops gave +47 ps, and the larger margin with SLVT +171 ps at the
+       tree stage. Skew inside the loop moves slack and adds none.
+     - An early ``in_select`` clock within the west input budget
+   * - Arbiters
+     - The flow's repair as it stands
+     - +66.1 ps at the end of the stage, and +82 to +86 ps routed by the
+       estimate (`Estimates`_)
+     - SLVT on its 24 near-critical cells (+34 ps)
+   * - MA to SRAM
+     - SLVT on its 133 near-critical cells
+     - +95 ps from 133 cells, with no FF hold cost measured (`Costs`_)
+     - Early clocks on ``ma_st_rot`` and ``ma_bank_wdma`` (157 ps of room)
+   * - Rotators
+     - SLVT on its 121 near-critical cells
+     - +73 ps, and every stage of its path is of the regular flavour
+     - Late clocks on the ``u_egress`` registers (179 ps of room)
+   * - DMA port, crossings
+     - None
+     - Over +340 ps on the port, and the crossings are met after the
+       stage's repair
+     - The crossings read again at the global route (`Estimates`_)
+
+The flops stay of the regular flavour. SLVT flops on the loop gained 21 ps,
+but across the block they are a scan-shift hold problem (`Costs`_). The
+setup margin of 30 ps in the flow's settings is the base's reserve for the
+functional ECO. The grade carries the ECO function already, so its own
+settings can keep a margin as a reserve for routing and sign-off instead.
+
+RTL restructuring is not planned on these figures. Every class closes at the
+clock-tree stage with the flow's own repair and keeps 108 to 156 ps more in
+hand with the larger margin. It would be taken only for a path that a
+timing report at 1.000 ns after routing shows and that the physical levers
+cannot close. The candidates are a retiming of the modulo-wrap compare
+(``count == wrap`` a cycle early) for the loop, and register copies of
+``ma_st_rot``, ``ma_bank_wdma`` and ``rt_offset`` per bank group, which
+would remove their 280 to 600 ps buffer trees. Any such change keeps the
+function and lives in RTL files of its own, since ``rtl/`` and ``eco/`` stay
+as released. The equivalence checker must prove the grade's RTL equal to the
+ECO RTL (a retiming with its own proof), the locked bench must pass, and the
+mutants must run on every changed unit.
+
+Costs
+-----
+
+Hold at FF after the threshold swaps was read on G0's tree-stage database,
+before any hold repair. The flow repairs hold at the global route and again
+on the extracted wires after routing, so the counts below are the deficits
+that the repair will meet, not final figures. They count FF endpoints under
+0 ps.
+
+.. list-table:: Hold at FF before repair, G0 (endpoints under 0 ps)
+   :header-rows: 1
+   :widths: 46 12 24 18
+
+   * - State
+     - All
+     - SRAM inputs (count, TNS)
+     - Register to register
+   * - Func, tree built
+     - 1,652
+     - 66, -964 ps
+     - 0
+   * - Func, the four classes' cells and flops to SLVT
+     - 1,655
+     - 66, -964 ps
+     - 0
+   * - Func, every data-path cell to SLVT (79.7%, a bound)
+     - 1,722
+     - 132, -2,005 ps
+     - 0
+   * - Func, repair at a 150 ps margin with SLVT
+     - 1,615
+     - 101, -1,694 ps
+     - 0
+   * - Func, end of the flow's clock-tree stage
+     - 1,636
+     - 116, -2,480 ps
+     - 0
+   * - Func, R20b at the end of its clock-tree stage
+     - 1,266
+     - 100, -1,737 ps
+     - 0
+   * - Shift, tree built
+     - 1,653
+     - 66, -964 ps
+     - 0
+   * - Shift, the four classes' cells and flops to SLVT
+     - 1,656
+     - 66, -964 ps
+     - 0
+   * - Shift, every flop to SLVT (38.0%)
+     - 3,004
+     - 148, -2,607 ps
+     - 8
+
+The rest of each count is ports and scan inputs. The targeted swaps cost
+no measurable FF hold in either mode. The cost comes from making the SRAM
+input paths faster at all, with or without SLVT: the flow's clock-tree stage
+leaves 116 SRAM-input misses in G0 against 100 in R20b, where the hold
+stages ended with 114 hold buffers at SRAM inputs. Scaled by the deficit
+(-2,480 against -1,737 ps), the grade needs about 160 (estimate). SLVT flops
+in numbers would nearly double the shift-mode misses, since each scan hop is a
+direct wire from one flop's output to the next one's scan input, so the
+plan keeps flops of the regular flavour. G0a gives the same picture.
+
+Static IR drop was not analyzed at 1 GHz. R20b's sign-off read 2.10%
+(14.7 mV) on VSS and 2.04% on VDD at 78.82 mW, of which 61.23 mW is the
+twelve SRAMs. That is 5.10 mW an SRAM, not 5.0, because the SRAM's Liberty
+power read 2.50 mW and not the 2.4 mW from which the locked 2.6 mW was
+derived. Scaled the same way the 1 GHz figure is 6.02 mW an SRAM, not 5.9.
+
+.. list-table:: IR drop at 1 GHz, scaled from R20b's sign-off (estimate)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Load
+     - R20b at 850 MHz
+     - Grade at 1 GHz
+   * - Twelve SRAMs
+     - 61.2 mW
+     - 71.0 to 72.3 mW
+   * - Logic, workload at TT
+     - 17.6 mW
+     - x1.05 to x1.18
+   * - Block
+     - 78.8 mW
+     - 89.6 to 92.9 mW
+   * - Static drop, VSS
+     - 2.10%
+     - 2.39 to 2.48%
+
+The SRAM figures are the limits file's (12 x (2.82 + 3.1) mW) and the
+scaling of the Liberty power that sign-off read. The logic ratio comes from
+power reports at TT with the default activity, on G0a's clock-tree database
+at 1 GHz against R20b's at 850 MHz (x1.05), and on the 850 MHz netlist at
+both clocks (x1.18). Static drop at a fixed supply scales with the current,
+so about 0.5 points (3.6 mV) stay under the 3% limit. The drop in each
+level of `IR drop budget`_ (6 mV above M5, 8 mV in M5, 7 mV in the rails)
+grows alike, by 14 to 18%.
+
+The two clock trees' means at FF are too far apart in both trials. These
+are the flow's clock reports at the end of the clock-tree stage, on
+estimated wires.
+
+.. list-table:: Clock trees, mean register arrival (ps)
+   :header-rows: 1
+   :widths: 34 22 22 11 11
+
+   * - Layout
+     - SS, ``clk_core`` mean / skew
+     - SS, ``clk_dma`` mean / skew
+     - SS apart
+     - FF apart
+   * - G0
+     - 347.7 / 39.4
+     - 338.9 / 18.3
+     - 8.8
+     - 16.2
+   * - G0a
+     - 334.3 / 36.2
+     - 327.0 / 14.2
+     - 7.3
+     - 10.7
+   * - R20b, routed and extracted
+     - 280.5 / 46.8
+     - 276.0 / 56.9
+     - 4.5
+     - 9.7
+
+At 1 GHz the ``clk_core`` tree ends 62 ps (G0a) and 85 ps (G0) after the
+``clk_dma`` tree before balancing, against 11.0 ps in R20b, where no
+balance buffer was added. The balance step then puts two (G0a) or three
+(G0) delay buffers on the ``clk_dma`` port, BUFx2 and BUFx4 of the low and
+regular flavours, chosen to match the means at SS alone. A delay at the
+port, partly of the regular flavour, probably does not scale from SS to FF
+as the tree's low-threshold levels do, so the means part at FF, and the
+trim after routing also aims at SS only. The grade needs balance buffers of
+the tree's flavour, or a balance that reads both corners.
+
+The project's floorplan check fails its spare places on both trials. The
+arbiter site's spares end 33.6 um (G0) and 29.1 um (G0a) from the centroid
+of their registers, against 25 um, and G0 has 133 spares beyond it. R20b
+passes with 2.7, 14.3 and 19.3 um. The spares are placed after the first
+global placement, and the timing-driven placement that follows moves the
+arbiter and stall registers away from them. The fix belongs in the flow,
+not in the check.
+
+The flow as it stands does not give R20b's pins. It places the pins from
+the netlist in the floorplan stage and again after the first global
+placement, and with the ECO netlist at 1 GHz 3,227 of the 3,233 signal
+pins moved and the pin order changed on every edge (G0a). The grade
+therefore takes every pin, with its layer, shape and place, from R20b's
+final DEF and keeps it through placement, as G0 did. G0's DEF had all 3,233
+pins as R20b has them. That costs the loop timing at placement (above), and
+sign-off's frozen check holds the result.
+
+Estimates
+---------
+
+Each estimate is calibrated on the flow's own figures for R20b, the one
+layout that went from placement to sign-off. The routed column reads R20b's
+final DEF and SPEF at SS as ``make target-slacks`` does, sorted by class in
+a timing session (+91.0 ps on the loop, where the flow's own final report
+reads +90.0 ps). The global route column is that stage's report before its
+own repair. It lists the 20 worst endpoints, so a class with none of them
+is given as over the 20th (-20.0 ps). Sign-off gives only the block's
+worst path.
+
+.. list-table:: R20b's worst setup slack by class through the flow (ps, SS)
+   :header-rows: 1
+   :widths: 20 13 13 14 14 13 13
+
+   * - Class
+     - Placement
+     - Tree built
+     - End of the clock-tree stage
+     - Global route, before repair
+     - Routed
+     - Sign-off
+   * - AG pointer loop
+     - +64.4
+     - +35.8
+     - +76.9
+     - +32.2
+     - +91.0
+     - +97.3
+   * - Arbiters
+     - +73.0
+     - +41.2
+     - +94.2
+     - -20.0
+     - +113.8
+     - over +97.3
+   * - MA to SRAM
+     - +119.6
+     - +50.1
+     - +120.7
+     - over -20.0
+     - +140.4
+     - over +97.3
+   * - Rotators
+     - +78.2
+     - +50.6
+     - +162.6
+     - -111.9
+     - +130.7
+     - over +97.3
+   * - Crossings
+     - +171.8
+     - +143.8
+     - +294.0
+     - over -20.0
+     - +109.1
+     - over +97.3
+
+Two things stand out. The global route's first estimate read the rotators
+274 ps worse than the clock-tree stage, and the global route stage's repair
+took them back to +63.5 ps. Their paths cross column 1 to the west output registers,
+where M6 is crowded (`M6 over the macro columns`_), but that cause was not
+isolated. And the crossings, which stayed far above the repair margin, lost 185 ps
+between the clock-tree stage and the routed layout, on paths from the DMA
+unit's reset pipeline into the bridge.
+
+The grade's estimate applies R20b's change from each anchor stage to the
+routed layout to G0's figure at the same stage.
+
+.. list-table:: Routed setup slack of the grade by class, estimate from G0 (ps, SS, flow)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Class
+     - From placement
+     - From the end of the clock-tree stage
+     - Range
+     - Sign-off (loop: +6.3 on the routed figure)
+   * - AG pointer loop
+     - 10.1 + 26.6 = +36.7
+     - 52.8 + 14.1 = +66.9
+     - +37 to +67
+     - +43 to +73
+   * - Arbiters
+     - 40.7 + 40.8 = +81.5
+     - 66.1 + 19.6 = +85.7
+     - +82 to +86
+     -
+   * - MA to SRAM
+     - 37.2 + 20.8 = +58.0
+     - 76.1 + 19.7 = +95.8
+     - +58 to +96
+     -
+   * - Rotators
+     - 19.2 + 52.5 = +71.7
+     - 65.4 - 31.9 = +33.5
+     - +34 to +72
+     -
+   * - Crossings
+     - 60.3 - 62.7 = -2.4
+     - 97.2 - 184.9 = -87.7
+     - see below
+     -
+
+For the loop, the arbiters, MA to SRAM and the rotators, R20b's change
+includes the repair that acted on them, so the estimate is a routed
+figure. The crossings stayed over +100 ps at every stage of R20b, so setup
+repair had no cause to act on them, and their row shows what the route and
+its buffering cost them without it. At 1 GHz they may fall under the
+margin and meet the route stages' repair, which at 850 MHz took the
+rotators up 175 ps in one stage. Their routed figure is therefore not
+estimated here, and the full pass must read them at the global route.
+
+On this calibration the grade routes with about +35 ps on its worst class
+with the flow's settings as they stand: +36.7 ps on the loop from the
+placement anchor, and +33.5 ps on the rotators from the clock-tree stage.
+Sign-off read R20b's loop 6.3 ps above the routed figure. The spread
+between the two trials (6 to 48 ps a class at placement) is the
+uncertainty of one placement, so the worst class may route anywhere from
+about -15 to +80 ps. The levers of `Levers`_ held another 108 to 156 ps in
+hand at the tree stage. The calibration rests on one layout, at another
+period and of the base RTL.
+
+.. list-table:: Other estimates
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Figure
+     - Estimate
+     - Calibrated on
+   * - Cells and cell area, routed
+     - about 52,000 cells, 7,540 um2
+     - R20b's growth from the end of the clock-tree stage to the routed
+       layout (44,368 to 49,652 cells, 6,840.8 to 7,355.1 um2)
+   * - SLVT share, routed
+     - about 7% with the flow's margin, about 22% at a 150 ps margin
+     - G0's clock-tree stage and the repair trial; R20b went from 1.8% to
+       1.7% after that stage
+   * - Hold buffers at SRAM inputs
+     - about 160
+     - R20's 114, scaled by the SRAM-input hold deficit
+   * - Static IR drop, VSS
+     - 2.39 to 2.48%
+     - R20b's sign-off, 2.10% at 78.82 mW
+   * - Clock trees' means at FF
+     - 10.7 to 16.2 ps apart until the balance reads both corners
+     - G0 and G0a; R20b's 9.7 ps routed, with a trim that aims at SS only
+
+Attempts
+--------
+
+The grade is closed in three steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Step
+     - Work
+     - State
+   * - Trial
+     - Synthesis at 1.000 ns and placement within about 5% of the period
+       at SS
+     - runs G0 and G0a, met (+10.1 ps in G0)
+   * - Full pass
+     - ``make REVISION=1ghz final`` with scan chains, clock trees, routing
+       and GDS, then ``signoff run signoff/yelm_vlsu_1ghz.toml`` in both
+       modes, however dirty
+     - planned
+   * - Closure
+     - The violations burned down by class, each fixed at its cause, with
+       the paths, the congestion map and the layout picture read between
+       runs, to ``SIGNOFF PASS`` in both modes
+     - planned
+
+Setup closure has at most three attempts, each by a different method. The
+plan names them in this order, and the estimates above expect the first
+to be enough:
+
+.. list-table:: The three attempts at the grade's setup (planned)
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Attempt
+     - Method
+     - Levers
+   * - 1
+     - Flow levers in the grade's settings
+     - SLVT within the 25%, a larger setup margin, flop sizing on the loop,
+       early or late clocks on the named registers, a clock balance that
+       holds at SS and FF
+   * - 2
+     - Placement regions and the floorplan of the loop and the MA registers
+     - The issue cluster kept beside the IN registers at the west edge
+       (the coupling that run P1 showed), and the MA select registers placed
+       by the banks that they drive
+   * - 3
+     - RTL restructuring with a proof
+     - The modulo-wrap retiming or register copies of the selects per bank
+       group, in RTL files of the grade, proved equal to the ECO RTL
+
+If the three attempts still miss setup, the grade closes as missed. One
+row in ``signoff/pending`` holds its slack alone, with the best figure and
+what limits it, the grade's sign-off ends ``SIGNOFF OPEN`` on that row, and
+the README says plainly that the grade is not signed off. Its views and
+notes then go on from the best routed layout.
+
 Sizes and margins
 =================
 
