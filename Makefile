@@ -6,9 +6,9 @@ PYTHON_EXE ?= python3
 
 BUILD ?= build
 
-# Revision: base, eco for the functional ECO, or metal for the same function
-# on the base's spare cells. The ECO revision builds from a patched copy of
-# the RTL into a folder of its own.
+# Revision: base, eco for the functional ECO, metal for the same function
+# on the base's spare cells, or 1ghz for the speed grade. The ECO revision
+# builds from a patched copy of the RTL into a folder of its own.
 REVISION ?= base
 ifeq ($(REVISION),base)
 REVISION_BUILD := $(BUILD)
@@ -19,8 +19,16 @@ DESIGN_JSON := eco/design.json
 else ifeq ($(REVISION),metal)
 REVISION_BUILD := $(BUILD)/metal
 DESIGN_JSON := eco/design.json
+else ifeq ($(REVISION),1ghz)
+# The 1 GHz speed grade: the ECO revision's RTL, laid out anew in the base's
+# outline and pins (scripts/grade.mk). Its constraints win over the plain
+# assignments below.
+REVISION_BUILD := $(BUILD)/1ghz
+DESIGN_JSON := design_1ghz.json
+override FUNC_SDC := constraints/func_1ghz.sdc
+override SHIFT_SDC := constraints/shift_1ghz.sdc
 else
-$(error REVISION must be base, eco or metal, not $(REVISION))
+$(error REVISION must be base, eco, metal or 1ghz, not $(REVISION))
 endif
 
 # The metal revision has the ECO revision's RTL and takes its synthesis
@@ -260,7 +268,7 @@ $(FINAL_DB): $(FINAL_DIR)/inputs.md5
 		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(FINAL_DIR)/final.log flow/run_final.tcl > /dev/null
 	@cat $(FINAL_DIR)/reports/summary.txt
 
-else
+else ifneq ($(REVISION),1ghz)
 floorplan scan place cts grt route hold:
 	@echo "$@: the $(REVISION) revision has no layout stage of its own"; exit 1
 endif
@@ -429,7 +437,7 @@ $(EQUIV_DIR)/inputs.md5: $(EQUIV_AFTER_$(EQUIV_STAGE)) FORCE
 	$(call stamp,$(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk,"$(NUM_THREADS)")
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.md5
-	$(call EQUIV_RUN,$(EQUIV_NETLIST),$(realpath $(BUILD))$(if $(filter eco,$(REVISION)),/eco)/equiv/job)
+	$(call EQUIV_RUN,$(EQUIV_NETLIST),$(realpath $(BUILD))$(if $(filter eco,$(REVISION)),/eco)$(if $(filter 1ghz,$(REVISION)),/1ghz)/equiv/job)
 	touch $@
 
 equiv: $(EQUIV_DIR)/passed
@@ -535,3 +543,4 @@ clean:
 
 include scripts/ci.mk
 include scripts/metal_checks.mk
+include scripts/grade.mk

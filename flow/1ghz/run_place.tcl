@@ -1,0 +1,45 @@
+# Placement stage of the 1 GHz grade: global placement with the pins fixed
+# where the floorplan put them, then the spare cells and the scan chains,
+# port buffers and repair of slew and load, and the timing report at the
+# slow corner
+
+source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
+source $flow_dir/reports.tcl
+file mkdir $::env(REPORT_DIR)
+
+# A first placement, from which the timing-driven one starts
+global_placement -skip_io -density $::flow(place_density)
+global_placement -timing_driven -routability_driven -density $::flow(place_density)
+
+# Spare cells at the centroid of their site's registers as the timing-driven
+# placement leaves them. Placed after a first placement instead, as at
+# 850 MHz, they ended 29 to 34 um from their registers in the trial of the
+# grade, because the timing-driven placement then moved those registers 19
+# to 36 um east. The chains follow, so that the spare flops join the chains
+# of their region.
+place_spares $::env(REPORT_DIR)/spares.txt
+global_connect
+stitch_scan_chains $::flow(scan_chains) $::flow(dma_scan_chains) $::env(REPORT_DIR)/scan_chains.txt
+
+estimate_parasitics -placement
+# The scan enable is held by case analysis in the mode, which would leave
+# its port and net unbuffered; it is freed for the repair and held again after.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+estimate_parasitics -placement
+report_stage $::env(REPORT_DIR)/global
+
+# Legal places, so that no cell stays in the keep-out or over a row's end
+detailed_placement
+check_placement -verbose
+report_spare_density $::env(REPORT_DIR)/spares.txt
+estimate_parasitics -placement
+report_stage $::env(REPORT_DIR)
+write_verilog -remove_cells [list $::flow(tap_master)] $::env(STAGE_OUT).v
+save_stage $::env(STAGE_OUT)

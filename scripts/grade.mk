@@ -1,0 +1,138 @@
+# 1 GHz speed grade, REVISION=1ghz: the ECO revision's RTL synthesized at
+# clk_core 1.000 ns and laid out anew in build/1ghz, in the base layout's
+# outline, pins and keep-out. The GDS, clock, shift and hand-off rules of the
+# Makefile serve its final layout.
+
+GRADE_DIR := $(BUILD)/1ghz
+GRADE_FLOW := $(GRADE_DIR)/flow
+GRADE_CHECKS_DIR := $(GRADE_DIR)/checks
+
+# The base layout, whose pins the grade takes
+GRADE_PINS_DEF := $(BUILD)/final/$(DESIGN_TOP).def
+
+ifeq ($(REVISION),1ghz)
+
+# Synthesis reads the ECO RTL
+$(SYNTH_DIR)/inputs.md5: $(ECO_RTL_DIR)/applied
+
+$(GRADE_PINS_DEF):
+	@echo "1ghz: the grade takes its pins from the base layout, $@, which make final builds"; exit 1
+
+# The grade's flow: the scripts of flow/, those of flow/1ghz in place of the
+# files of the same name, and the grade's settings read after the flow's
+$(GRADE_FLOW)/sources.md5: FORCE
+	$(call stamp,$(sort $(wildcard flow/*.tcl)) $(sort $(wildcard flow/1ghz/*.tcl)))
+
+$(GRADE_FLOW)/assembled: $(GRADE_FLOW)/sources.md5
+	rm -f $(GRADE_FLOW)/*.tcl
+	cp flow/*.tcl $(GRADE_FLOW)/
+	cp $(filter-out flow/1ghz/settings.tcl,$(wildcard flow/1ghz/*.tcl)) $(GRADE_FLOW)/
+	cat flow/settings.tcl flow/1ghz/settings.tcl > $(GRADE_FLOW)/settings.tcl
+	touch $@
+
+grade_scripts = $(addprefix $(GRADE_FLOW)/,$(notdir $(1)))
+
+# Floorplan, with the pins of the base layout
+$(FLOORPLAN_DIR)/inputs.md5: $(SYNTH_NETLIST) $(GRADE_PINS_DEF) $(GRADE_FLOW)/assembled FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(GRADE_PINS_DEF) $(FUNC_SDC) $(call grade_scripts,$(FLOORPLAN_SCRIPTS)) tools/tools.mk,"$(NUM_THREADS)")
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.md5
+	STAGE_IN=$(SYNTH_NETLIST) STAGE_OUT=$(FLOORPLAN_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) PINS_DEF=$(GRADE_PINS_DEF) \
+		$(PNR_CMD) -log $(FLOORPLAN_DIR)/floorplan.log $(GRADE_FLOW)/run_floorplan.tcl > /dev/null \
+		|| { tail -5 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+
+floorplan: $(FLOORPLAN_DB)
+
+# Scan flops
+$(SCAN_DIR)/inputs.md5: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(call grade_scripts,$(SCAN_SCRIPTS)) tools/tools.mk,"$(NUM_THREADS)")
+
+$(SCAN_DB): $(SCAN_DIR)/inputs.md5
+	STAGE_IN=$(FLOORPLAN_DB) STAGE_OUT=$(SCAN_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) \
+		$(PNR_CMD) -log $(SCAN_DIR)/scan.log $(GRADE_FLOW)/run_scan.tcl > /dev/null
+
+scan: $(SCAN_DB)
+
+# Placement, the spare cells and the chains
+$(PLACE_DIR)/inputs.md5: $(SCAN_DB) FORCE
+	$(call stamp,$(SCAN_DB) $(FUNC_SDC) $(call grade_scripts,$(PLACE_SCRIPTS)) tools/tools.mk,"$(NUM_THREADS)")
+
+$(PLACE_DB): $(PLACE_DIR)/inputs.md5
+	STAGE_IN=$(SCAN_DB) STAGE_OUT=$(PLACE_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(PLACE_DIR)/reports \
+		$(PNR_CMD) -log $(PLACE_DIR)/place.log $(GRADE_FLOW)/run_place.tcl > /dev/null \
+		|| { tail -5 $(PLACE_DIR)/place.log; exit 1; }
+	@cat $(PLACE_DIR)/reports/summary.txt
+
+place: $(PLACE_DB)
+
+# Clock trees and their repair
+$(CTS_DIR)/inputs.md5: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(call grade_scripts,$(CTS_SCRIPTS)) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(CTS_DB): $(CTS_DIR)/inputs.md5
+	STAGE_IN=$(PLACE_DB) STAGE_OUT=$(CTS_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(CTS_DIR)/reports \
+		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(CTS_DIR)/cts.log $(GRADE_FLOW)/run_cts.tcl > /dev/null \
+		|| { tail -5 $(CTS_DIR)/cts.log; exit 1; }
+	@cat $(CTS_DIR)/reports/summary.txt
+
+cts: $(CTS_DB) $(CTS_DIR)/reports/clocks_slow.txt $(CTS_DIR)/reports/clocks_fast.txt
+
+# Global route, the demand report and the overflow check
+$(GRT_DIR)/inputs.md5: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(call grade_scripts,$(GRT_SCRIPTS)) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(GRT_DB): $(GRT_DIR)/inputs.md5
+	STAGE_IN=$(CTS_DB) STAGE_OUT=$(GRT_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(GRT_DIR)/reports \
+		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(GRT_DIR)/grt.log $(GRADE_FLOW)/run_grt.tcl > /dev/null \
+		|| { tail -5 $(GRT_DIR)/grt.log; exit 1; }
+	@cat $(GRT_DIR)/reports/summary.txt
+
+$(GRT_DIR)/reports/demand.txt: $(GRT_DB) scripts/route_demand.tcl
+	DEMAND_DEF=$(GRT_DIR)/$(DESIGN_TOP).def DEMAND_SEGMENTS=$(GRT_DIR)/$(DESIGN_TOP).segments DEMAND_REPORT=$@ \
+		$(CHECK_CMD) scripts/route_demand.tcl > $(GRT_DIR)/demand.log 2>&1 || { tail -5 $(GRT_DIR)/demand.log; exit 1; }
+	@cat $@
+
+$(GRT_DIR)/overflow.passed: $(GRT_DB) scripts/check_overflow.py
+	python3 scripts/check_overflow.py $(GRT_DIR)/grt.log $(GRT_DIR)/reports/congestion.rpt $(GRT_DIR)/$(DESIGN_TOP).def
+	@touch $@
+
+grt: $(GRT_DIR)/reports/demand.txt $(GRT_DIR)/overflow.passed
+
+# Detailed route
+$(ROUTE_DIR)/inputs.md5: $(GRT_DB) $(GRT_DIR)/overflow.passed $(GRT_DIR)/reports/demand.txt FORCE
+	$(call stamp,$(GRT_DB) $(FUNC_SDC) $(call grade_scripts,$(ROUTE_SCRIPTS)) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.md5
+	STAGE_IN=$(GRT_DB) STAGE_GUIDES=$(GRT_DIR)/$(DESIGN_TOP).guide STAGE_OUT=$(ROUTE_DIR)/$(DESIGN_TOP) \
+		SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(ROUTE_DIR)/reports STAGE_CORNERS="$(TIMED_CORNERS)" \
+		$(PNR_CMD) -log $(ROUTE_DIR)/route.log $(GRADE_FLOW)/run_route.tcl > /dev/null \
+		|| { tail -5 $(ROUTE_DIR)/route.log; exit 1; }
+
+route: $(ROUTE_DB)
+
+# Hold on extracted wires
+$(HOLD_DIR)/inputs.md5: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_TOP).clock_trim.tcl $(FUNC_SDC) $(call grade_scripts,$(HOLD_SCRIPTS)) \
+		tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(HOLD_DB): $(HOLD_DIR)/inputs.md5
+	STAGE_IN=$(ROUTE_DB) STAGE_GUIDES=$(GRT_DIR)/$(DESIGN_TOP).guide STAGE_OUT=$(HOLD_DIR)/$(DESIGN_TOP) \
+		SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(HOLD_DIR)/reports STAGE_CORNERS="$(TIMED_CORNERS)" \
+		$(PNR_CMD) -log $(HOLD_DIR)/hold.log $(GRADE_FLOW)/run_hold.tcl > /dev/null \
+		|| { tail -5 $(HOLD_DIR)/hold.log; exit 1; }
+	@cat $(HOLD_DIR)/reports/summary.txt
+
+hold: $(HOLD_DB)
+
+# Fill, the final database, DEF and netlist, and timing on extracted wires
+$(FINAL_DIR)/inputs.md5: $(HOLD_DB) FORCE
+	$(call stamp,$(HOLD_DB) $(HOLD_DIR)/$(DESIGN_TOP).clock_trim.tcl $(FUNC_SDC) $(call grade_scripts,$(FINAL_SCRIPTS)) \
+		tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.md5
+	STAGE_IN=$(HOLD_DB) STAGE_OUT=$(FINAL_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(FINAL_DIR)/reports \
+		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(FINAL_DIR)/final.log $(GRADE_FLOW)/run_final.tcl > /dev/null \
+		|| { tail -5 $(FINAL_DIR)/final.log; exit 1; }
+	@cat $(FINAL_DIR)/reports/summary.txt
+
+endif
