@@ -1151,3 +1151,130 @@ the runs that cover it, were added afterwards.
      - Kept as the ECO RTL's register and the proofs' reference; the
        records say so.
      - None needed.
+
+Review of the 1 GHz grade's plan
+================================
+
+The plan and targets of the speed grade (*Yelm-VLSU specification*, section
+1 GHz speed grade, as first written) were checked against the requirements
+and the grade's locked limits, apart from the work that made them, with five
+cases: the pointer loop at SS with OCV at 1.000 ns, hold at FF after the
+threshold swaps in both modes, the east port at 0.98 ns, the two clock
+trees' means at FF, and scan-shift hold with the faster cells. The review
+took trial G0 (R20b's pins) on through the flow's global route, detailed
+route and hold stages (0 router violations, no GDS), read the grade flow's
+first routed pass as it stood, and applied R20b's flow-to-sign-off offsets
+where a sign-off figure was wanted; it ran no sign-off. The loop's routed
+slack came out at +58.9 ps on G0 and +65.6 ps on the first pass, inside the
+plan's +37 to +67 ps. The east port had no fault (inputs +342.2 ps setup,
++12.0 ps hold; outputs +540.7 and +41.1 ps), nor had scan-shift hold
+(+10.08 ps at FF in the flow, as in functional mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - GR-1
+     - The target puts the spares at the sites of the spare plan for a next
+       base, but the flow and the floorplan check build and count the
+       850 MHz sites (arbiter, stall, bridge). On G0 routed the check fails
+       ``spare_places`` (33.6, 34.1 and 28.7 um against 25), and the planned
+       channel A site falls among 457 cells of the loop's near-critical
+       paths within 40 x 40 um.
+     - serious
+     - The grade takes a spare table of its own, as the next base's plan
+       gives it, in its flow settings and its floorplan check; the loop is
+       read with the clusters in place before any attempt counts. Open.
+     - ``make REVISION=1ghz check-floorplan`` with the grade's table and a
+       failing case with a wrong kind and a misplaced site.
+   * - GR-2
+     - The plan states the 10 ps limit on the trees' means at FF but no
+       method. G0 through the flow ends 1.2 ps apart at SS and 12.4 ps at
+       FF; the route stage's trim reads SS alone. Balance buffers of LVT
+       alone track the corners but land 17.9 and 16.8 ps apart on G0, since
+       each step is about 25 ps. The grade flow's first pass passes (2.3
+       and 1.1 ps) on one run.
+     - major
+     - LVT balance buffers (the grade's settings), a balance step that
+       measures the trees as the clock report does, and a trim that reads SS
+       and FF and keeps the larger difference lowest. The first item is in
+       the grade flow; the other two are open.
+     - The clock reports at SS and FF on every full pass of the grade.
+   * - GR-3
+     - The skew levers for the rotators (a late clock on the ``u_egress``
+       registers, 179 ps of room) and the loop (an early ``in_select``
+       clock, 20 to 60 ps) act on port registers, which sign-off holds
+       within 5% of the period of their clock's mean, 50 ps at 1.000 ns.
+       The egress registers already sit 37.5 ps after the mean on G0, so
+       that lever has about 12 ps.
+     - major
+     - Port-register offsets count in every skew room. The rotators take
+       the launch side (``rt_offset``) or the SLVT swap of their 121
+       near-critical cells (+73 ps in the trial) instead; the late-egress
+       lever leaves the plan.
+     - Sign-off's port skew items and the clock report's ``port_off`` on
+       each attempt's layout.
+   * - GR-4
+     - The plan counts about 160 hold buffers at the SRAM inputs; routed, G0
+       needs 191 and the first pass 192, and 6,013 and 5,601 in all (R20b
+       4,564). Worst hold at FF is +10.08 ps in the flow, as R20b's, which
+       sign-off read 4.6 ps lower.
+     - minor
+     - The hold budget is the hold stage's 10 ps less the measured
+       flow-to-sign-off gap, with the buffer counts of the full pass; the
+       grade keeps the routed hold margin at 10 ps or more.
+     - Sign-off's hold at FF in both modes on the first full pass, at
+       least +5 ps.
+   * - GR-5
+     - Nothing caps the SLVT share. The 150 ps repair margin reached 21.6%
+       at the tree stage, and the grade's global route stage added 3.0
+       points on G0, so the share could reach 24.6% against 25%.
+     - minor
+     - A cap in the grade's repair (SLVT masters barred above about 22%, or
+       SLVT for the classes' cells alone), and the routed estimate taken
+       from the global route stage. Open.
+     - The routed check's SLVT share on each stage of attempt 1.
+   * - GR-6
+     - The estimates follow R20b stage by stage, but the grade does not: the
+       first global route costs the loop 96 ps on G0 (R20b 44.7), and the
+       crossings, estimated at -2 to -88 ps, measured +98.7 ps routed. No
+       crossing budget is given at 1 GHz.
+     - minor
+     - The estimate table gives way to the first full pass's measured
+       chain by class and stage; closure is judged on the extracted route;
+       the crossings get their budget (1,000 - 70 - 90 - 20 = 820 ps).
+     - The first full pass's stage reports by class.
+   * - GR-7
+     - A placement region (20 to 40 ps) and the early ``in_select`` clock
+       are estimates with no run behind them, and run P1 showed a region
+       costing timing. Attempt 2 rests on the first.
+     - minor
+     - A placement of the grade with the planned region, read by class,
+       before attempt 2 is planned on it.
+     - That run's record.
+   * - GR-8
+     - Column 1's M6 (FR-1) is not in the plan. On G0 the demand over column
+       1 is 65.0% (R20b 54.5%) and over column 2 78.0% (68.9%), and the
+       detailed route took four calls.
+     - minor
+     - The demand over columns 1 and 2 and the router's call count are read
+       on every full pass, with no SRAM row over 85%.
+     - The grade's global route demand report and route log.
+   * - GR-9
+     - The grade's trees end 16 to 41 ps later than R20b's (G0 318.0 and
+       316.9 ps at SS), and the plan gives the tile no insertion delays.
+     - minor
+     - The grade's insertion delays at SS and FF go into the plan and the
+       integration notes, beside R20b's.
+     - The grade's hand-off models and final clock reports.
+   * - GR-10
+     - The plan's figures rest on trials G0 and G0a, which had no run
+       record.
+     - minor
+     - The trial's record (``runs/g0_grade_trial.rst``).
+     - ``runs/index.rst``.

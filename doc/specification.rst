@@ -2544,8 +2544,12 @@ SRAM's launch registers ``ma_st_rot`` and ``ma_bank_wdma`` (about ten) have
 at least 157 ps (G0a) and can be clocked early at no SRAM-input hold cost,
 because their own paths to the SRAMs run through the select's 280 ps buffer
 tree. Delaying the SRAM clocks instead would spend the lead kept for the
-SRAM hold. The rotators' capture registers in ``u_egress`` have at least
-179 ps, set by the west output budget.
+SRAM hold. The rotators' capture registers in ``u_egress`` have 179 ps by
+the west output budget, but they are port registers, which sign-off holds
+within 5% of the period (50 ps) of their clock's mean, and on G0 routed they
+sit 37.5 ps after it already: that lever has about 12 ps (finding GR-3 of
+the design review). The same bound caps an early ``in_select`` clock near
+50 ps.
 
 Layer assignment. With every signal wire at M5's RC the classes gain 8 to
 30 ps. M5 has the average capacitance per um and 40% less resistance, so
@@ -2588,7 +2592,8 @@ of it placement noise.
    * - Rotators
      - SLVT on its 121 near-critical cells
      - +73 ps, and every stage of its path is of the regular flavour
-     - Late clocks on the ``u_egress`` registers (179 ps of room)
+     - An earlier launch of the rotation select (``rt_offset``, not a port
+       register)
    * - DMA port, crossings
      - None
      - Over +340 ps on the port, and the crossings are met after the

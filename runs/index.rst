@@ -366,6 +366,41 @@ stage has them.
      - ``k16_metal_views.rst``; flow and sign-off compared stage by stage
        on K15 and R20b
 
+.. list-table:: 1 GHz speed grade
+   :header-rows: 1
+   :widths: 12 14 9 8 9 9 9 12 28
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - G0
+     - ECO RTL at 1.000 ns with R20b's pins, end of the clock-tree stage
+       (routed later by the plan's review)
+     - +52.8 (+28.8 routed)
+     - 0
+     - +10.08 (FF, routed)
+     - 0
+     - 0 (router)
+     - 7,010
+     - ``g0_grade_trial.rst``
+   * - G0a
+     - the same with the flow's own pins, end of the clock-tree stage
+     - +56.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,963
+     - ``g0_grade_trial.rst``
+
+The grade's runs are named G0, G1 and so on.
+
 The metal revision's runs are named K0, K1 and so on, since no layer name
 of the kit starts with K.
 
