@@ -10,6 +10,8 @@ GRADE_CHECKS_DIR := $(GRADE_DIR)/checks
 # The base layout, whose pins the grade takes
 GRADE_PINS_DEF := $(BUILD)/final/$(DESIGN_TOP).def
 
+.PHONY: check-pins check-pins-case
+
 ifeq ($(REVISION),1ghz)
 
 # Synthesis reads the ECO RTL
@@ -135,4 +137,46 @@ $(FINAL_DB): $(FINAL_DIR)/inputs.md5
 		|| { tail -5 $(FINAL_DIR)/final.log; exit 1; }
 	@cat $(FINAL_DIR)/reports/summary.txt
 
+# Outline, pins, pin order and keep-out of the floorplan, the placement and
+# the final layout against the base layout's
+check-pins: $(FINAL_DB)
+	@mkdir -p $(GRADE_CHECKS_DIR)
+	@failed=""; \
+	for stage in floorplan place final; do \
+		python3 scripts/check_pins.py --reference $(GRADE_PINS_DEF) --def $(GRADE_DIR)/$$stage/$(DESIGN_TOP).def \
+			> $(GRADE_CHECKS_DIR)/pins_$$stage.txt 2>&1 || failed="$$failed $$stage"; \
+		sed "s/^/check-pins $$stage: /" $(GRADE_CHECKS_DIR)/pins_$$stage.txt; \
+	done; \
+	test -z "$$failed" || { echo "check-pins: failed at$$failed"; exit 1; }
+
+else
+
+check-pins:
+	$(MAKE) REVISION=1ghz $@
+
 endif
+
+# The pin check must pass on a copy of the base layout's frame and fail on
+# one pin moved by a track, naming it, and on two pins of an edge swapped,
+# in their shapes and their order
+PINS_CASE_DIR := $(GRADE_DIR)/cases/pins_bad
+
+check-pins-case:
+	@test -f $(GRADE_PINS_DEF) || { echo "check-pins-case: no base layout at $(GRADE_PINS_DEF), which make final builds"; exit 1; }
+	@mkdir -p $(PINS_CASE_DIR)
+	@python3 tests/cases/pins_bad/make_defs.py $(GRADE_PINS_DEF) $(PINS_CASE_DIR) > $(PINS_CASE_DIR).log 2>&1 \
+		|| { cat $(PINS_CASE_DIR).log; exit 1; }
+	@cat $(PINS_CASE_DIR).log
+	@python3 scripts/check_pins.py --reference $(GRADE_PINS_DEF) --def $(PINS_CASE_DIR)/same.def > $(PINS_CASE_DIR)/same.txt 2>&1 \
+		|| { cat $(PINS_CASE_DIR)/same.txt; echo "check-pins-case: the unchanged copy failed"; exit 1; }
+	@for case in moved swapped; do \
+		python3 scripts/check_pins.py --reference $(GRADE_PINS_DEF) --def $(PINS_CASE_DIR)/$$case.def \
+			> $(PINS_CASE_DIR)/$$case.txt 2>&1; status=$$?; \
+		grep '^FAIL' $(PINS_CASE_DIR)/$$case.txt | cut -c1-200 | sed "s/^/$$case: /"; \
+		if [ $$status -eq 0 ]; then echo "check-pins-case: the $$case case passed"; exit 1; fi; \
+		for fault in $$(cat $(PINS_CASE_DIR)/$$case.faults); do \
+			grep "^FAIL $${fault%%:*} " $(PINS_CASE_DIR)/$$case.txt | grep -qF "$${fault#*:}" \
+				|| { echo "check-pins-case: $$case $$fault was not caught"; exit 1; }; \
+		done; \
+	done; \
+	echo "check-pins-case: the copy passed, the moved and the swapped pins were rejected"
