@@ -1,7 +1,7 @@
 # 1 GHz speed grade, REVISION=1ghz: the ECO revision's RTL synthesized at
 # clk_core 1.000 ns and laid out anew in build/1ghz, in the base layout's
-# outline, pins and keep-out. The GDS, clock, shift and hand-off rules of the
-# Makefile serve its final layout.
+# outline, pins and keep-out. The GDS, clock and shift rules of the Makefile
+# serve its final layout.
 
 GRADE_DIR := $(BUILD)/1ghz
 GRADE_FLOW := $(GRADE_DIR)/flow
@@ -10,7 +10,7 @@ GRADE_CHECKS_DIR := $(GRADE_DIR)/checks
 # The base layout, whose pins the grade takes
 GRADE_PINS_DEF := $(BUILD)/final/$(DESIGN_TOP).def
 
-.PHONY: check-pins check-pins-case
+.PHONY: check-pins check-pins-case grade-scan-shift grade-equiv signoff-1ghz
 
 ifeq ($(REVISION),1ghz)
 
@@ -149,9 +149,33 @@ check-pins: $(FINAL_DB)
 	done; \
 	test -z "$$failed" || { echo "check-pins: failed at$$failed"; exit 1; }
 
+# Scan shift through every chain of the final layout's netlist
+grade-scan-shift: $(CELL_FLAVOURS) $(FINAL_DB)
+	@mkdir -p $(GRADE_CHECKS_DIR)/scan_shift
+	@python3 scripts/scan_chains.py $(FINAL_DIR)/$(DESIGN_TOP).def $(GRADE_CHECKS_DIR)/scan_shift/chains.svh \
+		$(GRADE_CHECKS_DIR)/scan_shift/chains.txt $(CELL_MODELS) $(SRAM_MODEL) > /dev/null
+	@$(call sim_file_list,$(FINAL_DIR)/$(DESIGN_TOP).v,tests/scan_shift_tb.sv,$(GRADE_CHECKS_DIR)/scan_shift) \
+		> $(GRADE_CHECKS_DIR)/scan_shift/files.f
+	@$(call SIM_RUN,$(GRADE_CHECKS_DIR)/scan_shift/files.f,scan_shift_tb,$(GRADE_CHECKS_DIR)/scan_shift/sim.log); \
+		status=$$?; \
+		grep -E '^(chain .*FAIL|SCAN SHIFT)' $(GRADE_CHECKS_DIR)/scan_shift/sim.log | sed 's/^/grade-scan-shift: /'; \
+		if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(GRADE_CHECKS_DIR)/scan_shift/sim.log; then \
+			echo "grade-scan-shift: FAIL (exit $$status, see $(GRADE_CHECKS_DIR)/scan_shift/sim.log)"; exit 1; \
+		fi
+
+# Equivalence of the final layout's netlist with the ECO RTL
+$(GRADE_DIR)/equiv_final/inputs.md5: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DIR)/$(DESIGN_TOP).v $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk,"$(NUM_THREADS)")
+
+$(GRADE_DIR)/equiv_final/passed: $(GRADE_DIR)/equiv_final/inputs.md5
+	$(call EQUIV_RUN,$(FINAL_DIR)/$(DESIGN_TOP).v,$(realpath $(BUILD))/1ghz/equiv_final/job)
+	touch $@
+
+grade-equiv: $(GRADE_DIR)/equiv_final/passed
+
 else
 
-check-pins:
+check-pins grade-scan-shift grade-equiv:
 	$(MAKE) REVISION=1ghz $@
 
 endif
@@ -180,3 +204,21 @@ check-pins-case:
 		done; \
 	done; \
 	echo "check-pins-case: the copy passed, the moved and the swapped pins were rejected"
+
+# The grade from the base layout: the base layout brought up to date, the
+# grade's layout, its own checks (pins against the base layout, the
+# floorplan and spare rules, the routed rules, scan shift and equivalence
+# with the ECO RTL), then the sign-off command. The stages' stamps hold the
+# thread count, so a NUM_THREADS other than the base layout's builds that
+# layout again.
+GRADE_SIGNOFF_CHECKS := check-pins check-pins-case check-floorplan check-routed grade-scan-shift grade-equiv
+SIGNOFF_1GHZ_FLAGS ?=
+
+signoff-1ghz:
+	$(MAKE) REVISION=base final
+	$(MAKE) REVISION=1ghz final
+	@failed=""; \
+	$(MAKE) -k REVISION=1ghz CHECKS_DIR=$(GRADE_CHECKS_DIR) $(GRADE_SIGNOFF_CHECKS) || failed="$$failed 1ghz-checks"; \
+	signoff run signoff/yelm_vlsu_1ghz.toml $(SIGNOFF_1GHZ_FLAGS) || failed="$$failed signoff-1ghz"; \
+	if [ -n "$$failed" ]; then echo "signoff-1ghz: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1ghz: the 1 GHz grade passed, the project's checks too"
