@@ -3,9 +3,9 @@
 # differs from the 850 MHz block
 
 # Clock tree
-# The grade's clk_core tree ends 60 to 85 ps after clk_dma before the
-# balance, against 11 ps at 850 MHz, so clk_dma takes three or four balance
-# buffers. In the trial of the grade two of the three were RVT, whose delay
+# The grade's clk_core tree ends 50 to 85 ps after clk_dma before the
+# balance, against 11 ps at 850 MHz, so clk_dma takes two to four balance
+# buffers. In the trial of the grade two of its three were RVT, whose delay
 # falls more from SS to FF than that of the LVT trees, and the means ended
 # 8.8 ps apart at SS but 16.2 ps at FF, clk_dma the earlier. The balance
 # takes LVT buffers alone, as the trees have, so that its delay follows
