@@ -216,6 +216,7 @@ SIGNOFF_METAL_FLAGS ?=
 signoff-metal: $(BUILD)/final/$(DESIGN_TOP).odb
 	@failed=""; \
 	$(MAKE) REVISION=eco eco-patch || failed="$$failed eco-patch"; \
+	$(MAKE) REVISION=base gds || failed="$$failed base-gds"; \
 	$(MAKE) REVISION=metal metal || failed="$$failed metal"; \
 	$(MAKE) -k REVISION=metal CHECKS_DIR=$(METAL_CHECKS_DIR) $(METAL_SIGNOFF_CHECKS) || failed="$$failed metal-checks"; \
 	signoff run signoff/yelm_vlsu.toml -D revision=metal $(SIGNOFF_METAL_FLAGS) || failed="$$failed signoff-metal"; \
