@@ -1092,7 +1092,9 @@ Under the top in OpenROAD the instance takes its 169.128 x 277.83 um outline
 and 3,235 pins from run K15's abstract, and ``core_stall`` times at 681.8 ps.
 A late derate of 1.05 adds 34.1 ps to ``core_stall`` in run K15's SS model,
 as in R20b's. The netlist and GDS are those of ``build/metal/final/``, byte
-for byte.
+for byte. Release 1.2.1's ``make handoff REVISION=metal`` on a fresh clone
+wrote every view byte for byte as these, but for the dates in the GDS
+headers.
 
 Not checked: the views in a real tile (flat timing of the tile against its
 timing with these models, the tile's DRC and LVS with the SRAM layout

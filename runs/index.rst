@@ -399,6 +399,17 @@ stage has them.
      - 6,963
      - ``g0_grade_trial.rst``
 
+   * - G1
+     - first full pass: routed GDS at 4 threads, whole sign-off
+     - +49.5 (sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 7,479
+     - ``g1_grade_first_pass.rst``; every judged check passed but
+       ``record`` (no ``--record`` run yet)
+
 The grade's runs are named G0, G1 and so on.
 
 The metal revision's runs are named K0, K1 and so on, since no layer name
@@ -443,3 +454,12 @@ it on).
        with ``--record``); ``make signoff`` on a fresh clone built and signed
        off all three (SIGNOFF PASS, 29, 30 and 30 checks, every figure as
        recorded, 217 minutes on 8 threads)
+   * - 1.2.1
+     - ``348d3a8``
+     - the three revisions of 1.2, layouts unchanged; the metal revision's
+       flow and sign-off timing compared (``k16_metal_views.rst``), its
+       views stated as short of 850 MHz, the metal check's clock item
+       judging the patch's list. ``make signoff-metal`` and ``make handoff
+       REVISION=metal`` on a fresh clone: SIGNOFF PASS, 30 checks, every
+       figure as recorded, patch, layout and views byte for byte as K15's
+       (99 minutes on 8 threads)

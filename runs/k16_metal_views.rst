@@ -292,6 +292,26 @@ placement and base-layer items compare every instance and pass, and
 documents now say that no cell is added, moved or resized and that these
 seven are left unconnected.
 
+Release
+-------
+
+Release 1.2.1 is commit ``348d3a8``. On a fresh clone of it with
+``build/`` empty and 8 threads (2026-12-21, 08:59 to 10:38), ``make
+signoff-metal`` built the base layout, the ECO patch and the metal stage,
+passed every project check of the metal revision and ended::
+
+  SIGNOFF PASS yelm_vlsu-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  signoff-metal: the metal revision passed, the project's checks too
+
+in 98 minutes, and ``make handoff REVISION=metal`` wrote the views in 44 s.
+The record check passed 20 of 20 items: setup +33.6 ps at SS, hold +5.4 ps
+at FF in both modes, frozen with ``cells 0 added, 7 removed`` as before. The
+patch's description and netlist, the DEF and every view but the GDS are
+K15's byte for byte; the GDS differs only in the dates of its library and
+structure headers. An earlier fresh clone of ``46dcf60`` passed the
+sign-off too but failed ``metal-masks-gds``, because ``make signoff-metal``
+alone built the base database and not its GDS; ``348d3a8`` builds it first.
+
 The clock item
 --------------
 

@@ -22,6 +22,26 @@ process and thermal monitor is the hatched northeast corner.
 
 ## Status
 
+**Release 1.2.1 is commit `348d3a8`** (records follow it on `main`). It
+keeps release 1.2's three layouts and explains why the metal revision's
+flow and views read its worst path at -14.1 ps where sign-off reads +33.6
+ps (`runs/k16_metal_views.rst`). `make signoff-metal` and `make handoff
+REVISION=metal` on a fresh clone of it with `build/` empty, 8 threads
+(2026-12-21, 08:59 to 10:38), ended `SIGNOFF PASS yelm_vlsu-metal: 30
+passed` and `signoff-metal: the metal revision passed, the project's checks
+too` in 98 minutes, with every figure as recorded (record check 20 of 20),
+and wrote the metal patch, layout and views byte for byte as K15's (the GDS
+but for its header dates). The base and ECO layouts are release 1.2's.
+
+**The 1 GHz speed grade `yelm_vlsu_1ghz` is in progress** and not signed
+off. Its plan and targets are in the specification (section 1 GHz speed
+grade) and its review in the design review (GR-1 to GR-10). Its first full
+pass, run G1 at 4 threads, passed every sign-off check that it judged but
+`record` (setup +49.5 ps at SS, hold +5.0 ps at FF in both modes, IR drop
+2.46%, pins and outline as R20b's), but it holds the spares at the 850 MHz
+sites rather than at those of the spare plan for a next base
+(`runs/g1_grade_first_pass.rst`).
+
 **Release 1.2 is commit `5fd6412`** (records of its runs follow it on
 `main`). `make signoff` on a fresh clone of it with `build/` empty, 8
 threads (2026-12-21, 01:29 to 05:06, 217 minutes) built the three layouts,
@@ -157,6 +177,11 @@ command; "flow" figures are the layout flow's own extracted timing
   netlist; the project's copy proofs and equivalence are what hold the
   copies to the ECO RTL. Antennas on the new wires are not judged (the kit
   has no antenna rules).
+- **1 GHz grade.** Not signed off: no `--record` run, the layout built at
+  4 threads and not the pinned 8, the spares at the 850 MHz sites (review
+  finding GR-1), a clock trim that reads SS alone (GR-2), 0.013 ps of hold
+  over the tile's +5 ps, and views and target slacks that still read the
+  850 MHz constraints under `REVISION=1ghz`. Release 1.3 has not been made.
 - **Column 1's M6 crossings (FR-1).** The wires between the west strip and
   channel A fill M6 over column 1's south SRAM to 80%, and the detailed
   route of R20 closed only on the fourth call of the router.
@@ -203,7 +228,8 @@ every result and is never committed. Times below are on 8 threads of a
 | `make handoff`, `make handoff REVISION=eco`, `make handoff REVISION=metal` | Each revision's hand-off views in `build/handoff/`, `build/eco/handoff/` or `build/metal/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute and a half each; `doc/integration.rst`, read on R20b, E2 and K15) |
 | `make signoff` | The three revisions built, the project's own checks of each, then the sign-off command on each (217 minutes on release 1.2's commit `5fd6412`, 8 threads) |
 | `make metal`, `make check-metal` | The metal revision: the patch mapped onto the spare cells (`make metal-patch`, about a minute) and wired and routed into a copy of the base layout (about 3 minutes, 6 with its GDS and reports), and its metal-only check against the base |
-| `make signoff-metal` | The metal revision, its own checks (the metal-only ECO check, spares, scan shift, equivalence, the register copies' proofs, the patch's failing cases, spills and shortfall, the GDS masks) and its sign-off (about 70 minutes after `make eco`) |
+| `make signoff-metal` | The metal revision, its own checks (the metal-only ECO check, spares, scan shift, equivalence, the register copies' proofs, the patch's failing cases, spills and shortfall, the GDS masks) and its sign-off (98 minutes from an empty `build/` on release 1.2.1's commit) |
+| `make REVISION=1ghz final`, `make signoff-1ghz` | The 1 GHz grade from the ECO RTL into `build/1ghz`, with R20b's pins from its final DEF; then its own checks (pins against R20b, floorplan, routed, scan shift, equivalence with the ECO RTL) and its sign-off (`signoff/yelm_vlsu_1ghz.toml`) |
 | `make target-slacks` | Worst setup and hold of each clock and port side, at SS and FF in both modes |
 | `make prove-mutants` | The equivalence proofs of the surviving mutants (about an hour; `REVISION=eco` for the ECO RTL) |
 | `make model` | The protocol models (rumur, a few minutes, outside CI) |
@@ -211,7 +237,8 @@ every result and is never committed. Times below are on 8 threads of a
 
 Only `SIGNOFF PASS` from `signoff run signoff/yelm_vlsu.toml` (base),
 `signoff run signoff/yelm_vlsu.toml -D revision=eco` (ECO) and
-`signoff run signoff/yelm_vlsu.toml -D revision=metal` (metal) is sign-off.
+`signoff run signoff/yelm_vlsu.toml -D revision=metal` (metal) is sign-off,
+and for the 1 GHz grade from `signoff run signoff/yelm_vlsu_1ghz.toml`.
 
 ## Contents
 
@@ -220,7 +247,7 @@ Only `SIGNOFF PASS` from `signoff run signoff/yelm_vlsu.toml` (base),
 | `rtl/` | SystemVerilog of the base revision, one module per file (frozen) |
 | `eco/` | The ECO revision's RTL patch and design description (the metal revision takes them too) |
 | `tb/`, `model/` | Testbench and its reference model for both revisions; protocol models |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc` and `shift.sdc`, and the 1 GHz grade's `func_1ghz.sdc` and `shift_1ghz.sdc` |
 | `flow/` | Layout scripts by stage, the ECO and metal stages and the held-wire route (OpenROAD commands) |
 | `tools/` | Tool commands, synthesis script and tool notes |
 | `scripts/`, `tests/` | The project's own checks, the ECO patch computation and its mapping onto the spares, and the checks' failing cases |
