@@ -265,7 +265,12 @@ if {$stage eq "placed"} {
 # also clocks other registers and stitched into a chain, and every spare
 # within reach of the centroid of its site's registers
 if {$stage eq "placed"} {
-    source [file join [file dirname [info script]] .. flow spares.tcl]
+    # The speed grade has a spare table of its own (CHECK_SPARES)
+    if {[info exists ::env(CHECK_SPARES)]} {
+        source $::env(CHECK_SPARES)
+    } else {
+        source [file join [file dirname [info script]] .. flow spares.tcl]
+    }
 
     # Spares taken over by an ECO. The ECO stage's report has a line
     # "flop REGISTER: spare SPARE at ..." for each, and a flop total that the
@@ -453,10 +458,11 @@ if {$stage eq "placed"} {
         return {}
     }
 
-    # Master of the spare's kind, or any scan flop for a spare flop
-    proc spare_master_fits {inst kind} {
+    # Master of the spare's kind at its site, or any scan flop for a spare flop
+    proc spare_master_fits {inst site kind} {
         set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
-        set planned [regsub {_ASAP7_75t_(R|L|SL)$} [dict get $::spares(masters) $kind] {}]
+        set planned [expr {[info procs spare_master] eq "" ? [dict get $::spares(masters) $kind] : [spare_master $site $kind]}]
+        set planned [regsub {_ASAP7_75t_(R|L|SL)$} $planned {}]
         expr {$kind eq "flop" ? [string match SDF* $master] : $master eq $planned}
     }
 
@@ -474,7 +480,7 @@ if {$stage eq "placed"} {
         set members {}
         foreach inst [$block getInsts] {
             if {![regexp "^spare_${site}_(\[a-z\]+)\[0-9\]+\$" [$inst getName] -> kind]} continue
-            if {![spare_master_fits $inst $kind]} {
+            if {![spare_master_fits $inst $site $kind]} {
                 if {[dict exists $patch_spares [$inst getName]]} {
                     lappend list_faults "[$inst getName], listed as taken, is a [[$inst getMaster] getName]"
                 }
@@ -495,7 +501,7 @@ if {$stage eq "placed"} {
                 lappend list_faults "$register, listed on $spare, is not in the layout"
                 continue
             }
-            if {![spare_master_fits $inst $kind]} {
+            if {![spare_master_fits $inst $site $kind]} {
                 lappend list_faults "$register, listed on $spare, is a [[$inst getMaster] getName]"
                 continue
             }
