@@ -10,7 +10,7 @@ GRADE_CHECKS_DIR := $(GRADE_DIR)/checks
 # The base layout, whose pins the grade takes
 GRADE_PINS_DEF := $(BUILD)/final/$(DESIGN_TOP).def
 
-.PHONY: check-pins check-pins-case grade-scan-shift grade-equiv signoff-1ghz
+.PHONY: check-pins check-pins-case grade-scan-shift grade-equiv check-spares-grade-case signoff-1ghz
 
 ifeq ($(REVISION),1ghz)
 
@@ -173,9 +173,31 @@ $(GRADE_DIR)/equiv_final/passed: $(GRADE_DIR)/equiv_final/inputs.md5
 
 grade-equiv: $(GRADE_DIR)/equiv_final/passed
 
+# The floorplan check judges the grade's spares by the grade's own table
+check-floorplan check-routed: export CHECK_SPARES := flow/1ghz/spares.tcl
+
+# The check must reject a placed layout of the grade with a NOR2x2 in place
+# of a pending NAND2x2 and the grant site moved 40 um west, naming both
+GRADE_SPARES_CASE_DIR := $(GRADE_DIR)/cases/spares_bad
+
+check-spares-grade-case: $(PLACE_DB)
+	@mkdir -p $(GRADE_SPARES_CASE_DIR)
+	@CASE_DEF=$(PLACE_DIR)/$(DESIGN_TOP).def CASE_OUT=$(GRADE_SPARES_CASE_DIR)/bad.def \
+		$(CHECK_CMD) tests/cases/spares_grade_bad/damage.tcl > $(GRADE_SPARES_CASE_DIR)/damage.log 2>&1 \
+		|| { tail -5 $(GRADE_SPARES_CASE_DIR)/damage.log; exit 1; }
+	@CHECK_DEF=$(GRADE_SPARES_CASE_DIR)/bad.def CHECK_SETTINGS=flow/settings.tcl CHECK_SPARES=flow/1ghz/spares.tcl CHECK_STAGE=placed \
+		$(CHECK_CMD) scripts/check_floorplan.tcl > $(GRADE_SPARES_CASE_DIR)/check.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|check_floorplan)' $(GRADE_SPARES_CASE_DIR)/check.log | cut -c1-300; \
+		if [ $$status -eq 0 ]; then echo "check-spares-grade-case: the bad layout passed"; exit 1; fi; \
+		grep '^FAIL spare_counts ' $(GRADE_SPARES_CASE_DIR)/check.log | grep -q 'missing spare_pending_nand0' \
+			|| { echo "check-spares-grade-case: the wrong kind was not caught"; exit 1; }; \
+		grep '^FAIL spare_places ' $(GRADE_SPARES_CASE_DIR)/check.log | grep -q 'spare_grant_' \
+			|| { echo "check-spares-grade-case: the moved site was not caught"; exit 1; }; \
+		echo "check-spares-grade-case: the bad layout was rejected on the wrong kind and the moved site"
+
 else
 
-check-pins grade-scan-shift grade-equiv:
+check-pins grade-scan-shift grade-equiv check-spares-grade-case:
 	$(MAKE) REVISION=1ghz $@
 
 endif
@@ -211,7 +233,7 @@ check-pins-case:
 # with the ECO RTL), then the sign-off command. The stages' stamps hold the
 # thread count, so a NUM_THREADS other than the base layout's builds that
 # layout again.
-GRADE_SIGNOFF_CHECKS := check-pins check-pins-case check-floorplan check-routed grade-scan-shift grade-equiv
+GRADE_SIGNOFF_CHECKS := check-pins check-pins-case check-floorplan check-spares-grade-case check-routed grade-scan-shift grade-equiv
 SIGNOFF_1GHZ_FLAGS ?=
 
 signoff-1ghz:

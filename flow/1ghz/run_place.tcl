@@ -14,8 +14,8 @@ file mkdir $::env(REPORT_DIR)
 global_placement -skip_io -density $::flow(place_density)
 global_placement -timing_driven -routability_driven -density $::flow(place_density)
 
-# Spare cells at the centroid of their site's registers as the timing-driven
-# placement leaves them. Placed after a first placement instead, as at
+# Spare cells at the centroid of their site's anchor cells as the
+# timing-driven placement leaves them. Placed after a first placement instead, as at
 # 850 MHz, they ended 29 to 34 um from their registers in the trial of the
 # grade, because the timing-driven placement then moved those registers 19
 # to 36 um east. The chains follow, so that the spare flops join the chains
