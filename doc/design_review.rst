@@ -1188,10 +1188,13 @@ plan's +37 to +67 ps. The east port had no fault (inputs +342.2 ps setup,
        paths within 40 x 40 um.
      - serious
      - The grade takes a spare table of its own, as the next base's plan
-       gives it, in its flow settings and its floorplan check; the loop is
-       read with the clusters in place before any attempt counts. Open.
-     - ``make REVISION=1ghz check-floorplan`` with the grade's table and a
-       failing case with a wrong kind and a misplaced site.
+       gives it (``flow/1ghz/spares.tcl``), and its floorplan check judges
+       it, kinds and drives included. On a placement of the grade the loop
+       read the same with the clusters in (+32.6 ps, 66 endpoints under
+       50 ps), though 931 of its near-critical cells lie within 40 x 40 um
+       of the pending site. A full pass with the new sites is open.
+     - ``make REVISION=1ghz check-floorplan`` with the grade's table and
+       ``make check-spares-grade-case`` (a wrong kind and a misplaced site).
    * - GR-2
      - The plan states the 10 ps limit on the trees' means at FF but no
        method. G0 through the flow ends 1.2 ps apart at SS and 12.4 ps at

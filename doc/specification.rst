@@ -2259,9 +2259,15 @@ limits count the Liberty power plus 2.6 mW.
        the replay pair beside it, channel B's and the arbiter site
      - the floorplan check
 
-Note that the trial below placed the spares of `ECO spare sites`_ as the
-850 MHz flow has them. The sites of the spare plan for a next base are not
-in the flow yet.
+Note that the trial below and the first full pass (G1) placed the spares of
+`ECO spare sites`_ as the 850 MHz flow has them. The grade's own table
+(``flow/1ghz/spares.tcl``) now holds the sites of the spare plan for a next
+base: the pending site in channel A anchored on ``waiting_q`` and two levels
+of logic after it, the replay pair on ``replay_q``, the grant site in channel
+B on ``dma_req_valid`` and ``ma_dma_grant``, and the arbiter site as it
+stands, each of the three main sites with four flops. The kit has no
+AOI21x2, so the AOI21 spares are x1. ``make REVISION=1ghz check-floorplan``
+judges that table, kinds and drives included.
 
 Limiting paths
 --------------

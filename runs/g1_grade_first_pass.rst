@@ -66,6 +66,9 @@ Open
 
 G1 holds the spares at the 850 MHz sites, where the grade's target puts them
 at the sites of the spare plan for a next base (design review GR-1). The
+grade's flow and floorplan check hold those sites since commit ``9dbc87f``,
+so G1's layout no longer passes the grade's spare items and the next pass
+is placed again. The
 route-stage clock trim still reads SS alone (GR-2), though G1's means pass.
 Hold at FF keeps 0.013 ps over the +5 ps kept for the tile. The views
 (``make handoff``) and ``make target-slacks`` still read the 850 MHz

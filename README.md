@@ -178,8 +178,10 @@ command; "flow" figures are the layout flow's own extracted timing
   copies to the ECO RTL. Antennas on the new wires are not judged (the kit
   has no antenna rules).
 - **1 GHz grade.** Not signed off: no `--record` run, the layout built at
-  4 threads and not the pinned 8, the spares at the 850 MHz sites (review
-  finding GR-1), a clock trim that reads SS alone (GR-2), 0.013 ps of hold
+  4 threads and not the pinned 8, G1's spares at the 850 MHz sites (the
+  grade's flow and check now hold the next base's sites, review finding
+  GR-1, but no full pass has been built with them), a clock trim that reads
+  SS alone (GR-2), 0.013 ps of hold
   over the tile's +5 ps, and views and target slacks that still read the
   850 MHz constraints under `REVISION=1ghz`. Release 1.3 has not been made.
 - **Column 1's M6 crossings (FR-1).** The wires between the west strip and
