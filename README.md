@@ -208,9 +208,9 @@ command; "flow" figures are the layout flow's own extracted timing
   on the DMA unit alone, also with `scan_en` low (`make prove-mutants`:
   proved in 66 s on the base RTL and 56 s with `REVISION=eco`).
 - **Checks not run in full.** The drc check judged a draw of 96 of 476
-  windows. CI took 22.8 minutes on a clean clone of `9706150` (the code of
-  release 1.2), beside a sign-off run, against the 20 it aims at: 17 steps
-  passed, none failed.
+  windows. CI took 22.6 minutes on a clean clone of `348d3a8` (release
+  1.2.1) with an empty HOME, against the 20 it aims at: 17 steps passed,
+  none failed.
   The GDS holds the SRAMs as empty cells, to be merged at the tile.
 
 ## Building and testing
