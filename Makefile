@@ -327,10 +327,16 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP).v &: $(FINAL_DB) $
 		$(PNR_CMD) -log $(HANDOFF_DIR)/work/abstract.log flow/handoff_abstract.tcl > /dev/null \
 		|| { tail -5 $(HANDOFF_DIR)/work/abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(FINAL_DB) $(FLOW_COMMON) flow/handoff_constraints.tcl
+# Each mode's constraints as the revision reads them (the grade has its own)
+mode_sdc = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
+
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).sdc: $(call mode_sdc,$(1)) $(FINAL_DB) $(FLOW_COMMON) flow/handoff_constraints.tcl
 	@mkdir -p $(HANDOFF_DIR)/work
-	STAGE_IN=$(FINAL_DB) SDC_FILE=$< HANDOFF_OUT=$@ $(PNR_CMD) -log $(HANDOFF_DIR)/work/constraints_$*.log \
-		flow/handoff_constraints.tcl > /dev/null || { tail -5 $(HANDOFF_DIR)/work/constraints_$*.log; exit 1; }
+	STAGE_IN=$(FINAL_DB) SDC_FILE=$$< HANDOFF_OUT=$$@ $(PNR_CMD) -log $(HANDOFF_DIR)/work/constraints_$(1).log \
+		flow/handoff_constraints.tcl > /dev/null || { tail -5 $(HANDOFF_DIR)/work/constraints_$(1).log; exit 1; }
+endef
+$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(mode))))
 
 $(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -365,9 +371,9 @@ clocks: $(CTS_DIR)/reports/clocks_slow.txt $(CTS_DIR)/reports/clocks_fast.txt
 # session a mode and corner, for the table of targets
 SLACK_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FINAL_DIR)/reports/slacks_$(mode)_$(corner).txt))
 
-$(FINAL_DIR)/reports/slacks_%.txt: $(FINAL_DB) scripts/target_slacks.tcl
+$(FINAL_DIR)/reports/slacks_%.txt: $(FINAL_DB) $(FUNC_SDC) $(SHIFT_SDC) scripts/target_slacks.tcl
 	SLACK_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def SLACK_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef \
-		SLACK_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc SLACK_CORNER=$(word 2,$(subst _, ,$*)) \
+		SLACK_SDC=$(call mode_sdc,$(word 1,$(subst _, ,$*))) SLACK_CORNER=$(word 2,$(subst _, ,$*)) \
 		SLACK_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*)))" SLACK_REPORT=$@.new \
 		$(CHECK_CMD) scripts/target_slacks.tcl > $(FINAL_DIR)/slacks_$*.log 2>&1 || { tail -5 $(FINAL_DIR)/slacks_$*.log; exit 1; }
 	@mv $@.new $@
