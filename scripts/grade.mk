@@ -10,7 +10,7 @@ GRADE_CHECKS_DIR := $(GRADE_DIR)/checks
 # The base layout, whose pins the grade takes
 GRADE_PINS_DEF := $(BUILD)/final/$(DESIGN_TOP).def
 
-.PHONY: check-pins check-pins-case grade-scan-shift grade-equiv check-spares-grade-case signoff-1ghz
+.PHONY: check-pins check-pins-case grade-scan-shift grade-equiv check-spares-grade-case signoff-1ghz swap
 
 ifeq ($(REVISION),1ghz)
 
@@ -126,13 +126,32 @@ $(HOLD_DB): $(HOLD_DIR)/inputs.md5
 
 hold: $(HOLD_DB)
 
+# Threshold swaps for setup on the hold stage's extracted wires
+# (flow/1ghz/run_swap.tcl): no cell moves and no wire changes
+SWAP_DIR := $(GRADE_DIR)/swap
+SWAP_DB := $(SWAP_DIR)/$(DESIGN_TOP).odb
+SWAP_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/swap.tcl flow/run_swap.tcl
+
+$(SWAP_DIR)/inputs.md5: $(HOLD_DB) FORCE
+	$(call stamp,$(HOLD_DB) $(HOLD_DIR)/$(DESIGN_TOP).clock_trim.tcl $(HOLD_DIR)/$(DESIGN_TOP).spef $(FUNC_SDC) \
+		$(call grade_scripts,$(SWAP_SCRIPTS)) tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
+
+$(SWAP_DB): $(SWAP_DIR)/inputs.md5
+	STAGE_IN=$(HOLD_DB) STAGE_OUT=$(SWAP_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(SWAP_DIR)/reports \
+		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(SWAP_DIR)/swap.log $(GRADE_FLOW)/run_swap.tcl > /dev/null \
+		|| { tail -5 $(SWAP_DIR)/swap.log; exit 1; }
+	@grep '^setup swap' $(SWAP_DIR)/swap.log
+	@cat $(SWAP_DIR)/reports/summary.txt
+
+swap: $(SWAP_DB)
+
 # Fill, the final database, DEF and netlist, and timing on extracted wires
-$(FINAL_DIR)/inputs.md5: $(HOLD_DB) FORCE
-	$(call stamp,$(HOLD_DB) $(HOLD_DIR)/$(DESIGN_TOP).clock_trim.tcl $(FUNC_SDC) $(call grade_scripts,$(FINAL_SCRIPTS)) \
+$(FINAL_DIR)/inputs.md5: $(SWAP_DB) FORCE
+	$(call stamp,$(SWAP_DB) $(SWAP_DIR)/$(DESIGN_TOP).clock_trim.tcl $(FUNC_SDC) $(call grade_scripts,$(FINAL_SCRIPTS)) \
 		tools/tools.mk,"$(NUM_THREADS)" "$(TIMED_CORNERS)")
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.md5
-	STAGE_IN=$(HOLD_DB) STAGE_OUT=$(FINAL_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(FINAL_DIR)/reports \
+	STAGE_IN=$(SWAP_DB) STAGE_OUT=$(FINAL_DIR)/$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(FINAL_DIR)/reports \
 		STAGE_CORNERS="$(TIMED_CORNERS)" $(PNR_CMD) -log $(FINAL_DIR)/final.log $(GRADE_FLOW)/run_final.tcl > /dev/null \
 		|| { tail -5 $(FINAL_DIR)/final.log; exit 1; }
 	@cat $(FINAL_DIR)/reports/summary.txt
@@ -197,7 +216,7 @@ check-spares-grade-case: $(PLACE_DB)
 
 else
 
-check-pins grade-scan-shift grade-equiv check-spares-grade-case:
+check-pins grade-scan-shift grade-equiv check-spares-grade-case swap:
 	$(MAKE) REVISION=1ghz $@
 
 endif
