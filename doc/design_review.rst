@@ -1192,7 +1192,9 @@ plan's +37 to +67 ps. The east port had no fault (inputs +342.2 ps setup,
        it, kinds and drives included. On a placement of the grade the loop
        read the same with the clusters in (+32.6 ps, 66 endpoints under
        50 ps), though 931 of its near-critical cells lie within 40 x 40 um
-       of the pending site. A full pass with the new sites is open.
+       of the pending site. Full pass G2 placed the spares at the new sites
+       and passed the floorplan and routed checks (16.7, 0.5, 1.7 and 4.3
+       um from their registers routed, against 25).
      - ``make REVISION=1ghz check-floorplan`` with the grade's table and
        ``make check-spares-grade-case`` (a wrong kind and a misplaced site).
    * - GR-2
@@ -1206,7 +1208,10 @@ plan's +37 to +67 ps. The east port had no fault (inputs +342.2 ps setup,
      - LVT balance buffers (the grade's settings), a balance step that
        measures the trees as the clock report does, and a trim that reads SS
        and FF and keeps the larger difference lowest. The first item is in
-       the grade flow; the other two are open.
+       the grade flow; the other two are open. On G2 the trim at SS took
+       the means from 17.5 to 1.8 ps apart on the extracted wires, and the
+       final clock reports read 1.6 ps at SS and 1.3 ps at FF: the limit
+       holds on that layout, by measurement, not by method.
      - The clock reports at SS and FF on every full pass of the grade.
    * - GR-3
      - The skew levers for the rotators (a late clock on the ``u_egress``
@@ -1230,7 +1235,10 @@ plan's +37 to +67 ps. The east port had no fault (inputs +342.2 ps setup,
      - minor
      - The hold budget is the hold stage's 10 ps less the measured
        flow-to-sign-off gap, with the buffer counts of the full pass; the
-       grade keeps the routed hold margin at 10 ps or more.
+       grade keeps the routed hold margin at 10 ps or more. After G1's
+       sign-off read +5.013 ps against the flow's +10.1 ps (5.1 ps lower),
+       the routed margin is 12 ps (``flow/1ghz/settings.tcl``); G2's flow
+       ends at +11.8 ps at FF with 4,524 hold buffers.
      - Sign-off's hold at FF in both modes on the first full pass, at
        least +5 ps.
    * - GR-5
@@ -1240,7 +1248,10 @@ plan's +37 to +67 ps. The east port had no fault (inputs +342.2 ps setup,
      - minor
      - A cap in the grade's repair (SLVT masters barred above about 22%, or
        SLVT for the classes' cells alone), and the routed estimate taken
-       from the global route stage. Open.
+       from the global route stage. The cap is not built. The share was
+       measured instead: on G2 15.9% at placement, 9.7% after the tree,
+       7.9% at global route and 7.9% routed, 29 cells of it from the setup
+       swap stage.
      - The routed check's SLVT share on each stage of attempt 1.
    * - GR-6
      - The estimates follow R20b stage by stage, but the grade does not: the
@@ -1266,14 +1277,19 @@ plan's +37 to +67 ps. The east port had no fault (inputs +342.2 ps setup,
        detailed route took four calls.
      - minor
      - The demand over columns 1 and 2 and the router's call count are read
-       on every full pass, with no SRAM row over 85%.
+       on every full pass, with no SRAM row over 85%. G1: 75.8% over column
+       1's first SRAM, one router call. G2: 75.4% over column 1's first
+       SRAM, 73.4% over column 2's, no overflow, three router calls (430,
+       132, then 0 violations).
      - The grade's global route demand report and route log.
    * - GR-9
      - The grade's trees end 16 to 41 ps later than R20b's (G0 318.0 and
        316.9 ps at SS), and the plan gives the tile no insertion delays.
      - minor
      - The grade's insertion delays at SS and FF go into the plan and the
-       integration notes, beside R20b's.
+       integration notes, beside R20b's. They are in the *Yelm-VLSU
+       integration notes*, section 1 GHz speed grade, at SS, TT and FF, read
+       on G2's views.
      - The grade's hand-off models and final clock reports.
    * - GR-10
      - The plan's figures rest on trials G0 and G0a, which had no run

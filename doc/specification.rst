@@ -2949,12 +2949,13 @@ The grade is closed in three steps:
      - ``make REVISION=1ghz final`` with scan chains, clock trees, routing
        and GDS, then ``signoff run signoff/yelm_vlsu_1ghz.toml`` in both
        modes, however dirty
-     - planned
+     - run G1 (spares at the 850 MHz sites, 4 threads): every judged check
+       passed but ``record``; run G2 at the next base's spare sites
    * - Closure
      - The violations burned down by class, each fixed at its cause, with
        the paths, the congestion map and the layout picture read between
        runs, to ``SIGNOFF PASS`` in both modes
-     - planned
+     - run G2 with attempt 1's levers; see `Outcome of the attempts`_
 
 Setup closure has at most three attempts, each by a different method. The
 plan names them in this order, and the estimates above expect the first
@@ -2987,6 +2988,38 @@ row in ``signoff/pending`` holds its slack alone, with the best figure and
 what limits it, the grade's sign-off ends ``SIGNOFF OPEN`` on that row, and
 the README says plainly that the grade is not signed off. Its views and
 notes then go on from the best routed layout.
+
+Outcome of the attempts
+-----------------------
+
+Attempt 1 was enough; attempts 2 and 3 were not started, and the grade's
+RTL is the ECO RTL unchanged (no timing report at 1.000 ns showed a path
+that the physical levers could not close). Its levers as they landed:
+
+* **Threshold flavour.** The grade's repair may use SLVT cells, and no cap
+  was built (design review GR-5): the share measured 15.9% at placement and
+  7.9% routed on G2, against 25%.
+* **Setup swap on the routed layout.** G2's flow read one rotator path at
+  -3.0 ps after the hold stage, from ``u_ld0_rotate.rt_offset[3]`` through
+  three x1 AO32 cells of the regular flavour to
+  ``u_egress.core_ld0_rdata[448]``. G1 had read the same class at +38.6 ps,
+  so one placement moved it by about 40 ps. A stage between the hold and
+  final stages (``make REVISION=1ghz swap``, ``flow/1ghz/swap.tcl``) gives
+  the data cells of every path below 20 ps at SS the super-low flavour,
+  which keeps footprints, pins and wires, and takes back any swap that puts
+  a hold path at FF below the hold floor. On G2 it swapped 29 cells and took
+  none back; worst setup at SS went from -3.0 to +38.0 ps in the flow.
+* **Hold margin.** Hold is repaired on the routed layout to 12 ps at FF, not
+  10, because G1's sign-off read its worst hold 5.1 ps below the flow's
+  (GR-4).
+* **Clock balance.** LVT balance buffers and a route-stage trim at SS; the
+  trim still reads SS alone (GR-2). G2's means end 1.6 ps apart at SS and
+  1.3 ps at FF.
+
+The grade's insertion delays at SS, TT and FF are in the *Yelm-VLSU
+integration notes*, section 1 GHz speed grade (GR-9). The run records give
+the figures of each pass (``runs/g1_grade_first_pass.rst`` and
+``runs/g2_grade_full_pass.rst``).
 
 Sizes and margins
 =================
