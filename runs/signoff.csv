@@ -53,3 +53,21 @@ yelm_vlsu-metal,setup_slack_ns,0.033575
 yelm_vlsu-metal,synth_cells,49652
 yelm_vlsu-metal,timed_endpoints,44332
 yelm_vlsu-metal,wire_length_um,960958
+yelm_vlsu_1ghz,bench_cycles,4987
+yelm_vlsu_1ghz,bench_kernel_requests_per_cycle,1.89
+yelm_vlsu_1ghz,bench_load_latency_cycles,5
+yelm_vlsu_1ghz,bench_requests_per_cycle,4
+yelm_vlsu_1ghz,bench_workload_end_ns,4791.5
+yelm_vlsu_1ghz,bench_workload_start_ns,1711.5
+yelm_vlsu_1ghz,cell_area_um2,7444.33
+yelm_vlsu_1ghz,core_area_um2,46028.1
+yelm_vlsu_1ghz,die_area_um2,46988.8
+yelm_vlsu_1ghz,excepted_endpoints,0
+yelm_vlsu_1ghz,exceptions,2
+yelm_vlsu_1ghz,hold_slack_ns,0.007802
+yelm_vlsu_1ghz,period_ns,1
+yelm_vlsu_1ghz,power_mw,93.4929
+yelm_vlsu_1ghz,setup_slack_ns,0.056891
+yelm_vlsu_1ghz,synth_cells,34942
+yelm_vlsu_1ghz,timed_endpoints,44334
+yelm_vlsu_1ghz,wire_length_um,970272
