@@ -11,7 +11,10 @@ revisions: the base revision, the ECO revision with the DMA starvation guard,
 and the metal revision, which builds the same guard from the base layout's
 spare cells on the metal and via masks alone. They have the same outline,
 pins and clock tree, and the tile takes the views of one of them (`Two
-revisions`_ and `Metal-only revision`_).
+revisions`_ and `Metal-only revision`_). For the SoC's faster bin, a speed
+grade of the ECO revision's function, ``yelm_vlsu_1ghz``, is laid out anew
+for ``clk_core`` at 1.000 ns in the same outline and pins (`1 GHz speed
+grade`_).
 
 ``make handoff`` writes the views that the tile needs into
 ``build/handoff/``. They are made from the final database
@@ -1045,6 +1048,205 @@ ps more than the 1,176 ps of the specification's 850 MHz (run K1: 1,355.5
 ps), and a tile that times the block from these models reads that path
 short by the same amount (`Ports and timing of the metal revision`_).
 
+1 GHz speed grade
+=================
+
+``yelm_vlsu_1ghz`` is the block for the SoC's faster bin: the function of
+the ECO revision, starvation guard included, laid out anew for ``clk_core``
+at 1.000 ns (*Yelm-VLSU specification*, section 1 GHz speed grade). Its
+outline, pins, pin order and keep-out are R20b's, so that the tile takes
+either grade in the same place. ``make handoff REVISION=1ghz`` writes its
+views into ``build/1ghz/handoff/`` from the grade's final database
+(``build/1ghz/final/yelm_vlsu.odb``) and its GDS, with the same files and
+the same sessions as the 850 MHz revisions (`Views`_). The figures in this
+section are read from the views of run G2 (``runs/g2_grade_full_pass.rst``).
+
+The tile takes the grade's views as one set and never mixes them with those
+of an 850 MHz revision. Every view but the abstract's pins differs: the
+netlist, GDS and SPEF come from another placement and route, and the models
+and constraints from other clocks.
+
+What differs from the 850 MHz views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - 850 MHz revisions
+     - 1 GHz grade
+   * - Function
+     - base: no starvation guard; eco and metal: the guard
+     - the guard, from the ECO RTL, synthesized anew
+   * - ``clk_core`` / ``clk_dma``
+     - 1.176 / 2.352 ns
+     - 1.000 / 2.000 ns, ``clk_dma`` still ``clk_core`` divided by two at
+       the tile clock root
+   * - West budgets, ``core_*`` and scan ports of chains 0 to 11
+     - 470 ps in, 530 ps out
+     - 400 ps in, 450 ps out
+   * - East budgets, ``dma_*``
+     - 1.15 ns in and out
+     - 0.98 ns in and out
+   * - Scan ports of chains 12 to 15 (``clk_dma``)
+     - 470 ps in, 530 ps out
+     - 400 ps in, 450 ps out
+   * - Constraints
+     - ``constraints/func.sdc``, ``shift.sdc``
+     - ``constraints/func_1ghz.sdc``, ``shift_1ghz.sdc``; the written
+       ``yelm_vlsu_func.sdc`` and ``yelm_vlsu_shift.sdc`` carry them
+   * - Abstract
+     - 169.128 x 277.83 um, 3,233 signal pins and two supply pins
+     - the same outline and 3,235 pins, with the same names, layers and
+       shapes as R20b's (``make REVISION=1ghz check-pins`` holds them
+       against R20b's final DEF)
+   * - Threshold flavours
+     - 1.7% SLVT (R20b)
+     - 7.9% SLVT and 9.4% LVT of 51,339 cells
+   * - Sign-off of the layout
+     - R20b: setup +97.3 ps at SS, hold +5.5 ps at FF
+     - G2: setup +56.9 ps at SS, hold +7.8 ps at FF in both modes
+       (``runs/g2_grade_full_pass.rst``)
+   * - Scan
+     - 16 chains
+     - 16 chains of 9,200 flops in all, the same ports; patterns are made
+       from the grade's own netlist
+
+Uncertainty, derates and the driving cells are as at 850 MHz: 35 ps of setup
+uncertainty on ``clk_core``, 70 on ``clk_dma``, 8 ps of hold on both, 5%
+early and late, 10% on the SRAMs.
+
+Minimum period
+--------------
+
+The grade's own SS model (``build/1ghz/handoff/yelm_vlsu_ss.lib``) gives
+``clk_core`` a minimum period of 962.0 ps, 38.0 ps inside the 1.000 ns, the
+same as the worst setup slack of the session that wrote it. The TT and FF
+models give 682.3 and 550.6 ps. For ``clk_dma`` they give 1,389.6, 952.6
+and 709.4 ps against 2.000 ns. As for the 850 MHz models, these are the
+block's internal paths with its own derates and without clock uncertainty,
+which the tile applies.
+
+Insertion delays
+----------------
+
+The grade's trees end up to 20 ps later than R20b's at SS. The table is read as the one
+in `Clocks and latency`_: the means flat on the grade's hand-off netlist,
+each corner's SPEF and its written functional constraints with the driving
+cells on the clock ports removed; the minimum and maximum from the clock
+tree paths of its Liberty files at a sharp input edge. Figures in ps, with
+R20b's in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - ``clk_core`` mean
+     - min
+     - max
+     - ``clk_dma`` mean
+     - min
+     - max
+   * - SS
+     - 278.5 (271.0)
+     - 219.1 (202.4)
+     - 308.5 (305.9)
+     - 282.0 (262.0)
+     - 266.6 (248.9)
+     - 338.0 (319.0)
+   * - TT
+     - 206.9 (202.0)
+     - 165.5 (156.2)
+     - 231.4 (231.4)
+     - 209.8 (192.1)
+     - 199.0 (182.9)
+     - 244.5 (227.2)
+   * - FF
+     - 167.6 (164.0)
+     - 134.4 (131.2)
+     - 187.8 (190.3)
+     - 168.5 (152.5)
+     - 159.2 (144.9)
+     - 190.2 (174.1)
+
+Unlike R20b's, the grade's two means lie within 3.5 ps of each other at
+every corner without a driver on the clock ports (``clk_dma`` slightly the
+later), and the flow's clock report, read with the driving cells, gives
+1.6 ps at SS and 1.3 ps at FF (``build/1ghz/final/reports/clocks_slow.txt``
+and ``clocks_fast.txt``). The tile aims each clock pin at its own mean, as
+for the 850 MHz revisions.
+
+Hold at the ports
+-----------------
+
+The flow's final timing on extracted wires gives +38.0 ps of setup at SS
+and +11.8 ps of hold at FF, with hold repaired to 12 ps on the routed
+layout, and the whole sign-off gives +56.9 and +7.8 ps (its worst hold is a
+crossing inside the DMA unit). The sessions that wrote the models read
++38.0 ps at SS and +3.4 ps at FF: they run from the constraints without
+``set_driving_cell``, so the inputs switch with no slew, and the worst
+input hold falls there. With the written functional constraints as they
+are, read flat with FF alone loaded, the worst hold is +9.1 ps on the west
+input group (``core_st_data[418]`` to ``u_store_align.in_data[418]``). A
+tile that drives the ``core_*`` inputs with sharper edges than the
+constraints' BUFx2 has less input hold than that, down to the 3.4 ps of the
+model sessions; the models themselves carry the hold requirement at the
+pins (below).
+
+Port figures
+------------
+
+Read as the table in `Port budgets`_ (propagated clocks with their edge at
+the block's pins at time zero, zero port delays, 4 fF on ``core_*`` and 8 fF
+on ``dma_*`` outputs), on the grade's models in ``build/1ghz/handoff/``,
+with ``clk_core`` at 1.000 ns and ``clk_dma`` at 2.000 ns. The same script
+on R20b's models gives R20b's table to within 0.1 ps. Figures in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``core_stall`` clock-to-output, late / early
+     - 563.1 / 529.8
+     - 413.7 / 383.5
+     - 331.9 / 300.1
+   * - ``dma_wr_ready`` clock-to-output, late / early
+     - 676.5 / 616.1
+     - 465.4 / 427.4
+     - 347.0 / 317.2
+   * - ``core_*`` outputs, latest / earliest
+     - 665.9 / 404.7
+     - 462.0 / 291.4
+     - 355.1 / 227.9
+   * - ``dma_*`` outputs, latest / earliest
+     - 676.5 / 416.4
+     - 465.4 / 300.9
+     - 347.0 / 233.3
+   * - ``core_ld0_ptr[0]`` setup / hold
+     - 66.2 / 165.4
+     - 26.7 / 130.2
+     - 7.7 / 114.0
+   * - ``core_*`` inputs, worst setup / hold
+     - 123.1 / 210.9
+     - 62.5 / 163.4
+     - 31.5 / 138.4
+   * - ``dma_*`` inputs, worst setup / hold
+     - 269.5 / 234.8
+     - 175.3 / 176.2
+     - 131.0 / 143.1
+
+For example, at SS a ``core_*`` input that meets its 400 ps budget arrives
+678.5 ps after the edge at the pin (400 ps after the mean register clock of
+278.5 ps). The worst setup at the pin needs it by 841.9 ps (1,000 ps less
+123.1 ps and the 35 ps uncertainty), which leaves 163.4 ps. The worst hold
+at the pin is 210.9 ps, less than the 278.5 ps by which the tile clocks the
+pin early.
+
 Checks of the views
 ===================
 
@@ -1095,6 +1297,35 @@ as in R20b's. The netlist and GDS are those of ``build/metal/final/``, byte
 for byte. Release 1.2.1's ``make handoff REVISION=metal`` on a fresh clone
 wrote every view byte for byte as these, but for the dates in the GDS
 headers.
+
+The grade's views of run G2 were read the same ways. The abstract has the
+same outline and the same 3,235 pins with the same names, layers and shapes
+as R20b's (``make REVISION=1ghz check-pins`` on the final DEF against
+R20b's). Their flat timing gave +38.5 ps of setup slack at SS and +9.1 ps of
+hold slack at FF in functional mode, and +12.5 ps of hold at FF in scan
+shift. Every figure in the grade's port table falls from SS to TT to FF. The
+netlist and GDS are those of ``build/1ghz/final/``; the release clone's
+``make handoff REVISION=1ghz`` gave the same model figures as the working
+build's.
+
+Scan shift in OpenSTA. Read flat in OpenSTA with the written
+``yelm_vlsu_shift.sdc``, the block leaves endpoints unconstrained: 12,629 on
+R20b's views and 13,154 on the grade's. With ``scan_en`` held at 1 by case
+analysis, OpenSTA passes no clock edge through the block's clock gates
+(ICGx1 with SE at 1), so the registers behind them are untimed, and so is
+every port whose budget counts from such a register: the ``dma_*`` ports on
+R20b's views (``u_dma.wr_skid_data[161]`` is behind a gate) and every port
+on the grade's (``u_dma_bridge.rd_ret_data[131]`` and
+``u_dma.dma_rsp_data[163]``). Functional mode leaves no endpoint
+unconstrained. The sign-off command times these paths in shift (R20b: setup
++6,319.8 ps at SS and hold +5.6 ps at FF; G2: +6,347.3 and +7.8 ps). A tile
+that times scan shift in OpenSTA should count the block's shift budgets
+from an ungated register of the same clock instead (on the grade,
+OpenROAD's read of ``constraints/shift_1ghz.sdc`` chooses
+``u_dma_bridge.dma_req_banks[1]`` and ``u_dma.rd_skid_valid``), and take the
+registers behind the gates from the sign-off figures. The earlier statement
+that the shift paths of R20b and E2 met setup with 6.4 ns to spare read
+flat covers only the endpoints that OpenSTA times.
 
 Not checked: the views in a real tile (flat timing of the tile against its
 timing with these models, the tile's DRC and LVS with the SRAM layout

@@ -409,6 +409,17 @@ stage has them.
      - 7,479
      - ``g1_grade_first_pass.rst``; every judged check passed but
        ``record`` (no ``--record`` run yet)
+   * - G2
+     - full pass at the next base's spare sites, hold margin 12 ps, setup
+       swap stage; routed GDS at 8 threads, whole sign-off on a fresh clone
+     - +56.9 (sign-off), +38.0 (flow)
+     - 0
+     - +7.8 (FF, sign-off, both modes)
+     - 0
+     - 0 (router, third call)
+     - 7,444
+     - ``g2_grade_full_pass.rst``; SIGNOFF PASS, 29 checks with
+       ``--record``
 
 The grade's runs are named G0, G1 and so on.
 
@@ -463,3 +474,11 @@ it on).
        REVISION=metal`` on a fresh clone: SIGNOFF PASS, 30 checks, every
        figure as recorded, patch, layout and views byte for byte as K15's
        (99 minutes on 8 threads)
+   * - 1.3
+     - ``df24653``
+     - the three revisions of 1.2, layouts unchanged, and the 1 GHz grade
+       G2 (SIGNOFF PASS, 29 checks with ``--record``). ``make
+       signoff-1ghz`` on a fresh clone built the base and the grade and
+       signed the grade off (111 minutes on 8 threads); ``make signoff`` of
+       the three 850 MHz revisions on another fresh clone: not ended when
+       this row was written

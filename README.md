@@ -9,7 +9,9 @@ router on a half-rate clock. It is one flat hard block, `yelm_vlsu`, in ASAP7
 for 850 MHz at SS, 0.63 V, 100 C. It is delivered in three signed-off
 revisions: the base revision, an ECO revision that adds a guard against DMA
 starvation, and a metal-only build of the same guard on the base's spare
-cells, whose timing views read 14.1 ps short of 850 MHz at SS (Open).
+cells, whose timing views read 14.1 ps short of 850 MHz at SS (Open). A
+speed grade, `yelm_vlsu_1ghz`, lays the ECO revision's function out anew
+for `clk_core` at 1 GHz in the same outline and pins, and is signed off.
 
 <img src="doc/images/layout_final.png" width="320" alt="Floorplan of yelm_vlsu">
 
@@ -20,7 +22,47 @@ core interface is on the west edge (orange), the DMA port on the east edge
 (green), clocks and scan on the south edge, and the keep-out for the tile's
 process and thermal monitor is the hatched northeast corner.
 
+<img src="doc/images/layout_1ghz.png" width="320" alt="Floorplan of yelm_vlsu_1ghz">
+
+The second picture is the 1 GHz grade's final layout, run G2, drawn the
+same way (`make picture PICTURE_DEF=build/1ghz/final/yelm_vlsu.def
+PICTURE_DIR=build/1ghz/pictures`; the release clone drew it byte for byte
+the same): the SRAM columns, strips, pins and keep-out are R20b's.
+
 ## Status
+
+**Release 1.3 is commit `df24653`** (its records and the grade's
+integration notes follow it on `main`, and change no build input). It adds
+the 1 GHz speed grade, run G2, to release 1.2's three revisions, whose
+layouts are unchanged. `make signoff-1ghz NUM_THREADS=8
+SIGNOFF_1GHZ_FLAGS=--record` on a fresh clone with `build/` empty
+(2026-12-21, 12:56 to 14:48, 111 minutes) built the base layout (17
+minutes, R20b's figures), the grade's layout (23 minutes) and its own
+checks (7 minutes), and ended `SIGNOFF PASS yelm_vlsu_1ghz: 29 passed` and
+`signoff-1ghz: the 1 GHz grade passed, the project's checks too` after a
+65-minute sign-off. Every stage summary, check line, hand-off figure and
+layout picture of the clone equalled the working build's. Sign-off read
+setup +56.9 ps at SS (a rotator path into `u_egress.core_ld0_rdata`), hold
++7.8 ps at FF in both modes, IR drop 2.47% with each SRAM at 5.9 mW, 7.9%
+SLVT, and ports, pins, pin order and outline unchanged against R20b
+(`runs/g2_grade_full_pass.rst`). Its figures went into `runs/signoff.csv`
+after the run, so the record check first runs on the next sign-off of the
+grade.
+
+Since release 1.2.1 the Makefile's hand-off and target-slack rules and the
+floorplan check changed (for the grade), and no layout input of the three
+850 MHz revisions did. The whole `make signoff` of those revisions on a
+fresh clone of release 1.3 is open: it had not ended when this was
+written.
+
+The grade's plan, targets and the outcome of its attempts are in the
+specification (section 1 GHz speed grade), its review in the design review
+(GR-1 to GR-10), and its views in the integration notes (section 1 GHz
+speed grade): `clk_core` minimum period 962.0 ps at SS from its own model.
+Attempt 1 closed it with flow levers alone: the next base's spare sites,
+hold repaired to 12 ps on the routed layout, and a setup swap stage that
+gave 29 data cells on the four paths under 20 ps the super-low flavour
+(flow -3.0 to +38.0 ps). The grade's RTL is the ECO RTL.
 
 **Release 1.2.1 is commit `348d3a8`** (records follow it on `main`). It
 keeps release 1.2's three layouts and explains why the metal revision's
@@ -32,15 +74,6 @@ passed` and `signoff-metal: the metal revision passed, the project's checks
 too` in 98 minutes, with every figure as recorded (record check 20 of 20),
 and wrote the metal patch, layout and views byte for byte as K15's (the GDS
 but for its header dates). The base and ECO layouts are release 1.2's.
-
-**The 1 GHz speed grade `yelm_vlsu_1ghz` is in progress** and not signed
-off. Its plan and targets are in the specification (section 1 GHz speed
-grade) and its review in the design review (GR-1 to GR-10). Its first full
-pass, run G1 at 4 threads, passed every sign-off check that it judged but
-`record` (setup +49.5 ps at SS, hold +5.0 ps at FF in both modes, IR drop
-2.46%, pins and outline as R20b's), but it holds the spares at the 850 MHz
-sites rather than at those of the spare plan for a next base
-(`runs/g1_grade_first_pass.rst`).
 
 **Release 1.2 is commit `5fd6412`** (records of its runs follow it on
 `main`). `make signoff` on a fresh clone of it with `build/` empty, 8
@@ -122,37 +155,38 @@ R20b (its whole sign-off on commit `361baa2`), ECO figures from run E2
 (its whole sign-off on the layout of commit `a6d2f23`; both reproduced by
 `make signoff` on release 1.0.1), metal figures from run K15 (its whole
 sign-off on the layout of commit `9706150`; "not read" marks a figure not
-measured on it). "Sign-off" is the `signoff`
+measured on it), and the 1 GHz grade's from run G2 (its whole sign-off on a
+fresh clone of release 1.3), whose own targets head its cells. "Sign-off" is the `signoff`
 command; "flow" figures are the layout flow's own extracted timing
 (`make target-slacks`, a session for each mode and corner). Run names refer to
 `runs/index.rst`.
 
-| Target | Required | Base, R20b | ECO, E2 | Metal, K15 | Measured by |
-|---|---|---|---|---|---|
-| clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +97.3 ps (AG loop) | +97.3 ps (AG loop) | +33.6 ps in sign-off (mask copy to the pointer entry `addr_q[6][1]`); -14.1 ps in the flow and its views (SS model: 1,190.1 ps minimum period) | sign-off, flow |
-| clk_dma setup, func, SS | 2.352 ns (425 MHz), 70 ps uncertainty | +361.9 ps | +361.9 ps | not read | flow |
-| Hold, func, every corner | slack >= 0 with 8 ps uncertainty | +5.5 ps (FF), +23.2 (SS) | +5.3 ps (FF, the same west input path), +23.2 (SS) | +5.4 ps (FF), +23.2 (SS) | sign-off |
-| Setup, scan shift at 100 MHz | slack >= 0 | +6,319.8 ps (SS) | +6,319.8 ps (SS) | +6,319.8 ps (SS) | sign-off |
-| Hold, scan shift, every corner | slack >= 0 | +5.6 ps (FF) | +5.4 ps (FF) | +5.4 ps (FF) | sign-off |
-| Hold margin for the tile (own target) | >= +5 ps in both modes | +5.5 ps | +5.3 ps | +5.4 ps | sign-off |
-| West edge budget, `core_*` | 470 ps in, 530 ps out | worst setup +146.3 in, +167.6 out; hold +43.3 in, +118.2 out (SS) | worst setup +144.3 in, +167.5 out; hold +43.2 in, +118.2 out (SS) | not read | flow |
-| East edge budget, `dma_*` | 1.15 ns in and out | worst setup +518.5 in, +731.1 out; hold +19.5 in, +129.5 out (SS) | same as the base | not read | flow |
-| AG pointer loop | one cycle; base keeps >= 30 ps for the ECO | +97.3 ps (sign-off), +90.0 (flow) | +97.3 ps (sign-off), +90.0 (flow) | +33.6 ps (sign-off), -14.1 (flow) | sign-off, flow |
-| Load latency without conflicts | <= 5 cycles | 5 | 5 | as ECO (same RTL) | testbench `+test=workload` |
-| Requests per cycle, workload | 4.0 | 4.000 | 4.000 | as ECO (same RTL) | testbench `+test=workload` |
-| Outline | about 1.6:1, long west and east edges | core 166.968 x 275.670 um, 1.65:1 | same (frozen) | same (frozen) | `make check-routed` |
-| Die area (goal at RTL freeze) | <= 47,000 um2 | 46,989 um2 | same | same | sign-off |
-| Starting utilization | 48% | 48.06% at the floorplan, 52.60% routed | 52.6% routed | 52.6% routed (no cell changed) | `make check-floorplan` |
-| Keep-out, 30 x 30 um northeast | no cells, no M1 to M4 | clean | clean | clean | `make check-routed` |
-| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used; masks V1 to V6 and M2 to M7 changed, M1 not | `make check-routed`, sign-off, `make metal-masks-gds` |
-| SLVT share | <= 25% of cells | 1.7% | 1.7% | 1.7% | `make check-routed` |
-| Global-route overflow | 0 | 0 | no global route of its own | no global route of its own | `make grt` |
-| Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (VSS), 2.04% (VDD); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | sign-off |
-| Clock trees at one mean insertion delay | means within 10 ps (own limit) | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | `make final` clock reports |
-| Cells | about 50,000 (estimate) | 34,305 synthesized, 49,652 routed | 34,175 synthesized, 49,721 routed | 34,175 synthesized (ECO RTL), 49,652 routed, as the base | `make synth`, flow |
-| ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 51 gates, 4 spare flops and 42 repair buffers added, 0 moved, 24 removed (93 of 400) | 63 spare gates and 7 spare flops (3 of them copies of the mask) connected; 0 instances added, resized or moved; 7 tie cells left unconnected (sign-off's frozen figure: 7 removed) | `make check-eco`, sign-off frozen |
-| ECO frozen items | macros, pins, power grid, clock tree | - | ports, pins, pin order, outline and clock tree cells kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | ports, pins, pin order, outline, clock tree, placement and base layers kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | sign-off frozen, `make check-eco` |
-| Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 32 and 24 gates, 4 flops each | same, the stall site's 4 flops taken over by the guard's registers, each on its spare's place, clock leaf and chain place | 63 gates and 7 flops used (arbiter 30 and 4, stall 28 and 3, bridge 5 and 0), counted as used | `make check-floorplan`, `make check-routed REVISION=eco` and `REVISION=metal` |
+| Target | Required | Base, R20b | ECO, E2 | Metal, K15 | 1 GHz grade, G2 | Measured by |
+|---|---|---|---|---|---|---|
+| clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +97.3 ps (AG loop) | +97.3 ps (AG loop) | +33.6 ps in sign-off (mask copy to the pointer entry `addr_q[6][1]`); -14.1 ps in the flow and its views (SS model: 1,190.1 ps minimum period) | 1.000 ns (1 GHz), 35 ps: +56.9 ps in sign-off (rotator to `u_egress.core_ld0_rdata[137]`); +38.0 ps in the flow (SS model: 962.0 ps minimum period) | sign-off, flow |
+| clk_dma setup, func, SS | 2.352 ns (425 MHz), 70 ps uncertainty | +361.9 ps | +361.9 ps | not read | 2.000 ns (500 MHz), 70 ps: +259.4 ps | flow |
+| Hold, func, every corner | slack >= 0 with 8 ps uncertainty | +5.5 ps (FF), +23.2 (SS) | +5.3 ps (FF, the same west input path), +23.2 (SS) | +5.4 ps (FF), +23.2 (SS) | +7.8 ps (FF, a crossing in the DMA unit), +31.85 (SS) | sign-off |
+| Setup, scan shift at 100 MHz | slack >= 0 | +6,319.8 ps (SS) | +6,319.8 ps (SS) | +6,319.8 ps (SS) | +6,347.3 ps (SS) | sign-off |
+| Hold, scan shift, every corner | slack >= 0 | +5.6 ps (FF) | +5.4 ps (FF) | +5.4 ps (FF) | +7.8 ps (FF) | sign-off |
+| Hold margin for the tile (own target) | >= +5 ps in both modes | +5.5 ps | +5.3 ps | +5.4 ps | +7.8 ps | sign-off |
+| West edge budget, `core_*` | 470 ps in, 530 ps out | worst setup +146.3 in, +167.6 out; hold +43.3 in, +118.2 out (SS) | worst setup +144.3 in, +167.5 out; hold +43.2 in, +118.2 out (SS) | not read | 400 ps in, 450 out: worst setup +126.6 in, +123.8 out; hold +46.4 in, +113.8 out (SS) | flow |
+| East edge budget, `dma_*` | 1.15 ns in and out | worst setup +518.5 in, +731.1 out; hold +19.5 in, +129.5 out (SS) | same as the base | not read | 0.98 ns in and out: worst setup +370.9 in, +540.0 out; hold +30.4 in, +130.3 out (SS) | flow |
+| AG pointer loop | one cycle; base keeps >= 30 ps for the ECO | +97.3 ps (sign-off), +90.0 (flow) | +97.3 ps (sign-off), +90.0 (flow) | +33.6 ps (sign-off), -14.1 (flow) | +49.2 ps (flow); not read apart in sign-off | sign-off, flow |
+| Load latency without conflicts | <= 5 cycles | 5 | 5 | as ECO (same RTL) | 5 (ECO RTL) | testbench `+test=workload` |
+| Requests per cycle, workload | 4.0 | 4.000 | 4.000 | as ECO (same RTL) | 4.000 (ECO RTL) | testbench `+test=workload` |
+| Outline | about 1.6:1, long west and east edges | core 166.968 x 275.670 um, 1.65:1 | same (frozen) | same (frozen) | R20b's (frozen against its DEF) | `make check-routed` |
+| Die area (goal at RTL freeze) | <= 47,000 um2 | 46,989 um2 | same | same | 46,989 um2 | sign-off |
+| Starting utilization | 48% | 48.06% at the floorplan, 52.60% routed | 52.6% routed | 52.6% routed (no cell changed) | 48.15% at the floorplan, 52.79% routed | `make check-floorplan` |
+| Keep-out, 30 x 30 um northeast | no cells, no M1 to M4 | clean | clean | clean | clean | `make check-routed` |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used; masks V1 to V6 and M2 to M7 changed, M1 not | M2 to M7 used | `make check-routed`, sign-off, `make metal-masks-gds` |
+| SLVT share | <= 25% of cells | 1.7% | 1.7% | 1.7% | 7.9% (LVT 9.4%) | `make check-routed` |
+| Global-route overflow | 0 | 0 | no global route of its own | no global route of its own | 0 | `make grt` |
+| Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (VSS), 2.04% (VDD); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | each SRAM at 5.9 mW: 2.47% (VSS), 2.42% (VDD); 93.5 mW at TT | sign-off |
+| Clock trees at one mean insertion delay | means within 10 ps (own limit) | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | 1.6 ps at SS, 1.3 ps at FF | `make final` clock reports |
+| Cells | about 50,000 (estimate) | 34,305 synthesized, 49,652 routed | 34,175 synthesized, 49,721 routed | 34,175 synthesized (ECO RTL), 49,652 routed, as the base | 34,954 synthesized, 51,339 routed | `make synth`, flow |
+| ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 51 gates, 4 spare flops and 42 repair buffers added, 0 moved, 24 removed (93 of 400) | 63 spare gates and 7 spare flops (3 of them copies of the mask) connected; 0 instances added, resized or moved; 7 tie cells left unconnected (sign-off's frozen figure: 7 removed) | - (a new layout) | `make check-eco`, sign-off frozen |
+| ECO frozen items | macros, pins, power grid, clock tree | - | ports, pins, pin order, outline and clock tree cells kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | ports, pins, pin order, outline, clock tree, placement and base layers kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | ports, pins, pin order and outline kept against R20b (sign-off) | sign-off frozen, `make check-eco` |
+| Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 32 and 24 gates, 4 flops each | same, the stall site's 4 flops taken over by the guard's registers, each on its spare's place, clock leaf and chain place | 63 gates and 7 flops used (arbiter 30 and 4, stall 28 and 3, bridge 5 and 0), counted as used | at the next base's sites: pending 34 gates and 4 flops, replay 2 gates, grant 8 and 4, arbiter 48 and 4; 16.7, 0.5, 1.7 and 4.3 um from their registers | `make check-floorplan`, `make check-routed REVISION=eco` and `REVISION=metal` |
 
 ## Open
 
@@ -177,13 +211,24 @@ command; "flow" figures are the layout flow's own extracted timing
   netlist; the project's copy proofs and equivalence are what hold the
   copies to the ECO RTL. Antennas on the new wires are not judged (the kit
   has no antenna rules).
-- **1 GHz grade.** Not signed off: no `--record` run, the layout built at
-  4 threads and not the pinned 8, G1's spares at the 850 MHz sites (the
-  grade's flow and check now hold the next base's sites, review finding
-  GR-1, but no full pass has been built with them), a clock trim that reads
-  SS alone (GR-2), 0.013 ps of hold
-  over the tile's +5 ps, and views and target slacks that still read the
-  850 MHz constraints under `REVISION=1ghz`. Release 1.3 has not been made.
+- **1 GHz grade.** Signed off (G2), with these left open: the route-stage
+  clock trim reads SS alone (GR-2; the means pass at both corners by
+  measurement, 1.6 and 1.3 ps); no cap on the SLVT share in the repair
+  (GR-5; 7.9% routed, 15.9% at placement); the setup swap stage's take-back
+  of swaps on hold paths has never acted on a layout; the rotator class
+  moved by about 40 ps between G1 and G2 with the same netlist, and the swap
+  stage, not the placement, closes it. The model sessions read hold at FF
+  at +3.4 ps, with no driver on the ports (integration notes, section 1 GHz
+  speed grade). The record check of the grade has not run yet (its figures
+  were written by the release run).
+- **Scan shift in OpenSTA.** Read flat in OpenSTA with the written shift
+  constraints, the views leave 12,629 endpoints (R20b) and 13,154 (grade)
+  unconstrained: with `scan_en` held at 1 OpenSTA passes no edge through
+  the clock gates, so the registers behind them and the ports whose budgets
+  count from such a register are untimed (R20b's `dma_*` ports, every port
+  of the grade). Sign-off times them. The integration notes (Checks of the
+  views) say how a tile can count those budgets instead. The hand-off
+  constraints are unchanged.
 - **Column 1's M6 crossings (FR-1).** The wires between the west strip and
   channel A fill M6 over column 1's south SRAM to 80%, and the detailed
   route of R20 closed only on the fourth call of the router.
@@ -208,9 +253,10 @@ command; "flow" figures are the layout flow's own extracted timing
   on the DMA unit alone, also with `scan_en` low (`make prove-mutants`:
   proved in 66 s on the base RTL and 56 s with `REVISION=eco`).
 - **Checks not run in full.** The drc check judged a draw of 96 of 476
-  windows. CI took 22.6 minutes on a clean clone of `348d3a8` (release
-  1.2.1) with an empty HOME, against the 20 it aims at: 17 steps passed,
-  none failed.
+  windows. CI took 27.9 minutes on a clean clone of `df24653` (release
+  1.3) with an empty HOME, beside the grade's sign-off on another clone,
+  and 22.6 minutes on `348d3a8` (release 1.2.1) alone, against the 20 it
+  aims at: 17 steps passed, none failed, each time.
   The GDS holds the SRAMs as empty cells, to be merged at the tile.
 
 ## Building and testing
@@ -231,11 +277,12 @@ every result and is never committed. Times below are on 8 threads of a
 | `make signoff` | The three revisions built, the project's own checks of each, then the sign-off command on each (217 minutes on release 1.2's commit `5fd6412`, 8 threads) |
 | `make metal`, `make check-metal` | The metal revision: the patch mapped onto the spare cells (`make metal-patch`, about a minute) and wired and routed into a copy of the base layout (about 3 minutes, 6 with its GDS and reports), and its metal-only check against the base |
 | `make signoff-metal` | The metal revision, its own checks (the metal-only ECO check, spares, scan shift, equivalence, the register copies' proofs, the patch's failing cases, spills and shortfall, the GDS masks) and its sign-off (98 minutes from an empty `build/` on release 1.2.1's commit) |
-| `make REVISION=1ghz final`, `make signoff-1ghz` | The 1 GHz grade from the ECO RTL into `build/1ghz`, with R20b's pins from its final DEF; then its own checks (pins against R20b, floorplan, routed, scan shift, equivalence with the ECO RTL) and its sign-off (`signoff/yelm_vlsu_1ghz.toml`) |
+| `make REVISION=1ghz final`, `make signoff-1ghz` | The 1 GHz grade from the ECO RTL into `build/1ghz`, with R20b's pins from its final DEF (about 23 minutes after `make final`), its setup swap stage on the routed layout included (`make REVISION=1ghz swap`); then its own checks (pins against R20b, floorplan, spare case, routed, scan shift, equivalence with the ECO RTL) and its sign-off (`signoff/yelm_vlsu_1ghz.toml`): 111 minutes from an empty `build/` on release 1.3's commit |
+| `make handoff REVISION=1ghz`, `make REVISION=1ghz target-slacks` | The grade's hand-off views in `build/1ghz/handoff/` (about a minute; integration notes, section 1 GHz speed grade) and its worst slacks against its own 1.000 ns constraints |
 | `make target-slacks` | Worst setup and hold of each clock and port side, at SS and FF in both modes |
 | `make prove-mutants` | The equivalence proofs of the surviving mutants (about an hour; `REVISION=eco` for the ECO RTL) |
 | `make model` | The protocol models (rumur, a few minutes, outside CI) |
-| `make picture` | The floorplan pictures of the final layout |
+| `make picture` | The floorplan pictures of the final layout (`PICTURE_DEF=build/1ghz/final/yelm_vlsu.def PICTURE_DIR=build/1ghz/pictures` for the grade's) |
 
 Only `SIGNOFF PASS` from `signoff run signoff/yelm_vlsu.toml` (base),
 `signoff run signoff/yelm_vlsu.toml -D revision=eco` (ECO) and
