@@ -40,8 +40,9 @@ SIGNOFF_1GHZ_FLAGS=--record` on a fresh clone with `build/` empty
 minutes, R20b's figures), the grade's layout (23 minutes) and its own
 checks (7 minutes), and ended `SIGNOFF PASS yelm_vlsu_1ghz: 29 passed` and
 `signoff-1ghz: the 1 GHz grade passed, the project's checks too` after a
-65-minute sign-off. Every stage summary, check line, hand-off figure and
-layout picture of the clone equalled the working build's. Sign-off read
+65-minute sign-off. Every recorded figure of the flow's stages, the own
+checks and the hand-off, and the layout picture, came out as the working
+build's. Sign-off read
 setup +56.9 ps at SS (a rotator path into `u_egress.core_ld0_rdata`), hold
 +7.8 ps at FF in both modes, IR drop 2.47% with each SRAM at 5.9 mW, 7.9%
 SLVT, and ports, pins, pin order and outline unchanged against R20b
@@ -59,10 +60,10 @@ The grade's plan, targets and the outcome of its attempts are in the
 specification (section 1 GHz speed grade), its review in the design review
 (GR-1 to GR-10), and its views in the integration notes (section 1 GHz
 speed grade): `clk_core` minimum period 962.0 ps at SS from its own model.
-Attempt 1 closed it with flow levers alone: the next base's spare sites,
-hold repaired to 12 ps on the routed layout, and a setup swap stage that
-gave 29 data cells on the four paths under 20 ps the super-low flavour
-(flow -3.0 to +38.0 ps). The grade's RTL is the ECO RTL.
+Attempt 1 closed it with flow levers alone, with the spares at the next
+base's sites: hold repaired to 12 ps on the routed layout, and a setup swap
+stage that gave 29 data cells on the four paths under 20 ps the super-low
+flavour (flow -3.0 to +38.0 ps). The grade's RTL is the ECO RTL.
 
 **Release 1.2.1 is commit `348d3a8`** (records follow it on `main`). It
 keeps release 1.2's three layouts and explains why the metal revision's
