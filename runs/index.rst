@@ -480,5 +480,6 @@ it on).
        G2 (SIGNOFF PASS, 29 checks with ``--record``). ``make
        signoff-1ghz`` on a fresh clone built the base and the grade and
        signed the grade off (111 minutes on 8 threads); ``make signoff`` of
-       the three 850 MHz revisions on another fresh clone: not ended when
-       this row was written
+       the three 850 MHz revisions on another fresh clone, its layouts
+       built beforehand: SIGNOFF PASS, 29, 30 and 30 checks, every figure as
+       recorded (160 minutes on 8 threads)

@@ -52,9 +52,18 @@ grade.
 
 Since release 1.2.1 the Makefile's hand-off and target-slack rules and the
 floorplan check changed (for the grade), and no layout input of the three
-850 MHz revisions did. The whole `make signoff` of those revisions on a
-fresh clone of release 1.3 is open: it had not ended when this was
-written.
+850 MHz revisions did, so the whole `make signoff` ran again on another
+fresh clone of `df24653` with `build/` empty, 8 threads. Its layouts were
+built first (`make final`, `make REVISION=eco eco`, `make REVISION=eco
+eco-patch`, `make REVISION=base gds` and `make REVISION=metal metal`,
+12:56 to 13:36, beside the grade's clone), and `make signoff` then ran from
+14:48 to 17:28 (160 minutes: own checks 9, base sign-off 52, ECO sign-off
+48, metal stage and checks 14, metal sign-off 39), so that no two
+sign-offs ran at once. It ended `SIGNOFF PASS yelm_vlsu-base: 29 passed`,
+`SIGNOFF PASS yelm_vlsu-eco: 30 passed` and `SIGNOFF PASS yelm_vlsu-metal:
+30 passed`, each with the record check at 20 of 20, then `signoff: the
+three revisions passed, the project's checks too`: the released revisions
+rebuild as released.
 
 The grade's plan, targets and the outcome of its attempts are in the
 specification (section 1 GHz speed grade), its review in the design review
@@ -147,7 +156,8 @@ buffers that keeps the pointer loop's slack as the base has it.
 To rebuild and sign off the three revisions from a clean checkout, run
 `make signoff` (217 minutes on 8 threads for release 1.2, as above).
 `make signoff-metal` builds and signs off the metal revision alone on the
-base layout.
+base layout, and `make signoff-1ghz` the base layout, the 1 GHz grade and
+its sign-off (111 minutes on release 1.3).
 
 ## Targets
 
@@ -275,7 +285,7 @@ every result and is never committed. Times below are on 8 threads of a
 | `make final` | The base revision from RTL to routed GDS (about 30 minutes) |
 | `make eco` | The ECO revision: the ECO RTL synthesized, its patch computed against the base layout and routed into a copy of it (about 10 minutes after `make final`) |
 | `make handoff`, `make handoff REVISION=eco`, `make handoff REVISION=metal` | Each revision's hand-off views in `build/handoff/`, `build/eco/handoff/` or `build/metal/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute and a half each; `doc/integration.rst`, read on R20b, E2 and K15) |
-| `make signoff` | The three revisions built, the project's own checks of each, then the sign-off command on each (217 minutes on release 1.2's commit `5fd6412`, 8 threads) |
+| `make signoff` | The three revisions built, the project's own checks of each, then the sign-off command on each (217 minutes on release 1.2's commit `5fd6412`, 8 threads; on release 1.3's, 40 minutes of layouts beforehand and 160 minutes of `make signoff`) |
 | `make metal`, `make check-metal` | The metal revision: the patch mapped onto the spare cells (`make metal-patch`, about a minute) and wired and routed into a copy of the base layout (about 3 minutes, 6 with its GDS and reports), and its metal-only check against the base |
 | `make signoff-metal` | The metal revision, its own checks (the metal-only ECO check, spares, scan shift, equivalence, the register copies' proofs, the patch's failing cases, spills and shortfall, the GDS masks) and its sign-off (98 minutes from an empty `build/` on release 1.2.1's commit) |
 | `make REVISION=1ghz final`, `make signoff-1ghz` | The 1 GHz grade from the ECO RTL into `build/1ghz`, with R20b's pins from its final DEF (about 23 minutes after `make final`), its setup swap stage on the routed layout included (`make REVISION=1ghz swap`); then its own checks (pins against R20b, floorplan, spare case, routed, scan shift, equivalence with the ECO RTL) and its sign-off (`signoff/yelm_vlsu_1ghz.toml`): 111 minutes from an empty `build/` on release 1.3's commit |
