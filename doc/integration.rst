@@ -1120,12 +1120,12 @@ Minimum period
 --------------
 
 The grade's own SS model (``build/1ghz/handoff/yelm_vlsu_ss.lib``) gives
-``clk_core`` a minimum period of 962.0 ps, 38.0 ps inside the 1.000 ns, the
-same as the worst setup slack of the session that wrote it. The TT and FF
+``clk_core`` a minimum period of 962.0 ps, 38.0 ps inside the 1.000 ns. The TT and FF
 models give 682.3 and 550.6 ps. For ``clk_dma`` they give 1,389.6, 952.6
-and 709.4 ps against 2.000 ns. As for the 850 MHz models, these are the
-block's internal paths with its own derates and without clock uncertainty,
-which the tile applies.
+and 709.4 ps against 2.000 ns. Each is the period less the worst setup
+slack of the session that wrote the model, with the block's own derates
+and its setup uncertainty in (R20b's SS model gives 1,086.0 ps, 1,176 ps
+less its session's +90.0 ps).
 
 Insertion delays
 ----------------
