@@ -1122,10 +1122,11 @@ Minimum period
 The grade's own SS model (``build/1ghz/handoff/yelm_vlsu_ss.lib``) gives
 ``clk_core`` a minimum period of 962.0 ps, 38.0 ps inside the 1.000 ns. The TT and FF
 models give 682.3 and 550.6 ps. For ``clk_dma`` they give 1,389.6, 952.6
-and 709.4 ps against 2.000 ns. Each is the period less the worst setup
-slack of the session that wrote the model, with the block's own derates
-and its setup uncertainty in (R20b's SS model gives 1,086.0 ps, 1,176 ps
-less its session's +90.0 ps).
+and 709.4 ps against 2.000 ns. The ``clk_core`` figure at SS equals the
+period less the worst setup slack of the session that wrote the model
+(+38.0 ps), as R20b's does (1,086.0 ps, 1,176 ps less +90.0 ps); the
+``clk_dma`` figures do not follow its own worst slack in that way, and are
+not explained here.
 
 Insertion delays
 ----------------
