@@ -2128,7 +2128,9 @@ of its own for what differs from the 850 MHz flow. Its sign-off
 configuration, ``signoff/yelm_vlsu_1ghz.toml``, includes the locked limits
 ``signoff/yelm_vlsu_1ghz.limits.toml``, and ``make signoff-1ghz`` is to
 build the grade and sign it off. Of these, only the limits file is in the
-tree as this plan is written. The rest is planned.
+tree as this plan is written. The rest is planned. (All of it has since
+been built; `Outcome of the attempts`_ gives how the grade closed, and the
+plan below is left as written.)
 
 The figures below come from a trial that stopped after the clock-tree
 stage, so they rest on placement estimates. The plan is reviewed before
