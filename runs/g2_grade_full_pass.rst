@@ -208,8 +208,11 @@ beside it, and CI beside its sign-off for 28 minutes. It ended::
   signoff-1ghz: the 1 GHz grade passed, the project's checks too
 
 ``record`` is not applicable in a ``--record`` run, which writes its 18
-figures to ``runs/signoff.csv`` (committed after the run); the next sign-off
-of the same layout compares them. Lines from its report
+figures to ``runs/signoff.csv`` (committed after the run). A second
+``signoff run signoff/yelm_vlsu_1ghz.toml`` on the same clone without
+``--record`` (17:29 to 18:25, after the other clone's sign-offs had ended)
+ended ``SIGNOFF PASS yelm_vlsu_1ghz: 30 passed``, with ``record`` at 20 of
+20 items. Lines from its report
 (``build/signoff/yelm_vlsu_1ghz/report.json``)::
 
   slack setup/func/SS     0.056891 ns, g_bank[7].u_bank.rt_data[9]$_DFF_P_/QN to u_egress.core_ld0_rdata[137]$_DFF_P_/D

@@ -419,7 +419,7 @@ stage has them.
      - 0 (router, third call)
      - 7,444
      - ``g2_grade_full_pass.rst``; SIGNOFF PASS, 29 checks with
-       ``--record``
+       ``--record``, then 30 with the record check
 
 The grade's runs are named G0, G1 and so on.
 

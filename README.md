@@ -47,8 +47,9 @@ setup +56.9 ps at SS (a rotator path into `u_egress.core_ld0_rdata`), hold
 +7.8 ps at FF in both modes, IR drop 2.47% with each SRAM at 5.9 mW, 7.9%
 SLVT, and ports, pins, pin order and outline unchanged against R20b
 (`runs/g2_grade_full_pass.rst`). Its figures went into `runs/signoff.csv`
-after the run, so the record check first runs on the next sign-off of the
-grade.
+after the run; a second `signoff run signoff/yelm_vlsu_1ghz.toml` on the
+same clone without `--record` (17:29 to 18:25) ended `SIGNOFF PASS
+yelm_vlsu_1ghz: 30 passed`, the record check at 20 of 20.
 
 Since release 1.2.1 the Makefile's hand-off and target-slack rules and the
 floorplan check changed (for the grade), and no layout input of the three
@@ -230,8 +231,7 @@ command; "flow" figures are the layout flow's own extracted timing
   moved by about 40 ps between G1 and G2 with the same netlist, and the swap
   stage, not the placement, closes it. The model sessions read hold at FF
   at +3.4 ps, with no driver on the ports (integration notes, section 1 GHz
-  speed grade). The record check of the grade has not run yet (its figures
-  were written by the release run).
+  speed grade).
 - **Scan shift in OpenSTA.** Read flat in OpenSTA with the written shift
   constraints, the views leave 12,629 endpoints (R20b) and 13,154 (grade)
   unconstrained: with `scan_en` held at 1 OpenSTA passes no edge through
