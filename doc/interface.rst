@@ -311,7 +311,8 @@ effect.
    * - ``length``
      - 15
      - 0
-     - Window length in samples, 0 to 16,384
+     - Window length in samples, 0 to 16,384. Values above 16,384 must not
+       be written.
    * - ``step``
      - 12
      - 0
@@ -334,7 +335,8 @@ effect.
      - Which DMA channel's head is presented to the banks when both have one
 
 A configuration write is applied at the end of a cycle in which IN holds no
-valid request and no replay is pending. The bundle taken at the end of that
+valid request and no replay is pending. A request counts when its
+``core_X_valid`` is high, also with its predicate low. The bundle taken at the end of that
 cycle, if ``core_stall`` is low in it, and every later bundle see the new
 value, and every bundle taken earlier sees the old one. A packet that becomes
 pending while IN is empty and no replay is pending is applied in that same
@@ -414,6 +416,11 @@ resource. "Order is free" means that the testbench must accept either order.
      - The channel priority register chooses which head is presented to the
        banks first (0, the reset value: write first). The presented request
        is held until it is granted, and the other channel waits behind it.
+       The priority decides only between heads that are both waiting to be
+       presented. From its grant until it retires, a channel's request leaves
+       that channel with no head waiting, so the other channel's head is
+       presented next whatever the priority: with priority 0 a waiting read
+       therefore goes before the next write.
 
 DMA starvation and the guard
 ----------------------------
@@ -586,6 +593,7 @@ one on ``clk_dma`` after the first register.
        Granted writes land without ``dma_wr_done``. A configuration packet
        already on the core side is applied without ``dma_wr_done``, and
        before any write or packet accepted after the reset. The core side
-       runs on.
+       runs on. A DMA reset leaves every register as it is, the channel
+       priority and ``coef_page`` included.
    * - First DMA transfer after DMA reset, from ``h+2``
      - Runs normally. The first read returns its own data.

@@ -370,14 +370,15 @@ Configuration writes
 
 A configuration packet from the DMA port is copied to the core side and held
 there while it is pending. It is applied at the end of the first cycle in
-which IN holds no valid request and no replay is pending, so a configuration
+which IN holds no valid request and no replay is pending (what counts as a
+valid request: *Yelm-VLSU interface*, section Registers), so a configuration
 write never meets a post-increment. The packet completes (``dma_wr_done``)
 after it is applied.
 
 When IN is empty and no replay is pending as the packet becomes pending, it
 is applied in that same cycle with no stall, and the bundle taken at the end of that cycle reads
-the new value. Otherwise ``core_stall`` is high from the next cycle up to the
-cycle in which the packet is applied, and the first bundle taken after that
+the new value. Otherwise ``core_stall`` is high from the next cycle up to and
+including the cycle in which the packet is applied, and the first bundle taken after that
 reads the new value. A bundle in AG that replays delays the application until
 it has been granted in full.
 
