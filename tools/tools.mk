@@ -24,6 +24,10 @@ export PNR_CTS_OPTIONS
 PNR_DRT_OPTIONS := -droute_time_limit 2400
 export PNR_DRT_OPTIONS
 
+# The router's own shell, for checks that read its database, which plain
+# OpenROAD cannot read
+DB_CHECK_CMD = $(PNR_TOOL) -no_init -no_splash -threads $(NUM_THREADS) -exit
+
 # Plain OpenROAD for reading a database without the router's own commands
 CHECK_CMD = openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
