@@ -141,7 +141,7 @@ FINAL_SCRIPTS := $(FLOW_COMMON) flow/reports.tcl flow/run_final.tcl
 # Stages from the clock tree on time both corners at once
 TIMED_CORNERS := slow fast
 
-.PHONY: target-slacks all eco-rtl eco-synth synth floorplan scan place cts grt route hold final gds handoff clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case check-spares-case model clean FORCE
+.PHONY: target-slacks all eco-rtl eco-synth synth floorplan scan place cts grt route hold final gds handoff clocks check-routed check-routed-case signoff equiv check-floorplan check-floorplan-case check-spares-case check-supplies check-supplies-case model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -421,7 +421,7 @@ ECO_CHECKS_DIR := $(BUILD)/eco/checks
 # stop the others or the command's runs, but fails the target at the end.
 signoff: final
 	@failed=""; \
-	$(MAKE) -k check-routed check-floorplan scan-shift xcheck reset-checks || failed="$$failed base-checks"; \
+	$(MAKE) -k check-routed check-floorplan check-supplies scan-shift xcheck reset-checks || failed="$$failed base-checks"; \
 	$(MAKE) REVISION=eco eco || failed="$$failed eco"; \
 	$(MAKE) -k REVISION=eco check-eco check-routed check-spares-eco-case eco-scan-shift eco-equiv eco-equiv-base-fails || failed="$$failed eco-checks"; \
 	$(MAKE) -k REVISION=eco CHECKS_DIR=$(ECO_CHECKS_DIR) xcheck-rtl xcheck-synth reset-checks || failed="$$failed eco-simulations"; \
@@ -490,6 +490,36 @@ check-spares-case: $(PLACE_DB)
 			grep -q "^FAIL $$item " $(BUILD)/cases/spares_bad.log || { echo "check-spares-case: $$item was not caught"; exit 1; }; \
 		done; \
 		echo "check-spares-case: the bad layout was rejected on each planted fault"
+
+# Supply connections on the placed database: every supply pin of every
+# instance on VDD or VSS by its kind. The router's database is read, since a
+# DEF names the supplies by wildcard.
+check-supplies: $(PLACE_DB)
+	@CHECK_DB=$(PLACE_DB) $(DB_CHECK_CMD) scripts/check_supplies.tcl > $(PLACE_DIR)/supplies.log 2>&1; \
+		status=$$?; grep -E '^(pass|FAIL|info)' $(PLACE_DIR)/supplies.log; \
+		test $$status -eq 0 && grep -q '^pass supplies ' $(PLACE_DIR)/supplies.log
+
+# The check must reject a placed database with one input port buffer's VDD
+# pin open, and one with a scan flop's VSS pin open, naming the pin
+SUPPLIES_CASE_DIR := tests/cases/supplies_bad
+check-supplies-case: $(PLACE_DB)
+	@mkdir -p $(BUILD)/cases
+	@for pin in VDD VSS; do \
+		CASE_DB=$(PLACE_DB) CASE_PIN=$$pin CASE_OUT=$(BUILD)/cases/supplies_$$pin.odb \
+			$(DB_CHECK_CMD) $(SUPPLIES_CASE_DIR)/damage.tcl > $(BUILD)/cases/supplies_damage_$$pin.log 2>&1 \
+			|| { tail -5 $(BUILD)/cases/supplies_damage_$$pin.log; exit 1; }; \
+		damaged=$$(sed -n 's/^damaged //p' $(BUILD)/cases/supplies_damage_$$pin.log); \
+		test -n "$$damaged" || { echo "check-supplies-case: no $$pin pin was damaged"; exit 1; }; \
+		CHECK_DB=$(BUILD)/cases/supplies_$$pin.odb $(DB_CHECK_CMD) scripts/check_supplies.tcl \
+			> $(BUILD)/cases/supplies_bad_$$pin.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|info)' $(BUILD)/cases/supplies_bad_$$pin.log; \
+		if [ $$status -eq 0 ]; then echo "check-supplies-case: the open $$pin pin passed"; exit 1; fi; \
+		grep -q '^FAIL supplies ' $(BUILD)/cases/supplies_bad_$$pin.log \
+			|| { echo "check-supplies-case: no FAIL line for the open $$pin pin"; exit 1; }; \
+		grep -qF "info supplies       $$damaged open" $(BUILD)/cases/supplies_bad_$$pin.log \
+			|| { echo "check-supplies-case: $$damaged was not named"; exit 1; }; \
+	done; \
+	echo "check-supplies-case: each open supply pin was rejected and named"
 
 include scripts/checks.mk
 include scripts/mutants.mk scripts/picture.mk

@@ -252,7 +252,7 @@ check-pins-case:
 # with the ECO RTL), then the sign-off command. The stages' stamps hold the
 # thread count, so a NUM_THREADS other than the base layout's builds that
 # layout again.
-GRADE_SIGNOFF_CHECKS := check-pins check-pins-case check-floorplan check-spares-grade-case check-routed grade-scan-shift grade-equiv
+GRADE_SIGNOFF_CHECKS := check-pins check-pins-case check-floorplan check-supplies check-spares-grade-case check-routed grade-scan-shift grade-equiv
 SIGNOFF_1GHZ_FLAGS ?=
 
 signoff-1ghz:

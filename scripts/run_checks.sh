@@ -46,6 +46,8 @@ step equivalence make equiv
 step early signoff run "$config" --early build/place/yelm_vlsu.def --out "$out/early"
 step floorplan make check-floorplan
 step floorplan-bad-case make check-floorplan-case
+step supplies make check-supplies
+step supplies-bad-case make check-supplies-case
 step spares-bad-case make check-spares-case
 step eco-check-bad-case make check-eco-case
 step metal-check-bad-case make check-metal-case

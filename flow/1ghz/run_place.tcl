@@ -31,6 +31,8 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# The port and repair buffers join the supplies like every other cell
+global_connect
 
 estimate_parasitics -placement
 report_stage $::env(REPORT_DIR)/global
