@@ -1,7 +1,8 @@
 // West output registers, with the coefficient valid and fault pipelines.
 // Coefficient data needs no rotation and goes from the coefficient bank read registers to its
 // output register in RT, in step with the loads. Data registers are clock gated and hold their
-// value while the matching valid is low.
+// value while the matching valid is low. Each data gate's enable also takes the reset, so that a
+// data register cannot load at the edge at which reset clears its valid.
 
 module vlsu_egress (
   input  logic         clk_core,
@@ -60,7 +61,7 @@ module vlsu_egress (
   // Output data
   vlsu_clock_gate u_ld0_gate (
     .clk       (clk_core),
-    .enable    (ld0_rt_valid),
+    .enable    (ld0_rt_valid && rst_n),
     .scan_en   (scan_en),
     .clk_gated (ld0_out_clk)
   );
@@ -71,7 +72,7 @@ module vlsu_egress (
 
   vlsu_clock_gate u_ld1_gate (
     .clk       (clk_core),
-    .enable    (ld1_rt_valid),
+    .enable    (ld1_rt_valid && rst_n),
     .scan_en   (scan_en),
     .clk_gated (ld1_out_clk)
   );
@@ -82,7 +83,7 @@ module vlsu_egress (
 
   vlsu_clock_gate u_cf_gate (
     .clk       (clk_core),
-    .enable    (rt_cf_valid),
+    .enable    (rt_cf_valid && rst_n),
     .scan_en   (scan_en),
     .clk_gated (cf_out_clk)
   );

@@ -2,8 +2,9 @@
 //
 // Checked exactly, cycle by cycle, against the reference model: core_stall,
 // the three rvalid outputs and core_fault in every cycle outside the reset
-// windows, the data of every return, rdata holding while rvalid is low, and so
-// the pointer value that every request used. A configuration packet is placed
+// windows, the data of every return, and so the pointer value that every
+// request used. rdata must hold its last value in every cycle with rvalid low,
+// core reset windows included. A configuration packet is placed
 // in the cycle the rule gives once the DUT raises core_stall for it, and then
 // checked exactly. core_stall and the DMA readies are checked in the reset
 // windows at the ports, and the DMA outputs are checked low in a DMA reset.
@@ -14,7 +15,7 @@
 // it only the new); the data of a DMA read against core stores on its unit
 // (any value the words held meanwhile); a configuration packet applied in an
 // idle cycle, which raises no stall (placed at its dma_wr_done, with no bundle
-// in between); returns, stores and rdata around a core reset (may or may not
+// in between); returns and stores around a core reset (may or may not
 // happen); the reset exit counts (equal for every reset of a run, and exact
 // only in the reset_release case). DMA completion is checked by function:
 // data, one dma_wr_done per packet, responses in order, reads and writes of
@@ -393,10 +394,6 @@ module yelm_vlsu_tb;
         fail($sformatf("%s rvalid missing", names[p]));
       end
       if (observed_valid[p] === 1'b1) begin
-        // Returns lost in a core reset may still move rdata, so the hold check
-        // starts again with the first return after the reset
-        hold_known[p] = !returns_optional;
-        hold_data[p] = observed_data[p];
         if (measuring && p < 2 && load_presented[p].size() > 0) begin
           int latency = cycle - load_presented[p].pop_front();
           if (latency > max_load_latency) max_load_latency = latency;
@@ -405,8 +402,6 @@ module yelm_vlsu_tb;
           if (first_return_cycle < 0) first_return_cycle = cycle;
           last_return_cycle = cycle;
         end
-      end else if (hold_known[p] && observed_data[p] !== hold_data[p]) begin
-        fail($sformatf("%s rdata changed while rvalid was low", names[p]));
       end
     end
 
@@ -414,6 +409,29 @@ module yelm_vlsu_tb;
       if (core_fault[s] === 1'b1 && !expected.fault[s]) fail($sformatf("core_fault[%0d] without a fault", s));
       else if (core_fault[s] !== 1'b1 && core_fault[s] !== 1'b0) fail($sformatf("core_fault[%0d] is %b", s, core_fault[s]));
       else if (core_fault[s] === 1'b0 && expected.fault[s] && !optional) fail($sformatf("core_fault[%0d] missing", s));
+    end
+  endfunction
+
+  // rdata holds the last return while rvalid is low, in and after a core reset too
+  function automatic void check_rdata_hold();
+    logic observed_valid[3];
+    logic [511:0] observed_data[3];
+    string names[3] = '{"ld0", "ld1", "cf"};
+    observed_valid[0] = core_ld0_rvalid;
+    observed_valid[1] = core_ld1_rvalid;
+    observed_valid[2] = core_cf_rvalid;
+    observed_data[0] = core_ld0_rdata;
+    observed_data[1] = core_ld1_rdata;
+    observed_data[2] = core_cf_rdata;
+
+    for (int p = 0; p < 3; p++) begin
+      if (observed_valid[p] === 1'b1) begin
+        hold_known[p] = 1;
+        hold_data[p] = observed_data[p];
+      end else if (hold_known[p] && observed_data[p] !== hold_data[p]) begin
+        fail($sformatf("%s rdata changed while rvalid was low", names[p]));
+        hold_data[p] = observed_data[p];
+      end
     end
   endfunction
 
@@ -711,6 +729,7 @@ module yelm_vlsu_tb;
     end
 
     // Returns and faults
+    check_rdata_hold();
     if (outputs_checked) begin
       bit settled = in_reset && cycle - core_reset_cycle >= 8;
       if (settled) begin
@@ -777,7 +796,6 @@ module yelm_vlsu_tb;
       model.uncertain = 1;
       model.dma_withdraw();
       for (int c = 1; c <= 4; c++) model.returns[(cycle + c) % 8].optional = 1;
-      foreach (hold_known[p]) hold_known[p] = 0;
     end
 
     // Model step
