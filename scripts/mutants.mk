@@ -8,7 +8,7 @@ MUTANT_RTL := $(if $(filter eco,$(REVISION)),$(ECO_RTL_DIR)/applied)
 MUTANT_PROOF_JOBS ?= 4
 
 # Proofs and their failing cases
-MUTANT_PROOFS := mutant93 mutant15 mutant21 seed2_mutant90 seed2_mutant109
+MUTANT_PROOFS := mutant93 mutant15 mutant22 seed2_mutant90 seed2_mutant109
 MUTANT_PROOF_CASES := mutant24 load_held_count entry16_commit skid_wait_load
 
 # Per proof: relation, registers that may differ between the copies (held by
@@ -28,10 +28,10 @@ mutant15_RELATION := $(REPLAY_RELATION)
 mutant15_LOOSE := w:*g_agen?3?.u_agen.held_next_count
 mutant15_DEFINES :=
 
-# Mutant 21: entry 16's count resets to 1
-mutant21_RELATION := $(COUNT_RELATION)
-mutant21_LOOSE := w:*count_q?16? w:*held_next_count
-mutant21_DEFINES := -D COUNT_ENTRY=16
+# Mutant 22: entry 16's count resets to 1
+mutant22_RELATION := $(COUNT_RELATION)
+mutant22_LOOSE := w:*count_q?16? w:*held_next_count
+mutant22_DEFINES := -D COUNT_ENTRY=16
 
 # Mutant 90 of the draw with seed 2: load 0's held count loads in every cycle
 seed2_mutant90_RELATION := $(REPLAY_RELATION)
@@ -58,9 +58,9 @@ load_held_count_LOOSE := w:*g_agen?0?.u_agen.held_next_count w:*g_agen?1?.u_agen
 load_held_count_DEFINES :=
 
 # Mutant 24's change moved to entry 16
-entry16_commit_RELATION := $(mutant21_RELATION)
-entry16_commit_LOOSE := $(mutant21_LOOSE)
-entry16_commit_DEFINES := $(mutant21_DEFINES)
+entry16_commit_RELATION := $(mutant22_RELATION)
+entry16_commit_LOOSE := $(mutant22_LOOSE)
+entry16_commit_DEFINES := $(mutant22_DEFINES)
 
 # A read enters the skid slot with bit 1 of its wait count inverted (the
 # failing case of mutant 109)
