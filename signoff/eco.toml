@@ -11,5 +11,5 @@ gds = "build/eco/final/yelm_vlsu.gds"
 [frozen]
 start = "build/final/yelm_vlsu.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_dma_bridge.wait_count*", "u_dma_bridge.dma_req_force*", "spare_*_flop*"]
+except = ["u_dma_bridge.wait_count*", "u_dma_bridge.dma_req_force*", "spare_stall_flop*"]
 reason = "the guard's four registers are spare flops of the base, on the same clk_core leaves and places, renamed to their registers' names, so the tree sees four spare sinks go and four guard sinks come"
