@@ -12,7 +12,7 @@ set ::spares(sites) {
 # Gates of each site by kind, and its spare scan flops
 set ::spares(gates) {
     arbiter {nand 12 nor 10 inv 8 aoi 6 oai 6 mux 2 buf 4}
-    stall {nand 8 nor 6 inv 6 aoi 4 oai 4 mux 2 buf 2}
+    stall {nand 14 nor 10 inv 10 aoi 6 oai 8 mux 2 buf 2}
     bridge {nand 6 nor 4 inv 4 aoi 3 oai 3 mux 2 buf 2}
 }
 set ::spares(flops) {arbiter 4 stall 4 bridge 4}
