@@ -19,6 +19,11 @@ set ::eco(timing_rounds) 3
 # the pins on its nets
 set ::eco(place_rounds) 40
 
+# Passes of the held-wire route that release the held signal nets named in
+# the violations that the route left, and route them again with the listed
+# nets. Clock and supply nets are never released.
+set ::eco(release_passes) 2
+
 proc eco_dbu {} {
     [ord::get_db_tech] getDbUnitsPerMicron
 }
@@ -357,14 +362,62 @@ proc eco_signal_nets {insts} {
     return $nets
 }
 
-# Takes the wires off the nets given, ends the incremental global route and
-# routes in detail; returns the seconds of the detailed route
 # Route of the nets given, with every other wire of the layout held as it
-# is. The route runs in a session of its own from a DEF of the patched layout
+# is (eco_route_held). Where the route leaves violations between a listed
+# net and held signal nets, those held nets are released: their wires go, and
+# the route runs again with them on the list, up to ::eco(release_passes)
+# times. Returns the seconds of the detailed routes, sets
+# ::eco_route_violations to the last route's count and ::eco_released to the
+# released nets.
+proc eco_route {nets report_dir} {
+    set ::eco_released {}
+    set seconds [eco_route_held $nets $report_dir]
+    for {set pass 1} {$pass <= $::eco(release_passes) && $::eco_route_violations > 0} {incr pass} {
+        set released [eco_violation_nets $report_dir/violations.rpt $nets]
+        if {![llength $released]} break
+        foreach name $released {
+            dict set nets $name 1
+            lappend ::eco_released $name
+        }
+        file copy -force $report_dir/violations.rpt $report_dir/violations_pass$pass.rpt
+        puts [format "eco: route pass %d, %d violations left, %d held nets released: %s" $pass \
+            $::eco_route_violations [llength $released] [join $released { }]]
+        global_route -start_incremental
+        incr seconds [eco_route_held $nets $report_dir]
+    }
+    return $seconds
+}
+
+# Held signal nets named in a violation report of the router: every net of
+# a violation that is not on the list, and not a clock, supply or special net
+proc eco_violation_nets {report listed} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set released {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set names {}
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            lappend names $name
+        }
+        foreach name $names {
+            if {[dict exists $listed $name]} continue
+            set net [eco_find_net $name]
+            if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial]} continue
+            dict set released $name 1
+        }
+    }
+    dict keys $released
+}
+
+# Takes the wires off the nets given, ends the incremental global route and
+# routes them in detail with every other wire of the layout held as it is.
+# The route runs in a session of its own from a DEF of the patched layout
 # (flow/eco_route.tcl, started with the command in ECO_ROUTE_CMD), and the
 # listed nets' wires come back from its DEF. Returns the route's seconds and
 # sets ::eco_route_violations.
-proc eco_route {nets report_dir} {
+proc eco_route_held {nets report_dir} {
     set block [ord::get_db_block]
     dict for {name _} $nets {
         set wire [[eco_find_net $name] getWire]
