@@ -41,10 +41,10 @@ METAL_COPIES := mask=spare_stall_flop0 !mask=spare_stall_flop1 mask2=spare_stall
 
 # The pending nets: every load takes the masked net, so that no net after
 # them needs a mask of its own
-METAL_TAKE_ALL := _14913_ _14996_ _13610_
+METAL_TAKE_ALL := _14972_ _15099_ _13614_
 
 # Masked pending nets whose mask moves onto their driver's early inputs
-METAL_PUSH_MASK := _14913_ _14996_ _13610_ _16062_
+METAL_PUSH_MASK := _14972_ _15099_ _13614_ _16425_
 METAL_PUSH_COPY_FEEDERS := 1
 
 # The ECO patch's masked inputs of the last pending net's driver: each load
