@@ -21,7 +21,7 @@ METAL_RUN = python3 scripts/metal_patch.py --base $(METAL_BASE).v --eco $(METAL_
 
 # The DMA request's valid register drives seven loads from a x1 output; a
 # second tap 35 um away at the arbiter site slowed it by 54 ps on a routed
-# metal layout, so the patch reads only its inverted copy (net1189)
+# metal layout, so the patch reads only its inverted copy
 METAL_UNLOADED := 'u_dma_bridge.dma_req_valid$$_DFFE_PP_/QN'
 
 # Slack by moved net on a routed metal layout, to weigh the placement of the
