@@ -9,7 +9,7 @@ MUTANT_PROOF_JOBS ?= 4
 
 # Proofs and their failing cases
 MUTANT_PROOFS := mutant93 mutant15 mutant22 seed2_mutant90 seed2_mutant109
-MUTANT_PROOF_CASES := mutant24 load_held_count entry16_commit skid_wait_load
+MUTANT_PROOF_CASES := mutant25 load_held_count entry16_commit skid_wait_load
 
 # Per proof: relation, registers that may differ between the copies (held by
 # the relation instead), macros of the relation, and the unit taken as the top
@@ -45,11 +45,11 @@ seed2_mutant109_LOOSE := w:rd_skid_wait
 seed2_mutant109_DEFINES :=
 seed2_mutant109_TOP := vlsu_dma
 
-# Mutant 24 inverts a bit of the count committed to entry 20 and is killed by
+# Mutant 25 inverts a bit of the count committed to entry 20 and is killed by
 # the testbench's modes run
-mutant24_RELATION := $(mutant93_RELATION)
-mutant24_LOOSE := $(mutant93_LOOSE)
-mutant24_DEFINES := $(mutant93_DEFINES)
+mutant25_RELATION := $(mutant93_RELATION)
+mutant25_LOOSE := $(mutant93_LOOSE)
+mutant25_DEFINES := $(mutant93_DEFINES)
 
 # The fault of mutant 15 on bit 0 of both load generators, of which load 1
 # replays (the failing case of mutants 15 and 90)
@@ -57,7 +57,7 @@ load_held_count_RELATION := $(REPLAY_RELATION)
 load_held_count_LOOSE := w:*g_agen?0?.u_agen.held_next_count w:*g_agen?1?.u_agen.held_next_count
 load_held_count_DEFINES :=
 
-# Mutant 24's change moved to entry 16
+# Mutant 25's change moved to entry 16
 entry16_commit_RELATION := $(mutant22_RELATION)
 entry16_commit_LOOSE := $(mutant22_LOOSE)
 entry16_commit_DEFINES := $(mutant22_DEFINES)
