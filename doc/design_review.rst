@@ -755,16 +755,17 @@ each finding, its failing case, what was done, and what covers it.
 Surviving mutants
 =================
 
-The sign-off mutant check of the base revision (default draw, commit
-``0a82360``) left three survivors, within its bars: 15, 21 and 93. The ECO
-revision's default draw (``signoff run signoff/yelm_vlsu.toml -D
-revision=eco --only lock,design,bench,coverage,mutants`` on commit
-``9379057``) holds the same mutants with the same results: 28 of 30 caught
-over all modules and 19 of 20 in control logic, survivors 15, 21 and 93. The
-base run of the same commit gave the same figures. The draw takes each mutant
-from the text of its expression, and the ECO patch changes neither the
-pointer file nor the generators, so the survivors are the same changes in
-both revisions. A second draw on the ECO revision (``--only mutants --seed
+The sign-off mutant check's default draw, on the RTL with the egress reset
+fix (``signoff run signoff/yelm_vlsu.toml --only
+lock,design,bench,coverage,mutants``, and with ``-D revision=eco``, on the
+tree of commit ``7586b3a``), leaves three survivors in each revision, within
+its bars: 15, 22 and 93, with 28 of 30 caught over all modules and 19 of 20
+in control logic. The draw takes each mutant from the text of its
+expression, and the ECO patch changes neither the pointer file nor the
+generators, so the survivors are the same changes in both revisions. Mutant
+22 is the change that the draws before the egress fix numbered 21: the fix
+added mutant 21 (``u_cf_gate.enable`` stuck at 1), which the ``core_reset``
+run catches. A second draw on the ECO revision (``--only mutants --seed
 2``, same commit) caught 30 of 30 and 18 of 20, with survivors 90 and 109.
 No draw so far has hit the guard's own logic. The ``guard`` run was seen to
 fail on three hand-made changes of it instead (*Yelm-VLSU testbench*,
@@ -780,7 +781,7 @@ section Results).
      - Bit 6 of the coefficient generator's held count
        (``g_agen[3].u_agen.held_next_count``) reads as 0, both where a replay
        commits it and where the register keeps its value
-   * - 21
+   * - 22
      - Entry 16's count resets to 1 instead of 0
    * - 93
      - Entry 20's count keeps its value over a core reset
@@ -795,7 +796,7 @@ section Results).
 No testbench run kills them, and the proofs below show that none can while
 ``scan_en`` is low.
 
-Mutants 21 and 93 change the reset value of one entry's count. After a core
+Mutants 22 and 93 change the reset value of one entry's count. After a core
 reset the entry holds the reset window, whose last start address is
 negative, so every access through it faults and writes its old address and
 count back. The count is read again only after a configuration write to the
@@ -824,7 +825,7 @@ on the same edge that resets the count. The reset value therefore never
 reaches the head, and no test can see it at the ports. The DMA unit is the
 same in both revisions.
 
-``make prove-mutants`` proves mutants 15, 21, 93, 90 (seed 2) and 109
+``make prove-mutants`` proves mutants 15, 22, 93, 90 (seed 2) and 109
 (seed 2) sequentially equivalent to the RTL, four at a time on one thread
 each, and ``make prove-mutants REVISION=eco`` does the same on the ECO RTL
 (``build/eco/rtl``). Each proof applies its patch from
@@ -854,7 +855,7 @@ miter, so they are proved with it, not assumed.
    * - Mutant
      - Registers not compared
      - Relation
-   * - 21, 93
+   * - 22, 93
      - The entry's count, the four generators' held counts
      - ``count_relation.sv``, for entry 16 or 20: the count may differ only
        while the entry holds its reset window, and a held count only when its
@@ -884,40 +885,41 @@ miter, so they are proved with it, not assumed.
      - Result and time
    * - 15
      - base
-     - Proved, 295 s
+     - Proved, 172 s
    * - 15
      - ECO
-     - Proved, 296 s
-   * - 21
+     - Proved, 203 s
+   * - 22
      - base
-     - Proved, 2391 s
-   * - 21
+     - Proved, 1736 s
+   * - 22
      - ECO
-     - Proved, 935 s
+     - Proved, 662 s
    * - 93
      - base
-     - Proved, 736 s
+     - Proved, 432 s
    * - 93
      - ECO
-     - Proved, 380 s
+     - Proved, 261 s
    * - 90 (seed 2)
      - base
-     - Proved, 284 s
+     - Proved, 162 s
    * - 90 (seed 2)
      - ECO
-     - Proved, 318 s
+     - Proved, 220 s
    * - 109 (seed 2)
      - base
-     - Proved, 66 s
+     - Proved, 32 s
    * - 109 (seed 2)
      - ECO
-     - Proved, 56 s
+     - Proved, 33 s
 
-The figures come from one run of ``make prove-mutants NUM_THREADS=8`` (2392 s
-in all) and one of ``make prove-mutants REVISION=eco NUM_THREADS=8`` (937 s),
-both on the scripts of commit ``21ff4b7`` and the RTL and ECO patch as they
-stand since commit ``d730c9f``. Times are on one thread, miter build
-included, with other proofs and other jobs running beside them. The proofs
+The figures come from one run of ``make prove-mutants prove-mutants-case``
+and one of ``make REVISION=eco prove-mutants prove-mutants-case``, on the
+tree of commit ``7586b3a`` (the RTL with the egress reset fix). Times are on
+one thread, miter build included, with other proofs and layout jobs running
+beside them. Both runs rejected the four failing cases below, each also
+with a traced difference. The proofs
 assume the following in both revisions.
 
 .. list-table::
@@ -932,7 +934,7 @@ assume the following in both revisions.
        from ``scan_en``
    * - ``scan_en``
      - Held low, as in functional mode. With ``scan_en`` high every clock
-       gate opens, entry 20 (93) or 16 (21) can take a window from the
+       gate opens, entry 20 (93) or 16 (22) can take a window from the
        configuration data register without its count being cleared, and the
        two differ. The proofs of 15, 90 and 109 hold ``scan_en`` low as
        well. Whether 15 and 90 also hold with it high was not run. For 109
@@ -955,8 +957,9 @@ assume the following in both revisions.
 ``make prove-mutants-case`` (and ``REVISION=eco``) runs each relation on a
 change that it must not hide. Each run must see the induction step fail, and
 a search of six cycles from the all-zero state must find the difference. The
-figures below come from one run in each revision (244 s and 212 s in all) on
-the scripts of commit ``21ff4b7``.
+figures below come from the same two runs as the proofs above (tree of
+commit ``7586b3a``); the cycle is the step of the search at which the
+difference shows.
 
 .. list-table::
    :header-rows: 1
@@ -966,27 +969,26 @@ the scripts of commit ``21ff4b7``.
      - Change
      - Base
      - ECO
-   * - Mutant 24, count relation on entry 20 (for 93)
+   * - Mutant 25, count relation on entry 20 (for 93)
      - Bit 2 of the fourth generator's term in entry 20's committed count
-       inverted, killed by the testbench in both revisions
-     - Induction fails (47 s), entry 20's count differs in cycle 2 (35 s)
-     - Induction fails (65 s), entry 20's count differs in cycle 2 (36 s)
-   * - ``entry16_commit``, count relation on entry 16 (for 21)
-     - Mutant 24's change moved to entry 16
-     - Induction fails (88 s), entry 16's count differs in cycle 2 (37 s)
-     - Induction fails (53 s), entry 16's count differs in cycle 2 (34 s)
+       inverted (numbered 24 in the draws before the egress fix), killed by
+       the testbench in both revisions
+     - Induction fails (29 s), a difference in cycle 2 (21 s)
+     - Induction fails (42 s), a difference in cycle 2 (23 s)
+   * - ``entry16_commit``, count relation on entry 16 (for 22)
+     - Mutant 25's change moved to entry 16
+     - Induction fails (61 s), a difference in cycle 2 (22 s)
+     - Induction fails (32 s), a difference in cycle 2 (23 s)
    * - ``load_held_count``, replay relation (for 15 and 90)
      - Mutant 15's fault on bit 0 of both load generators' held counts.
        Load 1 replays, so the fault shows.
-     - Induction fails (91 s), entry 14's count differs in cycle 3 (150 s)
-     - Induction fails (112 s), entry 10's count differs in cycle 3 (99 s)
+     - Induction fails (58 s), a difference in cycle 3 (89 s)
+     - Induction fails (71 s), a difference in cycle 3 (62 s)
    * - ``skid_wait_load``, skid relation (for 109)
      - Bit 1 of the wait count that a read takes into the skid slot
        inverted. The count is read when the read moves to the head.
-     - Induction fails (29 s), the slot's masked count differs in cycle 5
-       (3 s)
-     - Induction fails (29 s), the slot's masked count differs in cycle 5
-       (3 s)
+     - Induction fails (16 s), a difference in cycle 5 (2 s)
+     - Induction fails (13 s), a difference in cycle 5 (2 s)
 
 Review of the third metal-only attempt
 ======================================

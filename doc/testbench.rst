@@ -5,7 +5,8 @@ Yelm-VLSU testbench
 The testbench ``tb/yelm_vlsu_tb.sv`` drives ``yelm_vlsu`` at its ports and
 checks every output against the reference model ``model/vlsu_ref_model.sv``,
 both written from the *Yelm-VLSU specification* and the *Yelm-VLSU
-interface*. One source serves both revisions. The define ``ECO_REVISION``,
+interface*. It also checks in every cycle, core reset windows included, that
+each ``rdata`` holds its last returned value while its ``rvalid`` is low. One source serves both revisions. The define ``ECO_REVISION``,
 which the ECO revision's design description gives to the bench, switches the
 starvation guard on in the model, and the few checks that differ between the
 revisions read the model's switch. Sign-off runs the bench in Verilator, once
@@ -160,9 +161,9 @@ Results
 =======
 
 Both revisions ran ``signoff run signoff/yelm_vlsu.toml --only
-lock,design,bench,coverage,mutants`` on commit ``9379057``, the ECO revision
-with ``-D revision=eco`` on the patched RTL of the ECO patch of that commit.
-Every check passed.
+lock,design,bench,coverage,mutants`` on the tree of commit ``7586b3a`` (the
+RTL with the egress reset fix), the ECO revision with ``-D revision=eco`` on
+the patched RTL of the ECO patch of that commit. Every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -174,9 +175,9 @@ Every check passed.
    * - Bench runs passing
      - 11 of 11
      - 11 of 11
-   * - Run time of the eleven runs
-     - 2.5 s
-     - 3.0 s
+   * - Simulated time of the eleven runs, as the command reports it
+     - 0.85 s
+     - 1.56 s
    * - Requests per cycle, load latency (``workload``)
      - 4.000, 5 cycles
      - 4.000, 5 cycles
@@ -193,8 +194,8 @@ Every check passed.
      - 19 of 20 caught
      - 19 of 20 caught
    * - Survivors
-     - 15, 21, 93
-     - 15, 21, 93
+     - 15, 22, 93
+     - 15, 22, 93
 
 The ``guard`` run of the ECO revision placed 23 forced grants itself and
 found 8 from the outputs (the second writes of ``guard_clear`` (a)). The
@@ -217,7 +218,7 @@ Mutants
 -------
 
 The default draw gives both revisions the same mutants, and the same three
-survive (15, 21 and 93). None of them can be killed by a test in either
+survive (15, 22 and 93). None of them can be killed by a test in either
 revision. Why, and the proof of mutant 93, are in the *Yelm-VLSU design
 review*, section Surviving mutants.
 
