@@ -421,6 +421,92 @@ stage has them.
      - ``g2_grade_full_pass.rst``; SIGNOFF PASS, 29 checks with
        ``--record``, then 30 with the record check
 
+   * - R21
+     - base from the RTL with the egress reset fix, the old spare table
+     - +66.3 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - 0 (router)
+     - 7,416
+     - ``r22_egress_reset.rst``; its sign-off stopped before any figure
+   * - K17a
+     - metal stage on R21, the pending nets renamed to R21's netlist
+     - -114.4 (flow)
+     - -211.1
+     - +7.6 (flow)
+     - n/a
+     - 0 (router)
+     - 7,416
+     - ``r22_egress_reset.rst``; stall site's spares used up, 14 spills
+   * - R22
+     - base as R21 with the stall site at 52 spare gates
+     - +72.9 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0 (router)
+     - 7,315
+     - ``r22_egress_reset.rst``
+   * - R22 whole
+     - whole sign-off, both modes, ``--record`` (``make signoff``)
+     - +88.0
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 7,315
+     - ``r22_egress_reset.rst``; SIGNOFF PASS, 28 checks passed
+   * - E3
+     - ECO stage on R22, held-wire route with one held net released
+     - +30.6 (flow)
+     - 0
+     - +4.7 (flow)
+     - 0
+     - 0 (router)
+     - 7,320
+     - ``r22_egress_reset.rst``; ``make check-eco`` passes all six items
+   * - E3 whole
+     - whole sign-off of the ECO revision, both modes, ``--record``
+     - +56.5
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 beyond stock rules
+     - 7,320
+     - ``r22_egress_reset.rst``; SIGNOFF PASS, 29 checks passed, frozen
+       included
+   * - K17
+     - metal stage on R22, K15's method
+     - -3.2 (flow)
+     - -7.6
+     - +4.7 (flow)
+     - n/a
+     - 0 (router)
+     - 7,315
+     - ``r22_egress_reset.rst``
+   * - K17 whole
+     - whole sign-off of the metal revision, both modes, ``--record``
+     - +15.6
+     - 0
+     - +6.6 (FF)
+     - n/a
+     - 0 beyond stock rules
+     - 7,315
+     - ``r22_egress_reset.rst``; SIGNOFF PASS, 29 checks passed, frozen
+       placement and base layers included
+   * - G3
+     - the grade from the ECO RTL with the egress fix; whole sign-off,
+       ``--record``
+     - +58.6 (sign-off), +49.9 (flow)
+     - 0
+     - +6.1 (FF, sign-off, both modes)
+     - 0
+     - 0 (router)
+     - 7,604
+     - ``r22_egress_reset.rst``; SIGNOFF PASS, 28 checks (lock not
+       applicable in the clone that ran it)
+
 The grade's runs are named G0, G1 and so on.
 
 The metal revision's runs are named K0, K1 and so on, since no layer name
@@ -483,3 +569,10 @@ it on).
        the three 850 MHz revisions on another fresh clone, its layouts
        built beforehand: SIGNOFF PASS, 29, 30 and 30 checks, every figure as
        recorded (160 minutes on 8 threads)
+   * - 1.4
+     - ``6dc97a0``
+     - the output data hold through a core reset in every revision: base
+       R22, ECO E3, metal K17 and grade G3, each laid out again and signed
+       off with ``--record`` (SIGNOFF PASS: 28, 29, 29 and 28
+       checks); a fresh clone rebuilt the four layouts
+       byte for byte (final DEFs), its sign-offs not yet run
