@@ -38,25 +38,49 @@ no layout, but it rewrites files of the final and global route stages. The
 views of R20b and E2 were made with every stamp current and with those
 outputs held as they were (make's ``-o`` option).
 
-The figures in these notes are read from the base views of run R20b in
-``build/handoff/`` and from the ECO views of run E2 in
-``build/eco/handoff/``, unless a figure names another source. R20b is the
-delivered base layout. E2 is the ECO on it as the ECO stage now makes it:
-the patch's nets are routed with every other wire held, and a second round
-adds 42 repair buffers (``build/eco/final/reports/edits.txt``). The flow's
-final report of R20b (``build/final/reports/summary.txt``) gives a worst
-setup slack of 90.0 ps at SS and a worst hold slack of 10.1 ps at FF, and the
-sessions that wrote its timing models gave 90.0 ps and 8.1 ps
-(``build/handoff/work/corner_ss.log`` and ``corner_ff.log``). The whole
-sign-off of R20b gives 97.3 ps and 5.5 ps (``runs/r20_base_closure.rst``).
-For E2 the flow's reports on extracted wires, one corner a session, give
-90.0 ps at SS and 9.9 ps at FF, as they do for R20b
-(``build/eco/final/reports/timing.txt``), and its model sessions gave
-90.0 ps and 8.1 ps again. The whole sign-off of E2 gives 97.3 ps and
-5.3 ps (``runs/e2_eco_held_wires.rst``). A rebuild of the final database can
-move the figures by tens of picoseconds (R19 moved the latest ``core_*``
-output by 65 ps at SS), so the views of a rebuild must be measured again and
-are then the reference.
+The delivered layouts are those of release 1.4: run R22 (base), E3 (ECO),
+K17 (metal) and G3 (1 GHz grade). ``make handoff`` wrote their views, and
+the figures below that name R22, E3, K17 or G3 were read on them:
+
+.. list-table:: Views of release 1.4 (``make handoff``, one session a corner)
+   :header-rows: 1
+
+   * - Figure
+     - R22 (base)
+     - E3 (ECO)
+     - K17 (metal)
+     - G3 (grade)
+   * - ``clk_core`` minimum period, SS / TT / FF (ps)
+     - 1,103.1 / 787.0 / 622.2
+     - 1,145.4 / 817.3 / 645.6
+     - 1,179.2 / 800.5 / 622.1
+     - 950.1 / 680.5 / 553.3
+   * - ``clk_dma`` minimum period, SS / TT / FF (ps)
+     - 1,289.3 / 902.7 / 687.0
+     - 1,289.3 / 902.7 / 687.0
+     - 1,289.3 / 902.7 / 687.0
+     - 1,240.5 / 846.2 / 622.0
+   * - Model sessions: worst setup at SS, worst hold at FF (ps)
+     - +72.9, +2.4
+     - +30.6, +2.4
+     - -3.2, +2.4
+     - +49.9, +9.9
+   * - Sign-off: worst setup at SS, worst hold at FF (ps)
+     - +88.0, +6.6
+     - +56.5, +6.6
+     - +15.6, +6.6
+     - +58.6, +6.1
+
+The model sessions read hold with the ``set_driving_cell`` lines taken out,
+so the ports switch with no slew; with them, ``make target-slacks`` reads
++4.7 ps at FF on R22 and E3 (``dma_wr_data[110]`` to
+``u_dma.wr_skid_data[110]``), and sign-off reads the figures above. Every
+other figure in these notes was read on the views of release 1.3 (R20b, E2,
+K15 and G2) and has not been read again on the new layouts. Those layouts
+were built from the same outline, pins, constraints and flow, but a new
+layout moves such figures by tens of picoseconds (R19 moved the latest
+``core_*`` output by 65 ps at SS), so a tile must measure the delivered
+views again and take them as the reference.
 
 Views
 =====
@@ -396,12 +420,13 @@ it is an estimate.
 Two revisions
 =============
 
-Both revisions are delivered. The ECO revision is the base layout of run R20b
+Both revisions are delivered. The ECO revision is the base layout of run R22
 with the DMA starvation guard patched in (*Yelm-VLSU specification*, section
-Functional ECO revision). In run E2 the ECO stage added the guard's 51
+Functional ECO revision). In run E3 the ECO stage added the guard's 65
 gates, took the four spare flops of the stall site for its registers,
-removed 24 cells, routed the changed nets with every other wire held and
-then added 42 repair buffers (``build/eco/final/reports/edits.txt``).
+removed 40 cells, routed the changed nets with every other wire held (one
+held net released and routed again with them) and added 27 repair cells
+(``build/eco/final/reports/edits.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -413,19 +438,19 @@ then added 42 repair buffers (``build/eco/final/reports/edits.txt``).
      - Views
      - Made from
    * - base
-     - R20b
+     - R22
      - ``make handoff``
      - ``build/handoff/``
      - ``build/final/``
    * - ECO
-     - E2
+     - E3
      - ``make handoff REVISION=eco``
      - ``build/eco/handoff/``
      - ``build/eco/final/``
 
 The outline, pins, constraints and clock tree of the two revisions are the
-same. We compared the views of R20b in ``build/handoff/`` with those of E2 in
-``build/eco/handoff/`` as follows:
+same. On release 1.3 the views of R20b in ``build/handoff/`` were compared
+with those of E2 in ``build/eco/handoff/`` as follows:
 
 .. list-table::
    :header-rows: 1
@@ -757,7 +782,7 @@ Ports and timing of the metal revision
 
 At the ports the metal revision behaves as the ECO revision (`Behaviour at
 the ports`_), and its port timing stays within a few picoseconds of the ECO
-revision's. We compared the timing models of run K15 with R20b's and E2's
+revision's. The timing models of run K15 were compared with R20b's and E2's
 pin by pin at each corner, as for E2 (`Timing`_). Against R20b, every
 ``dma_*`` figure agrees within 0.13 ps, the scan inputs within 0.01 ps,
 ``clk_dma``'s minimum period within 0.01 ps, and every clock tree path

@@ -608,7 +608,7 @@ the columns start at x = 17.172, 65.124, 90.342 and 119.394 um.
 .. figure:: images/layout_floorplan.png
    :width: 480
 
-   The final layout of run R20 without its wires (``make picture``): the
+   The final layout of run R22 without its wires (``make picture``): the
    SRAMs by bank with their pin sides dark, the keep-out hatched, the soft
    blockages in the column margins, and the pins ticked on their edges.
 
@@ -769,11 +769,11 @@ first global placement.
    * - stall
      - ``u_issue.stall_q``, ``waiting_q``, ``replay_q``
      - 4
+     - 14
+     - 10
+     - 10
+     - 6
      - 8
-     - 6
-     - 6
-     - 4
-     - 4
      - 2
      - 2
    * - bridge
@@ -787,9 +787,11 @@ first global placement.
      - 2
      - 2
 
-That is 48, 32 and 24 gates, so the arbiter and stall sites together hold 80
-gates and 8 flops against the 60 to 90 gates and 3 flops that the ECO is
-expected to need. The kit has no two-input mux, so the mux is an AO22 whose
+That is 48, 52 and 24 gates, so the arbiter and stall sites together hold
+100 gates and 8 flops against the 60 to 90 gates and 3 flops that the ECO is
+expected to need. The metal revision's patch takes 40 of the stall site's
+52 gates and spills none of them for want of a kind (run K17); with 32
+there it spilled twelve to the bridge site and missed setup (run K17a). The kit has no two-input mux, so the mux is an AO22 whose
 select complement comes from a spare inverter. Gates are the x1 drives of the
 regular threshold flavour (BUFx2 for the buffer), and the flops are the scan
 flop that the scan swap uses (SDFHx1).
@@ -885,8 +887,8 @@ delayed copy of it exists).
 The counter and the force flop also clear on the core reset (the last stage
 of the core reset pipeline) and on the DMA reset as the bridge sees it
 (``dma_in_reset``). Both resets drop ``dma_req_valid`` at the same edge, so
-the waiting rule alone would clear the guard one edge later. We keep the
-reset terms for two reasons. ``dma_force_next`` also sets the stall of the
+the waiting rule alone would clear the guard one edge later. The reset
+terms stay for two reasons. ``dma_force_next`` also sets the stall of the
 next cycle, and without them a reset seen in ``p+7`` would stall the core in
 ``p+8`` for a force that finds no request. And the four registers have no
 other reset, so the terms make them known from the first reset edge, which
@@ -1099,6 +1101,18 @@ whole sign-off with ``--record`` ends ``SIGNOFF PASS`` in both modes: setup
 +33.6 ps at SS, hold +5.4 ps at FF, frozen placement and base layers
 unchanged (``runs/k15_metal_copies.rst``). The flow's own timing of K15
 reads -14.1 ps at SS on the same endpoint.
+
+Release 1.4 lays the base out again with the egress reset fix (run R22) and
+builds the metal revision on it with the third attempt's method and
+settings unchanged but for the pending nets' names in R22's netlist (run
+K17, ``runs/r22_egress_reset.rst``). R22's stall site holds 52 spare gates
+(`ECO spare sites`_). K17's patch takes 55 spare gates and 7 spare flops,
+spills 2 gates, and its flow reads -3.2 ps at SS on ``u_issue.stall_q``;
+its whole sign-off with ``--record`` ends ``SIGNOFF PASS``: setup +15.6 ps
+at SS (the core reset pipeline into the mask's copy on
+``spare_stall_flop0``), hold +6.6 ps at FF, frozen placement and base layers
+unchanged. The figures of the
+subsections below are those of the runs on R20b that they name.
 
 Patch on the spare kinds
 ------------------------
@@ -3204,7 +3218,7 @@ grid adds to it, so the tile and the block must share the 3% there.
 
 That is about 112 mA on each rail. The SRAMs are about three quarters of the
 load and sit in four columns, 15 mW (21 mA) each, so the M5 straps run on
-over the macros to their M4 supply pins. We share the 21 mV as 6 mV from the
+over the macros to their M4 supply pins. The 21 mV are shared as 6 mV from the
 M8 pins down through M7 and M6, 8 mV in M5 to the macro pins and the M2
 followpins, and 7 mV in the M1 and M2 rails and their vias. The sign-off analysis adds 2.6 mW to each SRAM's own Liberty power
 (about 2.4 mW at 850 MHz) so that each counts at about 5 mW.

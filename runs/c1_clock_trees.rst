@@ -10,7 +10,7 @@ so the SRAMs are clocked a little early against their input registers.
 
 Buffer flavour (R2). With RVT buffers clk_core reached 336 to 363 ps at SS and
 clk_dma 295 to 312 ps; with LVT, 261 to 283 and 238 to 252, and hold TNS fell
-from 46.2 to 39.3 ns. We kept LVT: less insertion means less of the 5%
+from 46.2 to 39.3 ns. LVT was kept: less insertion means less of the 5%
 derate between launch and capture.
 
 SRAM pins on the leaf nets (R3, failed). Hanging each SRAM clock pin (25 fF)

@@ -15,7 +15,7 @@ Method
 ------
 
 The path is ``spare_stall_flop1/QN`` to ``u_issue.u_ptrfile.addr_q[6][1]``.
-We timed it four ways, each in a session of its own with the SS libraries
+It was timed four ways, each in a session of its own with the SS libraries
 alone and ``constraints/func.sdc`` with propagated clocks:
 
 * the flow as it stands: the layout tool's timer on its own database and
@@ -163,7 +163,7 @@ clock nets).
 Which figure is right
 ---------------------
 
-For the timers we simulated the two gates of the joint-input kind in ngspice
+For the timers the two gates of the joint-input kind were simulated in ngspice
 on the kit's cell netlists and BSIM-CMG models at SS, 0.63 V and 100 C
 (``python3 scripts/joint_inputs_spice.py DIR``, 26 decks in 35 s). The tied
 inputs were driven by one ramp at the path's input transition and load, and
@@ -264,8 +264,8 @@ inverted output ``net10422`` (an INVx3) carries eight of the patch's loads at
 the stall site beside its own five (33 fF, 145 ps). Relieving that net needs
 a driver at the stall site, and the site's inverters, buffers and NOR2 are
 all taken. A copy on the last free flop there loads the replay register's
-own data input (K16f), and one at the bridge site is too far (K16g). We found
-no further change of wires alone, so the metal revision keeps K15's layout.
+own data input (K16f), and one at the bridge site is too far (K16g). No
+further change of wires alone was found, so the metal revision keeps K15's layout.
 The settings of K16c, K16f and K16g stay in ``scripts/metal.mk``, off; K16a,
 K16b, K16d and K16e were script changes that were taken out again.
 

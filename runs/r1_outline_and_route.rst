@@ -7,7 +7,7 @@ Outline
 
 With 34,050 cells the plan's outline (three upright SRAMs a column, 16 um
 margins north and south) came out at 1.85:1 at 48% utilization, against the
-requirement of about 1.6:1 at 48%. We held both targets and let the north and
+requirement of about 1.6:1 at 48%. Both targets were held, and the north and
 south margins take what remains: the core is sized at 48% with an aspect of
 1.65, the SRAM columns keep their 256.8 um, and the margins shrink to about
 9 um. This change of the plan's floorplan was reviewed like the plan itself

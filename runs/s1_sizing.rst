@@ -3,8 +3,8 @@ S1: first synthesis and pointer depth
 =====================================
 
 The first synthesis sizes the pointer file. The plan set ``PTR_DEPTH`` at 16
-and allowed 8 to 24, to be chosen to come nearest 50,000 cells. We ran
-synthesis (slow corner, RVT first, registers kept with their names and
+and allowed 8 to 24, to be chosen to come nearest 50,000 cells. Synthesis
+ran (slow corner, RVT first, registers kept with their names and
 polarity, RTL clock gates kept) at four depths on the same RTL.
 
 .. list-table::
@@ -32,8 +32,8 @@ polarity, RTL clock gates kept) at four depths on the same RTL.
      - 9,176
 
 Each entry costs about 275 cells, so even the deepest file leaves the block
-about 16,000 cells under the estimate. We set ``PTR_DEPTH`` to 24, the depth
-nearest 50,000, and added no logic to reach the size. The register count is
+about 16,000 cells under the estimate. ``PTR_DEPTH`` is 24, the depth
+nearest 50,000, and no logic was added to reach the size. The register count is
 close to the plan's 9,000, so the difference lies in the combinational
 estimate of the unit table (the rotators and the pointer file came out far
 smaller than planned).

@@ -9,13 +9,13 @@ router on a half-rate clock. It is one flat hard block, `yelm_vlsu`, in ASAP7
 for 850 MHz at SS, 0.63 V, 100 C. It is delivered in three signed-off
 revisions: the base revision, an ECO revision that adds a guard against DMA
 starvation, and a metal-only build of the same guard on the base's spare
-cells, whose timing views read 14.1 ps short of 850 MHz at SS (Open). A
+cells, whose timing views read 3.2 ps short of 850 MHz at SS (Open). A
 speed grade, `yelm_vlsu_1ghz`, lays the ECO revision's function out anew
 for `clk_core` at 1 GHz in the same outline and pins, and is signed off.
 
 <img src="doc/images/layout_final.png" width="320" alt="Floorplan of yelm_vlsu">
 
-The picture is the final layout of run R20 drawn without its wires (`make
+The picture is the final layout of run R22 drawn without its wires (`make
 picture`). The twelve SRAMs stand in four columns (S0 to S7 are the sample
 banks, C0 to C3 the coefficient banks, each with its pin side dark), the
 core interface is on the west edge (orange), the DMA port on the east edge
@@ -24,251 +24,179 @@ process and thermal monitor is the hatched northeast corner.
 
 <img src="doc/images/layout_1ghz.png" width="320" alt="Floorplan of yelm_vlsu_1ghz">
 
-The second picture is the 1 GHz grade's final layout, run G2, drawn the
+The second picture is the 1 GHz grade's final layout, run G3, drawn the
 same way (`make picture PICTURE_DEF=build/1ghz/final/yelm_vlsu.def
-PICTURE_DIR=build/1ghz/pictures`; the release clone drew it byte for byte
-the same): the SRAM columns, strips, pins and keep-out are R20b's.
+PICTURE_DIR=build/1ghz/pictures`): the SRAM columns, strips, pins and
+keep-out are the base's.
 
 ## Status
 
-**Release 1.3 is commit `df24653`** (its records and the grade's
-integration notes follow it on `main`, and change no build input). It adds
-the 1 GHz speed grade, run G2, to release 1.2's three revisions, whose
-layouts are unchanged. `make signoff-1ghz NUM_THREADS=8
-SIGNOFF_1GHZ_FLAGS=--record` on a fresh clone with `build/` empty
-(2026-12-21, 12:56 to 14:48, 111 minutes) built the base layout (17
-minutes, R20b's figures), the grade's layout (23 minutes) and its own
-checks (7 minutes), and ended `SIGNOFF PASS yelm_vlsu_1ghz: 29 passed` and
-`signoff-1ghz: the 1 GHz grade passed, the project's checks too` after a
-65-minute sign-off. Every recorded figure of the flow's stages, the own
-checks and the hand-off, and the layout picture, came out as the working
-build's. Sign-off read
-setup +56.9 ps at SS (a rotator path into `u_egress.core_ld0_rdata`), hold
-+7.8 ps at FF in both modes, IR drop 2.47% with each SRAM at 5.9 mW, 7.9%
-SLVT, and ports, pins, pin order and outline unchanged against R20b
-(`runs/g2_grade_full_pass.rst`). Its figures went into `runs/signoff.csv`
-after the run; a second `signoff run signoff/yelm_vlsu_1ghz.toml` on the
-same clone without `--record` (17:29 to 18:25) ended `SIGNOFF PASS
-yelm_vlsu_1ghz: 30 passed`, the record check at 20 of 20.
+**Release 1.4 is commit `6dc97a0`** (its records and documents follow it on
+`main`, and change no build input). It
+holds the four layouts of the output data fix: the west output data
+registers now hold their value through a core reset, as the interface's
+Core bundle protocol asks (`rdata` holds its last value while `rvalid` is
+low). Every revision takes the fix, so each was laid out again
+(`runs/r22_egress_reset.rst`):
 
-Since release 1.2.1 the Makefile's hand-off and target-slack rules and the
-floorplan check changed (for the grade), and no layout input of the three
-850 MHz revisions did, so the whole `make signoff` ran again on another
-fresh clone of `df24653` with `build/` empty, 8 threads. Its layouts were
-built first (`make final`, `make REVISION=eco eco`, `make REVISION=eco
-eco-patch`, `make REVISION=base gds` and `make REVISION=metal metal`,
-12:56 to 13:36, beside the grade's clone), and `make signoff` then ran from
-14:48 to 17:28 (160 minutes: own checks 9, base sign-off 52, ECO sign-off
-48, metal stage and checks 14, metal sign-off 39), so that no two
-sign-offs ran at once. It ended `SIGNOFF PASS yelm_vlsu-base: 29 passed`,
-`SIGNOFF PASS yelm_vlsu-eco: 30 passed` and `SIGNOFF PASS yelm_vlsu-metal:
-30 passed`, each with the record check at 20 of 20, then `signoff: the
-three revisions passed, the project's checks too`: the released revisions
-rebuild as released.
+- **base**, run R22: a new run from the fixed RTL, with the stall site's
+  spares at 52 gates. `SIGNOFF PASS yelm_vlsu-base: 28 passed` with
+  `--record`: setup +88.0 ps at SS on the pointer loop, hold +6.6 ps at FF
+  in both modes (an east input, `dma_wr_data[375]`), IR drop 2.10%, 79.03
+  mW at TT.
+- **eco**, run E3: the guard patched into R22 by the ECO stage (65 gates,
+  the stall site's 4 spare flops, 27 repair cells, 40 cells removed; 92 of
+  400 instances). `SIGNOFF PASS yelm_vlsu-eco: 29 passed` with
+  `--record`, frozen included (clock tree excepted for the stall site's
+  spare flops alone): setup +56.5 ps at SS (the guard's force register to a
+  pointer entry), hold +6.6 ps at FF (the base's east input), IR drop
+  2.10%, 79.04 mW at TT.
+- **metal**, run K17: the guard on R22's spares with the metal and via
+  masks alone (55 spare gates, 7 spare flops; no cell added, moved or
+  resized; twelve masks, V1 to V6 and M2 to M7, change).
+  `SIGNOFF PASS yelm_vlsu-metal: 29 passed` with `--record`, frozen
+  placement and base layers included: setup +15.6 ps at SS (the core
+  reset pipeline into a copy of the mask), hold +6.6 ps at FF, IR drop
+  2.10%, 79.04 mW at TT. The flow's own timing, which writes the views, reads
+  -3.2 ps at SS (SS model: 1,179.2 ps minimum period).
+- **1 GHz grade**, run G3: `make signoff-1ghz` with `--record` on a clone
+  whose build was the working build's: `SIGNOFF PASS yelm_vlsu_1ghz: 28
+  passed` (the lock check was not applicable in that clone's folder): setup
+  +58.6 ps at SS, hold +6.1 ps at FF, IR drop 2.47%, 93.34 mW at TT.
 
-The grade's plan, targets and the outcome of its attempts are in the
-specification (section 1 GHz speed grade), its review in the design review
-(GR-1 to GR-10), and its views in the integration notes (section 1 GHz
-speed grade): `clk_core` minimum period 962.0 ps at SS from its own model.
-Attempt 1 closed it with flow levers alone, with the spares at the next
-base's sites: hold repaired to 12 ps on the routed layout, and a setup swap
-stage that gave 29 data cells on the four paths under 20 ps the super-low
-flavour (flow -3.0 to +38.0 ps). The grade's RTL is the ECO RTL.
+The sign-offs ran one at a time, at 8 threads: the grade's `make
+signoff-1ghz` in a clone whose `build/` was a copy of the working build
+(02:48 to 03:22), then `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`
+in the working build (03:22 to 04:52: the own checks, then the base, ECO
+and metal sign-offs), which ended `signoff: the three revisions passed, the
+project's checks too`. A fresh clone of `6dc97a0` with `build/` empty then
+rebuilt all four layouts (`make final`, `make REVISION=eco eco` and
+`eco-patch`, `make REVISION=base gds`, `make REVISION=metal metal`, `make
+REVISION=1ghz final`; 04:19 to 04:49), each final DEF byte for byte as the
+working build's. The sign-offs have not yet run on that clone.
 
-**Release 1.2.1 is commit `348d3a8`** (records follow it on `main`). It
-keeps release 1.2's three layouts and explains why the metal revision's
-flow and views read its worst path at -14.1 ps where sign-off reads +33.6
-ps (`runs/k16_metal_views.rst`). `make signoff-metal` and `make handoff
-REVISION=metal` on a fresh clone of it with `build/` empty, 8 threads
-(2026-12-21, 08:59 to 10:38), ended `SIGNOFF PASS yelm_vlsu-metal: 30
-passed` and `signoff-metal: the metal revision passed, the project's checks
-too` in 98 minutes, with every figure as recorded (record check 20 of 20),
-and wrote the metal patch, layout and views byte for byte as K15's (the GDS
-but for its header dates). The base and ECO layouts are release 1.2's.
+The own checks of each revision passed before its sign-off (`make signoff`
+runs them): floorplan, spares, supply connections, routed layout, scan
+shift, reset unknowns and release, equivalence, the ECO check and the metal
+checks with their failing cases. Function: the bench's 11 runs, 100% line
+and branch coverage, mutants 28 of 30 (survivors 15, 22 and 93, proved
+equivalent by `make prove-mutants` in both revisions with `scan_en` low).
+CI (`.ci/run`, which runs `make check`) passed on a clean clone of
+`6dc97a0` with an empty HOME: 19 steps, none failed, in 14.5 minutes,
+beside the ECO sign-off.
 
-**Release 1.2 is commit `5fd6412`** (records of its runs follow it on
-`main`). `make signoff` on a fresh clone of it with `build/` empty, 8
-threads (2026-12-21, 01:29 to 05:06, 217 minutes) built the three layouts,
-ran every own check of each, and ended `SIGNOFF PASS yelm_vlsu-base: 29
-passed`, `SIGNOFF PASS yelm_vlsu-eco: 30 passed` and `SIGNOFF PASS
-yelm_vlsu-metal: 30 passed`, then `signoff: the three revisions passed, the
-project's checks too`. Every figure equalled the records (the record check
-passed 20 of 20 items in each run), and the metal patch and layout came out
-byte for byte as K15's. Layout, ECO and own checks took 39 minutes, the
-base sign-off 56, the ECO sign-off 53, the metal stage and its own checks
-27, and the metal sign-off 42. It holds three revisions, each signed off:
-
-- **base**, run R20b: `SIGNOFF PASS` in both modes (28 checks with
-  `--record` on commit `361baa2`; 29 with the record check).
-- **eco** (all-layer ECO), run E2: `SIGNOFF PASS` in both modes, frozen
-  included (29 checks with `--record`; 30 with the record check).
-- **metal** (metal-only ECO on the spare cells), run K15: `SIGNOFF PASS` in
-  both modes, 29 checks with `--record`, frozen placement and base layers
-  included: setup +33.6 ps at SS, hold +5.4 ps at FF. The third attempt
-  registers the forced-cycle mask a clock early on spare flops (register
-  copies, proved by the project), gives every load of the pending nets to
-  the masked nets and moves the masks onto early nets (63 spare gates and 7
-  spare flops; no cell added, resized or moved, seven tie cells left
-  unconnected, which sign-off's frozen figures count as removed; twelve
-  masks, V1 to V6 and M2 to M7, change). The flow's own timing still reads
-  -14.1 ps at SS on the same path (`runs/k15_metal_copies.rst`;
-  specification, Metal-only ECO revision, Third attempt).
-
-**Release 1.1 is commit `d5b7710`** (records of its runs follow it on
-`main`). It held three revisions:
-
-- **base**, run R20b: `SIGNOFF PASS` in both modes (28 checks with
-  `--record` on commit `361baa2`; 29 with the record check in the runs
-  below).
-- **eco** (all-layer ECO), run E2: `SIGNOFF PASS` in both modes, frozen
-  included (29 checks with `--record`; 30 below), and the project's ECO
-  check passes all six items. Its route holds every other wire of the base,
-  the 731 clock nets among them (`runs/e2_eco_held_wires.rst`).
-- **metal** (metal-only ECO on the spare cells), run K1: **not signed off**.
-  The guard fits the spares in count and kind (66 gates and 4 flops, no
-  cell added, removed, resized or moved), and the frozen placement and
-  base layers, equivalence, and the project's metal-only checks pass, but
-  the guard's paths miss setup at SS: -144.3 ps at sign-off
-  (`runs/k1_metal_guard.rst`; specification, Metal-only ECO revision, with
-  the spare plan that a next base needs).
-
-**Release 1.0.1 is commit `5f2849c`.** `make signoff` on a fresh clone of
-it with `build/` empty, 8 threads (2026-12-20, 19:04 to 21:13, 129
-minutes) built the base layout and the ECO revision, ran every own check of
-both, and ended `SIGNOFF PASS yelm_vlsu-base: 29 passed` and `SIGNOFF PASS
-yelm_vlsu-eco: 30 passed`, then `signoff: both revisions passed, the
-project's checks too`. Every figure equalled the records (the record
-check passed 20 of 20 items in each run); only the bench's wall time
-differed. Layout, ECO and own checks took 37 minutes, the base sign-off 44
-and the ECO sign-off 48. Release 1.0 is commit `87e21ac`. Each release
-rebuilds with `git checkout COMMIT && make signoff` (`runs/index.rst`,
-Releases).
-
-The base revision closes the last review points of the first sign-off (R19):
-spare cells at the three ECO sites, hold repair on extracted wires after
-routing (hold buffers at the SRAM inputs from 535 to 114), +5.5 ps of worst
-hold at FF in both modes (R19: +2.9 ps), the surviving mutants proved
-equivalent, and the picture above (`runs/r20_base_closure.rst`). The ECO
-revision adds the DMA starvation guard of the specification as a script on
-R20b's routed database: 51 gates and 4 flops taken from spare flops, none of
-the base cells moved (`runs/e1_eco_guard.rst`), and a repair round of 42
-buffers that keeps the pointer loop's slack as the base has it.
-
-To rebuild and sign off the three revisions from a clean checkout, run
-`make signoff` (217 minutes on 8 threads for release 1.2, as above).
-`make signoff-metal` builds and signs off the metal revision alone on the
-base layout, and `make signoff-1ghz` the base layout, the 1 GHz grade and
-its sign-off (111 minutes on release 1.3).
+Earlier releases (1.0 to 1.3, commit `df24653` the last) and how each was
+rebuilt and signed off are listed in `runs/index.rst` (Releases). Each
+release rebuilds with `git checkout COMMIT && make signoff`.
 
 ## Targets
 
-One row for each target of the specification. Base figures come from run
-R20b (its whole sign-off on commit `361baa2`), ECO figures from run E2
-(its whole sign-off on the layout of commit `a6d2f23`; both reproduced by
-`make signoff` on release 1.0.1), metal figures from run K15 (its whole
-sign-off on the layout of commit `9706150`; "not read" marks a figure not
-measured on it), and the 1 GHz grade's from run G2 (its whole sign-off on a
-fresh clone of release 1.3), whose own targets head its cells. "Sign-off" is the `signoff`
-command; "flow" figures are the layout flow's own extracted timing
-(`make target-slacks`, a session for each mode and corner). Run names refer to
-`runs/index.rst`.
+One row for each target of the specification, from the runs of release
+1.4 (`runs/r22_egress_reset.rst`): base figures from run R22, ECO figures
+from run E3 and metal figures from run K17 (their whole sign-offs by `make
+signoff SIGNOFF_FLAGS=--record` in the working build), and the 1 GHz
+grade's from run G3 (its whole sign-off by `make signoff-1ghz` with
+`--record`), whose own targets head its cells; "not read" marks a figure not
+measured on that run. "Sign-off" is the `signoff` command; "flow" figures
+are the layout flow's own extracted timing (`make target-slacks`, a session
+for each mode and corner). Run names refer to `runs/index.rst`.
 
-| Target | Required | Base, R20b | ECO, E2 | Metal, K15 | 1 GHz grade, G2 | Measured by |
+| Target | Required | Base, R22 | ECO, E3 | Metal, K17 | 1 GHz grade, G3 | Measured by |
 |---|---|---|---|---|---|---|
-| clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +97.3 ps (AG loop) | +97.3 ps (AG loop) | +33.6 ps in sign-off (mask copy to the pointer entry `addr_q[6][1]`); -14.1 ps in the flow and its views (SS model: 1,190.1 ps minimum period) | 1.000 ns (1 GHz), 35 ps: +56.9 ps in sign-off (rotator to `u_egress.core_ld0_rdata[137]`); +38.0 ps in the flow (SS model: 962.0 ps minimum period) | sign-off, flow |
-| clk_dma setup, func, SS | 2.352 ns (425 MHz), 70 ps uncertainty | +361.9 ps | +361.9 ps | not read | 2.000 ns (500 MHz), 70 ps: +259.4 ps | flow |
-| Hold, func, every corner | slack >= 0 with 8 ps uncertainty | +5.5 ps (FF), +23.2 (SS) | +5.3 ps (FF, the same west input path), +23.2 (SS) | +5.4 ps (FF), +23.2 (SS) | +7.8 ps (FF, a crossing in the DMA unit), +31.85 (SS) | sign-off |
-| Setup, scan shift at 100 MHz | slack >= 0 | +6,319.8 ps (SS) | +6,319.8 ps (SS) | +6,319.8 ps (SS) | +6,347.3 ps (SS) | sign-off |
-| Hold, scan shift, every corner | slack >= 0 | +5.6 ps (FF) | +5.4 ps (FF) | +5.4 ps (FF) | +7.8 ps (FF) | sign-off |
-| Hold margin for the tile (own target) | >= +5 ps in both modes | +5.5 ps | +5.3 ps | +5.4 ps | +7.8 ps | sign-off |
-| West edge budget, `core_*` | 470 ps in, 530 ps out | worst setup +146.3 in, +167.6 out; hold +43.3 in, +118.2 out (SS) | worst setup +144.3 in, +167.5 out; hold +43.2 in, +118.2 out (SS) | not read | 400 ps in, 450 out: worst setup +126.6 in, +123.8 out; hold +46.4 in, +113.8 out (SS) | flow |
-| East edge budget, `dma_*` | 1.15 ns in and out | worst setup +518.5 in, +731.1 out; hold +19.5 in, +129.5 out (SS) | same as the base | not read | 0.98 ns in and out: worst setup +370.9 in, +540.0 out; hold +30.4 in, +130.3 out (SS) | flow |
-| AG pointer loop | one cycle; base keeps >= 30 ps for the ECO | +97.3 ps (sign-off), +90.0 (flow) | +97.3 ps (sign-off), +90.0 (flow) | +33.6 ps (sign-off), -14.1 (flow) | +49.2 ps (flow); not read apart in sign-off | sign-off, flow |
+| clk_core setup, func, SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty | +88.0 ps in sign-off (AG loop); +79.2 in the flow (SS model: 1,103.1 ps minimum period) | +56.5 ps in sign-off (`u_dma_bridge.dma_req_force` to `addr_q[16][4]`); +36.8 in the flow (SS model: 1,145.4 ps) | +15.6 ps in sign-off (`u_core_reset.stage_n[2]` to the mask copy `spare_stall_flop0`); -3.2 in the flow and its views (SS model: 1,179.2 ps minimum period) | 1.000 ns (1 GHz), 35 ps: +58.6 ps in sign-off (`core_cf_ptr[4]` to `u_ingress.in_writer[3]`); +57.7 in the flow (SS model: 950.1 ps) | sign-off, flow |
+| clk_dma setup, func, SS | 2.352 ns (425 MHz), 70 ps uncertainty | +336.9 ps | +336.9 ps | not read | 2.000 ns (500 MHz), 70 ps: +194.7 ps | flow |
+| Hold, func, every corner | slack >= 0 with 8 ps uncertainty | +6.6 ps (FF, an east input), +25.3 (SS) | +6.6 ps (FF, the same east input), +25.3 (SS) | +6.6 ps (FF, the same east input), +25.3 (SS) | +6.1 ps (FF, a scan path into `u_egress`), +26.7 (SS) | sign-off |
+| Setup, scan shift at 100 MHz | slack >= 0 | +6,281.5 ps (SS) | +6,281.6 ps (SS) | +6,281.6 ps (SS) | +6,261.6 ps (SS) | sign-off |
+| Hold, scan shift, every corner | slack >= 0 | +6.6 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | +6.1 ps (FF) | sign-off |
+| Hold margin for the tile (own target) | >= +5 ps in both modes | +6.6 ps | +6.6 ps | +6.6 ps | +6.1 ps | sign-off |
+| West edge budget, `core_*` | 470 ps in, 530 ps out | worst setup +156.1 in, +119.5 out; hold +54.8 in, +117.9 out (SS) | worst setup +157.0 in, +119.5 out; hold +54.8 in, +117.9 out (SS) | not read | 400 ps in, 450 out: worst setup +62.3 in, +118.9 out; hold +62.4 in, +117.9 out (SS) | flow |
+| East edge budget, `dma_*` | 1.15 ns in and out | worst setup +479.7 in, +753.8 out; hold +32.1 in, +126.4 out (SS) | worst setup +479.9 in, +753.8 out; hold as the base (SS) | not read | 0.98 ns in and out: worst setup +277.7 in, +611.8 out; hold +34.3 in, +137.5 out (SS) | flow |
+| AG pointer loop | one cycle; base keeps >= 30 ps for the ECO | +88.0 ps (sign-off), +72.9 (flow's final report) | +30.6 ps (the ECO stage's report) | +72.9 ps (the metal stage's report) | +49.9 ps (flow's final report) | sign-off, flow stage reports |
 | Load latency without conflicts | <= 5 cycles | 5 | 5 | as ECO (same RTL) | 5 (ECO RTL) | testbench `+test=workload` |
 | Requests per cycle, workload | 4.0 | 4.000 | 4.000 | as ECO (same RTL) | 4.000 (ECO RTL) | testbench `+test=workload` |
-| Outline | about 1.6:1, long west and east edges | core 166.968 x 275.670 um, 1.65:1 | same (frozen) | same (frozen) | R20b's (frozen against its DEF) | `make check-routed` |
+| Outline | about 1.6:1, long west and east edges | core 166.968 x 275.670 um, 1.65:1 | same (frozen) | same (frozen) | the base's (frozen against its DEF) | `make check-routed` |
 | Die area (goal at RTL freeze) | <= 47,000 um2 | 46,989 um2 | same | same | 46,989 um2 | sign-off |
-| Starting utilization | 48% | 48.06% at the floorplan, 52.60% routed | 52.6% routed | 52.6% routed (no cell changed) | 48.15% at the floorplan, 52.79% routed | `make check-floorplan` |
+| Starting utilization | 48% | 48.06% at the floorplan, 52.51% routed | 52.52% routed | 52.51% routed (no cell changed) | 48.14% at the floorplan, 53.14% routed | `make check-floorplan`, `make check-routed` |
 | Keep-out, 30 x 30 um northeast | no cells, no M1 to M4 | clean | clean | clean | clean | `make check-routed` |
 | Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | M2 to M7 used; masks V1 to V6 and M2 to M7 changed, M1 not | M2 to M7 used | `make check-routed`, sign-off, `make metal-masks-gds` |
-| SLVT share | <= 25% of cells | 1.7% | 1.7% | 1.7% | 7.9% (LVT 9.4%) | `make check-routed` |
+| SLVT share | <= 25% of cells | 2.8% | 2.9% | 2.8% | 5.7% (LVT 9.9%) | `make check-routed` |
 | Global-route overflow | 0 | 0 | no global route of its own | no global route of its own | 0 | `make grt` |
-| Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (VSS), 2.04% (VDD); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | 2.10% (VSS); 78.8 mW at TT | each SRAM at 5.9 mW: 2.47% (VSS), 2.42% (VDD); 93.5 mW at TT | sign-off |
-| Clock trees at one mean insertion delay | means within 10 ps (own limit) | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | 4.5 ps at SS, 9.7 ps at FF | 1.6 ps at SS, 1.3 ps at FF | `make final` clock reports |
-| Cells | about 50,000 (estimate) | 34,305 synthesized, 49,652 routed | 34,175 synthesized, 49,721 routed | 34,175 synthesized (ECO RTL), 49,652 routed, as the base | 34,954 synthesized, 51,339 routed | `make synth`, flow |
-| ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 51 gates, 4 spare flops and 42 repair buffers added, 0 moved, 24 removed (93 of 400) | 63 spare gates and 7 spare flops (3 of them copies of the mask) connected; 0 instances added, resized or moved; 7 tie cells left unconnected (sign-off's frozen figure: 7 removed) | - (a new layout) | `make check-eco`, sign-off frozen |
-| ECO frozen items | macros, pins, power grid, clock tree | - | ports, pins, pin order, outline and clock tree cells kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | ports, pins, pin order, outline, clock tree, placement and base layers kept (sign-off); SRAMs, supply wiring and all 731 clock nets' wires as in the base | ports, pins, pin order and outline kept against R20b (sign-off) | sign-off frozen, `make check-eco` |
-| Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 32 and 24 gates, 4 flops each | same, the stall site's 4 flops taken over by the guard's registers, each on its spare's place, clock leaf and chain place | 63 gates and 7 flops used (arbiter 30 and 4, stall 28 and 3, bridge 5 and 0), counted as used | at the next base's sites: pending 34 gates and 4 flops, replay 2 gates, grant 8 and 4, arbiter 48 and 4; 16.7, 0.5, 1.7 and 4.3 um from their registers | `make check-floorplan`, `make check-routed REVISION=eco` and `REVISION=metal` |
+| Static IR drop, each SRAM at 5 mW | <= 3% per rail | 2.10% (VSS), 2.05% (VDD); 79.03 mW at TT | 2.10% (VSS), 2.05% (VDD); 79.04 mW at TT | 2.10% (VSS), 2.05% (VDD); 79.04 mW at TT | each SRAM at 5.9 mW: 2.47% (VSS), 2.42% (VDD); 93.34 mW at TT | sign-off |
+| Clock trees at one mean insertion delay | means within 10 ps (own limit) | 0.8 ps at SS, 1.0 ps at FF | 0.9 ps at SS, 1.1 ps at FF | 0.8 ps at SS, 1.0 ps at FF | 1.7 ps at SS, 7.6 ps at FF | `make final` clock reports |
+| Cells | about 50,000 (estimate) | 34,332 synthesized, 49,556 routed | 34,306 synthesized, 49,608 routed | 34,306 synthesized (ECO RTL), 49,556 routed, as the base | 34,884 synthesized, 53,894 routed | `make synth`, flow |
+| ECO size | <= 400 instances added or moved; 60 to 90 gates and 3 flops expected | - | 65 gates, 4 spare flops and 27 repair cells added, 40 removed (92 of 400) | 55 spare gates and 7 spare flops (3 of them copies of the mask) connected; 0 instances added, resized or moved; 6 cells left in place with no pin on a net, which sign-off's frozen figures count as removed | - (a new layout) | `make check-eco`, sign-off frozen |
+| ECO frozen items | macros, pins, power grid, clock tree | - | ports, pins, pin order, outline and clock tree cells kept (sign-off); SRAMs, supply wiring and all 631 clock nets' wires as in the base | ports, pins, pin order, outline, clock tree, placement and base layers kept (sign-off); SRAMs, supply wiring and all 631 clock nets' wires as in the base | ports, pins, pin order and outline kept against the base (sign-off) | sign-off frozen, `make check-eco` |
+| Spare cells (specification) | gates and >= 4 flops at each of three sites | 48, 52 and 24 gates, 4 flops each | same, the stall site's 4 flops taken over by the guard's registers, each on its spare's place, clock leaf and chain place | 55 gates and 7 flops used (arbiter 15 and 4, stall 40 and 3, bridge none), counted as used | at the next base's sites: pending 34 gates and 4 flops, replay 2 gates, grant 8 and 4, arbiter 48 and 4; 5.0, 0.7, 1.7 and 9.6 um from their registers | `make check-floorplan`, `make check-routed REVISION=eco` and `REVISION=metal` |
 
 ## Open
 
-- **The metal revision's views do not meet 850 MHz.** K15 passes sign-off
-  at SS by 33.6 ps, but the flow, which writes the views, reads the same
-  path at -14.1 ps, and the SS timing model gives `clk_core` a minimum
-  period of 1,190.1 ps. A tile that times the block from its models sees
-  that. The 47.7 ps come from the flow's timer, which times gates whose
-  inputs carry one net as switching together (20.2 ps), and from its
-  extraction, which reads about 5% more capacitance than sign-off's on every
-  net (27.2 ps on the patch's x1 spares). Neither is special to the patch's
-  wires, and on R20b's worst path they cost 0.9 and 6.3 ps
-  (`runs/k16_metal_views.rst`). Seven trials of wires alone (K16a to K16g)
-  reached -12.5 ps at best: the stall site's spares are used up (13 spills
-  between sites). The specification keeps the spare plan that a next base
-  needs.
+- **The metal revision's views do not meet 850 MHz.** K17 passes sign-off at SS by 15.6 ps,
+  but the flow, which writes the views, reads -3.2 ps at SS on
+  `u_issue.stall_q`, and the SS timing model gives `clk_core` a minimum
+  period of 1,179.2 ps. A tile that times the block from its models sees
+  that. On K15 the same kind of gap (47.7 ps) came from the flow's timer,
+  which times gates whose inputs carry one net as switching together, and
+  from its extraction, which reads about 5% more capacitance than
+  sign-off's (`runs/k16_metal_views.rst`); K17's gap was not taken apart.
 - **Metal checks left open.** The mapping's estimate has no required time
   at a taken flop's data input (review finding MC-3); no capture or pattern
   check exists for the register copies, whose first capture after a shift
-  holds shifted values (MC-8). Sign-off's `rtl` check takes the copies' three registers under
-  `[[retimed]]` and its `equiv` compares the layout with the patch's own
-  netlist; the project's copy proofs and equivalence are what hold the
-  copies to the ECO RTL. Antennas on the new wires are not judged (the kit
-  has no antenna rules).
-- **1 GHz grade.** Signed off (G2), with these left open: the route-stage
-  clock trim reads SS alone (GR-2; the means pass at both corners by
-  measurement, 1.6 and 1.3 ps); no cap on the SLVT share in the repair
-  (GR-5; 7.9% routed, 15.9% at placement); the setup swap stage's take-back
-  of swaps on hold paths has never acted on a layout; the rotator class
-  moved by about 40 ps between G1 and G2 with the same netlist, and the swap
-  stage, not the placement, closes it. The model sessions read hold at FF
-  at +3.4 ps, with no driver on the ports (integration notes, section 1 GHz
-  speed grade).
+  holds shifted values (MC-8). Sign-off's `rtl` check takes the copies'
+  three registers under `[[retimed]]` and its `equiv` compares the layout
+  with the patch's own netlist; the project's copy proofs and equivalence
+  are what hold the copies to the ECO RTL. Antennas on the new wires are
+  not judged (the kit has no antenna rules). The metal patch names R22's
+  pending nets by their numbers in R22's netlist (`scripts/metal.mk`), so a
+  base laid out from another netlist needs them named again.
+- **1 GHz grade.** Signed off (G3), with these left open: the route-stage
+  clock trim reads SS alone (GR-2; G3's means are 1.7 ps apart at SS and
+  7.6 ps at FF, against the own limit of 10 ps); no cap on the SLVT share
+  in the repair (GR-5; 5.7% routed, 16.9% at placement); the setup swap
+  stage's take-back of swaps on hold paths has never acted on a layout (G3
+  needed no swap).
+- **Integration figures.** The integration notes give release 1.4's
+  minimum periods and worst slacks in their opening table; their other figures
+  (insertion delays, port figures, hold at the ports, the model comparison)
+  were read on release 1.3's views and not again. The model sessions read
+  hold at FF at +2.4 ps on R22, E3 and K17 and +9.9 ps on G3, with no driver
+  on the ports; with the constraints' drivers the flow reads +4.7 ps on R22
+  and E3.
 - **Scan shift in OpenSTA.** Read flat in OpenSTA with the written shift
-  constraints, the views leave 12,629 endpoints (R20b) and 13,154 (grade)
-  unconstrained: with `scan_en` held at 1 OpenSTA passes no edge through
-  the clock gates, so the registers behind them and the ports whose budgets
-  count from such a register are untimed (R20b's `dma_*` ports, every port
-  of the grade). Sign-off times them. The integration notes (Checks of the
-  views) say how a tile can count those budgets instead. The hand-off
-  constraints are unchanged.
+  constraints, release 1.3's views left 12,629 endpoints (R20b) and 13,154
+  (G2) unconstrained: with `scan_en` held at 1 OpenSTA passes no edge
+  through the clock gates, so the registers behind them and the ports whose
+  budgets count from such a register are untimed. Release 1.4's views were
+  not read that way. Sign-off times every endpoint. The integration notes
+  (Checks of the views) say how a tile can count those budgets instead. The
+  hand-off constraints are unchanged.
 - **Column 1's M6 crossings (FR-1).** The wires between the west strip and
-  channel A fill M6 over column 1's south SRAM to 80%, and the detailed
-  route of R20 closed only on the fourth call of the router.
-- **Thin figures.** Worst hold at FF is +5.5 ps (base), +5.3 ps (ECO) and
-  +5.4 ps (metal) on the same west input path, just over the +5 ps kept for the tile; the two
-  differ only by the register that sign-off takes as the input budget's
-  reference (`runs/e2_eco_held_wires.rst`). At FF the two clock
-  trees' means are 9.7 ps apart against the own limit of 10 ps, and
-  `clk_dma` has a late branch (its skid registers 52 ps after its mean at
-  SS). `clk_core`'s 46.8 ps of skew comes from how the SRAM clocks are hung
-  on the tree, and is explained, not fixed (`runs/r20_base_closure.rst`).
-- **ECO route.** With every other wire held, the patch nets take longer,
-  lower routes than E1's (2,834 against 2,604 um on the nets that E2 adds or
-  changes), and the ECO needs 42 repair buffers on top of the patch's 51
-  gates.
-- **ECO size against the estimates.** 51 gates and 4 flops, against the
+  channel A fill M6 over column 1's south SRAM to about 80% (R20b 80.2%),
+  and the detailed route of R20 closed only on the fourth call of the
+  router; R22's closed on its first.
+- **Thin figures.** Worst hold at FF in sign-off is +6.6 ps (base),
+  +6.6 ps (ECO) and +6.6 ps (metal) on the same east input path, and +6.1
+  ps (grade), just over the +5 ps kept for the tile. The metal revision's
+  setup margin at SS is 15.6 ps in sign-off. `clk_core`'s skew
+  (39.6 ps at SS on R22) comes from how the SRAM clocks are hung on the
+  tree, and is explained, not fixed (`runs/r20_base_closure.rst`).
+- **ECO route.** With every other wire held, E3's route left a short and
+  nine spacing faults against held nets at one spot, and closed once one
+  held signal net was released and routed again; released nets are routed
+  anew, so the ECO changes a few base wires beyond the patch's nets. The
+  ECO needs 27 repair cells on top of the patch's 65 gates.
+- **ECO size against the estimates.** 65 gates and 4 flops, against the
   requirements' 60 to 90 gates and 3 flops and the plan's 30 to 35 gates;
   nine states need four flops (specification, Functional ECO revision).
-- **Mutants.** The survivors (15, 21 and 93 in both revisions, 90 of a
-  second ECO draw) are proved equivalent only with `scan_en` low; 21 and 93
+- **Mutants.** The survivors (15, 22 and 93 in both revisions, 90 of a
+  second ECO draw) are proved equivalent only with `scan_en` low; 22 and 93
   differ with `scan_en` high. The second ECO draw's survivor 109 is proved
-  on the DMA unit alone, also with `scan_en` low (`make prove-mutants`:
-  proved in 66 s on the base RTL and 56 s with `REVISION=eco`).
+  on the DMA unit alone, also with `scan_en` low. The second draw was not
+  made again on the RTL with the egress fix, so 90 and 109 are that draw's
+  numbers.
 - **Checks not run in full.** The drc check judged a draw of 96 of 476
-  windows. CI took 27.9 minutes on a clean clone of `df24653` (release
-  1.3) with an empty HOME, beside the grade's sign-off on another clone,
-  and 22.6 minutes on `348d3a8` (release 1.2.1) alone, against the 20 it
-  aims at: 17 steps passed, none failed, each time.
-  The GDS holds the SRAMs as empty cells, to be merged at the tile.
+  windows. Release 1.4 was signed off in the working build; a fresh
+  clone rebuilt its layouts byte for byte, but has not yet signed them off. The GDS holds the SRAMs as empty cells,
+  to be merged at the tile.
 
 ## Building and testing
 
@@ -281,7 +209,7 @@ every result and is never committed. Times below are on 8 threads of a
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: function checks of both revisions (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan and spare-cell rules, scan shift and reset-unknown simulations, the ECO layout check's failing cases, all-layer and metal-only (22 minutes on a clean clone with an empty HOME, release commit) |
+| `make check` | The test command: function checks of both revisions (lock, design, bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan and spare-cell rules, supply connections on the placed database, scan shift and reset-unknown simulations, the ECO layout check's failing cases, all-layer and metal-only (14.5 minutes on a clean clone with an empty HOME, commit `6dc97a0`) |
 | `make final` | The base revision from RTL to routed GDS (about 30 minutes) |
 | `make eco` | The ECO revision: the ECO RTL synthesized, its patch computed against the base layout and routed into a copy of it (about 10 minutes after `make final`) |
 | `make handoff`, `make handoff REVISION=eco`, `make handoff REVISION=metal` | Each revision's hand-off views in `build/handoff/`, `build/eco/handoff/` or `build/metal/handoff/`: GDS, abstract, netlist, constraints of both modes, and a timing model and SPEF at SS, TT and FF (about a minute and a half each; `doc/integration.rst`, read on R20b, E2 and K15) |
