@@ -512,7 +512,10 @@ registers paired by name.
        ``clknet_leaf_4__10759_`` behind bank 1's read gate kept its wires
        and gained one M3 patch. On run E2's layout the item passes: all
        731 clock nets keep the base's pins and wires, and only the 76 base
-       nets whose pins the patch changes differ from the base (E1: 390).
+       nets whose pins the patch changes differ from the base (E1: 390). The
+       route may release held signal nets that its violations name, never a
+       clock net; on run E3 (base R22) it released one, and the item passes
+       over all 631 clock nets.
    * - ER-7
      - The power grid row named a check without saying what it compares, and
        sign-off's grid and ir checks pass on a changed but valid grid.

@@ -1405,7 +1405,11 @@ guides for the changed nets. A route session of its own
 (``flow/eco_route.tcl``) reads the patched DEF, turns every other routed net
 into special wires of the same shapes, which the router takes as fixed, and
 routes the listed nets alone. Their wires are then copied back into the
-stage's database. In K1 the session held 52,269 nets and routed 109 (66 new
+stage's database. Where the route leaves violations, the held signal nets
+that the router's report names (never a clock, supply or special net) are
+released, their wires taken off, and the route runs again with them on the
+list, up to two passes; in run E3 one pass released one net and ended with
+no violation. In K1 the session held 52,269 nets and routed 109 (66 new
 nets and 43 base nets whose pins changed) in 21 s with no violation
 (``route_result.txt`` and ``edits.txt``). There is no repair round, because
 a metal-only change can neither resize a cell nor add a buffer.

@@ -216,9 +216,10 @@ every result and is never committed. Times below are on 8 threads of a
 | `make signoff` | The three revisions built, the project's own checks of each, then the sign-off command on each (217 minutes on release 1.2's commit `5fd6412`, 8 threads; on release 1.3's, 40 minutes of layouts beforehand and 160 minutes of `make signoff`) |
 | `make metal`, `make check-metal` | The metal revision: the patch mapped onto the spare cells (`make metal-patch`, about a minute) and wired and routed into a copy of the base layout (about 3 minutes, 6 with its GDS and reports), and its metal-only check against the base |
 | `make signoff-metal` | The metal revision, its own checks (the metal-only ECO check, spares, scan shift, equivalence, the register copies' proofs, the patch's failing cases, spills and shortfall, the GDS masks) and its sign-off (98 minutes from an empty `build/` on release 1.2.1's commit) |
-| `make REVISION=1ghz final`, `make signoff-1ghz` | The 1 GHz grade from the ECO RTL into `build/1ghz`, with R20b's pins from its final DEF (about 23 minutes after `make final`), its setup swap stage on the routed layout included (`make REVISION=1ghz swap`); then its own checks (pins against R20b, floorplan, spare case, routed, scan shift, equivalence with the ECO RTL) and its sign-off (`signoff/yelm_vlsu_1ghz.toml`): 111 minutes from an empty `build/` on release 1.3's commit |
+| `make REVISION=1ghz final`, `make signoff-1ghz` | The 1 GHz grade from the ECO RTL into `build/1ghz`, with the base's pins from its final DEF (about 23 minutes after `make final`), its setup swap stage on the routed layout included (`make REVISION=1ghz swap`); then its own checks (pins against R20b, floorplan, spare case, routed, scan shift, equivalence with the ECO RTL) and its sign-off (`signoff/yelm_vlsu_1ghz.toml`): 111 minutes from an empty `build/` on release 1.3's commit |
 | `make handoff REVISION=1ghz`, `make REVISION=1ghz target-slacks` | The grade's hand-off views in `build/1ghz/handoff/` (about a minute; integration notes, section 1 GHz speed grade) and its worst slacks against its own 1.000 ns constraints |
 | `make target-slacks` | Worst setup and hold of each clock and port side, at SS and FF in both modes |
+| `make check-supplies`, `make check-supplies-case` | Every supply pin of every instance on VDD or VSS by its kind, on the placed database; and its two failing cases, one with an input port buffer's VDD open and one with a scan flop's VSS open (seconds each) |
 | `make prove-mutants` | The equivalence proofs of the surviving mutants (about an hour; `REVISION=eco` for the ECO RTL) |
 | `make model` | The protocol models (rumur, a few minutes, outside CI) |
 | `make picture` | The floorplan pictures of the final layout (`PICTURE_DEF=build/1ghz/final/yelm_vlsu.def PICTURE_DIR=build/1ghz/pictures` for the grade's) |
