@@ -574,5 +574,8 @@ it on).
      - the output data hold through a core reset in every revision: base
        R22, ECO E3, metal K17 and grade G3, each laid out again and signed
        off with ``--record`` (SIGNOFF PASS: 28, 29, 29 and 28
-       checks); a fresh clone rebuilt the four layouts
-       byte for byte (final DEFs), its sign-offs not yet run
+       checks). A fresh clone of ``6dc97a0`` with ``build/``
+       empty rebuilt the four layouts byte for byte (final DEFs) in 30
+       minutes; with the records pulled in, ``make signoff`` and ``make
+       signoff-1ghz`` there passed (29, 30, 30 and 30 checks, the record
+       check 20 of 20 in each; 78 and 30 minutes on 8 threads)

@@ -223,3 +223,21 @@ Pictures
 and ``layout_floorplan.png``), and ``make picture
 PICTURE_DEF=build/1ghz/final/yelm_vlsu.def PICTURE_DIR=build/1ghz/pictures``
 drew G3's (``doc/images/layout_1ghz.png`` and ``layout_1ghz_large.png``).
+
+Fresh clone
+-----------
+
+A clone of commit ``6dc97a0`` (release 1.4) with ``build/`` empty built the
+four layouts at 8 threads (``make final``, ``make REVISION=eco eco`` and
+``eco-patch``, ``make REVISION=base gds``, ``make REVISION=metal metal``,
+``make REVISION=1ghz final``; 04:19 to 04:49), each final DEF byte for byte
+as the working build's. After commit ``09c6231`` (the records above and
+documents) was pulled into it, ``make signoff NUM_THREADS=8`` ran from 04:55
+to 06:13: the own checks of the three revisions passed, and the command
+ended ``SIGNOFF PASS yelm_vlsu-base: 29 passed``, ``SIGNOFF PASS
+yelm_vlsu-eco: 30 passed`` and ``SIGNOFF PASS yelm_vlsu-metal: 30 passed``,
+then ``signoff: the three revisions passed, the project's checks too``.
+``make signoff-1ghz NUM_THREADS=8`` followed (06:13 to 06:43): ``SIGNOFF
+PASS yelm_vlsu_1ghz: 30 passed`` and ``signoff-1ghz: the 1 GHz grade
+passed, the project's checks too``. The record check passed 20 of 20 items
+in each of the four runs, so every recorded figure came out again.

@@ -73,7 +73,15 @@ project's checks too`. A fresh clone of `6dc97a0` with `build/` empty then
 rebuilt all four layouts (`make final`, `make REVISION=eco eco` and
 `eco-patch`, `make REVISION=base gds`, `make REVISION=metal metal`, `make
 REVISION=1ghz final`; 04:19 to 04:49), each final DEF byte for byte as the
-working build's. The sign-offs have not yet run on that clone.
+working build's. After the records were pulled into it (commit `09c6231`,
+which adds `runs/` and documents only), `make signoff NUM_THREADS=8` there
+(04:55 to 06:13, 78 minutes) ended `SIGNOFF PASS yelm_vlsu-base: 29
+passed`, `SIGNOFF PASS yelm_vlsu-eco: 30 passed`, `SIGNOFF PASS
+yelm_vlsu-metal: 30 passed` and `signoff: the three revisions passed, the
+project's checks too`, and `make signoff-1ghz NUM_THREADS=8` (06:13 to
+06:43) ended `SIGNOFF PASS yelm_vlsu_1ghz: 30 passed` and `signoff-1ghz:
+the 1 GHz grade passed, the project's checks too`; the record check passed
+20 of 20 items in each, so every recorded figure came out again.
 
 The own checks of each revision passed before its sign-off (`make signoff`
 runs them): floorplan, spares, supply connections, routed layout, scan
@@ -194,8 +202,7 @@ for each mode and corner). Run names refer to `runs/index.rst`.
   made again on the RTL with the egress fix, so 90 and 109 are that draw's
   numbers.
 - **Checks not run in full.** The drc check judged a draw of 96 of 476
-  windows. Release 1.4 was signed off in the working build; a fresh
-  clone rebuilt its layouts byte for byte, but has not yet signed them off. The GDS holds the SRAMs as empty cells,
+  windows. The GDS holds the SRAMs as empty cells,
   to be merged at the tile.
 
 ## Building and testing
